@@ -1,0 +1,383 @@
+// Result collector, reorder regions and release of the crossings in tag order.
+module mta_rob #(
+  parameter int LANES = 6
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     run,
+
+  input  logic [LANES-1:0]         result_valid,
+  input  logic [LANES-1:0][63:0]   result_word,
+  input  logic [LANES-1:0][2:0]    result_tag,
+  output logic [LANES-1:0]         result_ready,
+  input  logic [LANES-1:0]         done_pulse,
+  input  logic [LANES-1:0][2:0]    done_tag,
+
+  input  logic                     frame_open_pulse,
+  input  logic [2:0]               frame_open_tag,
+  input  logic [11:0]              frame_open_bx,
+  input  logic                     frame_active,
+
+  input  logic                     bist_mode,
+  input  logic                     bist_read,
+  input  logic                     bist_write,
+  input  logic [7:0]               bist_addr,
+  input  logic                     bist_data,
+  output logic [3:0]               bist_fail,
+
+  output logic [1:0]               out_valid,
+  output logic [127:0]             out_data,
+  output logic                     out_last,
+  output logic [11:0]              out_bx,
+
+  output logic [7:0]               region_free,
+  output logic                     idle,
+  output logic [2:0]               ev_lost_moves,
+  output logic [2:0]               ev_rob_drops,
+  output logic [1:0]               ev_slow,
+  output logic [1:0]               ev_results
+);
+
+  // CLOCK GATE
+  logic gclk;
+  logic busy;
+  logic clock_enable;
+
+  assign clock_enable = ~rst_n | bist_mode | frame_open_pulse | (|result_valid) | (|done_pulse) | busy;
+
+  mta_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // REGION STATE
+  logic [7:0]             open;
+  logic [7:0][5:0]        count;      // entries taken
+  logic [7:0][11:0]       region_bx;
+  logic [7:0][LANES-1:0]  finished;   // lanes done with the region's crossing
+
+  // COLLECTOR BUFFERS
+  // Ready comes from the buffer register alone, so a lane sees no path through the allocation.
+  logic [LANES-1:0]        buffer_valid;
+  logic [LANES-1:0][63:0]  buffer_word;
+  logic [LANES-1:0][2:0]   buffer_tag;
+  logic [LANES-1:0]        taken;
+
+  assign result_ready = ~buffer_valid;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+    end else begin
+      buffer_valid <= (buffer_valid & ~taken) | (result_valid & ~buffer_valid);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (result_valid[l] && !buffer_valid[l]) begin
+        buffer_word[l] <= result_word[l];
+        buffer_tag[l] <= result_tag[l];
+      end
+    end
+  end
+
+  // ALLOCATION
+  // One region is served a cycle: the region being released if a result waits for it, since
+  // its out_last depends on it, else the target of the lowest waiting lane. Its first four
+  // results take consecutive entries, which fall on four different SRAMs. Entry numbers and
+  // region counts are formed for every lane and region at once, so that the choice of region
+  // only selects among them.
+  logic [2:0]                   release_tag;
+  logic [LANES-1:0]             release_match;
+  logic                         release_waits;
+  logic [LANES-1:0]             first;        // lowest waiting lane
+  logic                         earlier;
+  logic [LANES-1:0][LANES-1:0]  same_region;
+  logic [LANES-1:0]             lowest_match;
+  logic [2:0]                   lowest_region;
+  logic [2:0]                   serve_region;
+  logic [4:0]                   serve_first;  // first entry written this cycle
+  logic [LANES-1:0]             match;
+  logic [LANES-1:0][3:0]        ahead;
+  logic [LANES-1:0][5:0]        entry;        // 32 and up: region full
+  logic [LANES-1:0]             lane_open;
+  logic [LANES-1:0]             stored;
+  logic [LANES-1:0]             lost;
+  logic [LANES-1:0]             dropped;
+  logic [2:0]                   stored_count;
+  logic [2:0]                   lost_count;
+  logic [2:0]                   dropped_count;
+  logic [7:0][3:0]              waiting_count;
+  logic [7:0][2:0]              region_waiting;
+  logic [7:0][6:0]              region_sum;
+  logic [7:0][5:0]              region_count;
+
+  // Region choice
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      release_match[l] = buffer_valid[l] & (buffer_tag[l] == release_tag);
+      for (int j = 0; j < LANES; j++) begin
+        same_region[l][j] = buffer_tag[l] == buffer_tag[j];
+      end
+    end
+    earlier = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      first[l] = buffer_valid[l] & ~earlier;
+      earlier = earlier | buffer_valid[l];
+    end
+    lowest_region = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lowest_region = lowest_region | (first[l] ? buffer_tag[l] : 3'd0);
+      lowest_match[l] = buffer_valid[l] & (|(first & same_region[l]));
+    end
+  end
+
+  assign release_waits = |release_match;
+  assign serve_region = release_waits ? release_tag : lowest_region;
+  assign match = release_waits ? release_match : lowest_match;
+  assign serve_first = count[serve_region][4:0];
+
+  // Entries
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      ahead[l] = '0;
+      for (int j = 0; j < l; j++) begin
+        ahead[l] = ahead[l] + 4'(buffer_valid[j] & same_region[l][j]);
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_open[l] = open[buffer_tag[l]];
+      entry[l] = count[buffer_tag[l]] + {4'b0, ahead[l][1:0]};
+      taken[l] = match[l] & (ahead[l] < 4'd4);
+      stored[l] = taken[l] & lane_open[l] & ~entry[l][5];
+      lost[l] = taken[l] & ~lane_open[l];
+      dropped[l] = taken[l] & lane_open[l] & entry[l][5];
+    end
+  end
+
+  always_comb begin
+    stored_count = '0;
+    lost_count = '0;
+    dropped_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      stored_count = stored_count + 3'(stored[l]);
+      lost_count = lost_count + 3'(lost[l]);
+      dropped_count = dropped_count + 3'(dropped[l]);
+    end
+  end
+
+  // Count of every region if it were served: four results at most, 32 entries at most
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      waiting_count[r] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        waiting_count[r] = waiting_count[r] + 4'(buffer_valid[l] & (buffer_tag[l] == 3'(r)));
+      end
+      region_waiting[r] = (waiting_count[r] > 4'd4) ? 3'd4 : waiting_count[r][2:0];
+      region_sum[r] = {1'b0, count[r]} + {4'b0, region_waiting[r]};
+      region_count[r] = (region_sum[r] > 7'd32) ? 6'd32 : region_sum[r][5:0];
+    end
+  end
+
+  // Write stage
+  // The data select takes every taken lane, full or not: taken lanes hold distinct banks, and
+  // the enable alone keeps a dropped result out of the SRAM, off the slower full check.
+  logic [3:0]              bank_enable;
+  logic [3:0][5:0]         bank_address;
+  logic [3:0][63:0]        bank_word;
+  logic [3:0]              write_enable;
+  logic [3:0][5:0]         write_address;
+  logic [3:0][63:0]        write_word;
+  logic [2:0]              write_region;
+  logic [2:0]              write_count;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_enable[b] = 1'b0;
+      bank_word[b] = '0;
+      bank_address[b] = {serve_region, serve_first[4:2] + 3'(2'(b) < serve_first[1:0])};
+      for (int l = 0; l < LANES; l++) begin
+        bank_enable[b] = bank_enable[b] | (stored[l] & (entry[l][1:0] == 2'(b)));
+        if (taken[l] && entry[l][1:0] == 2'(b)) begin
+          bank_word[b] = bank_word[b] | buffer_word[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      write_enable <= '0;
+      ev_lost_moves <= '0;
+      ev_rob_drops <= '0;
+    end else begin
+      write_enable <= bank_enable;
+      ev_lost_moves <= lost_count;
+      ev_rob_drops <= dropped_count;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    write_address <= bank_address;
+    write_word <= bank_word;
+    write_region <= serve_region;
+    write_count <= stored_count;
+  end
+
+  // MEMORIES
+  logic [3:0]        read_enable;
+  logic [3:0][5:0]   read_address;
+  logic [3:0][63:0]  read_word;
+
+  for (genvar b = 0; b < 4; b++) begin : g_memory
+    mta_sram_64x64 u_memory (
+      .clk        (gclk),
+      .wen        (write_enable[b]),
+      .waddr      (write_address[b]),
+      .wdata      (write_word[b]),
+      .ren        (read_enable[b]),
+      .raddr      (read_address[b]),
+      .rdata      (read_word[b]),
+      .bist_mode  (bist_mode),
+      .bist_read  (bist_read),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data),
+      .bist_fail  (bist_fail[b])
+    );
+  end
+
+  // RELEASE
+  logic [5:0]  read_pointer;
+  logic [2:0]  following;
+  logic [5:0]  pending;
+  logic [5:0]  written;
+  logic [5:0]  available;
+  logic [1:0]  read_count;
+  logic        waiting;
+  logic        closed;
+  logic        finish;
+
+  assign following = release_tag + 3'd1;
+  assign pending = (|write_enable && write_region == release_tag) ? {3'b0, write_count} : 6'd0;
+  assign written = count[release_tag] - pending;
+  assign available = written - read_pointer;
+
+  always_comb begin
+    if (!open[release_tag]) begin
+      read_count = 2'd0;
+    end else if (available >= 6'd2) begin
+      read_count = 2'd2;
+    end else begin
+      read_count = available[1:0];
+    end
+  end
+
+  // Region closes when the next crossing is complete, or after a stop when its own is.
+  assign waiting = (|release_match) | (|write_enable && write_region == release_tag);
+
+  assign closed = open[release_tag] & ~waiting
+                & ((open[following] & (&finished[following]))
+                 | (~run & ~frame_active & ~open[following] & (&finished[release_tag])));
+  assign finish = closed & (available <= 6'd2);
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_enable[b] = ((read_count != 2'd0) && read_pointer[1:0] == 2'(b))
+                     | ((read_count == 2'd2) && read_pointer[1:0] + 2'd1 == 2'(b));
+      read_address[b] = {release_tag, read_pointer[4:2] + 3'(b == 0 && read_pointer[1:0] == 2'd3)};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      release_tag <= '0;
+      read_pointer <= '0;
+    end else if (finish) begin
+      release_tag <= following;
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + {4'b0, read_count};
+    end
+  end
+
+  // Region updates
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      open <= '0;
+      count <= '0;
+      finished <= '0;
+    end else begin
+      if (finish) begin
+        open[release_tag] <= 1'b0;
+      end
+      if (open[serve_region]) begin
+        count[serve_region] <= region_count[serve_region];
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (done_pulse[l]) begin
+          finished[done_tag[l]][l] <= 1'b1;
+        end
+      end
+      if (frame_open_pulse) begin
+        open[frame_open_tag] <= 1'b1;
+        count[frame_open_tag] <= '0;
+        finished[frame_open_tag] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (frame_open_pulse) begin
+      region_bx[frame_open_tag] <= frame_open_bx;
+    end
+  end
+
+  // OUTPUT STAGE
+  // SRAM data arrive the cycle after the read; the stage carries what goes with them.
+  logic [1:0]  stage_valid;
+  logic        stage_last;
+  logic [11:0] stage_bx;
+  logic [1:0]  stage_bank;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_last <= 1'b0;
+    end else begin
+      stage_valid <= {read_count == 2'd2, read_count != 2'd0};
+      stage_last <= finish;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    stage_bank <= read_pointer[1:0];
+    if (finish) begin
+      stage_bx <= region_bx[release_tag];
+    end
+  end
+
+  assign out_valid = stage_valid;
+  assign out_last = stage_last;
+  assign out_bx = stage_bx;
+  assign out_data = {read_word[stage_bank + 2'd1], read_word[stage_bank]};
+  assign ev_results = {1'b0, stage_valid[0]} + {1'b0, stage_valid[1]};
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      ev_slow <= '0;
+    end else begin
+      ev_slow <= {1'b0, stage_valid[0] & out_data[63]} + {1'b0, stage_valid[1] & out_data[127]};
+    end
+  end
+
+  // STATUS
+  assign region_free = ~open;
+  assign idle = ~(|open) & ~(|buffer_valid) & ~(|write_enable) & ~(|stage_valid) & ~stage_last;
+  assign busy = ~idle | (|ev_slow) | (|ev_lost_moves) | (|ev_rob_drops);
+
+endmodule
