@@ -1,0 +1,1139 @@
+// Test sequences of the arbiter bench, included in mta_tb.
+
+  // SHARED STEPS
+  function automatic bit [39:0] line_stub(int stream, int index, int station, int chamber, int quality,
+                                          int t0, int inv_beta = 256, int noise = 0);
+    int path = cal.path_of(stream, chamber);
+    int raw = t0 + (inv_beta * path) / 256 + noise - cal.offset_of(stream, chamber);
+    if (raw > 32767) raw = 32767;
+    if (raw < -32768) raw = -32768;
+    return stub_word(index, station, chamber, quality, raw);
+  endfunction
+
+  // Chamber number of entry i of a subsystem's loaded list.
+  function automatic int chamber(int stream, int i);
+    return cal.at(stream, i);
+  endfunction
+
+  // Stubs of one muon on chosen streams, all at one cycle or spread from a start cycle.
+  function automatic void put_muon_stubs(ref cycle_t f[$], input int index, input int stubs, input int t0,
+                                         input int inv_beta, input int cycle, input int per_cycle = 6,
+                                         input int first_station = 0);
+    int c = cycle;
+    int in_cycle = 0;
+    for (int j = 0; j < stubs; j++) begin
+      int stream = j % 3;
+      int station = (first_station + j) % 16;
+      if (!put_stub(f, stream, c, line_stub(stream, index, station, chamber(stream, j), 3 + j % 5, t0, inv_beta)))
+        begin
+          c++;
+          in_cycle = 0;
+          void'(put_stub(f, stream, c, line_stub(stream, index, station, chamber(stream, j), 3 + j % 5, t0,
+                                                 inv_beta)));
+        end
+      in_cycle++;
+      if (in_cycle == per_cycle) begin
+        in_cycle = 0;
+        c++;
+      end
+    end
+  endfunction
+
+  // Stubs of several muons packed six a cycle, two a stream, from a start cycle.
+  function automatic void burst_stubs(ref cycle_t f[$], input int indices[$], input int stubs, input int start);
+    int position = 0;
+    foreach (indices[i])
+      for (int j = 0; j < stubs; j++) begin
+        int stream = (position % 6) / 2;
+        void'(put_stub(f, stream, start + position / 6,
+                       line_stub(stream, indices[i], j, chamber(stream, j), 3 + j % 5, 10 * i - 20)));
+        position++;
+      end
+  endfunction
+
+  // Fills a stream's cycles in index order with gaps, within the frame.
+  function automatic void pack_stream_random(ref cycle_t f[$], input int stream, input bit [39:0] words[$]);
+    int i = 0;
+    for (int c = 0; c < FRAME && i < words.size(); c++) begin
+      int left = words.size() - i;
+      int room = 2 * (FRAME - c);
+      int n = (left >= room - 1) ? 2 : rng.range(0, 2);
+      if (rng.chance(50)) n = 2;
+      for (int k = 0; k < n && i < words.size(); k++) begin
+        void'(put_stub(f, stream, c, words[i]));
+        i++;
+      end
+    end
+    if (i < words.size()) fail("bench: stream does not fit its frame");
+  endfunction
+
+  // A random crossing without contention: at most 32 stubs a lane, streams in index order.
+  function automatic void random_crossing(ref cycle_t f[$], input int wild_percent = 0);
+    stub_t all[$];
+    int lane_stubs[LANES];
+    int indices[$];
+    new_frame(f, FRAME, rng.chance(8), 0);
+    crossing_id++;
+    for (int l = 0; l < LANES; l++) lane_stubs[l] = 0;
+    for (int k = 0; k < INDEX_LIMIT; k++) if (rng.chance(70)) indices.push_back(k);
+    indices.shuffle();
+    foreach (indices[i]) begin
+      int c;
+      int tries = 0;
+      do begin
+        c = rng.range(0, FRAME - 1);
+        tries++;
+      end while (f[c].cand_valid == 2'b11 && tries < 100);
+      void'(put_candidate(f, c, candidate_word(indices[i], track_of(crossing_id, indices[i], rng.next()),
+                                               rng.next())));
+    end
+    indices.sort();
+    foreach (indices[i]) begin
+      stub_t list[$];
+      int k = indices[i];
+      int n = rng.range(0, 9);
+      int t0, inv_beta, noise;
+      int kind = rng.range(0, 99);
+      if (n > 32 - lane_stubs[k % LANES]) n = 32 - lane_stubs[k % LANES];
+      if (rng.chance(5)) n = (32 - lane_stubs[k % LANES] < 16) ? 32 - lane_stubs[k % LANES] : 16;
+      lane_stubs[k % LANES] += n;
+      if (kind < wild_percent) begin
+        t0 = rng.range(-40000, 40000);
+        inv_beta = rng.range(-3000, 9000);
+        noise = rng.range(0, 3000);
+      end else if (kind < 45) begin
+        t0 = rng.range(-190, 190);
+        inv_beta = rng.range(200, 1000);
+        noise = rng.range(0, 20);
+      end else if (kind < 80) begin
+        t0 = rng.chance(50) ? rng.range(205, 590) : -rng.range(205, 590);
+        inv_beta = rng.range(200, 1000);
+        noise = rng.range(0, 10);
+      end else begin
+        t0 = rng.range(-900, 900);
+        inv_beta = rng.range(0, 1500);
+        noise = rng.range(0, 60);
+      end
+      make_muon(cal, rng, k, n, t0, inv_beta, noise, rng.range(0, 2), list, 0, 7);
+      all = {all, list};
+    end
+    for (int s = 0; s < 3; s++) begin
+      bit [39:0] words[$];
+      stream_words(all, s, words);
+      pack_stream_random(f, s, words);
+    end
+  endfunction
+
+  // Chambers with offsets and paths over their whole ranges.
+  task automatic wide_tables(int per_subsystem);
+    cal = new();
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < per_subsystem; i++) begin
+        int offset = rng.chance(20) ? (rng.chance(50) ? 32767 - rng.range(0, 99) : -32768 + rng.range(0, 99))
+                                    : rng.range(-6000, 6000);
+        int path = rng.chance(15) ? rng.range(2040, 65535) : rng.range(0, 2047);
+        cal.add(s, 7 * i + 3 * s + 2, offset, path);
+      end
+  endtask
+
+  task automatic random_weights();
+    for (int s = 0; s < 3; s++) begin
+      bit [31:0] w = rng.next();
+      w[3:0] = 0;
+      write_register(ADDR_WEIGHT0 + 4 * s, w);
+    end
+  endtask
+
+  // SUSTAINED AND VIRUS
+  task automatic virus_tables();
+    cal = new();
+    for (int s = 0; s < 3; s++) begin
+      cal.add(s, 'h55, -21163, 'h02AA);
+      cal.add(s, 'hAA, 23211, 'h0555);
+    end
+  endtask
+
+  // Values that toggle most input bits from one cycle to the next.
+  function automatic void virus_crossing(ref cycle_t f[$], input int n);
+    int stations[8] = '{5, 10, 3, 12, 6, 9, 0, 15};
+    int position[3] = '{0, 0, 0};
+    new_frame(f, FRAME, n % 4 == 3, 1);
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      int c = k / 2;
+      bit pattern = (c + k) % 2;
+      bit [32:0] track = pattern ? 33'h0_AAAA_AAAA : 33'h1_5555_5555;
+      bit [9:0] reserved = pattern ? 10'h2AA : 10'h155;
+      void'(put_candidate(f, c, candidate_word(k, track ^ k, reserved)));
+    end
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      int t0 = (k % 2) ? 40 : -40;
+      for (int j = 0; j < 8; j++) begin
+        int s = (k + j) % 3;
+        int i = position[s];
+        bit pattern = (i / 2 + i % 2) % 2;
+        int chamber_number = pattern ? 'hAA : 'h55;
+        int path = cal.path_of(s, chamber_number);
+        int raw = t0 + path + (pattern ? 1 : -1) - cal.offset_of(s, chamber_number);
+        bit [39:0] word = stub_word(k, stations[j], chamber_number, pattern ? 2 : 5, raw, pattern ? 4'hA : 4'h5);
+        void'(put_stub(f, s, 1 + i / 2, word));
+        position[s]++;
+      end
+    end
+  endfunction
+
+  task automatic test_sustained(bit virus);
+    cycle_t frames[$];
+    cycle_t f[$];
+    wait_bridge();
+    if (virus) virus_tables();
+    else make_tables(16);
+    load_tables();
+    model.latency_limit = virus ? 0 : 128;
+    for (int n = 0; n < 12; n++) begin
+      if (virus) virus_crossing(f, n);
+      else full_crossing(f, 1 + rng.range(0, 2), 1);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run(virus ? "virus" : "sustained");
+    if (model.released_crossings != 13) fail($sformatf("%0d crossings released", model.released_crossings));
+    $display("FIGURE fits_per_crossing %0d", model.min_fits);
+    if (!virus) $display("FIGURE latency_cycles %0d", model.max_latency);
+  endtask
+
+  // SPARSE THEN FULL
+  task automatic test_sparse_full();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int sparse_index[4][2] = '{'{23, 17}, '{18, 12}, '{21, 9}, '{22, 4}};
+    wait_bridge();
+    make_tables(16);
+    load_tables();
+    model.latency_limit = 128;
+    for (int r = 0; r < 4; r++) begin
+      new_frame(f, FRAME, 0, 1);
+      crossing_id++;
+      for (int w = 0; w < 2; w++) begin
+        int k = sparse_index[r][w];
+        void'(put_candidate(f, 0, candidate_word(k, track_of(crossing_id, k))));
+        for (int s = 0; s < 3; s++)
+          void'(put_stub(f, s, 0, line_stub(s, k, 4 * s + w, chamber(s, 3 * w + s), 4, rng.range(-50, 50))));
+      end
+      frames = {frames, f};
+      full_crossing(f, 3, 1);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run("sparse_full");
+    if (model.over_limit > 0)
+      $display("BENCH note: %0d crossings above the latency budget of 128 cycles", model.over_limit);
+    $display("FIGURE latency_cycles %0d", model.max_latency);
+  endtask
+
+  // RANDOM TRAFFIC
+  // Candidate pairs of one lane in one cycle, every ordered slot pair in every lane.
+  function automatic void slot_pair_crossing(ref cycle_t f[$], input int c);
+    int pairs[6][4] = '{'{0, 1, 2, 3}, '{1, 0, 3, 2}, '{0, 2, 1, 3}, '{2, 0, 3, 1}, '{0, 3, 1, 2}, '{3, 0, 2, 1}};
+    muon_t muons[$];
+    int starts[3] = '{4, 4, 4};
+    for (int l = 0; l < LANES; l++) begin
+      int g = (c + l) % 6;
+      for (int p = 0; p < 4; p++) begin
+        muon_t m = muon(l + LANES * pairs[g][p], 4, rng.range(-500, 500), rng.range(200, 900), 4);
+        m.cycle = 2 * l + p / 2;
+        muons.push_back(m);
+      end
+    end
+    build_crossing(f, muons, -1, starts);
+  endfunction
+
+  task automatic test_random();
+    cycle_t frames[$];
+    cycle_t f[$];
+    wait_bridge();
+    wide_tables(12);
+    load_tables();
+    model.latency_limit = 128;
+
+    // slot pairs, default registers
+    for (int c = 0; c < 6; c++) begin
+      slot_pair_crossing(f, c);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run("random slot pairs");
+
+    // mixed traffic, moves both ways and bx_bc0
+    random_weights();
+    frames.delete();
+    for (int c = 0; c < 24; c++) begin
+      random_crossing(f);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run("random traffic");
+
+    // wide values with open windows, so the arithmetic shows in the words
+    set_thresholds(rng.range(0, 300), 2047, 0, 4095, rng.range(0, 4095));
+    frames.delete();
+    for (int c = 0; c < 12; c++) begin
+      random_crossing(f, 60);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run("random wide");
+  endtask
+
+  // LIMITS AND ERRORS
+  task automatic limits_words();
+    cycle_t frames[$];
+    cycle_t f[$];
+    new_frame(f);
+    crossing_id++;
+
+    // index drops
+    void'(put_candidate(f, 0, candidate_word(24, track_of(crossing_id, 24))));
+    void'(put_candidate(f, 1, candidate_word(31, track_of(crossing_id, 31))));
+    void'(put_stub(f, 0, 1, line_stub(0, 25, 1, chamber(0, 0), 4, 0)));
+    void'(put_stub(f, 2, 2, line_stub(2, 30, 2, chamber(2, 0), 4, 0)));
+
+    // duplicate stub in another cycle of the frame
+    void'(put_candidate(f, 2, candidate_word(0, track_of(crossing_id, 0))));
+    put_muon_stubs(f, 0, 4, 30, 256, 3, 2);
+    void'(put_stub(f, 1, 20, line_stub(1, 0, 1, chamber(1, 3), 6, 80)));
+
+    // duplicate stubs in one cycle: stream 0 word 0 and 1, stream 2 word 0
+    void'(put_candidate(f, 2, candidate_word(1, track_of(crossing_id, 1))));
+    put_muon_stubs(f, 1, 3, -20, 256, 8, 3, 9);
+    void'(put_stub(f, 0, 12, line_stub(0, 1, 7, chamber(0, 1), 5, -20)));
+    void'(put_stub(f, 0, 12, line_stub(0, 1, 7, chamber(0, 2), 5, 60)));
+    void'(put_stub(f, 2, 12, line_stub(2, 1, 7, chamber(2, 3), 7, -100)));
+
+    // duplicate candidates in two cycles and in one cycle
+    void'(put_candidate(f, 3, candidate_word(2, track_of(crossing_id, 2, 1))));
+    void'(put_candidate(f, 6, candidate_word(2, track_of(crossing_id, 2, 2))));
+    put_muon_stubs(f, 2, 5, 10, 256, 14);
+    void'(put_candidate(f, 7, candidate_word(3, track_of(crossing_id, 3, 1))));
+    void'(put_candidate(f, 7, candidate_word(3, track_of(crossing_id, 3, 2))));
+    put_muon_stubs(f, 3, 5, -10, 300, 16);
+
+    // stubs without candidate, candidate without stubs
+    put_muon_stubs(f, 4, 4, 0, 256, 18);
+    void'(put_candidate(f, 8, candidate_word(5, track_of(crossing_id, 5))));
+
+    // one weighted stub among stubs of weight 0; equal path lengths
+    void'(put_candidate(f, 9, candidate_word(6, track_of(crossing_id, 6))));
+    void'(put_stub(f, 0, 20, line_stub(0, 6, 0, chamber(0, 0), 4, 0)));
+    void'(put_stub(f, 1, 21, line_stub(1, 6, 1, chamber(1, 0), 0, 0)));
+    void'(put_stub(f, 2, 21, line_stub(2, 6, 2, chamber(2, 1), 0, 50)));
+    void'(put_candidate(f, 9, candidate_word(7, track_of(crossing_id, 7))));
+    for (int j = 0; j < 3; j++) void'(put_stub(f, 0, 22 + j, line_stub(0, 7, j, chamber(0, 2), 5, 10 * j)));
+
+    // all sixteen stations
+    void'(put_candidate(f, 10, candidate_word(8, track_of(crossing_id, 8))));
+    put_muon_stubs(f, 8, 16, 25, 270, 26);
+    frames = {frames, f};
+
+    // the same tag eight frames on: the orphan stubs' hit bits are gone
+    for (int i = 0; i < 7; i++) begin
+      new_frame(f);
+      frames = {frames, f};
+    end
+    new_frame(f);
+    crossing_id++;
+    void'(put_candidate(f, 3, candidate_word(4, track_of(crossing_id, 4))));
+    void'(put_candidate(f, 4, candidate_word(10, track_of(crossing_id, 10))));
+    put_muon_stubs(f, 10, 6, 5, 256, 5);
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run("limits words");
+    clear_counters();
+  endtask
+
+  task automatic limits_frames();
+    cycle_t frames[$];
+    cycle_t f[$];
+
+    // words and a bx_start before RUN
+    for (int i = 0; i < 6; i++) schedule.push_back(idle_cycle());
+    new_frame(f, 10);
+    void'(put_candidate(f, 2, candidate_word(0, track_of(crossing_id, 0))));
+    void'(put_stub(f, 1, 3, line_stub(1, 0, 1, chamber(1, 0), 4, 0)));
+    void'(put_stub(f, 2, 4, line_stub(2, 0, 2, chamber(2, 0), 4, 0)));
+    foreach (f[i]) schedule.push_back(f[i]);
+    while (schedule.size() > 0) @(negedge clk);
+
+    // normal, early, missing and late bx_start, words in the gap
+    new_frame(f);
+    crossing_id++;
+    void'(put_candidate(f, 1, candidate_word(0, track_of(crossing_id, 0))));
+    put_muon_stubs(f, 0, 4, 20, 256, 2, 2);
+    frames = {frames, f};
+    new_frame(f, 20);
+    crossing_id++;
+    void'(put_candidate(f, 1, candidate_word(1, track_of(crossing_id, 1))));
+    put_muon_stubs(f, 1, 4, -30, 256, 2, 2);
+    frames = {frames, f};
+    new_frame(f);
+    crossing_id++;
+    void'(put_candidate(f, 1, candidate_word(2, track_of(crossing_id, 2))));
+    put_muon_stubs(f, 2, 4, 50, 256, 20, 2);
+    for (int i = 0; i < 10; i++) f.push_back(idle_cycle());
+    void'(put_candidate(f, 37, candidate_word(3, track_of(crossing_id, 3))));
+    void'(put_stub(f, 0, 38, line_stub(0, 3, 1, chamber(0, 0), 4, 0)));
+    void'(put_stub(f, 0, 38, line_stub(0, 3, 2, chamber(0, 1), 4, 0)));
+    frames = {frames, f};
+    new_frame(f);
+    crossing_id++;
+    void'(put_candidate(f, 1, candidate_word(3, track_of(crossing_id, 3))));
+    put_muon_stubs(f, 3, 4, 0, 256, 2, 2);
+    frames = {frames, f};
+    run_frames(frames);
+
+    // words after the run
+    new_frame(f, 8);
+    void'(put_candidate(f, 3, candidate_word(5, track_of(crossing_id, 5))));
+    foreach (f[i]) schedule.push_back(f[i]);
+    while (schedule.size() > 0) @(negedge clk);
+    finish_run("limits frames");
+    if (model.count_min[CNT_FRAME_ERRORS] != 2) fail("bench: frame error cases not reached");
+    clear_counters();
+  endtask
+
+  task automatic limits_overrun();
+    cycle_t frames[$];
+    cycle_t f[$];
+    for (int i = 0; i < 9; i++) begin
+      new_frame(f, 1);
+      frames = {frames, f};
+    end
+    for (int i = 0; i < FRAME - 2; i++) frames.push_back(idle_cycle());
+    new_frame(f);
+    crossing_id++;
+    void'(put_candidate(f, 1, candidate_word(3, track_of(crossing_id, 3))));
+    put_muon_stubs(f, 3, 4, 0, 256, 2, 2);
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run("limits overrun");
+    if (model.count_min[CNT_OVERRUNS] == 0) fail("bench: overrun case not reached");
+    clear_counters();
+  endtask
+
+  task automatic limits_headers();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int value[COUNTERS];
+    new_frame(f);
+    crossing_id++;
+    for (int c = 0; c < 10; c++)
+      for (int w = 0; w < 2; w++)
+        void'(put_candidate(f, c, candidate_word(0, track_of(crossing_id, 0, 2 * c + w))));
+    void'(put_candidate(f, 25, candidate_word(0, track_of(crossing_id, 0, 99))));
+    put_muon_stubs(f, 0, 4, 15, 256, 2, 2);
+    void'(put_candidate(f, 26, candidate_word(1, track_of(crossing_id, 1))));
+    put_muon_stubs(f, 1, 4, -15, 256, 5, 2);
+    frames = {frames, f};
+    run_frames(frames);
+    model.count_min[CNT_CANDIDATES] -= 20;
+    model.count_min[CNT_DUP_CANDS] -= 20;
+    model.count_max[CNT_HEADER_DROPS] += 20;
+    model.count_min[CNT_HEADER_DROPS] += 1;
+    finish_run("limits header queue");
+    read_counters(value);
+    if (value[CNT_CANDIDATES] + value[CNT_HEADER_DROPS] != 22 &&
+        value[CNT_CANDIDATES] != 22)
+      fail($sformatf("header queue: %0d candidates and %0d drops of 22", value[CNT_CANDIDATES],
+                     value[CNT_HEADER_DROPS]));
+    clear_counters();
+  endtask
+
+  task automatic limits_arithmetic();
+    cycle_t frames[$];
+    cycle_t f[$];
+    cal.add(0, 200, 32767, 'hFFFF);
+    cal.add(1, 201, -32768, 2048);
+    cal.add(2, 202, 0, 2047);
+    cal.add(0, 203, 100, 0);
+    cal.add(1, 204, 5, 1);
+    cal.add(2, 205, -7, 'h8000);
+    for (int s = 0; s < 3; s++)
+      for (int i = cal.count(s) - 2; i < cal.count(s); i++)
+        write_register(table_address(s, cal.at(s, i)), cal.word[s][cal.at(s, i)]);
+    set_thresholds(100, 2047, 0, 4095, 3000);
+    new_frame(f);
+    frames = {frames, f};
+    new_frame(f);
+    crossing_id++;
+    for (int k = 0; k < 12; k++) begin
+      void'(put_candidate(f, k / 2, candidate_word(k, track_of(crossing_id, k))));
+      for (int j = 0; j < 3 + k % 5; j++) begin
+        int s = (k + j) % 3;
+        int c = cal.at(s, cal.count(s) - 1 - (j % 2));
+        int times[6] = '{32767, -32768, 32000, -32000, 5000 * (k - 6), 17 * j * k};
+        void'(put_stub(f, s, 1 + k * 2 + j / 2, stub_word(k, j, c, 1 + (j + k) % 7, times[(j + k) % 6])));
+      end
+    end
+    // t0 saturated to 2047 and moved; to -2048 and vetoed
+    void'(put_candidate(f, 30, candidate_word(12, track_of(crossing_id, 12))));
+    void'(put_stub(f, 0, 30, stub_word(12, 0, 203, 4, 5000 - 100)));
+    void'(put_stub(f, 1, 30, stub_word(12, 1, 204, 4, 5000 - 5)));
+    void'(put_candidate(f, 30, candidate_word(13, track_of(crossing_id, 13))));
+    void'(put_stub(f, 0, 31, stub_word(13, 0, 203, 4, -5000 - 100)));
+    void'(put_stub(f, 1, 31, stub_word(13, 1, 204, 4, -5000 - 5)));
+    frames = {frames, f};
+    new_frame(f);
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run("limits arithmetic");
+    for (int s = 0; s < 3; s++) cal.chamber_count[s] -= 2;
+    default_thresholds();
+    clear_counters();
+  endtask
+
+  task automatic limits_lost_moves();
+    cycle_t frames[$];
+    cycle_t f[$];
+    muon_t muons[$];
+    muons = '{muon(0, 6, -400), muon(1, 6, 30)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    muons = '{muon(2, 6, 400), muon(3, 6, -30)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    run_frames(frames, 0);
+    finish_run("limits lost moves");
+    if (model.count_min[CNT_LOST_MOVES] != 2)
+      fail($sformatf("bench: %0d lost moves, expected 2", model.count_min[CNT_LOST_MOVES]));
+    clear_counters();
+  endtask
+
+  task automatic limits_access();
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [31:0] address = table_address(1, chamber(1, 0));
+    write_register(ADDR_CTRL, CTRL_RUN);
+    expect_error_write(address, 32'h1234_5678, "table while running");
+    expect_error_read(address, "table while running");
+    expect_error_write(ADDR_CTRL, CTRL_RUN | CTRL_MBIST, "MBIST start while running");
+    read_register(ADDR_STATUS, status);
+    if (status[0] !== 1'b1 || status[2] !== 1'b0)
+      fail($sformatf("STATUS %h after refused MBIST start", status));
+    write_register(ADDR_CTRL, 0);
+    wait_idle();
+    read_register(address, value);
+    if (value !== cal.word[1][chamber(1, 0)]) fail($sformatf("table word %h after refused write", value));
+    check_counters("limits access");
+  endtask
+
+  task automatic test_limits();
+    setup(8);
+    limits_words();
+    limits_frames();
+    limits_overrun();
+    limits_headers();
+    limits_arithmetic();
+    limits_lost_moves();
+    limits_access();
+  endtask
+
+  // STREAMS
+  task automatic test_streams();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int value[COUNTERS];
+    longint stubs_expected;
+    wait_bridge();
+    make_tables(12);
+    load_tables();
+
+    // every relative offset of the three streams
+    model.latency_limit = 128;
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++)
+        for (int c = 0; c < 4; c++) begin
+          muon_t muons[$];
+          int starts[3] = '{a, b, c};
+          for (int k = 0; k < INDEX_LIMIT; k++) muons.push_back(muon(k, 8, rng.range(-150, 150), 256, 4));
+          build_crossing(f, muons, 0, starts, 1);
+          frames = {frames, f};
+        end
+    run_frames(frames);
+    finish_run("streams offsets");
+
+    // a frame ending with six stubs for one lane
+    frames.delete();
+    for (int l = 0; l < LANES; l++) begin
+      new_frame(f, FRAME, 0, 1);
+      crossing_id++;
+      for (int k = 0; k < INDEX_LIMIT; k++) begin
+        void'(put_candidate(f, k / 2, candidate_word(k, track_of(crossing_id, k))));
+        if (k != 18 + l) put_muon_stubs(f, k, 4, rng.range(-100, 100), 256, 2 + k, 2);
+      end
+      put_muon_stubs(f, 18 + l, 2, 40, 256, 30, 2, 10);
+      put_muon_stubs(f, 18 + l, 6, 40, 256, 34, 6, 0);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run("streams six at the end");
+
+    // one lane's 32 stubs in six cycles of one frame, and header bursts across a frame boundary
+    frames.delete();
+    for (int r = 0; r < 3; r++) begin
+      int lane = (r == 0) ? 0 : 2;
+      int indices[$];
+      new_frame(f);
+      crossing_id++;
+      for (int slot = 0; slot < SLOTS; slot++) indices.push_back(lane + LANES * slot);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int k = lane + LANES * slot;
+        void'(put_candidate(f, (r == 1) ? 33 + slot / 2 : slot, candidate_word(k, track_of(crossing_id, k))));
+      end
+      burst_stubs(f, indices, 8, 4 + 10 * r);
+      frames = {frames, f};
+    end
+    new_frame(f);
+    crossing_id++;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int k = 2 + LANES * slot;
+      void'(put_candidate(f, slot / 2, candidate_word(k, track_of(crossing_id, k))));
+      put_muon_stubs(f, k, 4, rng.range(-100, 100), 256, 4 + 3 * slot, 2);
+    end
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run("streams single bursts");
+
+    // out of order: one lane's bursts at the end of a frame and the start of the next
+    model.latency_limit = 0;
+    clear_counters();
+    frames.delete();
+    new_frame(f);
+    frames = {frames, f};
+    new_frame(f);
+    crossing_id++;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int k = LANES * slot;
+      void'(put_candidate(f, slot, candidate_word(k, track_of(crossing_id, k))));
+    end
+    burst_stubs(f, '{0, 6, 12, 18}, 8, 29);
+    frames = {frames, f};
+    new_frame(f);
+    crossing_id++;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int k = LANES * slot;
+      void'(put_candidate(f, 20 + slot, candidate_word(k, track_of(crossing_id, k))));
+      f[20 + slot].uncertain = 1;
+    end
+    burst_stubs(f, '{0, 6, 12, 18}, 8, 0);
+    for (int k = 1; k < INDEX_LIMIT; k++)
+      if (k % LANES != 0) begin
+        void'(put_candidate(f, 24 + k / 4, candidate_word(k, track_of(crossing_id, k))));
+        put_muon_stubs(f, k, 4, rng.range(-100, 100), 256, 6 + k, 2);
+      end
+    frames = {frames, f};
+    for (int i = 0; i < 2; i++) begin
+      full_crossing(f, 2);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    stubs_expected = model.count_min[CNT_STUBS];
+    model.count_min[CNT_STUBS] -= 32;
+    model.count_max[CNT_QUEUE_DROPS] += 32;
+    model.count_min[CNT_QUEUE_DROPS] += 1;
+    finish_run("streams out of order");
+    read_counters(value);
+    if (value[CNT_STUBS] + value[CNT_QUEUE_DROPS] != stubs_expected)
+      fail($sformatf("out of order: %0d stubs and %0d queue drops of %0d", value[CNT_STUBS],
+                     value[CNT_QUEUE_DROPS], stubs_expected));
+    $display("BENCH note: out of order run, QUEUE_DROPS %0d", value[CNT_QUEUE_DROPS]);
+  endtask
+
+  // MOVES
+  task automatic test_moves();
+    cycle_t frames[$];
+    cycle_t f[$];
+    muon_t muons[$];
+    int outcomes[6] = '{0, 300, -300, 0, 300, -300};
+    wait_bridge();
+    make_tables(8);
+    load_tables();
+
+    // kept and moved results of one cycle on the same ROB entry numbers
+    muons.delete();
+    for (int k = 0; k < 4; k++) muons.push_back(muon(k, 6, 10 * k));
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    for (int r = 0; r < 3; r++) begin
+      muons.delete();
+      for (int l = 0; l < LANES; l++) muons.push_back(muon(l + LANES * r, 8, outcomes[(l + r) % 6]));
+      simple_crossing(f, muons);
+      frames = {frames, f};
+    end
+    new_frame(f);
+    frames = {frames, f};
+
+    // a full region: one move in, 24 kept, eight moves in from the next crossing
+    muons = '{muon(5, 5, 350)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    muons.delete();
+    for (int k = 0; k < INDEX_LIMIT; k++) muons.push_back(muon(k, 4, rng.range(-150, 150)));
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    muons.delete();
+    for (int k = 0; k < 8; k++) muons.push_back(muon(k, 4, -rng.range(250, 500)));
+    simple_crossing(f, muons);
+    frames = {frames, f};
+
+    // the edges of the keep and move windows on both sides
+    muons = '{muon(0, 5, 199), muon(1, 5, 200), muon(2, 5, -199), muon(3, 5, -200), muon(4, 5, 598),
+              muon(5, 5, 599), muon(6, 5, -598), muon(7, 5, -599)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+
+    // moves both ways across bx_bc0
+    muons = '{muon(0, 5, 400), muon(7, 5, -20)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    muons = '{muon(1, 5, -400), muon(8, 5, 20), muon(14, 5, 330)};
+    simple_crossing(f, muons, 1);
+    frames = {frames, f};
+    muons = '{muon(2, 5, -260)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run("moves");
+    if (model.count_min[CNT_ROB_DROPS] != 1) fail("bench: full region not reached");
+    clear_counters();
+
+    // the orbit wrap from 3563 to 0, short frames up to it
+    frames.delete();
+    new_frame(f, FRAME, 1);
+    frames = {frames, f};
+    for (int n = 1; n < ORBIT_LAST - 1; n++) begin
+      new_frame(f, 10);
+      frames = {frames, f};
+    end
+    muons = '{muon(3, 5, 20)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    muons = '{muon(4, 5, 420), muon(5, 5, -10)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    muons = '{muon(6, 5, -420), muon(11, 5, 380)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    muons = '{muon(0, 5, -300)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run("moves orbit wrap");
+  endtask
+
+  // AHB
+  task automatic test_ahb();
+    bit [31:0] value;
+    bit error;
+    bit [31:0] rw_address[8] = '{ADDR_WEIGHT0, ADDR_WEIGHT0 + 4, ADDR_WEIGHT0 + 8, ADDR_T0_KEEP, ADDR_T0_MOVE,
+                                 ADDR_BETA_MIN, ADDR_BETA_MAX, ADDR_BETA_SLOW};
+    bit [31:0] rw_mask[8] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h7FF, 32'h7FF, 32'hFFF, 32'hFFF, 32'hFFF};
+    bit [31:0] rw_reset[8] = '{WEIGHT_RESET, WEIGHT_RESET, WEIGHT_RESET, T0_KEEP_RESET, T0_MOVE_RESET,
+                               BETA_MIN_RESET, BETA_MAX_RESET, BETA_SLOW_RESET};
+    bit [31:0] outside[8] = '{32'h034, 32'h038, 32'h03C, 32'h080, 32'h0FFC, 32'h1C00, 32'h8000, 32'hFFFC};
+    wait_bridge();
+
+    // reset values
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_CTRL, 0, "CTRL");
+    expect_register(ADDR_STATUS, 32'h2, "STATUS");
+    expect_register(ADDR_FAIL0, 0, "MBIST_FAIL0");
+    expect_register(ADDR_FAIL1, 0, "MBIST_FAIL1");
+    foreach (rw_address[i]) expect_register(rw_address[i], rw_reset[i], "reset value");
+    for (int i = 0; i < COUNTERS; i++) expect_register(ADDR_COUNTER + 4 * i, 0, counter_name(i));
+
+    // read-write registers, unused bits, the map repeating every 64 KiB
+    foreach (rw_address[i]) begin
+      bit [31:0] data = rng.next();
+      write_register(rw_address[i], data);
+      expect_register(rw_address[i], data & rw_mask[i], "written value");
+      write_register(rw_address[i] | 32'hA5A5_0000, ~data);
+      expect_register(rw_address[i] | 32'h0001_0000, ~data & rw_mask[i], "written through an alias");
+      write_register(rw_address[i], rw_reset[i]);
+    end
+    expect_register(ADDR_ID | 32'hFFFF_0000, ID_VALUE, "ID through an alias");
+
+    // CTRL bits that read 0
+    write_register(ADDR_CTRL, 32'hFFFF_FFF8);
+    expect_register(ADDR_CTRL, 0, "CTRL unused bits");
+
+    // counters and CLEAR
+    for (int i = 0; i < 5; i++) schedule.push_back(idle_cycle());
+    begin
+      cycle_t c = idle_cycle();
+      c.cand_valid = 2'b11;
+      c.stub_valid = 6'b110101;
+      schedule.push_back(c);
+      schedule.push_back(c);
+    end
+    while (schedule.size() > 0) @(negedge clk);
+    repeat (4) @(negedge clk);
+    check_counters("ahb outside words");
+    expect_error_write(ADDR_COUNTER + 4 * CNT_OUTSIDE, 0, "counter is read-only");
+    write_register(ADDR_CTRL, CTRL_CLEAR);
+    expect_register(ADDR_COUNTER + 4 * CNT_OUTSIDE, 0, "OUTSIDE after CLEAR");
+    expect_register(ADDR_CTRL, 0, "CTRL after CLEAR");
+
+    // read-only registers
+    expect_error_write(ADDR_ID, 0, "ID is read-only");
+    expect_error_write(ADDR_STATUS, 32'h1, "STATUS is read-only");
+    expect_error_write(ADDR_FAIL0, 0, "MBIST_FAIL0 is read-only");
+    expect_error_write(ADDR_FAIL1, 0, "MBIST_FAIL1 is read-only");
+    for (int i = 0; i < COUNTERS; i++) expect_error_write(ADDR_COUNTER + 4 * i, 0, "counter is read-only");
+    expect_register(ADDR_ID, ID_VALUE, "ID after write");
+    expect_register(ADDR_STATUS, 32'h2, "STATUS after write");
+
+    // outside the map, and sizes other than word
+    foreach (outside[i]) begin
+      expect_error_write(outside[i], 32'hFFFF_FFFF, "outside the map");
+      expect_error_read(outside[i], "outside the map");
+    end
+    for (int size = 0; size < 2; size++) begin
+      ahb_transfer(1, ADDR_WEIGHT0, 32'h0, value, error, size);
+      if (!error) fail($sformatf("write of size %0d ends OKAY", size));
+      ahb_transfer(0, ADDR_WEIGHT0, 32'h0, value, error, size);
+      if (!error) fail($sformatf("read of size %0d ends OKAY", size));
+      ahb_transfer(0, ADDR_ID, 32'h0, value, error, size + 3);
+      if (!error) fail($sformatf("read of size %0d ends OKAY", size + 3));
+    end
+    expect_register(ADDR_WEIGHT0, WEIGHT_RESET, "WEIGHT0 after refused writes");
+
+    // IDLE and BUSY get a zero-wait OKAY
+    for (int t = 0; t < 2; t++) begin
+      @(negedge hclk);
+      hsel = 1;
+      htrans = t;
+      haddr = ADDR_WEIGHT0;
+      hwrite = 1;
+      hsize = 2;
+      @(negedge hclk);
+      hsel = 0;
+      htrans = 0;
+      hwdata = 32'hDEAD_BEEF;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("htrans %0d: no zero-wait OKAY", t));
+    end
+    expect_register(ADDR_WEIGHT0, WEIGHT_RESET, "WEIGHT0 after IDLE and BUSY");
+
+    // calibration tables: load, read back copy 0, alias
+    make_tables(6);
+    load_tables();
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < cal.count(s); i++)
+        expect_register(table_address(s, cal.at(s, i)), cal.word[s][cal.at(s, i)], "table word");
+    for (int s = 0; s < 3; s++) begin
+      write_register(table_address(s, 255) | 32'h0003_0000, 32'hC0DE_0000 + s);
+      expect_register(table_address(s, 255), 32'hC0DE_0000 + s, "table word through an alias");
+      write_register(table_address(s, 0), ~(32'hC0DE_0000 + s));
+      expect_register(table_address(s, 0) | 32'h7000_0000, ~(32'hC0DE_0000 + s), "table word 0");
+    end
+
+    // table and MBIST while running
+    write_register(ADDR_CTRL, CTRL_RUN);
+    expect_register(ADDR_STATUS, 32'h1, "STATUS while running");
+    expect_error_write(table_address(2, 255), 0, "table while running");
+    expect_error_read(table_address(0, 0), "table while running");
+    expect_error_write(ADDR_CTRL, CTRL_MBIST, "MBIST start while running");
+    expect_register(ADDR_CTRL, CTRL_RUN, "CTRL after refused MBIST start");
+    write_register(ADDR_CTRL, 0);
+    wait_idle();
+    expect_register(table_address(2, 255), 32'hC0DE_0002, "table word after refused write");
+
+    // traffic through the loaded tables
+    begin
+      cycle_t frames[$];
+      cycle_t f[$];
+      muon_t muons[$];
+      muons = '{muon(0, 5, 20), muon(9, 6, -320), muon(17, 4, 300)};
+      new_frame(f);
+      frames = {frames, f};
+      simple_crossing(f, muons);
+      frames = {frames, f};
+      run_frames(frames);
+      finish_run("ahb traffic");
+    end
+  endtask
+
+  // CORE RESET
+  // One crossing pair after a reset, with bx_bc0 in frame k and moves across it.
+  task automatic orbit_after_reset(int k);
+    cycle_t frames[$];
+    cycle_t f[$];
+    muon_t muons[$];
+    for (int n = 0; n <= k + 1; n++) begin
+      muons.delete();
+      muons.push_back(muon(n, 5, 10 * n));
+      if (n == k - 1) muons.push_back(muon(12, 5, 380));
+      if (n == k) muons.push_back(muon(13, 5, -380));
+      if (n == k) muons.push_back(muon(20, 5, 410));
+      simple_crossing(f, muons, n == k);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run($sformatf("bx_bc0 in frame %0d after reset", k));
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit error;
+    cycle_t frames[$];
+    cycle_t f[$];
+    muon_t muons[$];
+    setup(8);
+
+    // reset alone: registers back to reset values, tables kept
+    write_register(ADDR_WEIGHT0 + 8, 32'h1234_5678);
+    write_register(ADDR_T0_KEEP, 55);
+    write_register(ADDR_BETA_SLOW, 999);
+    begin
+      cycle_t c = idle_cycle();
+      c.stub_valid = 6'b000001;
+      schedule.push_back(c);
+      while (schedule.size() > 0) @(negedge clk);
+      repeat (3) @(negedge clk);
+    end
+    core_reset();
+    wait_bridge();
+    expect_register(ADDR_WEIGHT0 + 8, WEIGHT_RESET, "WEIGHT2 after core reset");
+    expect_register(ADDR_T0_KEEP, T0_KEEP_RESET, "T0_KEEP after core reset");
+    expect_register(ADDR_BETA_SLOW, BETA_SLOW_RESET, "BETA_SLOW after core reset");
+    expect_register(ADDR_STATUS, 32'h2, "STATUS after core reset");
+    expect_register(ADDR_COUNTER + 4 * CNT_OUTSIDE, 0, "OUTSIDE after core reset");
+    for (int s = 0; s < 3; s++)
+      expect_register(table_address(s, chamber(s, 1)), cal.word[s][chamber(s, 1)], "table kept over core reset");
+
+    // a write, then a read, in the first hclk cycle after the core reset ends
+    for (int r = 0; r < 2; r++) begin
+      @(negedge clk);
+      rst_n = 0;
+      in_core_reset = 1;
+      reset_edge_seen = 0;
+      model.in_reset = 1;
+      model.reset_core();
+      repeat (6) @(negedge clk);
+      @(negedge hclk);
+      rst_n = 1;
+      fork
+        begin
+          repeat (3) @(negedge clk);
+          model.in_reset = 0;
+          in_core_reset = 0;
+        end
+      join_none
+      if (r == 0) begin
+        ahb_transfer(1, ADDR_T0_MOVE, 77, value, error, 2, 0);
+        if (!error) fail("write in the first cycle after a core reset ends OKAY");
+      end else begin
+        ahb_transfer(0, ADDR_ID, 0, value, error, 2, 0);
+        if (!error) fail("read in the first cycle after a core reset ends OKAY");
+      end
+      wait_bridge();
+      expect_register(ADDR_T0_MOVE, T0_MOVE_RESET, "T0_MOVE after refused write");
+    end
+
+    // a transfer in flight when the core reset comes
+    fork
+      begin
+        ahb_read(ADDR_ID, value, error);
+        if (!error) fail("transfer in flight at a core reset ends OKAY");
+      end
+      begin
+        @(negedge hclk);
+        @(negedge hclk);
+        @(negedge hclk);
+        core_reset();
+      end
+    join
+    wait_bridge();
+
+    // stubs of tag 0 without candidate, cut by a core reset inside the frame
+    frames.delete();
+    new_frame(f);
+    crossing_id++;
+    put_muon_stubs(f, 3, 6, 0, 256, 2, 2);
+    put_muon_stubs(f, 9, 6, 0, 256, 6, 2);
+    void'(put_candidate(f, 1, candidate_word(15, track_of(crossing_id, 15))));
+    put_muon_stubs(f, 15, 6, 0, 256, 10, 2);
+    frames = {frames, f};
+    write_register(ADDR_CTRL, CTRL_RUN);
+    foreach (frames[i]) schedule.push_back(frames[i]);
+    while (schedule.size() > 12) @(negedge clk);
+    core_reset(4);
+    wait_bridge();
+
+    // streams after the reset with RUN at 0 are outside any frame
+    for (int i = 0; i < 3; i++) begin
+      cycle_t c = idle_cycle();
+      c.bx_start = (i == 0);
+      c.cand_valid = 2'b01;
+      c.cand_data[4:0] = 3;
+      schedule.push_back(c);
+    end
+    while (schedule.size() > 0) @(negedge clk);
+    repeat (4) @(negedge clk);
+    check_counters("streams after core reset");
+    clear_counters();
+
+    // tag 0 again: the candidates find no stubs
+    frames.delete();
+    new_frame(f);
+    crossing_id++;
+    void'(put_candidate(f, 2, candidate_word(3, track_of(crossing_id, 3))));
+    void'(put_candidate(f, 3, candidate_word(9, track_of(crossing_id, 9))));
+    void'(put_candidate(f, 4, candidate_word(1, track_of(crossing_id, 1))));
+    put_muon_stubs(f, 1, 5, 12, 256, 6, 2);
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run("after a core reset in mid-traffic");
+
+    // a core reset while results go out
+    frames.delete();
+    for (int n = 0; n < 5; n++) begin
+      full_crossing(f, 2);
+      frames = {frames, f};
+    end
+    write_register(ADDR_CTRL, CTRL_RUN);
+    foreach (frames[i]) schedule.push_back(frames[i]);
+    while (collected.size() < 4 && schedule.size() > 0) @(negedge clk);
+    if (collected.size() < 4) fail("bench: no output before the reset");
+    core_reset(7);
+    wait_bridge();
+
+    // bx_bc0 in each of the first eight frames after a reset
+    for (int k = 0; k < 8; k++) begin
+      core_reset();
+      wait_bridge();
+      orbit_after_reset(k);
+    end
+  endtask
+
+  // AHB RESET
+  task automatic test_reset_ahb();
+    bit [31:0] value;
+    bit error;
+    cycle_t frames[$];
+    cycle_t f[$];
+    setup(8);
+
+    // reset alone: the core keeps its registers
+    write_register(ADDR_WEIGHT0 + 4, 32'h0BAD_F00D);
+    ahb_reset();
+    expect_register(ADDR_WEIGHT0 + 4, 32'h0BAD_F00D, "WEIGHT1 after AHB reset");
+
+    // a write, then a read, in the first hclk cycle after the AHB reset ends
+    @(negedge hclk);
+    hresetn = 0;
+    repeat (3) @(negedge hclk);
+    hresetn = 1;
+    ahb_transfer(1, ADDR_BETA_MAX, 1000, value, error, 2, 0);
+    if (error) fail("write in the first cycle after an AHB reset ends in ERROR");
+    else follow_write(ADDR_BETA_MAX, 1000);
+    expect_register(ADDR_BETA_MAX, 1000, "BETA_MAX written after AHB reset");
+    @(negedge hclk);
+    hresetn = 0;
+    repeat (3) @(negedge hclk);
+    hresetn = 1;
+    ahb_transfer(0, ADDR_BETA_MAX, 0, value, error, 2, 0);
+    if (error || value !== 1000) fail($sformatf("read in the first cycle after an AHB reset: %h", value));
+
+    // transfers in flight at an AHB reset, in mid-traffic
+    for (int n = 0; n < 6; n++) begin
+      full_crossing(f, 2);
+      frames = {frames, f};
+    end
+    write_register(ADDR_CTRL, CTRL_RUN);
+    foreach (frames[i]) schedule.push_back(frames[i]);
+    for (int r = 0; r < 4; r++) begin
+      bit [31:0] address = (r % 2) ? ADDR_T0_MOVE : ADDR_ID;
+      bit [31:0] data = 590 + r;
+      fork
+        begin
+          if (r % 2) ahb_write(address, data, error);
+          else ahb_read(address, value, error);
+        end
+        begin
+          repeat (2 + r) @(negedge hclk);
+          ahb_reset(2 + r);
+        end
+      join
+      read_register(address, value);
+      if (r % 2) begin
+        if (value !== data && value !== T0_MOVE_RESET)
+          fail($sformatf("T0_MOVE %0d after a write cut by AHB reset", value));
+        write_register(ADDR_T0_MOVE, T0_MOVE_RESET);
+      end else if (value !== ID_VALUE) fail($sformatf("ID reads %h after a read cut by AHB reset", value));
+      repeat (30) @(negedge clk);
+    end
+    while (schedule.size() > 40) @(negedge clk);
+    begin
+      new_frame(f);
+      foreach (f[i]) schedule.push_back(f[i]);
+      while (schedule.size() > 34) @(negedge clk);
+      write_register(ADDR_CTRL, 0);
+      while (schedule.size() > 0) @(negedge clk);
+    end
+    finish_run("AHB resets in mid-traffic");
+  endtask
+
+  // MBIST
+  task automatic test_mbist();
+    bit [31:0] status;
+    bit [31:0] value;
+    int start;
+    setup(4);
+    write_register(ADDR_CTRL, CTRL_MBIST);
+    start = period;
+    read_register(ADDR_STATUS, status);
+    if (status[2] !== 1'b1 || status[1] !== 1'b1) fail($sformatf("STATUS %h just after MBIST start", status));
+    expect_error_write(ADDR_CTRL, CTRL_RUN, "RUN while MBIST runs");
+    expect_register(ADDR_CTRL, 0, "CTRL while MBIST runs");
+    forever begin
+      read_register(ADDR_STATUS, status);
+      if (status[3]) break;
+      if (status[2] !== 1'b1 || status[1] !== 1'b1 || status[0] !== 1'b0)
+        fail($sformatf("STATUS %h while MBIST runs", status));
+      if (period - start > 60000) begin
+        fail("MBIST never done");
+        break;
+      end
+      repeat (200) @(negedge clk);
+    end
+    $display("BENCH note: MBIST done within %0d cycles", period - start);
+    expect_register(ADDR_STATUS, 32'h1A, "STATUS after MBIST");
+    expect_register(ADDR_FAIL0, 0, "MBIST_FAIL0");
+    expect_register(ADDR_FAIL1, 0, "MBIST_FAIL1");
+    for (int s = 0; s < 3; s++) expect_register(table_address(s, chamber(s, 0)), 0, "table after MBIST");
+    model.set_table_zero();
+    expect_register(ADDR_STATUS, 32'h1A, "STATUS holds after MBIST");
+
+    // the memories work after the test
+    load_tables();
+    begin
+      cycle_t frames[$];
+      cycle_t f[$];
+      for (int n = 0; n < 3; n++) begin
+        full_crossing(f, 2);
+        frames = {frames, f};
+      end
+      run_frames(frames);
+      finish_run("traffic after MBIST");
+    end
+    expect_register(ADDR_STATUS, 32'h1A, "STATUS holds after a run");
+
+    // a second start, then a core reset clears done and pass
+    write_register(ADDR_CTRL, CTRL_MBIST);
+    read_register(ADDR_STATUS, status);
+    if (status[3] !== 1'b0 || status[2] !== 1'b1) fail($sformatf("STATUS %h after a second start", status));
+    repeat (500) @(negedge clk);
+    core_reset();
+    wait_bridge();
+    expect_register(ADDR_STATUS, 32'h2, "STATUS after core reset");
+    expect_register(ADDR_FAIL0, 0, "MBIST_FAIL0 after core reset");
+  endtask
