@@ -552,7 +552,7 @@ Counters, each 16 bits, saturating at 0xFFFF, cleared by reset and
      - vetoed candidates, lost moves included
    * - 8
      - ``MOVES``
-     - candidates moved to a neighbour crossing
+     - move decisions of the lanes, lost moves included
    * - 9
      - ``SLOW``
      - released candidates flagged slow

@@ -1,0 +1,143 @@
+Tadcaster-MTA design review
+===========================
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it: ordinary operation, limits and errors,
+mode changes, and the timing, area and power budgets. Each finding below has
+a failing case, a severity, the fix (or the reason for none) and the test or
+run that covers it. Findings R12 to R16 came from a second reading of the
+plan after the first cut of the specification. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The tag was the low three bits of the crossing number, which
+       ``bx_bc0`` clears. An orbit has 3,564 crossings (4 mod 8), so at the
+       wrap tags run 0, 1, 2, 3, 0 and a move from crossing 3563 lands in the
+       wrong region. After a core reset two frames can share tag 0.
+     - high
+     - The tag is an own 3-bit counter that every accepted ``bx_start``
+       advances and only reset clears; the crossing number is stored with
+       the tag.
+     - ``moves`` (moves both ways across 3563 to 0), ``reset_core``
+       (``bx_bc0`` in each of the first eight frames after reset)
+   * - R2
+     - Candidates 0 and 6 in one cycle both go to lane 0; the header SRAM has
+       one write port, so one header is lost.
+     - high
+     - A header write queue in each lane (five entries, see R14).
+     - ``errors`` (pairs of one lane in one cycle, every slot combination)
+   * - R3
+     - Latency was counted from the frame end, not from the last input. A
+       crossing with all inputs in its first cycle, followed by a full one,
+       reached about 143 cycles.
+     - high
+     - Latency counts from the last input word; the lane pipeline is
+       budgeted at 18 cycles for a total of 128.
+     - ``sparse_full`` (``FIGURE latency_cycles``)
+   * - R4
+     - ``out_last`` was tied to the crossing's own words and to arbitration,
+       so it went out before moves from N+1 had arrived, and raced the
+       collector.
+     - medium
+     - ``out_last`` closes a crossing and may stand alone after its words;
+       N closes when N+1's last result is in the ROB.
+     - scoreboard of every run groups words by ``out_last``; ``moves``
+       (moves into N after N's own words)
+   * - R5
+     - A kept result for entry 0 of region N and a moved one for entry 0 of
+       region N+1 both target ROB SRAM 0 in one cycle.
+     - medium
+     - The collector writes at most one entry a SRAM a cycle; the other
+       waits.
+     - ``moves`` (moved and kept results on equal entry numbers)
+   * - R6
+     - All 32 stubs of lane 0 sent first at six a cycle overflow a 16-deep
+       queue in four cycles.
+     - high
+     - Streams send stubs in candidate-index order and the queue is sized
+       from the worst single-frame burst (32 entries, see R13); traffic
+       outside that bound drops and is counted.
+     - ``random`` (index order with every relative offset), ``errors``
+       (out-of-order burst shows ``QUEUE_DROPS``)
+   * - R7
+     - Crossings N and N+2 share a bank; a backlog at the frame end
+       collided with the reader, and the virus asked for 35 stubs a lane.
+     - high
+     - The reader has the bank port and the queue waits; the virus carries
+       32 stubs a lane a crossing.
+     - ``errors`` (frame ending with six stubs for one lane), ``virus``
+   * - R8
+     - With ``hresetn`` through a synchronizer, a write in the first cycle
+       after reset met a slave still in reset and was lost with OKAY.
+     - high
+     - ``hresetn`` is synchronous to ``hclk`` and resets the AHB side
+       directly.
+     - ``reset_ahb`` (write and read in the first cycle after each reset)
+   * - R9
+     - About 100 ``hclk`` flops cannot fill one of 16 chains balanced to one
+       flop against 7,000 core flops.
+     - medium
+     - Chains 0 to 14 balanced over the core flops; chain 15 holds the
+       ``hclk`` flops alone.
+     - chain check script; scan shift simulation (not built yet)
+   * - R10
+     - With 12 bumps on the die and M8/M9 at full strap width, the mesh
+       alone drops about 9.8 mV at 70 mW against a 5 mV share.
+     - high
+     - Bumps centred on the die; 11 mV for M9 and M8, 3 mV for M7 to M5,
+       1 mV below; 2 um straps.
+     - sign-off IR on the virus (not run yet)
+   * - R11
+     - The core was sized from the area after scan and repair, so the
+       floorplan started at 55 to 61% and failed the 66% target.
+     - medium
+     - Core area = (synthesized cell area + macro area) / 0.66.
+     - floorplan check in CI
+   * - R12
+     - The move window ended at the neighbour's centre (24.94 ns), so a
+       muon of N+1 fitted at +25.5 ns had no outcome, though N+1 keeps its
+       own candidates up to 12.47 ns late.
+     - high
+     - Moves cover 12.47 to 37.41 ns on both sides; ``T0_MOVE`` resets to
+       598 (37.38 ns).
+     - ``moves`` (t0 just beyond one crossing on both sides)
+   * - R13
+     - Four candidates of one lane with eight stubs each, in a crossing with
+       no other candidates, bring 24 stubs in four cycles and overflowed the
+       16-deep queue on legal traffic.
+     - high
+     - The queue holds 32, which covers the worst burst of one frame. Two
+       such bursts in adjacent frames (end of N, start of N+1) still exceed
+       it; that case is open.
+     - ``errors`` (single-frame burst without drops); two-frame burst open
+   * - R14
+     - Four headers of one lane in the last two cycles of frame N and four
+       in the first two of N+1 overflow a three-entry header queue.
+     - high
+     - The header queue holds five.
+     - ``errors`` (back-to-back bursts at a frame boundary)
+   * - R15
+     - The last stubs of a full N+1 can wait up to six cycles in the queue,
+       and the reader starts only when all are written, so the worst case is
+       about 133 cycles against 128.
+     - high
+     - None yet. The figure is measured and listed as open if it exceeds
+       128.
+     - ``sparse_full``; open
+   * - R16
+     - The first and last crossings of a run have no neighbour: the last
+       never closed and moves crossed into stale or unopened regions.
+     - high
+     - A stop closes the last crossing without waiting for a neighbour; a
+       move into a crossing whose region is not open is vetoed and counted
+       (``LOST_MOVES``).
+     - ``moves`` (stop and restart, reset in mid-run)
