@@ -103,12 +103,13 @@ module mta_rob #(
   logic [4:0]                   serve_first;  // first entry written this cycle
   logic [LANES-1:0]             match;
   logic [LANES-1:0][3:0]        ahead;
-  logic [LANES-1:0][5:0]        entry;        // 32 and up: region full
+  logic [LANES-1:0][1:0]        bank;         // SRAM of the lane's entry
+  logic [7:0][3:0]              near_full;    // bit k: a result k places behind the first is dropped
+  logic [LANES-1:0]             full;
   logic [LANES-1:0]             lane_open;
   logic [LANES-1:0]             stored;
   logic [LANES-1:0]             lost;
   logic [LANES-1:0]             dropped;
-  logic [2:0]                   stored_count;
   logic [2:0]                   lost_count;
   logic [2:0]                   dropped_count;
   logic [7:0][3:0]              waiting_count;
@@ -149,22 +150,26 @@ module mta_rob #(
         ahead[l] = ahead[l] + 4'(buffer_valid[j] & same_region[l][j]);
       end
     end
+    for (int r = 0; r < 8; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        near_full[r][k] = count[r] >= 6'(32 - k);
+      end
+    end
     for (int l = 0; l < LANES; l++) begin
       lane_open[l] = open[buffer_tag[l]];
-      entry[l] = count[buffer_tag[l]] + {4'b0, ahead[l][1:0]};
+      bank[l] = count[buffer_tag[l]][1:0] + ahead[l][1:0];
+      full[l] = near_full[buffer_tag[l]][ahead[l][1:0]];
       taken[l] = match[l] & (ahead[l] < 4'd4);
-      stored[l] = taken[l] & lane_open[l] & ~entry[l][5];
+      stored[l] = taken[l] & lane_open[l] & ~full[l];
       lost[l] = taken[l] & ~lane_open[l];
-      dropped[l] = taken[l] & lane_open[l] & entry[l][5];
+      dropped[l] = taken[l] & lane_open[l] & full[l];
     end
   end
 
   always_comb begin
-    stored_count = '0;
     lost_count = '0;
     dropped_count = '0;
     for (int l = 0; l < LANES; l++) begin
-      stored_count = stored_count + 3'(stored[l]);
       lost_count = lost_count + 3'(lost[l]);
       dropped_count = dropped_count + 3'(dropped[l]);
     end
@@ -183,27 +188,24 @@ module mta_rob #(
     end
   end
 
-  // Write stage
-  // The data select takes every taken lane, full or not: taken lanes hold distinct banks, and
-  // the enable alone keeps a dropped result out of the SRAM, off the slower full check.
-  logic [3:0]              bank_enable;
-  logic [3:0][5:0]         bank_address;
-  logic [3:0][63:0]        bank_word;
+  // Write
+  // The SRAMs are written from the allocation itself, so a result can be read the cycle after
+  // it is chosen. The data select takes every taken lane, full or not: taken lanes hold
+  // distinct banks, and the enable alone keeps a dropped result out of the SRAM, off the
+  // slower full check.
   logic [3:0]              write_enable;
   logic [3:0][5:0]         write_address;
   logic [3:0][63:0]        write_word;
-  logic [2:0]              write_region;
-  logic [2:0]              write_count;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_enable[b] = 1'b0;
-      bank_word[b] = '0;
-      bank_address[b] = {serve_region, serve_first[4:2] + 3'(2'(b) < serve_first[1:0])};
+      write_enable[b] = 1'b0;
+      write_word[b] = '0;
+      write_address[b] = {serve_region, serve_first[4:2] + 3'(2'(b) < serve_first[1:0])};
       for (int l = 0; l < LANES; l++) begin
-        bank_enable[b] = bank_enable[b] | (stored[l] & (entry[l][1:0] == 2'(b)));
-        if (taken[l] && entry[l][1:0] == 2'(b)) begin
-          bank_word[b] = bank_word[b] | buffer_word[l];
+        write_enable[b] = write_enable[b] | (stored[l] & (bank[l] == 2'(b)));
+        if (taken[l] && bank[l] == 2'(b)) begin
+          write_word[b] = write_word[b] | buffer_word[l];
         end
       end
     end
@@ -211,21 +213,12 @@ module mta_rob #(
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      write_enable <= '0;
       ev_lost_moves <= '0;
       ev_rob_drops <= '0;
     end else begin
-      write_enable <= bank_enable;
       ev_lost_moves <= lost_count;
       ev_rob_drops <= dropped_count;
     end
-  end
-
-  always_ff @(posedge gclk) begin
-    write_address <= bank_address;
-    write_word <= bank_word;
-    write_region <= serve_region;
-    write_count <= stored_count;
   end
 
   // MEMORIES
@@ -252,23 +245,33 @@ module mta_rob #(
   end
 
   // RELEASE
-  logic [5:0]  read_pointer;
-  logic [2:0]  following;
-  logic [5:0]  pending;
-  logic [5:0]  written;
-  logic [5:0]  available;
-  logic [1:0]  read_count;
-  logic        waiting;
-  logic        closed;
-  logic        finish;
+  logic [2:0]             following;
+  logic [2:0]             after_following;
+  logic [5:0]             read_pointer;
+  logic [5:0]             available;
+  logic [1:0]             read_count;
+  logic [LANES-1:0]       arriving;     // handed over this cycle for the region being released
+  logic [LANES-1:0]       following_done;
+  logic [LANES-1:0]       release_done;
+  logic                   waiting;
+  logic                   closed;
+  logic                   empty;        // every entry written so far is read
+  logic                   finish;
+  logic                   stage_last;
 
-  assign following = release_tag + 3'd1;
-  assign pending = (|write_enable && write_region == release_tag) ? {3'b0, write_count} : 6'd0;
-  assign written = count[release_tag] - pending;
-  assign available = written - read_pointer;
+  // The state of the released and the following region is also kept in registers of its own,
+  // so that out_last and out_bx do not wait for a select by tag.
+  logic                   release_open;
+  logic                   following_open;
+  logic [LANES-1:0]       release_finished;
+  logic [LANES-1:0]       following_finished;
+  logic [11:0]            release_bx;
+
+  assign after_following = following + 3'd1;
+  assign available = count[release_tag] - read_pointer;
 
   always_comb begin
-    if (!open[release_tag]) begin
+    if (!release_open) begin
       read_count = 2'd0;
     end else if (available >= 6'd2) begin
       read_count = 2'd2;
@@ -277,13 +280,25 @@ module mta_rob #(
     end
   end
 
-  // Region closes when the next crossing is complete, or after a stop when its own is.
-  assign waiting = (|release_match) | (|write_enable && write_region == release_tag);
+  // Region closes when the next crossing is complete, or after a stop when its own is. A done
+  // pulse and a hand-over count in their own cycle, so a region can close as its last lane
+  // finishes.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      arriving[l] = result_valid[l] & ~buffer_valid[l] & (result_tag[l] == release_tag);
+      following_done[l] = following_finished[l] | (done_pulse[l] & (done_tag[l] == following));
+      release_done[l] = release_finished[l] | (done_pulse[l] & (done_tag[l] == release_tag));
+    end
+  end
 
-  assign closed = open[release_tag] & ~waiting
-                & ((open[following] & (&finished[following]))
-                 | (~run & ~frame_active & ~open[following] & (&finished[release_tag])));
-  assign finish = closed & (available <= 6'd2);
+  assign waiting = (|release_match) | (|arriving);
+
+  assign closed = release_open & ~waiting
+                & ((following_open & (&following_done))
+                 | (~run & ~frame_active & ~following_open & (&release_done)));
+
+  // An empty region sends out_last at once, unless one went out behind a read the cycle before.
+  assign finish = closed & (available <= 6'd2) & ~(empty & stage_last);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -295,38 +310,60 @@ module mta_rob #(
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      release_tag <= '0;
+      release_tag <= 3'd0;
+      following <= 3'd1;
       read_pointer <= '0;
     end else if (finish) begin
       release_tag <= following;
+      following <= after_following;
       read_pointer <= '0;
     end else begin
       read_pointer <= read_pointer + {4'b0, read_count};
     end
   end
 
+  // Empty is held in a register, so that out_last of an empty region does not wait for the
+  // count and pointer arithmetic. It is cleared for a cycle where it cannot be known in time:
+  // at a change of region and while results for the region wait in the collector.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      empty <= 1'b0;
+    end else begin
+      empty <= ~finish & ~release_waits & (release_open ? available <= 6'd2 : available == 6'd0);
+    end
+  end
+
   // Region updates
+  // The next state leaves out the close of the released region, which only open itself takes.
+  logic [7:0]             opening;
+  logic [7:0]             open_next;
+  logic [7:0][LANES-1:0]  finished_next;
+  logic [7:0][11:0]       bx_next;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      opening[r] = frame_open_pulse & (frame_open_tag == 3'(r));
+      open_next[r] = open[r] | opening[r];
+      bx_next[r] = opening[r] ? frame_open_bx : region_bx[r];
+      for (int l = 0; l < LANES; l++) begin
+        finished_next[r][l] = ~opening[r] & (finished[r][l] | (done_pulse[l] & (done_tag[l] == 3'(r))));
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       open <= '0;
       count <= '0;
       finished <= '0;
     end else begin
-      if (finish) begin
-        open[release_tag] <= 1'b0;
-      end
+      open <= open_next & ~({7'b0, finish} << release_tag);
+      finished <= finished_next;
       if (open[serve_region]) begin
         count[serve_region] <= region_count[serve_region];
       end
-      for (int l = 0; l < LANES; l++) begin
-        if (done_pulse[l]) begin
-          finished[done_tag[l]][l] <= 1'b1;
-        end
-      end
       if (frame_open_pulse) begin
-        open[frame_open_tag] <= 1'b1;
         count[frame_open_tag] <= '0;
-        finished[frame_open_tag] <= '0;
       end
     end
   end
@@ -337,10 +374,33 @@ module mta_rob #(
     end
   end
 
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      release_open <= 1'b0;
+      following_open <= 1'b0;
+      release_finished <= '0;
+      following_finished <= '0;
+    end else if (finish) begin
+      release_open <= open_next[following];
+      following_open <= open_next[after_following];
+      release_finished <= finished_next[following];
+      following_finished <= finished_next[after_following];
+    end else begin
+      release_open <= open_next[release_tag];
+      following_open <= open_next[following];
+      release_finished <= finished_next[release_tag];
+      following_finished <= finished_next[following];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    release_bx <= finish ? bx_next[following] : bx_next[release_tag];
+  end
+
   // OUTPUT STAGE
-  // SRAM data arrive the cycle after the read; the stage carries what goes with them.
+  // SRAM data arrive the cycle after the read; the stage carries what goes with them. The
+  // out_last of an empty region skips the stage.
   logic [1:0]  stage_valid;
-  logic        stage_last;
   logic [11:0] stage_bx;
   logic [1:0]  stage_bank;
 
@@ -350,20 +410,20 @@ module mta_rob #(
       stage_last <= 1'b0;
     end else begin
       stage_valid <= {read_count == 2'd2, read_count != 2'd0};
-      stage_last <= finish;
+      stage_last <= finish & ~empty;
     end
   end
 
   always_ff @(posedge gclk) begin
     stage_bank <= read_pointer[1:0];
     if (finish) begin
-      stage_bx <= region_bx[release_tag];
+      stage_bx <= release_bx;
     end
   end
 
   assign out_valid = stage_valid;
-  assign out_last = stage_last;
-  assign out_bx = stage_bx;
+  assign out_last = stage_last | (closed & empty);
+  assign out_bx = stage_last ? stage_bx : release_bx;
   assign out_data = {read_word[stage_bank + 2'd1], read_word[stage_bank]};
   assign ev_results = {1'b0, stage_valid[0]} + {1'b0, stage_valid[1]};
 
@@ -377,7 +437,7 @@ module mta_rob #(
 
   // STATUS
   assign region_free = ~open;
-  assign idle = ~(|open) & ~(|buffer_valid) & ~(|write_enable) & ~(|stage_valid) & ~stage_last;
+  assign idle = ~(|open) & ~(|buffer_valid) & ~(|stage_valid) & ~stage_last;
   assign busy = ~idle | (|ev_slow) | (|ev_lost_moves) | (|ev_rob_drops);
 
 endmodule
