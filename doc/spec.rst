@@ -181,7 +181,9 @@ The reader starts crossing N when frame N has ended, the queue holds no stub
 of N, and the reader has finished crossing N-1. It reads one stub a cycle and
 starts a candidate at most every 8 cycles; a candidate with fewer than eight
 stubs is padded to 8 cycles, one with more takes one cycle a stub. A slot
-without stubs is still fitted, and vetoed.
+without stubs is still fitted, and vetoed. The reader copies a candidate's
+hit bits into a register when it takes the slot, so the bank read does not
+wait for the selection among the 512 hit bits.
 
 .. list-table:: Lane pipeline, from the last stub's bank address
    :header-rows: 1
@@ -191,27 +193,41 @@ without stubs is still fitted, and vetoed.
    * - 1
      - bank address register to SRAM, read, bank select, capture
    * - 2
-     - weight, path and time products (``w L``, ``w t``)
+     - weighted path (``w L``)
    * - 3
-     - second products (``w L L``, ``w L t``)
+     - ``w t``, ``w L L`` and ``w L t``; the five terms added into the
+       carry-save sums by one full-adder level
    * - 4
-     - carry-save accumulation of the five sums
-   * - 5, 6
-     - carry-propagate resolution of the sums
-   * - 7 to 9
-     - products of the solver (``S_w S_LL``, ``S_L S_L``, ``S_LL S_t``,
-       ``S_L S_Lt``, ``S_w S_Lt``, ``S_L S_t``), pipelined
-   * - 10
-     - ``D``, ``N_t`` and ``N_b``, signs and magnitudes
-   * - 11 to 17
-     - two divisions, two quotient bits a cycle, with saturation
+     - carry-propagate resolution of the sums into the solver, first chunks
+       of ``S_w``, ``S_L`` and ``S_t``
+   * - 5 to 10
+     - ``D``, ``N_t`` and ``N_b``, six passes of 4-bit chunks, most
+       significant first (see below)
+   * - 11
+     - signs and magnitudes, divider load
+   * - 12 to 17
+     - two divisions, two quotient bits a cycle
    * - 18
-     - sign, windows and outcome; result to the collector
+     - saturation, sign, windows and outcome; result to the collector
 
 The accumulator loop is one full-adder level and a register: each sum is
-held as a sum and a carry vector, and a new product is added by one 3:2
-compressor level. The sums are exact (``S_Lt`` needs 35 bits for 16 stubs of
-weight 15, path 2047 and time 32767; the registers are 40 bits).
+held as a sum and a carry vector, and a stub's term is added by one 3:2
+compressor level. The term's product is formed in the same cycle, ahead of
+that level. Both vectors wrap at the width of their sum, which is exact in
+two's complement because the resolved sum fits (``S_Lt`` needs 35 bits for
+16 stubs of weight 15, path 2047 and time 32767). The solver resolves the
+five sums with carry-propagate adders in the cycle after the last term, into
+the registers that hold them through the passes, and takes the first chunks
+from the resolved values.
+
+The solver forms ``D = S_w S_LL - S_L S_L``, ``N_t = S_LL S_t - S_L S_Lt``
+and ``N_b = S_w S_Lt - S_L S_t`` in six passes. Each pass takes four bits
+of the short factors ``S_w``, ``S_L`` and ``S_t`` (the top chunk of ``S_t``
+signed), multiplies them by the held long factors and adds the six products
+to the three registers, shifted by four bits. A candidate thus uses the
+products for six of the eight cycles between candidates, while the previous
+one divides. Chunks of three bits would take eight passes and make the
+pipeline two cycles longer, for 550 to 1,000 fewer cells a lane.
 
 Latency budget
 --------------

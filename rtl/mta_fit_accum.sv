@@ -1,31 +1,31 @@
 // Fit accumulator: bank select, per-stub products and the five sums in carry-save form.
 module mta_fit_accum (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic [1:0]         bank_read,      // address at the banks this cycle
-  input  logic               token_valid,
-  input  logic               token_first,
-  input  logic               token_last,
-  input  logic [31:0]        bank0_data,
-  input  logic [31:0]        bank1_data,
-  output logic               sums_valid,     // sums of the last candidate, this cycle only
-  output logic [7:0]         weight_save,
-  output logic [7:0]         weight_carry,
-  output logic [18:0]        path_save,
-  output logic [18:0]        path_carry,
-  output logic [23:0]        time_save,
-  output logic [23:0]        time_carry,
-  output logic [29:0]        square_save,
-  output logic [29:0]        square_carry,
-  output logic [34:0]        cross_save,
-  output logic [34:0]        cross_carry,
-  output logic [4:0]         count
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  bank_read,      // address at the banks this cycle
+  input  logic        token_valid,
+  input  logic        token_first,
+  input  logic        token_last,
+  input  logic [31:0] bank0_data,
+  input  logic [31:0] bank1_data,
+  output logic        sums_valid,     // sums of the last candidate, this cycle only
+  output logic [7:0]  weight_save,
+  output logic [7:0]  weight_carry,
+  output logic [18:0] path_save,
+  output logic [18:0] path_carry,
+  output logic [23:0] time_save,
+  output logic [23:0] time_carry,
+  output logic [29:0] square_save,
+  output logic [29:0] square_carry,
+  output logic [34:0] cross_save,
+  output logic [34:0] cross_carry,
+  output logic [4:0]  count
 );
 
   logic [1:0]         select_bank;
-  logic [4:1]         valid;
-  logic [4:1]         first;
-  logic [4:1]         last;
+  logic [3:1]         valid;
+  logic [3:1]         first;
+  logic [3:1]         last;
   logic [30:0]        word;
 
   logic [3:0]         weight_1;
@@ -37,13 +37,8 @@ module mta_fit_accum (
   logic signed [15:0] time_2;
   logic [14:0]        weight_path_2;
   logic signed [19:0] weight_time_2;
-
-  logic               nonzero_3;
-  logic [3:0]         weight_3;
-  logic [14:0]        weight_path_3;
-  logic signed [19:0] weight_time_3;
-  logic [25:0]        weight_square_3;
-  logic signed [30:0] weight_cross_3;
+  logic [25:0]        weight_square_2;
+  logic signed [30:0] weight_cross_2;
 
   logic [7:0]         add_weight;
   logic [18:0]        add_path;
@@ -72,15 +67,15 @@ module mta_fit_accum (
       valid <= '0;
       sums_valid <= 1'b0;
     end else begin
-      valid <= {valid[3:1], token_valid};
-      sums_valid <= valid[4] && last[4];
+      valid <= {valid[2:1], token_valid};
+      sums_valid <= valid[3] && last[3];
     end
   end
 
   always_ff @(posedge clk) begin
     select_bank <= bank_read;
-    first <= {first[3:1], token_first};
-    last <= {last[3:1], token_last};
+    first <= {first[2:1], token_first};
+    last <= {last[2:1], token_last};
   end
 
   // BANK SELECT
@@ -99,36 +94,32 @@ module mta_fit_accum (
     path_2 <= path_1;
     time_2 <= time_1;
     weight_path_2 <= weight_1 * path_1;
-    weight_time_2 <= $signed({1'b0, weight_1}) * time_1;
   end
 
   // SECOND PRODUCTS
-  always_ff @(posedge clk) begin
-    nonzero_3 <= weight_2 != 4'd0;
-    weight_3 <= weight_2;
-    weight_path_3 <= weight_path_2;
-    weight_time_3 <= weight_time_2;
-    weight_square_3 <= weight_path_2 * path_2;
-    weight_cross_3 <= $signed({1'b0, weight_path_2}) * time_2;
-  end
+  assign weight_time_2 = $signed({1'b0, weight_2}) * time_2;
+  assign weight_square_2 = weight_path_2 * path_2;
+  assign weight_cross_2 = $signed({1'b0, weight_path_2}) * time_2;
 
   // CARRY-SAVE SUMS
-  assign add_weight = 8'(weight_3);
-  assign add_path = 19'(weight_path_3);
-  assign add_time = 24'(weight_time_3);
-  assign add_square = 30'(weight_square_3);
-  assign add_cross = 35'(weight_cross_3);
+  // Each stub's terms go through one full-adder level into a sum and a carry vector, so the loop holds no
+  // carry chain. Both vectors wrap at the width of their sum, which is exact since the resolved sum fits.
+  assign add_weight = 8'(weight_2);
+  assign add_path = 19'(weight_path_2);
+  assign add_time = 24'(weight_time_2);
+  assign add_square = 30'(weight_square_2);
+  assign add_cross = 35'(weight_cross_2);
 
-  assign keep_weight_save = weight_save & {8{!first[4]}};
-  assign keep_weight_carry = weight_carry & {8{!first[4]}};
-  assign keep_path_save = path_save & {19{!first[4]}};
-  assign keep_path_carry = path_carry & {19{!first[4]}};
-  assign keep_time_save = time_save & {24{!first[4]}};
-  assign keep_time_carry = time_carry & {24{!first[4]}};
-  assign keep_square_save = square_save & {30{!first[4]}};
-  assign keep_square_carry = square_carry & {30{!first[4]}};
-  assign keep_cross_save = cross_save & {35{!first[4]}};
-  assign keep_cross_carry = cross_carry & {35{!first[4]}};
+  assign keep_weight_save = weight_save & {8{!first[3]}};
+  assign keep_weight_carry = weight_carry & {8{!first[3]}};
+  assign keep_path_save = path_save & {19{!first[3]}};
+  assign keep_path_carry = path_carry & {19{!first[3]}};
+  assign keep_time_save = time_save & {24{!first[3]}};
+  assign keep_time_carry = time_carry & {24{!first[3]}};
+  assign keep_square_save = square_save & {30{!first[3]}};
+  assign keep_square_carry = square_carry & {30{!first[3]}};
+  assign keep_cross_save = cross_save & {35{!first[3]}};
+  assign keep_cross_carry = cross_carry & {35{!first[3]}};
 
   always_ff @(posedge clk) begin
     weight_save <= keep_weight_save ^ keep_weight_carry ^ add_weight;
@@ -141,7 +132,7 @@ module mta_fit_accum (
     square_carry <= {(keep_square_save[28:0] & keep_square_carry[28:0]) | (keep_square_save[28:0] & add_square[28:0]) | (keep_square_carry[28:0] & add_square[28:0]), 1'b0};
     cross_save <= keep_cross_save ^ keep_cross_carry ^ add_cross;
     cross_carry <= {(keep_cross_save[33:0] & keep_cross_carry[33:0]) | (keep_cross_save[33:0] & add_cross[33:0]) | (keep_cross_carry[33:0] & add_cross[33:0]), 1'b0};
-    count <= (first[4] ? 5'd0 : count) + 5'(nonzero_3);
+    count <= (first[3] ? 5'd0 : count) + 5'(weight_2 != 4'd0);
   end
 
 endmodule

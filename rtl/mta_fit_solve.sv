@@ -1,4 +1,4 @@
-// Fit solver: sum resolution, determinant and numerators, and the two divisions.
+// Fit solver: sum resolution, determinant and numerators by chunked products, and the two divisions.
 module mta_fit_solve (
   input  logic               clk,
   input  logic               rst_n,
@@ -30,123 +30,154 @@ module mta_fit_solve (
   output logic [2:0]         fit_tag
 );
 
-  logic [18:6]        valid;
+  localparam int CHUNK = 4;
+  localparam int PASSES = 24 / CHUNK;
+  localparam int LOAD = PASSES + 1;
+  localparam int FIT = LOAD + 7;
 
-  logic [7:0]         weight_sum;
-  logic [18:0]        path_sum;
-  logic signed [23:0] time_sum;
-  logic [29:0]        square_sum;
-  logic signed [34:0] cross_sum;
-  logic [4:0]         front_count;
-  logic [2:0]         front_tag;
-  logic [1:0]         front_slot;
+  logic [FIT:1]             valid;
+  logic [2:0]               pass;
 
-  logic [23:0]        path_wide;
-  logic signed [6:0]  weight_chunk;
-  logic signed [6:0]  path_chunk;
-  logic signed [6:0]  time_chunk;
+  logic [7:0]               weight_sum;
+  logic [18:0]              path_sum;
+  logic signed [23:0]       time_sum;
+  logic [29:0]              square_sum;
+  logic signed [34:0]       cross_sum;
 
-  logic [35:0]        weight_square;
-  logic [24:0]        path_path;
-  logic signed [36:0] time_square;
-  logic signed [40:0] path_cross;
-  logic signed [40:0] weight_cross;
-  logic signed [29:0] path_time;
+  logic [7:0]               weight_hold;
+  logic [18:0]              path_hold;
+  logic signed [23:0]       time_hold;
+  logic [29:0]              square_hold;
+  logic signed [34:0]       cross_hold;
+  logic [4:0]               front_count;
+  logic [2:0]               front_tag;
+  logic [1:0]               front_slot;
 
-  logic [37:0]        determinant;
-  logic signed [54:0] time_numerator;
-  logic signed [43:0] beta_numerator;
-  logic [37:0]        determinant_shifted;
-  logic [54:0]        time_shifted;
-  logic [43:0]        beta_shifted;
+  logic [23:0]              weight_digits;
+  logic [23:0]              path_digits;
+  logic [23:0]              time_digits;
+  logic [2:0]               pass_next;
+  logic [CHUNK-1:0]         weight_next;
+  logic [CHUNK-1:0]         path_next;
+  logic signed [CHUNK:0]    time_next;
+  logic [CHUNK-1:0]         weight_chunk;
+  logic [CHUNK-1:0]         path_chunk;
+  logic signed [CHUNK:0]    time_chunk;
 
-  logic [53:0]        time_magnitude;
-  logic [42:0]        beta_magnitude;
+  logic [29+CHUNK:0]        weight_square;
+  logic [18+CHUNK:0]        path_path;
+  logic signed [31+CHUNK:0] time_square;
+  logic signed [35+CHUNK:0] path_cross;
+  logic signed [35+CHUNK:0] weight_cross;
+  logic signed [24+CHUNK:0] path_time;
 
-  logic [37:0]        divisor;
-  logic [39:0]        divisor_triple;
-  logic               load;
-  logic [1:0]         back_slot;
+  logic [37:0]              determinant_base;
+  logic signed [54:0]       time_base;
+  logic signed [43:0]       beta_base;
+  logic [37:0]              determinant;
+  logic signed [54:0]       time_numerator;
+  logic signed [43:0]       beta_numerator;
+
+  logic [53:0]              time_magnitude;
+  logic [42:0]              beta_magnitude;
+
+  logic [37:0]              divisor;
+  logic [39:0]              divisor_triple;
+  logic                     load;
+  logic [1:0]               back_slot;
 
   // VALID PIPELINE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[17:6], sums_valid};
+      valid <= {valid[FIT-1:1], sums_valid};
     end
   end
 
   // SUM RESOLUTION
-  // The sums are held through the four passes of the products below.
+  // The carry-save sums are resolved in the cycle they arrive, into the hold registers and the first chunks.
+  assign weight_sum = weight_save + weight_carry;
+  assign path_sum = path_save + path_carry;
+  assign time_sum = time_save + time_carry;
+  assign square_sum = square_save + square_carry;
+  assign cross_sum = cross_save + cross_carry;
+
+  // SUM HOLD
+  // The reader keeps the tag and slot for eight cycles after a closing token, long enough to be taken here.
   always_ff @(posedge clk) begin
     if (sums_valid) begin
-      weight_sum <= weight_save + weight_carry;
-      path_sum <= path_save + path_carry;
-      time_sum <= time_save + time_carry;
-      square_sum <= square_save + square_carry;
-      cross_sum <= cross_save + cross_carry;
+      weight_hold <= weight_sum;
+      path_hold <= path_sum;
+      time_hold <= time_sum;
+      square_hold <= square_sum;
+      cross_hold <= cross_sum;
       front_count <= count;
       front_tag <= sums_tag;
       front_slot <= sums_slot;
     end
   end
 
-  // SOLVER PRODUCTS
-  // Each product takes its short factor in four chunks of six bits, most significant first, one chunk a cycle.
-  assign path_wide = {5'b0, path_sum};
+  // CHUNKS
+  // The short factors go in chunks of CHUNK bits, most significant first. Each pass finds its chunks in
+  // registers loaded the cycle before, so that the products start from flops.
+  assign weight_digits = sums_valid ? 24'(weight_sum) : 24'(weight_hold);
+  assign path_digits = sums_valid ? 24'(path_sum) : 24'(path_hold);
+  assign time_digits = sums_valid ? time_sum : time_hold;
+  assign pass_next = sums_valid ? 3'd0 : pass + 3'd1;
 
   always_comb begin
-    weight_chunk = '0;
-    path_chunk = '0;
-    time_chunk = '0;
-    if (valid[6]) begin
-      path_chunk = {1'b0, path_wide[23:18]};
-      time_chunk = {time_sum[23], time_sum[23:18]};
-    end
-    if (valid[7]) begin
-      path_chunk = {1'b0, path_wide[17:12]};
-      time_chunk = {1'b0, time_sum[17:12]};
-    end
-    if (valid[8]) begin
-      weight_chunk = {5'b0, weight_sum[7:6]};
-      path_chunk = {1'b0, path_wide[11:6]};
-      time_chunk = {1'b0, time_sum[11:6]};
-    end
-    if (valid[9]) begin
-      weight_chunk = {1'b0, weight_sum[5:0]};
-      path_chunk = {1'b0, path_wide[5:0]};
-      time_chunk = {1'b0, time_sum[5:0]};
+    weight_next = '0;
+    path_next = '0;
+    time_next = '0;
+    for (int p = 0; p < PASSES; p++) begin
+      if (pass_next == 3'(p)) begin
+        weight_next = weight_digits[23 - CHUNK * p -: CHUNK];
+        path_next = path_digits[23 - CHUNK * p -: CHUNK];
+        time_next = {p == 0 && time_digits[23], time_digits[23 - CHUNK * p -: CHUNK]};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    weight_square <= square_sum * weight_chunk[5:0];
-    path_path <= path_sum * path_chunk[5:0];
-    time_square <= $signed({1'b0, square_sum}) * time_chunk;
-    path_cross <= cross_sum * path_chunk;
-    weight_cross <= cross_sum * weight_chunk;
-    path_time <= time_sum * path_chunk;
+    pass <= pass_next;
+    weight_chunk <= weight_next;
+    path_chunk <= path_next;
+    time_chunk <= time_next;
   end
 
   // DETERMINANT AND NUMERATORS
-  assign determinant_shifted = valid[7] ? '0 : {determinant[31:0], 6'b0};
-  assign time_shifted = valid[7] ? '0 : {time_numerator[48:0], 6'b0};
-  assign beta_shifted = valid[7] ? '0 : {beta_numerator[37:0], 6'b0};
+  // D = S_w S_LL - S_L S_L, N_t = S_LL S_t - S_L S_Lt, N_b = S_w S_Lt - S_L S_t, each shifted by one chunk
+  // and added to a pass a cycle. The registers wrap, which is exact since the final values fit.
+  assign determinant_base = valid[1] ? '0 : {determinant[37-CHUNK:0], CHUNK'(0)};
+  assign time_base = valid[1] ? '0 : {time_numerator[54-CHUNK:0], CHUNK'(0)};
+  assign beta_base = valid[1] ? '0 : {beta_numerator[43-CHUNK:0], CHUNK'(0)};
+
+  assign weight_square = square_hold * weight_chunk;
+  assign path_path = path_hold * path_chunk;
+  assign time_square = $signed({1'b0, square_hold}) * time_chunk;
+  assign path_cross = cross_hold * $signed({1'b0, path_chunk});
+  assign weight_cross = cross_hold * $signed({1'b0, weight_chunk});
+  assign path_time = time_hold * $signed({1'b0, path_chunk});
 
   always_ff @(posedge clk) begin
-    determinant <= determinant_shifted + 38'(weight_square) - 38'(path_path);
-    time_numerator <= $signed(time_shifted) + 55'(time_square) - 55'(path_cross);
-    beta_numerator <= $signed(beta_shifted) + 44'(weight_cross) - 44'(path_time);
+    determinant <= determinant_base + 38'(weight_square) - 38'(path_path);
+    time_numerator <= time_base + 55'(time_square) - 55'(path_cross);
+    beta_numerator <= beta_base + 44'(weight_cross) - 44'(path_time);
   end
 
   // DIVIDER LOAD
   // The quotient is twelve bits; a dividend at or above 4096 times the divisor saturates.
   assign time_magnitude = time_numerator[54] ? 54'(-time_numerator) : time_numerator[53:0];
   assign beta_magnitude = beta_numerator[43] ? 43'(-beta_numerator) : beta_numerator[42:0];
-  assign load = valid[11];
+  assign load = valid[LOAD];
 
   always_ff @(posedge clk) begin
+    if (valid[PASSES]) begin
+      fit_count <= front_count;
+      fit_tag <= front_tag;
+      back_slot <= front_slot;
+    end
     if (load) begin
       divisor <= determinant;
       divisor_triple <= {2'b0, determinant} + {1'b0, determinant, 1'b0};
@@ -154,10 +185,7 @@ module mta_fit_solve (
       beta_overflow <= beta_magnitude[42:4] >= {1'b0, determinant};
       time_negative <= time_numerator[54];
       beta_negative <= beta_numerator[43];
-      degenerate <= front_count < 5'd2 || determinant == 38'd0;
-      fit_count <= front_count;
-      fit_tag <= front_tag;
-      back_slot <= front_slot;
+      degenerate <= fit_count < 5'd2 || determinant == 38'd0;
     end
   end
 
@@ -182,8 +210,8 @@ module mta_fit_solve (
   );
 
   // RESULT SIDE
-  assign header_read = valid[17];
+  assign header_read = valid[FIT-1];
   assign header_address = {fit_tag, back_slot};
-  assign fit_valid = valid[18];
+  assign fit_valid = valid[FIT];
 
 endmodule

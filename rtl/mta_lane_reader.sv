@@ -38,13 +38,13 @@ module mta_lane_reader (
   logic [1:0]            slot_current;
   logic                  candidate_live;
   logic                  candidate_first;
-  logic [15:0]           mask;
   logic [2:0]            spacing;         // cycles since the last closing token, held at 7
   logic [3:0]            started;
   logic [3:0]            resolved;
   logic [3:0]            outstanding;
 
-  logic [15:0]           remaining;
+  logic [15:0]           remaining;       // stations of the current candidate not yet read
+  logic [15:0]           slot_hits;
   logic [3:0]            station;
   logic [15:0]           station_bit;
   logic                  more;
@@ -53,6 +53,7 @@ module mta_lane_reader (
   logic                  issue_stub;
   logic                  issue_last;
   logic                  issue_first;
+  logic                  ending;          // the frame of tag_current has ended, this cycle or before
   logic                  start;
   logic                  finish;
   logic [3:0]            slot_source;
@@ -60,9 +61,12 @@ module mta_lane_reader (
   logic                  take_slot;
 
   logic [1:0]            done_count;
+  logic [1:0]            done_count_next;
   logic [1:0][3:0]       done_mark;
+  logic [1:0][3:0]       done_mark_next;
+  logic [3:0]            resolved_next;
   logic [3:0]            done_pending;
-  logic                  done_ready;
+  logic                  done_ready;         // done in the next cycle
   logic [2:0]            done_next;
 
   // HIT AND HEADER-VALID BITS
@@ -88,8 +92,6 @@ module mta_lane_reader (
   end
 
   // CANDIDATE WALK
-  assign remaining = hit[tag_current][slot_current] & ~mask;
-
   always_comb begin
     station = '0;
     for (int s = 15; s >= 0; s--) begin
@@ -110,7 +112,8 @@ module mta_lane_reader (
   assign issue_first = issue && candidate_first;
 
   assign check_tag = tag_current;
-  assign start = !tag_active && ended[tag_current] && !stub_holds && !header_holds;
+  assign ending = ended[tag_current] || (frame_end_pulse && frame_end_tag == tag_current);
+  assign start = !tag_active && ending && !stub_holds && !header_holds;
   assign finish = tag_active && slots_left == 4'd0 && (!candidate_live || issue_last) && done_count != 2'd2;
 
   assign slot_source = tag_active ? slots_left : header_valid[tag_current];
@@ -125,6 +128,15 @@ module mta_lane_reader (
   end
 
   assign take_slot = slot_source != 4'd0 && (tag_active ? !candidate_live || issue_last : start);
+
+  // A candidate's hit bits are copied when its slot is taken, which keeps the hit-bit multiplexer out of the
+  // path to the bank read. A stub written in the start cycle is not yet in the hit bits, so it is added here.
+  always_comb begin
+    slot_hits = hit[tag_current][slot_next];
+    if (stub_written && stub_tag == tag_current && stub_slot == slot_next) begin
+      slot_hits[stub_station] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,16 +182,16 @@ module mta_lane_reader (
         spacing <= spacing + 3'd1;
       end
       started <= started + 4'(issue_first);
-      resolved <= resolved + 4'(resolve_count);
+      resolved <= resolved_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_slot) begin
       slot_current <= slot_next;
-      mask <= '0;
+      remaining <= slot_hits;
     end else if (issue) begin
-      mask <= mask | station_bit;
+      remaining <= remaining & ~station_bit;
     end
     if (issue_last) begin
       context_tag <= tag_current;
@@ -206,9 +218,25 @@ module mta_lane_reader (
   end
 
   // CROSSING DONE
-  // A finished crossing is done once every candidate started up to its end is resolved.
-  assign done_pending = done_mark[0] - resolved;
-  assign done_ready = done_count != 2'd0 && (done_pending == 4'd0 || done_pending[3]);
+  // A finished crossing is done once every candidate started up to its end is resolved. The test runs
+  // on the next state, so that done_pulse comes from a register in the cycle the crossing is done.
+  assign resolved_next = resolved + 4'(resolve_count);
+  assign done_count_next = done_count + 2'(finish) - 2'(done_pulse);
+
+  always_comb begin
+    done_mark_next = done_mark;
+    if (done_pulse) begin
+      done_mark_next[0] = done_mark[1];
+    end
+    if (finish && done_count == 2'(done_pulse)) begin
+      done_mark_next[0] = started + 4'(issue_first);
+    end else if (finish) begin
+      done_mark_next[1] = started + 4'(issue_first);
+    end
+  end
+
+  assign done_pending = done_mark_next[0] - resolved_next;
+  assign done_ready = done_count_next != 2'd0 && (done_pending == 4'd0 || done_pending[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,23 +244,17 @@ module mta_lane_reader (
       done_next <= '0;
       done_pulse <= 1'b0;
     end else begin
-      done_count <= done_count + 2'(finish) - 2'(done_ready);
-      done_next <= done_next + 3'(done_ready);
+      done_count <= done_count_next;
+      done_next <= done_next + 3'(done_pulse);
       done_pulse <= done_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    done_tag <= done_next;
-    if (done_ready) begin
-      done_mark[0] <= done_mark[1];
-    end
-    if (finish && done_count == 2'(done_ready)) begin
-      done_mark[0] <= started + 4'(issue_first);
-    end else if (finish) begin
-      done_mark[1] <= started + 4'(issue_first);
-    end
+    done_mark <= done_mark_next;
   end
+
+  assign done_tag = done_next;
 
   assign busy = tag_active || ended != 8'd0 || outstanding != 4'd0 || done_count != 2'd0;
 

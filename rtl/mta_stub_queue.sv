@@ -12,7 +12,7 @@ module mta_stub_queue #(
   input  logic [2:0]       tag,
   input  logic [1:0]       bank_busy,     // the reader owns the bank's port this cycle
   input  logic [2:0]       check_tag,
-  output logic             holds_tag,     // a stub of check_tag is still queued
+  output logic             holds_tag,     // a stub of check_tag is still to be written after this cycle
   output logic             empty,
   output logic [1:0]       write_enable,
   output logic [7:0]       write_address,
@@ -146,7 +146,8 @@ module mta_stub_queue #(
 
   // TAG CHECK
   // Stubs enter in frame order, so no stub of check_tag is queued once the oldest one carries another tag.
-  assign holds_tag = (stage_valid && stage_data[WIDTH-1:WIDTH-3] == check_tag)
+  // A stub written this cycle no longer counts: its hit bit is set by the time the reader looks at it.
+  assign holds_tag = (stage_valid && !stage_fire && stage_data[WIDTH-1:WIDTH-3] == check_tag)
                   || (space != 6'd32 && head[WIDTH-1:WIDTH-3] == check_tag);
   assign empty = space == 6'd32 && !stage_valid;
 
