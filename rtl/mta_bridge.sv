@@ -31,6 +31,7 @@ module mta_bridge (
   logic        abort;
   logic        answer;
   logic        request_core;
+  logic        hresetn_held;      // hclk: hresetn registered for the core half
   logic        hresetn_core;
   logic        core_ready_echo;
   logic        core_ready;        // clk: the hclk half has seen the last core reset
@@ -66,7 +67,7 @@ module mta_bridge (
 
   mta_sync u_sync_hresetn (
     .clk (clk),
-    .d   (hresetn),
+    .d   (hresetn_held),
     .q   (hresetn_core)
   );
 
@@ -77,6 +78,12 @@ module mta_bridge (
   );
 
   // HCLK HALF
+  // The core half sees the AHB reset from this register, not from the port, so that the port's
+  // input budget does not fall inside the crossing's bound.
+  always_ff @(posedge hclk) begin
+    hresetn_held <= hresetn;
+  end
+
   assign pending = host_start | open;
   assign launch = pending & ~request & ~acknowledge_host & core_ready_host;
   assign refuse = pending & ~request & ~core_ready_host;
