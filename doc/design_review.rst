@@ -34,7 +34,8 @@ plan after the first cut of the specification. Bench runs are named by their
        one write port, so one header is lost.
      - high
      - A header write queue in each lane (five entries, see R14).
-     - ``errors`` (pairs of one lane in one cycle, every slot combination)
+     - ``random`` (pairs of one lane in one cycle, every ordered slot pair
+       of every lane)
    * - R3
      - Latency was counted from the frame end, not from the last input. A
        crossing with all inputs in its first cycle, followed by a full one,
@@ -58,7 +59,9 @@ plan after the first cut of the specification. Bench runs are named by their
      - medium
      - The collector writes at most one entry a SRAM a cycle; the other
        waits.
-     - ``moves`` (moved and kept results on equal entry numbers)
+     - ``moves`` (moved and kept results on equal entry numbers in one
+       cycle, set up by construction; the ports cannot show that the two
+       writes met)
    * - R6
      - All 32 stubs of lane 0 sent first at six a cycle overflow a 16-deep
        queue in four cycles.
@@ -66,15 +69,17 @@ plan after the first cut of the specification. Bench runs are named by their
      - Streams send stubs in candidate-index order and the queue is sized
        from the worst single-frame burst (32 entries, see R13); traffic
        outside that bound drops and is counted.
-     - ``random`` (index order with every relative offset), ``errors``
-       (out-of-order burst shows ``QUEUE_DROPS``)
+     - ``streams`` (index order with every relative offset of the three
+       streams, and an out-of-order burst whose ``QUEUE_DROPS`` and
+       ``STUBS`` add up)
    * - R7
      - Crossings N and N+2 share a bank; a backlog at the frame end
        collided with the reader, and the virus asked for 35 stubs a lane.
      - high
      - The reader has the bank port and the queue waits; the virus carries
        32 stubs a lane a crossing.
-     - ``errors`` (frame ending with six stubs for one lane), ``virus``
+     - ``streams`` (a frame ending with six stubs for each lane),
+       ``virus``
    * - R8
      - With ``hresetn`` through a synchronizer, a write in the first cycle
        after reset met a slave still in reset and was lost with OKAY.
@@ -109,7 +114,7 @@ plan after the first cut of the specification. Bench runs are named by their
      - high
      - Moves cover 12.47 to 37.41 ns on both sides; ``T0_MOVE`` resets to
        598 (37.38 ns).
-     - ``moves`` (t0 just beyond one crossing on both sides)
+     - ``moves`` (window edges at 199/200 and 598/599 on both sides)
    * - R13
      - Four candidates of one lane with eight stubs each, in a crossing with
        no other candidates, bring 24 stubs in four cycles and overflowed the
@@ -118,13 +123,14 @@ plan after the first cut of the specification. Bench runs are named by their
      - The queue holds 32, which covers the worst burst of one frame. Two
        such bursts in adjacent frames (end of N, start of N+1) still exceed
        it; that case is open.
-     - ``errors`` (single-frame burst without drops); two-frame burst open
+     - ``streams`` (single-frame burst without drops); two-frame burst
+       open
    * - R14
      - Four headers of one lane in the last two cycles of frame N and four
        in the first two of N+1 overflow a three-entry header queue.
      - high
      - The header queue holds five.
-     - ``errors`` (back-to-back bursts at a frame boundary)
+     - ``streams`` (header bursts across a frame boundary)
    * - R15
      - The last stubs of a full N+1 can wait up to six cycles in the queue,
        and the reader starts only when all are written, so the worst case is
@@ -140,4 +146,5 @@ plan after the first cut of the specification. Bench runs are named by their
      - A stop closes the last crossing without waiting for a neighbour; a
        move into a crossing whose region is not open is vetoed and counted
        (``LOST_MOVES``).
-     - ``moves`` (stop and restart, reset in mid-run)
+     - ``limits`` (lost moves at the first and last crossing of a run),
+       ``reset_core`` (reset in mid-run)

@@ -397,7 +397,9 @@ reset and until the first accepted ``bx_start`` after it; with ``CTRL.RUN``
 at 0 that is after software sets ``RUN``. The AHB side sees the core reset
 through a synchronizer; from then until two ``hclk`` cycles after the core
 leaves reset, every transfer that needs the core ends in ERROR. A transfer in
-flight when the core reset comes ends in ERROR.
+flight when the core reset comes ends in ERROR; a register write in flight may
+or may not have been done, depending on where the reset meets it, so software
+writes it again after a core reset.
 
 An AHB reset (``hresetn``) clears the AHB slave and the ``hclk`` half of the
 bridge. ``hreadyout`` is 1 during reset. The core half returns to idle when

@@ -147,6 +147,50 @@ module mta_tb;
     $finish;
   endtask
 
+  // WATCHED RESULTS
+  // Tracks whose release the bench checks against the interface directly, beside the model.
+  typedef struct {
+    bit [32:0] track;
+    int outcome;       // expected outcome field, or -1: never released
+    int bx;            // expected out_bx, or -1: any
+    int seen;
+    string name;
+  } watch_t;
+
+  watch_t watched[$];
+  int released_bx[$];
+
+  function automatic void watch(bit [32:0] track, int outcome, int bx, string name);
+    watch_t w;
+    w.track = track;
+    w.outcome = outcome;
+    w.bx = bx;
+    w.seen = 0;
+    w.name = name;
+    watched.push_back(w);
+  endfunction
+
+  function automatic void check_watched(int bx, bit [63:0] words[$]);
+    foreach (words[k])
+      foreach (watched[i])
+        if (words[k][32:0] == watched[i].track) begin
+          watched[i].seen++;
+          if (watched[i].outcome < 0)
+            fail($sformatf("%s: released under crossing %0d, expected never", watched[i].name, bx));
+          else if (words[k][62:61] != watched[i].outcome[1:0] || (watched[i].bx >= 0 && bx != watched[i].bx))
+            fail($sformatf("%s: outcome %0d under crossing %0d, expected %0d under %0d", watched[i].name,
+                           words[k][62:61], bx, watched[i].outcome, watched[i].bx));
+        end
+  endfunction
+
+  // Every watched result that must come out came out once.
+  function automatic void settle_watched();
+    foreach (watched[i])
+      if (watched[i].outcome >= 0 && watched[i].seen != 1)
+        fail($sformatf("%s: released %0d times, expected once", watched[i].name, watched[i].seen));
+    watched.delete();
+  endfunction
+
   // OUTPUT MONITOR AND STREAM DRIVER
   always @(posedge clk) if (!rst_n) reset_edge_seen <= 1;
 
@@ -161,6 +205,8 @@ module mta_tb;
     if (out_valid[0] === 1'b1) collected.push_back(out_data[63:0]);
     if (out_valid[1] === 1'b1) collected.push_back(out_data[127:64]);
     if (out_last === 1'b1) begin
+      check_watched(int'(out_bx), collected);
+      released_bx.push_back(int'(out_bx));
       model.release_crossing(period, int'(out_bx), collected);
       collected.delete();
     end

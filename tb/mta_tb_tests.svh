@@ -10,6 +10,15 @@
     return stub_word(index, station, chamber, quality, raw);
   endfunction
 
+  // Track of the last candidate with this index in a frame.
+  function automatic bit [32:0] track_in(cycle_t f[$], int index);
+    bit [32:0] track = 0;
+    foreach (f[c])
+      for (int w = 0; w < 2; w++)
+        if (f[c].cand_valid[w] && f[c].cand_data[48*w +: 5] == index[4:0]) track = f[c].cand_data[48*w+5 +: 33];
+    return track;
+  endfunction
+
   // Chamber number of entry i of a subsystem's loaded list.
   function automatic int chamber(int stream, int i);
     return cal.at(stream, i);
@@ -403,11 +412,15 @@
   task automatic limits_overrun();
     cycle_t frames[$];
     cycle_t f[$];
-    for (int i = 0; i < 9; i++) begin
+    // a full crossing keeps its region busy well past the refused bx_start, and the next frame comes
+    // well after the release, so neither meets the region's release in the same few cycles
+    full_crossing(f, 2);
+    frames = {frames, f};
+    for (int i = 0; i < 8; i++) begin
       new_frame(f, 1);
       frames = {frames, f};
     end
-    for (int i = 0; i < FRAME - 2; i++) frames.push_back(idle_cycle());
+    for (int i = 0; i < FRAME - 1 + 200; i++) frames.push_back(idle_cycle());
     new_frame(f);
     crossing_id++;
     void'(put_candidate(f, 1, candidate_word(3, track_of(crossing_id, 3))));
@@ -444,6 +457,45 @@
         value[CNT_CANDIDATES] != 22)
       fail($sformatf("header queue: %0d candidates and %0d drops of 22", value[CNT_CANDIDATES],
                      value[CNT_HEADER_DROPS]));
+    clear_counters();
+  endtask
+
+  // Six cycles of two candidates for each lane in turn overflow its five-entry header queue. A
+  // late candidate for each slot, after the queue has drained, gives the header of the result.
+  task automatic limits_header_overflow();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int value[COUNTERS];
+    longint candidates_expected;
+    for (int half = 0; half < 2; half++) begin
+      new_frame(f);
+      crossing_id++;
+      for (int b = 0; b < 3; b++) begin
+        int lane = 3 * half + b;
+        for (int c = 0; c < 6; c++)
+          for (int w = 0; w < 2; w++) begin
+            int k = lane + LANES * ((2 * c + w) % SLOTS);
+            void'(put_candidate(f, 6 * b + c, candidate_word(k, track_of(crossing_id, k, 100 + 2 * c + w))));
+          end
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          int k = lane + LANES * slot;
+          void'(put_candidate(f, 22 + 4 * b + slot, candidate_word(k, track_of(crossing_id, k, 7 + slot))));
+          put_muon_stubs(f, k, 3, 30 * slot - 40, 240 + 20 * b, 2 + 6 * b + slot, 3, 3 * slot);
+        end
+      end
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    candidates_expected = model.count_min[CNT_CANDIDATES];
+    model.count_min[CNT_CANDIDATES] -= 2 * LANES;
+    model.count_min[CNT_DUP_CANDS] -= 2 * LANES;
+    model.count_min[CNT_HEADER_DROPS] += LANES;
+    model.count_max[CNT_HEADER_DROPS] += 2 * LANES;
+    finish_run("limits header overflow in every lane");
+    read_counters(value);
+    if (candidates_expected != 16 * LANES || value[CNT_CANDIDATES] + value[CNT_HEADER_DROPS] != candidates_expected)
+      fail($sformatf("header overflow: %0d candidates and %0d drops of %0d", value[CNT_CANDIDATES],
+                     value[CNT_HEADER_DROPS], candidates_expected));
     clear_counters();
   endtask
 
@@ -531,6 +583,7 @@
     limits_frames();
     limits_overrun();
     limits_headers();
+    limits_header_overflow();
     limits_arithmetic();
     limits_lost_moves();
     limits_access();
@@ -645,9 +698,205 @@
       fail($sformatf("out of order: %0d stubs and %0d queue drops of %0d", value[CNT_STUBS],
                      value[CNT_QUEUE_DROPS], stubs_expected));
     $display("BENCH note: out of order run, QUEUE_DROPS %0d", value[CNT_QUEUE_DROPS]);
+    clear_counters();
+
+    streams_queue_phases();
+    streams_header_boundary();
+    streams_two_frame_burst();
+  endtask
+
+  // One lane's 32 stubs in six cycles, for every lane and every column phase of its stub queue.
+  // Each frame also sends one orphan stub to every other lane, which moves that lane's write
+  // pointer by one, so over eight rounds each lane meets its burst at all eight phases.
+  task automatic streams_queue_phases();
+    cycle_t frames[$];
+    cycle_t f[$];
+    for (int r = 0; r < 8; r++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        int indices[$];
+        new_frame(f);
+        crossing_id++;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          int k = lane + LANES * slot;
+          indices.push_back(k);
+          void'(put_candidate(f, slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+        end
+        burst_stubs(f, indices, 8, 2);
+        for (int other = 0; other < LANES; other++)
+          if (other != lane)
+            void'(put_stub(f, 0, 12 + other, line_stub(0, other + LANES * (r % SLOTS), 15, chamber(0, r), 2, 0)));
+        frames = {frames, f};
+      end
+    run_frames(frames);
+    finish_run("streams queue phases");
+    clear_counters();
+  endtask
+
+  // Eight headers of one lane in four cycles: the last two of a frame and the first two of the next.
+  task automatic streams_header_boundary();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int value[COUNTERS];
+    for (int j = 0; j <= LANES; j++) begin
+      new_frame(f);
+      crossing_id++;
+      if (j > 0)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          int k = (j - 1) + LANES * slot;
+          void'(put_candidate(f, slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+          put_muon_stubs(f, k, 4, rng.range(-150, 150), rng.range(230, 330), 2 + 2 * slot, 2);
+        end
+      if (j < LANES)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          int k = j + LANES * slot;
+          void'(put_candidate(f, 33 + slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+          put_muon_stubs(f, k, 4, rng.range(-150, 150), rng.range(230, 330), 12 + 3 * slot, 2, 4);
+        end
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run("streams headers across a frame boundary");
+    read_counters(value);
+    if (value[CNT_HEADER_DROPS] != 0 || value[CNT_CANDIDATES] != 2 * LANES * SLOTS)
+      fail($sformatf("headers across a frame boundary: %0d candidates, %0d header drops", value[CNT_CANDIDATES],
+                     value[CNT_HEADER_DROPS]));
+    clear_counters();
+  endtask
+
+  // Stubs of four candidates of one lane, eight each as three, three and two over the streams in index order.
+  function automatic void lane_burst(ref cycle_t f[$], input int lane, input int start, input bit at_end);
+    int split[3] = '{3, 3, 2};
+    for (int s = 0; s < 3; s++) begin
+      bit [39:0] words[$];
+      int first = 0;
+      for (int x = 0; x < s; x++) first += split[x];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int k = lane + LANES * slot;
+        for (int j = 0; j < split[s]; j++)
+          words.push_back(line_stub(s, k, first + j, chamber(s, first + j + slot), 3 + (j + slot) % 5,
+                                    20 * slot - 30, 250 + 10 * slot));
+      end
+      void'(pack_stream(f, s, words, at_end ? FRAME - words.size() / 2 : start));
+    end
+  endfunction
+
+  // Two such bursts in adjacent frames, at the end of N and the start of N+1, exceed the stub queue.
+  // The drops are measured, not judged: N is within the rating and checked exactly, N+1 may lose stubs.
+  task automatic streams_two_frame_burst();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int value[COUNTERS];
+    longint stubs_expected;
+    int lane = 3;
+    model.latency_limit = 0;
+    new_frame(f);
+    frames = {frames, f};
+    for (int n = 0; n < 2; n++) begin
+      new_frame(f);
+      crossing_id++;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int k = lane + LANES * slot;
+        void'(put_candidate(f, slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+        if (n == 1) f[slot / 2].uncertain = 1;
+      end
+      lane_burst(f, lane, 0, n == 0);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    stubs_expected = model.count_min[CNT_STUBS];
+    model.count_min[CNT_STUBS] -= 32;
+    model.count_max[CNT_QUEUE_DROPS] += 32;
+    finish_run("streams two-frame burst");
+    read_counters(value);
+    if (stubs_expected != 64 || value[CNT_STUBS] + value[CNT_QUEUE_DROPS] != stubs_expected)
+      fail($sformatf("two-frame burst: %0d stubs and %0d queue drops of %0d", value[CNT_STUBS],
+                     value[CNT_QUEUE_DROPS], stubs_expected));
+    $display("FIGURE two_frame_burst_drops %0d", value[CNT_QUEUE_DROPS]);
   endtask
 
   // MOVES
+  // A muon fitted 25.5 ns late or early is moved to the neighbour, not vetoed, with T0_MOVE at reset.
+  task automatic moves_beyond_one_crossing();
+    cycle_t frames[$];
+    cycle_t f[$];
+    muon_t muons[$];
+    int value[COUNTERS];
+    int base = model.crossing;
+    expect_register(ADDR_T0_MOVE, 598, "T0_MOVE reset value");
+    muons = '{muon(0, 5, 20)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    muons = '{muon(1, 5, 408), muon(2, 6, -408), muon(8, 5, 407, 300, 2), muon(9, 5, -409, 280, 2)};
+    simple_crossing(f, muons);
+    watch(track_in(f, 1), 1, base + 3, "t0 +25.5 ns");
+    watch(track_in(f, 2), 2, base + 1, "t0 -25.5 ns");
+    watch(track_in(f, 8), 1, base + 3, "t0 about +25.5 ns");
+    watch(track_in(f, 9), 2, base + 1, "t0 about -25.5 ns");
+    frames = {frames, f};
+    muons = '{muon(3, 5, -10)};
+    simple_crossing(f, muons);
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run("moves beyond one crossing");
+    settle_watched();
+    read_counters(value);
+    if (value[CNT_MOVES] != 4 || value[CNT_VETOES] != 0)
+      fail($sformatf("moves beyond one crossing: MOVES %0d, VETOES %0d, expected 4 and 0", value[CNT_MOVES],
+                     value[CNT_VETOES]));
+    clear_counters();
+  endtask
+
+  // A stop closes the last crossing L alone; after a restart, moves into the crossing before the
+  // first one are lost, and nothing comes out under L again.
+  task automatic moves_stop_restart();
+    cycle_t frames[$];
+    cycle_t f[$];
+    muon_t muons[$];
+    int value[COUNTERS];
+    int base = model.crossing;
+    int last;
+    int released;
+    muons = '{muon(0, 5, 30), muon(7, 5, -350)};
+    simple_crossing(f, muons);
+    watch(track_in(f, 7), -1, -1, "move out of the first crossing of a run");
+    frames = {frames, f};
+    muons = '{muon(1, 5, -20), muon(2, 5, 400)};
+    simple_crossing(f, muons);
+    watch(track_in(f, 2), -1, -1, "move out of the last crossing of a run");
+    frames = {frames, f};
+    run_frames(frames, 0);
+    finish_run("moves up to a stop");
+    last = base + 2;
+    if (released_bx.size() == 0 || released_bx[$] != last)
+      fail($sformatf("no out_last for crossing %0d, the last before the stop", last));
+
+    repeat (60) @(negedge clk);
+    released = released_bx.size();
+    frames.delete();
+    muons = '{muon(3, 5, -400), muon(4, 5, 15), muon(11, 6, -410)};
+    simple_crossing(f, muons);
+    watch(track_in(f, 3), -1, -1, "move before the first crossing of a run");
+    watch(track_in(f, 11), -1, -1, "second move before the first crossing of a run");
+    watch(track_in(f, 4), 0, last + 1, "kept in the first crossing of a run");
+    frames = {frames, f};
+    muons = '{muon(5, 5, -300), muon(6, 5, 5)};
+    simple_crossing(f, muons);
+    watch(track_in(f, 5), 2, last + 1, "move into the first crossing of a run");
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run("moves after a restart");
+    settle_watched();
+    for (int i = released; i < released_bx.size(); i++)
+      if (released_bx[i] == last) fail($sformatf("crossing %0d released again after the restart", last));
+    if (released_bx.size() - released != 3 || released_bx[released] != last + 1)
+      fail($sformatf("%0d crossings after the restart, the first %0d, expected 3 from %0d",
+                     released_bx.size() - released, released_bx[released], last + 1));
+    read_counters(value);
+    if (value[CNT_LOST_MOVES] != 4 || value[CNT_MOVES] != 5 || value[CNT_VETOES] != 4)
+      fail($sformatf("stop and restart: LOST_MOVES %0d, MOVES %0d, VETOES %0d, expected 4, 5 and 4",
+                     value[CNT_LOST_MOVES], value[CNT_MOVES], value[CNT_VETOES]));
+  endtask
+
   task automatic test_moves();
     cycle_t frames[$];
     cycle_t f[$];
@@ -656,6 +905,9 @@
     wait_bridge();
     make_tables(8);
     load_tables();
+    moves_beyond_one_crossing();
+    moves_stop_restart();
+    clear_counters();
 
     // kept and moved results of one cycle on the same ROB entry numbers
     muons.delete();
@@ -1005,6 +1257,53 @@
     if (collected.size() < 4) fail("bench: no output before the reset");
     core_reset(7);
     wait_bridge();
+
+    // a write meeting a one-cycle core reset at every clk step around its start, and a read right behind it
+    for (int step = 0; step < 16; step++) begin
+      bit [31:0] data;
+      bit read_error;
+      bit written = 0;
+      @(negedge hclk);
+      fork
+        begin
+          repeat (step) @(negedge clk);
+          core_reset(1);
+        end
+        begin
+          repeat (2) @(negedge hclk);
+          ahb_transfer(1, ADDR_T0_KEEP, 100 + step, value, error, 2, 0);
+          ahb_transfer(0, ADDR_ID, 0, data, read_error, 2, 0);
+          if (!read_error && data !== ID_VALUE)
+            fail($sformatf("reset step %0d: read behind the cut write returns %h with OKAY", step, data));
+        end
+      join
+      wait_bridge();
+      read_register(ADDR_T0_KEEP, data);
+      if (data == 100 + step) written = 1;
+      else if (data != T0_KEEP_RESET)
+        fail($sformatf("reset step %0d: T0_KEEP %0d, expected %0d or %0d", step, data, T0_KEEP_RESET, 100 + step));
+      if (written && error) $display("BENCH note: reset step %0d: a write that ended in ERROR was done", step);
+      if (written) write_register(ADDR_T0_KEEP, T0_KEEP_RESET);
+      expect_register(ADDR_ID, ID_VALUE, "ID after a cut write");
+    end
+
+    // a core reset while the lanes fit, at several depths; the next crossing reuses the tag
+    for (int depth = 2; depth < 60; depth += 7) begin
+      frames.delete();
+      full_crossing(f, 1);
+      write_register(ADDR_CTRL, CTRL_RUN);
+      foreach (f[i]) schedule.push_back(f[i]);
+      while (schedule.size() > 0) @(negedge clk);
+      repeat (depth) @(negedge clk);
+      core_reset(2);
+      wait_bridge();
+      full_crossing(f, 1);
+      frames = {frames, f};
+      run_frames(frames);
+      finish_run($sformatf("after a core reset %0d cycles into the fit", depth));
+      core_reset();
+      wait_bridge();
+    end
 
     // bx_bc0 in each of the first eight frames after a reset
     for (int k = 0; k < 8; k++) begin
