@@ -1,0 +1,238 @@
+DESIGN_TOP = mta
+LANES     ?= 6
+BUILD     ?= build/mta
+SDC       ?= constraints/mta_func.sdc
+SHIFT_SDC ?= constraints/mta_shift.sdc
+# A file list of the RTL, one path a line; left empty, the list comes from design.json.
+RTL_LIST  ?=
+
+include tools/tools.mk
+
+SHELL   = /bin/bash
+STAMPS  = $(BUILD)/stamps
+NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
+FLOW_WORK = $(BUILD)/flow
+RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_TOP)/base
+REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_TOP)/base
+
+# Flops without a scan twin stay unused in repair too; the platform's own list is overwritten here.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) SDC_FILE=$(SDC) SHIFT_CONSTRAINTS_FILE=$(SHIFT_SDC) SYNTH_NETLIST_FILES=$(NETLIST) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_SETTINGS)
+
+FLOW_SCRIPTS = flow/config.mk tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final gds images check check-final check-fails clock-report-fails signoff signoff-early versions FORCE
+all: place check
+
+# STAMPS
+# A stage is redone when the hash of its inputs changes, not when their dates do.
+# $(1): stamp, $(2): files, $(3): settings
+define update_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) /dev/null; echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# $(1): database, $(2): corner, $(3): report, $(4): further settings
+clock_report = DATABASE=$(1) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3) $(4) \
+  $(FLOW) run RUN_SCRIPT=flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(2)
+
+# $(1): flow database, $(2): stage name
+define export_database
+	cp $(RESULTS)/$(1).odb $(BUILD)/$(2).odb
+	DATABASE=$(BUILD)/$(2).odb DEF=$(BUILD)/$(2).def $(call run_layout_script,flow/export.tcl,$(BUILD)/logs/$(2)_export.log)
+endef
+
+# RTL FILE LIST
+# The SRAM models under rtl/models are for simulation; synthesis takes the macros from Liberty.
+$(BUILD)/synth/files.f: FORCE
+	@mkdir -p $(@D)
+	@if [ -z "$(RTL_LIST)" ] && [ ! -f design.json ]; then echo "No design.json: give the file list as RTL_LIST"; exit 1; fi
+	@if [ -n "$(RTL_LIST)" ]; then cat $(RTL_LIST); \
+	else python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")]'; \
+	fi > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+$(STAMPS)/synth: FORCE $(BUILD)/synth/files.f
+	$(call update_stamp,$@,$(BUILD)/synth/files.f $$(cat $(BUILD)/synth/files.f) $(SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
+
+$(BUILD)/synth.done: $(STAMPS)/synth
+	mkdir -p $(BUILD)/synth $(BUILD)/logs $(RESULTS)
+	$(call synthesize,$(BUILD)/synth/files.f,$(SDC),$(NETLIST),$(BUILD)/synth)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+	cp $(RESULTS)/1_synth.odb $(BUILD)/synth.odb
+	touch $@
+
+synth: $(BUILD)/synth.done
+
+# FLOORPLAN
+# Outline, pins, macros, taps, power grid and scan flops; the bump list follows from the grid.
+$(STAMPS)/floorplan: FORCE | $(BUILD)/synth.done
+	$(call update_stamp,$@,$(STAMPS)/synth $(NETLIST) $(FLOW_SCRIPTS) flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl flow/bumps.tcl flow/export.tcl,)
+
+$(BUILD)/floorplan.done: $(STAMPS)/floorplan
+	$(FLOW) do-floorplan
+	$(call export_database,2_floorplan,floorplan)
+	cp $(RESULTS)/pin_order.txt $(BUILD)/pin_order.txt
+	DATABASE=$(BUILD)/floorplan.odb SOURCES=$(BUILD)/power_sources.toml \
+	  $(call run_layout_script,flow/bumps.tcl,$(BUILD)/logs/bumps.log)
+	touch $@
+
+floorplan: $(BUILD)/floorplan.done
+
+# PLACEMENT
+# Global placement, scan stitching by location, repair and detailed placement.
+$(STAMPS)/place: FORCE | $(BUILD)/floorplan.done
+	$(call update_stamp,$@,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/report_timing.tcl,)
+
+# Setup is repaired once more after detailed placement; the clock tree starts from that result.
+$(BUILD)/place.done: $(STAMPS)/place
+	$(FLOW) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(call export_database,3_place,place)
+	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
+	cp $(REPORTS)/place_timing.txt $(BUILD)/place_timing.txt
+	touch $@
+
+place: $(BUILD)/place.done
+
+# CLOCK TREE
+# The clock report times each corner in a session of its own and fails on a clock without a tree.
+$(STAMPS)/cts: FORCE | $(BUILD)/place.done
+	$(call update_stamp,$@,$(STAMPS)/place $(SHIFT_SDC) flow/clock_tree.tcl flow/cts_repair.tcl flow/modes.tcl flow/clock_report.tcl,)
+
+$(BUILD)/cts.done: $(STAMPS)/cts
+	$(FLOW) do-cts
+	$(call export_database,4_cts,cts)
+	cp $(REPORTS)/cts_timing.txt $(BUILD)/cts_timing.txt
+	$(call clock_report,$(BUILD)/cts.odb,slow,$(BUILD)/cts_clocks_slow.txt)
+	$(call clock_report,$(BUILD)/cts.odb,fast,$(BUILD)/cts_clocks_fast.txt)
+	touch $@
+
+cts: $(BUILD)/cts.done
+
+# ROUTING
+# Global routing with repair in both modes, detailed routing with antenna repair, and fill cells.
+$(STAMPS)/route: FORCE | $(BUILD)/cts.done
+	$(call update_stamp,$@,$(STAMPS)/cts flow/route_timing.tcl,)
+
+$(BUILD)/route.done: $(STAMPS)/route
+	$(FLOW) do-route
+	$(call export_database,5_route,route)
+	cp $(REPORTS)/global_route_timing.txt $(BUILD)/global_route_timing.txt
+	cp $(FLOW_WORK)/logs/asap7/$(DESIGN_TOP)/base/5_1_grt.log $(BUILD)/logs/global_route.log
+	cp $(FLOW_WORK)/logs/asap7/$(DESIGN_TOP)/base/5_2_route.log $(BUILD)/logs/detailed_route.log
+	touch $@
+
+route: $(BUILD)/route.done
+
+# FINAL DATABASE, NETLIST AND GDS
+# The DEF is the flow's own, from which the GDS is streamed.
+$(STAMPS)/final: FORCE | $(BUILD)/route.done
+	$(call update_stamp,$@,$(STAMPS)/route flow/supply_rc.tcl flow/final_timing.tcl flow/report_timing.tcl,)
+
+$(BUILD)/final.done: $(STAMPS)/final
+	$(FLOW) do-finish
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(RESULTS)/6_final.spef $(BUILD)/final.spef
+	cp $(REPORTS)/final_timing.txt $(BUILD)/final_timing.txt
+	$(call clock_report,$(BUILD)/final.odb,slow,$(BUILD)/final_clocks_slow.txt,SPEF=$(BUILD)/final.spef)
+	$(call clock_report,$(BUILD)/final.odb,fast,$(BUILD)/final_clocks_fast.txt,SPEF=$(BUILD)/final.spef)
+	touch $@
+
+final: $(BUILD)/final.done
+
+$(BUILD)/gds.done: $(BUILD)/final.done
+	$(FLOW) do-gds
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	touch $@
+
+gds: $(BUILD)/gds.done
+
+# PICTURES
+# The routed layout without its supply grid, the clock nets over the macros, and the congestion
+# estimate; a coarser copy of the clock picture is the one in doc/. OpenROAD draws them, since the
+# place and route tool draws no pictures.
+OPENROAD ?= openroad
+layout_image = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(BUILD)/logs/images.log 2>&1 || { tail -20 $(BUILD)/logs/images.log; exit 1; }
+
+images: $(BUILD)/final.done
+	mkdir -p $(BUILD)/images
+	DEF=$(BUILD)/final.def RESOLUTION=0.2 IMAGE=$(BUILD)/images/final.png CLOCK_IMAGE=$(BUILD)/images/final_clock.png \
+	  CONGESTION_IMAGE=$(BUILD)/images/final_congestion.png $(layout_image)
+	DEF=$(BUILD)/final.def RESOLUTION=0.4 IMAGE=$(BUILD)/images/final_small.png CLOCK_IMAGE=doc/layout.png \
+	  CONGESTION_IMAGE=$(BUILD)/images/final_congestion_small.png $(layout_image)
+
+# CHECKS
+CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --netlist $(NETLIST) \
+  --pin-order $(BUILD)/pin_order.txt
+
+check: $(BUILD)/place.done
+	$(CHECK) --def $(BUILD)/place.def --scan-chains $(BUILD)/scan_chains.txt
+
+# The routed design is held to the same targets, its wiring to M1 to M7 too.
+check-final: $(BUILD)/final.done
+	$(CHECK) --def $(BUILD)/final.def --scan-chains $(BUILD)/scan_chains.txt
+
+# The check has to fail on a macro turned R180 and on a file that is missing.
+check-fails: $(BUILD)/place.done
+	mkdir -p $(BUILD)/check
+	python3 scripts/make_bad_def.py $(BUILD)/place.def $(BUILD)/check/macro_r180.def
+	! $(CHECK) --def $(BUILD)/check/macro_r180.def --scan-chains $(BUILD)/scan_chains.txt
+	! $(CHECK) --def $(BUILD)/check/missing.def --scan-chains $(BUILD)/scan_chains.txt
+	@echo "check-fails: the check failed on both bad inputs"
+
+# The clock report has to fail on a database without a tree.
+clock-report-fails: $(BUILD)/place.done
+	mkdir -p $(BUILD)/check
+	! $(call clock_report,$(BUILD)/place.odb,slow,$(BUILD)/check/place_clocks.txt)
+	@echo "clock-report-fails: the clock report failed on the placed database"
+
+# SIGN-OFF
+signoff:
+	signoff run signoff/$(DESIGN_TOP).toml
+
+signoff-early: $(BUILD)/place.done
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).early
+
+versions:
+	@$(tool_versions)
+
+FORCE:
+
+# CONTINUOUS INTEGRATION
+# The bench, its coverage and mutants on the RTL; then the flow at full size, equivalence of the
+# synthesized netlist with the RTL, the early sign-off of the placed design, the floorplan check,
+# and the sign-off's placement, routing and slack checks on the routed design.
+SIGNOFF_CORES  ?= 8
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+LAYOUT_CHECKS   = placement,routing,slack
+
+.PHONY: test ci-flow ci-layout bumps eqcheck tools-present
+test:
+	signoff run signoff/$(DESIGN_TOP).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).function
+
+ci-flow: $(BUILD)/gds.done check-final
+
+ci-layout: $(BUILD)/gds.done
+	signoff run signoff/$(DESIGN_TOP).toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).layout
+
+# The bump list follows the outline. It is committed, since the sign-off configuration reads it;
+# the sign-off's rebuilt check compares it with the one that the floorplan writes.
+bumps: $(BUILD)/floorplan.done
+	cp $(BUILD)/power_sources.toml signoff/$(DESIGN_TOP).bumps.toml
+
+eqcheck: $(BUILD)/synth.done
+	$(call prove_equivalence,$(BUILD)/synth)
+
+tools-present:
+	@$(tools_present)

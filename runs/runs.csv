@@ -1,0 +1,13 @@
+run,stage,lanes,synthesized_cells,placed_cells,cell_area_um2,core_um,utilization_pct,wns_clk_ps,wns_all_ps,tns_ps,hold_ps,overflow,drc,insertion_ps,skew_ps,commit,record
+synth-1,synth,6,152078,,22366.4,,,,,,,,,,,d3db058+,runs/synth-1.rst
+synth-lanes3,synth,3,82527,,,,,,,,,,,,,d3db058+,runs/synth-1.rst
+place-1,place,6,152078,172169,25800.0,253.260 x 180.900,66.00,-295.2,-421.9,-409350.7,5.3,0.0997,,,,d3db058+,runs/place-1.rst
+place-2,place,6,,,,,66.00,-10.9,-421.4,-436.9,3.0,,,,,d3db058+,runs/place-2.rst
+place-3,place,6,155343,175203,25607.3,254.664 x 181.710,66.00,4.4,-421.5,-421.5,4.4,0.0987,,,,d3db058+,runs/place-2.rst
+place-4,place,6,130119,149182,21986.7,239.652 x 171.180,65.99,4.3,-421.5,-421.5,4.3,0.0993,,,,d3db058+,runs/place-2.rst
+cts-1a,cts,6,130119,,,239.652 x 171.180,,2.1,-566.4,-566.4,10.0,,,315.8,58.8,1bfb44d+,runs/cts-1.rst
+cts-1b,cts,6,130119,,,239.652 x 171.180,,,-566.4,,10.1,,,316.1,23.6,1bfb44d+,runs/cts-1.rst
+cts-1c,cts,6,130119,,,239.652 x 171.180,,,-566.4,-142833.2,-463.3,,,,,1bfb44d+,runs/cts-1.rst
+cts-1d,cts,6,130119,,,239.652 x 171.180,,4.2,-602.1,-602.1,-70.7,,,,,1bfb44d+,runs/cts-1.rst
+route-1a,route,6,121796,,,233.766 x 166.860,66.00,4.7,4.7,0.0,10.0,585228,,337.4,26.5,1e1b56c+,runs/route-1.rst
+route-2,final,6,121796,139322,,233.766 x 166.860,74,12.1,12.1,0.0,8.5,7,0,321.2,25.2,1e1b56c+,runs/route-2.rst
