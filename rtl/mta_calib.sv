@@ -124,7 +124,11 @@ module mta_calib (
       table_subsystem <= tbl_subsystem;
     end
     if (table_pending) begin
-      tbl_rdata <= table_rdata[2 * table_subsystem];
+      case (table_subsystem)
+        2'd1: tbl_rdata <= table_rdata[2];
+        2'd2: tbl_rdata <= table_rdata[4];
+        default: tbl_rdata <= table_rdata[0];
+      endcase
     end
   end
 

@@ -1,5 +1,5 @@
-# The bump list comes from the floorplan.
-include = ["signoff/mta.limits.toml", "build/mta/power_sources.toml"]
+# The bump list comes from the floorplan (make bumps).
+include = ["signoff/mta.limits.toml", "signoff/mta.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -100,3 +100,7 @@ workload = "test=virus"
 mode = "func"
 corner = "SS"
 
+# VIEWS
+[[rebuilt]]
+committed = "signoff/mta.bumps.toml"
+built = "build/mta/power_sources.toml"
