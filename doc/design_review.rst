@@ -123,8 +123,8 @@ plan after the first cut of the specification. Bench runs are named by their
      - The queue holds 32, which covers the worst burst of one frame. Two
        such bursts in adjacent frames (end of N, start of N+1) still exceed
        it; that case is open.
-     - ``streams`` (single-frame burst without drops); two-frame burst
-       open
+     - ``streams`` (single-frame burst without drops; the two-frame burst
+       drops 21 of 64 stubs, ``FIGURE two_frame_burst_drops``); open
    * - R14
      - Four headers of one lane in the last two cycles of frame N and four
        in the first two of N+1 overflow a three-entry header queue.
@@ -136,9 +136,11 @@ plan after the first cut of the specification. Bench runs are named by their
        and the reader starts only when all are written, so the worst case is
        about 133 cycles against 128.
      - high
-     - None yet. The figure is measured and listed as open if it exceeds
-       128.
-     - ``sparse_full``; open
+     - The reader starts on the frame end, a stub written in its start cycle
+       no longer delays it, and the ROB closes a crossing in the cycle its
+       condition holds. The figure is still over the budget and listed as
+       open.
+     - ``sparse_full`` (136 cycles); open
    * - R16
      - The first and last crossings of a run have no neighbour: the last
        never closed and moves crossed into stale or unopened regions.

@@ -259,7 +259,9 @@ the first cycle of its frame, followed by a full crossing N+1, since N's
 With full crossings the last input falls in cycle 31 or later and the latency
 is about 97 cycles. The budget has no margin, so the testbench measures it
 (``FIGURE latency_cycles``). A queue drain of more than one cycle behind the
-last stub of N+1 adds to it; see Tadcaster-MTA design review.
+last stub of N+1 adds to it. The design as built takes 136 cycles in this
+case and 104 with full crossings, so the worst case is open (Tadcaster-MTA
+design review, R15).
 
 ROB and release
 ---------------
