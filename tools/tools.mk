@@ -59,3 +59,13 @@ space := $(subst ,, )
 # PRESENCE
 tools_present = for tool in $(GATESYN) $(LAYPNR) poppy eqcheck; do \
   command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# SIMULATION
+# Four-state runs in which every variable starts at X. $(1): file list, $(2): cell and macro models,
+# whose modules are never tops, $(3): top, $(4): log, $(5): plusargs
+SIMULATION_THREADS ?= 2
+simulate = poppy sim -f $(1) $(addprefix -v ,$(2)) --top $(3) --timescale 1ns/1ps \
+  --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) $(5) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+# Netlists run at zero delay, without the cells' specify blocks.
+simulate_netlist = $(call simulate,$(1),$(2),$(3),$(4),-nospecify $(5))
