@@ -197,6 +197,69 @@ clock-report-fails: $(BUILD)/place.done
 	! $(call clock_report,$(BUILD)/place.odb,slow,$(BUILD)/check/place_clocks.txt)
 	@echo "clock-report-fails: the clock report failed on the placed database"
 
+.PHONY: check-vt check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails
+CHECKS_WORK = build/checks
+
+# SLVT SHARE
+# Standard cells of a netlist, the macros left out: at most 28% of them SLVT.
+CHECK_VT = python3 scripts/check_vt.py
+
+check-vt: $(NETLIST)
+	$(CHECK_VT) --netlist $(NETLIST)
+
+check-vt-final: $(BUILD)/final.v
+	$(CHECK_VT) --netlist $(BUILD)/final.v
+
+# The share check has to fail on the netlist with every RVT cell made SLVT, on a line that it cannot
+# parse and on a file that is missing; the first with exit 1, the others as unreadable, with exit 2.
+check-vt-fails: $(NETLIST)
+	mkdir -p $(CHECKS_WORK)
+	sed -E 's/^(\s*\w+_ASAP7_75t_)R(\s)/\1SL\2/' $(NETLIST) > $(CHECKS_WORK)/slvt_heavy.v
+	$(CHECK_VT) --netlist $(CHECKS_WORK)/slvt_heavy.v; test $$? -eq 1
+	sed '$$i stray text' $(NETLIST) > $(CHECKS_WORK)/stray_line.v
+	$(CHECK_VT) --netlist $(CHECKS_WORK)/stray_line.v; test $$? -eq 2
+	$(CHECK_VT) --netlist $(CHECKS_WORK)/missing.v; test $$? -eq 2
+	@echo "check-vt-fails: the share check failed on all three bad inputs"
+
+# X CHECK
+# An idle run after both resets, every flop starting at X, must leave no control output unknown.
+# The kit models only its RVT cells; the LVT and SLVT cells are the same logic, so the netlist runs
+# from a copy that names every cell RVT.
+XCHECK_WORK  = $(CHECKS_WORK)/xcheck
+XCHECK_BENCH = tests/xcheck/mta_xcheck_tb.sv
+XCHECK_TOP   = mta_xcheck_tb
+KIT_MODELS   = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v
+DESIGN_FILES = $(shell python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+SRAM_MODELS  = $(filter rtl/models/%,$(DESIGN_FILES))
+
+# $(1): run, $(2): design files, $(3): simulate or simulate_netlist, $(4): plusargs
+define xcheck
+	mkdir -p $(XCHECK_WORK)
+	printf '%s\n' $(2) $(XCHECK_BENCH) > $(XCHECK_WORK)/$(1).f
+	$(call $(3),$(XCHECK_WORK)/$(1).f,$(KIT_MODELS),$(XCHECK_TOP),$(XCHECK_WORK)/$(1).log,$(4))
+	grep "^xcheck passed" $(XCHECK_WORK)/$(1).log
+endef
+
+# scan_out is tied low in the RTL alone; the layout stitches the chains to it.
+xcheck-rtl: FORCE
+	$(call xcheck,rtl,$(DESIGN_FILES),simulate,+check_scan_out)
+
+xcheck-synth: $(NETLIST)
+	mkdir -p $(XCHECK_WORK)
+	sed -E 's/^(\s*\w+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(NETLIST) > $(XCHECK_WORK)/mta_synth_rvt.v
+	$(call xcheck,synth,$(SRAM_MODELS) $(XCHECK_WORK)/mta_synth_rvt.v,simulate_netlist,)
+
+# The X check has to fail on the RTL with the reset of hreadyout taken out of the AHB slave.
+xcheck-fails: FORCE
+	mkdir -p $(XCHECK_WORK)/bad
+	sed '/if (!hresetn) begin/,/end else begin/{/hreadyout <= 1.b1;/d}' rtl/mta_ahb.sv > $(XCHECK_WORK)/bad/mta_ahb.sv
+	! cmp -s rtl/mta_ahb.sv $(XCHECK_WORK)/bad/mta_ahb.sv
+	printf '%s\n' $(patsubst rtl/mta_ahb.sv,$(XCHECK_WORK)/bad/mta_ahb.sv,$(DESIGN_FILES)) $(XCHECK_BENCH) > $(XCHECK_WORK)/bad.f
+	! $(call simulate,$(XCHECK_WORK)/bad.f,$(KIT_MODELS),$(XCHECK_TOP),$(XCHECK_WORK)/bad.log,+check_scan_out)
+	grep -m 3 "hreadyout is x after reset" $(XCHECK_WORK)/bad.log
+	@echo "xcheck-fails: the X check failed on the RTL without the reset of hreadyout"
+
 # SIGN-OFF
 signoff:
 	signoff run signoff/$(DESIGN_TOP).toml
