@@ -36,9 +36,10 @@ rests on the kit's typical-only views, so paths through SRAMs are estimates.
 | signal layers | M1 to M7 | floorplan check on the routed DEF | met |
 | router violations | none | 0 after detailed routing | met |
 | synthesized cells | about 80,000 at six lanes | 121,796 | over the plan, under the limit of 160,000 |
-| SLVT share | at most 28% of cells | 17.7% at the first synthesis | no own check yet |
+| SLVT share | at most 28% of cells | 10.3% synthesized, 23.7% routed (`make check-vt`, `check-vt-final`) | met |
 | IR drop at virus power | 2.4% per rail | not measured | open |
 | virus power | at least 1.2 times sustained | not measured | open |
+| control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`) | met |
 
 ## Status
 
