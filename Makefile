@@ -280,7 +280,7 @@ SIGNOFF_CORES  ?= 8
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 LAYOUT_CHECKS   = placement,routing,slack
 
-.PHONY: test ci-flow ci-layout bumps eqcheck tools-present
+.PHONY: test ci-flow ci-layout bumps equivalence tools-present
 test:
 	signoff run signoff/$(DESIGN_TOP).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).function
 
@@ -294,7 +294,7 @@ ci-layout: $(BUILD)/gds.done
 bumps: $(BUILD)/floorplan.done
 	cp $(BUILD)/power_sources.toml signoff/$(DESIGN_TOP).bumps.toml
 
-eqcheck: $(BUILD)/synth.done
+equivalence: $(BUILD)/synth.done
 	$(call prove_equivalence,$(BUILD)/synth)
 
 tools-present:

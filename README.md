@@ -84,7 +84,7 @@ stage saving its database under `build/mta/`:
 | `make place` | global placement, scan stitching, repair, detailed placement |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
 | `make check` | floorplan and scan targets of the placed design |
-| `make eqcheck` | equivalence of the last netlist with the RTL |
+| `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make signoff-early` | sign-off of constraints and taps on the placed design |
 | `make signoff` | the whole sign-off |
 
