@@ -86,3 +86,27 @@ repair after global routing added 1,911 buffers for ends short of the
 10 ps margin by at most 17.6 ps; it was not examined further. The check of
 ``scripts/check_floorplan.py`` passes on the routed DEF too, with signal
 wires on M1 to M7.
+
+Sign-off
+--------
+
+The whole sign-off on this layout (``-j 6``, 121,796 cells) ran without
+running out of memory; its lines at the time of writing::
+
+    PASS  placement    4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed   (87 of 432 windows)
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 5.9348 % (at most 2.4), 37.4 mV at u_calib.g_table[0].u_table.u_sram
+            fail drop/VSS: 6.596 % (at most 2.4), 41.6 mV at g_lane[4].u_lane.u_headers.u_sram
+
+The flow's port buffers pass ``scan_clk`` by, since the functional
+constraints hold it at 0. ``flow/clock_tree.tcl`` now puts a buffer of its
+own at that port; this was tried on the placed database alone, not yet in a
+whole run. The supply drop peaks at the SRAMs, whose M4 supply bars reach
+the grid only through the 0.12 um M5 straps; the grid is left as it is here.

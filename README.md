@@ -18,49 +18,76 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Targets
 
-Measured on the RTL of 1e1b56c: the layout figures are from run route-2
-(`runs/route-2.rst`) and the sign-off lines from the whole `signoff` run on
-that layout; bench figures from the test command at 1104bc5. SRAM timing
-rests on the kit's typical-only views, so paths through SRAMs are estimates.
+Measured at 1104bc5, whose RTL is the current one, by the CI run of that
+commit (flow figures from its reports, `make check` and the early sign-off)
+and by the whole `signoff` run on the layout of run route-2, made from the
+same RTL but for one calibration read-back line (`runs/route-2.rst`). SRAM
+timing rests on the kit's typical-only views, so paths through SRAMs are
+estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | setup slack +12.1 ps (flow, extracted); sign-off slack 45 of 45 items pass | met |
-| hold at FF, 8 ps uncertainty | no negative slack | +8.5 ps functional, +8.6 ps shift (flow) | met |
-| port budgets, 330/250/290 ps and AHB 1.1 ns | through the mean clock arrival | sign-off sdc passes in the early run | met before routing |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | setup slack +0.5 ps after routing (flow, extracted); route-2: +12.1 ps, sign-off slack 45 of 45 items pass | met |
+| hold at FF, 8 ps uncertainty | no negative slack | +6.0 ps after routing (flow) | met |
+| port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | early sign-off: sdc 24 of 24, constrained 19 of 19 | met before routing |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
 | latency, last input to `out_last`, no contention | at most 128 cycles | 136 (sparse_full), 104 (sustained) | open |
-| starting utilization | 66% | 66.0% (floorplan check) | met |
-| outline | 1.4:1, west and east short | 233.8 x 166.9 um core, 1.40:1 | met |
-| pins | inputs west, outputs east, AHB and test north | floorplan check passes | met |
-| signal layers | M1 to M7 | floorplan check on the routed DEF | met |
+| starting utilization | 66% | 66.01% | met |
+| outline | 1.4:1, west and east short | core 232.8 x 166.3 um, 1.400:1 | met |
+| pins | inputs west, outputs east, AHB and test north | 641 pins on their edges, none south | met |
+| macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 | met |
+| scan | 15 balanced core chains, chain 15 on hclk | 1,582 to 1,583 flops a core chain | met |
+| signal layers | M1 to M7 | M1 to M7 in the routed DEF | met |
 | router violations | none | 0 after detailed routing | met |
-| synthesized cells | about 80,000 at six lanes | 121,796 | over the plan, under the limit of 160,000 |
+| global route overflow | none | 13 gcell edges over by one track | open |
+| synthesized cells | about 80,000 at six lanes | 119,285 (23,831 registers) | over the plan, under the limit of 160,000 |
 | SLVT share | at most 28% of cells | 10.3% synthesized, 23.7% routed (`make check-vt`, `check-vt-final`) | met |
-| IR drop at virus power | 2.4% per rail | not measured | open |
-| virus power | at least 1.2 times sustained | not measured | open |
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`) | met |
+| clock tree | | `clk` 325.7 ps insertion, 28.5 ps skew at SS; `hclk` 141.6 ps, 1.5 ps | |
+| IR drop at virus power | 2.4% per rail | route-2: 5.93% VDD, 6.60% VSS, at SRAMs | open |
+| virus power | at least 1.2 times sustained | not measured | open |
 
 ## Status
 
-The block is not signed off. What is closed and what is open:
+The block is not signed off. The whole `signoff` run on the layout of
+route-2 gave these lines (excerpt; the run is recorded in
+`runs/route-2.rst`):
 
-- Closed: the specification, interface and review table; the reference
-  model; the RTL at six lanes; the bench (12 runs, all pass) with coverage
-  and mutants passing; both SDC modes pass the early sign-off; the flow
-  places, builds the clock tree, routes and streams a GDS at full size with
-  no router violation and positive setup and hold slack.
-- Open, listed in `signoff/pending` where the sign-off judges them: latency
-  of 136 cycles against 128 (review finding R15); the two-frame stub burst of
-  review finding R13, which drops 21 stubs; `scan_clk` reaches the test
-  clock multiplexers without a port buffer (sign-off electrical); power, IR
-  drop and the power virus have not been run; the equivalence check of the
-  whole synthesized netlist with the RTL was inconclusive after 30 minutes
-  (20,724 open points), so CI does not run it; the sign-off's own `equiv`
-  and `rtl` checks pass on the routed netlist.
-- The block is flat, so no flat timing across a hierarchy applies.
-- The SRAM models are the kit's abstracts: timing through them is an
-  estimate from a typical-only view with a 10% derate.
+    PASS  design, size, structure, crossings, bench, coverage, mutants, gatesim
+    PASS  equiv, rtl, placement, macros, grid, routing, lvs, drc
+    PASS  slack        45 of 45 items passed
+    PASS  corners, parasitics, power
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 5.9348 % (at most 2.4), 37.4 mV at u_calib.g_table[0].u_table.u_sram
+            fail drop/VSS: 6.596 % (at most 2.4), 41.6 mV at g_lane[4].u_lane.u_headers.u_sram
+
+Closed: the specification, interface and review table; the reference model;
+the RTL at six lanes; the bench (12 runs) with coverage and mutants; both SDC
+modes in the early sign-off; the flow at full size to a merged GDS with no
+router violation and positive setup and hold slack.
+
+Open:
+
+- Latency: 136 cycles against 128 (review finding R15), listed in
+  `signoff/pending`.
+- The two-frame stub burst of review finding R13 drops 21 stubs.
+- IR drop: 5.9% and 6.6% against 2.4%, worst at the SRAMs, whose M4 supply
+  bars reach the grid only through thin M5 straps.
+- `scan_clk` had no port buffer in route-2; the flow now adds one (present
+  in the CI run's netlist), not yet judged by a whole sign-off run.
+- The power workload is the bench's hand-chosen virus run; the generated
+  virus, its ratio to the sustained run and the IR maps are not done.
+- Global routing ends with 13 gcell edges over by one track at the ROB
+  SRAMs' pin edge; detailed routing clears them.
+- The equivalence check of the whole synthesized netlist with the RTL was
+  inconclusive after 30 minutes (20,724 open points), so CI does not run
+  it; the sign-off's own `equiv` and `rtl` checks pass on the routed
+  netlist.
+- The scan shift simulation through every chain is not written yet.
+
+The block is flat, so no flat timing across a hierarchy applies.
 
 ## Building and testing
 
