@@ -91,9 +91,16 @@ Sign-off
 --------
 
 The whole sign-off on this layout (``-j 6``, 121,796 cells) ran without
-running out of memory; its lines at the time of writing::
+running out of memory. It was ended after 88 minutes, before its clocks,
+sdc, constrained, exceptions, goals and record checks reported; the lines it
+gave::
 
+    PASS  design, size, structure, crossings, bench, coverage, mutants
+    PASS  gatesim      24 of 24 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
     PASS  placement    4 of 4 items passed
+    PASS  grid, macros, parasitics, power
     PASS  lvs          7 of 7 items passed
     PASS  slack        45 of 45 items passed
     PASS  corners      11 of 11 items passed

@@ -50,8 +50,9 @@ estimates.
 ## Status
 
 The block is not signed off. The whole `signoff` run on the layout of
-route-2 gave these lines (excerpt; the run is recorded in
-`runs/route-2.rst`):
+route-2 gave these lines before it was ended, with clocks, sdc, constrained,
+exceptions, goals and record not yet reported (excerpt; the run is recorded
+in `runs/route-2.rst`):
 
     PASS  design, size, structure, crossings, bench, coverage, mutants, gatesim
     PASS  equiv, rtl, placement, macros, grid, routing, lvs, drc
