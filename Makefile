@@ -197,7 +197,7 @@ clock-report-fails: $(BUILD)/place.done
 	! $(call clock_report,$(BUILD)/place.odb,slow,$(BUILD)/check/place_clocks.txt)
 	@echo "clock-report-fails: the clock report failed on the placed database"
 
-.PHONY: check-vt check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails
+.PHONY: check-vt check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails
 CHECKS_WORK = build/checks
 
 # SLVT SHARE
@@ -259,6 +259,41 @@ xcheck-fails: FORCE
 	! $(call simulate,$(XCHECK_WORK)/bad.f,$(KIT_MODELS),$(XCHECK_TOP),$(XCHECK_WORK)/bad.log,+check_scan_out)
 	grep -m 3 "hreadyout is x after reset" $(XCHECK_WORK)/bad.log
 	@echo "xcheck-fails: the X check failed on the RTL without the reset of hreadyout"
+
+# SCAN SHIFT
+# A stream shifted through every chain of the routed netlist in test mode must come out of each
+# scan_out after as many cycles as the chain file lists flops for it, as sent or inverted. The
+# netlist runs from a copy that names every cell RVT, as in the X check.
+SCAN_WORK    = $(CHECKS_WORK)/scan
+SCAN_BENCH   = tests/scan/mta_scan_tb.sv
+SCAN_TOP     = mta_scan_tb
+SCAN_SECONDS ?= 600
+
+# $(1): run, $(2): netlist, $(3): chain file; one command, so that a run expected to fail can be negated
+define scan_shift
+	mkdir -p $(SCAN_WORK) && \
+	sed -E 's/^(\s*\w+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(2) > $(SCAN_WORK)/$(1)_rvt.v && \
+	printf '%s\n' $(SRAM_MODELS) $(SCAN_WORK)/$(1)_rvt.v $(SCAN_BENCH) > $(SCAN_WORK)/$(1).f && \
+	( timeout $(SCAN_SECONDS) $(call simulate_netlist,$(SCAN_WORK)/$(1).f,$(KIT_MODELS),$(SCAN_TOP),$(SCAN_WORK)/$(1).log,+scan_chains=$(3)) ) && \
+	grep "^chain" $(SCAN_WORK)/$(1).log && \
+	grep "^scan shift passed" $(SCAN_WORK)/$(1).log
+endef
+
+scan-shift: $(BUILD)/final.v $(BUILD)/scan_chains.txt
+	$(call scan_shift,final,$(BUILD)/final.v,$(BUILD)/scan_chains.txt)
+
+# The check has to fail on the netlist with one flop of chain 3 bypassed, the next flop's scan input
+# joined to the bypassed flop's own, and on a chain file that is missing.
+scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
+	mkdir -p $(SCAN_WORK)
+	python3 tests/scan/bypass_flop.py --netlist $(BUILD)/final.v --scan-chains $(BUILD)/scan_chains.txt \
+	  --chain 3 --position 700 --output $(SCAN_WORK)/bypassed.v
+	! ( $(call scan_shift,bypassed,$(SCAN_WORK)/bypassed.v,$(BUILD)/scan_chains.txt) )
+	grep -A1 "^chain  3:" $(SCAN_WORK)/bypassed.log | grep "chain 3 does not shift as"
+	rm -f $(SCAN_WORK)/missing.txt
+	! ( $(call scan_shift,missing,$(BUILD)/final.v,$(SCAN_WORK)/missing.txt) )
+	grep "cannot read the chain file" $(SCAN_WORK)/missing.log
+	@echo "scan-shift-fails: the shift check failed on the bypassed flop and on the missing chain file"
 
 # SIGN-OFF
 signoff:
