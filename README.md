@@ -36,7 +36,7 @@ estimates.
 | outline | 1.4:1, west and east short | core 232.8 x 166.3 um, 1.400:1 | met |
 | pins | inputs west, outputs east, AHB and test north | 641 pins on their edges, none south | met |
 | macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 | met |
-| scan | 15 balanced core chains, chain 15 on hclk | 1,582 to 1,583 flops a core chain | met |
+| scan | 15 balanced core chains, chain 15 on hclk | 1,582 to 1,583 flops a core chain, 89 on hclk; all 16 shift in the routed netlist (`make scan-shift`) | met |
 | signal layers | M1 to M7 | M1 to M7 in the routed DEF | met |
 | router violations | none | 0 after detailed routing | met |
 | global route overflow | none | 13 gcell edges over by one track | open |
@@ -86,7 +86,6 @@ Open:
   inconclusive after 30 minutes (20,724 open points), so CI does not run
   it; the sign-off's own `equiv` and `rtl` checks pass on the routed
   netlist.
-- The scan shift simulation through every chain is not written yet.
 
 The block is flat, so no flat timing across a hierarchy applies.
 
