@@ -27,8 +27,8 @@ estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | setup slack +0.5 ps after routing (flow, extracted); route-2: +12.1 ps, sign-off slack 45 of 45 items pass | met |
-| hold at FF, 8 ps uncertainty | no negative slack | +6.0 ps after routing (flow) | met |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | setup +0.5 ps after routing (flow, extracted); sign-off slack, setup and hold in both modes at SS and FF: 45 of 45 items pass | met |
+| hold at FF, 8 ps uncertainty | no negative slack | +6.0 ps after routing (flow); sign-off slack as above | met |
 | port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | early sign-off: sdc 24 of 24, constrained 19 of 19 | met before routing |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
 | latency, last input to `out_last`, no contention | at most 128 cycles | 136 (sparse_full), 104 (sustained) | open |
