@@ -329,6 +329,26 @@ ci-layout: $(BUILD)/gds.done
 bumps: $(BUILD)/floorplan.done
 	cp $(BUILD)/power_sources.toml signoff/$(DESIGN_TOP).bumps.toml
 
+# SUPPLY DROP ESTIMATE
+# A static drop on the routed grid that takes a minute, to judge a grid change before a sign-off
+# run. Cells take the power of a sign-off power run where one is named (its instances.tsv), or else
+# share IR_CELL_WATTS by area. SRAMs take the specification's powers, with the Liberty power of the
+# named run added on top where IR_MACRO_ADDED is 1.
+IR_POWERS      ?=
+IR_CELL_WATTS  ?= 0.040
+IR_MACRO_ADDED ?= 0
+IR_MACRO_MW     = fakeram7_256x32 1.2 fakeregfile_32x46 0.6 fakeregfile_64x64 1.5
+IR_UNITS_LIB    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+.PHONY: ir-estimate
+ir-estimate: $(BUILD)/route.done
+	mkdir -p $(BUILD)/ir
+	DATABASE=$(BUILD)/route.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES=$(IR_UNITS_LIB) \
+	  POWERS=$(IR_POWERS) CELL_WATTS=$(IR_CELL_WATTS) MACRO_ADDED=$(IR_MACRO_ADDED) MACRO_MW="$(IR_MACRO_MW)" \
+	  SOURCES=$(BUILD)/power_sources.toml OUT=$(BUILD)/ir \
+	  $(call run_layout_script,flow/ir_estimate.tcl,$(BUILD)/ir/estimate.log)
+	grep -E "^Powers|^Net |Worstcase IR drop|Percentage drop" $(BUILD)/ir/estimate.log
+
 equivalence: $(BUILD)/synth.done
 	$(call prove_equivalence,$(BUILD)/synth)
 

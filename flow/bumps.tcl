@@ -2,7 +2,8 @@ read_db $::env(DATABASE)
 
 # BUMPS
 # A 50 um grid centred on the die, VDD and VSS alternating as a checkerboard. Each bump lands on
-# M9 over a 16 um pad; the feed points are the M9 straps of its net under the pad.
+# M9 over a 16 um pad; the feed points are on the M9 straps of its net that lie wholly under
+# the pad, three along each strap, 5 um apart, since the pad joins the strap over its width.
 set pitch 50.0
 set pad 16.0
 set block [ord::get_db_block]
@@ -36,8 +37,10 @@ for {set column -$reach_x} {$column <= $reach_x} {incr column} {
     set points 0
     foreach strap [dict get $straps $net] {
       lassign $strap left bottom right top
-      if {$right <= $x - $pad / 2 || $left >= $x + $pad / 2 || $top <= $y || $bottom >= $y} continue
-      dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $y]
+      if {$left < $x - $pad / 2 || $right > $x + $pad / 2 || $top <= $y + 5.0 || $bottom >= $y - 5.0} continue
+      foreach step {-5.0 0.0 5.0} {
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] [expr {$y + $step}]]
+      }
       incr points
     }
     if {$points == 0} { error "Bumps: no $net strap on M9 under the pad at $x $y" }

@@ -4,45 +4,20 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# LANE DATAPATHS
-# The lanes run from the west edge of the stub banks to the reorder-buffer column, where the
-# collector starts. Extra straps on M5 and M7 go over that span.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_left [ord::dbu_to_microns [$core xMin]]
-set lane_west {}
-set rob_west {}
-foreach inst [$block getInsts] {
-  set cell [[$inst getMaster] getName]
-  set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
-  if {$cell eq "fakeram7_256x32" && ![string match -nocase *cal* [$inst getName]]} {
-    if {$lane_west eq "" || $x < $lane_west} { set lane_west $x }
-  } elseif {$cell eq "fakeregfile_64x64"} {
-    if {$rob_west eq "" || $x < $rob_west} { set rob_west $x }
-  }
-}
-set collector_width 20.0
-set lane_offset [expr {$lane_west - $core_left}]
-set lane_span [expr {$rob_west - $collector_width - $lane_west}]
-
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
-  -offset [expr {$lane_offset + 2.7}] -number_of_straps [expr {int($lane_span / 5.4)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 \
-  -offset [expr {$lane_offset + 6.4}] -number_of_straps [expr {int($lane_span / 10.8)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 5.4 -offset 1.0
 
-# Straps of 2 um on M8 and M9 repeat every 12 um, so any 16 um bump pad covers a whole
-# strap of each net.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 2.0
+# M8 and M9 are as dense as the rules allow: straps at the 2 um maximum width, 1 um apart, the
+# least spacing of long wires. Each 16 um bump pad then covers two or three straps of its net.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -52,7 +27,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
-# The SRAM supply pins are M4 bars across each macro; the core grid's M5 straps pass over them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 2.0
+# MACRO GRIDS
+# The SRAM supply pins are M4 bars across each macro, and each SRAM draws several milliamperes.
+# Dense M5 straps take them up to the core's M6; a small halo lets the core straps reach the rails
+# beside the macro. Over the pin edges M6 is the only free horizontal layer, so these grids add
+# none there.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_64x64} -halo 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# The header register files are 6 um wide, too narrow for more than one core strap of each net,
+# so they get M6 and M7 of their own up to M8.
+define_pdn_grid -name header -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo 0.5
+add_pdn_stripe -grid header -layer M5 -width 0.12 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid header -layer M6 -width 0.288 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid header -layer M7 -width 0.544 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid header -layers {M4 M5}
+add_pdn_connect -grid header -layers {M5 M6}
+add_pdn_connect -grid header -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid header -layers {M7 M8} -cut_pitch 0.078
