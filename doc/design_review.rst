@@ -138,9 +138,15 @@ plan after the first cut of the specification. Bench runs are named by their
      - high
      - The reader starts on the frame end, a stub written in its start cycle
        no longer delays it, and the ROB closes a crossing in the cycle its
-       condition holds. The figure is still over the budget and listed as
-       open.
-     - ``sparse_full`` (136 cycles); open
+       condition holds. Measured, the case takes 136 cycles: the queue
+       writes a lane's 32 stubs one a cycle without a gap from its first
+       stub (frame cycle 9 for lane 1), so the last stub waits 8 cycles
+       where 1 is budgeted, and the bank address is registered once more
+       than the lane pipeline counts (Tadcaster-MTA specification, Latency
+       budget). The writes and reads of a crossing share the single bank
+       port, so the figure stays over the budget and is listed as open.
+     - ``sparse_full`` (136 cycles; the step figures by signal probes on
+       the same run); open
    * - R16
      - The first and last crossings of a run have no neighbour: the last
        never closed and moves crossed into stale or unopened regions.

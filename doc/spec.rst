@@ -240,28 +240,52 @@ the first cycle of its frame, followed by a full crossing N+1, since N's
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Budget
+     - Measured
    * - N's last input to the end of frame N+1
      - 69
-   * - input, calibration and distribution into the bank
+     - 69
+   * - input, calibration and distribution into the lane
      - 5
-   * - queue drain behind the last stub
+     - 5
+   * - queue drain behind the last stub, into the bank
      - 1
+     - 8
    * - four candidates of eight stubs read
      - 32
-   * - lane pipeline
+     - 32
+   * - lane pipeline, from the reader's last stub to the result
      - 18
+     - 19
    * - collector and ROB write, read, output register
+     - 3
      - 3
    * - total
      - 128
+     - 136
 
-With full crossings the last input falls in cycle 31 or later and the latency
-is about 97 cycles. The budget has no margin, so the testbench measures it
-(``FIGURE latency_cycles``). A queue drain of more than one cycle behind the
-last stub of N+1 adds to it. The design as built takes 136 cycles in this
-case and 104 with full crossings, so the worst case is open (Tadcaster-MTA
-design review, R15).
+The budget has no margin, so the testbench measures the latency
+(``FIGURE latency_cycles``). The measured column is bench run
+``sparse_full``: the total is its figure, and the steps were read on the
+same run from the lane that finishes last (lane 1) by signal probes in a
+copy of the bench. With full crossings the last input falls in cycle 31 or
+later; bench run ``sustained`` measures 104 cycles.
+
+The queue writes one stub a cycle into the bank, and the reader starts only
+when the queue holds no stub of its crossing. Stubs of a full crossing reach
+each lane at one a cycle on average, as fast as the queue writes them, so in
+``sparse_full`` every lane's queue writes its 32 stubs of N+1 without a gap
+from the first, and the last is written 31 cycles after the first. A stub
+takes two cycles from the lane to the bank (queue entry, write stage), so
+the budget holds only for a lane whose first stub comes by cycle 2 of the
+frame. Lane 1 gets its first stub of N+1 in cycle 9, so its last stub is
+written 8 cycles after it reached the lane, not 1. The bank port then
+carries the 32 reads, so the writes and the reads of one crossing follow
+each other. The reader's bank address register feeds the bank's own address
+register, one cycle more than the lane pipeline table counts. The worst case
+is open (Tadcaster-MTA design review, R15): closing it needs the reads of a
+crossing to overlap its last writes, or more than one write a cycle, which
+the single-port stub banks do not allow.
 
 ROB and release
 ---------------
