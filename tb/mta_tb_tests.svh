@@ -190,9 +190,25 @@
     end
   endfunction
 
+  // Power window: from the fourth frame, when every lane pipeline is busy, to the end of the twelfth.
+  task automatic window_figures();
+    int starts = 0;
+    while (starts < 13) begin
+      @(posedge clk);
+      if (bx_start) begin
+        starts++;
+        if (starts == 4) $display("FIGURE window_start_ns %0d", int'($realtime));
+        if (starts == 13) $display("FIGURE window_end_ns %0d", int'($realtime));
+      end
+    end
+  endtask
+
   task automatic test_sustained(bit virus);
     cycle_t frames[$];
     cycle_t f[$];
+    fork
+      window_figures();
+    join_none
     wait_bridge();
     if (virus) virus_tables();
     else make_tables(16);
