@@ -5,6 +5,6 @@ design = "design.json"
 
 # POWER
 [power]
-workload = "test=sustained +seed=1"
+workload = "test=sustained,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
