@@ -154,39 +154,31 @@
   endtask
 
   // SUSTAINED AND VIRUS
+  // The virus's words, tables, weights and thresholds come from scripts/power_virus.py (make virus).
+  `include "mta_virus_vectors.svh"
+
   task automatic virus_tables();
     cal = new();
-    for (int s = 0; s < 3; s++) begin
-      cal.add(s, 'h55, -21163, 'h02AA);
-      cal.add(s, 'hAA, 23211, 'h0555);
-    end
+    for (int i = 0; i < VIRUS_TABLE_WORDS; i++)
+      cal.add(VIRUS_TABLE[i][0], VIRUS_TABLE[i][1], VIRUS_TABLE[i][2], VIRUS_TABLE[i][3]);
   endtask
 
-  // Values that toggle most input bits from one cycle to the next.
+  task automatic virus_registers();
+    for (int s = 0; s < 3; s++) write_register(ADDR_WEIGHT0 + 4 * s, VIRUS_WEIGHTS[s]);
+    set_thresholds(VIRUS_THRESHOLDS[0], VIRUS_THRESHOLDS[1], VIRUS_THRESHOLDS[2], VIRUS_THRESHOLDS[3],
+                   VIRUS_THRESHOLDS[4]);
+  endtask
+
   function automatic void virus_crossing(ref cycle_t f[$], input int n);
-    int stations[8] = '{5, 10, 3, 12, 6, 9, 0, 15};
-    int position[3] = '{0, 0, 0};
-    new_frame(f, FRAME, n % 4 == 3, 1);
-    for (int k = 0; k < INDEX_LIMIT; k++) begin
-      int c = k / 2;
-      bit pattern = (c + k) % 2;
-      bit [32:0] track = pattern ? 33'h0_AAAA_AAAA : 33'h1_5555_5555;
-      bit [9:0] reserved = pattern ? 10'h2AA : 10'h155;
-      void'(put_candidate(f, c, candidate_word(k, track ^ k, reserved)));
-    end
-    for (int k = 0; k < INDEX_LIMIT; k++) begin
-      int t0 = (k % 2) ? 40 : -40;
-      for (int j = 0; j < 8; j++) begin
-        int s = (k + j) % 3;
-        int i = position[s];
-        bit pattern = (i / 2 + i % 2) % 2;
-        int chamber_number = pattern ? 'hAA : 'h55;
-        int path = cal.path_of(s, chamber_number);
-        int raw = t0 + path + (pattern ? 1 : -1) - cal.offset_of(s, chamber_number);
-        bit [39:0] word = stub_word(k, stations[j], chamber_number, pattern ? 2 : 5, raw, pattern ? 4'hA : 4'h5);
-        void'(put_stub(f, s, 1 + i / 2, word));
-        position[s]++;
-      end
+    new_frame(f, FRAME, 0, 1);
+    foreach (f[c]) begin
+      bit [345:0] v = VIRUS_CYCLES[n * FRAME + c];
+      f[c].bx_start = v[345];
+      f[c].bx_bc0 = v[344];
+      f[c].cand_valid = v[343:342];
+      f[c].cand_data = v[341:246];
+      f[c].stub_valid = v[245:240];
+      f[c].stub_data = v[239:0];
     end
   endfunction
 
@@ -213,6 +205,7 @@
     if (virus) virus_tables();
     else make_tables(16);
     load_tables();
+    if (virus) virus_registers();
     model.latency_limit = virus ? 0 : 128;
     for (int n = 0; n < 12; n++) begin
       if (virus) virus_crossing(f, n);

@@ -1,0 +1,830 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+LANES = 6
+FRAME = 35
+CROSSINGS = 12
+CANDIDATES = 4 * LANES
+STUBS_PER_CANDIDATE = 8
+STUB_CYCLES = CANDIDATES * STUBS_PER_CANDIDATE // 6
+
+LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+THRESHOLDS = {"T0_KEEP": 2047, "T0_MOVE": 2047, "BETA_MIN": 192, "BETA_MAX": 1024, "BETA_SLOW": 282}
+
+# Stub word fields: name, low bit, width
+STUB_FIELDS = (("index", 0, 5), ("station", 5, 4), ("chamber", 9, 8), ("quality", 17, 3), ("time", 20, 16))
+CANDIDATE_FIELDS = (("index", 0, 5), ("track", 5, 33))
+
+
+class VirusError(Exception):
+    pass
+
+
+# LIBERTY
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.pins = {}          # pin: [direction, capacitance in fF, width]
+        self.functions = {}     # output pin: expression
+        self.next_state = None  # expression of the state element's input
+        self.state_names = set()
+        self.clock_gate = False
+
+
+def tokenize_function(text):
+    return re.findall(r"[A-Za-z_][A-Za-z_0-9\[\]]*|[01]|[!*+^&|()']", text)
+
+
+def parse_function(text):
+    tokens = tokenize_function(text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return ("not", primary())
+        if token == "(":
+            node = expression()
+            if take() != ")":
+                raise VirusError(f"unbalanced function {text!r}")
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        elif token is None or not re.match(r"[A-Za-z_]", token):
+            raise VirusError(f"cannot read function {text!r}")
+        else:
+            node = ("pin", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def term():
+        node = primary()
+        while peek() in ("*", "&") or (peek() is not None and (peek() in ("!", "(") or re.match(r"[A-Za-z_01]", peek()))):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, primary())
+        return node
+
+    def exclusive():
+        node = term()
+        while peek() == "^":
+            take()
+            node = ("xor", node, term())
+        return node
+
+    def expression():
+        node = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, exclusive())
+        return node
+
+    tree = expression()
+    if position != len(tokens):
+        raise VirusError(f"cannot read function {text!r}")
+    return tree
+
+
+def function_pins(tree, found=None):
+    found = set() if found is None else found
+    if tree[0] == "pin":
+        found.add(tree[1])
+    elif tree[0] != "const":
+        for child in tree[1:]:
+            function_pins(child, found)
+    return found
+
+
+def evaluate(tree, values):
+    kind = tree[0]
+    if kind == "pin":
+        return values[tree[1]]
+    if kind == "const":
+        return tree[1]
+    if kind == "not":
+        return 1 - evaluate(tree[1], values)
+    left = evaluate(tree[1], values)
+    right = evaluate(tree[2], values)
+    if kind == "and":
+        return left & right
+    if kind == "or":
+        return left | right
+    return left ^ right
+
+
+def sensitivities(text, rename=None):
+    """Chance that the output follows a toggle of each input, with the other inputs at random."""
+    tree = parse_function(text)
+    pins = sorted(function_pins(tree))
+    result = {}
+    for pin in pins:
+        others = [p for p in pins if p != pin]
+        differing = 0
+        for pattern in range(1 << len(others)):
+            values = {p: (pattern >> i) & 1 for i, p in enumerate(others)}
+            values[pin] = 0
+            low = evaluate(tree, values)
+            values[pin] = 1
+            differing += low != evaluate(tree, values)
+        result[pin] = differing / (1 << len(others))
+    return result
+
+
+def open_text(path):
+    if str(path).endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+def read_liberty(path, cells):
+    group = re.compile(r"^(\w+)\s*\(([^)]*)\)\s*\{")
+    attribute = re.compile(r"^(\w+)\s*:\s*(.+?)\s*;?\s*$")
+    stack = []
+    types = {}
+    unit = 1.0
+    current_type = None
+    cell = None
+    pin = None
+    pin_name = None
+    pending = ""
+    with open_text(path) as handle:
+        for raw in handle:
+            line = pending + raw.strip()
+            if line.endswith("\\"):
+                pending = line[:-1]
+                continue
+            pending = ""
+            match = group.match(line)
+            if match:
+                kind, argument = match.group(1), match.group(2).strip().strip('"')
+                stack.append(kind)
+                if kind == "cell":
+                    cell = Cell(argument)
+                    cells[argument] = cell
+                elif kind in ("pin", "bus") and cell is not None and len(stack) == 3:
+                    pin = [None, 0.0, 1]
+                    pin_name = argument
+                    cell.pins[argument] = pin
+                elif kind == "type" and len(stack) == 2:
+                    current_type = argument
+                elif kind in ("ff", "latch") and cell is not None:
+                    cell.state_names.update(name.strip() for name in argument.split(","))
+                extra_open = line.count("{") - 1
+            else:
+                extra_open = line.count("{")
+                found = attribute.match(line)
+                if found:
+                    key, value = found.group(1), found.group(2).strip().strip('"')
+                    depth = len(stack)
+                    if key == "capacitive_load_unit":
+                        unit = 1000.0 if "pf" in line.lower() else 1.0
+                    elif key == "bit_width" and current_type is not None and stack[-1] == "type":
+                        types[current_type] = int(value)
+                    elif cell is not None and key == "clock_gating_integrated_cell":
+                        cell.clock_gate = True
+                    elif cell is not None and depth == 3 and stack[-1] in ("pin", "bus"):
+                        if key == "direction":
+                            pin[0] = value
+                        elif key == "capacitance":
+                            pin[1] = float(value) * unit
+                        elif key == "bus_type":
+                            if value not in types:
+                                raise VirusError(f"{path}: bus type {value} is not defined before its use")
+                            pin[2] = types[value]
+                        elif key == "function":
+                            cell.functions[pin_name] = value
+                    elif cell is not None and key in ("next_state", "data_in") and stack[-1] in ("ff", "latch"):
+                        cell.next_state = value
+            for _ in range(extra_open):
+                stack.append("{")
+            for _ in range(line.count("}")):
+                if not stack:
+                    raise VirusError(f"{path}: unbalanced braces")
+                closed = stack.pop()
+                if closed == "cell":
+                    cell = None
+                elif closed in ("pin", "bus"):
+                    pin = None
+                    pin_name = None
+                elif closed == "type":
+                    current_type = None
+    if stack:
+        raise VirusError(f"{path}: file ends inside a group")
+
+
+def liberty_files(folder, macros):
+    files = []
+    for vt in ("LVT", "RVT", "SLVT"):
+        for library_group in LIBRARY_GROUPS:
+            found = sorted(folder.glob(f"asap7sc7p5t_{library_group}_{vt}_SS_nldm_*.lib*"))
+            if len(found) != 1:
+                raise VirusError(f"expected one {library_group} {vt} SS library in {folder}, found {len(found)}")
+            files.append(found[0])
+    for macro in macros:
+        path = folder / f"{macro}.lib"
+        if not path.exists():
+            raise VirusError(f"no Liberty for {macro} in {folder}")
+        files.append(path)
+    return files
+
+
+# NETLIST
+INSTANCE = re.compile(r"^[ \t]+(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+
+
+class Graph:
+    def __init__(self):
+        self.index = {}
+        self.names = []
+        self.load = []
+        self.comb = []       # (from, to, sensitivity)
+        self.register = []   # (from, to, sensitivity), taking one cycle
+        self.drivers = {}
+        self.instance_outputs = {}
+        self.base_names = None
+
+    def net(self, name):
+        found = self.index.get(name)
+        if found is None:
+            found = len(self.names)
+            self.index[name] = found
+            self.names.append(name)
+            self.load.append(0.0)
+        return found
+
+
+def split_nets(text):
+    text = text.strip()
+    if text.startswith("{"):
+        return [part.strip() for part in text[1:-1].split(",") if part.strip()]
+    return [text] if text else []
+
+
+MACRO_DATA = {
+    "fakeram7_256x32": ("wd_in", "rd_out"),
+    "fakeregfile_32x46": ("wdata_in", "rdata_out"),
+    "fakeregfile_64x64": ("wdata_in", "rdata_out"),
+}
+
+
+def read_netlist(path, cells):
+    text = Path(path).read_text()
+    graph = Graph()
+    rules = {}
+    count = 0
+    for match in INSTANCE.finditer(text):
+        kind, name, body = match.group(1), match.group(2), match.group(3)
+        if kind in ("module", "input", "output", "wire", "assign"):
+            continue
+        cell = cells.get(kind)
+        if cell is None:
+            raise VirusError(f"{path}: instance {name} of {kind}, which no Liberty file defines")
+        count += 1
+        bits = {}
+        for connection in CONNECTION.finditer(body):
+            pin, nets = connection.group(1), split_nets(connection.group(2))
+            if pin not in cell.pins:
+                raise VirusError(f"{path}: {name} connects pin {pin}, which {kind} does not have")
+            direction, capacitance, width = cell.pins[pin]
+            if len(nets) != width:
+                raise VirusError(f"{path}: {name}.{pin} has {len(nets)} nets for {width} bits")
+            for position, net_name in enumerate(nets):
+                bit = f"{pin}[{width - 1 - position}]" if width > 1 else pin
+                if net_name.startswith(("1'b", "1'h")):
+                    continue
+                net = graph.net(net_name)
+                bits[bit] = net
+                if direction == "input":
+                    graph.load[net] += capacitance
+                elif direction == "output":
+                    graph.drivers[net] = name
+        graph.instance_outputs[name] = bits
+        if cell.clock_gate:
+            continue
+        if kind in MACRO_DATA:
+            written, read = MACRO_DATA[kind]
+            width = cell.pins[written][2]
+            for b in range(width):
+                source, target = bits.get(f"{written}[{b}]"), bits.get(f"{read}[{b}]")
+                if source is not None and target is not None:
+                    graph.register.append((source, target, 1.0))
+            continue
+        if kind not in rules:
+            rules[kind] = cell_rules(cell)
+        for output, edges, sequential in rules[kind]:
+            if output not in bits:
+                continue
+            for pin, sensitivity in edges.items():
+                if pin in bits and sensitivity > 0:
+                    target = graph.register if sequential else graph.comb
+                    target.append((bits[pin], bits[output], sensitivity))
+    if count == 0:
+        raise VirusError(f"{path}: no instance found")
+    return graph
+
+
+def cell_rules(cell):
+    """Edges of a cell: (output, {input: sensitivity}, through a state element)."""
+    rules = []
+    for output, function in cell.functions.items():
+        pins = function_pins(parse_function(function))
+        if pins & cell.state_names:
+            if cell.next_state is None:
+                raise VirusError(f"{cell.name}: state element without an input function")
+            rules.append((output, sensitivities(cell.next_state), True))
+        else:
+            rules.append((output, sensitivities(function), False))
+    return rules
+
+
+# LOAD PROPAGATION
+class Propagator:
+    """Toggle density from chosen source nets, capped at one toggle a cycle, through logic and registers."""
+
+    def __init__(self, graph, stages):
+        self.size = len(graph.names)
+        self.load = np.array(graph.load, dtype=np.float64)
+        self.stages = stages
+        comb = np.array(graph.comb, dtype=np.float64).reshape(-1, 3)
+        register = np.array(graph.register, dtype=np.float64).reshape(-1, 3)
+        source = comb[:, 0].astype(np.int64)
+        target = comb[:, 1].astype(np.int64)
+        level = self.levels(source, target)
+        order = np.lexsort((target, level[target]))
+        self.comb_source = source[order]
+        self.comb_target = target[order]
+        self.comb_weight = comb[order, 2].astype(np.float32)
+        edge_level = level[self.comb_target]
+        self.level_bounds = np.flatnonzero(np.diff(edge_level)) + 1
+        self.level_bounds = np.concatenate(([0], self.level_bounds, [len(order)]))
+        order = np.argsort(register[:, 1].astype(np.int64), kind="stable")
+        self.register_source = register[order, 0].astype(np.int64)
+        self.register_target = register[order, 1].astype(np.int64)
+        self.register_weight = register[order, 2].astype(np.float32)
+
+    def levels(self, source, target):
+        level = np.zeros(self.size, dtype=np.int64)
+        incoming = np.bincount(target, minlength=self.size)
+        order = np.argsort(source, kind="stable")
+        starts = np.searchsorted(source[order], np.arange(self.size + 1))
+        ready = list(np.flatnonzero(incoming == 0))
+        remaining = incoming.copy()
+        visited = 0
+        while ready:
+            visited += len(ready)
+            following = []
+            for net in ready:
+                for edge in order[starts[net]:starts[net + 1]]:
+                    t = target[edge]
+                    level[t] = max(level[t], level[net] + 1)
+                    remaining[t] -= 1
+                    if remaining[t] == 0:
+                        following.append(t)
+            ready = following
+        if visited != self.size:
+            raise VirusError(f"combinational loop through {self.size - visited} nets")
+        return level
+
+    def spread(self, density, injected):
+        for start, end in zip(self.level_bounds[:-1], self.level_bounds[1:]):
+            if start == end:
+                continue
+            target = self.comb_target[start:end]
+            parts = self.comb_weight[start:end, None] * density[self.comb_source[start:end]]
+            heads = np.concatenate(([0], np.flatnonzero(np.diff(target)) + 1))
+            nets = target[heads]
+            density[nets] = np.minimum(1.0, injected[nets] + np.add.reduceat(parts, heads, axis=0))
+
+    def switched_load(self, sources):
+        """Switched load in fF a cycle when each source toggles every cycle, one column a source."""
+        count = len(sources)
+        injected = np.zeros((self.size, count), dtype=np.float32)
+        injected[sources, np.arange(count)] = 1.0
+        held = np.zeros((self.size, count), dtype=np.float32)
+        for _ in range(self.stages):
+            density = np.maximum(injected, held)
+            self.spread(density, np.maximum(injected, held))
+            parts = self.register_weight[:, None] * density[self.register_source]
+            heads = np.concatenate(([0], np.flatnonzero(np.diff(self.register_target)) + 1))
+            following = np.zeros_like(held)
+            following[self.register_target[heads]] = np.minimum(1.0, np.add.reduceat(parts, heads, axis=0))
+            if np.abs(following - held).max() < 1e-4:
+                break
+            held = following
+        return self.load @ density
+
+
+def instance_output(graph, name, pin):
+    """Net of an instance's output pin; a register is named as in the RTL, without the cell's suffix."""
+    if graph.base_names is None:
+        graph.base_names = {}
+        for full in graph.instance_outputs:
+            graph.base_names.setdefault(full.lstrip("\\").split("$")[0], []).append(full)
+    found = graph.base_names.get(name, [])
+    if len(found) != 1:
+        raise VirusError(f"expected one instance {name}, found {len(found)}")
+    bits = graph.instance_outputs[found[0]]
+    if pin not in bits:
+        raise VirusError(f"{found[0]} has no {pin}")
+    return bits[pin]
+
+
+def port_net(graph, name):
+    net = graph.index.get(name)
+    return net
+
+
+def field_loads(graph, propagator, batch):
+    """Load switched by each input bit that the virus chooses, by field."""
+    sources = {}
+    for stream in range(3):
+        for word in range(2):
+            for bit in range(40):
+                sources[("stub", 2 * stream + word, bit)] = port_net(graph, f"stub{stream}_data[{40 * word + bit}]")
+    for word in range(2):
+        for bit in range(48):
+            sources[("candidate", word, bit)] = port_net(graph, f"cand_data[{48 * word + bit}]")
+    for table in range(6):
+        for bit in range(32):
+            sources[("table", table, bit)] = instance_output(
+                graph, f"u_calib.g_table[{table}].u_table.u_sram", f"rd_out[{bit}]")
+    for subsystem in range(3):
+        for bit in range(32):
+            sources[("weight", subsystem, bit)] = instance_output(graph, f"u_regs.weight{subsystem}[{bit}]", "QN")
+    for bit in range(31):
+        sources[("calibrated", 0, bit)] = instance_output(graph, f"u_calib.cal_word[{bit}]", "QN")
+    for bit in range(64):
+        sources[("result", 0, bit)] = instance_output(graph, f"g_lane[0].u_lane.u_results.entry[0][{bit}]", "QN")
+    keys = [key for key, net in sources.items() if net is not None]
+    loads = {key: 0.0 for key in sources}
+    for start in range(0, len(keys), batch):
+        part = keys[start:start + batch]
+        values = propagator.switched_load(np.array([sources[key] for key in part]))
+        for key, value in zip(part, values):
+            loads[key] = float(value)
+    return loads
+
+
+# FIT OF THE INTERFACE
+def truncate_divide(numerator, denominator):
+    quotient = abs(numerator) // abs(denominator)
+    return quotient if (numerator >= 0) == (denominator > 0) else -quotient
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def fit(stubs):
+    """t0, inv_beta and weighted count of (w, L, t) stubs, or None where the fit is degenerate."""
+    s_w = sum(w for w, _, _ in stubs)
+    s_l = sum(w * l for w, l, _ in stubs)
+    s_t = sum(w * t for w, _, t in stubs)
+    s_ll = sum(w * l * l for w, l, _ in stubs)
+    s_lt = sum(w * l * t for w, l, t in stubs)
+    n = sum(1 for w, _, _ in stubs if w > 0)
+    d = s_w * s_ll - s_l * s_l
+    if n < 2 or d <= 0:
+        return None
+    n_t = s_ll * s_t - s_l * s_lt
+    n_b = s_w * s_lt - s_l * s_t
+    return saturate(truncate_divide(n_t, d), 12), saturate(truncate_divide(256 * n_b, d), 12), min(n, 15)
+
+
+def released(result):
+    if result is None:
+        return False
+    t0, inv_beta, _ = result
+    return (abs(t0) <= THRESHOLDS["T0_KEEP"] and THRESHOLDS["BETA_MIN"] <= inv_beta <= THRESHOLDS["BETA_MAX"])
+
+
+# VALUE CHOICE
+def bits_of(value, width):
+    return np.array([(value >> b) & 1 for b in range(width)])
+
+
+def weighted_toggles(first, second, loads):
+    width = len(loads)
+    return float(np.dot(loads, bits_of(first ^ second, width)))
+
+
+def field_load(loads, kind, unit, low, width):
+    return np.array([loads[(kind, unit, low + b)] for b in range(width)])
+
+
+def mean_field_load(loads, kind, units, low, width):
+    return np.mean([field_load(loads, kind, unit, low, width) for unit in units], axis=0)
+
+
+def complement(value, width):
+    return ~value & ((1 << width) - 1)
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def choose_times(path_low, path_high, weight_low, weight_high, result_loads):
+    """Two stub time pairs (t, ~t) whose fits are released and whose results differ in the heaviest bits."""
+    options = []
+    for t_low in range(-2047, 0):
+        t_high = signed(complement(t_low, 16), 16)
+        stubs = [(weight_low, path_low, t_low), (weight_high, path_high, t_high)] * 4
+        result = fit(stubs)
+        if released(result):
+            options.append((t_low, result))
+    if len(options) < 2:
+        raise VirusError("no stub time gives a released fit with these paths")
+    t0_load = result_loads[33:45]
+    beta_load = result_loads[45:57]
+    slow_load = result_loads[63]
+    t0_bits = np.array([bits_of(result[0] & 0xFFF, 12) for _, result in options])
+    beta_bits = np.array([bits_of(result[1] & 0xFFF, 12) for _, result in options])
+    slow = np.array([result[1] > THRESHOLDS["BETA_SLOW"] for _, result in options], dtype=float)
+    score = np.zeros((len(options), len(options)))
+    for bits, field in ((t0_bits, t0_load), (beta_bits, beta_load)):
+        weighted = bits * field
+        single = weighted.sum(axis=1)
+        score += single[:, None] + single[None, :] - 2 * weighted @ bits.T
+    score += slow_load * np.abs(slow[:, None] - slow[None, :])
+    times = np.array([t for t, _ in options])
+    score[(times[:, None] ^ times[None, :]) & 1 == 1] = -1
+    first, second = np.unravel_index(int(np.argmax(score)), score.shape)
+    return int(times[first]), int(times[second])
+
+
+def choose_offset(times, time_loads, offset_loads):
+    """Table offset of the low and high chamber for the heaviest toggles of stub time and offset."""
+    best = None
+    for flip in (0, 1):
+        low = np.arange(-32768, 32768)
+        high = np.array([signed(complement(int(v), 16) ^ flip, 16) for v in range(-32768, 32768)]) if flip else \
+            -low - 1
+        score = np.zeros(len(low))
+        valid = np.ones(len(low), dtype=bool)
+        for t_low in times:
+            t_high = signed(complement(t_low, 16), 16)
+            raw_low = t_low - low
+            raw_high = t_high - high
+            valid &= (raw_low >= -32768) & (raw_low <= 32767) & (raw_high >= -32768) & (raw_high <= 32767)
+            difference = (raw_low ^ raw_high) & 0xFFFF
+            score += sum(time_loads[b] * ((difference >> b) & 1) for b in range(16))
+        difference = (low ^ high) & 0xFFFF
+        score += len(times) * sum(offset_loads[b] * ((difference >> b) & 1) for b in range(16))
+        score[~valid] = -1
+        pick = int(np.argmax(score))
+        if best is None or score[pick] > best[0]:
+            best = (float(score[pick]), int(low[pick]), int(high[pick]))
+    return best[1], best[2]
+
+
+# SCHEDULE
+def stream_counts(index):
+    """Stubs of candidate index on each stream: four on one, two on the others, in turn."""
+    return [4 if stream == index % 3 else 2 for stream in range(3)]
+
+
+def build_crossings(choice, loads):
+    station_load = mean_field_load(loads, "stub", range(6), 5, 4)
+    candidate_load = mean_field_load(loads, "candidate", range(2), 0, 48)
+    stub_load = mean_field_load(loads, "stub", range(6), 0, 40)
+    stations = (choice["stations_low"], choice["stations_high"])
+    crossings = []
+    previous_stub = [None] * 6
+    previous_candidate = [None] * 2
+    for n in range(CROSSINGS):
+        cycles = []
+        for c in range(FRAME):
+            cycles.append({"bx_start": int(c == 0), "bx_bc0": int(c == 0 and n % 4 == 3),
+                           "cand_valid": [0, 0], "cand": [0, 0], "stub_valid": [0] * 6, "stub": [0] * 6})
+        # Candidates two a cycle, track and idle words alternating with the cycle
+        for c in range(FRAME):
+            g = FRAME * n + c
+            for word in range(2):
+                index = 2 * c + word
+                if index < CANDIDATES:
+                    track = choice["track"] if g % 2 == 0 else complement(choice["track"], 33)
+                    value = (track << 5) | index
+                    cycles[c]["cand_valid"][word] = 1
+                else:
+                    value = complement(previous_candidate[word], 48)
+                cycles[c]["cand"][word] = value
+                previous_candidate[word] = value
+        # Stubs in candidate order on each stream, the chamber kind alternating with the cycle
+        queue = {stream: [] for stream in range(3)}
+        for index in range(CANDIDATES):
+            for stream, count in enumerate(stream_counts(index)):
+                queue[stream].extend([index] * count)
+        left = {index: {0: list(stations[0]), 1: list(stations[1])} for index in range(CANDIDATES)}
+        for c in range(FRAME):
+            g = FRAME * n + c
+            for stream in range(3):
+                for word in range(2):
+                    position = 2 * stream + word
+                    kind = (g + word) % 2
+                    if c < STUB_CYCLES:
+                        index = queue[stream].pop(0)
+                        pool = left[index][kind]
+                        last = previous_stub[position]
+                        last_station = (last >> 5) & 0xF if last is not None else complement(pool[0], 4)
+                        station = max(pool, key=lambda s: weighted_toggles(s, last_station, station_load))
+                        pool.remove(station)
+                        value = stub_value(choice, stream, index, station, kind, (index // 2 + n) % 2)
+                        cycles[c]["stub_valid"][position] = 1
+                    else:
+                        value = complement(previous_stub[position], 40)
+                    cycles[c]["stub"][position] = value
+                    previous_stub[position] = value
+        crossings.append(cycles)
+    return crossings
+
+
+def stub_value(choice, stream, index, station, kind, pair):
+    t = choice["times"][pair]
+    if kind:
+        t = signed(complement(t, 16), 16)
+    offset = choice["offsets"][kind]
+    raw = t - offset
+    if not -32768 <= raw <= 32767:
+        raise VirusError("stub time out of range")
+    chamber = choice["chambers"][kind]
+    quality = choice["qualities"][kind]
+    return (index | (station << 5) | (chamber << 9) | (quality << 17) | ((raw & 0xFFFF) << 20)
+            | (choice["reserved"][kind] << 36))
+
+
+# CHECKS OF THE RESULT
+def check_crossings(crossings, choice):
+    tables = {}
+    for stream in range(3):
+        for kind in (0, 1):
+            tables[(stream, choice["chambers"][kind])] = (choice["offsets"][kind], choice["paths"][kind])
+    fits = 0
+    for n, cycles in enumerate(crossings):
+        stubs = {}
+        lane_stubs = [0] * LANES
+        last_index = [-1] * 3
+        for c, cycle in enumerate(cycles):
+            for position in range(6):
+                if not cycle["stub_valid"][position]:
+                    continue
+                value = cycle["stub"][position]
+                stream = position // 2
+                index, station = value & 0x1F, (value >> 5) & 0xF
+                chamber, quality = (value >> 9) & 0xFF, (value >> 17) & 0x7
+                raw = signed(value >> 20, 16)
+                if index < last_index[stream]:
+                    raise VirusError(f"crossing {n}: stream {stream} leaves candidate order at cycle {c}")
+                last_index[stream] = index
+                if (index, station) in stubs:
+                    raise VirusError(f"crossing {n}: two stubs of candidate {index} at station {station}")
+                offset, path = tables[(stream, chamber)]
+                weight = (choice["weights"][stream] >> (4 * quality)) & 0xF
+                stubs[(index, station)] = (weight, min(path, 2047), saturate(raw + offset, 16))
+                lane_stubs[index % LANES] += 1
+        if lane_stubs != [STUBS_PER_CANDIDATE * 4] * LANES:
+            raise VirusError(f"crossing {n}: lane stub counts {lane_stubs}")
+        indices = sorted(cycle["cand"][w] & 0x1F for cycle in cycles for w in range(2) if cycle["cand_valid"][w])
+        if indices != list(range(CANDIDATES)):
+            raise VirusError(f"crossing {n}: candidate indices {indices}")
+        for index in range(CANDIDATES):
+            own = [value for (k, _), value in sorted(stubs.items()) if k == index]
+            if len(own) != STUBS_PER_CANDIDATE or not released(fit(own)):
+                raise VirusError(f"crossing {n}: candidate {index} is not fitted and kept")
+            fits += 1
+    return fits
+
+
+# OUTPUT
+def cycle_bits(cycle):
+    value = 0
+    for position in reversed(range(6)):
+        value = (value << 40) | cycle["stub"][position]
+    for position in reversed(range(6)):
+        value |= cycle["stub_valid"][position] << (240 + position)
+    value |= ((cycle["cand"][1] << 48) | cycle["cand"][0]) << 246
+    value |= (cycle["cand_valid"][1] << 1 | cycle["cand_valid"][0]) << 342
+    value |= cycle["bx_bc0"] << 344
+    value |= cycle["bx_start"] << 345
+    return value
+
+
+def write_vectors(path, crossings, choice, netlist):
+    lines = [f"// Generated by scripts/power_virus.py from {netlist}; make virus rebuilds it.",
+             "",
+             "localparam int VIRUS_THRESHOLDS[5] = '{" + ", ".join(str(v) for v in THRESHOLDS.values()) + "};",
+             "localparam bit [31:0] VIRUS_WEIGHTS[3] = '{" + ", ".join(
+                 f"32'h{w:08X}" for w in choice["weights"]) + "};",
+             "",
+             "// Table words: subsystem, chamber, offset, path",
+             "localparam int VIRUS_TABLE_WORDS = 6;",
+             "localparam int VIRUS_TABLE[6][4] = '{"]
+    rows = []
+    for stream in range(3):
+        for kind in (0, 1):
+            rows.append(f"  '{{{stream}, {choice['chambers'][kind]}, {choice['offsets'][kind]}, {choice['paths'][kind]}}}")
+    lines.append(",\n".join(rows))
+    lines += ["};",
+              "",
+              "// Cycles: bx_start, bx_bc0, cand_valid[1:0], cand_data[95:0], stub_valid[5:0], stub2..0_data",
+              f"localparam bit [345:0] VIRUS_CYCLES[{CROSSINGS * FRAME}] = '{{"]
+    rows = [f"  346'h{cycle_bits(cycle):087X}" for cycles in crossings for cycle in cycles]
+    lines.append(",\n".join(rows))
+    lines.append("};")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_report(path, loads, choice, fits, nets):
+    rows = [f"nets {nets}", f"fits {fits}", ""]
+    for title, kind, units, fields in (
+            ("stub word", "stub", range(6), STUB_FIELDS),
+            ("candidate word", "candidate", range(2), CANDIDATE_FIELDS),
+            ("calibration word", "table", range(6), (("offset", 0, 16), ("path", 16, 16))),
+            ("calibrated word", "calibrated", (0,), (("time", 0, 16), ("path", 16, 11), ("weight", 27, 4))),
+            ("weight register", "weight", range(3), (("nibbles", 0, 32),)),
+            ("result word", "result", (0,), (("track", 0, 33), ("t0", 33, 12), ("inv_beta", 45, 12),
+                                             ("stubs", 57, 4), ("outcome", 61, 2), ("slow", 63, 1)))):
+        rows.append(f"{title}: load switched by each bit in fF a cycle, mean over {len(units)} unit(s), bit 0 first")
+        for name, low, width in fields:
+            values = mean_field_load(loads, kind, units, low, width)
+            rows.append(f"  {name:9s} total {values.sum():9.1f}  " + " ".join(f"{v:.1f}" for v in values))
+        rows.append("")
+    for key in ("times", "offsets", "paths", "chambers", "qualities"):
+        rows.append(f"{key} {choice[key]}")
+    rows.append("weights " + " ".join(f"{w:08X}" for w in choice["weights"]))
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(rows) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power virus vectors of the arbiter from its synthesized netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty-dir", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--stages", type=int, default=14, help="register stages a toggle is followed through")
+    parser.add_argument("--batch", type=int, default=48)
+    args = parser.parse_args()
+
+    try:
+        cells = {}
+        for path in liberty_files(Path(args.liberty_dir), MACRO_DATA):
+            read_liberty(path, cells)
+        graph = read_netlist(args.netlist, cells)
+        propagator = Propagator(graph, args.stages)
+        loads = field_loads(graph, propagator, args.batch)
+
+        # Two chamber kinds whose words are complements, so each bit flips from one stub to the next.
+        paths = (0x0AA, complement(0x0AA, 11))
+        weights = (0b0101, 0b1010)
+        result_loads = field_load(loads, "result", 0, 0, 64)
+        times = choose_times(paths[0], paths[1], weights[0], weights[1], result_loads)
+        time_loads = mean_field_load(loads, "stub", range(6), 20, 16)
+        offset_loads = mean_field_load(loads, "table", range(6), 0, 16)
+        offsets = choose_offset(times, time_loads, offset_loads)
+        qualities = (0b010, 0b101)
+        nibbles = [weights[0] if q % 2 == qualities[0] % 2 else weights[1] for q in range(8)]
+        weight_word = sum(nibble << (4 * q) for q, nibble in enumerate(nibbles))
+        choice = {
+            "paths": paths,
+            "times": times,
+            "offsets": offsets,
+            "chambers": (0x55, 0xAA),
+            "qualities": qualities,
+            "weights": (weight_word,) * 3,
+            "reserved": (0x5, 0xA),
+            "track": 0x0_AAAA_AAAA,
+            "stations_low": (1, 5, 9, 13),
+            "stations_high": (14, 10, 6, 2),
+        }
+        crossings = build_crossings(choice, loads)
+        fits = check_crossings(crossings, choice)
+        write_vectors(args.output, crossings, choice, args.netlist)
+        write_report(args.report, loads, choice, fits, len(graph.names))
+    except (VirusError, OSError) as error:
+        print(f"power_virus: {error}", file=sys.stderr)
+        return 1
+    print(f"power_virus: {fits} fits in {CROSSINGS} crossings written to {args.output}; loads in {args.report}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
