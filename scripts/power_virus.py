@@ -354,6 +354,10 @@ def cell_rules(cell):
 
 
 # LOAD PROPAGATION
+# The figure of merit is that of the fanout-based method in "Maximum Current Estimation Considering
+# Power Gating", section "Fanout-based Algorithm (Imax/Fanout)": the load capacitance that each input
+# bit switches, here followed through the logic and up to a number of register stages. Values are then
+# chosen greedily by that load, within what the interface allows.
 class Propagator:
     """Toggle density from chosen source nets, capped at one toggle a cycle, through logic and registers."""
 
