@@ -305,6 +305,40 @@ signoff-early: $(BUILD)/place.done
 versions:
 	@$(tool_versions)
 
+# POWER VIRUS
+# The virus's vectors follow the synthesized netlist and are committed, since the bench reads them.
+# The whole sign-off measures the virus; the sustained run is measured by a configuration of its own.
+.PHONY: virus power-sustained virus-ratio virus-ratio-fails ir-maps
+VIRUS_VECTORS   = tb/mta_virus_vectors.svh
+POWER_VIRUS     ?= build/signoff/$(DESIGN_TOP)
+POWER_SUSTAINED ?= build/signoff/$(DESIGN_TOP)-sustained
+POWER_CORES     ?= 2
+VIRUS_RATIO     = python3 scripts/check_virus_ratio.py
+
+virus: $(NETLIST)
+	python3 scripts/power_virus.py --netlist $(NETLIST) --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  --output $(VIRUS_VECTORS) --report $(BUILD)/virus/loads.txt
+
+power-sustained:
+	signoff run signoff/$(DESIGN_TOP)-sustained.toml --only power,ir -j $(POWER_CORES) --out $(POWER_SUSTAINED)
+
+virus-ratio:
+	$(VIRUS_RATIO) --virus $(POWER_VIRUS) --sustained $(POWER_SUSTAINED)
+
+# The ratio check has to fail with the two runs swapped and on a run folder without its report.
+virus-ratio-fails:
+	mkdir -p $(CHECKS_WORK)/ratio/empty
+	$(VIRUS_RATIO) --virus $(POWER_SUSTAINED) --sustained $(POWER_VIRUS); test $$? -eq 1
+	$(VIRUS_RATIO) --virus $(CHECKS_WORK)/ratio/empty --sustained $(POWER_SUSTAINED); test $$? -eq 2
+	@echo "virus-ratio-fails: the ratio check failed on the swapped runs and on the empty folder"
+
+# Maps of the supply drop for both workloads; matplotlib is installed where it is missing.
+ir-maps:
+	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install --quiet matplotlib
+	python3 scripts/ir_map.py --run $(POWER_VIRUS) --def $(BUILD)/final.def --name virus --output doc
+	python3 scripts/ir_map.py --run $(POWER_SUSTAINED) --def $(BUILD)/final.def --name sustained --output doc
+
+
 FORCE:
 
 # CONTINUOUS INTEGRATION

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import sys
+from pathlib import Path
+
+LIMIT = 1.2
+NEEDED = ("power_mw", "macro_power_mw")
+
+
+class RatioError(Exception):
+    pass
+
+
+def cell_power(folder):
+    """Standard-cell power in mW of a sign-off power run: the total less the macros and pads."""
+    path = Path(folder) / "report.json"
+    if not path.is_file():
+        raise RatioError(f"{path}: no report")
+    try:
+        report = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise RatioError(f"{path}: cannot read: {error}")
+    power = report.get("checks", {}).get("power")
+    if power is None:
+        raise RatioError(f"{path}: no power check")
+    if power.get("status") != "pass":
+        raise RatioError(f"{path}: power check status is {power.get('status')}")
+    figures = power.get("figures", {})
+    missing = [name for name in NEEDED if name not in figures]
+    if missing:
+        raise RatioError(f"{path}: power figures missing: {', '.join(missing)}")
+    total = float(figures["power_mw"])
+    macros = float(figures["macro_power_mw"])
+    pads = float(figures.get("pad_power_mw", 0.0))
+    cells = total - macros - pads
+    if cells <= 0:
+        raise RatioError(f"{path}: standard-cell power {cells:.3f} mW is not positive")
+    return cells, total, report.get("name", "?")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Standard-cell power of the virus against the sustained run.")
+    parser.add_argument("--virus", required=True, help="sign-off run folder of the virus workload")
+    parser.add_argument("--sustained", required=True, help="sign-off run folder of the sustained workload")
+    args = parser.parse_args()
+    try:
+        virus, virus_total, virus_name = cell_power(args.virus)
+        sustained, sustained_total, sustained_name = cell_power(args.sustained)
+    except RatioError as error:
+        print(f"virus-ratio: {error}")
+        return 2
+    ratio = virus / sustained
+    print(f"virus-ratio: {virus_name} {virus:.3f} mW of standard cells ({virus_total:.3f} mW in all), "
+          f"{sustained_name} {sustained:.3f} mW ({sustained_total:.3f} mW in all)")
+    verdict = "pass" if ratio >= LIMIT else "FAIL"
+    print(f"virus-ratio: {verdict}, ratio {ratio:.3f} against at least {LIMIT}")
+    return 0 if ratio >= LIMIT else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
