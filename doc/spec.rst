@@ -391,9 +391,17 @@ Power grid
 
 Signals use M1 to M7; M8 and M9 carry power only. Bumps lie on a 50 um grid
 centred on the die, VDD and VSS alternating as a checkerboard, and each lands
-on M9 over a 16 um pad. M1 and M2 follow the rows; straps on M5, M6 and M7
-are denser over the lane datapaths; M8 and M9 straps are 2 um wide with VDD
-and VSS alternating.
+on M9 over a 16 um pad. Each bump feeds three points 5 um apart on every M9
+strap that lies wholly under its pad. M1 and M2 follow the rows. Straps on
+M5, M6 and M7 repeat every 2.7, 5.4 and 5.4 um over the whole core, and the
+M8 and M9 straps are 2 um wide and 1 um apart, VDD and VSS alternating.
+
+The SRAMs bring their supply out as short M4 bars, which the core's M5
+straps alone reach at one or two points. Every SRAM therefore has a grid of
+its own with M5 straps every 1.08 um, and the narrow header register files
+also get M6 and M7 straps up to M8. The other SRAMs get no M6 or M7 of their
+own, because M6 is the last horizontal layer for the signals that leave
+their pin edges.
 
 The limit is 3% at 1.25 times the virus power, so 2.4% (15.1 mV at 0.63 V)
 at the virus power. It is shared as 11 mV from the pads through M9 and M8,
