@@ -24,7 +24,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 FLOW_SCRIPTS = flow/config.mk tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final gds images check check-final check-fails clock-report-fails signoff signoff-early versions FORCE
+.PHONY: all synth floorplan place cts route eco final gds images check check-final check-fails clock-report-fails signoff signoff-early versions FORCE
 all: place check
 
 # STAMPS
@@ -132,10 +132,31 @@ $(BUILD)/route.done: $(STAMPS)/route
 
 route: $(BUILD)/route.done
 
+# SLVT RECOVERY
+# SLVT cells with setup slack to spare go back to LVT on the routed database, down to the target
+# share; the result replaces the flow's routed database, from which the final stage starts.
+VT_SHARE_TARGET ?= 25
+VT_SLACK_STEPS  ?= 150 100 70 50 35 25 18
+VT_SLACK_FLOOR  ?= 5
+
+$(STAMPS)/eco: FORCE | $(BUILD)/route.done
+	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl,$(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR))
+
+$(BUILD)/eco.done: $(STAMPS)/eco
+	DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(RESULTS)/5_route.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \
+	  VT_SLACK_STEPS="$(VT_SLACK_STEPS)" VT_SLACK_FLOOR=$(VT_SLACK_FLOOR) \
+	  $(FLOW) run RUN_SCRIPT=flow/vt_recovery.tcl RUN_LOG_NAME_STEM=vt_recovery > $(BUILD)/logs/vt_recovery.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/vt_recovery.log; exit 1; }
+	grep "^vt_recovery:" $(BUILD)/logs/vt_recovery.log
+	$(call export_database,5_route,eco)
+	touch $@
+
+eco: $(BUILD)/eco.done
+
 # FINAL DATABASE, NETLIST AND GDS
 # The DEF is the flow's own, from which the GDS is streamed.
-$(STAMPS)/final: FORCE | $(BUILD)/route.done
-	$(call update_stamp,$@,$(STAMPS)/route flow/supply_rc.tcl flow/final_timing.tcl flow/report_timing.tcl,)
+$(STAMPS)/final: FORCE | $(BUILD)/eco.done
+	$(call update_stamp,$@,$(STAMPS)/eco flow/supply_rc.tcl flow/final_timing.tcl flow/report_timing.tcl,)
 
 $(BUILD)/final.done: $(STAMPS)/final
 	$(FLOW) do-finish
