@@ -363,18 +363,25 @@ ir-maps:
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and mutants on the RTL; then the flow at full size, equivalence of the
-# synthesized netlist with the RTL, the early sign-off of the placed design, the floorplan check,
-# and the sign-off's placement, routing and slack checks on the routed design.
+# The bench, its coverage and mutants on the RTL; then the flow at full size, the early sign-off of
+# the placed design, the floorplan check, the own checks of the netlists, and the sign-off's
+# placement, routing and slack checks on the routed design.
 SIGNOFF_CORES  ?= 8
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 LAYOUT_CHECKS   = placement,routing,slack
 
-.PHONY: test ci-flow ci-layout bumps equivalence tools-present
+.PHONY: test ci-flow ci-own-checks ci-layout bumps equivalence tools-present
 test:
 	signoff run signoff/$(DESIGN_TOP).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).function
 
 ci-flow: $(BUILD)/gds.done check-final
+
+# Own checks of the netlists, each with the target that shows it failing on a bad input.
+OWN_CHECKS = check-vt check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails \
+  scan-shift scan-shift-fails clock-report-fails
+
+ci-own-checks: $(BUILD)/gds.done
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
 ci-layout: $(BUILD)/gds.done
 	signoff run signoff/$(DESIGN_TOP).toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).layout
