@@ -363,9 +363,10 @@ ir-maps:
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and mutants on the RTL; then the flow at full size, the early sign-off of
-# the placed design, the floorplan check, the own checks of the netlists, and the sign-off's
-# placement, routing and slack checks on the routed design.
+# The bench, its coverage and mutants on the RTL; then the flow at full size, equivalence of the
+# routed netlist with the RTL and its failing input, the early sign-off of the placed design, the
+# floorplan check, the own checks of the netlists, and the sign-off's placement, routing and slack
+# checks on the routed design.
 SIGNOFF_CORES  ?= 8
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 LAYOUT_CHECKS   = placement,routing,slack
@@ -411,8 +412,27 @@ ir-estimate: $(BUILD)/route.done
 	  $(call run_layout_script,flow/ir_estimate.tcl,$(BUILD)/ir/estimate.log)
 	grep -E "^Powers|^Net |Worstcase IR drop|Percentage drop" $(BUILD)/ir/estimate.log
 
-equivalence: $(BUILD)/synth.done
-	$(call prove_equivalence,$(BUILD)/synth)
+# EQUIVALENCE
+# The flow's last netlist, routed and with the scan chains stitched, against the RTL. It takes the
+# files of a finished flow and redoes no stage.
+.PHONY: equivalence-fails
+EQUIVALENCE_WORK = $(BUILD)/equivalence
+EQUIVALENCE_INPUTS = $(BUILD)/final.v $(BUILD)/synth/files.f $(BUILD)/synth/stages
+
+equivalence: $(EQUIVALENCE_INPUTS)
+	$(call prove_equivalence,$(BUILD)/final.v,final)
+
+# The check has to find the netlist different from the RTL with the AND-OR gate in front of the
+# register of out_data[3] made an OR-AND gate, and name that port.
+EQUIVALENCE_BROKEN = $(EQUIVALENCE_WORK)/swapped_gate.v
+
+equivalence-fails: $(EQUIVALENCE_INPUTS)
+	mkdir -p $(EQUIVALENCE_WORK)
+	python3 tests/equivalence/swap_gate.py --netlist $(BUILD)/final.v --register 'u_output.out_data[3]$$_DFF_P_' \
+	  --from AO221 --to OA221x2_ASAP7_75t_R --output $(EQUIVALENCE_BROKEN)
+	( $(call prove_equivalence,$(EQUIVALENCE_BROKEN),swapped_gate) ); test $$? -eq 1
+	grep -x "differs at: out_data\[3\]" $(EQUIVALENCE_WORK)/swapped_gate/result.txt
+	@echo "equivalence-fails: the check found the netlist with the swapped gate different from the RTL at out_data[3]"
 
 tools-present:
 	@$(tools_present)
