@@ -43,6 +43,7 @@ estimates.
 | synthesized cells | about 80,000 at six lanes | 119,285 (23,831 registers) | over the plan, under the limit of 160,000 |
 | SLVT share | at most 28% of cells | 10.3% synthesized, 23.7% routed (`make check-vt`, `check-vt-final`) | met |
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`) | met |
+| equivalence with the RTL | routed netlist | proved on `final.v` of the flow at 1ab338d in 53 s at 4 threads (`make equivalence`) | met |
 | clock tree | | `clk` 325.7 ps insertion, 28.5 ps skew at SS; `hclk` 141.6 ps, 1.5 ps | |
 | IR drop at virus power | 2.4% per rail | route-2: 5.93% VDD, 6.60% VSS, at SRAMs | open |
 | virus power | at least 1.2 times sustained | not measured | open |
@@ -67,7 +68,8 @@ in `runs/route-2.rst`):
 Closed: the specification, interface and review table; the reference model;
 the RTL at six lanes; the bench (12 runs) with coverage and mutants; both SDC
 modes in the early sign-off; the flow at full size to a merged GDS with no
-router violation and positive setup and hold slack.
+router violation and positive setup and hold slack; equivalence of the
+routed netlist with the RTL.
 
 Open:
 
@@ -82,12 +84,31 @@ Open:
   virus, its ratio to the sustained run and the IR maps are not done.
 - Global routing ends with 13 gcell edges over by one track at the ROB
   SRAMs' pin edge; detailed routing clears them.
-- The equivalence check of the whole synthesized netlist with the RTL was
-  inconclusive after 30 minutes (20,724 open points), so CI does not run
-  it; the sign-off's own `equiv` and `rtl` checks pass on the routed
-  netlist.
 
 The block is flat, so no flat timing across a hierarchy applies.
+
+### Equivalence
+
+`make equivalence` proves the flow's last netlist, `build/mta/final.v`
+(routed, scan chains stitched), equal to the RTL. We ran it on the netlist
+of the full-size flow at 1ab338d (138,862 cells, 23,840 registers): all 177
+outputs and the 1,986 SRAM pins agree, in 53 s and 2.5 GB at 4 threads. The
+proof has these limits:
+
+- `scan_en` is held low and `scan_out` is left out, since the RTL ties it
+  low; the chains themselves are checked by `make scan-shift`.
+- `test_mode` is not held.
+- Registers are matched by behaviour, not one to one, and every power-up
+  state of the netlist must act as one of the RTL's.
+- Pulses on clocks and resets are not looked for.
+- The SRAMs are compared at their pins.
+
+`make equivalence-fails` runs the same check on a copy in which the AND-OR
+gate before the register of `out_data[3]` is an OR-AND gate. It passes only
+when the checker finds a difference at `out_data[3]` (a trace of six frames,
+200 s). A gate swapped deep in the fit solver of lane 3 of the placed
+netlist ended with no answer after 15 minutes, which fails
+`make equivalence` too. The job is described in `tools/README.rst`.
 
 ## Building and testing
 
@@ -111,13 +132,15 @@ stage saving its database under `build/mta/`:
 | `make place` | global placement, scan stitching, repair, detailed placement |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
 | `make check` | floorplan and scan targets of the placed design |
-| `make equivalence` | equivalence of the synthesized netlist with the RTL |
+| `make equivalence` | equivalence of the routed netlist `build/mta/final.v` with the RTL |
+| `make equivalence-fails` | the same check on a netlist with one gate swapped, which must fail |
 | `make signoff-early` | sign-off of constraints and taps on the placed design |
 | `make signoff` | the whole sign-off |
 
 `.ci/run` installs what it needs, runs the test command, the flow at full
-size as far as it goes, the equivalence check, the early sign-off and the
-floorplan check, and ends with a count of passed and failed steps.
+size as far as it goes, the equivalence check and its failing input, the
+early sign-off and the floorplan check, and ends with a count of passed and
+failed steps.
 
 Run records are in `runs/`: `runs/runs.csv` has one row a run and each
 deciding run has a short record.
