@@ -329,7 +329,7 @@ versions:
 # POWER VIRUS
 # The virus's vectors follow the synthesized netlist and are committed, since the bench reads them.
 # The whole sign-off measures the virus; the sustained run is measured by a configuration of its own.
-.PHONY: virus power-sustained virus-ratio virus-ratio-fails ir-maps
+.PHONY: virus power-sustained virus-ratio virus-ratio-fails ir-maps ir-maps-fails
 VIRUS_VECTORS   = tb/mta_virus_vectors.svh
 POWER_VIRUS     ?= build/signoff/$(DESIGN_TOP)
 POWER_SUSTAINED ?= build/signoff/$(DESIGN_TOP)-sustained
@@ -346,19 +346,32 @@ power-sustained:
 virus-ratio:
 	$(VIRUS_RATIO) --virus $(POWER_VIRUS) --sustained $(POWER_SUSTAINED)
 
-# The ratio check has to fail with the two runs swapped and on a run folder without its report.
+# The ratio check has to fail on a virus report whose standard cells draw what the sustained run's
+# do (exit 1), on the two runs swapped and on a folder without a report (exit 2).
 virus-ratio-fails:
-	mkdir -p $(CHECKS_WORK)/ratio/empty
-	$(VIRUS_RATIO) --virus $(POWER_SUSTAINED) --sustained $(POWER_VIRUS); test $$? -eq 1
+	mkdir -p $(CHECKS_WORK)/ratio/empty $(CHECKS_WORK)/ratio/weak
+	python3 -c 'import json, sys; v, s = (json.load(open(f + "/report.json")) for f in sys.argv[1:3]); \
+	  p, q = v["checks"]["power"]["figures"], s["checks"]["power"]["figures"]; \
+	  p["power_mw"]["value"] = p["macro_power_mw"]["value"] + q["power_mw"]["value"] - q["macro_power_mw"]["value"]; \
+	  json.dump(v, open(sys.argv[3], "w"))' $(POWER_VIRUS) $(POWER_SUSTAINED) $(CHECKS_WORK)/ratio/weak/report.json
+	$(VIRUS_RATIO) --virus $(CHECKS_WORK)/ratio/weak --sustained $(POWER_SUSTAINED); test $$? -eq 1
+	$(VIRUS_RATIO) --virus $(POWER_SUSTAINED) --sustained $(POWER_VIRUS); test $$? -eq 2
 	$(VIRUS_RATIO) --virus $(CHECKS_WORK)/ratio/empty --sustained $(POWER_SUSTAINED); test $$? -eq 2
-	@echo "virus-ratio-fails: the ratio check failed on the swapped runs and on the empty folder"
+	@echo "virus-ratio-fails: the ratio check failed on the weak virus, the swapped runs and the empty folder"
 
-# Maps of the supply drop for both workloads; matplotlib is installed where it is missing.
+# Maps of the supply drop for both workloads, drawn from the sign-off runs' voltage files.
+IR_MAP = python3 scripts/ir_map.py --def $(BUILD)/final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --output doc
+
 ir-maps:
 	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install --quiet matplotlib
-	python3 scripts/ir_map.py --run $(POWER_VIRUS) --def $(BUILD)/final.def --name virus --output doc
-	python3 scripts/ir_map.py --run $(POWER_SUSTAINED) --def $(BUILD)/final.def --name sustained --output doc
+	$(IR_MAP) --run $(POWER_VIRUS) --name virus
+	$(IR_MAP) --run $(POWER_SUSTAINED) --name sustained
 
+# The map has to fail on a run folder without its voltage files.
+ir-maps-fails:
+	mkdir -p $(CHECKS_WORK)/ratio/empty
+	! $(IR_MAP) --run $(CHECKS_WORK)/ratio/empty --name empty
+	@echo "ir-maps-fails: the map failed on a folder without a report"
 
 FORCE:
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -10,6 +11,15 @@ NEEDED = ("power_mw", "macro_power_mw")
 
 class RatioError(Exception):
     pass
+
+
+def figure_value(path, figures, name):
+    """A figure is a number, or a table whose value is the number."""
+    figure = figures[name]
+    value = figure.get("value") if isinstance(figure, dict) else figure
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise RatioError(f"{path}: figure {name} is not a number: {figure!r}")
+    return float(value)
 
 
 def cell_power(folder):
@@ -30,13 +40,17 @@ def cell_power(folder):
     missing = [name for name in NEEDED if name not in figures]
     if missing:
         raise RatioError(f"{path}: power figures missing: {', '.join(missing)}")
-    total = float(figures["power_mw"])
-    macros = float(figures["macro_power_mw"])
-    pads = float(figures.get("pad_power_mw", 0.0))
+    total = figure_value(path, figures, "power_mw")
+    macros = figure_value(path, figures, "macro_power_mw")
+    pads = figure_value(path, figures, "pad_power_mw") if "pad_power_mw" in figures else 0.0
     cells = total - macros - pads
     if cells <= 0:
         raise RatioError(f"{path}: standard-cell power {cells:.3f} mW is not positive")
-    return cells, total, report.get("name", "?")
+    workloads = [re.search(r"on the run (.+?), mode", item.get("text", "")) for item in power.get("items", [])]
+    workloads = [found.group(1) for found in workloads if found]
+    if len(workloads) != 1:
+        raise RatioError(f"{path}: cannot tell the workload of the power check")
+    return cells, total, workloads[0]
 
 
 def main():
@@ -49,6 +63,9 @@ def main():
         sustained, sustained_total, sustained_name = cell_power(args.sustained)
     except RatioError as error:
         print(f"virus-ratio: {error}")
+        return 2
+    if not virus_name.startswith("test=virus") or not sustained_name.startswith("test=sustained"):
+        print(f"virus-ratio: the runs are {virus_name} and {sustained_name}, not the virus and the sustained run")
         return 2
     ratio = virus / sustained
     print(f"virus-ratio: {virus_name} {virus:.3f} mW of standard cells ({virus_total:.3f} mW in all), "
