@@ -87,7 +87,7 @@ for {set chain 0} {$chain < $core_chain_count} {incr chain} {
 lappend chains $bus_cells
 
 # STITCHING
-# scan_out is tied low in the netlist: its tie cell goes, and the port joins the last state net.
+# scan_out is tied low in the netlist: its tie cell goes, and the port is driven from the last state net.
 proc state_net {inst} {
   set output [$inst findITerm QN]
   set net [$output getNet]
@@ -98,6 +98,8 @@ proc state_net {inst} {
   return $net
 }
 
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+if {$port_buffer_master eq "NULL"} { error "Scan stitch: no BUFx4_ASAP7_75t_L" }
 file mkdir $::env(RESULTS_DIR)
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
@@ -115,10 +117,19 @@ foreach chain $chains {
     set tie [$iterm getInst]
     if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
   }
-  $port connect $previous
+
+  # The last flop's state also feeds logic, so the port gets a buffer of its own beside that flop.
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$index]
+  $buffer setLocation {*}[[lindex $chain end 0] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block scan_out_net_$index]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
   if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} { odb::dbNet_destroy $tied }
   incr index
 }
 close $record
+global_connect
 
 puts "Scan stitch: [llength $core_cells] core cells in $core_chain_count chains, [llength $bus_cells] bus-clock cells in chain $core_chain_count"
