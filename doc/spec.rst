@@ -408,3 +408,39 @@ at the virus power. It is shared as 11 mV from the pads through M9 and M8,
 3 mV through M7 to M5 and 1 mV through the lower vias and rails. For IR the
 macros draw 1.2 mW (256x32), 0.6 mW (32x46) and 1.5 mW (64x64), accessed
 every cycle.
+
+Power workloads
+---------------
+
+Two bench runs carry the full load of 24 candidates of eight stubs a
+crossing: ``sustained`` with realistic values and ``virus`` with values
+chosen for power. Power is measured over crossings 4 to 12 of each run, the
+window that both print, after the lane pipelines have filled.
+
+The virus values come from ``scripts/power_virus.py``, which reads the
+synthesized netlist and the slow Liberty and follows each input bit's
+toggles through the logic and up to 14 register stages, weighting each net
+by its pin load. This is the figure of merit of the fanout-based method in
+"Maximum Current Estimation Considering Power Gating" (section
+"Fanout-based Algorithm (Imax/Fanout)"). Values are then chosen greedily by
+that load within what the interface allows:
+
+- Stub words on every port alternate between complements every cycle, idle
+  cycles included, with the chamber kind, quality and weight nibble
+  alternating with them.
+- Stub times are the pair whose fits differ in the most heavily loaded
+  result bits while every fit stays kept (``T0_KEEP`` and ``T0_MOVE`` at
+  2047), and table offsets the pair that toggles the most time and offset
+  load.
+- Stations are taken in the order that toggles the most station load.
+- Candidate track words alternate every cycle between ``0x0AAAAAAAA`` and
+  its 33-bit complement.
+
+The generator checks that every lane fits 24 candidates of eight stubs in
+each crossing, and ``make virus`` writes the vectors that the bench's virus
+run replays (``tb/mta_virus_vectors.svh``).
+
+The virus must draw at least 1.2 times the sustained run's standard-cell
+power, SRAMs left out (``make virus-ratio``). The sign-off's power and IR
+checks run on the virus, and ``signoff/mta-sustained.toml`` measures the
+sustained run with the same settings.
