@@ -13,3 +13,5 @@ route-1a,route,6,121796,,,233.766 x 166.860,66.00,4.7,4.7,0.0,10.0,585228,,337.4
 route-2,final,6,121796,139322,,233.766 x 166.860,74,12.1,12.1,0.0,8.5,7,0,321.2,25.2,1e1b56c+,runs/route-2.rst
 route-3,final,6,119285,138779,17693.1,232.848 x 166.320,66.01,0.5,0.5,0.0,6.0,13,0,325.7,28.5,1104bc5,runs/route-3.rst
 route-4,final,6,119285,138862,,232.848 x 166.320,66.01,6.2,6.2,0.0,2.1,17,0,321.9,32.6,a12d9a1,runs/route-4.rst
+route-4e,final,6,119285,138862,,232.848 x 166.320,66.01,6.2,6.2,0.0,2.1,17,0,321.9,32.6,1ab338d,runs/route-5.rst
+route-5,final,6,119285,139056,20625.2,232.848 x 166.320,66.01,10.8,10.8,0.0,9.6,16,0,314.4,28.6,2137237,runs/route-5.rst
