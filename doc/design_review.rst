@@ -6,7 +6,8 @@ by working concrete cases through it: ordinary operation, limits and errors,
 mode changes, and the timing, area and power budgets. Each finding below has
 a failing case, a severity, the fix (or the reason for none) and the test or
 run that covers it. Findings R12 to R16 came from a second reading of the
-plan after the first cut of the specification. Bench runs are named by their
+plan after the first cut of the specification, and R17 to R20 from the
+whole sign-off and the own checks of the routed design. Bench runs are named by their
 ``+test`` argument.
 
 .. list-table::
@@ -93,14 +94,15 @@ plan after the first cut of the specification. Bench runs are named by their
      - medium
      - Chains 0 to 14 balanced over the core flops; chain 15 holds the
        ``hclk`` flops alone.
-     - chain check script; scan shift simulation (not built yet)
+     - floorplan check (chains, balance, first stages); ``make scan-shift``
+       on the routed netlist
    * - R10
      - With 12 bumps on the die and M8/M9 at full strap width, the mesh
        alone drops about 9.8 mV at 70 mW against a 5 mV share.
      - high
      - Bumps centred on the die; 11 mV for M9 and M8, 3 mV for M7 to M5,
        1 mV below; 2 um straps.
-     - sign-off IR on the virus (not run yet)
+     - sign-off ``ir`` on the virus, and the drop estimate (see R19)
    * - R11
      - The core was sized from the area after scan and repair, so the
        floorplan started at 55 to 61% and failed the 66% target.
@@ -156,3 +158,34 @@ plan after the first cut of the specification. Bench runs are named by their
        (``LOST_MOVES``).
      - ``limits`` (lost moves at the first and last crossing of a run),
        ``reset_core`` (reset in mid-run)
+   * - R17
+     - Repair swapped cells to SLVT on paths that later had time to spare:
+       the routed netlist of route-4 held 28.16% SLVT cells against 28%.
+     - medium
+     - A stage on the routed database swaps SLVT cells with the most setup
+       slack back to LVT, down to 25%, without taking setup below 5 ps.
+     - ``make check-vt-final`` in CI; runs/route-5.rst
+   * - R18
+     - The scan stitch joined each ``scan_out`` straight to the last flop
+       of its chain, whose state also feeds logic, so a port met logic with
+       no buffer (``scan_out[12]`` on route-4).
+     - medium
+     - The stitch puts a buffer beside the last flop of every chain.
+     - sign-off ``electrical`` (``port_buffers``)
+   * - R19
+     - The sign-off's IR analysis adds the configured SRAM powers to the
+       SRAMs' own Liberty power (3.9 mW for each 256x32, 7.7 mW for each
+       register file), so it takes 179 mW of SRAM power where the
+       specification takes 31.2 mW, and the drop fails at the SRAMs.
+     - high
+     - None in the design. The grid is judged by the drop estimate at the
+       specification's SRAM powers; the sign-off item stays open.
+     - sign-off ``ir``; ``make ir-estimate``
+   * - R20
+     - The virus draws 1.181 times the sustained run's standard-cell power
+       against 1.2 (route-5). Both runs pay the same 16 mW of clock tree,
+       and the flops draw 39 to 44 mW, much of it at their clock pins.
+     - medium
+     - Open. Other value choices that were tried (a table path pair chosen
+       by load, other weight nibbles) gave 1.147 to 1.184.
+     - ``make virus-ratio``
