@@ -91,5 +91,9 @@ SRAM powers and the virus run's cell powers reads 12.0 mV (1.91%) on VDD
 and 11.6 mV (1.84%) on VSS; with the sign-off's SRAM powers it reads 24.0
 mV on VDD, against the sign-off's 25.9 mV.
 
-Not run on route-5: the sign-off with the updated pending list as a whole;
-``electrical`` alone was run again (below).
+With the updated pending list, the two checks were run again alone on the
+same layout; the whole sign-off was not repeated::
+
+    PASS  electrical   13 of 13 items passed, 1692 s
+    PASS  power        4 of 4 items passed, 1262 s
+    OPEN  ir           0 of 2 items passed, 1554 s

@@ -11,88 +11,157 @@ AHB-Lite register port, full scan and memory BIST.
 
 ![Routed layout: macros and clock nets](doc/layout.png)
 
-The routed block (run route-2): 28 SRAMs, the clock nets in colour.
+The routed block (run route-5): 28 SRAMs, the clock nets in colour.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst` and the review of the plan in `doc/design_review.rst`.
 
 ## Targets
 
-Measured at 1104bc5, whose RTL is the current one, by the CI run of that
-commit (flow figures from its reports, `make check` and the early sign-off)
-and by the whole `signoff` run on the layout of run route-2, made from the
-same RTL but for one calibration read-back line (`runs/route-2.rst`). SRAM
-timing rests on the kit's typical-only views, so paths through SRAMs are
-estimates.
+Measured on the layout of run route-5 (commit 2137237, `runs/route-5.rst`)
+by the whole `signoff` run recorded in `runs/signoff.csv`, the sustained
+power run of `signoff/mta-sustained.toml`, and the own checks named in the
+table. SRAM timing rests on the kit's typical-only views, so paths through
+SRAMs are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | setup +0.5 ps after routing (flow, extracted); sign-off slack, setup and hold in both modes at SS and FF: 45 of 45 items pass | met |
-| hold at FF, 8 ps uncertainty | no negative slack | +6.0 ps after routing (flow); sign-off slack as above | met |
-| port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | early sign-off: sdc 24 of 24, constrained 19 of 19 | met before routing |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | setup +10.8 ps after routing (flow, extracted); sign-off slack: setup and hold in both modes at SS and FF, 45 of 45 items pass | met |
+| hold at FF, 8 ps uncertainty | no negative slack | +9.6 ps after routing (flow); sign-off slack as above | met |
+| port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | sign-off sdc 24 of 24, constrained 19 of 19 | met |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
 | latency, last input to `out_last`, no contention | at most 128 cycles | 136 (sparse_full), 104 (sustained) | open |
 | starting utilization | 66% | 66.01% | met |
 | outline | 1.4:1, west and east short | core 232.8 x 166.3 um, 1.400:1 | met |
-| pins | inputs west, outputs east, AHB and test north | 641 pins on their edges, none south | met |
-| macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 | met |
+| pins | inputs west, outputs east, AHB and test north | all pins on their edges, none south (`make check-final`) | met |
+| macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 (`make check-final`) | met |
 | scan | 15 balanced core chains, chain 15 on hclk | 1,582 to 1,583 flops a core chain, 89 on hclk; all 16 shift in the routed netlist (`make scan-shift`) | met |
-| signal layers | M1 to M7 | M1 to M7 in the routed DEF | met |
-| router violations | none | 0 after detailed routing | met |
-| global route overflow | none | 13 gcell edges over by one track | open |
+| signal layers | M1 to M7 | M1 to M7 in the routed DEF; sign-off routing passes | met |
+| router violations | none | 0 after detailed routing; sign-off routing and drc pass | met |
+| global route overflow | none | 16 gcell edges over the adjusted capacity by one track, at the ROB SRAMs' pin edge | open |
 | synthesized cells | about 80,000 at six lanes | 119,285 (23,831 registers) | over the plan, under the limit of 160,000 |
-| SLVT share | at most 28% of cells | 10.3% synthesized, 23.7% routed (`make check-vt`, `check-vt-final`) | met |
+| SLVT share | at most 28% of cells | 7.72% synthesized, 24.69% routed (`make check-vt`, `check-vt-final`) | met |
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`) | met |
-| equivalence with the RTL | routed netlist | proved on `final.v` of the flow at 1ab338d in 53 s at 4 threads (`make equivalence`) | met |
-| clock tree | | `clk` 325.7 ps insertion, 28.5 ps skew at SS; `hclk` 141.6 ps, 1.5 ps | |
-| IR drop at virus power | 2.4% per rail | route-2: 5.93% VDD, 6.60% VSS, at SRAMs | open |
-| virus power | at least 1.2 times sustained | not measured | open |
+| equivalence with the RTL | routed netlist | proved on `final.v` of route-5 (`make equivalence`) | met |
+| clock tree | | `clk` 314.4 ps insertion, 28.6 ps skew at SS; `hclk` 143.8 ps, 2.3 ps (`make final` clock report) | |
+| IR drop at virus power | 2.4% per rail | sign-off 4.11% VDD, 3.46% VSS with the SRAMs at their Liberty power plus the specification's; estimate 1.91% and 1.84% at the specification's SRAM powers | open |
+| virus power | at least 1.2 times sustained standard-cell power | 99.85 mW against 84.56 mW, 1.181 (`make virus-ratio`) | open |
 
 ## Status
 
-The block is not signed off. The whole `signoff` run on the layout of
-route-2 gave these lines before it was ended, with clocks, sdc, constrained,
-exceptions, goals and record not yet reported (excerpt; the run is recorded
-in `runs/route-2.rst`):
+The block is not signed off. The whole sign-off on route-5 ends as follows
+(excerpt of its report; `runs/signoff-route-5.txt` has every check line):
 
-    PASS  design, size, structure, crossings, bench, coverage, mutants, gatesim
-    PASS  equiv, rtl, placement, macros, grid, routing, lvs, drc
+    PASS  lock, rebuilt, placement, size, design, structure, grid, equiv
+    PASS  lvs, crossings, macros, coverage, rtl, bench, parasitics
     PASS  slack        45 of 45 items passed
-    PASS  corners, parasitics, power
-    FAIL  electrical   12 of 13 items passed
-            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+    PASS  corners, power, routing, gatesim, drc, mutants, exceptions
+    PASS  clocks, constrained, sdc
+    FAIL  electrical   13 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row mta:electrical:port_buffers: remove the row
     FAIL  ir           0 of 2 items passed
-            fail drop/VDD: 5.9348 % (at most 2.4), 37.4 mV at u_calib.g_table[0].u_table.u_sram
-            fail drop/VSS: 6.596 % (at most 2.4), 41.6 mV at g_lane[4].u_lane.u_headers.u_sram
+            fail drop/VDD: 4.1133 % (at most 2.4), 25.9 mV at g_lane[0].u_lane.u_headers.u_sram (141.36, 10.704)
+            fail drop/VSS: 3.4624 % (at most 2.4), 21.8 mV at g_lane[0].u_lane.u_headers.u_sram (141.36, 9.936)
+    OPEN  goals        1 of 2 items passed
+            fail bench_max_latency_cycles: 136 (at most 128) [open: ...]
+    SIGNOFF FAIL mta (not signed off): 26 passed; failed: ir, electrical; open: goals
+
+Sign-off slack is +16.6 ps setup and +9.5 ps hold; coverage is 99.8% of
+lines and 99.3% of branches, and 86.7% of mutants are killed. The
+`scan_out` buffers (design review R18) made `port_buffers` pass, so its
+pending row was stale and has been removed, and the two `ir` items are now
+listed in `signoff/pending` with their reason. Run again alone with the
+new list on the same layout, `--only electrical` passed 13 of 13 items and
+`--only power,ir` ended with power passing and `ir` OPEN. The whole run was
+not repeated.
 
 Closed: the specification, interface and review table; the reference model;
-the RTL at six lanes; the bench (12 runs) with coverage and mutants; both SDC
-modes in the early sign-off; the flow at full size to a merged GDS with no
-router violation and positive setup and hold slack; equivalence of the
-routed netlist with the RTL.
+the RTL at six lanes, frozen (below); the bench (12 runs) with coverage and
+mutants; both SDC modes; the layout at full size to a merged GDS with no
+router violation, positive setup and hold slack in both modes at both
+corners, and every sign-off check passing or listed in `signoff/pending`;
+equivalence of
+the routed netlist with the RTL; the scan shift through all 16 chains; the
+generated power virus and its run.
 
-Open:
+Open, each with its reason:
 
-- Latency: 136 cycles against 128 (review finding R15), listed in
-  `signoff/pending`.
+- IR drop. The sign-off adds the specification's SRAM powers to the SRAMs'
+  own Liberty power, so its analysis takes 179 mW of SRAMs where the
+  specification takes 31.2 mW, and reads 4.11% on VDD and 3.46% on VSS at
+  a register file of lane 0 (`signoff/pending`). The limit states the SRAM
+  powers in a way that the sign-off does not read as the specification
+  means them. The drop estimate on the same grid, with the specification's
+  SRAM powers and the cell powers of the sign-off's virus run, reads 1.91%
+  and 1.84%; it stands in until the sign-off takes the SRAM powers as the
+  specification gives them.
+- Virus power: 1.181 times the sustained run's standard-cell power against
+  1.2 (design review R20). Of the sustained run's 85 mW, the clock tree
+  takes 16 mW in both runs and the flops' internal power, most of it at
+  their clock pins, 36 to 39 mW, so the inputs move about half of it.
+- Latency: 136 cycles against 128 in sparse_full (review finding R15),
+  listed in `signoff/pending`.
 - The two-frame stub burst of review finding R13 drops 21 stubs.
-- IR drop: 5.9% and 6.6% against 2.4%, worst at the SRAMs, whose M4 supply
-  bars reach the grid only through thin M5 straps.
-- `scan_clk` had no port buffer in route-2; the flow now adds one (present
-  in the CI run's netlist), not yet judged by a whole sign-off run.
-- The power workload is the bench's hand-chosen virus run; the generated
-  virus, its ratio to the sustained run and the IR maps are not done.
-- Global routing ends with 13 gcell edges over by one track at the ROB
-  SRAMs' pin edge; detailed routing clears them.
+- Global routing ends with 16 gcell edges over the adjusted capacity by one
+  track at the ROB SRAMs' pin edge; every edge has free tracks, and
+  detailed routing ends with no violation.
 
-The block is flat, so no flat timing across a hierarchy applies.
+The block is flat, so no flat timing across a hierarchy applies: the
+sign-off times the whole block in one piece.
+
+### RTL freeze
+
+The RTL is frozen at commit 1104bc5, the last that changed `rtl/`
+(`runs/rtl-freeze.rst`). Route-3 to route-5 are built from it. A later
+change to `rtl/` needs a reason from a report, a review or a failing test,
+named in its commit and in a run record.
+
+### Power and IR drop
+
+The virus vectors come from `scripts/power_virus.py`, which reads the
+synthesized netlist and assigns stub, candidate, table and weight values
+greedily by the load they switch; the specification's section "Power
+workloads" gives the method. Both workloads are measured over crossings 4
+to 12 of their bench runs, at SS on the routed netlist with extracted
+parasitics (whole sign-off for the virus, `make power-sustained` for the
+sustained run):
+
+| Workload | Total | SRAMs | Standard cells | Clock tree | Sign-off static drop, VDD / VSS |
+|---|---|---|---|---|---|
+| virus | 279.1 mW | 179.3 mW | 99.85 mW | 16.0 mW | 25.9 / 21.8 mV |
+| sustained | 263.4 mW | 178.9 mW | 84.56 mW | 16.0 mW | 25.0 / 21.0 mV |
+
+The virus draws 1.181 times the sustained run's standard-cell power, short
+of 1.2. Both runs pay the same 16 mW of clock tree, and the flops draw
+39 to 44 mW, much of it at their clock pins, which moves little with the
+data, so the values reach only the rest. Choices tried on the layout before
+route-5 gave 1.147 (a table path pair of 0 and 2047, chosen by load) and
+1.171 and 1.184 (other weight nibbles), against 1.184 for the committed
+vectors there.
+
+The IR limit fails in the sign-off, which adds the specification's SRAM
+powers (31.2 mW in all) to the SRAMs' own Liberty power (148 mW), so both
+workloads carry 179 mW of SRAMs. `make ir-estimate` solves the same grid
+from the same feed points with the cell powers of the virus run; it read
+24.0 mV on VDD where the sign-off read 25.9. With the specification's SRAM
+powers it reads 12.0 mV (1.91%) on VDD and 11.6 mV (1.84%) on VSS, inside
+the 2.4% limit.
+
+The maps below (`make ir-maps`) show each rail's drop from the sign-off
+runs, in 2 um squares, with the SRAMs outlined. The drop is highest at the
+south edge between the bumps and at the register files, which the
+sign-off takes at 8.3 mW each.
+
+![Static drop of the virus](doc/ir_virus.png)
+
+![Static drop of the sustained run](doc/ir_sustained.png)
 
 ### Equivalence
 
 `make equivalence` proves the flow's last netlist, `build/mta/final.v`
-(routed, scan chains stitched), equal to the RTL. We ran it on the netlist
-of the full-size flow at 1ab338d (138,862 cells, 23,840 registers): all 177
-outputs and the 1,986 SRAM pins agree, in 53 s and 2.5 GB at 4 threads. The
+(routed, scan chains stitched), equal to the RTL. On the netlist of
+route-5 the proof took 52 s at 4 threads (a local CI run of 2137237); on
+route-4e it compared all 177 outputs and the 1,986 SRAM pins in 2.5 GB. The
 proof has these limits:
 
 - `scan_en` is held low and `scan_out` is left out, since the RTL ties it
@@ -105,42 +174,54 @@ proof has these limits:
 
 `make equivalence-fails` runs the same check on a copy in which the AND-OR
 gate before the register of `out_data[3]` is an OR-AND gate. It passes only
-when the checker finds a difference at `out_data[3]` (a trace of six frames,
-200 s). A gate swapped deep in the fit solver of lane 3 of the placed
-netlist ended with no answer after 15 minutes, which fails
-`make equivalence` too. The job is described in `tools/README.rst`.
+when the checker finds a difference at `out_data[3]` (about 3 minutes). A
+gate swapped deep in the fit solver of lane 3 of a placed netlist ended with
+no answer after 15 minutes, which fails `make equivalence` too. The job is
+described in `tools/README.rst`.
 
 ## Building and testing
 
 The tools that the project needs are the sign-off command `signoff`,
 Verilator, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), and
 the synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, which also says which tool runs each step. `build/` holds
-every generated file; it may be a link to a cache folder.
+`tools/README.rst`, which also says which tool runs each step. The IR maps
+need matplotlib, which `make ir-maps` installs where it is missing. `build/`
+holds every generated file; it may be a link to a cache folder.
 
 The test command, which CI runs first:
 
-    signoff run signoff/mta.toml --only lock,design,bench,mutants
+    make test
 
-`make test` runs it with its own output folder. The flow runs by stage, each
-stage saving its database under `build/mta/`:
+It runs `signoff run signoff/mta.toml --only lock,design,bench,coverage,mutants`
+with its own output folder. The flow runs by stage, each stage saving its
+database under `build/mta/` and starting again only when the content of its
+inputs changes:
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist `build/mta/synth/mta.v` |
 | `make floorplan` | outline, pins, macros, taps, power grid, scan flops |
 | `make place` | global placement, scan stitching, repair, detailed placement |
-| `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
-| `make check` | floorplan and scan targets of the placed design |
-| `make equivalence` | equivalence of the routed netlist `build/mta/final.v` with the RTL |
-| `make equivalence-fails` | the same check on a netlist with one gate swapped, which must fail |
+| `make cts`, `make route` | clock tree, global and detailed routing |
+| `make eco` | SLVT recovery on the routed database |
+| `make final`, `make gds` | fill, extraction, final netlist, DEF and merged GDS |
+| `make images` | layout pictures, `doc/layout.png` among them |
+| `make check`, `make check-final` | floorplan and scan targets of the placed and routed design |
+| `make check-vt-final`, `make xcheck-rtl`, `make scan-shift` | SLVT share, no unknown control output after reset, scan shift; `make ci-own-checks` runs these with their failing inputs |
+| `make equivalence` | equivalence of the routed netlist with the RTL |
+| `make virus` | virus vectors from the synthesized netlist |
+| `make power-sustained`, `make virus-ratio` | power of the sustained run, and the virus's ratio to it |
+| `make ir-estimate`, `make ir-maps` | drop estimate on the routed grid, and maps of both workloads |
 | `make signoff-early` | sign-off of constraints and taps on the placed design |
 | `make signoff` | the whole sign-off |
 
+Each own check has a `-fails` target that shows it failing on a bad input.
+
 `.ci/run` installs what it needs, runs the test command, the flow at full
-size as far as it goes, the equivalence check and its failing input, the
-early sign-off and the floorplan check, and ends with a count of passed and
-failed steps.
+size to the merged GDS, the equivalence check and its failing input, the
+early sign-off, the floorplan check and its failing inputs, the own checks
+of the netlists, and the sign-off's placement, routing and slack checks on
+the routed design, and ends with a count of passed and failed steps.
 
 Run records are in `runs/`: `runs/runs.csv` has one row a run and each
 deciding run has a short record.
