@@ -425,6 +425,28 @@ ir-estimate: $(BUILD)/route.done
 	  $(call run_layout_script,flow/ir_estimate.tcl,$(BUILD)/ir/estimate.log)
 	grep -E "^Powers|^Net |Worstcase IR drop|Percentage drop" $(BUILD)/ir/estimate.log
 
+# SUPPLY DROP CHECK
+# The sign-off refuses the limits' SRAM powers, so the estimate judges the drop in its place: cells at
+# the virus run's instance powers, SRAMs at the specification's, against the limits' ir_drop_pct.
+IR_CHECK = python3 scripts/check_ir.py --limits signoff/$(DESIGN_TOP).limits.toml
+
+.PHONY: ir-check ir-check-fails
+ir-check:
+	$(MAKE) --no-print-directory ir-estimate IR_POWERS=$(POWER_VIRUS)/power/instances.tsv IR_MACRO_ADDED=0
+	$(IR_CHECK) --workload --log $(BUILD)/ir/estimate.log
+
+# The check has to fail on 400 mW of cells spread by area (exit 1), on that estimate judged as a
+# workload's (exit 2) and on a log without its VSS report (exit 2).
+ir-check-fails:
+	mkdir -p $(CHECKS_WORK)/ir
+	$(MAKE) --no-print-directory ir-estimate IR_POWERS= IR_CELL_WATTS=0.400 IR_MACRO_ADDED=0
+	cp $(BUILD)/ir/estimate.log $(CHECKS_WORK)/ir/heavy.log
+	$(IR_CHECK) --log $(CHECKS_WORK)/ir/heavy.log; test $$? -eq 1
+	$(IR_CHECK) --workload --log $(CHECKS_WORK)/ir/heavy.log; test $$? -eq 2
+	sed '/^Net *: VSS/,$$d' $(CHECKS_WORK)/ir/heavy.log > $(CHECKS_WORK)/ir/no_vss.log
+	$(IR_CHECK) --log $(CHECKS_WORK)/ir/no_vss.log; test $$? -eq 2
+	@echo "ir-check-fails: the drop check failed on the heavy cells, the spread powers and the missing rail"
+
 # EQUIVALENCE
 # The flow's last netlist, routed and with the scan chains stitched, against the RTL. It takes the
 # files of a finished flow and redoes no stage.
