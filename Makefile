@@ -346,13 +346,16 @@ power-sustained:
 virus-ratio:
 	$(VIRUS_RATIO) --virus $(POWER_VIRUS) --sustained $(POWER_SUSTAINED)
 
-# The ratio check has to fail on a virus report whose standard cells draw what the sustained run's
-# do (exit 1), on the two runs swapped and on a folder without a report (exit 2).
+# The ratio check has to fail on a virus run whose standard cells draw what the sustained run's do
+# (exit 1), on the two runs swapped and on a folder without a report (exit 2). The weak virus keeps
+# the virus run's report and workload, with the sustained run's instance table and figures.
 virus-ratio-fails:
-	mkdir -p $(CHECKS_WORK)/ratio/empty $(CHECKS_WORK)/ratio/weak
+	mkdir -p $(CHECKS_WORK)/ratio/empty $(CHECKS_WORK)/ratio/weak/power $(CHECKS_WORK)/ratio/weak/activity
+	cp $(POWER_SUSTAINED)/power/instances.tsv $(CHECKS_WORK)/ratio/weak/power/
+	cp $(POWER_VIRUS)/activity/run.log.cmd $(CHECKS_WORK)/ratio/weak/activity/
 	python3 -c 'import json, sys; v, s = (json.load(open(f + "/report.json")) for f in sys.argv[1:3]); \
-	  p, q = v["checks"]["power"]["figures"], s["checks"]["power"]["figures"]; \
-	  p["power_mw"]["value"] = p["macro_power_mw"]["value"] + q["power_mw"]["value"] - q["macro_power_mw"]["value"]; \
+	  p, q = v["checks"]["power"].get("figures", {}), s["checks"]["power"].get("figures", {}); \
+	  "power_mw" in p and p["power_mw"].update(value=p["macro_power_mw"]["value"] + q["power_mw"]["value"] - q["macro_power_mw"]["value"]); \
 	  json.dump(v, open(sys.argv[3], "w"))' $(POWER_VIRUS) $(POWER_SUSTAINED) $(CHECKS_WORK)/ratio/weak/report.json
 	$(VIRUS_RATIO) --virus $(CHECKS_WORK)/ratio/weak --sustained $(POWER_SUSTAINED); test $$? -eq 1
 	$(VIRUS_RATIO) --virus $(POWER_SUSTAINED) --sustained $(POWER_VIRUS); test $$? -eq 2
