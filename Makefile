@@ -362,19 +362,23 @@ virus-ratio-fails:
 	$(VIRUS_RATIO) --virus $(CHECKS_WORK)/ratio/empty --sustained $(POWER_SUSTAINED); test $$? -eq 2
 	@echo "virus-ratio-fails: the ratio check failed on the weak virus, the swapped runs and the empty folder"
 
-# Maps of the supply drop for both workloads, drawn from the sign-off runs' voltage files.
+# Maps of the supply drop for both workloads. The sign-off runs no IR analysis with the limits' SRAM
+# powers, so the maps come from the drop estimate, cells at each run's instance powers.
 IR_MAP = python3 scripts/ir_map.py --def $(BUILD)/final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --output doc
 
 ir-maps:
 	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install --quiet matplotlib
-	$(IR_MAP) --run $(POWER_VIRUS) --name virus
-	$(IR_MAP) --run $(POWER_SUSTAINED) --name sustained
+	$(MAKE) --no-print-directory ir-estimate IR_POWERS=$(POWER_VIRUS)/power/instances.tsv IR_OUT=$(BUILD)/ir-virus
+	$(IR_MAP) --estimate $(BUILD)/ir-virus --workload "virus run" --name virus
+	$(MAKE) --no-print-directory ir-estimate IR_POWERS=$(POWER_SUSTAINED)/power/instances.tsv IR_OUT=$(BUILD)/ir-sustained
+	$(IR_MAP) --estimate $(BUILD)/ir-sustained --workload "sustained run" --name sustained
 
-# The map has to fail on a run folder without its voltage files.
+# The map has to fail on a folder without its voltage files.
 ir-maps-fails:
 	mkdir -p $(CHECKS_WORK)/ratio/empty
 	! $(IR_MAP) --run $(CHECKS_WORK)/ratio/empty --name empty
-	@echo "ir-maps-fails: the map failed on a folder without a report"
+	! $(IR_MAP) --estimate $(CHECKS_WORK)/ratio/empty --name empty
+	@echo "ir-maps-fails: the map failed on folders without a report or an estimate"
 
 FORCE:
 
@@ -417,16 +421,17 @@ IR_POWERS      ?=
 IR_CELL_WATTS  ?= 0.040
 IR_MACRO_ADDED ?= 0
 IR_MACRO_MW     = fakeram7_256x32 1.2 fakeregfile_32x46 0.6 fakeregfile_64x64 1.5
+IR_OUT         ?= $(BUILD)/ir
 IR_UNITS_LIB    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
 .PHONY: ir-estimate
 ir-estimate: $(BUILD)/route.done
-	mkdir -p $(BUILD)/ir
+	mkdir -p $(IR_OUT)
 	DATABASE=$(BUILD)/route.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES=$(IR_UNITS_LIB) \
 	  POWERS=$(IR_POWERS) CELL_WATTS=$(IR_CELL_WATTS) MACRO_ADDED=$(IR_MACRO_ADDED) MACRO_MW="$(IR_MACRO_MW)" \
-	  SOURCES=$(BUILD)/power_sources.toml OUT=$(BUILD)/ir \
-	  $(call run_layout_script,flow/ir_estimate.tcl,$(BUILD)/ir/estimate.log)
-	grep -E "^Powers|^Net |Worstcase IR drop|Percentage drop" $(BUILD)/ir/estimate.log
+	  SOURCES=$(BUILD)/power_sources.toml OUT=$(IR_OUT) \
+	  $(call run_layout_script,flow/ir_estimate.tcl,$(IR_OUT)/estimate.log)
+	grep -E "^Powers|^Net |Worstcase IR drop|Percentage drop" $(IR_OUT)/estimate.log
 
 # SUPPLY DROP CHECK
 # The sign-off refuses the limits' SRAM powers, so the estimate judges the drop in its place: cells at

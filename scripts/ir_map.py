@@ -65,6 +65,21 @@ def read_report(folder):
     return float(power), workload
 
 
+def read_estimate(folder, workload):
+    """Total power and SRAM power of a drop estimate, from its log."""
+    path = folder / "estimate.log"
+    if not path.is_file():
+        raise MapError(f"{path}: missing")
+    found = re.search(r"^Powers: (\d+) cells from the workload, (\d+) by area, cells ([\d.]+) mW, SRAMs ([\d.]+) mW$",
+                      path.read_text(), re.M)
+    if not found:
+        raise MapError(f"{path}: no 'Powers:' line")
+    if int(found.group(1)) == 0:
+        raise MapError(f"{path}: no cell took the workload's power")
+    cells, srams = float(found.group(3)), float(found.group(4))
+    return cells + srams, f"{workload}, cells {cells:.1f} mW, SRAMs {srams:.1f} mW"
+
+
 def read_outline(def_path, lef_folder):
     text = Path(def_path).read_text()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -108,14 +123,20 @@ def drop_grid(points, net, supply, die, step):
     return grid, float(drop.max() * 1000.0), points[worst, 0], points[worst, 1]
 
 
-def draw(run, def_path, lef_folder, name, output, supply, step, limit_pct):
-    folder = Path(run)
-    power, workload = read_report(folder)
+def draw(run, estimate, workload_name, def_path, lef_folder, name, output, supply, step, limit_pct):
+    if estimate:
+        folder = Path(estimate)
+        power, workload = read_estimate(folder, workload_name)
+        voltages = folder
+    else:
+        folder = Path(run)
+        power, workload = read_report(folder)
+        voltages = folder / "ir"
     die, macros = read_outline(def_path, lef_folder)
     figure, axes = plt.subplots(1, 2, figsize=(12, 4.6), constrained_layout=True)
     grids = []
     for net in NETS:
-        points = read_voltages(folder / "ir" / f"{net}.voltage.csv")
+        points = read_voltages(voltages / f"{net}.voltage.csv")
         grids.append((net, *drop_grid(points, net, supply, die, step)))
     top = max(worst for _, _, worst, _, _ in grids)
     for axis, (net, grid, worst, x, y) in zip(axes, grids):
@@ -137,8 +158,11 @@ def draw(run, def_path, lef_folder, name, output, supply, step, limit_pct):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Map of the static supply drop of a sign-off IR run.")
-    parser.add_argument("--run", required=True, help="sign-off run folder with report.json and ir/")
+    parser = argparse.ArgumentParser(description="Map of the static supply drop of a sign-off IR run or an estimate.")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--run", help="sign-off run folder with report.json and ir/")
+    source.add_argument("--estimate", help="drop estimate folder with estimate.log and the voltage files")
+    parser.add_argument("--workload", default="workload", help="name of the estimate's workload")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef-dir", required=True, help="folder of the SRAM LEFs")
     parser.add_argument("--name", required=True)
@@ -148,7 +172,7 @@ def main():
     parser.add_argument("--limit", type=float, default=2.4, help="drop limit in percent")
     args = parser.parse_args()
     try:
-        draw(args.run, args.def_path, args.lef_dir, args.name, args.output, args.supply, args.step, args.limit)
+        draw(args.run, args.estimate, args.workload, args.def_path, args.lef_dir, args.name, args.output, args.supply, args.step, args.limit)
     except (MapError, OSError, json.JSONDecodeError) as error:
         print(f"ir_map: {error}", file=sys.stderr)
         return 1
