@@ -167,9 +167,62 @@ $(BUILD)/final.done: $(STAMPS)/final
 	cp $(REPORTS)/final_timing.txt $(BUILD)/final_timing.txt
 	$(call clock_report,$(BUILD)/final.odb,slow,$(BUILD)/final_clocks_slow.txt,SPEF=$(BUILD)/final.spef)
 	$(call clock_report,$(BUILD)/final.odb,fast,$(BUILD)/final_clocks_fast.txt,SPEF=$(BUILD)/final.spef)
+	$(MAKE) --no-print-directory check-routed $(if $(filter report,$(ROUTED_CHECK)),|| echo "check-routed failed; the build goes on")
 	touch $@
 
 final: $(BUILD)/final.done
+
+# ROUTED DESIGN CHECKS
+# The flow stops on a router violation or negative slack that signoff/pending does not list, and on
+# any unrouted net or supply pin off the grid; with ROUTED_CHECK=report it only reports them. The
+# database part runs once for each final database.
+ROUTED_CHECK   ?= stop
+ROUTED_WORK     = $(BUILD)/routed
+ROUTED_REPORT   = $(ROUTED_WORK)/database.txt
+ROUTER_LOG      = $(BUILD)/logs/detailed_route.log
+ROUTER_DRC      = $(REPORTS)/5_route_drc.rpt
+CHECK_ROUTED    = python3 scripts/check_routed.py --design $(DESIGN_TOP) --pending signoff/pending
+CHECK_ROUTED_ON = $(CHECK_ROUTED) --router-log $(ROUTER_LOG) --drc-report $(ROUTER_DRC) --timing $(BUILD)/final_timing.txt
+
+# $(1): database, $(2): report, $(3): log
+check_database = mkdir -p $(dir $(2)) && DATABASE=$(1) REPORT=$(2) $(call run_layout_script,flow/check_routed.tcl,$(3))
+
+$(ROUTED_REPORT): $(BUILD)/final.odb
+	$(call check_database,$<,$@.new,$(ROUTED_WORK)/database.log)
+	mv $@.new $@
+
+.PHONY: check-routed check-routed-fails
+check-routed: $(ROUTED_REPORT)
+	$(CHECK_ROUTED_ON) --database-report $(ROUTED_REPORT)
+
+# The check has to fail on a database with one net's wire removed and one flop's VDD pin taken off,
+# on a router log that ends with violations, on a DRC report with one entry and on negative setup
+# slack; it passes with that slack once signoff/pending lists it, and fails on a missing report.
+ROUTED_BAD = $(ROUTED_WORK)/bad
+
+check-routed-fails: $(ROUTED_REPORT)
+	mkdir -p $(ROUTED_BAD)
+	DATABASE=$(BUILD)/final.odb BROKEN=$(ROUTED_BAD)/broken.odb \
+	  $(call run_layout_script,tests/routed/break_database.tcl,$(ROUTED_BAD)/break.log)
+	grep -E "^(wire removed|VDD pin)" $(ROUTED_BAD)/break.log
+	$(call check_database,$(ROUTED_BAD)/broken.odb,$(ROUTED_BAD)/broken.txt,$(ROUTED_BAD)/broken.log)
+	$(CHECK_ROUTED_ON) --database-report $(ROUTED_BAD)/broken.txt > $(ROUTED_BAD)/broken.out; test $$? -eq 1
+	grep -E "^FAIL 1 of [0-9]+ signal nets unrouted" $(ROUTED_BAD)/broken.out
+	grep -E "^FAIL 1 of [0-9]+ cell supply pins" $(ROUTED_BAD)/broken.out
+	sed -E '$$s/$$/\n[INFO DRT-0199]   Number of violations = 4./' $(ROUTER_LOG) > $(ROUTED_BAD)/router.log
+	$(CHECK_ROUTED) --router-log $(ROUTED_BAD)/router.log --drc-report $(ROUTER_DRC) --timing $(BUILD)/final_timing.txt \
+	  --database-report $(ROUTED_REPORT); test $$? -eq 1
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1, 1) - (2, 2) on Layer M3\n' > $(ROUTED_BAD)/drc.rpt
+	$(CHECK_ROUTED) --router-log $(ROUTER_LOG) --drc-report $(ROUTED_BAD)/drc.rpt --timing $(BUILD)/final_timing.txt \
+	  --database-report $(ROUTED_REPORT); test $$? -eq 1
+	sed -E 's/^worst slack max .*/worst slack max -3.5/' $(BUILD)/final_timing.txt > $(ROUTED_BAD)/timing.txt
+	$(CHECK_ROUTED) --router-log $(ROUTER_LOG) --drc-report $(ROUTER_DRC) --timing $(ROUTED_BAD)/timing.txt \
+	  --database-report $(ROUTED_REPORT); test $$? -eq 1
+	{ cat signoff/pending; echo "$(DESIGN_TOP):slack:setup/func/SS   example row"; } > $(ROUTED_BAD)/pending
+	python3 scripts/check_routed.py --design $(DESIGN_TOP) --pending $(ROUTED_BAD)/pending --router-log $(ROUTER_LOG) \
+	  --drc-report $(ROUTER_DRC) --timing $(ROUTED_BAD)/timing.txt --database-report $(ROUTED_REPORT) | grep "^OPEN worst setup slack"
+	$(CHECK_ROUTED_ON) --database-report $(ROUTED_BAD)/missing.txt; test $$? -eq 2
+	@echo "check-routed-fails: the check failed on the broken database, the router violations, the DRC entry, the negative slack and the missing report, and took the listed slack as open"
 
 $(BUILD)/gds.done: $(BUILD)/final.done
 	$(FLOW) do-gds
