@@ -373,8 +373,17 @@ scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
 signoff:
 	signoff run signoff/$(DESIGN_TOP).toml
 
+signoff_early = signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) \
+  --out build/signoff/$(DESIGN_TOP).early
+
 signoff-early: $(BUILD)/place.done
-	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).early
+	$(signoff_early)
+
+# CI starts this beside the flow once the design is placed. It names no stage, since two makes
+# would otherwise hash the same stage inputs at once.
+ci-early:
+	test -f $(BUILD)/place.done
+	$(signoff_early)
 
 versions:
 	@$(tool_versions)
@@ -429,15 +438,15 @@ ir-maps-fails:
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and mutants on the RTL; then the flow at full size, equivalence of the
-# routed netlist with the RTL and its failing input, the early sign-off of the placed design, the
-# floorplan check, the own checks of the netlists, and the sign-off's placement, routing and slack
-# checks on the routed design.
+# The bench, its coverage and mutants on the RTL, and the early sign-off of the placed design, run
+# beside the flow at full size, which stops on routing faults and negative slack (check-routed).
+# The floorplan check, legal placement of the routed design, equivalence of the routed netlist with
+# the RTL and the own checks of the netlists follow, each with its failing inputs. .ci/run pins the
+# thread counts.
 SIGNOFF_CORES  ?= 8
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-LAYOUT_CHECKS   = placement,routing,slack
 
-.PHONY: test ci-flow ci-own-checks ci-layout bumps equivalence tools-present
+.PHONY: test ci-flow ci-early ci-own-checks ci-placement bumps equivalence tools-present
 test:
 	signoff run signoff/$(DESIGN_TOP).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).function
 
@@ -450,8 +459,10 @@ OWN_CHECKS = check-vt check-vt-final check-vt-fails xcheck-rtl xcheck-synth xche
 ci-own-checks: $(BUILD)/gds.done
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
-ci-layout: $(BUILD)/gds.done
-	signoff run signoff/$(DESIGN_TOP).toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).layout
+# Macros and cells of the routed design on legal sites, inside the die and near a tap. Routing and
+# slack are left to check-routed, which the flow runs, and to the whole sign-off.
+ci-placement: $(BUILD)/gds.done
+	signoff run signoff/$(DESIGN_TOP).toml --only placement -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).placement
 
 # The bump list follows the outline. It is committed, since the sign-off configuration reads it;
 # the sign-off's rebuilt check compares it with the one that the floorplan writes.
