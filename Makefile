@@ -370,8 +370,33 @@ scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
 	@echo "scan-shift-fails: the shift check failed on the bypassed flop and on the missing chain file"
 
 # SIGN-OFF
+# The build to GDS, the hand-off views, the whole sign-off, the sustained power run and the own
+# checks with their failing inputs. Every step runs even when one before it failed, except that
+# nothing runs without a GDS; the summary names each step, and any failure fails the target. The
+# routed design check does not stop this build, so that the sign-off still judges the layout; it is
+# judged again among the steps. SIGNOFF_VIEWS names the targets of the hand-off views.
+SIGNOFF_VIEWS ?=
+SIGNOFF_STEPS = signoff-run power-sustained check-routed check-routed-fails check-final check-fails \
+  clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
+  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails
+
+.PHONY: signoff-run
 signoff:
-	signoff run signoff/$(DESIGN_TOP).toml
+	@passed=(); failed=(); steps="$(SIGNOFF_VIEWS) $(SIGNOFF_STEPS)"; \
+	echo "=== signoff: gds"; \
+	if $(MAKE) --no-print-directory gds ROUTED_CHECK=report; then passed+=(gds); else failed+=(gds); skipped=$$steps; steps=; fi; \
+	for step in $$steps; do \
+	  echo "=== signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed+=($$step); else failed+=($$step); fi; \
+	done; \
+	echo "signoff: passed: $${passed[*]:-none}"; \
+	echo "signoff: failed: $${failed[*]:-none}"; \
+	[ -z "$${skipped:-}" ] || echo "signoff: not run without a GDS:" $$skipped; \
+	echo "signoff: $${#passed[@]} passed, $${#failed[@]} failed"; \
+	[ $${#failed[@]} -eq 0 ] && [ -z "$${skipped:-}" ]
+
+signoff-run: $(BUILD)/gds.done
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES)
 
 signoff_early = signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) \
   --out build/signoff/$(DESIGN_TOP).early
