@@ -204,7 +204,8 @@ inputs changes:
 | `make place` | global placement, scan stitching, repair, detailed placement |
 | `make cts`, `make route` | clock tree, global and detailed routing |
 | `make eco` | SLVT recovery on the routed database |
-| `make final`, `make gds` | fill, extraction, final netlist, DEF and merged GDS |
+| `make final`, `make gds` | fill, extraction, final netlist, DEF and merged GDS; `make final` stops when `make check-routed` fails |
+| `make check-routed` | router violations, worst setup and hold slack, unrouted nets and supply connections of the routed design |
 | `make images` | layout pictures, `doc/layout.png` among them |
 | `make check`, `make check-final` | floorplan and scan targets of the placed and routed design |
 | `make check-vt-final`, `make xcheck-rtl`, `make scan-shift` | SLVT share, no unknown control output after reset, scan shift; `make ci-own-checks` runs these with their failing inputs |
@@ -213,15 +214,94 @@ inputs changes:
 | `make power-sustained`, `make virus-ratio` | power of the sustained run, and the virus's ratio to it |
 | `make ir-estimate`, `make ir-maps` | drop estimate on the routed grid, and maps of both workloads |
 | `make signoff-early` | sign-off of constraints and taps on the placed design |
-| `make signoff` | the whole sign-off |
+| `make ci-placement` | sign-off placement check of the routed design |
+| `make signoff` | build to GDS, the whole sign-off, the sustained power run and every own check, with a summary |
 
 Each own check has a `-fails` target that shows it failing on a bad input.
 
-`.ci/run` installs what it needs, runs the test command, the flow at full
-size to the merged GDS, the equivalence check and its failing input, the
-early sign-off, the floorplan check and its failing inputs, the own checks
-of the netlists, and the sign-off's placement, routing and slack checks on
-the routed design, and ends with a count of passed and failed steps.
+`make signoff` builds the design to the merged GDS and then runs the targets
+named in `SIGNOFF_VIEWS` (empty until the hand-off views have a target), the
+whole sign-off (`signoff run signoff/mta.toml -j 8`, reported in
+`build/signoff/mta`), `make power-sustained`, and the own checks, each with
+its failing input: the routed design check, the floorplan check of the
+routed design, the clock report, the SLVT share, the X checks, the scan
+shift, equivalence, the virus ratio and the IR maps. A failed step does not
+stop the others, but nothing runs without a GDS. The target ends with the
+lists of passed and failed steps and fails when any step failed. During its
+build the routed design check only reports, so that the sign-off still
+judges a layout with a router violation or negative slack; the check is
+then judged again as a step.
+
+### Routed design check
+
+`make final` ends with `make check-routed`, so the flow stops on any of
+these:
+
+- a violation in the detailed router's last count or in its DRC report
+- negative setup or hold slack in the flow's final timing report, which
+  covers both modes at both corners on extracted parasitics
+- a signal net with two or more pins and no wire
+- a cell supply pin that is not on VDD or VSS, or a shape of either grid
+  that is not joined to the rest
+
+A router violation or negative slack passes as open when
+`signoff/pending` lists a row for the `routing` or `slack` check; unrouted
+nets and supply faults are never excused. `make check-routed-fails` shows
+the check failing on a database with one wire removed and one VDD pin taken
+off, on a router log and a DRC report with violations, on negative slack and
+on a missing report. The sign-off's own routing and slack checks, which are
+more thorough (opens, shorts, slack from its own extraction), run in
+`make signoff`.
+
+### Continuous integration
+
+`.ci/run` installs what it needs and runs three lines of work side by side,
+with thread counts pinned to share the 15 cores of the CI machine:
+
+- the test command on 6 threads
+- the flow at full size on 6 threads, which stops on the routed design
+  check, then the floorplan check and its failing inputs, the routed design
+  check's failing inputs, the sign-off placement check of the routed design,
+  equivalence of the routed netlist with the RTL and its failing input, and
+  the own checks of the netlists with their failing inputs
+- the early sign-off of the placed design on 3 threads, started when
+  placement ends
+
+The log of a step in the background is printed whole when the step ends,
+and the run closes with a count of passed and failed steps.
+
+Step times that set this plan, from the local CI run of 2137237, which ran
+the sign-off steps at 2 threads one after another (5,692 s in all), and
+from single targets on the route-5 build:
+
+| Step | Threads | Time | Run |
+|---|---|---|---|
+| test command (mutants 1,160 s of it) | 2 | 1,162 s | local CI of 2137237 |
+| flow, synthesis to GDS | 6 | 489 s | local CI of 2137237 |
+| early sign-off | 2 | 1,041 s | local CI of 2137237 |
+| early sign-off | 3 | 977 s | route-5, alone |
+| sign-off placement, routing and slack (now dropped) | 2 | 2,731 s | local CI of 2137237 |
+| sign-off placement alone | 2 | 45 s | route-5 |
+| `make check-routed`, `make check-routed-fails` | 1 | 3 s, 6 s | route-5 |
+| `make equivalence`, `make equivalence-fails` | 4 | 52 s, 185 s | local CI of 2137237 |
+| `make ci-own-checks` (scan shift 6 s) | 2 | 21 s | local CI of 2137237 |
+
+Most of the early sign-off is two timing audits that run one after the
+other, so more threads hardly shorten it. Placement ends about 4 minutes
+in, so the early sign-off ends after about 20 minutes, and the flow with the
+steps after it takes about 14. These are estimates from the times above;
+the whole CI at these thread counts has not been timed yet.
+
+### MBIST and scan
+
+| Test | Where it runs | What it covers |
+|---|---|---|
+| bench run `test=mbist` | on the RTL in `make test` (CI); on the synthesized and the routed netlist in the sign-off's gate-level check (`make signoff`), from three random starts and from all ones | the March C- controller over all 28 SRAMs, started through the AHB port: status while running, a refused start, done within 60,000 cycles, no bit set in `MBIST_FAIL0` or `MBIST_FAIL1`, cleared tables, traffic after the test and a core reset during a second run |
+| `make scan-shift` | on the routed netlist, in CI and `make signoff` | a stream shifted through each of the 16 chains in test mode leaves its `scan_out` after as many cycles as the chain has flops; `make scan-shift-fails` bypasses one flop of chain 3 |
+
+No SRAM fault is injected in the netlist runs, so they show that the MBIST
+runs and passes on fault-free memories, not that it finds a fault. The scan
+test covers shifting only, not capture.
 
 Run records are in `runs/`: `runs/runs.csv` has one row a run and each
 deciding run has a short record.
