@@ -277,6 +277,7 @@ from single targets on the route-5 build:
 | Step | Threads | Time | Run |
 |---|---|---|---|
 | test command (mutants 1,160 s of it) | 2 | 1,162 s | local CI of 2137237 |
+| test command (mutants 862 s of it) | 3 | 864 s | this tree, alone |
 | flow, synthesis to GDS | 6 | 489 s | local CI of 2137237 |
 | early sign-off | 2 | 1,041 s | local CI of 2137237 |
 | early sign-off | 3 | 977 s | route-5, alone |
@@ -289,8 +290,10 @@ from single targets on the route-5 build:
 Most of the early sign-off is two timing audits that run one after the
 other, so more threads hardly shorten it. Placement ends about 4 minutes
 in, so the early sign-off ends after about 20 minutes, and the flow with the
-steps after it takes about 14. These are estimates from the times above;
-the whole CI at these thread counts has not been timed yet.
+steps after it takes about 14. The mutants at 2 and 3 threads extrapolate to
+about 9 minutes for the test command at 6. CI should therefore take about
+21 minutes, set by the early sign-off; these are estimates from the times
+above, and the whole CI at these thread counts has not been timed yet.
 
 ### MBIST and scan
 
