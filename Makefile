@@ -187,7 +187,7 @@ CHECK_ROUTED_ON = $(CHECK_ROUTED) --router-log $(ROUTER_LOG) --drc-report $(ROUT
 # $(1): database, $(2): report, $(3): log
 check_database = mkdir -p $(dir $(2)) && DATABASE=$(1) REPORT=$(2) $(call run_layout_script,flow/check_routed.tcl,$(3))
 
-$(ROUTED_REPORT): $(BUILD)/final.odb
+$(ROUTED_REPORT): $(BUILD)/final.odb flow/check_routed.tcl
 	$(call check_database,$<,$@.new,$(ROUTED_WORK)/database.log)
 	mv $@.new $@
 

@@ -35,11 +35,11 @@ foreach inst [$block getInsts] {
 puts $report "unconnected supply pins: $unconnected of $supply_pins"
 
 # SUPPLY GRID
-# Every shape of each rail, cell pins included, must join the rest of its grid.
+# Every shape of each rail must join the rest of its grid and reach the rail's terminal.
 foreach net_name {VDD VSS} {
   set error_file $::env(REPORT).$net_name
   file delete $error_file
-  if {[catch {check_power_grid -net $net_name -dont_require_terminals -error_file $error_file} message]} {
+  if {[catch {check_power_grid -net $net_name -error_file $error_file} message]} {
     puts $report "grid $net_name: not connected ([string trim $message])"
   } elseif {[file exists $error_file] && [file size $error_file] > 0} {
     puts $report "grid $net_name: not connected (see $error_file)"
