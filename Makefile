@@ -195,20 +195,22 @@ $(ROUTED_REPORT): $(BUILD)/final.odb flow/check_routed.tcl
 check-routed: $(ROUTED_REPORT)
 	$(CHECK_ROUTED_ON) --database-report $(ROUTED_REPORT)
 
-# The check has to fail on a database with one net's wire removed and one flop's VDD pin taken off,
-# on a router log that ends with violations, on a DRC report with one entry and on negative setup
-# slack; it passes with that slack once signoff/pending lists it, and fails on a missing report.
+# The check has to fail on a database with one net's wire, one flop's VDD pin and the VSS terminal
+# taken off, on a router log that ends with violations, on a DRC report with one entry and on
+# negative setup slack; it passes with that slack once signoff/pending lists it, and fails on a
+# missing report.
 ROUTED_BAD = $(ROUTED_WORK)/bad
 
 check-routed-fails: $(ROUTED_REPORT)
 	mkdir -p $(ROUTED_BAD)
 	DATABASE=$(BUILD)/final.odb BROKEN=$(ROUTED_BAD)/broken.odb \
 	  $(call run_layout_script,tests/routed/break_database.tcl,$(ROUTED_BAD)/break.log)
-	grep -E "^(wire removed|VDD pin)" $(ROUTED_BAD)/break.log
+	grep -E "^(wire removed|VDD pin|VSS terminal)" $(ROUTED_BAD)/break.log
 	$(call check_database,$(ROUTED_BAD)/broken.odb,$(ROUTED_BAD)/broken.txt,$(ROUTED_BAD)/broken.log)
 	$(CHECK_ROUTED_ON) --database-report $(ROUTED_BAD)/broken.txt > $(ROUTED_BAD)/broken.out; test $$? -eq 1
 	grep -E "^FAIL 1 of [0-9]+ signal nets unrouted" $(ROUTED_BAD)/broken.out
 	grep -E "^FAIL 1 of [0-9]+ cell supply pins" $(ROUTED_BAD)/broken.out
+	grep -E "^FAIL supply grid VSS: not connected" $(ROUTED_BAD)/broken.out
 	sed -E '$$s/$$/\n[INFO DRT-0199]   Number of violations = 4./' $(ROUTER_LOG) > $(ROUTED_BAD)/router.log
 	$(CHECK_ROUTED) --router-log $(ROUTED_BAD)/router.log --drc-report $(ROUTER_DRC) --timing $(BUILD)/final_timing.txt \
 	  --database-report $(ROUTED_REPORT); test $$? -eq 1

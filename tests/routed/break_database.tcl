@@ -19,4 +19,10 @@ foreach inst [$block getInsts] {
   break
 }
 
+# The VSS grid loses its terminal.
+foreach bterm [[$block findNet VSS] getBTerms] {
+  puts "VSS terminal [$bterm getName] removed"
+  odb::dbBTerm_destroy $bterm
+}
+
 write_db $::env(BROKEN)

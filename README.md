@@ -247,9 +247,9 @@ these:
 A router violation or negative slack passes as open when
 `signoff/pending` lists a row for the `routing` or `slack` check; unrouted
 nets and supply faults are never excused. `make check-routed-fails` shows
-the check failing on a database with one wire removed and one VDD pin taken
-off, on a router log and a DRC report with violations, on negative slack and
-on a missing report. The sign-off's own routing and slack checks, which are
+the check failing on a database with one wire, one VDD pin and the VSS
+terminal taken off, on a router log and a DRC report with violations, on
+negative slack and on a missing report. The sign-off's own routing and slack checks, which are
 more thorough (opens, shorts, slack from its own extraction), run in
 `make signoff`.
 
