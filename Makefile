@@ -167,9 +167,64 @@ $(BUILD)/final.done: $(STAMPS)/final
 	cp $(REPORTS)/final_timing.txt $(BUILD)/final_timing.txt
 	$(call clock_report,$(BUILD)/final.odb,slow,$(BUILD)/final_clocks_slow.txt,SPEF=$(BUILD)/final.spef)
 	$(call clock_report,$(BUILD)/final.odb,fast,$(BUILD)/final_clocks_fast.txt,SPEF=$(BUILD)/final.spef)
+	$(MAKE) --no-print-directory check-routed $(if $(filter report,$(ROUTED_CHECK)),|| echo "check-routed failed; the build goes on")
 	touch $@
 
 final: $(BUILD)/final.done
+
+# ROUTED DESIGN CHECKS
+# The flow stops on a router violation or negative slack that signoff/pending does not list, and on
+# any unrouted net or supply pin off the grid; with ROUTED_CHECK=report it only reports them. The
+# database part runs once for each final database.
+ROUTED_CHECK   ?= stop
+ROUTED_WORK     = $(BUILD)/routed
+ROUTED_REPORT   = $(ROUTED_WORK)/database.txt
+ROUTER_LOG      = $(BUILD)/logs/detailed_route.log
+ROUTER_DRC      = $(REPORTS)/5_route_drc.rpt
+CHECK_ROUTED    = python3 scripts/check_routed.py --design $(DESIGN_TOP) --pending signoff/pending
+CHECK_ROUTED_ON = $(CHECK_ROUTED) --router-log $(ROUTER_LOG) --drc-report $(ROUTER_DRC) --timing $(BUILD)/final_timing.txt
+
+# $(1): database, $(2): report, $(3): log
+check_database = mkdir -p $(dir $(2)) && DATABASE=$(1) REPORT=$(2) $(call run_layout_script,flow/check_routed.tcl,$(3))
+
+$(ROUTED_REPORT): $(BUILD)/final.odb flow/check_routed.tcl
+	$(call check_database,$<,$@.new,$(ROUTED_WORK)/database.log)
+	mv $@.new $@
+
+.PHONY: check-routed check-routed-fails
+check-routed: $(ROUTED_REPORT)
+	$(CHECK_ROUTED_ON) --database-report $(ROUTED_REPORT)
+
+# The check has to fail on a database with one net's wire, one flop's VDD pin and the VSS terminal
+# taken off, on a router log that ends with violations, on a DRC report with one entry and on
+# negative setup slack; it passes with that slack once signoff/pending lists it, and fails on a
+# missing report.
+ROUTED_BAD = $(ROUTED_WORK)/bad
+
+check-routed-fails: $(ROUTED_REPORT)
+	mkdir -p $(ROUTED_BAD)
+	DATABASE=$(BUILD)/final.odb BROKEN=$(ROUTED_BAD)/broken.odb \
+	  $(call run_layout_script,tests/routed/break_database.tcl,$(ROUTED_BAD)/break.log)
+	grep -E "^(wire removed|VDD pin|VSS terminal)" $(ROUTED_BAD)/break.log
+	$(call check_database,$(ROUTED_BAD)/broken.odb,$(ROUTED_BAD)/broken.txt,$(ROUTED_BAD)/broken.log)
+	$(CHECK_ROUTED_ON) --database-report $(ROUTED_BAD)/broken.txt > $(ROUTED_BAD)/broken.out; test $$? -eq 1
+	grep -E "^FAIL 1 of [0-9]+ signal nets unrouted" $(ROUTED_BAD)/broken.out
+	grep -E "^FAIL 1 of [0-9]+ cell supply pins" $(ROUTED_BAD)/broken.out
+	grep -E "^FAIL supply grid VSS: not connected" $(ROUTED_BAD)/broken.out
+	sed -E '$$s/$$/\n[INFO DRT-0199]   Number of violations = 4./' $(ROUTER_LOG) > $(ROUTED_BAD)/router.log
+	$(CHECK_ROUTED) --router-log $(ROUTED_BAD)/router.log --drc-report $(ROUTER_DRC) --timing $(BUILD)/final_timing.txt \
+	  --database-report $(ROUTED_REPORT); test $$? -eq 1
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1, 1) - (2, 2) on Layer M3\n' > $(ROUTED_BAD)/drc.rpt
+	$(CHECK_ROUTED) --router-log $(ROUTER_LOG) --drc-report $(ROUTED_BAD)/drc.rpt --timing $(BUILD)/final_timing.txt \
+	  --database-report $(ROUTED_REPORT); test $$? -eq 1
+	sed -E 's/^worst slack max .*/worst slack max -3.5/' $(BUILD)/final_timing.txt > $(ROUTED_BAD)/timing.txt
+	$(CHECK_ROUTED) --router-log $(ROUTER_LOG) --drc-report $(ROUTER_DRC) --timing $(ROUTED_BAD)/timing.txt \
+	  --database-report $(ROUTED_REPORT); test $$? -eq 1
+	{ cat signoff/pending; echo "$(DESIGN_TOP):slack:setup/func/SS   example row"; } > $(ROUTED_BAD)/pending
+	python3 scripts/check_routed.py --design $(DESIGN_TOP) --pending $(ROUTED_BAD)/pending --router-log $(ROUTER_LOG) \
+	  --drc-report $(ROUTER_DRC) --timing $(ROUTED_BAD)/timing.txt --database-report $(ROUTED_REPORT) | grep "^OPEN worst setup slack"
+	$(CHECK_ROUTED_ON) --database-report $(ROUTED_BAD)/missing.txt; test $$? -eq 2
+	@echo "check-routed-fails: the check failed on the broken database, the router violations, the DRC entry, the negative slack and the missing report, and took the listed slack as open"
 
 $(BUILD)/gds.done: $(BUILD)/final.done
 	$(FLOW) do-gds
@@ -317,11 +372,45 @@ scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
 	@echo "scan-shift-fails: the shift check failed on the bypassed flop and on the missing chain file"
 
 # SIGN-OFF
+# The build to GDS, the hand-off views, the whole sign-off, the sustained power run and the own
+# checks with their failing inputs. Every step runs even when one before it failed, except that
+# nothing runs without a GDS; the summary names each step, and any failure fails the target. The
+# routed design check does not stop this build, so that the sign-off still judges the layout; it is
+# judged again among the steps. SIGNOFF_VIEWS names the targets of the hand-off views.
+SIGNOFF_VIEWS ?=
+SIGNOFF_STEPS = signoff-run power-sustained check-routed check-routed-fails check-final check-fails \
+  clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
+  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails
+
+.PHONY: signoff-run
 signoff:
-	signoff run signoff/$(DESIGN_TOP).toml
+	@passed=(); failed=(); steps="$(SIGNOFF_VIEWS) $(SIGNOFF_STEPS)"; \
+	echo "=== signoff: gds"; \
+	if $(MAKE) --no-print-directory gds ROUTED_CHECK=report; then passed+=(gds); else failed+=(gds); skipped=$$steps; steps=; fi; \
+	for step in $$steps; do \
+	  echo "=== signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed+=($$step); else failed+=($$step); fi; \
+	done; \
+	echo "signoff: passed: $${passed[*]:-none}"; \
+	echo "signoff: failed: $${failed[*]:-none}"; \
+	[ -z "$${skipped:-}" ] || echo "signoff: not run without a GDS:" $$skipped; \
+	echo "signoff: $${#passed[@]} passed, $${#failed[@]} failed"; \
+	[ $${#failed[@]} -eq 0 ] && [ -z "$${skipped:-}" ]
+
+signoff-run: $(BUILD)/gds.done
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES)
+
+signoff_early = signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) \
+  --out build/signoff/$(DESIGN_TOP).early
 
 signoff-early: $(BUILD)/place.done
-	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).early
+	$(signoff_early)
+
+# CI starts this beside the flow once the design is placed. It names no stage, since two makes
+# would otherwise hash the same stage inputs at once.
+ci-early:
+	test -f $(BUILD)/place.done
+	$(signoff_early)
 
 versions:
 	@$(tool_versions)
@@ -383,15 +472,15 @@ ir-maps-fails:
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and mutants on the RTL; then the flow at full size, equivalence of the
-# routed netlist with the RTL and its failing input, the early sign-off of the placed design, the
-# floorplan check, the own checks of the netlists, and the sign-off's placement, routing and slack
-# checks on the routed design.
+# The bench, its coverage and mutants on the RTL, and the early sign-off of the placed design, run
+# beside the flow at full size, which stops on routing faults and negative slack (check-routed).
+# The floorplan check, legal placement of the routed design, equivalence of the routed netlist with
+# the RTL and the own checks of the netlists follow, each with its failing inputs. .ci/run pins the
+# thread counts.
 SIGNOFF_CORES  ?= 8
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-LAYOUT_CHECKS   = placement,routing,slack
 
-.PHONY: test ci-flow ci-own-checks ci-layout bumps equivalence tools-present
+.PHONY: test ci-flow ci-early ci-own-checks ci-placement bumps equivalence tools-present
 test:
 	signoff run signoff/$(DESIGN_TOP).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).function
 
@@ -404,8 +493,10 @@ OWN_CHECKS = check-vt check-vt-final check-vt-fails xcheck-rtl xcheck-synth xche
 ci-own-checks: $(BUILD)/gds.done
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
-ci-layout: $(BUILD)/gds.done
-	signoff run signoff/$(DESIGN_TOP).toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).layout
+# Macros and cells of the routed design on legal sites, inside the die and near a tap. Routing and
+# slack are left to check-routed, which the flow runs, and to the whole sign-off.
+ci-placement: $(BUILD)/gds.done
+	signoff run signoff/$(DESIGN_TOP).toml --only placement -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).placement
 
 # The bump list follows the outline. It is committed, since the sign-off configuration reads it;
 # the sign-off's rebuilt check compares it with the one that the floorplan writes.
