@@ -378,7 +378,7 @@ scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
 # routed design check does not stop this build, so that the sign-off still judges the layout; it is
 # judged again among the steps. SIGNOFF_VIEWS names the targets of the hand-off views.
 SIGNOFF_VIEWS ?=
-SIGNOFF_STEPS = signoff-run power-sustained check-routed check-routed-fails check-final check-fails \
+SIGNOFF_STEPS = signoff-run power-sustained ir-check ir-check-fails check-routed check-routed-fails check-final check-fails \
   clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
   equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails
 
@@ -397,8 +397,11 @@ signoff:
 	echo "signoff: $${#passed[@]} passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ] && [ -z "$${skipped:-}" ]
 
+# The whole sign-off of about 140,000 cells peaks near 36 GB at four jobs, so it takes four.
+SIGNOFF_RUN_CORES ?= 4
+
 signoff-run: $(BUILD)/gds.done
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_RUN_CORES)
 
 signoff_early = signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) \
   --out build/signoff/$(DESIGN_TOP).early
