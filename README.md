@@ -14,7 +14,7 @@ AHB-Lite register port, full scan and memory BIST.
 The routed block (run route-5): 28 SRAMs, the clock nets in colour.
 
 The specification is in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst` and the review of the plan in `doc/design_review.rst`.
+`doc/interface.rst`, the review of the plan in `doc/design_review.rst` and the notes for the processor top in `doc/integration.rst`.
 
 ## Targets
 
