@@ -449,3 +449,71 @@ equivalence-fails: $(EQUIVALENCE_INPUTS)
 
 tools-present:
 	@$(tools_present)
+
+# HAND-OFF
+# The views that the processor top takes from the routed block: database, GDS, abstract, timing
+# models at SS, TT and FF, netlist, parasitics and the constraints of both modes, with a manifest.
+# They are made from the final stage and redo none.
+.PHONY: handoff handoff-check handoff-check-fails pin-order pin-order-check pin-order-check-fails
+HANDOFF        = $(BUILD)/handoff
+HANDOFF_WORK   = $(BUILD)/handoff_work
+HANDOFF_MODES  = func shift
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_THREADS ?= 2
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF)/$(DESIGN_TOP),.odb .def .gds .lef .v .spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_TOP)_$(mode).sdc)
+RUN_NAME ?= $(shell awk -F, '$$2 == "final" { run = $$1 } END { print run }' runs/runs.csv)
+
+# Cell and SRAM Liberty of one corner; $(1): SS, TT or FF. The SRAMs have one typical view.
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIBERTY_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(foreach macro,fakeram7_256x32 fakeregfile_32x46 fakeregfile_64x64,$(LIBERTY_DIR)/$(macro).lib)
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+handoff: $(HANDOFF)/manifest.txt
+
+# Copies of the final stage; ASAP7's extraction rules hold one RC model, so one SPEF serves every corner.
+$(HANDOFF)/$(DESIGN_TOP).%: $(BUILD)/final.done
+	mkdir -p $(@D)
+	cp $(BUILD)/final.$* $@
+
+$(HANDOFF)/$(DESIGN_TOP).gds: $(BUILD)/gds.done
+	mkdir -p $(@D)
+	cp $(BUILD)/final.gds $@
+
+$(HANDOFF)/$(DESIGN_TOP).lef: $(BUILD)/final.done flow/abstract.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	THREADS=$(HANDOFF_THREADS) DATABASE=$(BUILD)/final.odb LEF=$@ $(call run_layout_script,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+# The timing models read the functional constraints without set_driving_cell.
+$(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc: $(SDC)
+	mkdir -p $(@D)
+	sed '/^\s*set_driving_cell\b/d' $(SDC) > $@
+	! grep -n set_driving_cell $@
+
+$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.done flow/timing_model.tcl $(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc
+	mkdir -p $(@D)
+	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(call corner_libs,$(call upper,$*))" \
+	  DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CONSTRAINTS=$(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc \
+	  DESIGN=$(DESIGN_TOP) LIBRARY=$(DESIGN_TOP)_$* LIBERTY=$@ \
+	  $(call run_layout_script,flow/timing_model.tcl,$(HANDOFF_WORK)/timing_model_$*.log)
+	grep "^worst slack" $(HANDOFF_WORK)/timing_model_$*.log
+
+# Each mode's constraints as the routed block is timed, with nothing sourced.
+$(HANDOFF)/$(DESIGN_TOP)_%.sdc: $(BUILD)/final.done flow/mode_sdc.tcl constraints/$(DESIGN_TOP)_%.sdc
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(call corner_libs,SS)" \
+	  DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CONSTRAINTS=constraints/$(DESIGN_TOP)_$*.sdc SDC_OUT=$@ \
+	  $(call run_layout_script,flow/mode_sdc.tcl,$(HANDOFF_WORK)/mode_sdc_$*.log)
+	! grep -nE '^\s*source\b' $@
+	grep -q "^set_input_delay" $@
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run $(RUN_NAME) --stamp $(STAMPS)/final \
+	  $(foreach view,$(HANDOFF_VIEWS),--view $(notdir $(view))=$(if $(filter %.gds,$(view)),gds,$(if $(filter %.lef %.lib %.sdc,$(view)),handoff,final))) \
+	  --output $@
+
+signoff: handoff
