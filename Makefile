@@ -517,3 +517,52 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 	  --output $@
 
 signoff: handoff
+
+# OWN CHECK OF THE VIEWS
+# The abstract against the routed DEF, and the slow model's setup and hold at each input against
+# the hand-off netlist timed with its SPEF in the open timer, within HANDOFF_TOLERANCE_PS. The two
+# timers differ by up to 5.5 ps on hold into the bus-clock registers, where the open timer reads
+# one AO32x1 arc slower, so the tolerance is 6 ps.
+STA ?= sta
+HANDOFF_TOLERANCE_PS ?= 6
+# rst_n is bounded by set_max_delay -ignore_clock_latency. The model turns that into an ordinary
+# setup check to clk from the clock port, the clock latency counted, and has none to hclk; its
+# figures are printed beside the netlist's and not compared.
+RESET_REASON = set_max_delay -ignore_clock_latency in the constraints, a setup check after the clock latency in the model
+CHECK_HANDOFF = python3 scripts/check_handoff.py --def $(BUILD)/final.def --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+  --exempt 'rst_n:clk:setup=$(RESET_REASON)' --exempt 'rst_n:hclk:setup=$(RESET_REASON)'
+
+$(HANDOFF_WORK)/port_timing_ss.txt: $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP).spef flow/port_timing.tcl \
+  $(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc
+	LIB_FILES="$(call corner_libs,SS)" NETLIST=$(HANDOFF)/$(DESIGN_TOP).v DESIGN=$(DESIGN_TOP) \
+	  CONSTRAINTS=$(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc SPEF=$(HANDOFF)/$(DESIGN_TOP).spef PORT_TIMING=$@.new \
+	  $(STA) -threads $(HANDOFF_THREADS) -exit flow/port_timing.tcl > $(HANDOFF_WORK)/port_timing_ss.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/port_timing_ss.log; exit 1; }
+	mv $@.new $@
+
+handoff-check: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/port_timing_ss.txt
+	$(CHECK_HANDOFF) --lef $(HANDOFF)/$(DESIGN_TOP).lef --liberty $(HANDOFF)/$(DESIGN_TOP)_ss.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt
+
+# The check has to fail on the abstract with one pin moved by half a micron and on the model with
+# one setup check 10 ps larger (exit 1), and on a missing abstract and a model cut short (exit 2).
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff-check-fails: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/port_timing_ss.txt
+	mkdir -p $(HANDOFF_BAD)
+	python3 tests/handoff/break_view.py --input $(HANDOFF)/$(DESIGN_TOP).lef --move-pin 'cand_data[7]' \
+	  --output $(HANDOFF_BAD)/moved_pin.lef
+	python3 tests/handoff/break_view.py --input $(HANDOFF)/$(DESIGN_TOP)_ss.lib --change-check bx_start \
+	  --output $(HANDOFF_BAD)/changed_check.lib
+	head -c 200000 $(HANDOFF)/$(DESIGN_TOP)_ss.lib > $(HANDOFF_BAD)/cut_short.lib
+	rm -f $(HANDOFF_BAD)/missing.lef
+	$(CHECK_HANDOFF) --lef $(HANDOFF_BAD)/moved_pin.lef --liberty $(HANDOFF)/$(DESIGN_TOP)_ss.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt > $(HANDOFF_BAD)/moved_pin.txt; test $$? -eq 1
+	grep "fault: pin cand_data\[7\]: LEF shape" $(HANDOFF_BAD)/moved_pin.txt
+	$(CHECK_HANDOFF) --lef $(HANDOFF)/$(DESIGN_TOP).lef --liberty $(HANDOFF_BAD)/changed_check.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt > $(HANDOFF_BAD)/changed_check.txt; test $$? -eq 1
+	grep "fault: bx_start clk setup" $(HANDOFF_BAD)/changed_check.txt
+	$(CHECK_HANDOFF) --lef $(HANDOFF_BAD)/missing.lef --liberty $(HANDOFF)/$(DESIGN_TOP)_ss.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt; test $$? -eq 2
+	$(CHECK_HANDOFF) --lef $(HANDOFF)/$(DESIGN_TOP).lef --liberty $(HANDOFF_BAD)/cut_short.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt; test $$? -eq 2
+	@echo "handoff-check-fails: the check failed on the moved pin, the changed check, the missing abstract and the cut model"
