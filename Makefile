@@ -566,3 +566,28 @@ handoff-check-fails: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/port_timing_ss.txt
 	$(CHECK_HANDOFF) --lef $(HANDOFF)/$(DESIGN_TOP).lef --liberty $(HANDOFF_BAD)/cut_short.lib \
 	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt; test $$? -eq 2
 	@echo "handoff-check-fails: the check failed on the moved pin, the changed check, the missing abstract and the cut model"
+
+# PIN ORDER
+# The pin list for the processor top is committed; it names the run whose routed DEF it follows.
+PIN_ORDER = doc/$(DESIGN_TOP)_pin_order.csv
+PIN_ORDER_MADE = python3 scripts/pin_order.py --def $(BUILD)/final.def --run $(RUN_NAME)
+
+pin-order: $(BUILD)/final.done
+	$(PIN_ORDER_MADE) --output $(PIN_ORDER)
+
+pin-order-check: $(BUILD)/final.done
+	mkdir -p $(HANDOFF_WORK)
+	$(PIN_ORDER_MADE) --output $(HANDOFF_WORK)/pin_order.csv
+	diff $(PIN_ORDER) $(HANDOFF_WORK)/pin_order.csv
+
+# The comparison has to fail on the list with two neighbours of the west edge swapped, and the
+# generator on a DEF that is missing (exit 2).
+pin-order-check-fails: $(BUILD)/final.done
+	mkdir -p $(HANDOFF_WORK)
+	$(PIN_ORDER_MADE) --output $(HANDOFF_WORK)/pin_order.csv
+	sed -e 's/^west,5,/west,X,/' -e 's/^west,6,/west,5,/' -e 's/^west,X,/west,6,/' $(PIN_ORDER) > $(HANDOFF_WORK)/swapped.csv
+	! diff -q $(HANDOFF_WORK)/swapped.csv $(HANDOFF_WORK)/pin_order.csv
+	rm -f $(HANDOFF_WORK)/missing.def
+	python3 scripts/pin_order.py --def $(HANDOFF_WORK)/missing.def --run $(RUN_NAME) --output $(HANDOFF_WORK)/missing.csv; \
+	  test $$? -eq 2
+	@echo "pin-order-check-fails: the comparison failed on the swapped pins and the generator on the missing DEF"
