@@ -212,8 +212,11 @@ inputs changes:
 | `make virus` | virus vectors from the synthesized netlist |
 | `make power-sustained`, `make virus-ratio` | power of the sustained run, and the virus's ratio to it |
 | `make ir-estimate`, `make ir-maps` | drop estimate on the routed grid, and maps of both workloads |
+| `make handoff` | hand-off views in `build/mta/handoff/` with their manifest (`doc/integration.rst`) |
+| `make handoff-check` | abstract against the routed DEF, SS timing model against the timed netlist |
+| `make pin-order`, `make pin-order-check` | pin list for the processor top, `doc/mta_pin_order.csv` |
 | `make signoff-early` | sign-off of constraints and taps on the placed design |
-| `make signoff` | the whole sign-off |
+| `make signoff` | the hand-off views, then the whole sign-off |
 
 Each own check has a `-fails` target that shows it failing on a bad input.
 
