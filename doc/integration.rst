@@ -51,7 +51,9 @@ Each corner's model is written in a session of its own from the functional
 constraints without their ``set_driving_cell`` lines, so that no driver delay is
 counted into the arcs and a faster corner never takes the slow clock-to-output.
 The models carry no clock uncertainty and the derates of the constraints (5% on
-cells and nets, 10% on the SRAMs). The scan shift mode has no model; at the top
+cells and nets, 10% on the SRAMs). Every input has arcs to one clock, 318 to
+``clk`` and 55 to ``hclk``. Paths between the two clocks, which the constraints
+bound with ``set_max_delay``, have no arcs in the models. The scan shift mode has no model; at the top
 it is timed flat from the netlist, the SPEF and ``mta_shift.sdc``.
 
 Note that ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency`` in
