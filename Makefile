@@ -540,12 +540,28 @@ $(HANDOFF_WORK)/port_timing_ss.txt: $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESI
 	  || { tail -20 $(HANDOFF_WORK)/port_timing_ss.log; exit 1; }
 	mv $@.new $@
 
-handoff-check: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/port_timing_ss.txt
+# Each mode's hand-off constraints, read back alone in the open timer at SS and FF.
+READBACKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(HANDOFF_WORK)/readback_$(mode)_$(corner).txt))
+
+# $(1): constraints, $(2): corner, $(3): report; one command, so that a run expected to fail can be negated
+define read_back
+	rm -f $(3) && LIB_FILES="$(call corner_libs,$(call upper,$(2)))" NETLIST=$(HANDOFF)/$(DESIGN_TOP).v \
+	  DESIGN=$(DESIGN_TOP) SDC=$(1) SPEF=$(HANDOFF)/$(DESIGN_TOP).spef REPORT=$(3).new \
+	  $(STA) -threads $(HANDOFF_THREADS) -exit flow/sdc_readback.tcl > $(3:.txt=.log) 2>&1 && \
+	! grep -n "^Error" $(3:.txt=.log) && mv $(3).new $(3)
+endef
+
+$(HANDOFF_WORK)/readback_%.txt: $(HANDOFF)/manifest.txt flow/sdc_readback.tcl
+	$(call read_back,$(HANDOFF)/$(DESIGN_TOP)_$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),$@)
+
+handoff-check: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/port_timing_ss.txt $(READBACKS)
 	$(CHECK_HANDOFF) --lef $(HANDOFF)/$(DESIGN_TOP).lef --liberty $(HANDOFF)/$(DESIGN_TOP)_ss.lib \
 	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt
+	grep -H slack $(READBACKS)
 
 # The check has to fail on the abstract with one pin moved by half a micron and on the model with
 # one setup check 10 ps larger (exit 1), and on a missing abstract and a model cut short (exit 2).
+# The read-back has to fail on constraints that need the sign-off helper.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-check-fails: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/port_timing_ss.txt
 	mkdir -p $(HANDOFF_BAD)
@@ -565,7 +581,11 @@ handoff-check-fails: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/port_timing_ss.txt
 	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt; test $$? -eq 2
 	$(CHECK_HANDOFF) --lef $(HANDOFF)/$(DESIGN_TOP).lef --liberty $(HANDOFF_BAD)/cut_short.lib \
 	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt; test $$? -eq 2
-	@echo "handoff-check-fails: the check failed on the moved pin, the changed check, the missing abstract and the cut model"
+	sed '/^source /d' $(SDC) > $(HANDOFF_BAD)/helper_left_out.sdc
+	! ( $(call read_back,$(HANDOFF_BAD)/helper_left_out.sdc,ss,$(HANDOFF_BAD)/readback.txt) )
+	grep -m 1 "at_mean_arrival" $(HANDOFF_BAD)/readback.log
+	@echo "handoff-check-fails: the check failed on the moved pin, the changed check, the missing abstract and the cut model;"
+	@echo "the read-back failed on the functional constraints without their helper"
 
 # PIN ORDER
 # The pin list for the processor top is committed; it names the run whose routed DEF it follows.

@@ -103,11 +103,36 @@ core clock differ by at most 1.3 ps. ``make handoff-check-fails`` sees the
 check fail on a pin moved by 0.5 um, a setup check made 10 ps larger, a missing
 abstract and a model cut short.
 
+``make handoff-check`` also reads each mode's hand-off SDC back alone in the
+open timer, on the hand-off netlist and SPEF, at SS and FF. On route-5 that
+gave these worst slacks, close to the flow's final report (+10.8 ps setup at
+SS, +9.6 ps hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - func
+     - +11.32 ps
+     - +13.50 ps
+     - +205.28 ps
+     - +9.65 ps
+   * - shift
+     - +9317.24 ps
+     - +27.89 ps
+     - +9497.01 ps
+     - +10.56 ps
+
+The read-back is seen to fail on the functional constraints with the helper's
+``source`` line taken out.
+
 Not covered
 -----------
 
 - The check compares the SS model only. The TT and FF models come from the same
   script and are not compared with flat timing.
 - Output arcs (clock to output) are not compared.
-- Both SDC files are checked for ``source`` and port delays only. They were not
-  read back into a second timer.
