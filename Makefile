@@ -377,10 +377,11 @@ scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
 # nothing runs without a GDS; the summary names each step, and any failure fails the target. The
 # routed design check does not stop this build, so that the sign-off still judges the layout; it is
 # judged again among the steps. SIGNOFF_VIEWS names the targets of the hand-off views.
-SIGNOFF_VIEWS ?=
+SIGNOFF_VIEWS ?= handoff
 SIGNOFF_STEPS = signoff-run power-sustained ir-check ir-check-fails check-routed check-routed-fails check-final check-fails \
   clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
-  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails
+  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails \
+  handoff-check handoff-check-fails pin-order-check pin-order-check-fails
 
 .PHONY: signoff-run
 signoff:
@@ -573,3 +574,164 @@ equivalence-fails: $(EQUIVALENCE_INPUTS)
 
 tools-present:
 	@$(tools_present)
+
+# HAND-OFF
+# The views that the processor top takes from the routed block: database, GDS, abstract, timing
+# models at SS, TT and FF, netlist, parasitics and the constraints of both modes, with a manifest.
+# They are made from the final stage and redo none.
+.PHONY: handoff handoff-check handoff-check-fails pin-order pin-order-check pin-order-check-fails
+HANDOFF        = $(BUILD)/handoff
+HANDOFF_WORK   = $(BUILD)/handoff_work
+HANDOFF_MODES  = func shift
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_THREADS ?= 2
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF)/$(DESIGN_TOP),.odb .def .gds .lef .v .spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_TOP)_$(mode).sdc)
+RUN_NAME ?= $(shell awk -F, '$$2 == "final" { run = $$1 } END { print run }' runs/runs.csv)
+
+# Cell and SRAM Liberty of one corner; $(1): SS, TT or FF. The SRAMs have one typical view.
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIBERTY_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(foreach macro,fakeram7_256x32 fakeregfile_32x46 fakeregfile_64x64,$(LIBERTY_DIR)/$(macro).lib)
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+handoff: $(HANDOFF)/manifest.txt
+
+# Copies of the final stage; ASAP7's extraction rules hold one RC model, so one SPEF serves every corner.
+$(HANDOFF)/$(DESIGN_TOP).%: $(BUILD)/final.done
+	mkdir -p $(@D)
+	cp $(BUILD)/final.$* $@
+
+$(HANDOFF)/$(DESIGN_TOP).gds: $(BUILD)/gds.done
+	mkdir -p $(@D)
+	cp $(BUILD)/final.gds $@
+
+$(HANDOFF)/$(DESIGN_TOP).lef: $(BUILD)/final.done flow/abstract.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	THREADS=$(HANDOFF_THREADS) DATABASE=$(BUILD)/final.odb LEF=$@ $(call run_layout_script,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+# The timing models read the functional constraints without set_driving_cell.
+$(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc: $(SDC)
+	mkdir -p $(@D)
+	sed '/^\s*set_driving_cell\b/d' $(SDC) > $@
+	! grep -n set_driving_cell $@
+
+$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.done flow/timing_model.tcl $(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc
+	mkdir -p $(@D)
+	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(call corner_libs,$(call upper,$*))" \
+	  DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CONSTRAINTS=$(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc \
+	  DESIGN=$(DESIGN_TOP) LIBRARY=$(DESIGN_TOP)_$* LIBERTY=$@ \
+	  $(call run_layout_script,flow/timing_model.tcl,$(HANDOFF_WORK)/timing_model_$*.log)
+	grep "^worst slack" $(HANDOFF_WORK)/timing_model_$*.log
+
+# Each mode's constraints as the routed block is timed, with nothing sourced.
+$(HANDOFF)/$(DESIGN_TOP)_%.sdc: $(BUILD)/final.done flow/mode_sdc.tcl constraints/$(DESIGN_TOP)_%.sdc
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(call corner_libs,SS)" \
+	  DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CONSTRAINTS=constraints/$(DESIGN_TOP)_$*.sdc SDC_OUT=$@ \
+	  $(call run_layout_script,flow/mode_sdc.tcl,$(HANDOFF_WORK)/mode_sdc_$*.log)
+	! grep -nE '^\s*source\b' $@
+	grep -q "^set_input_delay" $@
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run $(RUN_NAME) --stamp $(STAMPS)/final \
+	  $(foreach view,$(HANDOFF_VIEWS),--view $(notdir $(view))=$(if $(filter %.gds,$(view)),gds,$(if $(filter %.lef %.lib %.sdc,$(view)),handoff,final))) \
+	  --output $@
+
+
+# OWN CHECK OF THE VIEWS
+# The abstract against the routed DEF, and the slow model's setup and hold at each input against
+# the hand-off netlist timed with its SPEF in the open timer, within HANDOFF_TOLERANCE_PS. The two
+# timers differ by up to 5.5 ps on hold into the bus-clock registers, where the open timer reads
+# one AO32x1 arc slower, so the tolerance is 6 ps.
+STA ?= sta
+HANDOFF_TOLERANCE_PS ?= 6
+# rst_n is bounded by set_max_delay -ignore_clock_latency. The model turns that into an ordinary
+# setup check to clk from the clock port, the clock latency counted, and has none to hclk; its
+# figures are printed beside the netlist's and not compared.
+RESET_REASON = set_max_delay -ignore_clock_latency in the constraints, a setup check after the clock latency in the model
+CHECK_HANDOFF = python3 scripts/check_handoff.py --def $(BUILD)/final.def --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+  --exempt 'rst_n:clk:setup=$(RESET_REASON)' --exempt 'rst_n:hclk:setup=$(RESET_REASON)'
+
+$(HANDOFF_WORK)/port_timing_ss.txt: $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP).spef flow/port_timing.tcl \
+  $(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc
+	LIB_FILES="$(call corner_libs,SS)" NETLIST=$(HANDOFF)/$(DESIGN_TOP).v DESIGN=$(DESIGN_TOP) \
+	  CONSTRAINTS=$(HANDOFF_WORK)/$(DESIGN_TOP)_func_views.sdc SPEF=$(HANDOFF)/$(DESIGN_TOP).spef PORT_TIMING=$@.new \
+	  $(STA) -threads $(HANDOFF_THREADS) -exit flow/port_timing.tcl > $(HANDOFF_WORK)/port_timing_ss.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/port_timing_ss.log; exit 1; }
+	mv $@.new $@
+
+# Each mode's hand-off constraints, read back alone in the open timer at SS and FF.
+READBACKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(HANDOFF_WORK)/readback_$(mode)_$(corner).txt))
+
+# $(1): constraints, $(2): corner, $(3): report; one command, so that a run expected to fail can be negated
+define read_back
+	rm -f $(3) && LIB_FILES="$(call corner_libs,$(call upper,$(2)))" NETLIST=$(HANDOFF)/$(DESIGN_TOP).v \
+	  DESIGN=$(DESIGN_TOP) SDC=$(1) SPEF=$(HANDOFF)/$(DESIGN_TOP).spef REPORT=$(3).new \
+	  $(STA) -threads $(HANDOFF_THREADS) -exit flow/sdc_readback.tcl > $(3:.txt=.log) 2>&1 && \
+	! grep -n "^Error" $(3:.txt=.log) && mv $(3).new $(3)
+endef
+
+$(HANDOFF_WORK)/readback_%.txt: $(HANDOFF)/manifest.txt flow/sdc_readback.tcl
+	$(call read_back,$(HANDOFF)/$(DESIGN_TOP)_$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),$@)
+
+handoff-check: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/port_timing_ss.txt $(READBACKS)
+	$(CHECK_HANDOFF) --lef $(HANDOFF)/$(DESIGN_TOP).lef --liberty $(HANDOFF)/$(DESIGN_TOP)_ss.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt
+	grep -H slack $(READBACKS)
+
+# The check has to fail on the abstract with one pin moved by half a micron and on the model with
+# one setup check 10 ps larger (exit 1), and on a missing abstract and a model cut short (exit 2).
+# The read-back has to fail on constraints that need the sign-off helper.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff-check-fails: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/port_timing_ss.txt
+	mkdir -p $(HANDOFF_BAD)
+	python3 tests/handoff/break_view.py --input $(HANDOFF)/$(DESIGN_TOP).lef --move-pin 'cand_data[7]' \
+	  --output $(HANDOFF_BAD)/moved_pin.lef
+	python3 tests/handoff/break_view.py --input $(HANDOFF)/$(DESIGN_TOP)_ss.lib --change-check bx_start \
+	  --output $(HANDOFF_BAD)/changed_check.lib
+	head -c 200000 $(HANDOFF)/$(DESIGN_TOP)_ss.lib > $(HANDOFF_BAD)/cut_short.lib
+	rm -f $(HANDOFF_BAD)/missing.lef
+	$(CHECK_HANDOFF) --lef $(HANDOFF_BAD)/moved_pin.lef --liberty $(HANDOFF)/$(DESIGN_TOP)_ss.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt > $(HANDOFF_BAD)/moved_pin.txt; test $$? -eq 1
+	grep "fault: pin cand_data\[7\]: LEF shape" $(HANDOFF_BAD)/moved_pin.txt
+	$(CHECK_HANDOFF) --lef $(HANDOFF)/$(DESIGN_TOP).lef --liberty $(HANDOFF_BAD)/changed_check.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt > $(HANDOFF_BAD)/changed_check.txt; test $$? -eq 1
+	grep "fault: bx_start clk setup" $(HANDOFF_BAD)/changed_check.txt
+	$(CHECK_HANDOFF) --lef $(HANDOFF_BAD)/missing.lef --liberty $(HANDOFF)/$(DESIGN_TOP)_ss.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt; test $$? -eq 2
+	$(CHECK_HANDOFF) --lef $(HANDOFF)/$(DESIGN_TOP).lef --liberty $(HANDOFF_BAD)/cut_short.lib \
+	  --port-timing $(HANDOFF_WORK)/port_timing_ss.txt; test $$? -eq 2
+	sed '/^source /d' $(SDC) > $(HANDOFF_BAD)/helper_left_out.sdc
+	! ( $(call read_back,$(HANDOFF_BAD)/helper_left_out.sdc,ss,$(HANDOFF_BAD)/readback.txt) )
+	grep -m 1 "at_mean_arrival" $(HANDOFF_BAD)/readback.log
+	@echo "handoff-check-fails: the check failed on the moved pin, the changed check, the missing abstract and the cut model;"
+	@echo "the read-back failed on the functional constraints without their helper"
+
+# PIN ORDER
+# The pin list for the processor top is committed; it names the run whose routed DEF it follows.
+PIN_ORDER = doc/$(DESIGN_TOP)_pin_order.csv
+PIN_ORDER_MADE = python3 scripts/pin_order.py --def $(BUILD)/final.def --run $(RUN_NAME)
+
+pin-order: $(BUILD)/final.done
+	$(PIN_ORDER_MADE) --output $(PIN_ORDER)
+
+pin-order-check: $(BUILD)/final.done
+	mkdir -p $(HANDOFF_WORK)
+	$(PIN_ORDER_MADE) --output $(HANDOFF_WORK)/pin_order.csv
+	diff $(PIN_ORDER) $(HANDOFF_WORK)/pin_order.csv
+
+# The comparison has to fail on the list with two neighbours of the west edge swapped, and the
+# generator on a DEF that is missing (exit 2).
+pin-order-check-fails: $(BUILD)/final.done
+	mkdir -p $(HANDOFF_WORK)
+	$(PIN_ORDER_MADE) --output $(HANDOFF_WORK)/pin_order.csv
+	sed -e 's/^west,5,/west,X,/' -e 's/^west,6,/west,5,/' -e 's/^west,X,/west,6,/' $(PIN_ORDER) > $(HANDOFF_WORK)/swapped.csv
+	! diff -q $(HANDOFF_WORK)/swapped.csv $(HANDOFF_WORK)/pin_order.csv
+	rm -f $(HANDOFF_WORK)/missing.def
+	python3 scripts/pin_order.py --def $(HANDOFF_WORK)/missing.def --run $(RUN_NAME) --output $(HANDOFF_WORK)/missing.csv; \
+	  test $$? -eq 2
+	@echo "pin-order-check-fails: the comparison failed on the swapped pins and the generator on the missing DEF"
