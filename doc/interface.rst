@@ -337,16 +337,31 @@ waiting for a neighbour.
 The order of words inside a crossing is free. A scoreboard compares each
 crossing as a set of words.
 
+Legal traffic
+-------------
+
+Traffic is legal when every frame lasts 35 cycles, each lane gets at most
+four candidates and 32 stubs a crossing (stubs without a candidate and
+repeated stubs included), and each stream sends its stubs in candidate-index
+order, in any cycles of the frame. No stub of legal traffic in a taken frame
+is lost.
+
+A lane's fit time for a crossing is ``F``, the sum over its candidates of
+``max(8, n)``, where ``n`` is the number of the candidate's stubs (distinct
+stations). Legal traffic can reach ``F = 48``. A lane sustains ``F = 35``;
+with more it falls behind, and once eight crossings are waiting for release
+the next ``bx_start`` is refused and counted (``OVERRUNS``, and the words of
+the refused frame in ``OUTSIDE``).
+
 Latency
 -------
 
 The latency of a crossing is counted in ``clk`` cycles from the cycle of its
 last input word (a candidate or a stub that is taken, or ``bx_start`` for a
 crossing with none) to the cycle of its ``out_last``. Traffic is without
-contention when no counter but ``VETOES``, ``MOVES`` and ``SLOW`` moves, each
-lane gets at most four candidates and 32 stubs a crossing, and each stream
-sends its stubs in candidate-index order. Without contention the latency is
-at most 128 cycles (the specification's budget).
+contention when it is legal, no counter but ``VETOES``, ``MOVES`` and
+``SLOW`` moves, and ``F <= 32`` in every lane for every crossing. Without
+contention the latency is at most 128 cycles (the specification's budget).
 
 Where requests meet
 -------------------
@@ -357,20 +372,26 @@ Where requests meet
    * - Case
      - Outcome
    * - two stubs with one index and station in one frame
-     - the later one replaces the earlier one and ``DUP_STUBS`` counts it;
-       within one cycle the order is stream 0 word 0, stream 0 word 1,
-       stream 1 word 0 and so on, so the last in that order is kept
+     - one of them is fitted and the other is not; which one is free.
+       ``DUP_STUBS`` counts one for each stub beyond the first
    * - two candidates with one index in one frame
      - the later one replaces the earlier one's header, ``DUP_CANDS``
        counts it; in one cycle word 1 is kept
    * - both candidates of a cycle in one lane
      - both are taken; the lane's header queue holds five entries, which
        covers two frames' bursts of four slots
-   * - stub queue full
-     - the lane's queue holds 32 stubs; a stub that finds it full is
-       dropped and counted (``QUEUE_DROPS``)
+   * - stub of candidate index ``k`` after each of the three streams has
+       sent, in an earlier cycle of the frame, a stub with an index above
+       ``k``
+     - dropped and counted (``QUEUE_DROPS``); only a stream out of index
+       order can send it
+   * - stub for a lane whose queue of that bank still holds a crossing two
+       frames older, or is full (30 stubs)
+     - dropped and counted (``QUEUE_DROPS``); only frames shorter than 35
+       cycles lead to it
    * - stub for a bank that the reader is reading
-     - the reader has the bank's port; the queue waits that cycle
+     - both go on; the queue waits for the port or the reader does, and no
+       stub is lost
    * - stub whose candidate never comes
      - never read and not counted; its hit bit is cleared with the tag
    * - candidate without stubs, or with one weighted stub
@@ -539,7 +560,7 @@ Counters, each 16 bits, saturating at 0xFFFF, cleared by reset and
      - candidates and stubs with index ``4 x LANES`` or more
    * - 3
      - ``QUEUE_DROPS``
-     - stubs lost to a full stub queue
+     - stubs dropped by a lane's intake (see Where requests meet)
    * - 4
      - ``DUP_STUBS``
      - stubs that replaced one with the same index and station

@@ -62,11 +62,12 @@ length and picks the weight. The distribution unit broadcasts the six
 calibrated stubs and two candidate headers to every lane, with one register
 stage for each band of two lanes.
 
-Each lane queues its stubs and writes them one a cycle into the filling bank
-of its two stub banks (bank = ``tag[0]``). Headers go through a five-entry
-queue into the header SRAM. Once a frame has ended and its stubs are written,
-the lane's reader walks the crossing's valid slots in order and each slot's
-hit bits in station order, one stub a cycle, into the fit accumulator. The
+Each lane puts its stubs into the queue of the filling bank of its two stub
+banks (bank = ``tag[0]``), which writes them one a cycle into the bank.
+Headers go through a five-entry queue into the header SRAM. The lane's reader
+fits a crossing one slot at a time while its stubs still come in, one stub a
+cycle into the fit accumulator: stored stubs from the bank in station order,
+and stubs still queued straight from the queue. The
 solver resolves the sums, divides, and the arbiter decides the outcome. The
 collector appends the results to the ROB region of their target crossing and
 the release engine sends crossings out in order through the output
@@ -86,7 +87,7 @@ registers.
    * - ``mta_distrib``
      - broadcast to the lane bands, one register stage a band
    * - ``mta_lane``
-     - stub queue, two stub banks, header queue and SRAM, hit bits, reader,
+     - two stub queues, two stub banks, header queue and SRAM, hit bits, reader,
        fit, arbitration
    * - ``mta_fit_accum``
      - per-stub products, carry-save sums
@@ -150,21 +151,153 @@ the project carries its own models of ``fakeregfile_32x46`` and
 ``fakeregfile_64x64`` (``rtl/models``), with a read that returns the word
 written before the read edge and a plain write.
 
-Stub queue depth
-----------------
+Stub intake
+-----------
 
-Each stream sends a crossing's stubs in candidate-index order, six stubs a
-cycle over the three streams. A lane is rated for 32 stubs a crossing. The
-worst legal burst for one lane is a sparse crossing in which only the lane's
-four candidates have stubs: all 32 arrive in six cycles (6, 6, 6, 6, 6, 2)
-while the queue writes one a cycle, so 27 are waiting after the sixth cycle.
-The queue is therefore 32 deep. It takes up to six stubs a cycle in stream
-order and writes one a cycle into the bank of the stub's tag. A queue that is
-full drops the stub and counts it.
+Each lane has two stub queues, one a bank. All stubs that a lane takes in one
+cycle carry the tag of the open frame, so they all go to the queue of bank
+``tag[0]``, in stream order. A queue holds the stubs of one crossing only: it
+keeps that crossing's tag in a register, and its 30 entries hold
+``{slot, station, word}`` (37 bits). Each queue has a write stage of one
+entry in front of its bank. Every stub leaves its queue by one of
+two ways:
 
-Two such bursts for one lane in adjacent frames, the first at the end of
-frame N and the second at the start of N+1, need more than 32 entries. That
-case is listed as open in Tadcaster-MTA design review.
+- the queue writes it into the bank at ``{tag[2:1], slot, station}`` and
+  sets its hit bit;
+- the reader takes it straight to the accumulator (direct feed), when it
+  belongs to the slot that the reader is fitting. Such a stub is never
+  written.
+
+A queue frees entries only at its head. An entry taken by direct feed is
+marked empty, and the head steps over it in a later cycle without a write.
+The head moves at most one entry a cycle.
+
+Bank port
+~~~~~~~~~
+
+A bank has one access a cycle. Its owner is chosen per cycle, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Owner
+   * - the reader works on an older crossing of this bank (it lags two or
+       more crossings) and the queue's write stage holds a stub
+     - queue write; the reader waits
+   * - the reader works on the crossing that the queue holds and reads a
+       stored stub of its slot
+     - reader
+   * - otherwise
+     - queue write, if the write stage holds a stub
+   * - MBIST
+     - MBIST only
+
+The write stage never loads a stub of the slot that the reader is fitting.
+When the head holds one, the head stays until the reader takes it by direct
+feed.
+
+Queue depth
+~~~~~~~~~~~
+
+A lane takes at most 32 stubs a crossing, at most six a cycle. The worst
+burst brings 32 in six cycles (2, 6, 6, 6, 6, 6 or 6, 6, 6, 6, 6, 2).
+
+The head moves in every cycle in which the queue holds a stub, except in a
+cycle in which the reader reads a stored stub from the bank. Each such read
+follows an earlier write of the same crossing, so over the ``n`` cycles of a
+burst the head moves at least ``n/2`` times. The queue then holds at most
+``min(6n, 32) - n/2`` entries, which peaks at 29 for ``n = 6``. When the
+reader lags on the same bank, the queue wins the port, the head moves every
+cycle and the peak is ``32 - 5 = 27``. The queue is 30 deep.
+
+A queue is empty before its bank's next crossing starts. That crossing comes
+two frames later, at least 35 cycles after the frame end of the one that is
+queued. After that frame end no more stubs come, and the head moves in every
+cycle except those in which the reader reads one of the at most
+``32 - queued`` stored stubs, so the queue drains within 32 cycles.
+
+Two bursts of one lane in adjacent frames (end of frame N, start of N+1) use
+different queues, since N and N+1 differ in ``tag[0]``:
+
+.. list-table:: Two-frame burst, one lane, reader free when N opens
+   :header-rows: 1
+
+   * - Lane cycle
+     - Stubs in
+     - Queue N, end of cycle
+     - Queue N+1, end of cycle
+     - Reader
+   * - 0 to 5
+     - 2, 6, 6, 6, 6, 6 of N
+     - 2, 7, 12, 17, 22, 27
+     - 0
+     - fits N slot 0 by direct feed from cycle 1
+   * - 6 to 11
+     - 6, 6, 6, 6, 6, 2 of N+1
+     - 26 down to 21
+     - 6, 11, 16, 21, 26, 27
+     - N slot 0 closes in cycle 8, slot 1 follows
+   * - 32
+     -
+     - 0
+     - 6
+     - last stub of N fed
+   * - 38
+     -
+     - 0
+     - 0
+     - N+1 from the bank
+
+Queue N drains one stub a cycle by direct feed, because its head is always
+a stub of the slot being fitted. Queue N+1 wins its port in every cycle
+while the reader works on N, so it drains one stub a cycle through its
+write stage. The peak is 27 in each queue, 48 in the lane.
+
+The same holds when the reader still reads N-2 or
+N-1 from either bank as the bursts come: the queue of the bank that the
+reader lags on wins the port.
+
+A stub is dropped only outside the legal traffic below, and counted in
+``QUEUE_DROPS``:
+
+- a stub for a slot that is already complete (see below), which only a
+  stream out of candidate-index order can send;
+- a stub whose queue holds another crossing, which needs a frame shorter
+  than 35 cycles;
+- a stub that finds its queue full, which needs both of the above.
+
+Slot completion
+~~~~~~~~~~~~~~~
+
+Each stream sends a crossing's stubs in candidate-index order. A lane keeps,
+for each of the three streams and each of its four slots, a bit that is set
+once the stream has sent a stub of a higher candidate index in the open
+frame (12 bits a lane, cleared when a frame opens). Every lane sees the six
+stub words of every cycle, so it can compare the index ``slot x LANES +
+lane`` of each word with its own slots. Slot ``s`` is complete when all
+three streams have passed it, or when its frame has ended. The bits of a
+cycle take effect in the next cycle, so two words of one cycle never drop
+each other. The distribution unit carries the input unit's frame-open pulse
+to the lanes beside the frame-end pulse, so that a lane clears the bits and
+the reader sees the frame open.
+
+Reader load
+~~~~~~~~~~~
+
+A candidate with ``n`` stubs keeps the accumulator for ``max(8, n)``
+cycles, and ``n`` is at most 16. A lane's fit time for a crossing is
+``F = sum of max(8, n)`` over its candidates. Four candidates of eight
+stubs give ``F = 32``. Legal traffic can give up to ``F = 48`` (two
+candidates of 16 stubs and two without stubs).
+
+A lane sustains ``F = 35`` a crossing. A lane with more falls behind by
+``F - 35`` cycles a crossing. Its stubs stay in the bank and nothing is
+lost: the banks and the ROB hold eight crossings, the ROB region of a
+crossing is released only after every lane has fitted it, and the input
+unit refuses a ``bx_start`` whose region is still in use. The refused frame
+is counted in ``OVERRUNS`` and its words in ``OUTSIDE``. The latency target
+holds for crossings in which every lane has ``F <= 32``.
 
 Header queue depth
 ------------------
@@ -177,21 +310,65 @@ write a cycle, so five entries are needed. The queue is five deep.
 Lane pipeline
 -------------
 
-The reader starts crossing N when frame N has ended, the queue holds no stub
-of N, and the reader has finished crossing N-1. It reads one stub a cycle and
-starts a candidate at most every 8 cycles; a candidate with fewer than eight
-stubs is padded to 8 cycles, one with more takes one cycle a stub. A slot
-without stubs is still fitted, and vetoed. The reader copies a candidate's
-hit bits into a register when it takes the slot, so the bank read does not
-wait for the selection among the 512 hit bits.
+The reader fits crossings in tag order. It takes crossing M once it has
+finished M-1 and frame M has opened, so it works on a crossing while its
+stubs still come in. Within M it fits one slot at a time, the open slot. It
+opens the lowest slot that is not yet done and has a header or a stub, stored
+or queued. Once frame M has ended it opens every remaining slot with a
+header, and skips the others. The slot order within a crossing does not
+matter, because the order of words inside a crossing is free.
 
-.. list-table:: Lane pipeline, from the last stub's bank address
+On opening slot ``s`` the reader copies ``hit[M][s]`` into ``remaining``
+(with a stub that its queue writes in that cycle) and clears a 16-bit mask
+``fed``. Then, each cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition, in order
+     - Action
+   * - ``remaining`` not zero
+     - read the lowest station of ``remaining`` from the bank; the reader
+       owns the port
+   * - queue ``M[0]`` holds a stub of slot ``s``
+     - direct feed of the oldest such stub: find-first from the head over
+       30 entries, a 30:1 multiplexer and a register; the entry is marked
+       empty
+   * - slot ``s`` complete, its header valid, at least eight cycles since
+       the last closing token, fewer than four candidates in the solver
+     - closing token
+   * - slot ``s`` complete, frame M ended, no header of slot ``s`` written
+       or queued
+     - slot done without a closing token; the next slot's first token
+       clears the sums
+   * - otherwise
+     - wait, no token
+
+A closing token goes with the last stub where the slot is already complete
+and holds no more stubs; otherwise it is a token of its own, without a stub.
+Closing tokens keep at least eight cycles apart, so a candidate with fewer
+than eight stubs still takes 8 cycles. A stub that the direct feed finds in
+``fed`` repeats a station that has been fitted: it is dropped and counted in
+``DUP_STUBS``, with no token.
+
+The bank address goes from the issue logic straight to the SRAM, whose own
+address register is the pipeline stage. A direct-fed stub is registered in
+the issue cycle, and in the next cycle the bank select becomes a 3:1 select
+of bank 0, bank 1 and that register. Both kinds of stub thus reach the
+capture register one cycle after issue. The path from ``remaining`` through
+a 16-bit find-first and the port multiplexer to the SRAM address pins must
+fit one cycle; the write stage's address comes from a register.
+
+.. list-table:: Lane pipeline, from the issue of the last stub
    :header-rows: 1
 
    * - Cycle
      - Step
+   * - 0
+     - issue: bank address to the SRAM, or direct-feed select into its
+       register
    * - 1
-     - bank address register to SRAM, read, bank select, capture
+     - SRAM read, 3:1 select, capture
    * - 2
      - weighted path (``w L``)
    * - 3
@@ -233,8 +410,11 @@ Latency budget
 --------------
 
 The worst case without contention is a crossing N whose inputs all come in
-the first cycle of its frame, followed by a full crossing N+1, since N's
-``out_last`` waits for N+1's last result.
+the first cycle of its frame, followed by crossing N+1, since N's
+``out_last`` waits for N+1's last result. We count in lane cycles from ``L``,
+the cycle in which the last words of frame N+1 reach the lanes. The frame
+end reaches the lanes in cycle ``L+1``, and from then on every slot of N+1
+is complete and every header is known.
 
 .. list-table::
    :header-rows: 1
@@ -244,48 +424,111 @@ the first cycle of its frame, followed by a full crossing N+1, since N's
      - Measured
    * - N's last input to the end of frame N+1
      - 69
-     - 69
+     - to be measured
    * - input, calibration and distribution into the lane
      - 5
-     - 5
-   * - queue drain behind the last stub, into the bank
-     - 1
-     - 8
-   * - four candidates of eight stubs read
-     - 32
-     - 32
-   * - lane pipeline, from the reader's last stub to the result
+     - to be measured
+   * - cycle ``L`` to the issue of the lane's last stub of N+1
+     - 33
+     - to be measured
+   * - lane pipeline, from that issue to the result
      - 18
-     - 19
+     - to be measured
    * - collector and ROB write, read, output register
      - 3
-     - 3
+     - to be measured
    * - total
      - 128
-     - 136
+     - to be measured
 
-The budget has no margin, so the testbench measures the latency
-(``FIGURE latency_cycles``). The measured column is bench run
-``sparse_full``: the total is its figure, and the steps were read on the
-same run from the lane that finishes last (lane 1) by signal probes in a
-copy of the bench. With full crossings the last input falls in cycle 31 or
-later; bench run ``sustained`` measures 104 cycles.
+The 33 cycles hold for every crossing N+1 with ``F <= 32`` in each lane. In
+the worst case nothing of N+1 can be fitted before the frame end. An example
+is a slot with one early stub whose candidate never comes: the reader opens
+it, and only the frame end shows that it has no header. The reader then
+opens the next slot in ``L+1``, issues from ``L+2`` and needs ``F`` issue
+cycles, so the last issue comes by ``L+33``. That case has no margin. A
+margin over all legal traffic would need a second accumulator, to fit
+another slot while one waits for its header.
 
-The queue writes one stub a cycle into the bank, and the reader starts only
-when the queue holds no stub of its crossing. Stubs of a full crossing reach
-each lane at one a cycle on average, as fast as the queue writes them, so in
-``sparse_full`` every lane's queue writes its 32 stubs of N+1 without a gap
-from the first, and the last is written 31 cycles after the first. A stub
-takes two cycles from the lane to the bank (queue entry, write stage), so
-the budget holds only for a lane whose first stub comes by cycle 2 of the
-frame. Lane 1 gets its first stub of N+1 in cycle 9, so its last stub is
-written 8 cycles after it reached the lane, not 1. The bank port then
-carries the 32 reads, so the writes and the reads of one crossing follow
-each other. The reader's bank address register feeds the bank's own address
-register, one cycle more than the lane pipeline table counts. The worst case
-is open (Tadcaster-MTA design review, R15): closing it needs the reads of a
-crossing to overlap its last writes, or more than one write a cycle, which
-the single-port stub banks do not allow.
+Two cases are built to be the worst that a sender produces in practice. We
+hold them to 124 cycles, 4 below the specification's limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``L`` to last issue
+     - Total
+     - Margin
+   * - ``sparse_full``: N+1 full, six stubs a cycle in index order
+     - about 8 (estimate)
+     - about 103
+     - about 25
+   * - directed: one lane's 32 stubs in the last six cycles of the frame
+       (2, 6, 6, 6, 6, 6), the last candidate's over the last two
+     - 27
+     - 122
+     - 6
+   * - any crossing with ``F <= 32``
+     - 33
+     - 128
+     - 0
+
+In ``sparse_full`` each lane gets about one stub a cycle, and a slot's stubs
+arrive over a few cycles. The reader fits each slot by direct feed as its
+stubs come and closes it once the streams have passed it. The last slot
+closes eight or nine cycles after its first stub, which comes near the
+frame end. The reader has long finished N, whose only slot closes at N's
+frame end, 35 cycles before ``L``.
+
+In the directed case the reader opens slot 0 of N+1 when the frame opens and
+waits. Its queue's head is always a stub of the open slot, so nothing is
+written to the bank, and every stub goes by direct feed:
+
+.. list-table:: Directed case, one lane
+   :header-rows: 1
+
+   * - Lane cycle
+     - Stubs in (slot)
+     - Issue
+   * - ``L-5``
+     - 2 (0)
+     -
+   * - ``L-4``
+     - 6 (0)
+     - slot 0 from ``L-4``
+   * - ``L-3``
+     - 6 (1)
+     - slot 0 complete from ``L-2``
+   * - ``L-2``
+     - 2 (1), 4 (2)
+     -
+   * - ``L-1``
+     - 4 (2), 2 (3)
+     -
+   * - ``L``
+     - 6 (3)
+     - queue holds 27, its peak
+   * - ``L+3``
+     -
+     - slot 0 closes with its eighth stub
+   * - ``L+4`` to ``L+11``
+     -
+     - slot 1, closes in ``L+11``
+   * - ``L+12`` to ``L+19``
+     -
+     - slot 2
+   * - ``L+20`` to ``L+27``
+     -
+     - slot 3, last issue
+
+Closing tokens come in ``L+3``, ``L+11``, ``L+19`` and ``L+27``, eight cycles
+apart, so the solver spacing adds nothing.
+
+Crossings with ``F`` above 32 in a lane, and lanes that have fallen behind,
+are outside this budget (see Stub intake, Reader load). The bench measures
+the latency on every run that is held to the limit
+(``FIGURE latency_cycles``).
 
 ROB and release
 ---------------
