@@ -542,8 +542,9 @@ module mta_tb;
       void'(put_candidate(f, (cand_start < 0) ? muons[i].cycle : cand_start + i / 2,
                           candidate_word(muons[i].index, track_of(crossing_id, muons[i].index, rng.next()),
                                          rng.next())));
-    ordered = muons;
-    ordered.sort(m) with (m.index);
+    // Ordered by hand: a keyed sort of a struct queue scrambles the order in the simulator.
+    for (int k = 0; k < 32; k++)
+      foreach (muons[i]) if (muons[i].index == k) ordered.push_back(muons[i]);
     foreach (ordered[i]) begin
       stub_t list[$];
       make_muon(cal, rng, ordered[i].index, ordered[i].stubs, ordered[i].t0, ordered[i].inv_beta,
