@@ -11,6 +11,7 @@ package mta_model_pkg;
   localparam int REGION_ENTRIES = 32;
   localparam int ORBIT_LAST = 3563;
   localparam int COUNTERS = 16;
+  localparam int LATENCY_BUDGET = 128;  // cycles, traffic without contention
 
   // COUNTER NUMBERS
   localparam int CNT_CANDIDATES = 0;
@@ -162,6 +163,10 @@ package mta_model_pkg;
     int last_input_period;
     bit measured;
     bit open;
+    int lane_candidates[LANES];
+    int lane_stubs[LANES];
+    int stream_index[3];   // index of the stream's last stub, for the order check
+    bit in_order;
     bit [47:0] candidates[int];
     calibrated_stub_t stubs[int];
     bit uncertain[int];
@@ -180,6 +185,20 @@ package mta_model_pkg;
       this.open = 1;
       this.released = 0;
       this.measured = 0;
+      this.in_order = 1;
+      for (int l = 0; l < LANES; l++) begin
+        this.lane_candidates[l] = 0;
+        this.lane_stubs[l] = 0;
+      end
+      for (int s = 0; s < 3; s++) this.stream_index[s] = 0;
+    endfunction
+
+    // The inputs are traffic without contention: at most four candidates and 32 stubs a lane, each
+    // stream in candidate-index order. The counters that mark contention are checked by the bench.
+    function bit legal();
+      foreach (lane_stubs[l])
+        if (lane_candidates[l] > SLOTS || lane_stubs[l] > 32) return 0;
+      return in_order;
     endfunction
   endclass
 
@@ -199,6 +218,7 @@ package mta_model_pkg;
     int number;
     int last_input_period;
     bit measured;
+    bit legal;
     bit [63:0] certain[$];
     mta_pool pools[$];
   endclass
@@ -401,6 +421,7 @@ package mta_model_pkg;
         return;
       end
       count(CNT_CANDIDATES, 1);
+      current.lane_candidates[index % LANES]++;
       if (current.candidates.exists(index)) count(CNT_DUP_CANDS, 1);
       current.candidates[index] = word;
       current.last_input_period = p;
@@ -422,6 +443,9 @@ package mta_model_pkg;
       if (!table_known[subsystem][chamber])
         error($sformatf("stub uses chamber %0d of subsystem %0d, not loaded", chamber, subsystem));
       count(CNT_STUBS, 1);
+      current.lane_stubs[index % LANES]++;
+      if (index < current.stream_index[subsystem]) current.in_order = 0;
+      current.stream_index[subsystem] = index;
       key = index * STATIONS + station;
       if (current.stubs.exists(key)) count(CNT_DUP_STUBS, 1);
       current.stubs[key] = calibrate(subsystem, word, table_word[subsystem][chamber], weight[subsystem]);
@@ -515,6 +539,7 @@ package mta_model_pkg;
       e.number = f.number;
       e.last_input_period = f.last_input_period;
       e.measured = f.measured;
+      e.legal = f.legal();
 
       // groups in arrival order: moves from earlier, own kept, moves from later
       uncertain = new();
@@ -627,6 +652,7 @@ package mta_model_pkg;
       end
       latency = p - e.last_input_period;
       if (e.measured) begin
+        if (!e.legal) error($sformatf("crossing %0d is measured but its inputs are not traffic without contention", e.bx));
         if (latency > max_latency) max_latency = latency;
         if (seen.size() < min_fits) min_fits = seen.size();
         if (latency_limit > 0 && latency > latency_limit) begin

@@ -131,11 +131,19 @@ module mta_tb;
   bit reset_edge_seen = 0;
   bit in_ahb_reset = 1;
   int crossing_id = 0;
+  int lost_stubs = 0;
+  string lost_parts = "";
   event start_test;
 
   function automatic void fail(string text);
     errors++;
     $display("BENCH ERROR %0t ns period %0d: %s", $realtime, period, text);
+  endfunction
+
+  // Stops the run: a stub of legal traffic lost, or a crossing over the latency budget.
+  function automatic void fail_now(string text);
+    errors++;
+    $error("BENCH ERROR %0t ns period %0d: %s", $realtime, period, text);
   endfunction
 
   task automatic finish();

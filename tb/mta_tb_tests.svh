@@ -60,6 +60,39 @@
       end
   endfunction
 
+  // First or last cycle of a frame with a stub for the lane, or -1.
+  function automatic int lane_stub_cycle(cycle_t f[$], int lane, bit last);
+    int found = -1;
+    foreach (f[c])
+      for (int w = 0; w < 6; w++)
+        if (f[c].stub_valid[w] && int'(f[c].stub_data[40*w +: 5]) % LANES == lane && (last || found < 0))
+          found = c;
+    return found;
+  endfunction
+
+  // Stubs lost so far to the queue, then the counters cleared for the next part.
+  task automatic settle_part(string where);
+    bit [31:0] drops;
+    read_register(ADDR_COUNTER + 4 * CNT_QUEUE_DROPS, drops);
+    if (drops != 0) begin
+      lost_stubs += drops;
+      lost_parts = {lost_parts, (lost_parts == "") ? "" : ", ", $sformatf("%0d in %s", drops, where)};
+    end
+    clear_counters();
+  endtask
+
+  // The worst measured latency as the figure; legal traffic that lost a stub or went over the budget
+  // stops the run.
+  function automatic void judge_legal_traffic();
+    string text = "";
+    $display("FIGURE latency_cycles %0d", model.max_latency);
+    if (lost_stubs > 0) text = $sformatf("%0d stubs of legal traffic lost (%s)", lost_stubs, lost_parts);
+    if (model.over_limit > 0)
+      text = {text, (text == "") ? "" : "; ", $sformatf("%0d crossings over the latency budget of %0d cycles, worst %0d",
+                                                          model.over_limit, LATENCY_BUDGET, model.max_latency)};
+    if (text != "") fail_now(text);
+  endfunction
+
   // Fills a stream's cycles in index order with gaps, within the frame.
   function automatic void pack_stream_random(ref cycle_t f[$], input int stream, input bit [39:0] words[$]);
     int i = 0;
@@ -206,7 +239,7 @@
     else make_tables(16);
     load_tables();
     if (virus) virus_registers();
-    model.latency_limit = virus ? 0 : 128;
+    model.latency_limit = virus ? 0 : LATENCY_BUDGET;
     for (int n = 0; n < 12; n++) begin
       if (virus) virus_crossing(f, n);
       else full_crossing(f, 1 + rng.range(0, 2), 1);
@@ -216,10 +249,36 @@
     finish_run(virus ? "virus" : "sustained");
     if (model.released_crossings != 13) fail($sformatf("%0d crossings released", model.released_crossings));
     $display("FIGURE fits_per_crossing %0d", model.min_fits);
-    if (!virus) $display("FIGURE latency_cycles %0d", model.max_latency);
+    if (!virus) begin
+      settle_part("sustained");
+      judge_legal_traffic();
+    end
   endtask
 
   // SPARSE THEN FULL
+  // A crossing with two candidates and all its inputs in the first cycle.
+  function automatic void sparse_crossing(ref cycle_t f[$], input int first, input int second);
+    int index[2] = '{(first < second) ? first : second, (first < second) ? second : first};
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    for (int w = 0; w < 2; w++) begin
+      int k = index[w];
+      void'(put_candidate(f, 0, candidate_word(k, track_of(crossing_id, k))));
+      for (int s = 0; s < 3; s++)
+        void'(put_stub(f, s, 0, line_stub(s, k, 4 * s + w, chamber(s, 3 * w + s), 4, rng.range(-50, 50))));
+    end
+  endfunction
+
+  // Stubs of one candidate in each cycle of a frame.
+  function automatic void candidate_stub_cycles(cycle_t f[$], input int index, output int per_cycle[$]);
+    per_cycle.delete();
+    foreach (f[c]) begin
+      int n = 0;
+      for (int w = 0; w < 6; w++) if (f[c].stub_valid[w] && int'(f[c].stub_data[40*w +: 5]) == index) n++;
+      per_cycle.push_back(n);
+    end
+  endfunction
+
   task automatic test_sparse_full();
     cycle_t frames[$];
     cycle_t f[$];
@@ -227,25 +286,49 @@
     wait_bridge();
     make_tables(16);
     load_tables();
-    model.latency_limit = 128;
+    model.latency_limit = LATENCY_BUDGET;
+
+    // full crossings, the last candidate's stubs in the last two cycles
     for (int r = 0; r < 4; r++) begin
-      new_frame(f, FRAME, 0, 1);
-      crossing_id++;
-      for (int w = 0; w < 2; w++) begin
-        int k = sparse_index[r][w];
-        void'(put_candidate(f, 0, candidate_word(k, track_of(crossing_id, k))));
-        for (int s = 0; s < 3; s++)
-          void'(put_stub(f, s, 0, line_stub(s, k, 4 * s + w, chamber(s, 3 * w + s), 4, rng.range(-50, 50))));
-      end
+      int per_cycle[$];
+      sparse_crossing(f, sparse_index[r][0], sparse_index[r][1]);
       frames = {frames, f};
       full_crossing(f, 3, 1);
+      candidate_stub_cycles(f, INDEX_LIMIT - 1, per_cycle);
+      if (per_cycle[FRAME - 2] == 0 || per_cycle[FRAME - 1] + per_cycle[FRAME - 2] != 8)
+        fail("bench: last candidate of the full crossing not split over the frame's last two cycles");
+      frames = {frames, f};
+    end
+
+    // one lane's 32 stubs last in the frame, its last candidate's split over the last two cycles;
+    // the lower candidate indices of the other lanes come first
+    for (int lane = 0; lane < LANES; lane++) begin
+      int per_cycle[$];
+      sparse_crossing(f, sparse_index[lane % 4][0], sparse_index[lane % 4][1]);
+      frames = {frames, f};
+      new_frame(f, FRAME, 0, 1);
+      crossing_id++;
+      for (int k = 0; k < lane; k++) begin
+        void'(put_candidate(f, k / 2, candidate_word(k, track_of(crossing_id, k))));
+        put_muon_stubs(f, k, 8, rng.range(-100, 100), rng.range(240, 300), 2 + 4 * k, 2);
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int k = lane + LANES * slot;
+        void'(put_candidate(f, 3 + slot / 2, candidate_word(k, track_of(crossing_id, k))));
+      end
+      lane_burst(f, lane, 0, 1);
+      candidate_stub_cycles(f, lane + LANES * (SLOTS - 1), per_cycle);
+      if (f.size() != FRAME || per_cycle[FRAME - 2] == 0 || per_cycle[FRAME - 1] + per_cycle[FRAME - 2] != 8)
+        fail($sformatf("bench: lane %0d: last candidate not split over the frame's last two cycles", lane));
+      for (int other = 0; other < LANES; other++)
+        if (other != lane && lane_stub_cycle(f, other, 1) >= lane_stub_cycle(f, lane, 0))
+          fail($sformatf("bench: lane %0d: stubs of lane %0d after its first", lane, other));
       frames = {frames, f};
     end
     run_frames(frames);
     finish_run("sparse_full");
-    if (model.over_limit > 0)
-      $display("BENCH note: %0d crossings above the latency budget of 128 cycles", model.over_limit);
-    $display("FIGURE latency_cycles %0d", model.max_latency);
+    settle_part("sparse_full");
+    judge_legal_traffic();
   endtask
 
   // RANDOM TRAFFIC
@@ -609,7 +692,7 @@
     load_tables();
 
     // every relative offset of the three streams
-    model.latency_limit = 128;
+    model.latency_limit = LATENCY_BUDGET;
     for (int a = 0; a < 4; a++)
       for (int b = 0; b < 4; b++)
         for (int c = 0; c < 4; c++) begin
@@ -622,10 +705,11 @@
     run_frames(frames);
     finish_run("streams offsets");
 
-    // a frame ending with six stubs for one lane
+    // a frame ending with six stubs for one lane; its stubs follow those of higher indices, so the
+    // latency limit does not hold and the frame is not measured
     frames.delete();
     for (int l = 0; l < LANES; l++) begin
-      new_frame(f, FRAME, 0, 1);
+      new_frame(f);
       crossing_id++;
       for (int k = 0; k < INDEX_LIMIT; k++) begin
         void'(put_candidate(f, k / 2, candidate_word(k, track_of(crossing_id, k))));
@@ -663,10 +747,10 @@
     frames = {frames, f};
     run_frames(frames);
     finish_run("streams single bursts");
+    settle_part("streams offsets and single bursts");
 
     // out of order: one lane's bursts at the end of a frame and the start of the next
     model.latency_limit = 0;
-    clear_counters();
     frames.delete();
     new_frame(f);
     frames = {frames, f};
@@ -709,9 +793,12 @@
     $display("BENCH note: out of order run, QUEUE_DROPS %0d", value[CNT_QUEUE_DROPS]);
     clear_counters();
 
+    model.latency_limit = LATENCY_BUDGET;
     streams_queue_phases();
     streams_header_boundary();
     streams_two_frame_burst();
+    streams_reader_lag();
+    judge_legal_traffic();
   endtask
 
   // One lane's 32 stubs in six cycles, for every lane and every column phase of its stub queue.
@@ -738,7 +825,7 @@
       end
     run_frames(frames);
     finish_run("streams queue phases");
-    clear_counters();
+    settle_part("streams queue phases");
   endtask
 
   // Eight headers of one lane in four cycles: the last two of a frame and the first two of the next.
@@ -769,7 +856,7 @@
     if (value[CNT_HEADER_DROPS] != 0 || value[CNT_CANDIDATES] != 2 * LANES * SLOTS)
       fail($sformatf("headers across a frame boundary: %0d candidates, %0d header drops", value[CNT_CANDIDATES],
                      value[CNT_HEADER_DROPS]));
-    clear_counters();
+    settle_part("streams headers across a frame boundary");
   endtask
 
   // Stubs of four candidates of one lane, eight each as three, three and two over the streams in index order.
@@ -789,38 +876,86 @@
     end
   endfunction
 
-  // Two such bursts in adjacent frames, at the end of N and the start of N+1, exceed the stub queue.
-  // The drops are measured, not judged: N is within the rating and checked exactly, N+1 may lose stubs.
+  // Each lane in turn gets its four candidates and 32 stubs in the last cycles of frame N and again in
+  // the first cycles of N+1. Both crossings are legal traffic and checked exactly.
   task automatic streams_two_frame_burst();
     cycle_t frames[$];
     cycle_t f[$];
-    int value[COUNTERS];
-    longint stubs_expected;
-    int lane = 3;
-    model.latency_limit = 0;
+    bit [31:0] drops;
     new_frame(f);
     frames = {frames, f};
-    for (int n = 0; n < 2; n++) begin
-      new_frame(f);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int n = 0; n < 2; n++) begin
+        new_frame(f, FRAME, 0, 1);
+        crossing_id++;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          int k = lane + LANES * slot;
+          void'(put_candidate(f, (n == 0) ? FRAME - 2 + slot / 2 : slot / 2,
+                              candidate_word(k, track_of(crossing_id, k, rng.next()))));
+        end
+        lane_burst(f, lane, 0, n == 0);
+        frames = {frames, f};
+      end
+    run_frames(frames);
+    finish_run("streams two-frame burst in every lane");
+    read_register(ADDR_COUNTER + 4 * CNT_QUEUE_DROPS, drops);
+    $display("FIGURE two_frame_burst_drops %0d", drops);
+    settle_part("streams two-frame burst");
+  endtask
+
+  // A burst into the bank that the reader is still reading. Crossing A gives one lane two candidates
+  // of 16 stubs in the last six cycles of its frame, A+1 gives that lane nothing, and A+2 gives it
+  // four candidates with all 32 stubs in its first six cycles, into the bank of A. The single-port
+  // bank is busy with A's 32 writes and 32 reads for at least 64 cycles from A's first stub, and
+  // A+2's last stub comes well inside that, so the burst meets the reader on A's bank. The second
+  // round is three frames on, so it uses the other bank.
+  task automatic streams_reader_lag();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int lanes[2] = '{4, 1};
+    foreach (lanes[r]) begin
+      int lane = lanes[r];
+      int first_of_a;
+      int last_of_burst;
+
+      // A
+      new_frame(f, FRAME, 0, 1);
+      crossing_id++;
+      for (int slot = 0; slot < 2; slot++) begin
+        int k = lane + LANES * slot;
+        void'(put_candidate(f, 0, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+      end
+      burst_stubs(f, '{lane, lane + LANES}, 16, FRAME - 6);
+      first_of_a = frames.size() + lane_stub_cycle(f, lane, 0);
+      frames = {frames, f};
+
+      // A+1, other lanes only
+      new_frame(f, FRAME, 0, 1);
+      crossing_id++;
+      for (int k = 0; k < LANES; k++)
+        if (k != lane) begin
+          void'(put_candidate(f, k / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+          put_muon_stubs(f, k, 4, rng.range(-100, 100), rng.range(240, 300), 2 + 3 * k, 2);
+        end
+      frames = {frames, f};
+
+      // A+2
+      new_frame(f, FRAME, 0, 1);
       crossing_id++;
       for (int slot = 0; slot < SLOTS; slot++) begin
         int k = lane + LANES * slot;
         void'(put_candidate(f, slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
-        if (n == 1) f[slot / 2].uncertain = 1;
       end
-      lane_burst(f, lane, 0, n == 0);
+      lane_burst(f, lane, 0, 0);
+      last_of_burst = frames.size() + lane_stub_cycle(f, lane, 1);
       frames = {frames, f};
+      if (f.size() != FRAME || last_of_burst - first_of_a >= 2 * 32)
+        fail($sformatf("bench: lane %0d: the burst ends %0d cycles after the first stub of A, not inside A's bank time",
+                       lane, last_of_burst - first_of_a));
     end
     run_frames(frames);
-    stubs_expected = model.count_min[CNT_STUBS];
-    model.count_min[CNT_STUBS] -= 32;
-    model.count_max[CNT_QUEUE_DROPS] += 32;
-    finish_run("streams two-frame burst");
-    read_counters(value);
-    if (stubs_expected != 64 || value[CNT_STUBS] + value[CNT_QUEUE_DROPS] != stubs_expected)
-      fail($sformatf("two-frame burst: %0d stubs and %0d queue drops of %0d", value[CNT_STUBS],
-                     value[CNT_QUEUE_DROPS], stubs_expected));
-    $display("FIGURE two_frame_burst_drops %0d", value[CNT_QUEUE_DROPS]);
+    finish_run("streams burst against the reader");
+    settle_part("streams burst against the reader");
   endtask
 
   // MOVES
