@@ -344,7 +344,9 @@ Traffic is legal when every frame lasts 35 cycles, each lane gets at most
 four candidates and 32 stubs a crossing (stubs without a candidate and
 repeated stubs included), and each stream sends its stubs in candidate-index
 order, in any cycles of the frame. No stub of legal traffic in a taken frame
-is lost.
+is lost. A stream out of index order loses nothing either, because a lane
+closes no slot before the frame has ended; it only falls outside the latency
+limit.
 
 A lane's fit time for a crossing is ``F``, the sum over its candidates of
 ``max(8, n)``, where ``n`` is the number of the candidate's stubs (distinct
@@ -372,28 +374,28 @@ Where requests meet
    * - Case
      - Outcome
    * - two stubs with one index and station in one frame
-     - one of them is fitted and the other is not; which one is free.
-       ``DUP_STUBS`` counts one for each stub beyond the first
+     - the first to arrive is fitted and the later one is not; within one
+       cycle the order is stream 0 word 0, stream 0 word 1, stream 1 word 0
+       and so on. ``DUP_STUBS`` counts one for each stub beyond the first
    * - two candidates with one index in one frame
      - the later one replaces the earlier one's header, ``DUP_CANDS``
        counts it; in one cycle word 1 is kept
    * - both candidates of a cycle in one lane
      - both are taken; the lane's header queue holds five entries, which
        covers two frames' bursts of four slots
-   * - stub of candidate index ``k`` after each of the three streams has
-       sent, in an earlier cycle of the frame, a stub with an index above
-       ``k``
-     - dropped and counted (``QUEUE_DROPS``); only a stream out of index
-       order can send it
    * - stub for a lane whose queue of that bank still holds a crossing two
        frames older, or is full (30 stubs)
      - dropped and counted (``QUEUE_DROPS``); only frames shorter than 35
        cycles lead to it
+   * - stub of a stream out of candidate-index order
+     - taken and fitted like any other; the crossing is outside the latency
+       limit
    * - stub for a bank that the reader is reading
      - both go on; the queue waits for the port or the reader does, and no
        stub is lost
    * - stub whose candidate never comes
-     - never read and not counted; its hit bit is cleared with the tag
+     - written to the bank, never read and not counted; its hit bit is
+       cleared when the frame of its tag opens again
    * - candidate without stubs, or with one weighted stub
      - fitted as degenerate and vetoed
    * - ROB region full (32 results)
@@ -563,7 +565,8 @@ Counters, each 16 bits, saturating at 0xFFFF, cleared by reset and
      - stubs dropped by a lane's intake (see Where requests meet)
    * - 4
      - ``DUP_STUBS``
-     - stubs that replaced one with the same index and station
+     - stubs beyond the first with the same index and station, which are
+       not fitted
    * - 5
      - ``DUP_CANDS``
      - candidates that replaced one with the same index

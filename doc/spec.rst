@@ -46,9 +46,10 @@ Main sizes
 
 The period leaves about 690 ps for logic. The stub bank read takes 218 ps
 of access time in the SRAM view, 240 ps with the 10% derate for a
-typical-only view, so the bank read, the 2:1 bank select and the capture
-register fit one cycle with about 330 ps in hand. Nothing else is allowed to
-share that cycle.
+typical-only view, so the bank read, the 3:1 select of the two banks and the
+direct-fed word, and the capture register fit one cycle with about 300 ps in
+hand. Only the repeat test of a direct feed shares that cycle, beside the
+access, from registers.
 
 Data flow
 ---------
@@ -87,8 +88,8 @@ registers.
    * - ``mta_distrib``
      - broadcast to the lane bands, one register stage a band
    * - ``mta_lane``
-     - two stub queues, two stub banks, header queue and SRAM, hit bits, reader,
-       fit, arbitration
+     - stub intake, two stub queues, two stub banks, header queue and SRAM,
+       hit bits, reader, fit, arbitration
    * - ``mta_fit_accum``
      - per-stub products, carry-save sums
    * - ``mta_fit_solve``
@@ -144,7 +145,9 @@ so a region is always released before its tag returns; the input unit refuses
 a ``bx_start`` whose region is still in use and counts it.
 
 Each lane keeps 512 hit bits (tag, slot, station) and 32 header-valid bits.
-The reader clears a tag's bits when it finishes that tag.
+A tag's hit bits are cleared when its frame opens, which also removes those
+of stubs written after the reader finished the tag. The reader clears a tag's
+header-valid bits when it finishes that tag.
 
 The kit's fakeregfile simulation models do not have the ports of the LEF, so
 the project carries its own models of ``fakeregfile_32x46`` and
@@ -158,19 +161,35 @@ Each lane has two stub queues, one a bank. All stubs that a lane takes in one
 cycle carry the tag of the open frame, so they all go to the queue of bank
 ``tag[0]``, in stream order. A queue holds the stubs of one crossing only: it
 keeps that crossing's tag in a register, and its 30 entries hold
-``{slot, station, word}`` (37 bits). Each queue has a write stage of one
-entry in front of its bank. Every stub leaves its queue by one of
-two ways:
+``{slot, station, word[30:0]}`` (37 bits, since bit 31 of a bank word is
+always zero). That is 2,220 bits a lane.
 
-- the queue writes it into the bank at ``{tag[2:1], slot, station}`` and
-  sets its hit bit;
-- the reader takes it straight to the accumulator (direct feed), when it
-  belongs to the slot that the reader is fitting. Such a stub is never
-  written.
+The lane packs the stubs of a cycle into six columns that both queues share,
+and entry ``e`` of a queue sits in column ``e mod 6``, row ``e div 6``. A queue
+takes stubs only in its crossing's frame, so the other queue's stubs never
+come between two of its own, and an empty queue restarts at the current
+column. Each entry has its own clock gate in place of a hold multiplexer on
+each of its bits.
 
-A queue frees entries only at its head. An entry taken by direct feed is
-marked empty, and the head steps over it in a later cycle without a write.
-The head moves at most one entry a cycle.
+Every stub leaves its queue in one of three ways:
+
+- the head writes it into the bank at ``{tag[2:1], slot, station}``, and its
+  hit bit is set in the next cycle;
+- the reader takes it straight to the accumulator (direct feed) when it
+  belongs to the slot that the reader is fitting, from any entry. The entry
+  is marked empty, and the stub is never written;
+- the head drops it when it repeats a station (see Repeated stations).
+
+A queue frees entries only at its head, which moves at most one entry a
+cycle: past an empty entry, a written or dropped one, or the one that the
+reader takes. There is no write stage. The bank address and word come from
+the head entry in the cycle of the write, so a stub is always either queued,
+where the direct feed can find it, or stored with its hit bit set.
+
+The head never writes a stub of the slot that the reader is fitting, because
+the reader copied that slot's hit bits when it opened it. Such a stub waits
+at the head until the reader takes it. The direct feed offers the oldest stub
+of that slot, so a waiting head is the one offered.
 
 Bank port
 ~~~~~~~~~
@@ -182,20 +201,18 @@ A bank has one access a cycle. Its owner is chosen per cycle, in this order:
 
    * - Case
      - Owner
-   * - the reader works on an older crossing of this bank (it lags two or
-       more crossings) and the queue's write stage holds a stub
+   * - MBIST running
+     - MBIST only
+   * - the queue holds a crossing other than the reader's (the reader lags
+       on this bank) and its head holds a stub to write
      - queue write; the reader waits
-   * - the reader works on the crossing that the queue holds and reads a
-       stored stub of its slot
+   * - the reader reads a stored stub of the open slot
      - reader
    * - otherwise
-     - queue write, if the write stage holds a stub
-   * - MBIST
-     - MBIST only
+     - queue write, if the head holds a stub to write
 
-The write stage never loads a stub of the slot that the reader is fitting.
-When the head holds one, the head stays until the reader takes it by direct
-feed.
+The reader's address goes to the SRAM in the issue cycle, and the queue's
+write decision follows it in the same cycle.
 
 Queue depth
 ~~~~~~~~~~~
@@ -204,12 +221,16 @@ A lane takes at most 32 stubs a crossing, at most six a cycle. The worst
 burst brings 32 in six cycles (2, 6, 6, 6, 6, 6 or 6, 6, 6, 6, 6, 2).
 
 The head moves in every cycle in which the queue holds a stub, except in a
-cycle in which the reader reads a stored stub from the bank. Each such read
-follows an earlier write of the same crossing, so over the ``n`` cycles of a
-burst the head moves at least ``n/2`` times. The queue then holds at most
-``min(6n, 32) - n/2`` entries, which peaks at 29 for ``n = 6``. When the
-reader lags on the same bank, the queue wins the port, the head moves every
-cycle and the peak is ``32 - 5 = 27``. The queue is 30 deep.
+cycle in which the reader reads a stored stub from the bank (a waiting head
+of the open slot is taken then at the latest). Each such read follows an
+earlier write of the same crossing, so over the ``n`` cycles of a burst the
+head moves at least ``n/2`` times. The queue then holds at most
+``min(6n, 32) - n/2`` entries, which peaks at 29 for ``n = 6``. A queue tests
+its space before this cycle's head move, which keeps the port grant out of
+the intake path, so 29 entries and six more stubs need 30 entries at most in
+the cycle before the last. When the reader lags on the same bank, the queue
+wins the port, the head moves every cycle and the peak is ``32 - 5 = 27``.
+The queue is 30 deep.
 
 A queue is empty before its bank's next crossing starts. That crossing comes
 two frames later, at least 35 cycles after the frame end of the one that is
@@ -218,69 +239,40 @@ cycle except those in which the reader reads one of the at most
 ``32 - queued`` stored stubs, so the queue drains within 32 cycles.
 
 Two bursts of one lane in adjacent frames (end of frame N, start of N+1) use
-different queues, since N and N+1 differ in ``tag[0]``:
+different queues, since N and N+1 differ in ``tag[0]``. In the bench's case
+the headers of N come in N's last two cycles, so queue N writes its stubs
+one a cycle and the reader takes those of the slot it opens. Queue N+1 wins
+its port in every cycle while the reader works on N and also drains one stub
+a cycle. The peak is 27 in each queue.
 
-.. list-table:: Two-frame burst, one lane, reader free when N opens
-   :header-rows: 1
+The same holds when the reader still reads N-2 or N-1 from either bank as
+the bursts come: the queue of the bank that the reader lags on wins the
+port.
 
-   * - Lane cycle
-     - Stubs in
-     - Queue N, end of cycle
-     - Queue N+1, end of cycle
-     - Reader
-   * - 0 to 5
-     - 2, 6, 6, 6, 6, 6 of N
-     - 2, 7, 12, 17, 22, 27
-     - 0
-     - fits N slot 0 by direct feed from cycle 1
-   * - 6 to 11
-     - 6, 6, 6, 6, 6, 2 of N+1
-     - 26 down to 21
-     - 6, 11, 16, 21, 26, 27
-     - N slot 0 closes in cycle 8, slot 1 follows
-   * - 32
-     -
-     - 0
-     - 6
-     - last stub of N fed
-   * - 38
-     -
-     - 0
-     - 0
-     - N+1 from the bank
+A stub is dropped and counted in ``QUEUE_DROPS`` only when its queue still
+holds another crossing, or is full, which needs a frame shorter than 35
+cycles. A stream out of candidate-index order loses nothing, since no slot
+closes before its frame has ended.
 
-Queue N drains one stub a cycle by direct feed, because its head is always
-a stub of the slot being fitted. Queue N+1 wins its port in every cycle
-while the reader works on N, so it drains one stub a cycle through its
-write stage. The peak is 27 in each queue, 48 in the lane.
+Repeated stations
+~~~~~~~~~~~~~~~~~
 
-The same holds when the reader still reads N-2 or
-N-1 from either bank as the bursts come: the queue of the bank that the
-reader lags on wins the port.
+Of two stubs with one index and station, the first to arrive is fitted and
+the other is counted in ``DUP_STUBS``:
 
-A stub is dropped only outside the legal traffic below, and counted in
-``QUEUE_DROPS``:
-
-- a stub for a slot that is already complete (see below), which only a
-  stream out of candidate-index order can send;
-- a stub whose queue holds another crossing, which needs a frame shorter
-  than 35 cycles;
-- a stub that finds its queue full, which needs both of the above.
+- a write whose hit bit is already set (or set by the write of the previous
+  cycle, not yet in the hit bits) is not made;
+- a direct-fed stub whose station the open slot already holds (stored or
+  fed) gives a token without a word;
+- a stub of the reader's crossing whose slot the reader has closed is
+  dropped at the head, since a slot closes only once it holds no more stubs.
 
 Slot completion
 ~~~~~~~~~~~~~~~
 
-Each stream sends a crossing's stubs in candidate-index order. A lane keeps,
-for each of the three streams and each of its four slots, a bit that is set
-once the stream has sent a stub of a higher candidate index in the open
-frame (12 bits a lane, cleared when a frame opens). Every lane sees the six
-stub words of every cycle, so it can compare the index ``slot x LANES +
-lane`` of each word with its own slots. Slot ``s`` is complete when all
-three streams have passed it, or when its frame has ended. The bits of a
-cycle take effect in the next cycle, so two words of one cycle never drop
-each other. The distribution unit carries the input unit's frame-open pulse
-to the lanes beside the frame-end pulse, so that a lane clears the bits and
-the reader sees the frame open.
+A slot is complete when its frame has ended. Stubs of a stream out of
+candidate-index order can come up to the frame's last cycle, so no earlier
+point is safe, and the lane needs no state for it.
 
 Reader load
 ~~~~~~~~~~~
@@ -299,6 +291,14 @@ unit refuses a ``bx_start`` whose region is still in use. The refused frame
 is counted in ``OVERRUNS`` and its words in ``OUTSIDE``. The latency target
 holds for crossings in which every lane has ``F <= 32``.
 
+Intake size
+~~~~~~~~~~~
+
+Synthesis gives 140,679 cells for the block against 119,313 with the single
+32-entry queue (both at ``LANES = 6``, run record synth-2), about 3,560
+cells more a lane. Most of it is the second queue's 30 entries with their
+head and feed multiplexers.
+
 Header queue depth
 ------------------
 
@@ -311,53 +311,59 @@ Lane pipeline
 -------------
 
 The reader fits crossings in tag order. It takes crossing M once it has
-finished M-1 and frame M has opened, so it works on a crossing while its
-stubs still come in. Within M it fits one slot at a time, the open slot. It
-opens the lowest slot that is not yet done and has a header or a stub, stored
-or queued. Once frame M has ended it opens every remaining slot with a
-header, and skips the others. The slot order within a crossing does not
-matter, because the order of words inside a crossing is free.
+finished M-1, and works on M while its stubs still come in. Within M it fits
+one slot at a time, the open slot. It opens the lowest slot that is not yet
+done and whose header has been taken: the header-valid bit is set when the
+header queue takes the header, so a header still queued counts. A slot
+without a header is never opened or fed; its stubs are written to the bank
+and never read. The next slot opens in the cycle of the previous slot's
+closing token, and its first stub issues in the next cycle. The slot order
+within a crossing does not matter, because the order of words inside a
+crossing is free.
 
-On opening slot ``s`` the reader copies ``hit[M][s]`` into ``remaining``
-(with a stub that its queue writes in that cycle) and clears a 16-bit mask
-``fed``. Then, each cycle:
+Crossing M is finished once its frame has ended, every slot with a header
+is done, and its queue holds none of its stubs. The last condition lets the
+queue drop the repeats of closed slots, so each one is counted.
+
+On opening slot ``s`` the reader copies ``hit[M][s]`` into ``remaining`` and
+into a 16-bit mask ``fed``, adding the queue's write of that cycle and the
+previous one, whose hit bits are not set yet. Then, each cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - Condition, in order
      - Action
-   * - ``remaining`` not zero
-     - read the lowest station of ``remaining`` from the bank; the reader
-       owns the port
-   * - queue ``M[0]`` holds a stub of slot ``s``
-     - direct feed of the oldest such stub: find-first from the head over
+   * - ``remaining`` not zero and the port not taken by a lagging queue
+     - read the lowest station of ``remaining`` from the bank
+   * - the queue that holds M has a stub of slot ``s``
+     - direct feed of the oldest such stub: search from the head over
        30 entries, a 30:1 multiplexer and a register; the entry is marked
        empty
-   * - slot ``s`` complete, its header valid, at least eight cycles since
-       the last closing token, fewer than four candidates in the solver
-     - closing token
-   * - slot ``s`` complete, frame M ended, no header of slot ``s`` written
-       or queued
-     - slot done without a closing token; the next slot's first token
-       clears the sums
+   * - slot ``s`` complete, nothing of it stored or queued, at least eight
+       cycles since the last closing token
+     - closing token of its own, without a stub
    * - otherwise
      - wait, no token
 
-A closing token goes with the last stub where the slot is already complete
-and holds no more stubs; otherwise it is a token of its own, without a stub.
-Closing tokens keep at least eight cycles apart, so a candidate with fewer
-than eight stubs still takes 8 cycles. A stub that the direct feed finds in
-``fed`` repeats a station that has been fitted: it is dropped and counted in
-``DUP_STUBS``, with no token.
+A closing token goes with the last stub when the slot is complete, nothing
+else of it is stored or queued, and eight cycles have passed since the last
+closing token. A stub is never held back for that spacing, so the head never
+waits for it. The first token of a candidate needs fewer than four
+candidates in the solver. A direct-fed stub whose station is in ``fed`` is a
+repeat: its token goes on without a word and ``DUP_STUBS`` counts it. That
+test runs in the cycle after the issue, beside the bank access, and the fed
+station reaches ``fed`` a cycle late but is added to it in between.
 
 The bank address goes from the issue logic straight to the SRAM, whose own
 address register is the pipeline stage. A direct-fed stub is registered in
 the issue cycle, and in the next cycle the bank select becomes a 3:1 select
 of bank 0, bank 1 and that register. Both kinds of stub thus reach the
 capture register one cycle after issue. The path from ``remaining`` through
-a 16-bit find-first and the port multiplexer to the SRAM address pins must
-fit one cycle; the write stage's address comes from a register.
+a 16-bit find-first and the port multiplexer to the SRAM address pins fits
+one cycle, and so does the queue's write from its head entry. Three updates
+are taken a cycle late to keep them off the feed and write paths: the hit
+bit of a write, the fed station, and the repeat test of a direct feed.
 
 .. list-table:: Lane pipeline, from the issue of the last stub
    :header-rows: 1
@@ -416,90 +422,91 @@ the cycle in which the last words of frame N+1 reach the lanes. The frame
 end reaches the lanes in cycle ``L+1``, and from then on every slot of N+1
 is complete and every header is known.
 
+The measured figures come from signal probes in a copy of the bench, run on
+``sparse_full`` (seed 1): its full crossings, and its directed crossings in
+which one lane gets its 32 stubs last.
+
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Budget
-     - Measured
+     - Measured, full
+     - Measured, directed
    * - N's last input to the end of frame N+1
      - 69
-     - to be measured
+     - 69
+     - 69
    * - input, calibration and distribution into the lane
      - 5
-     - to be measured
+     - 5
+     - 5
    * - cycle ``L`` to the issue of the lane's last stub of N+1
      - 33
-     - to be measured
+     - 25
+     - 27
    * - lane pipeline, from that issue to the result
      - 18
-     - to be measured
+     - 18
+     - 18
    * - collector and ROB write, read, output register
+     - 3 (5)
      - 3
-     - to be measured
+     - 3
    * - total
-     - 128
-     - to be measured
+     - 128 (130)
+     - 120
+     - 122
 
 The 33 cycles hold for every crossing N+1 with ``F <= 32`` in each lane. In
-the worst case nothing of N+1 can be fitted before the frame end. An example
-is a slot with one early stub whose candidate never comes: the reader opens
-it, and only the frame end shows that it has no header. The reader then
-opens the next slot in ``L+1``, issues from ``L+2`` and needs ``F`` issue
-cycles, so the last issue comes by ``L+33``. That case has no margin. A
-margin over all legal traffic would need a second accumulator, to fit
-another slot while one waits for its header.
+the worst case nothing of N+1 can be fitted before the frame end, for
+example when a lane's headers come in the frame's last cycle. The reader
+then opens the first slot in ``L+1``, issues from ``L+2`` and needs ``F``
+issue cycles, since every later slot opens in the cycle of the previous
+closing token and the reader never waits: each stub of N+1 is either stored,
+with its hit bit copied at the slot's opening, or queued, where the direct
+feed finds it. The last issue comes by ``L+33``, with no margin.
+
+The last step takes 3 cycles when the lanes' last results stay in N+1. When
+they all move into N, N's region gets ``LANES`` more results after the last
+one, read two a cycle, and ``out_last`` comes ``ceil(LANES/2) + 2 = 5``
+cycles after it. Together with the worst lane case this gives 130 cycles,
+which is over the specification's limit by 2. Both halves are needed: every
+lane at ``F = 32`` with nothing fitted before the frame end, and all six last
+results moved into N. We keep the case open rather than shorten another
+step.
 
 Two cases are built to be the worst that a sender produces in practice. We
 hold them to 124 cycles, 4 below the specification's limit.
 
-.. list-table::
-   :header-rows: 1
+In ``sparse_full`` each lane gets about one stub a cycle. The reader opens a
+slot as soon as its header is taken and feeds its stubs as they come, but
+it can close the slot only at the frame end, since a slot is complete only
+then. Its other slots' stubs are written to the bank meanwhile. In the
+probe, slot 0 is fed 30 cycles before ``L`` and closes with a token of its
+own in ``L+1``; slots 1 to 3 are read from the bank and close in ``L+9``,
+``L+17`` and ``L+25``.
 
-   * - Case
-     - ``L`` to last issue
-     - Total
-     - Margin
-   * - ``sparse_full``: N+1 full, six stubs a cycle in index order
-     - about 8 (estimate)
-     - about 103
-     - about 25
-   * - directed: one lane's 32 stubs in the last six cycles of the frame
-       (2, 6, 6, 6, 6, 6), the last candidate's over the last two
-     - 27
-     - 122
-     - 6
-   * - any crossing with ``F <= 32``
-     - 33
-     - 128
-     - 0
+In the directed case the reader opens slot 0 of N+1 early and waits. The
+stubs come in slot order per stream, so the queue's head is mostly a stub of
+the open slot, and nearly every stub goes by direct feed (29 of 32 in the
+probe, three read from the bank):
 
-In ``sparse_full`` each lane gets about one stub a cycle, and a slot's stubs
-arrive over a few cycles. The reader fits each slot by direct feed as its
-stubs come and closes it once the streams have passed it. The last slot
-closes eight or nine cycles after its first stub, which comes near the
-frame end. The reader has long finished N, whose only slot closes at N's
-frame end, 35 cycles before ``L``.
-
-In the directed case the reader opens slot 0 of N+1 when the frame opens and
-waits. Its queue's head is always a stub of the open slot, so nothing is
-written to the bank, and every stub goes by direct feed:
-
-.. list-table:: Directed case, one lane
+.. list-table:: Directed case, one lane (probe of ``sparse_full``)
    :header-rows: 1
 
    * - Lane cycle
      - Stubs in (slot)
      - Issue
    * - ``L-5``
-     - 2 (0)
+     - 4 (0)
      -
    * - ``L-4``
-     - 6 (0)
-     - slot 0 from ``L-4``
+     - 2 (0), 2 (1)
+     - slot 0 fed from ``L-4``
    * - ``L-3``
-     - 6 (1)
-     - slot 0 complete from ``L-2``
+     - 2 (0), 4 (1)
+     -
    * - ``L-2``
      - 2 (1), 4 (2)
      -
@@ -508,19 +515,19 @@ written to the bank, and every stub goes by direct feed:
      -
    * - ``L``
      - 6 (3)
-     - queue holds 27, its peak
+     -
    * - ``L+3``
      -
      - slot 0 closes with its eighth stub
    * - ``L+4`` to ``L+11``
      -
-     - slot 1, closes in ``L+11``
+     - slot 1, two stored stubs read, then fed
    * - ``L+12`` to ``L+19``
      -
      - slot 2
    * - ``L+20`` to ``L+27``
      -
-     - slot 3, last issue
+     - slot 3, one stored stub read, last issue
 
 Closing tokens come in ``L+3``, ``L+11``, ``L+19`` and ``L+27``, eight cycles
 apart, so the solver spacing adds nothing.
@@ -570,8 +577,9 @@ Clocking
      - north edge
      - both roots in test mode
 
-Clock gates (ICG with test enable on ``scan_en``) stand at each lane, the
-ROB, the AHB side and the MBIST controller. The SRAM clock pins join the
+Clock gates (ICG with test enable on ``scan_en``) stand at each lane, at
+each entry of the lanes' stub queues (60 a lane), the ROB, the AHB side and
+the MBIST controller. The SRAM clock pins join the
 register tree after the tree is built, so they are clocked with the flops
 around them.
 
