@@ -27,6 +27,7 @@
     "rtl/mta_regs.sv",
     "rtl/mta_result_queue.sv",
     "rtl/mta_rob.sv",
+    "rtl/mta_stub_intake.sv",
     "rtl/mta_stub_queue.sv",
     "rtl/mta.sv"
   ],

@@ -2,7 +2,9 @@
 module mta_fit_accum (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [1:0]  bank_read,      // address at the banks this cycle
+  input  logic [1:0]  select_bank,    // bank word of a read issued in the previous cycle
+  input  logic        select_feed,    // direct-fed word of the previous cycle
+  input  logic [30:0] feed_word,      // direct-fed word, in its issue cycle
   input  logic        token_valid,
   input  logic        token_first,
   input  logic        token_last,
@@ -22,10 +24,10 @@ module mta_fit_accum (
   output logic [4:0]  count
 );
 
-  logic [1:0]         select_bank;
-  logic [3:1]         valid;
-  logic [3:1]         first;
-  logic [3:1]         last;
+  logic [3:2]         valid;
+  logic [3:2]         first;
+  logic [3:2]         last;
+  logic [30:0]        feed_hold;
   logic [30:0]        word;
 
   logic [3:0]         weight_1;
@@ -67,20 +69,21 @@ module mta_fit_accum (
       valid <= '0;
       sums_valid <= 1'b0;
     end else begin
-      valid <= {valid[2:1], token_valid};
+      valid <= {valid[2], token_valid};
       sums_valid <= valid[3] && last[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    select_bank <= bank_read;
-    first <= {first[2:1], token_first};
-    last <= {last[2:1], token_last};
+    first <= {first[2], token_first};
+    last <= {last[2], token_last};
+    feed_hold <= feed_word;
   end
 
   // BANK SELECT
-  // A cycle without a read selects neither bank, so its weight and all its products are zero.
-  assign word = (bank0_data[30:0] & {31{select_bank[0]}}) | (bank1_data[30:0] & {31{select_bank[1]}});
+  // A token without a stub selects nothing, so its weight and all its products are zero.
+  assign word = (bank0_data[30:0] & {31{select_bank[0]}}) | (bank1_data[30:0] & {31{select_bank[1]}})
+              | (feed_hold & {31{select_feed}});
 
   always_ff @(posedge clk) begin
     weight_1 <= word[30:27];

@@ -9,8 +9,7 @@ module mta_header_queue #(
   input  logic [1:0][1:0]  cand_slot,
   input  logic [1:0][45:0] cand_header,
   input  logic [2:0]       tag,
-  input  logic [2:0]       check_tag,
-  output logic             holds_tag,     // a header of check_tag is still queued
+  output logic [1:0]       take,
   output logic             empty,
   output logic             write_enable,
   output logic [4:0]       write_address,
@@ -22,7 +21,6 @@ module mta_header_queue #(
   localparam int WIDTH = 43;
 
   logic [1:0]             accepted;
-  logic [1:0]             take;
   logic [1:0][WIDTH-1:0]  incoming;
   logic [2:0]             room;
   logic [2:0]             second_pointer;
@@ -95,8 +93,6 @@ module mta_header_queue #(
   assign write_address = head[WIDTH-1:WIDTH-5];
   assign write_header = head[37:0];
 
-  // TAG CHECK
-  assign holds_tag = pop && head[WIDTH-1:WIDTH-3] == check_tag;
   assign empty = !pop;
 
 endmodule

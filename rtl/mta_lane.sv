@@ -52,21 +52,35 @@ module mta_lane #(
   logic        work;
   logic [1:0]  work_tail;
 
-  logic [2:0]  check_tag;
-  logic        stub_holds;
-  logic        stub_empty;
-  logic [1:0]  stub_write;
-  logic [7:0]  stub_address;
-  logic [30:0] stub_data;
-  logic        stub_written;
-  logic [2:0]  stub_tag;
-  logic [1:0]  stub_slot_written;
-  logic [3:0]  stub_station_written;
-  logic [2:0]  stubs_taken;
-  logic [2:0]  stubs_dropped;
+  logic [1:0]       queue_write_first;
+  logic [1:0]       queue_write;
+  logic [1:0]       bank_write;
+  logic [1:0][7:0]  queue_address;
+  logic [1:0][30:0] queue_word;
+  logic [1:0][2:0]  queue_tag;
+  logic [1:0][1:0]  queue_slot;
+  logic [1:0][3:0]  queue_station;
+  logic [1:0]       queue_feed_valid;
+  logic [1:0]       queue_feed_more;
+  logic [1:0][3:0]  queue_feed_station;
+  logic [1:0][30:0] queue_feed_word;
+  logic [1:0]       queue_empty;
+  logic [1:0][4:0]  queue_space;
+  logic [5:0]       column_valid;
+  logic [5:0][36:0] column_data;
+  logic [2:0]       column_start;
+  logic             row_wrap;
+  logic [2:0]       stubs_taken;
+  logic [2:0]       accepted_count;
+  logic             intake_cut;
+  logic [2:0]       stubs_dropped;
+  logic [1:0]       queue_holds;
+  logic [1:0]       queue_repeat;
+  logic [3:0]       reader_closed;
+  logic [1:0]       queue_feed_take;
 
-  logic        header_holds;
   logic        header_empty;
+  logic [1:0]  header_take;
   logic        header_write;
   logic [4:0]  header_write_address;
   logic [37:0] header_write_data;
@@ -75,18 +89,24 @@ module mta_lane #(
   logic [45:0] header_read_data;
   logic        unused_header;
 
+  logic [2:0]  reader_tag;
+  logic        reader_open;
+  logic [1:0]  reader_slot;
   logic [1:0]  bank_read;
   logic [7:0]  read_address;
+  logic        feed_take;
   logic [1:0]  bank_enable;
   logic [1:0][7:0]  bank_address;
   logic [1:0][31:0] bank_data;
   logic        token_valid;
   logic        token_first;
   logic        token_last;
+  logic [1:0]  select_bank;
+  logic        select_feed;
   logic [2:0]  context_tag;
   logic [1:0]  context_slot;
-  logic        duplicate_stub;
-  logic        duplicate_header;
+  logic [2:0]  duplicate_stubs;
+  logic [1:0]  duplicate_headers;
   logic        reader_busy;
   logic [1:0]  resolve_count;
 
@@ -153,31 +173,69 @@ module mta_lane #(
   );
 
   // QUEUES
-  mta_stub_queue #(
+  // One stub queue a bank; the reader's crossing is in the queue of bank tag[0].
+  mta_stub_intake #(
     .LANE (LANE)
-  ) u_stub_queue (
-    .clk             (gclk),
-    .rst_n           (rst_n),
-    .stub_valid      (stub_valid),
-    .stub_lane       (stub_lane),
-    .stub_slot       (stub_slot),
-    .stub_station    (stub_station),
-    .stub_word       (stub_word),
-    .tag             (tag),
-    .bank_busy       (bank_read),
-    .check_tag       (check_tag),
-    .holds_tag       (stub_holds),
-    .empty           (stub_empty),
-    .write_enable    (stub_write),
-    .write_address   (stub_address),
-    .write_word      (stub_data),
-    .written         (stub_written),
-    .written_tag     (stub_tag),
-    .written_slot    (stub_slot_written),
-    .written_station (stub_station_written),
-    .taken           (stubs_taken),
-    .dropped         (stubs_dropped)
+  ) u_stub_intake (
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .stub_valid   (stub_valid),
+    .stub_lane    (stub_lane),
+    .stub_slot    (stub_slot),
+    .stub_station (stub_station),
+    .stub_word    (stub_word),
+    .tag          (tag),
+    .space        (queue_space),
+    .column_valid (column_valid),
+    .column_data  (column_data),
+    .column_start (column_start),
+    .row_wrap     (row_wrap),
+    .accepted_count (accepted_count),
+    .cut          (intake_cut),
+    .taken        (stubs_taken),
+    .dropped      (stubs_dropped)
   );
+
+  for (genvar b = 0; b < 2; b++) begin : g_queue
+    assign queue_feed_take[b] = feed_take && reader_tag[0] == 1'(b);
+
+    mta_stub_queue #(
+      .BANK (b)
+    ) u_stub_queue (
+      .clk             (gclk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .tag             (tag),
+      .column_valid    (column_valid),
+      .column_data     (column_data),
+      .column_start    (column_start),
+      .row_wrap        (row_wrap),
+      .taken           (stubs_taken),
+      .accepted_count  (accepted_count),
+      .cut             (intake_cut),
+      .reader_tag      (reader_tag),
+      .reader_open     (reader_open),
+      .reader_slot     (reader_slot),
+      .reader_closed   (reader_closed),
+      .reader_read     (bank_read[b]),
+      .feed_take       (queue_feed_take[b]),
+      .space           (queue_space[b]),
+      .write_first     (queue_write_first[b]),
+      .write_enable    (queue_write[b]),
+      .write_address   (queue_address[b]),
+      .write_word      (queue_word[b]),
+      .written_tag     (queue_tag[b]),
+      .written_slot    (queue_slot[b]),
+      .written_station (queue_station[b]),
+      .holds_reader    (queue_holds[b]),
+      .repeat_drop     (queue_repeat[b]),
+      .feed_valid      (queue_feed_valid[b]),
+      .feed_more       (queue_feed_more[b]),
+      .feed_station    (queue_feed_station[b]),
+      .feed_word       (queue_feed_word[b]),
+      .empty           (queue_empty[b])
+    );
+  end
 
   mta_header_queue #(
     .LANE (LANE)
@@ -189,8 +247,7 @@ module mta_lane #(
     .cand_slot     (cand_slot),
     .cand_header   (cand_header),
     .tag           (tag),
-    .check_tag     (check_tag),
-    .holds_tag     (header_holds),
+    .take          (header_take),
     .empty         (header_empty),
     .write_enable  (header_write),
     .write_address (header_write_address),
@@ -200,20 +257,21 @@ module mta_lane #(
   );
 
   // STUB BANKS
-  // The reader's address wins the port; the queue holds its stub for that cycle.
+  // The queue and the reader never want one bank in the same cycle: the reader waits while the queue holds
+  // a newer crossing, and otherwise the queue does.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_enable[b] = bank_read[b] || stub_write[b];
-      bank_address[b] = bank_read[b] ? read_address : stub_address;
+      bank_enable[b] = bank_read[b] || bank_write[b];
+      bank_address[b] = bank_read[b] ? read_address : queue_address[b];
     end
   end
 
   mta_sram_256x32 u_bank0 (
     .clk        (gclk),
     .ce         (bank_enable[0]),
-    .we         (stub_write[0]),
+    .we         (bank_write[0]),
     .addr       (bank_address[0]),
-    .wdata      ({1'b0, stub_data}),
+    .wdata      ({1'b0, queue_word[0]}),
     .rdata      (bank_data[0]),
     .bist_mode  (bist_mode),
     .bist_read  (bist_read),
@@ -226,9 +284,9 @@ module mta_lane #(
   mta_sram_256x32 u_bank1 (
     .clk        (gclk),
     .ce         (bank_enable[1]),
-    .we         (stub_write[1]),
+    .we         (bank_write[1]),
     .addr       (bank_address[1]),
-    .wdata      ({1'b0, stub_data}),
+    .wdata      ({1'b0, queue_word[1]}),
     .rdata      (bank_data[1]),
     .bist_mode  (bist_mode),
     .bist_read  (bist_read),
@@ -259,39 +317,53 @@ module mta_lane #(
   assign resolve_count = 2'(handover) + 2'(veto);
 
   mta_lane_reader u_reader (
-    .clk              (gclk),
-    .rst_n            (rst_n),
-    .frame_end_pulse  (frame_end_pulse),
-    .frame_end_tag    (frame_end_tag),
-    .check_tag        (check_tag),
-    .stub_holds       (stub_holds),
-    .header_holds     (header_holds),
-    .stub_written     (stub_written),
-    .stub_tag         (stub_tag),
-    .stub_slot        (stub_slot_written),
-    .stub_station     (stub_station_written),
-    .header_written   (header_write),
-    .header_address   (header_write_address),
-    .resolve_count    (resolve_count),
-    .duplicate_stub   (duplicate_stub),
-    .duplicate_header (duplicate_header),
-    .bank_read        (bank_read),
-    .read_address     (read_address),
-    .token_valid      (token_valid),
-    .token_first      (token_first),
-    .token_last       (token_last),
-    .context_tag      (context_tag),
-    .context_slot     (context_slot),
-    .done_pulse       (done_pulse),
-    .done_tag         (done_tag),
-    .busy             (reader_busy)
+    .clk               (gclk),
+    .rst_n             (rst_n),
+    .tag               (tag),
+    .frame_end_pulse   (frame_end_pulse),
+    .frame_end_tag     (frame_end_tag),
+    .header_take       (header_take),
+    .header_slot       (cand_slot),
+    .stub_written      (queue_write),
+    .stub_tag          (queue_tag),
+    .stub_slot         (queue_slot),
+    .stub_station      (queue_station),
+    .bank_write        (bank_write),
+    .write_first       (queue_write_first),
+    .repeat_drop       (queue_repeat),
+    .queue_holds       (queue_holds[reader_tag[0]]),
+    .feed_valid        (queue_feed_valid[reader_tag[0]]),
+    .feed_more         (queue_feed_more[reader_tag[0]]),
+    .feed_station      (queue_feed_station[reader_tag[0]]),
+    .resolve_count     (resolve_count),
+    .reader_tag        (reader_tag),
+    .reader_open       (reader_open),
+    .reader_slot       (reader_slot),
+    .reader_closed     (reader_closed),
+    .bank_read         (bank_read),
+    .read_address      (read_address),
+    .feed_take         (feed_take),
+    .token_valid       (token_valid),
+    .token_first       (token_first),
+    .token_last        (token_last),
+    .select_bank       (select_bank),
+    .select_feed       (select_feed),
+    .context_tag       (context_tag),
+    .context_slot      (context_slot),
+    .duplicate_stubs   (duplicate_stubs),
+    .duplicate_headers (duplicate_headers),
+    .done_pulse        (done_pulse),
+    .done_tag          (done_tag),
+    .busy              (reader_busy)
   );
 
   // FIT
   mta_fit_accum u_accum (
     .clk          (gclk),
     .rst_n        (rst_n),
-    .bank_read    (bank_read),
+    .select_bank  (select_bank),
+    .select_feed  (select_feed),
+    .feed_word    (queue_feed_word[reader_tag[0]]),
     .token_valid  (token_valid),
     .token_first  (token_first),
     .token_last   (token_last),
@@ -400,8 +472,8 @@ module mta_lane #(
       ev_cands <= headers_taken;
       ev_stubs <= stubs_taken;
       ev_queue_drops <= stubs_dropped;
-      ev_dup_stubs <= 3'(duplicate_stub);
-      ev_dup_cands <= 2'(duplicate_header);
+      ev_dup_stubs <= duplicate_stubs;
+      ev_dup_cands <= duplicate_headers;
       ev_header_drops <= headers_dropped;
       ev_vetoes <= veto;
       ev_moves <= move;
@@ -409,6 +481,6 @@ module mta_lane #(
     end
   end
 
-  assign idle = stub_empty && header_empty && !reader_busy;
+  assign idle = queue_empty == 2'b11 && header_empty && !reader_busy;
 
 endmodule

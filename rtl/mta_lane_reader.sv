@@ -1,40 +1,53 @@
-// Lane reader: hit and header-valid bits, crossing walk, stub bank reads and crossing completion.
+// Lane reader: hit and header-valid bits, slot-by-slot fitting from the bank and the queue, crossing completion.
 module mta_lane_reader (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        frame_end_pulse,
-  input  logic [2:0]  frame_end_tag,
-  output logic [2:0]  check_tag,
-  input  logic        stub_holds,
-  input  logic        header_holds,
-  input  logic        stub_written,
-  input  logic [2:0]  stub_tag,
-  input  logic [1:0]  stub_slot,
-  input  logic [3:0]  stub_station,
-  input  logic        header_written,
-  input  logic [4:0]  header_address,
-  input  logic [1:0]  resolve_count,  // results handed over or vetoed this cycle
-  output logic        duplicate_stub,
-  output logic        duplicate_header,
-  output logic [1:0]  bank_read,
-  output logic [7:0]  read_address,
-  output logic        token_valid,
-  output logic        token_first,
-  output logic        token_last,
-  output logic [2:0]  context_tag,
-  output logic [1:0]  context_slot,
-  output logic        done_pulse,
-  output logic [2:0]  done_tag,
-  output logic        busy
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [2:0]      tag,
+  input  logic            frame_end_pulse,
+  input  logic [2:0]      frame_end_tag,
+  input  logic [1:0]      header_take,     // headers taken by the header queue this cycle
+  input  logic [1:0][1:0] header_slot,
+  input  logic [1:0]      stub_written,    // one write port a bank
+  input  logic [1:0][2:0] stub_tag,
+  input  logic [1:0][1:0] stub_slot,
+  input  logic [1:0][3:0] stub_station,
+  output logic [1:0]      bank_write,      // a queue write that is not a repeated station
+  input  logic [1:0]      write_first,
+  input  logic [1:0]      repeat_drop,     // queue heads dropped as repeated stations
+  input  logic            queue_holds,     // the queue of the reader's crossing still holds some of it
+  input  logic            feed_valid,
+  input  logic            feed_more,
+  input  logic [3:0]      feed_station,
+  input  logic [1:0]      resolve_count,   // results handed over or vetoed this cycle
+  output logic [2:0]      reader_tag,
+  output logic            reader_open,
+  output logic [1:0]      reader_slot,
+  output logic [3:0]      reader_closed,
+  output logic [1:0]      bank_read,       // address at the bank this cycle
+  output logic [7:0]      read_address,
+  output logic            feed_take,
+  output logic            token_valid,
+  output logic            token_first,
+  output logic            token_last,
+  output logic [1:0]      select_bank,
+  output logic            select_feed,
+  output logic [2:0]      context_tag,
+  output logic [1:0]      context_slot,
+  output logic [2:0]      duplicate_stubs,
+  output logic [1:0]      duplicate_headers,
+  output logic            done_pulse,
+  output logic [2:0]      done_tag,
+  output logic            busy
 );
 
   logic [7:0][3:0][15:0] hit;
   logic [7:0][3:0]       header_valid;
   logic [7:0]            ended;
+  logic [2:0]            tag_seen;
+  logic                  opening;
 
-  logic                  tag_active;
   logic [2:0]            tag_current;
-  logic [3:0]            slots_left;
+  logic [3:0]            opened;
   logic [1:0]            slot_current;
   logic                  candidate_live;
   logic                  candidate_first;
@@ -42,23 +55,39 @@ module mta_lane_reader (
   logic [3:0]            started;
   logic [3:0]            resolved;
   logic [3:0]            outstanding;
+  logic [15:0]           remaining;       // stored stations of the open slot not yet read
+  logic [15:0]           fed;             // stations of the open slot stored or fitted
 
-  logic [15:0]           remaining;       // stations of the current candidate not yet read
   logic [15:0]           slot_hits;
+  logic [1:0]            set_valid;       // hit bits set one cycle after the bank write
+  logic [1:0][2:0]       set_tag;
+  logic [1:0][1:0]       set_slot;
+  logic [1:0][3:0]       set_station;
+  logic                  fed_pending;     // station of last cycle's direct feed, added to fed this cycle
+  logic [3:0]            fed_station;
+  logic [15:0]           fed_now;
   logic [3:0]            station;
   logic [15:0]           station_bit;
-  logic                  more;
+  logic                  more_read;
   logic                  credit;
+  logic                  go;
+  logic                  complete;
+  logic                  issue_read;
+  logic                  issue_feed;
+  logic                  feed_repeat;     // last cycle's direct feed repeated a station
+  logic                  feed_issued;
+  logic [15:0]           fed_before;      // fed as it was when that stub was issued
+  logic                  left_after;
+  logic                  token_only;
   logic                  issue;
-  logic                  issue_stub;
   logic                  issue_last;
   logic                  issue_first;
-  logic                  ending;          // the frame of tag_current has ended, this cycle or before
-  logic                  start;
   logic                  finish;
   logic [3:0]            slot_source;
   logic [1:0]            slot_next;
   logic                  take_slot;
+  logic [1:0]            write_repeat;
+  logic                  header_pair;
 
   logic [1:0]            done_count;
   logic [1:0]            done_count_next;
@@ -70,53 +99,59 @@ module mta_lane_reader (
   logic [2:0]            done_next;
 
   // HIT AND HEADER-VALID BITS
-  assign duplicate_stub = stub_written && hit[stub_tag][stub_slot][stub_station];
-  assign duplicate_header = header_written && header_valid[header_address[4:2]][header_address[1:0]];
+  // A stub whose station is already stored is not written, so the first of two equal stubs is kept. A hit
+  // bit is set a cycle after its write, which keeps the write's fanout to 512 bits off the port path; the
+  // repeat test and the copy at slot open see that pending write.
+  // A tag's hit bits are cleared when its frame opens, which also removes stubs of slots without a header
+  // that were written after the reader finished the tag. Header-valid bits are set when the header queue
+  // takes a header, so the reader knows every header of a frame one cycle after the frame's last word.
+  assign opening = tag != tag_seen;
+  assign header_pair = header_take == 2'b11 && header_slot[0] == header_slot[1];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      write_repeat[b] = stub_written[b] && (hit[stub_tag[b]][stub_slot[b]][stub_station[b]]
+                                         || (set_valid[b] && set_slot[b] == stub_slot[b]
+                                             && set_station[b] == stub_station[b]));
+      bank_write[b] = stub_written[b] && !write_repeat[b];
+    end
+    duplicate_stubs = 3'(write_repeat[0]) + 3'(write_repeat[1]) + 3'(repeat_drop[0]) + 3'(repeat_drop[1])
+                    + 3'(feed_repeat);
+    duplicate_headers = 2'(header_take[0] && header_valid[tag][header_slot[0]])
+                      + 2'(header_take[1] && (header_valid[tag][header_slot[1]] || header_pair));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit <= '0;
       header_valid <= '0;
+      tag_seen <= 3'd7;
     end else begin
+      tag_seen <= tag;
+      if (opening) begin
+        hit[tag] <= '0;
+      end
       if (finish) begin
-        hit[tag_current] <= '0;
         header_valid[tag_current] <= '0;
       end
-      if (stub_written) begin
-        hit[stub_tag][stub_slot][stub_station] <= 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        if (set_valid[b]) begin
+          hit[set_tag[b]][set_slot[b]][set_station[b]] <= 1'b1;
+        end
       end
-      if (header_written) begin
-        header_valid[header_address[4:2]][header_address[1:0]] <= 1'b1;
-      end
-    end
-  end
-
-  // CANDIDATE WALK
-  always_comb begin
-    station = '0;
-    for (int s = 15; s >= 0; s--) begin
-      if (remaining[s]) begin
-        station = 4'(s);
+      for (int j = 0; j < 2; j++) begin
+        if (header_take[j]) begin
+          header_valid[tag][header_slot[j]] <= 1'b1;
+        end
       end
     end
   end
 
-  assign station_bit = 16'(1) << station;
-  assign more = (remaining & ~station_bit) != 16'd0;
-  assign outstanding = started - resolved;
-  assign credit = outstanding < 4'd4;
-  // The closing token of a candidate starts the solver, so closing tokens come at least eight cycles apart.
-  assign issue = tag_active && candidate_live && (!candidate_first || credit) && (more || spacing == 3'd7);
-  assign issue_stub = issue && remaining != 16'd0;
-  assign issue_last = issue && !more;
-  assign issue_first = issue && candidate_first;
-
-  assign check_tag = tag_current;
-  assign ending = ended[tag_current] || (frame_end_pulse && frame_end_tag == tag_current);
-  assign start = !tag_active && ending && !stub_holds && !header_holds;
-  assign finish = tag_active && slots_left == 4'd0 && (!candidate_live || issue_last) && done_count != 2'd2;
-
-  assign slot_source = tag_active ? slots_left : header_valid[tag_current];
+  // SLOT WALK
+  // Slots are opened in index order as their headers come; a slot without a header is never opened. A slot
+  // is complete once its frame has ended, so a stream that sends out of index order loses nothing.
+  assign complete = ended[tag_current] || (frame_end_pulse && frame_end_tag == tag_current);
+  assign slot_source = header_valid[tag_current] & ~opened;
 
   always_comb begin
     slot_next = '0;
@@ -127,23 +162,64 @@ module mta_lane_reader (
     end
   end
 
-  assign take_slot = slot_source != 4'd0 && (tag_active ? !candidate_live || issue_last : start);
+  always_comb begin
+    station = '0;
+    for (int s = 15; s >= 0; s--) begin
+      if (remaining[s]) begin
+        station = 4'(s);
+      end
+    end
+  end
 
-  // A candidate's hit bits are copied when its slot is taken, which keeps the hit-bit multiplexer out of the
-  // path to the bank read. A stub written in the start cycle is not yet in the hit bits, so it is added here.
+  // The station of a direct feed reaches fed a cycle late, which keeps the feed multiplexer out of the path
+  // to fed; until then it is added here, so a repeat of it is never offered.
+  assign fed_now = fed | (fed_pending ? 16'(1) << fed_station : 16'd0);
+
+  // ISSUE
+  // Each cycle the reader reads a stored station, else takes a queued stub of the open slot, else closes
+  // a complete slot with a token of its own. The closing token rides on the slot's last stub when eight
+  // cycles have passed since the previous one; a stub is never held back for that spacing.
+  assign station_bit = 16'(1) << station;
+  assign more_read = (remaining & ~station_bit) != 16'd0;
+  assign outstanding = started - resolved;
+  assign credit = outstanding < 4'd4;
+  assign go = candidate_live && (!candidate_first || credit);
+  assign issue_read = go && remaining != 16'd0 && !write_first[tag_current[0]];
+  assign issue_feed = go && remaining == 16'd0 && feed_valid;
+  assign left_after = issue_read ? more_read || feed_valid : feed_more;
+  assign token_only = go && complete && remaining == 16'd0 && !feed_valid && spacing == 3'd7;
+  assign issue = issue_read || issue_feed || token_only;
+  assign issue_last = token_only || ((issue_read || issue_feed) && complete && !left_after && spacing == 3'd7);
+  assign issue_first = issue && candidate_first;
+
+  // A fed stub whose station was already stored or fitted is a repeat: its token goes on without a word.
+  // The test runs in the next cycle, beside the bank access, to keep it off the feed multiplexer's path.
+  assign feed_repeat = feed_issued && fed_before[fed_station];
+  assign select_feed = feed_issued && !feed_repeat;
+
+  assign take_slot = slot_source != 4'd0 && (!candidate_live || issue_last);
+  // The crossing is finished once its queue has dropped the last repeated stations, so that each is counted.
+  assign finish = complete && slot_source == 4'd0 && !candidate_live && !queue_holds && done_count != 2'd2;
+
+  // The slot's hit bits are copied when it opens, which keeps the hit-bit multiplexer out of the path to the
+  // bank address. A stub that its queue writes in that cycle is not yet in the hit bits, so it is added here.
   always_comb begin
     slot_hits = hit[tag_current][slot_next];
-    if (stub_written && stub_tag == tag_current && stub_slot == slot_next) begin
-      slot_hits[stub_station] = 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      if (set_valid[b] && set_tag[b] == tag_current && set_slot[b] == slot_next) begin
+        slot_hits[set_station[b]] = 1'b1;
+      end
+      if (stub_written[b] && stub_tag[b] == tag_current && stub_slot[b] == slot_next) begin
+        slot_hits[stub_station[b]] = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ended <= '0;
-      tag_active <= 1'b0;
       tag_current <= '0;
-      slots_left <= '0;
+      opened <= '0;
       candidate_live <= 1'b0;
       candidate_first <= 1'b0;
       spacing <= 3'd7;
@@ -153,22 +229,16 @@ module mta_lane_reader (
       if (frame_end_pulse) begin
         ended[frame_end_tag] <= 1'b1;
       end
-      if (start) begin
-        ended[tag_current] <= 1'b0;
-        tag_active <= 1'b1;
-      end
       if (finish) begin
-        tag_active <= 1'b0;
+        ended[tag_current] <= 1'b0;
         tag_current <= tag_current + 3'd1;
+        opened <= '0;
       end
       if (take_slot) begin
-        slots_left <= slot_source & ~(4'(1) << slot_next);
+        opened[slot_next] <= 1'b1;
         candidate_live <= 1'b1;
         candidate_first <= 1'b1;
       end else begin
-        if (start) begin
-          slots_left <= '0;
-        end
         if (issue_last) begin
           candidate_live <= 1'b0;
         end
@@ -190,8 +260,19 @@ module mta_lane_reader (
     if (take_slot) begin
       slot_current <= slot_next;
       remaining <= slot_hits;
-    end else if (issue) begin
-      remaining <= remaining & ~station_bit;
+      fed <= slot_hits;
+    end else begin
+      if (issue_read) begin
+        remaining <= remaining & ~station_bit;
+      end
+      fed <= fed_now;
+    end
+    fed_station <= feed_station;
+    fed_before <= fed_now;
+    for (int b = 0; b < 2; b++) begin
+      set_tag[b] <= stub_tag[b];
+      set_slot[b] <= stub_slot[b];
+      set_station[b] <= stub_station[b];
     end
     if (issue_last) begin
       context_tag <= tag_current;
@@ -199,22 +280,36 @@ module mta_lane_reader (
     end
   end
 
-  // BANK READ AND TOKEN
+  // BANK ADDRESS AND TOKEN
+  // The address goes to the SRAM in the issue cycle; the SRAM's own address register is the pipeline stage.
+  assign bank_read[0] = issue_read && !tag_current[0];
+  assign bank_read[1] = issue_read && tag_current[0];
+  assign read_address = {tag_current[2:1], slot_current, station};
+  assign feed_take = issue_feed;
+  assign reader_tag = tag_current;
+  assign reader_open = candidate_live;
+  assign reader_slot = slot_current;
+  assign reader_closed = opened & ~(candidate_live ? 4'(1) << slot_current : 4'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_read <= '0;
       token_valid <= 1'b0;
+      set_valid <= '0;
+      fed_pending <= 1'b0;
+      select_bank <= '0;
+      feed_issued <= 1'b0;
     end else begin
-      bank_read[0] <= issue_stub && !tag_current[0];
-      bank_read[1] <= issue_stub && tag_current[0];
       token_valid <= issue;
+      set_valid <= stub_written;
+      fed_pending <= issue_feed && !take_slot;
+      select_bank <= bank_read;
+      feed_issued <= issue_feed;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_address <= {tag_current[2:1], slot_current, station};
     token_first <= candidate_first;
-    token_last <= !more;
+    token_last <= issue_last;
   end
 
   // CROSSING DONE
@@ -256,6 +351,7 @@ module mta_lane_reader (
 
   assign done_tag = done_next;
 
-  assign busy = tag_active || ended != 8'd0 || outstanding != 4'd0 || done_count != 2'd0;
+  assign busy = opening || candidate_live || slot_source != 4'd0 || ended != 8'd0 || outstanding != 4'd0
+             || done_count != 2'd0;
 
 endmodule

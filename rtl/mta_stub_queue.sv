@@ -1,154 +1,247 @@
-// Stub queue of a lane, taking up to six stubs a cycle and writing one a cycle into the stub banks.
+// Stub queue of one bank of a lane: holds one crossing, writes its stubs into the bank and offers those of the open slot to the reader.
 module mta_stub_queue #(
-  parameter int LANE = 0
+  parameter int BANK = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [5:0]       stub_valid,
-  input  logic [5:0][2:0]  stub_lane,
-  input  logic [5:0][1:0]  stub_slot,
-  input  logic [5:0][3:0]  stub_station,
-  input  logic [5:0][31:0] stub_word,
+  input  logic             scan_en,
   input  logic [2:0]       tag,
-  input  logic [1:0]       bank_busy,     // the reader owns the bank's port this cycle
-  input  logic [2:0]       check_tag,
-  output logic             holds_tag,     // a stub of check_tag is still to be written after this cycle
-  output logic             empty,
-  output logic [1:0]       write_enable,
+  input  logic [5:0]       column_valid,
+  input  logic [5:0][36:0] column_data,
+  input  logic [2:0]       column_start,
+  input  logic             row_wrap,
+  input  logic [2:0]       taken,
+  input  logic [2:0]       accepted_count,
+  input  logic             cut,
+  input  logic [2:0]       reader_tag,    // crossing that the reader fits
+  input  logic             reader_open,   // the reader has a slot open
+  input  logic [1:0]       reader_slot,
+  input  logic [3:0]       reader_closed, // slots of the reader's crossing already closed
+  input  logic             reader_read,   // the reader reads this bank this cycle
+  input  logic             feed_take,     // the reader takes the offered stub this cycle
+  output logic [4:0]       space,
+  output logic             write_first,   // the queue holds another crossing and owns the port
+  output logic             write_enable,  // the head leaves for the bank, written unless its station repeats
   output logic [7:0]       write_address,
   output logic [30:0]      write_word,
-  output logic             written,
   output logic [2:0]       written_tag,
   output logic [1:0]       written_slot,
   output logic [3:0]       written_station,
-  output logic [2:0]       taken,
-  output logic [2:0]       dropped
+  output logic             holds_reader,  // stubs of the reader's crossing are queued
+  output logic             repeat_drop,   // the head repeats a fitted station and is dropped
+  output logic             feed_valid,    // a stub of the open slot is offered
+  output logic             feed_more,     // and at least one more is queued
+  output logic [3:0]       feed_station,
+  output logic [30:0]      feed_word,
+  output logic             empty
 );
 
-  localparam int WIDTH = 40;
+  localparam int DEPTH = 30;
+  localparam int COLUMNS = 6;
+  localparam int ROWS = 5;
+  localparam int WIDTH = 37;
 
-  logic [5:0]            accepted;
-  logic [5:0][2:0]       rank;
-  logic [5:0]            take;
-  logic [5:0][WIDTH-1:0] incoming;
-  logic [2:0]            accepted_count;
-  logic [2:0]            take_count;
-  logic [5:0]            room;
-  logic                  cut;
+  logic                     selected;
+  logic [2:0]               write_row;
+  logic [2:0]               next_row;
+  logic [COLUMNS-1:0][2:0]  column_row;
+  logic [4:0]               tail_pointer;
 
-  logic [4:0]            write_pointer;
-  logic [4:0]            read_pointer;
-  logic [5:0]            space;          // free entries, 32 when empty
-  logic [7:0]            column_valid;
-  logic [7:0][WIDTH-1:0] column_data;
-  logic [7:0][1:0]       column_row;
-  logic [WIDTH-1:0]      entry [32];
-  logic [WIDTH-1:0]      head;
-  logic                  pop;
+  logic [WIDTH-1:0]         entry [DEPTH];
+  logic [DEPTH-1:0]         entry_write;
+  logic [DEPTH-1:0]         entry_clock;
+  logic [DEPTH-1:0]         live;
+  logic [DEPTH-1:0]         live_next;
+  logic [4:0]               head_pointer;
+  logic [4:0]               count;
+  logic [2:0]               held_tag;
+  logic [DEPTH-1:0]         head_select;
+  logic                     head_live;
+  logic                     head_open;
+  logic                     head_match;
+  logic                     head_repeat;
+  logic                     head_writable;
+  logic [1:0]               head_slot;
+  logic [3:0]               head_station;
+  logic                     pop;
+  logic [4:0]               count_plus;
 
-  logic                  stage_valid;
-  logic [WIDTH-1:0]      stage_data;
-  logic                  stage_fire;
+  logic [DEPTH-1:0]         match;
+  logic [DEPTH-1:0]         chosen;
+  logic [DEPTH-1:0]         upper;
+  logic [DEPTH-1:0]         match_upper;
+  logic [DEPTH-1:0]         below;
+  logic [DEPTH-1:0]         below_upper;
+  logic [WIDTH-1:0]         feed_data;
+  logic [30:0]              head_data;
 
-  // INTAKE
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      accepted[i] = stub_valid[i] && stub_lane[i] == 3'(LANE);
-      incoming[i] = {tag, stub_slot[i], stub_station[i], stub_word[i][30:0]};
+  // Every bit of the result is the OR of the argument's bits at and below it, in five levels.
+  function automatic logic [DEPTH-1:0] prefix(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] result;
+    result = bits;
+    for (int d = 1; d < DEPTH; d = 2 * d) begin
+      result = result | (result << d);
     end
-  end
+    return result;
+  endfunction
+
+  // SPACE
+  // A queue that still holds an older crossing takes nothing, which only a frame shorter than 35 cycles
+  // leads to. The space leaves out this cycle's pop, which keeps the port grant out of the intake path.
+  assign space = (count != 5'd0 && held_tag != tag) ? 5'd0 : 5'(DEPTH) - count;
+  assign selected = tag[0] == 1'(BANK);
+
+  // ENTRIES
+  // Each entry has its own clock gate, which takes the place of a hold multiplexer on each of its 37 bits.
+  assign next_row = write_row == 3'(ROWS - 1) ? 3'd0 : write_row + 3'd1;
 
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      rank[i] = 3'($countones(accepted & ((6'd1 << i) - 6'd1)));
-    end
-  end
-
-  // The counts come from the accepted stubs, not the taken ones, to keep the intake path short.
-  assign room = space + 6'(pop);
-  assign accepted_count = rank[5] + 3'(accepted[5]);
-  assign cut = {3'b0, accepted_count} > room;
-  assign take_count = cut ? room[2:0] : accepted_count;
-
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      take[i] = accepted[i] && (room[5:3] != 3'd0 || rank[i] < room[2:0]);
-    end
-  end
-
-  assign taken = take_count;
-  assign dropped = accepted_count - take_count;
-
-  // ROTATION INTO EIGHT COLUMNS
-  // Entry e sits in column e[2:0], row e[4:3]; the k-th stub taken goes to entry write_pointer + k.
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      column_valid[c] = 1'b0;
-      column_data[c] = '0;
-      column_row[c] = write_pointer[4:3] + 2'(3'(c) < write_pointer[2:0]);
-      for (int i = 0; i < 6; i++) begin
-        if (take[i] && rank[i] == 3'(c) - write_pointer[2:0]) begin
-          column_valid[c] = 1'b1;
-          column_data[c] = column_data[c] | incoming[i];
-        end
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_row[c] = 3'(c) < column_start ? next_row : write_row;
+      for (int r = 0; r < ROWS; r++) begin
+        entry_write[r*COLUMNS+c] = selected && column_valid[c] && column_row[c] == 3'(r);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 8; c++) begin
-      for (int r = 0; r < 4; r++) begin
-        if (column_valid[c] && column_row[c] == 2'(r)) begin
-          entry[r*8+c] <= column_data[c];
-        end
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    mta_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clock[e])
+    );
+
+    always_ff @(posedge entry_clock[e]) begin
+      entry[e] <= column_data[e % COLUMNS];
+    end
+  end
+
+  // HEAD
+  // A stub of the slot that the reader fits is never written, since the reader copied that slot's hit bits
+  // when it opened it; it leaves by direct feed. A stub of the reader's crossing whose slot is closed can
+  // only repeat a fitted station, and is dropped at the head.
+  assign head_select = DEPTH'(1) << head_pointer;
+  assign head_live = count != 5'd0 && live[head_pointer];
+  assign holds_reader = count != 5'd0 && held_tag == reader_tag;
+
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_data = head_data | (entry[e][30:0] & {31{head_select[e]}});
+    end
+  end
+
+  always_comb begin
+    head_slot = '0;
+    head_station = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (head_select[e]) begin
+        head_slot = entry[e][WIDTH-1:WIDTH-2];
+        head_station = entry[e][WIDTH-3:31];
       end
     end
   end
 
-  // POINTERS
-  assign head = entry[read_pointer];
-  assign stage_fire = stage_valid && !bank_busy[stage_data[WIDTH-3]];
-  assign pop = space != 6'd32 && (!stage_valid || stage_fire);
+  assign head_open = head_live && holds_reader && reader_open && head_slot == reader_slot;
+  assign head_repeat = head_live && holds_reader && reader_closed[head_slot];
+  assign head_match = head_open;
+  assign head_writable = head_live && !head_open && !head_repeat && !reader_read;
+  assign write_first = head_live && held_tag != reader_tag;
+  assign repeat_drop = head_repeat;
+
+  // DIRECT FEED
+  // The oldest stub of the open slot is offered, searched from the head round the ring, so that of two
+  // stubs with one station the first to arrive is fitted.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      match[e] = live[e] && entry[e][WIDTH-1:WIDTH-2] == reader_slot;
+      upper[e] = 5'(e) >= head_pointer;
+    end
+  end
+
+  assign match_upper = match & upper;
+  assign below_upper = prefix(match_upper) << 1;
+  assign below = prefix(match) << 1;
+  assign chosen = match_upper != '0 ? match_upper & ~below_upper : match & ~below;
+  assign feed_more = (match & below) != '0;
+
+  // FEED MULTIPLEXER
+  assign feed_valid = holds_reader && reader_open && match != '0;
+
+  always_comb begin
+    feed_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      feed_data = feed_data | (entry[e] & {WIDTH{chosen[e]}});
+    end
+  end
+
+  assign feed_station = feed_data[WIDTH-3:31];
+  assign feed_word = feed_data[30:0];
+
+  // BANK WRITE
+  // The head writes in the same cycle as a direct feed elsewhere in the queue, so the head moves in every
+  // cycle without a bank read.
+  assign write_enable = head_writable;
+  assign write_address = {held_tag[2:1], head_slot, head_station};
+  assign write_word = head_data;
+  assign written_tag = held_tag;
+  assign written_slot = head_slot;
+  assign written_station = head_station;
+
+  // ENTRY STATE
+  assign pop = count != 5'd0 && (!live[head_pointer] || head_repeat || write_enable || (feed_take && head_match));
+  // The count after the intake comes from the accepted stubs, not the taken ones, to keep the path short. A
+  // cut fills the queue, unless it holds another crossing and takes nothing.
+  always_comb begin
+    if (!selected) begin
+      count_plus = count;
+    end else if (cut) begin
+      count_plus = space == 5'd0 ? count : 5'(DEPTH);
+    end else begin
+      count_plus = count + 5'(accepted_count);
+    end
+  end
+
+  assign tail_pointer = 5'(write_row) * 5'(COLUMNS) + 5'(column_start);
+
+  always_comb begin
+    live_next = live;
+    if (feed_take) begin
+      live_next = live_next & ~chosen;
+    end
+    if (pop) begin
+      live_next = live_next & ~head_select;
+    end
+    live_next = live_next | entry_write;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      space <= 6'd32;
-      stage_valid <= 1'b0;
+      live <= '0;
+      head_pointer <= '0;
+      count <= '0;
+      write_row <= '0;
+      held_tag <= '0;
     end else begin
-      write_pointer <= write_pointer + 5'(take_count);
-      read_pointer <= read_pointer + 5'(pop);
-      space <= cut ? 6'd0 : room - 6'(accepted_count);
-      if (pop) begin
-        stage_valid <= 1'b1;
-      end else if (stage_fire) begin
-        stage_valid <= 1'b0;
+      live <= live_next;
+      if (count == 5'd0) begin
+        head_pointer <= tail_pointer;
+      end else if (pop) begin
+        head_pointer <= head_pointer == 5'(DEPTH - 1) ? 5'd0 : head_pointer + 5'd1;
+      end
+      count <= pop ? count_plus - 5'd1 : count_plus;
+      if (selected) begin
+        if (row_wrap) begin
+          write_row <= next_row;
+        end
+        if (taken != 3'd0) begin
+          held_tag <= tag;
+        end
       end
     end
   end
 
-  // BANK WRITE STAGE
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      stage_data <= head;
-    end
-  end
-
-  assign write_enable[0] = stage_fire && !stage_data[WIDTH-3];
-  assign write_enable[1] = stage_fire && stage_data[WIDTH-3];
-  assign write_address = {stage_data[WIDTH-1:WIDTH-2], stage_data[WIDTH-4:31]};
-  assign write_word = stage_data[30:0];
-  assign written = stage_fire;
-  assign written_tag = stage_data[WIDTH-1:WIDTH-3];
-  assign written_slot = stage_data[WIDTH-4:WIDTH-5];
-  assign written_station = stage_data[WIDTH-6:31];
-
-  // TAG CHECK
-  // Stubs enter in frame order, so no stub of check_tag is queued once the oldest one carries another tag.
-  // A stub written this cycle no longer counts: its hit bit is set by the time the reader looks at it.
-  assign holds_tag = (stage_valid && !stage_fire && stage_data[WIDTH-1:WIDTH-3] == check_tag)
-                  || (space != 6'd32 && head[WIDTH-1:WIDTH-3] == check_tag);
-  assign empty = space == 6'd32 && !stage_valid;
+  assign empty = count == 5'd0;
 
 endmodule

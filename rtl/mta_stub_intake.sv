@@ -1,0 +1,94 @@
+// Stub intake of a lane: picks the lane's stubs of a cycle and packs them into six columns for its two stub queues.
+module mta_stub_intake #(
+  parameter int LANE = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [5:0]          stub_valid,
+  input  logic [5:0][2:0]     stub_lane,
+  input  logic [5:0][1:0]     stub_slot,
+  input  logic [5:0][3:0]     stub_station,
+  input  logic [5:0][31:0]    stub_word,
+  input  logic [2:0]          tag,
+  input  logic [1:0][4:0]     space,          // entries a queue can take this cycle
+  output logic [5:0]          column_valid,
+  output logic [5:0][36:0]    column_data,
+  output logic [2:0]          column_start,   // column of the first stub
+  output logic                row_wrap,       // the stubs run past the last column into the next row
+  output logic [2:0]          accepted_count,
+  output logic                cut,            // more stubs than space
+  output logic [2:0]          taken,
+  output logic [2:0]          dropped
+);
+
+  logic [5:0]        accepted;
+  logic [5:0][2:0]   rank;
+  logic [5:0]        take;
+  logic [5:0][36:0]  incoming;
+  logic [4:0]        limit;
+  logic [2:0]        write_column;
+  logic [3:0]        column_sum;
+  logic [3:0]        column_next;
+  logic [5:0][2:0]   column_rank;
+
+  // SELECTION
+  // Every stub of a cycle carries the open frame's tag, so they all go to the queue of bank tag[0].
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      accepted[i] = stub_valid[i] && stub_lane[i] == 3'(LANE);
+      incoming[i] = {stub_slot[i], stub_station[i], stub_word[i][30:0]};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      rank[i] = 3'($countones(accepted & ((6'd1 << i) - 6'd1)));
+    end
+  end
+
+  // The count comes from the accepted stubs and the space, not from the taken ones, to keep the path short.
+  assign limit = space[tag[0]];
+  assign accepted_count = 3'($countones(accepted));
+  assign cut = 5'(accepted_count) > limit;
+  assign taken = cut ? limit[2:0] : accepted_count;
+  assign dropped = accepted_count - taken;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      take[i] = accepted[i] && 5'(rank[i]) < limit;
+    end
+  end
+
+  // ROTATION INTO SIX COLUMNS
+  // Both queues share the column phase. A queue only takes stubs of one crossing, in that crossing's frame,
+  // so the other queue's stubs never come between two of its own; an empty queue restarts at the phase.
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      column_sum = 4'(c) + 4'd6 - 4'(write_column);
+      column_rank[c] = column_sum >= 4'd6 ? 3'(column_sum - 4'd6) : 3'(column_sum);
+      column_valid[c] = 1'b0;
+      column_data[c] = '0;
+      for (int i = 0; i < 6; i++) begin
+        if (take[i] && rank[i] == column_rank[c]) begin
+          column_valid[c] = 1'b1;
+          column_data[c] = column_data[c] | incoming[i];
+        end
+      end
+    end
+  end
+
+  assign column_start = write_column;
+  assign column_next = 4'(write_column) + 4'(taken);
+  assign row_wrap = column_next >= 4'd6;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_column <= '0;
+    end else if (row_wrap) begin
+      write_column <= 3'(column_next - 4'd6);
+    end else begin
+      write_column <= 3'(column_next);
+    end
+  end
+
+endmodule
