@@ -447,8 +447,9 @@ package mta_model_pkg;
       if (index < current.stream_index[subsystem]) current.in_order = 0;
       current.stream_index[subsystem] = index;
       key = index * STATIONS + station;
+      // the first of two stubs with one index and station is fitted
       if (current.stubs.exists(key)) count(CNT_DUP_STUBS, 1);
-      current.stubs[key] = calibrate(subsystem, word, table_word[subsystem][chamber], weight[subsystem]);
+      else current.stubs[key] = calibrate(subsystem, word, table_word[subsystem][chamber], weight[subsystem]);
       current.last_input_period = p;
     endfunction
 

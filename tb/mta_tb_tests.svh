@@ -767,7 +767,6 @@
     for (int slot = 0; slot < SLOTS; slot++) begin
       int k = LANES * slot;
       void'(put_candidate(f, 20 + slot, candidate_word(k, track_of(crossing_id, k))));
-      f[20 + slot].uncertain = 1;
     end
     burst_stubs(f, '{0, 6, 12, 18}, 8, 0);
     for (int k = 1; k < INDEX_LIMIT; k++)
@@ -782,9 +781,6 @@
     end
     run_frames(frames);
     stubs_expected = model.count_min[CNT_STUBS];
-    model.count_min[CNT_STUBS] -= 32;
-    model.count_max[CNT_QUEUE_DROPS] += 32;
-    model.count_min[CNT_QUEUE_DROPS] += 1;
     finish_run("streams out of order");
     read_counters(value);
     if (value[CNT_STUBS] + value[CNT_QUEUE_DROPS] != stubs_expected)
