@@ -279,6 +279,8 @@
     end
   endfunction
 
+  localparam int LATENCY_BUILT = 124;  // cycles, the specification's hold for the cases of sparse_full
+
   task automatic test_sparse_full();
     cycle_t frames[$];
     cycle_t f[$];
@@ -301,9 +303,15 @@
     end
 
     // one lane's 32 stubs last in the frame, its last candidate's split over the last two cycles;
-    // the lower candidate indices of the other lanes come first
+    // the lower candidate indices of the other lanes come first. An empty frame between the two
+    // rounds puts each lane's case once into each of its banks.
+    for (int round = 0; round < 2; round++)
     for (int lane = 0; lane < LANES; lane++) begin
       int per_cycle[$];
+      if (round == 1 && lane == 0) begin
+        new_frame(f);
+        frames = {frames, f};
+      end
       sparse_crossing(f, sparse_index[lane % 4][0], sparse_index[lane % 4][1]);
       frames = {frames, f};
       new_frame(f, FRAME, 0, 1);
@@ -329,6 +337,9 @@
     finish_run("sparse_full");
     settle_part("sparse_full");
     judge_legal_traffic();
+    if (model.max_latency > LATENCY_BUILT)
+      fail_now($sformatf("sparse_full: worst latency %0d cycles, the specification holds its built cases to %0d",
+                         model.max_latency, LATENCY_BUILT));
   endtask
 
   // RANDOM TRAFFIC
@@ -591,6 +602,39 @@
     clear_counters();
   endtask
 
+  // A frame of three cycles after one lane's 32 stubs at the end of crossing A: the first stubs of A+2
+  // find that lane's queue still holding A. They are dropped and counted, and A is fitted whole.
+  task automatic limits_queue_crossing();
+    cycle_t frames[$];
+    cycle_t f[$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_frame(f);
+      crossing_id++;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int k = lane + LANES * slot;
+        void'(put_candidate(f, FRAME - 2 + slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+      end
+      lane_burst(f, lane, 0, 1);
+      frames = {frames, f};
+      new_frame(f, 3);
+      crossing_id++;
+      frames = {frames, f};
+      new_frame(f);
+      crossing_id++;
+      void'(put_candidate(f, 5, candidate_word(lane, track_of(crossing_id, lane, rng.next()))));
+      f[5].uncertain = 1;
+      put_muon_stubs(f, lane, 2, 20, 256, 0, 2);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    model.count_min[CNT_STUBS] -= 2 * LANES;
+    model.count_max[CNT_STUBS] -= 2 * LANES;
+    model.count_min[CNT_QUEUE_DROPS] += 2 * LANES;
+    model.count_max[CNT_QUEUE_DROPS] += 2 * LANES;
+    finish_run("limits queue holding an older crossing");
+    clear_counters();
+  endtask
+
   task automatic limits_arithmetic();
     cycle_t frames[$];
     cycle_t f[$];
@@ -676,6 +720,7 @@
     limits_overrun();
     limits_headers();
     limits_header_overflow();
+    limits_queue_crossing();
     limits_arithmetic();
     limits_lost_moves();
     limits_access();
