@@ -7,8 +7,10 @@ mode changes, and the timing, area and power budgets. Each finding below has
 a failing case, a severity, the fix (or the reason for none) and the test or
 run that covers it. Findings R12 to R16 came from a second reading of the
 plan after the first cut of the specification, and R17 to R20 from the
-whole sign-off and the own checks of the routed design. Bench runs are named by their
-``+test`` argument.
+whole sign-off and the own checks of the routed design. R21 to R30 came from
+the same kind of review of the changed stub intake (the specification's Stub
+intake, Lane pipeline and Latency budget), before its RTL was written. Bench
+runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +79,9 @@ whole sign-off and the own checks of the routed design. Bench runs are named by 
      - Crossings N and N+2 share a bank; a backlog at the frame end
        collided with the reader, and the virus asked for 35 stubs a lane.
      - high
-     - The reader has the bank port and the queue waits; the virus carries
-       32 stubs a lane a crossing.
+     - The reader has the bank port over the queue of its own crossing, and
+       a queue holding a newer crossing has it over a lagging reader (R24);
+       the virus carries 32 stubs a lane a crossing.
      - ``streams`` (a frame ending with six stubs for each lane),
        ``virus``
    * - R8
@@ -120,13 +123,16 @@ whole sign-off and the own checks of the routed design. Bench runs are named by 
    * - R13
      - Four candidates of one lane with eight stubs each, in a crossing with
        no other candidates, bring 24 stubs in four cycles and overflowed the
-       16-deep queue on legal traffic.
+       16-deep queue on legal traffic. Two 32-stub bursts of one lane in
+       adjacent frames (end of N, start of N+1) then overflowed the single
+       32-entry queue, 21 of 64 stubs lost.
      - high
-     - The queue holds 32, which covers the worst burst of one frame. Two
-       such bursts in adjacent frames (end of N, start of N+1) still exceed
-       it; that case is open.
-     - ``streams`` (single-frame burst without drops; the two-frame burst
-       drops 21 of 64 stubs, ``FIGURE two_frame_burst_drops``); open
+     - Closed by the new intake: a 30-entry queue a bank, so the two bursts
+       fill different queues, each of which drains one stub a cycle (peak
+       27, see the specification's Queue depth).
+     - ``streams`` (single-frame bursts at every queue phase, the two-frame
+       burst in every lane: ``FIGURE two_frame_burst_drops`` 0, and a burst
+       against a lagging reader: no stub lost)
    * - R14
      - Four headers of one lane in the last two cycles of frame N and four
        in the first two of N+1 overflow a three-entry header queue.
@@ -135,20 +141,19 @@ whole sign-off and the own checks of the routed design. Bench runs are named by 
      - ``streams`` (header bursts across a frame boundary)
    * - R15
      - The last stubs of a full N+1 can wait up to six cycles in the queue,
-       and the reader starts only when all are written, so the worst case is
-       about 133 cycles against 128.
+       and the reader started only when all were written, so the worst case
+       took 136 cycles against 128: the queue wrote a lane's 32 stubs one a
+       cycle before the reader read them back through the single bank port,
+       and the bank address was registered once more than the lane pipeline
+       counts.
      - high
-     - The reader starts on the frame end, a stub written in its start cycle
-       no longer delays it, and the ROB closes a crossing in the cycle its
-       condition holds. Measured, the case takes 136 cycles: the queue
-       writes a lane's 32 stubs one a cycle without a gap from its first
-       stub (frame cycle 9 for lane 1), so the last stub waits 8 cycles
-       where 1 is budgeted, and the bank address is registered once more
-       than the lane pipeline counts (Tadcaster-MTA specification, Latency
-       budget). The writes and reads of a crossing share the single bank
-       port, so the figure stays over the budget and is listed as open.
-     - ``sparse_full`` (136 cycles; the step figures by signal probes on
-       the same run); open
+     - Closed by the new intake: the reader fits a crossing slot by slot
+       while its stubs come in, takes queued stubs of the open slot straight
+       to the accumulator, and drives the bank address from the issue
+       logic (lane pipeline 18 cycles).
+     - ``sparse_full`` (122 cycles; 120 for its full crossings, step figures
+       by signal probes in the specification's Latency budget),
+       ``streams`` (122), ``sustained`` (88)
    * - R16
      - The first and last crossings of a run have no neighbour: the last
        never closed and moves crossed into stale or unopened regions.
@@ -189,3 +194,87 @@ whole sign-off and the own checks of the routed design. Bench runs are named by 
      - Open. Other value choices that were tried (a table path pair chosen
        by load, other weight nibbles) gave 1.147 to 1.184.
      - ``make virus-ratio``
+   * - R21
+     - Two-frame burst: a stub waiting in the queue's one-entry write stage
+       while the reader owns the port had its slot opened, so it was written
+       after the slot's hit bits were copied and never fitted (7 of 8 stubs
+       in slot 3 of N+1).
+     - high
+     - No write stage: the head writes from its entry, so a stub is either
+       queued, where the direct feed finds it, or stored with its hit bit;
+       the copy at slot open adds the writes of that cycle and the one
+       before.
+     - ``streams`` (two-frame burst in every lane, exact results),
+       ``sparse_full``
+   * - R22
+     - A slot with one early stub and no candidate was opened and its late
+       stubs fed, which took reader cycles that ``F`` does not count: 140
+       cycles for a crossing with ``F = 32``.
+     - high
+     - The reader opens only slots whose header the header queue has taken;
+       stubs of other slots are written and never read.
+     - ``limits`` (stubs without a candidate, checked exactly); the latency
+       case itself is not in the bench
+   * - R23
+     - Stubs of slots without a header written after the reader finished
+       their crossing set hit bits again; eight frames on, a candidate of the
+       same tag read stale stations.
+     - high
+     - A tag's hit bits are cleared when its frame opens.
+     - ``limits`` (the same tag eight frames after orphan stubs)
+   * - R24
+     - A reader still reading crossing M when M+2's first stub was queued on
+       the same bank got the port in no row of the port table, so M never
+       finished and every later ``bx_start`` was refused.
+     - high
+     - Port order: MBIST, then the queue when it holds another crossing than
+       the reader's, then the reader, then the queue.
+     - ``streams`` (burst against the reader on both bank parities)
+   * - R25
+     - When all six lanes' last results move into N, N's region gets six
+       entries after the last result and ``out_last`` comes 5 cycles after
+       it, not 3: 130 cycles for the worst lane case.
+     - medium
+     - The budget states the step as 3, or 5 when all last results move
+       into N, and the total as 128, or 130 in that case. Open: the case
+       misses the limit by 2 cycles.
+     - not run; ``moves`` checks moved results, not this timing
+   * - R26
+     - Per-stream pass bits set in N's last cycle marked N+1's slots
+       complete in N+1's first cycle, so its first stubs were dropped.
+     - medium
+     - No pass bits: a slot is complete when its frame has ended. Stubs of a
+       stream out of index order are then fitted too.
+     - ``streams`` (two-frame burst; the out-of-order part with no drop and
+       exact results; six stubs after higher indices)
+   * - R27
+     - Two stubs of one station written to the bank before their slot
+       opened: the second overwrote the first and nothing counted it.
+     - low
+     - The first stub is kept: a write whose hit bit is set is not made, a
+       fed stub of a station already in the slot gives a token without a
+       word, and a stub of a closed slot is dropped at the head. Each counts
+       in ``DUP_STUBS``.
+     - ``limits`` (repeats in one cycle and in another cycle of the frame)
+   * - R28
+     - A lane's last two headers, still in the header queue after the frame
+       end, were skipped by the open rule.
+     - low
+     - Header-valid bits are set when the header queue takes a header.
+     - ``streams`` (header bursts across a frame boundary)
+   * - R29
+     - The queue entry was given as 37 bits but listed 38; the cell cost of
+       two queues was not estimated.
+     - low
+     - 37 bits, since bit 31 of a bank word is always zero. The intake
+       packs stubs into six columns shared by both queues, and each entry
+       has a clock gate instead of hold multiplexers.
+     - run record synth-2 (140,679 cells against 119,313)
+   * - R30
+     - The direct feed took a stub of the open slot by slot alone, so a
+       stub of M+2 with that slot at the head of M's queue would stall it;
+       MBIST was last in the port order.
+     - low
+     - Only the queue that holds the reader's crossing feeds it (tag
+       compare); MBIST is first.
+     - ``streams`` (burst against the reader), ``mbist``

@@ -296,8 +296,9 @@ Intake size
 
 Synthesis gives 140,679 cells for the block against 119,313 with the single
 32-entry queue (both at ``LANES = 6``, run record synth-2), about 3,560
-cells more a lane. Most of it is the second queue's 30 entries with their
-head and feed multiplexers.
+cells more a lane; the lane synthesized alone grows from 17,354 to 20,439.
+Most of it is the second queue's 30 entries with their head and feed
+multiplexers.
 
 Header queue depth
 ------------------
@@ -423,8 +424,9 @@ end reaches the lanes in cycle ``L+1``, and from then on every slot of N+1
 is complete and every header is known.
 
 The measured figures come from signal probes in a copy of the bench, run on
-``sparse_full`` (seed 1): its full crossings, and its directed crossings in
-which one lane gets its 32 stubs last.
+``sparse_full`` (seed 1): its four full crossings, and its twelve directed
+crossings in which one lane gets its 32 stubs last, once in each bank of
+every lane. Every crossing of a kind gave the same figures.
 
 .. list-table::
    :header-rows: 1
