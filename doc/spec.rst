@@ -226,11 +226,12 @@ of the open slot is taken then at the latest). Each such read follows an
 earlier write of the same crossing, so over the ``n`` cycles of a burst the
 head moves at least ``n/2`` times. The queue then holds at most
 ``min(6n, 32) - n/2`` entries, which peaks at 29 for ``n = 6``. A queue tests
-its space before this cycle's head move, which keeps the port grant out of
-the intake path, so 29 entries and six more stubs need 30 entries at most in
-the cycle before the last. When the reader lags on the same bank, the queue
-wins the port, the head moves every cycle and the peak is ``32 - 5 = 27``.
-The queue is 30 deep.
+its space before the cycle's head move, which keeps the port grant out of
+the intake path, so the stubs of a cycle come on top of what it held at the
+cycle's start: at most 24 + 6 or 28 + 2 in the burst's last cycle, 30 for
+both bursts. When the reader lags on the same bank, the queue wins the port,
+the head moves every cycle and the peak is ``32 - 5 = 27``. The queue is 30
+deep.
 
 A queue is empty before its bank's next crossing starts. That crossing comes
 two frames later, at least 35 cycles after the frame end of the one that is
@@ -361,10 +362,13 @@ address register is the pipeline stage. A direct-fed stub is registered in
 the issue cycle, and in the next cycle the bank select becomes a 3:1 select
 of bank 0, bank 1 and that register. Both kinds of stub thus reach the
 capture register one cycle after issue. The path from ``remaining`` through
-a 16-bit find-first and the port multiplexer to the SRAM address pins fits
-one cycle, and so does the queue's write from its head entry. Three updates
-are taken a cycle late to keep them off the feed and write paths: the hit
-bit of a write, the fed station, and the repeat test of a direct feed.
+a 16-bit find-first and the port multiplexer to the SRAM address pins must
+fit one cycle, and so must the queue's write from its head entry and the
+direct feed's search and multiplexer into its register; in the synthesis
+estimate none of them is among the block's worst paths (run record
+synth-2). Three updates are taken a cycle late to keep them off these
+paths: the hit bit of a write, the fed station, and the repeat test of a
+direct feed.
 
 .. list-table:: Lane pipeline, from the issue of the last stub
    :header-rows: 1
