@@ -213,8 +213,9 @@ runs are named by their ``+test`` argument.
      - high
      - The reader opens only slots whose header the header queue has taken;
        stubs of other slots are written and never read.
-     - ``limits`` (stubs without a candidate, checked exactly); the latency
-       case itself is not in the bench
+     - ``streams`` (the case on lanes 3 and 0 after a crossing with its
+       inputs in its first cycle: 111 cycles, last issue in ``L+17``),
+       ``limits`` (stubs without a candidate, checked exactly)
    * - R23
      - Stubs of slots without a header written after the reader finished
        their crossing set hit bits again; eight frames on, a candidate of the

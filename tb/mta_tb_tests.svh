@@ -839,6 +839,7 @@
     streams_header_boundary();
     streams_two_frame_burst();
     streams_reader_lag();
+    streams_headerless_slot();
     judge_legal_traffic();
   endtask
 
@@ -942,6 +943,37 @@
     read_register(ADDR_COUNTER + 4 * CNT_QUEUE_DROPS, drops);
     $display("FIGURE two_frame_burst_drops %0d", drops);
     settle_part("streams two-frame burst");
+  endtask
+
+  // A slot whose candidate never comes: one early stub of it and 15 in the frame's last cycles, while the
+  // lane's other candidates (16 stubs, none, none) come early, F = 32. The crossing before has its inputs
+  // in its first cycle, so both are measured against the limit.
+  task automatic streams_headerless_slot();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int lanes[2] = '{3, 0};
+    foreach (lanes[r]) begin
+      int lane = lanes[r];
+      sparse_crossing(f, (lane + 1) % LANES, (lane + 1) % LANES + LANES);
+      frames = {frames, f};
+      new_frame(f, FRAME, 0, 1);
+      crossing_id++;
+      for (int slot = 1; slot < SLOTS; slot++) begin
+        int k = lane + LANES * slot;
+        void'(put_candidate(f, 2 + slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+      end
+      void'(put_stub(f, 0, 0, line_stub(0, lane, 0, chamber(0, 0), 4, 10)));
+      for (int station = 0; station < 16; station++)
+        void'(put_stub(f, 0, 1 + station / 2, line_stub(0, lane + LANES, station, chamber(0, station), 3 + station % 5,
+                                                         -20, 260)));
+      for (int station = 1; station < 16; station++)
+        void'(put_stub(f, 1 + station % 2, FRAME - 4 + (station - 1) / 4,
+                       line_stub(1 + station % 2, lane, station, chamber(1 + station % 2, station), 4, 10)));
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run("streams slot without a candidate");
+    settle_part("streams slot without a candidate");
   endtask
 
   // A burst into the bank that the reader is still reading. Crossing A gives one lane two candidates
