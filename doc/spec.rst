@@ -46,9 +46,10 @@ Main sizes
 
 The period leaves about 690 ps for logic. The stub bank read takes 218 ps
 of access time in the SRAM view, 240 ps with the 10% derate for a
-typical-only view, so the bank read, the 2:1 bank select and the capture
-register fit one cycle with about 330 ps in hand. Nothing else is allowed to
-share that cycle.
+typical-only view, so the bank read, the 3:1 select of the two banks and the
+direct-fed word, and the capture register fit one cycle with about 300 ps in
+hand. Only the repeat test of a direct feed shares that cycle, beside the
+access, from registers.
 
 Data flow
 ---------
@@ -62,11 +63,12 @@ length and picks the weight. The distribution unit broadcasts the six
 calibrated stubs and two candidate headers to every lane, with one register
 stage for each band of two lanes.
 
-Each lane queues its stubs and writes them one a cycle into the filling bank
-of its two stub banks (bank = ``tag[0]``). Headers go through a five-entry
-queue into the header SRAM. Once a frame has ended and its stubs are written,
-the lane's reader walks the crossing's valid slots in order and each slot's
-hit bits in station order, one stub a cycle, into the fit accumulator. The
+Each lane puts its stubs into the queue of the filling bank of its two stub
+banks (bank = ``tag[0]``), which writes them one a cycle into the bank.
+Headers go through a five-entry queue into the header SRAM. The lane's reader
+fits a crossing one slot at a time while its stubs still come in, one stub a
+cycle into the fit accumulator: stored stubs from the bank in station order,
+and stubs still queued straight from the queue. The
 solver resolves the sums, divides, and the arbiter decides the outcome. The
 collector appends the results to the ROB region of their target crossing and
 the release engine sends crossings out in order through the output
@@ -86,8 +88,8 @@ registers.
    * - ``mta_distrib``
      - broadcast to the lane bands, one register stage a band
    * - ``mta_lane``
-     - stub queue, two stub banks, header queue and SRAM, hit bits, reader,
-       fit, arbitration
+     - stub intake, two stub queues, two stub banks, header queue and SRAM,
+       hit bits, reader, fit, arbitration
    * - ``mta_fit_accum``
      - per-stub products, carry-save sums
    * - ``mta_fit_solve``
@@ -143,28 +145,161 @@ so a region is always released before its tag returns; the input unit refuses
 a ``bx_start`` whose region is still in use and counts it.
 
 Each lane keeps 512 hit bits (tag, slot, station) and 32 header-valid bits.
-The reader clears a tag's bits when it finishes that tag.
+A tag's hit bits are cleared when its frame opens, which also removes those
+of stubs written after the reader finished the tag. The reader clears a tag's
+header-valid bits when it finishes that tag.
 
 The kit's fakeregfile simulation models do not have the ports of the LEF, so
 the project carries its own models of ``fakeregfile_32x46`` and
 ``fakeregfile_64x64`` (``rtl/models``), with a read that returns the word
 written before the read edge and a plain write.
 
-Stub queue depth
-----------------
+Stub intake
+-----------
 
-Each stream sends a crossing's stubs in candidate-index order, six stubs a
-cycle over the three streams. A lane is rated for 32 stubs a crossing. The
-worst legal burst for one lane is a sparse crossing in which only the lane's
-four candidates have stubs: all 32 arrive in six cycles (6, 6, 6, 6, 6, 2)
-while the queue writes one a cycle, so 27 are waiting after the sixth cycle.
-The queue is therefore 32 deep. It takes up to six stubs a cycle in stream
-order and writes one a cycle into the bank of the stub's tag. A queue that is
-full drops the stub and counts it.
+Each lane has two stub queues, one a bank. All stubs that a lane takes in one
+cycle carry the tag of the open frame, so they all go to the queue of bank
+``tag[0]``, in stream order. A queue holds the stubs of one crossing only: it
+keeps that crossing's tag in a register, and its 30 entries hold
+``{slot, station, word[30:0]}`` (37 bits, since bit 31 of a bank word is
+always zero). That is 2,220 bits a lane.
 
-Two such bursts for one lane in adjacent frames, the first at the end of
-frame N and the second at the start of N+1, need more than 32 entries. That
-case is listed as open in Tadcaster-MTA design review.
+The lane packs the stubs of a cycle into six columns that both queues share,
+and entry ``e`` of a queue sits in column ``e mod 6``, row ``e div 6``. A queue
+takes stubs only in its crossing's frame, so the other queue's stubs never
+come between two of its own, and an empty queue restarts at the current
+column. Each entry has its own clock gate in place of a hold multiplexer on
+each of its bits.
+
+Every stub leaves its queue in one of three ways:
+
+- the head writes it into the bank at ``{tag[2:1], slot, station}``, and its
+  hit bit is set in the next cycle;
+- the reader takes it straight to the accumulator (direct feed) when it
+  belongs to the slot that the reader is fitting, from any entry. The entry
+  is marked empty, and the stub is never written;
+- the head drops it when it repeats a station (see Repeated stations).
+
+A queue frees entries only at its head, which moves at most one entry a
+cycle: past an empty entry, a written or dropped one, or the one that the
+reader takes. There is no write stage. The bank address and word come from
+the head entry in the cycle of the write, so a stub is always either queued,
+where the direct feed can find it, or stored with its hit bit set.
+
+The head never writes a stub of the slot that the reader is fitting, because
+the reader copied that slot's hit bits when it opened it. Such a stub waits
+at the head until the reader takes it. The direct feed offers the oldest stub
+of that slot, so a waiting head is the one offered.
+
+Bank port
+~~~~~~~~~
+
+A bank has one access a cycle. Its owner is chosen per cycle, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Owner
+   * - MBIST running
+     - MBIST only
+   * - the queue holds a crossing other than the reader's (the reader lags
+       on this bank) and its head holds a stub to write
+     - queue write; the reader waits
+   * - the reader reads a stored stub of the open slot
+     - reader
+   * - otherwise
+     - queue write, if the head holds a stub to write
+
+The reader's address goes to the SRAM in the issue cycle, and the queue's
+write decision follows it in the same cycle.
+
+Queue depth
+~~~~~~~~~~~
+
+A lane takes at most 32 stubs a crossing, at most six a cycle. The worst
+burst brings 32 in six cycles (2, 6, 6, 6, 6, 6 or 6, 6, 6, 6, 6, 2).
+
+The head moves in every cycle in which the queue holds a stub, except in a
+cycle in which the reader reads a stored stub from the bank (a waiting head
+of the open slot is taken then at the latest). Each such read follows an
+earlier write of the same crossing, so over the ``n`` cycles of a burst the
+head moves at least ``n/2`` times. The queue then holds at most
+``min(6n, 32) - n/2`` entries, which peaks at 29 for ``n = 6``. A queue tests
+its space before the cycle's head move, which keeps the port grant out of
+the intake path, so the stubs of a cycle come on top of what it held at the
+cycle's start: at most 24 + 6 or 28 + 2 in the burst's last cycle, 30 for
+both bursts. When the reader lags on the same bank, the queue wins the port,
+the head moves every cycle and the peak is ``32 - 5 = 27``. The queue is 30
+deep.
+
+A queue is empty before its bank's next crossing starts. That crossing comes
+two frames later, at least 35 cycles after the frame end of the one that is
+queued. After that frame end no more stubs come, and the head moves in every
+cycle except those in which the reader reads one of the at most
+``32 - queued`` stored stubs, so the queue drains within 32 cycles.
+
+Two bursts of one lane in adjacent frames (end of frame N, start of N+1) use
+different queues, since N and N+1 differ in ``tag[0]``. In the bench's case
+the headers of N come in N's last two cycles, so queue N writes its stubs
+one a cycle and the reader takes those of the slot it opens. Queue N+1 wins
+its port in every cycle while the reader works on N and also drains one stub
+a cycle. The peak is 27 in each queue.
+
+The same holds when the reader still reads N-2 or N-1 from either bank as
+the bursts come: the queue of the bank that the reader lags on wins the
+port.
+
+A stub is dropped and counted in ``QUEUE_DROPS`` only when its queue still
+holds another crossing, or is full, which needs a frame shorter than 35
+cycles. A stream out of candidate-index order loses nothing, since no slot
+closes before its frame has ended.
+
+Repeated stations
+~~~~~~~~~~~~~~~~~
+
+Of two stubs with one index and station, the first to arrive is fitted and
+the other is counted in ``DUP_STUBS``:
+
+- a write whose hit bit is already set (or set by the write of the previous
+  cycle, not yet in the hit bits) is not made;
+- a direct-fed stub whose station the open slot already holds (stored or
+  fed) gives a token without a word;
+- a stub of the reader's crossing whose slot the reader has closed is
+  dropped at the head, since a slot closes only once it holds no more stubs.
+
+Slot completion
+~~~~~~~~~~~~~~~
+
+A slot is complete when its frame has ended. Stubs of a stream out of
+candidate-index order can come up to the frame's last cycle, so no earlier
+point is safe, and the lane needs no state for it.
+
+Reader load
+~~~~~~~~~~~
+
+A candidate with ``n`` stubs keeps the accumulator for ``max(8, n)``
+cycles, and ``n`` is at most 16. A lane's fit time for a crossing is
+``F = sum of max(8, n)`` over its candidates. Four candidates of eight
+stubs give ``F = 32``. Legal traffic can give up to ``F = 48`` (two
+candidates of 16 stubs and two without stubs).
+
+A lane sustains ``F = 35`` a crossing. A lane with more falls behind by
+``F - 35`` cycles a crossing. Its stubs stay in the bank and nothing is
+lost: the banks and the ROB hold eight crossings, the ROB region of a
+crossing is released only after every lane has fitted it, and the input
+unit refuses a ``bx_start`` whose region is still in use. The refused frame
+is counted in ``OVERRUNS`` and its words in ``OUTSIDE``. The latency target
+holds for crossings in which every lane has ``F <= 32``.
+
+Intake size
+~~~~~~~~~~~
+
+Synthesis gives 140,679 cells for the block against 119,313 with the single
+32-entry queue (both at ``LANES = 6``, run record synth-2), about 3,560
+cells more a lane; the lane synthesized alone grows from 17,354 to 20,439.
+Most of it is the second queue's 30 entries with their head and feed
+multiplexers.
 
 Header queue depth
 ------------------
@@ -177,21 +312,74 @@ write a cycle, so five entries are needed. The queue is five deep.
 Lane pipeline
 -------------
 
-The reader starts crossing N when frame N has ended, the queue holds no stub
-of N, and the reader has finished crossing N-1. It reads one stub a cycle and
-starts a candidate at most every 8 cycles; a candidate with fewer than eight
-stubs is padded to 8 cycles, one with more takes one cycle a stub. A slot
-without stubs is still fitted, and vetoed. The reader copies a candidate's
-hit bits into a register when it takes the slot, so the bank read does not
-wait for the selection among the 512 hit bits.
+The reader fits crossings in tag order. It takes crossing M once it has
+finished M-1, and works on M while its stubs still come in. Within M it fits
+one slot at a time, the open slot. It opens the lowest slot that is not yet
+done and whose header has been taken: the header-valid bit is set when the
+header queue takes the header, so a header still queued counts. A slot
+without a header is never opened or fed; its stubs are written to the bank
+and never read. The next slot opens in the cycle of the previous slot's
+closing token, and its first stub issues in the next cycle. The slot order
+within a crossing does not matter, because the order of words inside a
+crossing is free.
 
-.. list-table:: Lane pipeline, from the last stub's bank address
+Crossing M is finished once its frame has ended, every slot with a header
+is done, and its queue holds none of its stubs. The last condition lets the
+queue drop the repeats of closed slots, so each one is counted.
+
+On opening slot ``s`` the reader copies ``hit[M][s]`` into ``remaining`` and
+into a 16-bit mask ``fed``, adding the queue's write of that cycle and the
+previous one, whose hit bits are not set yet. Then, each cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition, in order
+     - Action
+   * - ``remaining`` not zero and the port not taken by a lagging queue
+     - read the lowest station of ``remaining`` from the bank
+   * - the queue that holds M has a stub of slot ``s``
+     - direct feed of the oldest such stub: search from the head over
+       30 entries, a 30:1 multiplexer and a register; the entry is marked
+       empty
+   * - slot ``s`` complete, nothing of it stored or queued, at least eight
+       cycles since the last closing token
+     - closing token of its own, without a stub
+   * - otherwise
+     - wait, no token
+
+A closing token goes with the last stub when the slot is complete, nothing
+else of it is stored or queued, and eight cycles have passed since the last
+closing token. A stub is never held back for that spacing, so the head never
+waits for it. The first token of a candidate needs fewer than four
+candidates in the solver. A direct-fed stub whose station is in ``fed`` is a
+repeat: its token goes on without a word and ``DUP_STUBS`` counts it. That
+test runs in the cycle after the issue, beside the bank access, and the fed
+station reaches ``fed`` a cycle late but is added to it in between.
+
+The bank address goes from the issue logic straight to the SRAM, whose own
+address register is the pipeline stage. A direct-fed stub is registered in
+the issue cycle, and in the next cycle the bank select becomes a 3:1 select
+of bank 0, bank 1 and that register. Both kinds of stub thus reach the
+capture register one cycle after issue. The path from ``remaining`` through
+a 16-bit find-first and the port multiplexer to the SRAM address pins must
+fit one cycle, and so must the queue's write from its head entry and the
+direct feed's search and multiplexer into its register; in the synthesis
+estimate none of them is among the block's worst paths (run record
+synth-2). Three updates are taken a cycle late to keep them off these
+paths: the hit bit of a write, the fed station, and the repeat test of a
+direct feed.
+
+.. list-table:: Lane pipeline, from the issue of the last stub
    :header-rows: 1
 
    * - Cycle
      - Step
+   * - 0
+     - issue: bank address to the SRAM, or direct-feed select into its
+       register
    * - 1
-     - bank address register to SRAM, read, bank select, capture
+     - SRAM read, 3:1 select, capture
    * - 2
      - weighted path (``w L``)
    * - 3
@@ -233,59 +421,127 @@ Latency budget
 --------------
 
 The worst case without contention is a crossing N whose inputs all come in
-the first cycle of its frame, followed by a full crossing N+1, since N's
-``out_last`` waits for N+1's last result.
+the first cycle of its frame, followed by crossing N+1, since N's
+``out_last`` waits for N+1's last result. We count in lane cycles from ``L``,
+the cycle in which the last words of frame N+1 reach the lanes. The frame
+end reaches the lanes in cycle ``L+1``, and from then on every slot of N+1
+is complete and every header is known.
+
+The measured figures come from signal probes in a copy of the bench, run on
+``sparse_full`` (seed 1): its four full crossings, and its twelve directed
+crossings in which one lane gets its 32 stubs last, once in each bank of
+every lane. Every crossing of a kind gave the same figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Budget
-     - Measured
+     - Measured, full
+     - Measured, directed
    * - N's last input to the end of frame N+1
+     - 69
      - 69
      - 69
    * - input, calibration and distribution into the lane
      - 5
      - 5
-   * - queue drain behind the last stub, into the bank
-     - 1
-     - 8
-   * - four candidates of eight stubs read
-     - 32
-     - 32
-   * - lane pipeline, from the reader's last stub to the result
+     - 5
+   * - cycle ``L`` to the issue of the lane's last stub of N+1
+     - 33
+     - 25
+     - 27
+   * - lane pipeline, from that issue to the result
      - 18
-     - 19
+     - 18
+     - 18
    * - collector and ROB write, read, output register
+     - 3 (5)
      - 3
      - 3
    * - total
-     - 128
-     - 136
+     - 128 (130)
+     - 120
+     - 122
 
-The budget has no margin, so the testbench measures the latency
-(``FIGURE latency_cycles``). The measured column is bench run
-``sparse_full``: the total is its figure, and the steps were read on the
-same run from the lane that finishes last (lane 1) by signal probes in a
-copy of the bench. With full crossings the last input falls in cycle 31 or
-later; bench run ``sustained`` measures 104 cycles.
+The 33 cycles hold for every crossing N+1 with ``F <= 32`` in each lane. In
+the worst case nothing of N+1 can be fitted before the frame end, for
+example when a lane's headers come in the frame's last cycle. The reader
+then opens the first slot in ``L+1``, issues from ``L+2`` and needs ``F``
+issue cycles, since every later slot opens in the cycle of the previous
+closing token and the reader never waits: each stub of N+1 is either stored,
+with its hit bit copied at the slot's opening, or queued, where the direct
+feed finds it. The last issue comes by ``L+33``, with no margin.
 
-The queue writes one stub a cycle into the bank, and the reader starts only
-when the queue holds no stub of its crossing. Stubs of a full crossing reach
-each lane at one a cycle on average, as fast as the queue writes them, so in
-``sparse_full`` every lane's queue writes its 32 stubs of N+1 without a gap
-from the first, and the last is written 31 cycles after the first. A stub
-takes two cycles from the lane to the bank (queue entry, write stage), so
-the budget holds only for a lane whose first stub comes by cycle 2 of the
-frame. Lane 1 gets its first stub of N+1 in cycle 9, so its last stub is
-written 8 cycles after it reached the lane, not 1. The bank port then
-carries the 32 reads, so the writes and the reads of one crossing follow
-each other. The reader's bank address register feeds the bank's own address
-register, one cycle more than the lane pipeline table counts. The worst case
-is open (Tadcaster-MTA design review, R15): closing it needs the reads of a
-crossing to overlap its last writes, or more than one write a cycle, which
-the single-port stub banks do not allow.
+The last step takes 3 cycles when the lanes' last results stay in N+1. When
+they all move into N, N's region gets ``LANES`` more results after the last
+one, read two a cycle, and ``out_last`` comes ``ceil(LANES/2) + 2 = 5``
+cycles after it. Together with the worst lane case this gives 130 cycles,
+which is over the specification's limit by 2. Both halves are needed: every
+lane at ``F = 32`` with nothing fitted before the frame end, and all six last
+results moved into N. We keep the case open rather than shorten another
+step.
+
+Two cases are built to be the worst that a sender produces in practice. We
+hold them to 124 cycles, 4 below the specification's limit.
+
+In ``sparse_full`` each lane gets about one stub a cycle. The reader opens a
+slot as soon as its header is taken and feeds its stubs as they come, but
+it can close the slot only at the frame end, since a slot is complete only
+then. Its other slots' stubs are written to the bank meanwhile. In the
+probe, slot 0 is fed 30 cycles before ``L`` and closes with a token of its
+own in ``L+1``; slots 1 to 3 are read from the bank and close in ``L+9``,
+``L+17`` and ``L+25``.
+
+In the directed case the reader opens slot 0 of N+1 early and waits. The
+stubs come in slot order per stream, so the queue's head is mostly a stub of
+the open slot, and nearly every stub goes by direct feed (29 of 32 in the
+probe, three read from the bank):
+
+.. list-table:: Directed case, one lane (probe of ``sparse_full``)
+   :header-rows: 1
+
+   * - Lane cycle
+     - Stubs in (slot)
+     - Issue
+   * - ``L-5``
+     - 4 (0)
+     -
+   * - ``L-4``
+     - 2 (0), 2 (1)
+     - slot 0 fed from ``L-4``
+   * - ``L-3``
+     - 2 (0), 4 (1)
+     -
+   * - ``L-2``
+     - 2 (1), 4 (2)
+     -
+   * - ``L-1``
+     - 4 (2), 2 (3)
+     -
+   * - ``L``
+     - 6 (3)
+     -
+   * - ``L+3``
+     -
+     - slot 0 closes with its eighth stub
+   * - ``L+4`` to ``L+11``
+     -
+     - slot 1, two stored stubs read, then fed
+   * - ``L+12`` to ``L+19``
+     -
+     - slot 2
+   * - ``L+20`` to ``L+27``
+     -
+     - slot 3, one stored stub read, last issue
+
+Closing tokens come in ``L+3``, ``L+11``, ``L+19`` and ``L+27``, eight cycles
+apart, so the solver spacing adds nothing.
+
+Crossings with ``F`` above 32 in a lane, and lanes that have fallen behind,
+are outside this budget (see Stub intake, Reader load). The bench measures
+the latency on every run that is held to the limit
+(``FIGURE latency_cycles``).
 
 ROB and release
 ---------------
@@ -327,8 +583,9 @@ Clocking
      - north edge
      - both roots in test mode
 
-Clock gates (ICG with test enable on ``scan_en``) stand at each lane, the
-ROB, the AHB side and the MBIST controller. The SRAM clock pins join the
+Clock gates (ICG with test enable on ``scan_en``) stand at each lane, at
+each entry of the lanes' stub queues (60 a lane), the ROB, the AHB side and
+the MBIST controller. The SRAM clock pins join the
 register tree after the tree is built, so they are clocked with the flops
 around them.
 

@@ -131,11 +131,19 @@ module mta_tb;
   bit reset_edge_seen = 0;
   bit in_ahb_reset = 1;
   int crossing_id = 0;
+  int lost_stubs = 0;
+  string lost_parts = "";
   event start_test;
 
   function automatic void fail(string text);
     errors++;
     $display("BENCH ERROR %0t ns period %0d: %s", $realtime, period, text);
+  endfunction
+
+  // Stops the run: a stub of legal traffic lost, or a crossing over the latency budget.
+  function automatic void fail_now(string text);
+    errors++;
+    $error("BENCH ERROR %0t ns period %0d: %s", $realtime, period, text);
   endfunction
 
   task automatic finish();
@@ -542,8 +550,9 @@ module mta_tb;
       void'(put_candidate(f, (cand_start < 0) ? muons[i].cycle : cand_start + i / 2,
                           candidate_word(muons[i].index, track_of(crossing_id, muons[i].index, rng.next()),
                                          rng.next())));
-    ordered = muons;
-    ordered.sort(m) with (m.index);
+    // Ordered by hand: a keyed sort of a struct queue scrambles the order in the simulator.
+    for (int k = 0; k < 32; k++)
+      foreach (muons[i]) if (muons[i].index == k) ordered.push_back(muons[i]);
     foreach (ordered[i]) begin
       stub_t list[$];
       make_muon(cal, rng, ordered[i].index, ordered[i].stubs, ordered[i].t0, ordered[i].inv_beta,
