@@ -1,19 +1,44 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 1104bc5, the last commit that changed ``rtl/``.
-Runs route-3 and route-4 and the whole sign-off run recorded in
-``runs/signoff.csv`` are built from it.
+The RTL is frozen again at commit e011f37, the last commit that changed
+``rtl/``. It replaces the freeze at 1104bc5, which left the two-frame stub
+burst of design review R13 and the sparse_full latency of R15 open.
+
+The change between the two freezes is the lane's stub intake
+(specification, Stub intake): a 30-entry queue for each stub bank, stubs of
+a slot still queued at the frame end fed straight to the accumulator, and a
+reader that fits slot by slot. Its review is design review R21 to R30. The
+bench loses no stub of legal traffic in any run, and the latency reads 88
+cycles in sustained, 122 in sparse_full and 122 in streams (runs/synth-2.rst
+names the runs).
+
+.. list-table:: First synthesis of each freeze (make synth)
+   :header-rows: 1
+
+   * - Figure
+     - 1104bc5
+     - e011f37
+   * - cells
+     - 119,285
+     - 140,679
+   * - registers
+     - 23,831
+     - 30,167
+   * - standard-cell area
+     - 25,297 um2
+     - 28,765 um2
 
 From here on, a change to ``rtl/`` needs a reason from a report, a review or
 a failing test. The commit message names that reason, and the run that
 follows the change gets a record here that says what it fixed and what it
 cost.
 
-What stands open at the freeze and was left in the RTL on purpose:
+What stands open at this freeze and was left in the RTL on purpose:
 
-- The latency of the sparse_full case, 136 cycles against 128 (design
-  review R15). It comes from the single-ported stub banks, and the changes
-  that would remove it reach beyond a local fix.
-- The two-frame stub burst of design review R13, which drops 21 of 64
-  stubs with the 32-entry queue.
+- Six lanes whose last results all move into the same crossing leave that
+  crossing's ``out_last`` 130 cycles after its last input, 2 over the
+  budget, because the output drains two words a cycle (design review
+  R25). No bench run makes that case.
+- The block is 17.9% larger than at the first freeze. Most of it is the
+  second stub queue of each lane, which the two-frame burst needs.
