@@ -1,9 +1,10 @@
 read_db $::env(DATABASE)
 
 # BUMPS
-# A 50 um grid centred on the die, VDD and VSS alternating as a checkerboard. Each bump lands on
-# M9 over a 16 um pad; the feed points are on the M9 straps of its net that lie wholly under
-# the pad, three along each strap, 5 um apart, since the pad joins the strap over its width.
+# The 50 um grid has as many rows and columns as fit with every 16 um pad inside the die, and is
+# centred on the die. VDD and VSS alternate as a checkerboard, VDD at the south-west bump. Each
+# bump lands on M9 over its pad; the feed points are on the M9 straps of its net that lie wholly
+# under the pad, three along each strap, 5 um apart, since the pad joins the strap over its width.
 set pitch 50.0
 set pad 16.0
 set block [ord::get_db_block]
@@ -12,10 +13,10 @@ set die_left   [ord::dbu_to_microns [$die xMin]]
 set die_bottom [ord::dbu_to_microns [$die yMin]]
 set die_right  [ord::dbu_to_microns [$die xMax]]
 set die_top    [ord::dbu_to_microns [$die yMax]]
-set centre_x [expr {($die_left + $die_right) / 2}]
-set centre_y [expr {($die_bottom + $die_top) / 2}]
-set reach_x [expr {int(floor(($die_right - $centre_x - $pad / 2) / $pitch))}]
-set reach_y [expr {int(floor(($die_top - $centre_y - $pad / 2) / $pitch))}]
+set columns [expr {int(floor(($die_right - $die_left - $pad) / $pitch)) + 1}]
+set rows [expr {int(floor(($die_top - $die_bottom - $pad) / $pitch)) + 1}]
+set first_x [expr {($die_left + $die_right - ($columns - 1) * $pitch) / 2}]
+set first_y [expr {($die_bottom + $die_top - ($rows - 1) * $pitch) / 2}]
 
 set straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
@@ -29,10 +30,10 @@ foreach net_name {VDD VSS} {
 
 set sources {VDD {} VSS {}}
 set bump_list {}
-for {set column -$reach_x} {$column <= $reach_x} {incr column} {
-  for {set row -$reach_y} {$row <= $reach_y} {incr row} {
-    set x [expr {$centre_x + $column * $pitch}]
-    set y [expr {$centre_y + $row * $pitch}]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {$first_x + $column * $pitch}]
+    set y [expr {$first_y + $row * $pitch}]
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     set points 0
     foreach strap [dict get $straps $net] {
