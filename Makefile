@@ -360,7 +360,8 @@ virus-ratio-fails:
 	@echo "virus-ratio-fails: the ratio check failed on the weak virus, the swapped runs and the empty folder"
 
 # Maps of the supply drop for both workloads, drawn from the sign-off runs' voltage files.
-IR_MAP = python3 scripts/ir_map.py --def $(BUILD)/final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --output doc
+IR_MAP = python3 scripts/ir_map.py --def $(BUILD)/final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+  --bumps signoff/$(DESIGN_TOP).bumps.toml --output doc
 
 ir-maps:
 	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install --quiet matplotlib

@@ -92,6 +92,18 @@ def read_outline(def_path, lef_folder):
     return die, macros
 
 
+def read_bumps(path):
+    bumps = []
+    pattern = re.compile(r"^# (VDD|VSS) (-?[\d.]+) (-?[\d.]+) \d+$")
+    for line in Path(path).read_text().splitlines():
+        found = pattern.match(line)
+        if found:
+            bumps.append((found.group(1), float(found.group(2)), float(found.group(3))))
+    if not bumps:
+        raise MapError(f"{path}: no bumps")
+    return bumps
+
+
 # MAP
 def drop_grid(points, net, supply, die, step):
     columns = int(np.ceil((die[2] - die[0]) / step))
@@ -108,10 +120,11 @@ def drop_grid(points, net, supply, die, step):
     return grid, float(drop.max() * 1000.0), points[worst, 0], points[worst, 1]
 
 
-def draw(run, def_path, lef_folder, name, output, supply, step, limit_pct):
+def draw(run, def_path, lef_folder, bumps_path, name, output, supply, step, limit_pct):
     folder = Path(run)
     power, workload = read_report(folder)
     die, macros = read_outline(def_path, lef_folder)
+    bumps = read_bumps(bumps_path) if bumps_path else []
     figure, axes = plt.subplots(1, 2, figsize=(12, 4.6), constrained_layout=True)
     grids = []
     for net in NETS:
@@ -123,6 +136,9 @@ def draw(run, def_path, lef_folder, name, output, supply, step, limit_pct):
                             vmin=0.0, vmax=top, interpolation="nearest")
         for mx, my, width, height in macros:
             axis.add_patch(Rectangle((mx, my), width, height, fill=False, edgecolor="cyan", linewidth=0.6))
+        for bump_net, bump_x, bump_y in bumps:
+            axis.add_patch(Rectangle((bump_x - 8.0, bump_y - 8.0), 16.0, 16.0, fill=False, linewidth=0.8,
+                                     edgecolor="white" if bump_net == net else "gray", linestyle="-" if bump_net == net else ":"))
         axis.plot([x], [y], marker="x", color="lime", markersize=8)
         axis.set_title(f"{net}: worst {worst:.1f} mV ({100.0 * worst / 1000.0 / supply:.2f}%, "
                        f"limit {limit_pct:g}%)", fontsize=10)
@@ -130,7 +146,7 @@ def draw(run, def_path, lef_folder, name, output, supply, step, limit_pct):
         axis.set_ylabel("y (um)")
         figure.colorbar(image, ax=axis, label="static drop (mV)", shrink=0.85)
     figure.suptitle(f"Static supply drop, {workload}, {power:.1f} mW at SS {supply:g} V "
-                    f"(SRAMs outlined, worst point marked)", fontsize=11)
+                    f"(SRAMs outlined, bump pads of the net solid, worst point marked)", fontsize=11)
     target = Path(output) / f"ir_{name}.png"
     figure.savefig(target, dpi=110)
     print(f"ir_map: {target}: " + ", ".join(f"{net} {worst:.1f} mV" for net, _, worst, _, _ in grids))
@@ -141,6 +157,7 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off run folder with report.json and ir/")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef-dir", required=True, help="folder of the SRAM LEFs")
+    parser.add_argument("--bumps", help="bump list with a '# NET x y straps' line for each bump")
     parser.add_argument("--name", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--supply", type=float, default=0.63)
@@ -148,7 +165,7 @@ def main():
     parser.add_argument("--limit", type=float, default=2.4, help="drop limit in percent")
     args = parser.parse_args()
     try:
-        draw(args.run, args.def_path, args.lef_dir, args.name, args.output, args.supply, args.step, args.limit)
+        draw(args.run, args.def_path, args.lef_dir, args.bumps, args.name, args.output, args.supply, args.step, args.limit)
     except (MapError, OSError, json.JSONDecodeError) as error:
         print(f"ir_map: {error}", file=sys.stderr)
         return 1
