@@ -395,6 +395,10 @@ removed before detailed placement:
   logic, as on route-5, they drew about a thousand nets across the ROB
   column through its 4.4 um gaps.
 
+The header register files cross M6 only, and their read data leave the
+west pin edge and go back over the macro to the lane datapath, so their own
+M6 straps are 4.32 um apart (see Power grid).
+
 Pins: inputs on the west edge, outputs on the east edge, AHB and test on the
 north edge, none on the south.
 
@@ -432,7 +436,7 @@ within 2.7 um of a row end a strap pitch into its row.
 The SRAMs bring their supply out as short M4 bars, which the core's M5
 straps alone reach at one or two points. Every SRAM therefore has a grid of
 its own with M5 straps every 1.08 um, and the narrow header register files
-also get M6 and M7 straps up to M8. The other SRAMs get no M6 or M7 of their
+also get M6 straps every 4.32 um and M7 straps up to M8. The other SRAMs get no M6 or M7 of their
 own, because M6 is the last horizontal layer for the signals that leave
 their pin edges.
 

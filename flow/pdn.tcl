@@ -38,12 +38,12 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # The header register files are 6 um wide, too narrow for more than one core strap of each net,
-# so they get M6 and M7 of their own up to M8. The M6 straps leave one or two tracks a gcell for
-# the read data that cross back over the macro to the lane datapath, but with the SRAM view's own
-# power (7.7 mW) straps at twice this pitch gave 2 mV more drop at the header column.
+# so they get M6 and M7 of their own up to M8. M6 is the only horizontal layer over them, and
+# their read data cross back over them from the west pin edge to the lane datapath, so the M6
+# straps stand 4.32 um apart: at 2.16 um they left one or two tracks a gcell there.
 define_pdn_grid -name header -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo 0.5
 add_pdn_stripe -grid header -layer M5 -width 0.12 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid header -layer M6 -width 0.288 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid header -layer M6 -width 0.288 -pitch 4.32 -offset 0.5
 add_pdn_stripe -grid header -layer M7 -width 0.544 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid header -layers {M4 M5}
 add_pdn_connect -grid header -layers {M5 M6}
