@@ -15,3 +15,5 @@ route-3,final,6,119285,138779,17693.1,232.848 x 166.320,66.01,0.5,0.5,0.0,6.0,13
 route-4,final,6,119285,138862,,232.848 x 166.320,66.01,6.2,6.2,0.0,2.1,17,0,321.9,32.6,a12d9a1,runs/route-4.rst
 route-4e,final,6,119285,138862,,232.848 x 166.320,66.01,6.2,6.2,0.0,2.1,17,0,321.9,32.6,1ab338d,runs/route-5.rst
 route-5,final,6,119285,139056,20625.2,232.848 x 166.320,66.01,10.8,10.8,0.0,9.6,16,0,314.4,28.6,2137237,runs/route-5.rst
+route-6,final,6,119285,138557,20548.9,232.848 x 166.320,66.01,8.2,8.2,0.0,8.5,7,0,341.3,24.9,6e12952,runs/route-6.rst
+route-6b,final,6,119285,,,232.848 x 166.320,66.01,6.0,6.0,0.0,2.3,18,0,331.1,33.8,ec93765,runs/route-6.rst
