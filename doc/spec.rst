@@ -436,9 +436,9 @@ within 2.7 um of a row end a strap pitch into its row.
 The SRAMs bring their supply out as short M4 bars, which the core's M5
 straps alone reach at one or two points. Every SRAM therefore has a grid of
 its own with M5 straps every 1.08 um, and the narrow header register files
-also get M6 straps every 4.32 um and M7 straps up to M8. The other SRAMs get no M6 or M7 of their
-own, because M6 is the last horizontal layer for the signals that leave
-their pin edges.
+also get M6 straps every 4.32 um and M7 straps up to M8. The other SRAMs
+get no M6 or M7 of their own, because M6 is the last horizontal layer for
+the signals that leave their pin edges.
 
 The limit is 3% at 1.25 times the virus power, so 2.4% (15.1 mV at 0.63 V)
 at the virus power. It is shared as 11 mV from the pads through M9 and M8,
