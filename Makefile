@@ -89,7 +89,7 @@ floorplan: $(BUILD)/floorplan.done
 # PLACEMENT
 # Global placement, scan stitching by location, repair and detailed placement.
 $(STAMPS)/place: FORCE | $(BUILD)/floorplan.done
-	$(call update_stamp,$@,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/report_timing.tcl,)
+	$(call update_stamp,$@,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/drop_strips.tcl flow/report_timing.tcl,)
 
 # Setup is repaired once more after detailed placement; the clock tree starts from that result.
 $(BUILD)/place.done: $(STAMPS)/place
@@ -457,7 +457,8 @@ virus-ratio-fails:
 
 # Maps of the supply drop for both workloads. The sign-off runs no IR analysis with the limits' SRAM
 # powers, so the maps come from the drop estimate, cells at each run's instance powers.
-IR_MAP = python3 scripts/ir_map.py --def $(BUILD)/final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --output doc
+IR_MAP = python3 scripts/ir_map.py --def $(BUILD)/final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+  --bumps signoff/$(DESIGN_TOP).bumps.toml --output doc
 
 ir-maps:
 	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install --quiet matplotlib

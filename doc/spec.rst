@@ -640,25 +640,62 @@ synthesis and the resulting outline are recorded in the run table.
 - Macros in R0 or MY only, flush with the core edge or 14 um from it, with
   channels of at least 5 um at pin edges for hold buffers.
 
+Global placement sees two kinds of partial placement blockage, which are
+removed before detailed placement:
+
+- A strip 5 um deep along every SRAM pin edge, reaching 5 um past both ends
+  of the macro, at 50% density. The 2 um next to the macro have no rows, so
+  the rows in front of the pins fill to about half, where route-5 had them
+  over 80% full. The pins take about half of the M4 tracks there.
+- The rows between the ROB column and the east edge, over the column's
+  height, at 30% density. They hold the output registers. Filled with lane
+  logic, as on route-5, they drew about a thousand nets across the ROB
+  column through its 4.4 um gaps.
+
+The header register files cross M6 only, and their read data leave the
+west pin edge and go back over the macro to the lane datapath, so their own
+M6 straps are 4.32 um apart (see Power grid).
+
 Pins: inputs on the west edge, outputs on the east edge, AHB and test on the
 north edge, none on the south.
 
 Power grid
 ----------
 
-Signals use M1 to M7; M8 and M9 carry power only. Bumps lie on a 50 um grid
-centred on the die, VDD and VSS alternating as a checkerboard, and each lands
-on M9 over a 16 um pad. Each bump feeds three points 5 um apart on every M9
-strap that lies wholly under its pad. M1 and M2 follow the rows. Straps on
-M5, M6 and M7 repeat every 2.7, 5.4 and 5.4 um over the whole core, and the
-M8 and M9 straps are 2 um wide and 1 um apart, VDD and VSS alternating.
+Signals use M1 to M7; M8 and M9 carry power only. Bumps lie on a 50 um grid,
+VDD and VSS alternating as a checkerboard, and each lands on M9 over a 16 um
+pad. Each bump feeds three points 5 um apart on every M9 strap that lies
+wholly under its pad. M1 and M2 follow the rows. Straps on M5, M6 and M7
+repeat every 2.7, 5.4 and 5.4 um over the whole core, and the M8 and M9
+straps are 2 um wide and 1 um apart, VDD and VSS alternating.
+
+The pitch and the checkerboard are fixed by the processor's bump array, but
+the array's offset to the block is ours to choose. We take as many rows and
+columns as fit with every pad inside the die and centre that array on the
+die, with VDD at the south-west bump. On the 237.168 x 170.640 um die this
+gives five columns from x = 18.584 um and four rows from y = 10.320 um, so
+20 bumps, ten of each net. The integration must place the block on the
+processor's array with this offset.
+
+An array with a bump at the die centre fits only three rows, 35 um in from
+the north and south edges, with seven VDD bumps against eight VSS. The
+lanes' accumulators, at up to three times the mean power density of the
+core, stand largely in those edge bands east of the stub banks, and on
+route-5 the highest drop lay there, between the bumps of the south edge. The
+four-row array puts a row 10 um from each of these edges.
+
+The rails of a row reach the M5 straps only where they cross them, and a
+row ends up to one strap pitch past its last strap where it stops beside a
+macro or at the core edge. Clock buffers draw five to ten times what a logic
+cell draws, so the clock tree stage moves every clock buffer that lands
+within 2.7 um of a row end a strap pitch into its row.
 
 The SRAMs bring their supply out as short M4 bars, which the core's M5
 straps alone reach at one or two points. Every SRAM therefore has a grid of
 its own with M5 straps every 1.08 um, and the narrow header register files
-also get M6 and M7 straps up to M8. The other SRAMs get no M6 or M7 of their
-own, because M6 is the last horizontal layer for the signals that leave
-their pin edges.
+also get M6 straps every 4.32 um and M7 straps up to M8. The other SRAMs
+get no M6 or M7 of their own, because M6 is the last horizontal layer for
+the signals that leave their pin edges.
 
 The limit is 3% at 1.25 times the virus power, so 2.4% (15.1 mV at 0.63 V)
 at the virus power. It is shared as 11 mV from the pads through M9 and M8,
