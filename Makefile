@@ -89,7 +89,7 @@ floorplan: $(BUILD)/floorplan.done
 # PLACEMENT
 # Global placement, scan stitching by location, repair and detailed placement.
 $(STAMPS)/place: FORCE | $(BUILD)/floorplan.done
-	$(call update_stamp,$@,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/drop_strips.tcl flow/report_timing.tcl,)
+	$(call update_stamp,$@,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/report_timing.tcl,)
 
 # Setup is repaired once more after detailed placement; the clock tree starts from that result.
 $(BUILD)/place.done: $(STAMPS)/place

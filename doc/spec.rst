@@ -640,22 +640,6 @@ synthesis and the resulting outline are recorded in the run table.
 - Macros in R0 or MY only, flush with the core edge or 14 um from it, with
   channels of at least 5 um at pin edges for hold buffers.
 
-Global placement sees two kinds of partial placement blockage, which are
-removed before detailed placement:
-
-- A strip 5 um deep along every SRAM pin edge, reaching 5 um past both ends
-  of the macro, at 50% density. The 2 um next to the macro have no rows, so
-  the rows in front of the pins fill to about half, where route-5 had them
-  over 80% full. The pins take about half of the M4 tracks there.
-- The rows between the ROB column and the east edge, over the column's
-  height, at 30% density. They hold the output registers. Filled with lane
-  logic, as on route-5, they drew about a thousand nets across the ROB
-  column through its 4.4 um gaps.
-
-The header register files cross M6 only, and their read data leave the
-west pin edge and go back over the macro to the lane datapath, so their own
-M6 straps are 4.32 um apart (see Power grid).
-
 Pins: inputs on the west edge, outputs on the east edge, AHB and test on the
 north edge, none on the south.
 

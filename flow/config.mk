@@ -50,7 +50,6 @@ export PLACE_DENSITY                   = 0.70
 export GPL_TIMING_DRIVEN               = 1
 export GPL_ROUTABILITY_DRIVEN          = 1
 export POST_GLOBAL_PLACE_TCL           = flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL            = flow/drop_strips.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/report_timing.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

@@ -153,52 +153,6 @@ foreach inst $rob index {0 1 2 3} {
   place_at $inst $rob_x [expr {$rob_y + $index * $rob_pitch}] R0
 }
 
-# OUTPUT STRIP
-# The rows between the reorder-buffer column and the east edge are meant for the output registers
-# at the east pins. The placer filled them with lane logic, whose thousand nets then crossed the
-# column through the gaps between the SRAMs, the most crowded place of global routing. They are
-# held to a low cell density, which leaves room for the output registers and their buffers.
-set column_bottom [lindex [lsort -real [lmap inst $rob { ord::dbu_to_microns [[$inst getBBox] yMin] }]] 0]
-set column_top [lindex [lsort -real [lmap inst $rob { ord::dbu_to_microns [[$inst getBBox] yMax] }]] end]
-set column_right [ord::dbu_to_microns [[[lindex $rob 0] getBBox] xMax]]
-create_blockage -region [list $column_right $column_bottom [expr {$core_left + $core_width}] $column_top] -max_density 30
-
-# PIN EDGE STRIPS
-# Every signal pin of an SRAM leaves its pin edge on M4 and climbs to M5 within a few microns, and
-# the logic that serves the pins packs against that edge. Global routing then ran out of tracks in
-# front of the reorder-buffer pins and where the pin channels open into the gaps between bands.
-# A strip along each pin edge, reaching past both ends of the macro, is held to a lower cell
-# density, so that the logic spreads and leaves tracks for the pin wires.
-set strip_width 5.0
-set strip_reach 5.0
-set strip_density 50
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set pin_x 0.0
-  set pin_count 0
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} continue
-    set pin_x [expr {$pin_x + $x}]
-    incr pin_count
-  }
-  set pin_x [expr {$pin_x / $pin_count}]
-  set macro_left  [ord::dbu_to_microns [$box xMin]]
-  set macro_right [ord::dbu_to_microns [$box xMax]]
-  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-    set left [expr {$macro_left - $strip_width}]
-    set right $macro_left
-  } else {
-    set left $macro_right
-    set right [expr {$macro_right + $strip_width}]
-  }
-  set bottom [expr {max([ord::dbu_to_microns [$box yMin]] - $strip_reach, $core_bottom)}]
-  set top [expr {min([ord::dbu_to_microns [$box yMax]] + $strip_reach, $core_bottom + $core_height)}]
-  create_blockage -region [list $left $bottom $right $top] -max_density $strip_density
-}
-
 # MACRO REPORT
 # Each signal pin of a macro has to lie on an M4 track.
 foreach inst [$block getInsts] {
