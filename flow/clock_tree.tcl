@@ -73,6 +73,20 @@ foreach clock [all_clocks] {
     $multiplexer setPlacementStatus PLACED
     # The tree builder would otherwise copy the multiplexer for each branch.
     set_dont_touch [get_cells [$multiplexer getName]]
+
+    # The select inverter goes along, or its wire to the multiplexer spans half the die, with a slew
+    # that no repair mends, since both modes hold test_mode constant.
+    foreach input [$multiplexer getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      foreach source [[$input getNet] getITerms] {
+        if {![$source isOutputSignal]} continue
+        set driver [$source getInst]
+        if {![string match INV* [[$driver getMaster] getName]]} continue
+        $driver setLocation [expr {$x + [[$multiplexer getMaster] getWidth]}] $y
+        $driver setPlacementStatus PLACED
+        puts "Clock tree: [$driver getName] moved beside [$multiplexer getName]"
+      }
+    }
     puts [format "Clock tree: %s through %s to %d registers and %d macro pins, multiplexer moved to %.1f %.1f" \
       $port [$multiplexer getName] [llength $::network_registers] [llength $::network_macro_pins] \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]

@@ -47,7 +47,7 @@ module mta_stub_queue #(
   logic [COLUMNS-1:0][2:0]  column_row;
   logic [4:0]               tail_pointer;
 
-  logic [WIDTH-1:0]         entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]         entry_write;
   logic [DEPTH-1:0]         entry_clock;
   logic [DEPTH-1:0]         live;
