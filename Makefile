@@ -133,18 +133,23 @@ $(BUILD)/route.done: $(STAMPS)/route
 route: $(BUILD)/route.done
 
 # SLVT RECOVERY
+# Paths that routing left short of VT_REPAIR_SLACK first take SLVT cells, up to VT_SHARE_LIMIT; then
 # SLVT cells with setup slack to spare go back to LVT on the routed database, down to the target
-# share; the result replaces the flow's routed database, from which the final stage starts.
+# share. Both keep every footprint, so no wire changes. The result replaces the flow's routed
+# database, from which the final stage starts.
 VT_SHARE_TARGET ?= 25
 VT_SLACK_STEPS  ?= 150 100 70 50 35 25 18
 VT_SLACK_FLOOR  ?= 5
+VT_SHARE_LIMIT  ?= 27
+VT_REPAIR_SLACK ?= 3
 
 $(STAMPS)/eco: FORCE | $(BUILD)/route.done
-	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl,$(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR))
+	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl,$(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK))
 
 $(BUILD)/eco.done: $(STAMPS)/eco
 	DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(RESULTS)/5_route.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \
-	  VT_SLACK_STEPS="$(VT_SLACK_STEPS)" VT_SLACK_FLOOR=$(VT_SLACK_FLOOR) \
+	  VT_SLACK_STEPS="$(VT_SLACK_STEPS)" VT_SLACK_FLOOR=$(VT_SLACK_FLOOR) VT_SHARE_LIMIT=$(VT_SHARE_LIMIT) \
+	  VT_REPAIR_SLACK=$(VT_REPAIR_SLACK) \
 	  $(FLOW) run RUN_SCRIPT=flow/vt_recovery.tcl RUN_LOG_NAME_STEM=vt_recovery > $(BUILD)/logs/vt_recovery.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/vt_recovery.log; exit 1; }
 	grep "^vt_recovery:" $(BUILD)/logs/vt_recovery.log

@@ -19,6 +19,68 @@ proc setup_slack {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 
+# SETUP REPAIR
+# Paths that routing left short of VT_REPAIR_SLACK take SLVT cells of the same footprint, the cells
+# of the worst paths first, while the share stays under VT_SHARE_LIMIT. Only combinational cells change,
+# so no clock arrival moves.
+proc slvt_master {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} { return "" }
+  if {[string match *DFF* $master] || [string match ICG* $master] || [string match SDF* $master]} { return "" }
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} { return "" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
+  }
+  return ${stem}SL
+}
+
+# Logic cells and their SLVT share, counted as the recovery below counts them.
+proc count_cells {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isBlock]} continue
+    set output 0
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set output 1
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} { set clock_driver 1 }
+    }
+    if {!$output} continue
+    incr cells
+    if {!$clock_driver && [string match *_SL [$master getName]]} { incr slvt }
+  }
+  return [list $cells $slvt]
+}
+
+lassign [count_cells] core_cells slvt_now
+set limit [expr {int(floor($::env(VT_SHARE_LIMIT) / 100.0 * $core_cells))}]
+set repair_slack $::env(VT_REPAIR_SLACK)
+set round 0
+while {[setup_slack] < $repair_slack && $slvt_now < $limit && $round < 12} {
+  incr round
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max $repair_slack -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set faster [slvt_master $cell]
+      if {$faster eq "" || $slvt_now >= $limit} continue
+      replace_cell $cell [get_lib_cells */$faster]
+      incr swapped
+      incr slvt_now
+    }
+  }
+  puts [format "vt_recovery: repair round %d, %d cells to SLVT, %d SLVT, setup slack %.1f ps" \
+    $round $swapped $slvt_now [setup_slack]]
+  if {$swapped == 0} break
+}
+
 set target_share [expr {$::env(VT_SHARE_TARGET) / 100.0}]
 set thresholds $::env(VT_SLACK_STEPS)
 set start_slack [setup_slack]
