@@ -330,7 +330,7 @@ versions:
 # The virus's vectors follow the synthesized netlist and are committed, since the bench reads them.
 # The whole sign-off measures the virus; the sustained run is measured by a configuration of its own.
 .PHONY: virus power-sustained virus-ratio virus-ratio-fails ir-maps ir-maps-fails
-VIRUS_VECTORS   = tb/mta_virus_vectors.svh
+VIRUS_VECTORS   = tests/cases/mta_virus_vectors.svh
 POWER_VIRUS     ?= build/signoff/$(DESIGN_TOP)
 POWER_SUSTAINED ?= build/signoff/$(DESIGN_TOP)-sustained
 POWER_CORES     ?= 2

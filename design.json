@@ -68,7 +68,8 @@
       "tb/mta_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb",
+      "tests/cases"
     ],
     "data": [],
     "timescale": "1ns/1ps",

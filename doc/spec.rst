@@ -438,7 +438,7 @@ that load within what the interface allows:
 
 The generator checks that every lane fits 24 candidates of eight stubs in
 each crossing, and ``make virus`` writes the vectors that the bench's virus
-run replays (``tb/mta_virus_vectors.svh``).
+run replays (``tests/cases/mta_virus_vectors.svh``).
 
 The virus must draw at least 1.2 times the sustained run's standard-cell
 power, SRAMs left out (``make virus-ratio``). The sign-off's power and IR
