@@ -600,92 +600,306 @@ def choose_offset(times, time_loads, offset_loads):
     return best[1], best[2]
 
 
+def choose_raw(times, offset_loads):
+    """Raw time of the low chamber, the high one sending its complement, for the heaviest offset toggles."""
+    raw = np.arange(-32768, 32768)
+    offset_low = times[0] - raw
+    offset_high = times[1] + raw + 1
+    valid = (offset_low >= -32768) & (offset_low <= 32767) & (offset_high >= -32768) & (offset_high <= 32767)
+    difference = (offset_low ^ offset_high) & 0xFFFF
+    score = sum(offset_loads[b] * ((difference >> b) & 1) for b in range(16))
+    score[~valid] = -1
+    pick = int(np.argmax(score))
+    if score[pick] < 0:
+        raise VirusError(f"no raw time reaches the times {times}")
+    return int(raw[pick])
+
+
+# LANE DATAPATH
+# The accumulator and the solver hold most of a lane's logic, and what they switch depends on the sums of
+# consecutive fits, which a load figure per input bit cannot see. This copy of their registers and
+# products (mta_fit_accum, mta_fit_solve) counts the bits that toggle, one count a bit and a cycle.
+WIDTHS = {"w": 8, "l": 19, "t": 24, "ll": 30, "lt": 35}
+
+
+def wrap(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+class LaneCopy:
+    def __init__(self):
+        self.value = {}
+        self.toggles = 0
+
+    def put(self, name, value, bits):
+        value = wrap(value, bits)
+        self.toggles += bin(self.value.get(name, 0) ^ value).count("1")
+        self.value[name] = value
+
+    def get(self, name):
+        return self.value.get(name, 0)
+
+
+def lane_toggles(tokens):
+    """Toggles of the lane datapath for tokens (weight, path, time, first, last), None for a cycle without."""
+    lane = LaneCopy()
+    stage = [None, None]
+    sums = {key: (0, 0) for key in WIDTHS}
+    hold = None
+    passes = PASSES
+    for token in tokens + [None] * 16:
+        weight_2, path_2 = lane.get("weight_2"), lane.get("path_2")
+        time_2 = signed(lane.get("time_2"), 16)
+        weight_path_2 = lane.get("weight_path_2")
+        terms = {"w": weight_2, "l": weight_path_2, "t": weight_2 * time_2, "ll": weight_path_2 * path_2,
+                 "lt": weight_path_2 * time_2}
+        lane.put("weight_time", terms["t"], 20)
+        lane.put("weight_square", terms["ll"], 26)
+        lane.put("weight_cross", terms["lt"], 31)
+        oldest = stage[1]
+        restart = oldest is not None and oldest[3]
+        for key, bits in WIDTHS.items():
+            save, carry = (0, 0) if restart else sums[key]
+            term = wrap(terms[key], bits)
+            sums[key] = (save ^ carry ^ term, wrap(((save & carry) | (save & term) | (carry & term)) << 1, bits))
+            lane.put("save_" + key, sums[key][0], bits)
+            lane.put("carry_" + key, sums[key][1], bits)
+        if oldest is not None and oldest[4]:
+            hold = {key: wrap(sum(sums[key]), bits) for key, bits in WIDTHS.items()}
+            for key, bits in WIDTHS.items():
+                lane.put("hold_" + key, hold[key], bits)
+            passes = 0
+        elif passes < PASSES:
+            passes += 1
+        if hold is not None and passes < PASSES:
+            shift = 20 - 4 * passes
+            weight_chunk = (hold["w"] >> shift) & 15 if shift < 8 else 0
+            path_chunk = (hold["l"] >> shift) & 15
+            sign = (hold["t"] >> 19) & 16 if passes == 0 else 0
+            time_chunk = signed(((hold["t"] >> shift) & 15) | sign, 5)
+            lane.put("weight_chunk", weight_chunk, 4)
+            lane.put("path_chunk", path_chunk, 4)
+            lane.put("time_chunk", time_chunk, 5)
+            cross = signed(hold["lt"], 35)
+            time_sum = signed(hold["t"], 24)
+            products = {"weight_square": (hold["ll"] * weight_chunk, 34), "path_path": (hold["l"] * path_chunk, 23),
+                        "time_square": (hold["ll"] * time_chunk, 36), "path_cross": (cross * path_chunk, 40),
+                        "weight_cross": (cross * weight_chunk, 40), "path_time": (time_sum * path_chunk, 29)}
+            for name, (value, bits) in products.items():
+                lane.put("product_" + name, value, bits)
+            base = (lambda name, bits: 0 if passes == 0 else lane.get(name) << 4)
+            lane.put("determinant", base("determinant", 38) + hold["ll"] * weight_chunk - hold["l"] * path_chunk, 38)
+            lane.put("time_numerator", base("time_numerator", 55) + hold["ll"] * time_chunk - cross * path_chunk, 55)
+            lane.put("beta_numerator", base("beta_numerator", 44) + cross * weight_chunk - time_sum * path_chunk, 44)
+        weight_1, path_1 = lane.get("weight_1"), lane.get("path_1")
+        lane.put("weight_2", weight_1, 4)
+        lane.put("path_2", path_1, 11)
+        lane.put("time_2", lane.get("time_1"), 16)
+        lane.put("weight_path_2", weight_1 * path_1, 15)
+        weight, path, time = (token[0], token[1], token[2]) if token is not None else (0, 0, 0)
+        lane.put("weight_1", weight, 4)
+        lane.put("path_1", path, 11)
+        lane.put("time_1", time, 16)
+        stage = [token, stage[0]]
+    return lane.toggles
+
+
+PASSES = 6
+
+
+def type_stubs(kind_values):
+    """The eight stubs of a candidate in read order, low and high chamber by turns."""
+    return [kind_values[k % 2] for k in range(STUBS_PER_CANDIDATE)]
+
+
+def lane_tokens(types, crossings):
+    """Tokens of lane 0: four candidates a crossing, their types taken as build_crossings takes them."""
+    tokens = []
+    for n in range(crossings):
+        for slot in range(4):
+            index = slot * LANES
+            stubs = type_stubs(types[type_of(index, n)])
+            for k, (weight, path, time) in enumerate(stubs):
+                tokens.append((weight, path, time, k == 0, k == len(stubs) - 1))
+        tokens += [None] * (FRAME - STUB_CYCLES)
+    return tokens
+
+
+def kept(kind_values):
+    result = fit([(w, min(l, 2047), t) for w, l, t in type_stubs(kind_values)])
+    if result is None:
+        return False
+    # The quotient must not saturate, so that t0 stays exact.
+    return released(result) and abs(result[0]) < THRESHOLDS["T0_KEEP"]
+
+
+def choose_types(start):
+    """Greedy search, field by field, for the two candidate types that toggle the most lane datapath bits."""
+    types = [list(map(list, kinds)) for kinds in start]
+    score = lane_toggles(lane_tokens(types, 2))
+    fields = (("weight", 0, range(1, 16)), ("path", 1, range(0, 2048, 8)), ("time", 2, range(-12000, 12001, 50)))
+    for _ in range(6):
+        improved = False
+        for number in range(len(types)):
+            for kind in (0, 1):
+                for _, position, grid in fields:
+                    current = types[number][kind][position]
+                    width = {0: 4, 1: 11, 2: 16}[position]
+                    options = set(grid) | {current ^ (1 << b) for b in range(width)}
+                    for value in sorted(options):
+                        if position == 2:
+                            value = signed(value, 16) if value > 32767 else value
+                        if value == current:
+                            continue
+                        trial = [[list(v) for v in kinds] for kinds in types]
+                        trial[number][kind][position] = value
+                        if not kept(trial[number]):
+                            continue
+                        trial_score = lane_toggles(lane_tokens(trial, 2))
+                        if trial_score > score:
+                            types, score, current = trial, trial_score, value
+                            improved = True
+        if not improved:
+            break
+    return [tuple(tuple(v) for v in kinds) for kinds in types], score
+
+
 # SCHEDULE
 def stream_counts(index):
     """Stubs of candidate index on each stream: four on one, two on the others, in turn."""
     return [4 if stream == index % 3 else 2 for stream in range(3)]
 
 
+def type_of(index, n):
+    """Candidate type: alternates along each lane's slots and from one crossing to the next."""
+    return (index // 2 + n) % 2
+
+
+# A lane's queue holds 32 stubs; the schedule keeps each below QUEUE_LIMIT and prefers lanes below QUEUE_PREFERRED.
+QUEUE_LIMIT = 24
+QUEUE_PREFERRED = 8
+
+
 def build_crossings(choice, loads):
     station_load = mean_field_load(loads, "stub", range(6), 5, 4)
-    candidate_load = mean_field_load(loads, "candidate", range(2), 0, 48)
+    index_load = mean_field_load(loads, "stub", range(6), 0, 5)
+    candidate_index_load = mean_field_load(loads, "candidate", range(2), 0, 5)
     stub_load = mean_field_load(loads, "stub", range(6), 0, 40)
+    candidate_load = mean_field_load(loads, "candidate", range(2), 0, 48)
     stations = (choice["stations_low"], choice["stations_high"])
+    interleave = choice["schedule"] == "interleave"
     crossings = []
     previous_stub = [None] * 6
     previous_candidate = [None] * 2
+    occupancy = [0] * LANES
     for n in range(CROSSINGS):
         cycles = []
         for c in range(FRAME):
             cycles.append({"bx_start": int(c == 0), "bx_bc0": int(c == 0 and n % 4 == 3),
                            "cand_valid": [0, 0], "cand": [0, 0], "stub_valid": [0] * 6, "stub": [0] * 6})
+
         # Candidates two a cycle, track and idle words alternating with the cycle
+        waiting = list(range(CANDIDATES))
+        sent = []
+        headers = [0] * LANES
         for c in range(FRAME):
             g = FRAME * n + c
+            track = choice["track"] if g % 2 == 0 else complement(choice["track"], 33)
             for word in range(2):
-                index = 2 * c + word
-                if index < CANDIDATES:
-                    track = choice["track"] if g % 2 == 0 else complement(choice["track"], 33)
+                last = previous_candidate[word]
+                if waiting:
+                    if interleave:
+                        last_index = last & 0x1F if last is not None else 0
+                        index = max(waiting, key=lambda k: (weighted_toggles(k, last_index, candidate_index_load), -k))
+                    else:
+                        index = waiting[0]
+                    waiting.remove(index)
                     value = (track << 5) | index
+                    sent.append((g % 2, value))
+                    cycles[c]["cand_valid"][word] = 1
+                elif choice["duplicates"]:
+                    # A copy of a word already sent: the header written again is the same.
+                    same = [v for parity, v in sent if parity == g % 2 and headers[(v & 0x1F) % LANES] == min(headers)]
+                    value = max(same, key=lambda v: (weighted_toggles(v, last, candidate_load), -v))
+                    headers[(value & 0x1F) % LANES] += 1
                     cycles[c]["cand_valid"][word] = 1
                 else:
-                    value = complement(previous_candidate[word], 48)
+                    value = complement(last, 48)
                 cycles[c]["cand"][word] = value
                 previous_candidate[word] = value
-        # Stubs in candidate order on each stream, the chamber kind alternating with the cycle
-        queue = {stream: [] for stream in range(3)}
+
+        # Stubs: on each stream one of each chamber kind a cycle
+        pending = {(stream, kind): [] for stream in range(3) for kind in (0, 1)}
         for index in range(CANDIDATES):
             for stream, count in enumerate(stream_counts(index)):
-                queue[stream].extend([index] * count)
+                for kind in (0, 1):
+                    pending[(stream, kind)].extend([index] * (count // 2))
         left = {index: {0: list(stations[0]), 1: list(stations[1])} for index in range(CANDIDATES)}
+        stream_sent = {stream: [] for stream in range(3)}
+        copies = [0] * LANES
         for c in range(FRAME):
             g = FRAME * n + c
+            arrivals = [0] * LANES
             for stream in range(3):
                 for word in range(2):
                     position = 2 * stream + word
                     kind = (g + word) % 2
+                    last = previous_stub[position]
+                    pool = pending[(stream, kind)]
+                    value = None
                     if c < STUB_CYCLES:
-                        index = queue[stream].pop(0)
-                        pool = left[index][kind]
-                        last = previous_stub[position]
-                        last_station = (last >> 5) & 0xF if last is not None else complement(pool[0], 4)
-                        station = max(pool, key=lambda s: weighted_toggles(s, last_station, station_load))
-                        pool.remove(station)
-                        value = stub_value(choice, stream, index, station, kind, (index // 2 + n) % 2)
+                        if interleave:
+                            last_index = last & 0x1F if last is not None else 0
+                            open_lanes = [k for k in pool if occupancy[k % LANES] + arrivals[k % LANES] < QUEUE_PREFERRED]
+                            index = max(open_lanes or pool,
+                                        key=lambda k: (weighted_toggles(k, last_index, index_load), -k))
+                        else:
+                            index = min(pool)
+                        pool.remove(index)
+                        last_station = (last >> 5) & 0xF if last is not None else complement(left[index][kind][0], 4)
+                        station = max(left[index][kind], key=lambda s: weighted_toggles(s, last_station, station_load))
+                        left[index][kind].remove(station)
+                        value = stub_value(choice, index, station, kind, type_of(index, n))
+                    elif choice["duplicates"]:
+                        # A copy of a stub already sent on this stream: the bank word written again is the same.
+                        # Copies are shared out evenly over the lanes, each lane's queue then taking one
+                        # stub a cycle.
+                        same = [v for v in stream_sent[stream] if (v >> 9) & 0xFF in choice["chambers_of_kind"][kind]
+                                and copies[(v & 0x1F) % LANES] == min(copies)]
+                        value = max(same, key=lambda v: (weighted_toggles(v, last, stub_load), -v))
+                        copies[(value & 0x1F) % LANES] += 1
+                    if value is not None:
                         cycles[c]["stub_valid"][position] = 1
+                        stream_sent[stream].append(value)
+                        arrivals[(value & 0x1F) % LANES] += 1
                     else:
-                        value = complement(previous_stub[position], 40)
+                        value = complement(last, 40)
                     cycles[c]["stub"][position] = value
                     previous_stub[position] = value
+            # Each lane's queue writes one stub a cycle into its bank.
+            occupancy = [max(0, occupancy[lane] + arrivals[lane] - 1) for lane in range(LANES)]
+            if max(occupancy) > QUEUE_LIMIT:
+                raise VirusError(f"crossing {n}: a lane queue holds {max(occupancy)} stubs at cycle {c}")
         crossings.append(cycles)
     return crossings
 
 
-def stub_value(choice, stream, index, station, kind, pair):
-    t = choice["times"][pair]
-    if kind:
-        t = signed(complement(t, 16), 16)
-    offset = choice["offsets"][kind]
-    raw = t - offset
-    if not -32768 <= raw <= 32767:
-        raise VirusError("stub time out of range")
-    chamber = choice["chambers"][kind]
-    quality = choice["qualities"][kind]
-    return (index | (station << 5) | (chamber << 9) | (quality << 17) | ((raw & 0xFFFF) << 20)
-            | (choice["reserved"][kind] << 36))
+def stub_value(choice, index, station, kind, number):
+    kinds = choice["types"][number]
+    return (index | (station << 5) | (kinds["chambers"][kind] << 9) | (kinds["qualities"][kind] << 17)
+            | ((kinds["raws"][kind] & 0xFFFF) << 20) | (choice["reserved"][kind] << 36))
 
 
 # CHECKS OF THE RESULT
 def check_crossings(crossings, choice):
     tables = {}
     for stream in range(3):
-        for kind in (0, 1):
-            tables[(stream, choice["chambers"][kind])] = (choice["offsets"][kind], choice["paths"][kind])
+        for chamber, offset, path in choice["table"]:
+            tables[(stream, chamber)] = (offset, path)
     fits = 0
     for n, cycles in enumerate(crossings):
         stubs = {}
-        lane_stubs = [0] * LANES
-        last_index = [-1] * 3
+        headers = {}
         for c, cycle in enumerate(cycles):
             for position in range(6):
                 if not cycle["stub_valid"][position]:
@@ -695,20 +909,27 @@ def check_crossings(crossings, choice):
                 index, station = value & 0x1F, (value >> 5) & 0xF
                 chamber, quality = (value >> 9) & 0xFF, (value >> 17) & 0x7
                 raw = signed(value >> 20, 16)
-                if index < last_index[stream]:
-                    raise VirusError(f"crossing {n}: stream {stream} leaves candidate order at cycle {c}")
-                last_index[stream] = index
-                if (index, station) in stubs:
-                    raise VirusError(f"crossing {n}: two stubs of candidate {index} at station {station}")
+                if index >= CANDIDATES:
+                    raise VirusError(f"crossing {n}: stub index {index} at cycle {c}")
                 offset, path = tables[(stream, chamber)]
                 weight = (choice["weights"][stream] >> (4 * quality)) & 0xF
-                stubs[(index, station)] = (weight, min(path, 2047), saturate(raw + offset, 16))
-                lane_stubs[index % LANES] += 1
+                stub = (weight, min(path, 2047), saturate(raw + offset, 16))
+                if stubs.get((index, station), stub) != stub:
+                    raise VirusError(f"crossing {n}: a copy of stub {index}/{station} differs at cycle {c}")
+                stubs[(index, station)] = stub
+            for word in range(2):
+                if cycle["cand_valid"][word]:
+                    value = cycle["cand"][word]
+                    if headers.get(value & 0x1F, value) != value:
+                        raise VirusError(f"crossing {n}: a copy of candidate {value & 0x1F} differs at cycle {c}")
+                    headers[value & 0x1F] = value
+        lane_stubs = [0] * LANES
+        for index, _ in stubs:
+            lane_stubs[index % LANES] += 1
         if lane_stubs != [STUBS_PER_CANDIDATE * 4] * LANES:
             raise VirusError(f"crossing {n}: lane stub counts {lane_stubs}")
-        indices = sorted(cycle["cand"][w] & 0x1F for cycle in cycles for w in range(2) if cycle["cand_valid"][w])
-        if indices != list(range(CANDIDATES)):
-            raise VirusError(f"crossing {n}: candidate indices {indices}")
+        if sorted(headers) != list(range(CANDIDATES)):
+            raise VirusError(f"crossing {n}: candidate indices {sorted(headers)}")
         for index in range(CANDIDATES):
             own = [value for (k, _), value in sorted(stubs.items()) if k == index]
             if len(own) != STUBS_PER_CANDIDATE or not released(fit(own)):
@@ -732,6 +953,7 @@ def cycle_bits(cycle):
 
 
 def write_vectors(path, crossings, choice, netlist):
+    words = 3 * len(choice["table"])
     lines = [f"// Generated by scripts/power_virus.py from {netlist}; make virus rebuilds it.",
              "",
              "localparam int VIRUS_THRESHOLDS[5] = '{" + ", ".join(str(v) for v in THRESHOLDS.values()) + "};",
@@ -739,12 +961,12 @@ def write_vectors(path, crossings, choice, netlist):
                  f"32'h{w:08X}" for w in choice["weights"]) + "};",
              "",
              "// Table words: subsystem, chamber, offset, path",
-             "localparam int VIRUS_TABLE_WORDS = 6;",
-             "localparam int VIRUS_TABLE[6][4] = '{"]
+             f"localparam int VIRUS_TABLE_WORDS = {words};",
+             f"localparam int VIRUS_TABLE[{words}][4] = '{{"]
     rows = []
     for stream in range(3):
-        for kind in (0, 1):
-            rows.append(f"  '{{{stream}, {choice['chambers'][kind]}, {choice['offsets'][kind]}, {choice['paths'][kind]}}}")
+        for chamber, offset, length in choice["table"]:
+            rows.append(f"  '{{{stream}, {chamber}, {offset}, {length}}}")
     lines.append(",\n".join(rows))
     lines += ["};",
               "",
@@ -756,8 +978,8 @@ def write_vectors(path, crossings, choice, netlist):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_report(path, loads, choice, fits, nets):
-    rows = [f"nets {nets}", f"fits {fits}", ""]
+def write_report(path, loads, choice, fits, nets, lane_score):
+    rows = [f"nets {nets}", f"fits {fits}", f"lane datapath toggles {lane_score}", ""]
     for title, kind, units, fields in (
             ("stub word", "stub", range(6), STUB_FIELDS),
             ("candidate word", "candidate", range(2), CANDIDATE_FIELDS),
@@ -771,11 +993,65 @@ def write_report(path, loads, choice, fits, nets):
             values = mean_field_load(loads, kind, units, low, width)
             rows.append(f"  {name:9s} total {values.sum():9.1f}  " + " ".join(f"{v:.1f}" for v in values))
         rows.append("")
-    for key in ("times", "offsets", "paths", "chambers", "qualities"):
-        rows.append(f"{key} {choice[key]}")
+    for number, kinds in enumerate(choice["types"]):
+        rows.append(f"type {number}: " + ", ".join(f"{key} {kinds[key]}" for key in
+                                                   ("weights", "paths", "times", "chambers", "qualities", "raws")))
+    rows.append("table " + " ".join(f"{c}:{o}:{p}" for c, o, p in choice["table"]))
     rows.append("weights " + " ".join(f"{w:08X}" for w in choice["weights"]))
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(rows) + "\n")
+
+
+def pair_types(loads):
+    """One set of chambers and weights, two stub time pairs: the values chosen by load alone."""
+    paths = (0x0AA, complement(0x0AA, 11))
+    weights = (0b0101, 0b1010)
+    result_loads = field_load(loads, "result", 0, 0, 64)
+    times = choose_times(paths[0], paths[1], weights[0], weights[1], result_loads)
+    time_loads = mean_field_load(loads, "stub", range(6), 20, 16)
+    offset_loads = mean_field_load(loads, "table", range(6), 0, 16)
+    offsets = choose_offset(times, time_loads, offset_loads)
+    types = []
+    for t in times:
+        kind_times = (t, signed(complement(t, 16), 16))
+        types.append({"weights": weights, "paths": paths, "times": kind_times, "chambers": (0x55, 0xAA),
+                      "qualities": (0b010, 0b101), "raws": tuple(kind_times[k] - offsets[k] for k in (0, 1))})
+    return types
+
+
+def replica_types(loads):
+    """Two candidate types with their own chambers and qualities, chosen on the lane datapath copy."""
+    start = [tuple((kinds["weights"][k], kinds["paths"][k], kinds["times"][k]) for k in (0, 1))
+             for kinds in pair_types(loads)]
+    found, _ = choose_types(start)
+    offset_loads = mean_field_load(loads, "table", range(6), 0, 16)
+    types = []
+    for number, kinds in enumerate(found):
+        times = (kinds[0][2], kinds[1][2])
+        raw = choose_raw(times, offset_loads)
+        types.append({"weights": (kinds[0][0], kinds[1][0]), "paths": (kinds[0][1], kinds[1][1]), "times": times,
+                      "chambers": ((0x55, 0xAA), (0x33, 0xCC))[number],
+                      "qualities": ((0b010, 0b101), (0b001, 0b110))[number],
+                      "raws": (raw, signed(complement(raw, 16), 16))})
+    return types
+
+
+def tables_and_weights(types):
+    table = {}
+    nibbles = {q: (0xA if q % 2 else 0x5) for q in range(8)}
+    given = {}
+    for kinds in types:
+        for k in (0, 1):
+            entry = (kinds["times"][k] - kinds["raws"][k], kinds["paths"][k])
+            chamber, quality = kinds["chambers"][k], kinds["qualities"][k]
+            if table.setdefault(chamber, entry) != entry or given.setdefault(quality, kinds["weights"][k]) != \
+                    kinds["weights"][k]:
+                raise VirusError(f"types disagree on chamber {chamber} or quality {quality}")
+            if not -32768 <= entry[0] <= 32767:
+                raise VirusError(f"offset {entry[0]} out of range")
+            nibbles[quality] = kinds["weights"][k]
+    weight_word = sum(nibble << (4 * q) for q, nibble in nibbles.items())
+    return [(c, o, p) for c, (o, p) in sorted(table.items())], (weight_word,) * 3
 
 
 def main():
@@ -786,6 +1062,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--stages", type=int, default=14, help="register stages a toggle is followed through")
     parser.add_argument("--batch", type=int, default=48)
+    parser.add_argument("--types", choices=("pairs", "replica"), default="pairs")
+    parser.add_argument("--schedule", choices=("order", "interleave"), default="order")
+    parser.add_argument("--duplicates", action="store_true")
     args = parser.parse_args()
 
     try:
@@ -796,33 +1075,26 @@ def main():
         propagator = Propagator(graph, args.stages)
         loads = field_loads(graph, propagator, args.batch)
 
-        # Two chamber kinds whose words are complements, so each bit flips from one stub to the next.
-        paths = (0x0AA, complement(0x0AA, 11))
-        weights = (0b0101, 0b1010)
-        result_loads = field_load(loads, "result", 0, 0, 64)
-        times = choose_times(paths[0], paths[1], weights[0], weights[1], result_loads)
-        time_loads = mean_field_load(loads, "stub", range(6), 20, 16)
-        offset_loads = mean_field_load(loads, "table", range(6), 0, 16)
-        offsets = choose_offset(times, time_loads, offset_loads)
-        qualities = (0b010, 0b101)
-        nibbles = [weights[0] if q % 2 == qualities[0] % 2 else weights[1] for q in range(8)]
-        weight_word = sum(nibble << (4 * q) for q, nibble in enumerate(nibbles))
+        types = pair_types(loads) if args.types == "pairs" else replica_types(loads)
+        table, weights = tables_and_weights(types)
         choice = {
-            "paths": paths,
-            "times": times,
-            "offsets": offsets,
-            "chambers": (0x55, 0xAA),
-            "qualities": qualities,
-            "weights": (weight_word,) * 3,
+            "types": types,
+            "table": table,
+            "weights": weights,
+            "chambers_of_kind": tuple({kinds["chambers"][k] for kinds in types} for k in (0, 1)),
             "reserved": (0x5, 0xA),
             "track": 0x0_AAAA_AAAA,
             "stations_low": (1, 5, 9, 13),
             "stations_high": (14, 10, 6, 2),
+            "schedule": args.schedule,
+            "duplicates": args.duplicates,
         }
+        lane_score = lane_toggles(lane_tokens([tuple((kinds["weights"][k], kinds["paths"][k], kinds["times"][k])
+                                                     for k in (0, 1)) for kinds in types], 2))
         crossings = build_crossings(choice, loads)
         fits = check_crossings(crossings, choice)
         write_vectors(args.output, crossings, choice, args.netlist)
-        write_report(args.report, loads, choice, fits, len(graph.names))
+        write_report(args.report, loads, choice, fits, len(graph.names), lane_score)
     except (VirusError, OSError) as error:
         print(f"power_virus: {error}", file=sys.stderr)
         return 1
