@@ -733,35 +733,46 @@ def kept(kind_values):
     return released(result) and abs(result[0]) < THRESHOLDS["T0_KEEP"]
 
 
+def complement_kind(low):
+    """The high chamber's stub: weight, path and time the complements of the low one's."""
+    weight, path, time = low
+    return (complement(weight, 4), complement(path, 11), signed(complement(time, 16), 16))
+
+
 def choose_types(start):
-    """Greedy search, field by field, for the two candidate types that toggle the most lane datapath bits."""
-    types = [list(map(list, kinds)) for kinds in start]
-    score = lane_toggles(lane_tokens(types, 2))
-    fields = (("weight", 0, range(1, 16)), ("path", 1, range(0, 2048, 8)), ("time", 2, range(-12000, 12001, 50)))
+    """Greedy search, field by field, for the two candidate types that toggle the most lane datapath bits.
+
+    Only the low chamber's values are searched. The high chamber's are their complements, so that the
+    calibrated word that the distribution and the queues carry flips every bit from one stub to the next."""
+    lows = [list(kinds[0]) for kinds in start]
+
+    def types_of(values):
+        return [(tuple(low), complement_kind(low)) for low in values]
+
+    score = lane_toggles(lane_tokens(types_of(lows), 2))
+    fields = ((0, 4, range(1, 15)), (1, 11, range(0, 2048, 8)), (2, 16, range(-12000, 12001, 25)))
     for _ in range(6):
         improved = False
-        for number in range(len(types)):
-            for kind in (0, 1):
-                for _, position, grid in fields:
-                    current = types[number][kind][position]
-                    width = {0: 4, 1: 11, 2: 16}[position]
-                    options = set(grid) | {current ^ (1 << b) for b in range(width)}
-                    for value in sorted(options):
-                        if position == 2:
-                            value = signed(value, 16) if value > 32767 else value
-                        if value == current:
-                            continue
-                        trial = [[list(v) for v in kinds] for kinds in types]
-                        trial[number][kind][position] = value
-                        if not kept(trial[number]):
-                            continue
-                        trial_score = lane_toggles(lane_tokens(trial, 2))
-                        if trial_score > score:
-                            types, score, current = trial, trial_score, value
-                            improved = True
+        for number in range(len(lows)):
+            for position, width, grid in fields:
+                current = lows[number][position]
+                options = set(grid) | {current ^ (1 << b) for b in range(width)}
+                for value in sorted(options):
+                    if position == 2:
+                        value = signed(value, 16)
+                    if value == current:
+                        continue
+                    trial = [list(low) for low in lows]
+                    trial[number][position] = value
+                    if not kept(types_of(trial)[number]):
+                        continue
+                    trial_score = lane_toggles(lane_tokens(types_of(trial), 2))
+                    if trial_score > score:
+                        lows, score, current = trial, trial_score, value
+                        improved = True
         if not improved:
             break
-    return [tuple(tuple(v) for v in kinds) for kinds in types], score
+    return types_of(lows), score
 
 
 # SCHEDULE
@@ -817,7 +828,7 @@ def build_crossings(choice, loads):
                     value = (track << 5) | index
                     sent.append((g % 2, value))
                     cycles[c]["cand_valid"][word] = 1
-                elif choice["duplicates"]:
+                elif choice["duplicates"] in ("candidates", "all"):
                     # A copy of a word already sent: the header written again is the same.
                     same = [v for parity, v in sent if parity == g % 2 and headers[(v & 0x1F) % LANES] == min(headers)]
                     value = max(same, key=lambda v: (weighted_toggles(v, last, candidate_load), -v))
@@ -860,7 +871,7 @@ def build_crossings(choice, loads):
                         station = max(left[index][kind], key=lambda s: weighted_toggles(s, last_station, station_load))
                         left[index][kind].remove(station)
                         value = stub_value(choice, index, station, kind, type_of(index, n))
-                    elif choice["duplicates"]:
+                    elif choice["duplicates"] == "all":
                         # A copy of a stub already sent on this stream: the bank word written again is the same.
                         # Copies are shared out evenly over the lanes, each lane's queue then taking one
                         # stub a cycle.
@@ -1064,7 +1075,7 @@ def main():
     parser.add_argument("--batch", type=int, default=48)
     parser.add_argument("--types", choices=("pairs", "replica"), default="pairs")
     parser.add_argument("--schedule", choices=("order", "interleave"), default="order")
-    parser.add_argument("--duplicates", action="store_true")
+    parser.add_argument("--duplicates", choices=("none", "candidates", "all"), default="none")
     args = parser.parse_args()
 
     try:
