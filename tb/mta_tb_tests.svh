@@ -182,6 +182,30 @@
     end
   endfunction
 
+  // Register reads while the virus runs, each register read back as written. They stop at the twelfth
+  // frame, so that the write that clears RUN is not queued behind them.
+  task automatic virus_reads();
+    bit [31:0] address[9] = '{ADDR_ID, ADDR_WEIGHT0, ADDR_T0_KEEP, ADDR_WEIGHT0 + 4, ADDR_T0_MOVE,
+                              ADDR_WEIGHT0 + 8, ADDR_BETA_MIN, ADDR_BETA_MAX, ADDR_BETA_SLOW};
+    bit [31:0] expected[9] = '{ID_VALUE, VIRUS_WEIGHTS[0], VIRUS_THRESHOLDS[0], VIRUS_WEIGHTS[1],
+                               VIRUS_THRESHOLDS[1], VIRUS_WEIGHTS[2], VIRUS_THRESHOLDS[2], VIRUS_THRESHOLDS[3],
+                               VIRUS_THRESHOLDS[4]};
+    int starts = 0;
+    int reads = 0;
+    fork
+      while (starts < 12) begin
+        @(posedge clk);
+        if (bx_start) starts++;
+      end
+    join_none
+    while (starts < 1) @(posedge clk);
+    while (starts < 12) begin
+      expect_register(address[reads % 9], expected[reads % 9], "register read while running");
+      reads++;
+    end
+    $display("virus: %0d register reads while running", reads);
+  endtask
+
   // Power window: from the fourth frame, when every lane pipeline is busy, to the end of the twelfth.
   task automatic window_figures();
     int starts = 0;
@@ -201,6 +225,10 @@
     fork
       window_figures();
     join_none
+    if (virus)
+      fork
+        virus_reads();
+      join_none
     wait_bridge();
     if (virus) virus_tables();
     else make_tables(16);
