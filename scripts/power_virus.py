@@ -739,17 +739,9 @@ def complement_kind(low):
     return (complement(weight, 4), complement(path, 11), signed(complement(time, 16), 16))
 
 
-def choose_types(start):
-    """Greedy search, field by field, for the two candidate types that toggle the most lane datapath bits.
-
-    Only the low chamber's values are searched. The high chamber's are their complements, so that the
-    calibrated word that the distribution and the queues carry flips every bit from one stub to the next."""
-    lows = [list(kinds[0]) for kinds in start]
-
-    def types_of(values):
-        return [(tuple(low), complement_kind(low)) for low in values]
-
-    score = lane_toggles(lane_tokens(types_of(lows), 2))
+def improve_types(lows, score):
+    """Greedy search, field by field, over the low chamber's weight, path and time of each type."""
+    best = score(lows)
     fields = ((0, 4, range(1, 15)), (1, 11, range(0, 2048, 8)), (2, 16, range(-12000, 12001, 25)))
     for _ in range(6):
         improved = False
@@ -766,13 +758,27 @@ def choose_types(start):
                     trial[number][position] = value
                     if not kept(types_of(trial)[number]):
                         continue
-                    trial_score = lane_toggles(lane_tokens(types_of(trial), 2))
-                    if trial_score > score:
-                        lows, score, current = trial, trial_score, value
+                    trial_score = score(trial)
+                    if trial_score > best:
+                        lows, best, current = trial, trial_score, value
                         improved = True
         if not improved:
             break
-    return types_of(lows), score
+    return lows, best
+
+
+def types_of(lows):
+    return [(tuple(low), complement_kind(low)) for low in lows]
+
+
+def choose_types(start):
+    """Two candidate types with the most lane datapath toggles.
+
+    Only the low chamber's values are searched. The high chamber's are their complements, so that the
+    calibrated word that the distribution and the queues carry flips every bit from one stub to the next."""
+    lows = [list(kinds[0]) for kinds in start]
+    lows, toggles = improve_types(lows, lambda values: lane_toggles(lane_tokens(types_of(values), 2)))
+    return types_of(lows), toggles
 
 
 # SCHEDULE
@@ -786,19 +792,16 @@ def type_of(index, n):
     return (index // 2 + n) % 2
 
 
-# A lane's queue holds 32 stubs; the schedule keeps each below QUEUE_LIMIT and prefers lanes below QUEUE_PREFERRED.
+# A lane's queue holds 32 stubs. With copies a lane takes 35 stubs a crossing against 35 bank writes, so
+# the schedule is checked to keep each queue below QUEUE_LIMIT.
 QUEUE_LIMIT = 24
-QUEUE_PREFERRED = 8
 
 
 def build_crossings(choice, loads):
     station_load = mean_field_load(loads, "stub", range(6), 5, 4)
-    index_load = mean_field_load(loads, "stub", range(6), 0, 5)
-    candidate_index_load = mean_field_load(loads, "candidate", range(2), 0, 5)
     stub_load = mean_field_load(loads, "stub", range(6), 0, 40)
     candidate_load = mean_field_load(loads, "candidate", range(2), 0, 48)
     stations = (choice["stations_low"], choice["stations_high"])
-    interleave = choice["schedule"] == "interleave"
     crossings = []
     previous_stub = [None] * 6
     previous_candidate = [None] * 2
@@ -819,23 +822,16 @@ def build_crossings(choice, loads):
             for word in range(2):
                 last = previous_candidate[word]
                 if waiting:
-                    if interleave:
-                        last_index = last & 0x1F if last is not None else 0
-                        index = max(waiting, key=lambda k: (weighted_toggles(k, last_index, candidate_index_load), -k))
-                    else:
-                        index = waiting[0]
-                    waiting.remove(index)
+                    index = waiting.pop(0)
                     value = (track << 5) | index
                     sent.append((g % 2, value))
                     cycles[c]["cand_valid"][word] = 1
-                elif choice["duplicates"] in ("candidates", "all"):
+                else:
                     # A copy of a word already sent: the header written again is the same.
                     same = [v for parity, v in sent if parity == g % 2 and headers[(v & 0x1F) % LANES] == min(headers)]
                     value = max(same, key=lambda v: (weighted_toggles(v, last, candidate_load), -v))
                     headers[(value & 0x1F) % LANES] += 1
                     cycles[c]["cand_valid"][word] = 1
-                else:
-                    value = complement(last, 48)
                 cycles[c]["cand"][word] = value
                 previous_candidate[word] = value
 
@@ -857,21 +853,14 @@ def build_crossings(choice, loads):
                     kind = (g + word) % 2
                     last = previous_stub[position]
                     pool = pending[(stream, kind)]
-                    value = None
                     if c < STUB_CYCLES:
-                        if interleave:
-                            last_index = last & 0x1F if last is not None else 0
-                            open_lanes = [k for k in pool if occupancy[k % LANES] + arrivals[k % LANES] < QUEUE_PREFERRED]
-                            index = max(open_lanes or pool,
-                                        key=lambda k: (weighted_toggles(k, last_index, index_load), -k))
-                        else:
-                            index = min(pool)
+                        index = min(pool)
                         pool.remove(index)
                         last_station = (last >> 5) & 0xF if last is not None else complement(left[index][kind][0], 4)
                         station = max(left[index][kind], key=lambda s: weighted_toggles(s, last_station, station_load))
                         left[index][kind].remove(station)
                         value = stub_value(choice, index, station, kind, type_of(index, n))
-                    elif choice["duplicates"] == "all":
+                    else:
                         # A copy of a stub already sent on this stream: the bank word written again is the same.
                         # Copies are shared out evenly over the lanes, each lane's queue then taking one
                         # stub a cycle.
@@ -879,12 +868,9 @@ def build_crossings(choice, loads):
                                 and copies[(v & 0x1F) % LANES] == min(copies)]
                         value = max(same, key=lambda v: (weighted_toggles(v, last, stub_load), -v))
                         copies[(value & 0x1F) % LANES] += 1
-                    if value is not None:
-                        cycles[c]["stub_valid"][position] = 1
-                        stream_sent[stream].append(value)
-                        arrivals[(value & 0x1F) % LANES] += 1
-                    else:
-                        value = complement(last, 40)
+                    cycles[c]["stub_valid"][position] = 1
+                    stream_sent[stream].append(value)
+                    arrivals[(value & 0x1F) % LANES] += 1
                     cycles[c]["stub"][position] = value
                     previous_stub[position] = value
             # Each lane's queue writes one stub a cycle into its bank.
@@ -1073,9 +1059,6 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--stages", type=int, default=14, help="register stages a toggle is followed through")
     parser.add_argument("--batch", type=int, default=48)
-    parser.add_argument("--types", choices=("pairs", "replica"), default="pairs")
-    parser.add_argument("--schedule", choices=("order", "interleave"), default="order")
-    parser.add_argument("--duplicates", choices=("none", "candidates", "all"), default="none")
     args = parser.parse_args()
 
     try:
@@ -1086,7 +1069,7 @@ def main():
         propagator = Propagator(graph, args.stages)
         loads = field_loads(graph, propagator, args.batch)
 
-        types = pair_types(loads) if args.types == "pairs" else replica_types(loads)
+        types = replica_types(loads)
         table, weights = tables_and_weights(types)
         choice = {
             "types": types,
@@ -1097,8 +1080,6 @@ def main():
             "track": 0x0_AAAA_AAAA,
             "stations_low": (1, 5, 9, 13),
             "stations_high": (14, 10, 6, 2),
-            "schedule": args.schedule,
-            "duplicates": args.duplicates,
         }
         lane_score = lane_toggles(lane_tokens([tuple((kinds["weights"][k], kinds["paths"][k], kinds["times"][k])
                                                      for k in (0, 1)) for kinds in types], 2))
