@@ -422,19 +422,46 @@ synthesized netlist and the slow Liberty and follows each input bit's
 toggles through the logic and up to 14 register stages, weighting each net
 by its pin load. This is the figure of merit of the fanout-based method in
 "Maximum Current Estimation Considering Power Gating" (section
-"Fanout-based Algorithm (Imax/Fanout)"). Values are then chosen greedily by
-that load within what the interface allows:
+"Fanout-based Algorithm (Imax/Fanout)"). Where that load decides, values
+are chosen greedily by it within what the interface allows:
 
-- Stub words on every port alternate between complements every cycle, idle
-  cycles included, with the chamber kind, quality and weight nibble
-  alternating with them.
-- Stub times are the pair whose fits differ in the most heavily loaded
-  result bits while every fit stays kept (``T0_KEEP`` and ``T0_MOVE`` at
-  2047), and table offsets the pair that toggles the most time and offset
-  load.
+- Stub words on every port alternate between complements every cycle, with
+  the chamber kind, quality and raw time alternating with them.
+- Table offsets are chosen for the most offset load toggled between the two
+  chambers of a kind pair.
 - Stations are taken in the order that toggles the most station load.
 - Candidate track words alternate every cycle between ``0x0AAAAAAAA`` and
   its 33-bit complement.
+
+The load figure cannot see what the accumulators and the solver switch,
+since that depends on the sums of consecutive fits. The generator therefore
+carries a copy of their registers and products that counts the bits that
+toggle in a lane over two crossings. Candidates come in two types that
+alternate along each lane, each with its own chamber pair (``0x55`` and
+``0xAA``, ``0x33`` and ``0xCC``) and quality pair (2 and 5, 1 and 6). A
+greedy search over the low chamber's weight, path and calibrated time of
+each type keeps the values with the most toggles in the copy. The high
+chamber's weight, path and time are the complements of the low one's, so
+the calibrated word flips all 31 bits from one stub to the next through the
+calibration, the distribution and the queues. Every fit stays kept:
+``|t0|`` below ``T0_KEEP`` (2047, also ``T0_MOVE``) without saturating, and
+``inv_beta`` between ``BETA_MIN`` and ``BETA_MAX``.
+
+Cycles without new work carry copies of words already sent, so that the
+headers and stub banks are written and the calibration tables read in every
+cycle:
+
+- candidate ports in cycles 12 to 34 repeat earlier candidates of the frame
+  with the same track word;
+- stub ports in cycles 32 to 34 repeat earlier stubs of the same stream,
+  three for each lane.
+
+A copy replaces its original with the same value, counted in ``DUP_CANDS``
+and ``DUP_STUBS``, and leaves every fit as it was. A lane then takes 35
+stubs a crossing, as many as its queue can write, and the generator checks
+that no queue holds more than 24 of its 32 entries. The virus run also
+reads the ID, weight and threshold registers over AHB until its twelfth
+frame, each read checked against the value written.
 
 The generator checks that every lane fits 24 candidates of eight stubs in
 each crossing, and ``make virus`` writes the vectors that the bench's virus
@@ -443,4 +470,6 @@ run replays (``tests/cases/mta_virus_vectors.svh``).
 The virus must draw at least 1.2 times the sustained run's standard-cell
 power, SRAMs left out (``make virus-ratio``). The sign-off's power and IR
 checks run on the virus, and ``signoff/mta-sustained.toml`` measures the
-sustained run with the same settings.
+sustained run with the same settings. On route-5 these vectors draw
+101.31 mW of standard cells against 84.56 mW for the sustained run, 1.198
+times, short of the specification's 1.2 (``runs/virus-1.rst``).
