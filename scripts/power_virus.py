@@ -792,8 +792,8 @@ def type_of(index, n):
     return (index // 2 + n) % 2
 
 
-# A lane's queue holds 32 stubs. With copies a lane takes 35 stubs a crossing against 35 bank writes, so
-# the schedule is checked to keep each queue below QUEUE_LIMIT.
+# A lane takes its 32 stubs a crossing against one bank write a cycle, so the schedule is checked to
+# keep each queue below QUEUE_LIMIT.
 QUEUE_LIMIT = 24
 
 
@@ -814,8 +814,6 @@ def build_crossings(choice, loads):
 
         # Candidates two a cycle, track and idle words alternating with the cycle
         waiting = list(range(CANDIDATES))
-        sent = []
-        headers = [0] * LANES
         for c in range(FRAME):
             g = FRAME * n + c
             track = choice["track"] if g % 2 == 0 else complement(choice["track"], 33)
@@ -824,14 +822,11 @@ def build_crossings(choice, loads):
                 if waiting:
                     index = waiting.pop(0)
                     value = (track << 5) | index
-                    sent.append((g % 2, value))
                     cycles[c]["cand_valid"][word] = 1
                 else:
-                    # A copy of a word already sent: the header written again is the same.
-                    same = [v for parity, v in sent if parity == g % 2 and headers[(v & 0x1F) % LANES] == min(headers)]
-                    value = max(same, key=lambda v: (weighted_toggles(v, last, candidate_load), -v))
-                    headers[(value & 0x1F) % LANES] += 1
-                    cycles[c]["cand_valid"][word] = 1
+                    # Idle: the complement of the last word, not valid, since a copy would be a fifth
+                    # candidate of its lane.
+                    value = complement(last, 38)
                 cycles[c]["cand"][word] = value
                 previous_candidate[word] = value
 
@@ -843,7 +838,6 @@ def build_crossings(choice, loads):
                     pending[(stream, kind)].extend([index] * (count // 2))
         left = {index: {0: list(stations[0]), 1: list(stations[1])} for index in range(CANDIDATES)}
         stream_sent = {stream: [] for stream in range(3)}
-        copies = [0] * LANES
         for c in range(FRAME):
             g = FRAME * n + c
             arrivals = [0] * LANES
@@ -861,13 +855,12 @@ def build_crossings(choice, loads):
                         left[index][kind].remove(station)
                         value = stub_value(choice, index, station, kind, type_of(index, n))
                     else:
-                        # A copy of a stub already sent on this stream: the bank word written again is the same.
-                        # Copies are shared out evenly over the lanes, each lane's queue then taking one
-                        # stub a cycle.
-                        same = [v for v in stream_sent[stream] if (v >> 9) & 0xFF in choice["chambers_of_kind"][kind]
-                                and copies[(v & 0x1F) % LANES] == min(copies)]
-                        value = max(same, key=lambda v: (weighted_toggles(v, last, stub_load), -v))
-                        copies[(value & 0x1F) % LANES] += 1
+                        # Idle: the complement of the last word, not valid, since a copy would take the
+                        # lane over its 32 stubs.
+                        value = complement(last, 40)
+                        cycles[c]["stub"][position] = value
+                        previous_stub[position] = value
+                        continue
                     cycles[c]["stub_valid"][position] = 1
                     stream_sent[stream].append(value)
                     arrivals[(value & 0x1F) % LANES] += 1
