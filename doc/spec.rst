@@ -668,12 +668,6 @@ core, stand largely in those edge bands east of the stub banks, and on
 route-5 the highest drop lay there, between the bumps of the south edge. The
 four-row array puts a row 10 um from each of these edges.
 
-The rails of a row reach the M5 straps only where they cross them, and a
-row ends up to one strap pitch past its last strap where it stops beside a
-macro or at the core edge. Clock buffers draw five to ten times what a logic
-cell draws, so the clock tree stage moves every clock buffer that lands
-within 2.7 um of a row end a strap pitch into its row.
-
 The SRAMs bring their supply out as short M4 bars, which the core's M5
 straps alone reach at one or two points. Every SRAM therefore has a grid of
 its own with M5 straps every 1.08 um, and the narrow header register files

@@ -64,78 +64,8 @@ dict for {inst_name pins} $srams {
     [$leaf getName] [ord::dbu_to_microns $distance]]
 }
 
-# CLOCK BUFFERS OFF THE ROW ENDS
-# Rows stop short of the macros and of the core edge, so the rails of a row end reach the nearest
-# M5 strap over a stub of up to one strap pitch. A clock buffer draws five to ten times what a
-# logic cell draws, and those that the tree builder and the SRAM clocks leave at a row end gave
-# the highest local drop of the grid. Each one within a strap pitch of a row end moves a strap
-# pitch into its row and is held there while the rest is legalized.
-set strap_pitch [ord::microns_to_dbu 2.7]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set rows_at {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set fixed_at {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend fixed_at [$box yMin] [list [$box xMin] [$box xMax]]
-}
-
-proc overlaps_fixed {left right spans} {
-  foreach span $spans {
-    lassign $span fixed_left fixed_right
-    if {$fixed_left < $right && $fixed_right > $left} { return 1 }
-  }
-  return 0
-}
-
-set held {}
-foreach inst [$block getInsts] {
-  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-  set clock_buffer 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_buffer 1
-    }
-  }
-  if {!$clock_buffer} continue
-  set box [$inst getBBox]
-  set row_y [$box yMin]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  if {![dict exists $rows_at $row_y]} continue
-  foreach span [dict get $rows_at $row_y] {
-    lassign $span row_left row_right
-    if {[$box xMin] < $row_left || [$box xMax] > $row_right} continue
-    if {$row_right - $row_left < 2 * ($strap_pitch + $width)} break
-    if {[$box xMin] - $row_left < $strap_pitch} {
-      set x [expr {$row_left + $strap_pitch}]
-      set step $site_width
-    } elseif {$row_right - [$box xMax] < $strap_pitch} {
-      set x [expr {$row_right - $strap_pitch - $width}]
-      set step -$site_width
-    } else {
-      break
-    }
-    set x [expr {$row_left + ($x - $row_left) / $site_width * $site_width}]
-    set fixed [expr {[dict exists $fixed_at $row_y] ? [dict get $fixed_at $row_y] : {}}]
-    while {[overlaps_fixed $x [expr {$x + $width}] $fixed]} {
-      set x [expr {$x + $step}]
-    }
-    $inst setLocation $x $row_y
-    $inst setPlacementStatus FIRM
-    dict lappend fixed_at $row_y [list $x [expr {$x + $width}]]
-    lappend held $inst
-    break
-  }
-}
-puts "Clock tree: [llength $held] clock buffers moved off row ends"
-
 # LEGAL PLACES
 detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
 
 # CONSTRAINTS ON THE TREE
 source flow/modes.tcl
