@@ -719,21 +719,13 @@ calibration, the distribution and the queues. Every fit stays kept:
 ``|t0|`` below ``T0_KEEP`` (2047, also ``T0_MOVE``) without saturating, and
 ``inv_beta`` between ``BETA_MIN`` and ``BETA_MAX``.
 
-Cycles without new work carry copies of words already sent, so that the
-headers and stub banks are written and the calibration tables read in every
-cycle:
-
-- candidate ports in cycles 12 to 34 repeat earlier candidates of the frame
-  with the same track word;
-- stub ports in cycles 32 to 34 repeat earlier stubs of the same stream,
-  three for each lane.
-
-A copy replaces its original with the same value, counted in ``DUP_CANDS``
-and ``DUP_STUBS``, and leaves every fit as it was. A lane then takes 35
-stubs a crossing, as many as its queue can write, and the generator checks
-that no queue holds more than 24 of its 32 entries. The virus run also
-reads the ID, weight and threshold registers over AHB until its twelfth
-frame, each read checked against the value written.
+Cycles without new work carry the complement of each port's last word with
+its valid bit low. Copies of words already sent would write the headers and
+stub banks in those cycles too, but they take a lane past four candidates
+and 32 stubs a crossing, which is outside the interface's bound for legal
+traffic, so the virus does not use them. The virus run also reads the ID,
+weight and threshold registers over AHB until its twelfth frame, each read
+checked against the value written.
 
 The generator checks that every lane fits 24 candidates of eight stubs in
 each crossing, and ``make virus`` writes the vectors that the bench's virus
@@ -742,6 +734,7 @@ run replays (``tests/cases/mta_virus_vectors.svh``).
 The virus must draw at least 1.2 times the sustained run's standard-cell
 power, SRAMs left out (``make virus-ratio``). The sign-off's power and IR
 checks run on the virus, and ``signoff/mta-sustained.toml`` measures the
-sustained run with the same settings. On route-5 these vectors draw
-101.31 mW of standard cells against 84.56 mW for the sustained run, 1.198
-times, short of the specification's 1.2 (``runs/virus-1.rst``).
+sustained run with the same settings. On route-5 the generator with copies
+drew 101.31 mW of standard cells against 84.56 mW for the sustained run,
+1.198 times, short of the specification's 1.2 (``runs/virus-1.rst``); the
+release run gives the figure of the vectors without copies.

@@ -172,3 +172,17 @@ candidate types (the lane copy gave no more toggles than with two), weights
 free of the complement rule (0.6% more in the lane copy, against four
 calibrated bits that would stop flipping), and glitch power, which the
 power check does not count.
+
+After the intake change
+-----------------------
+
+With the new stub intake (RTL freeze at e011f37) the bench's model rejects
+a crossing with more than four candidates or 32 stubs in a lane as traffic
+outside the interface's bound, and the copies of ``virus-b2`` take every
+lane to 35 stubs and more than four candidates. The virus run failed with
+a model error on every measured crossing. The generator now leaves idle
+cycles to complemented words with their valid bits low, as before
+``virus-a1``, and keeps the type search of ``virus-b3`` and the register
+reads of ``virus-a1``. The vectors were regenerated from the intake RTL's
+netlist, and the bench passes. Its ratio on the final layout is in
+``runs/release-1.0.rst``.
