@@ -403,8 +403,9 @@ signoff:
 	echo "signoff: $${#passed[@]} passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ] && [ -z "$${skipped:-}" ]
 
-# The whole sign-off of about 140,000 cells peaks near 36 GB at four jobs, so it takes four.
-SIGNOFF_RUN_CORES ?= 4
+# The whole sign-off peaked near 36 GB at four jobs with 139,000 routed cells; at 170,000 it takes
+# three, to stay inside the machine's 48 GB.
+SIGNOFF_RUN_CORES ?= 3
 
 signoff-run: $(BUILD)/gds.done
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_RUN_CORES)

@@ -2,6 +2,8 @@
 include = ["signoff/mta.limits.toml", "signoff/mta.bumps.toml", "signoff/mta.common.toml"]
 name = "mta-sustained"
 design = "design.json"
+# About 170,000 routed cells: every tool gets twice its usual time.
+patience = 2
 
 # POWER
 [power]
