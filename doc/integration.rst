@@ -2,16 +2,16 @@ Tadcaster-MTA integration notes
 ===============================
 
 The processor top carries six Tadcaster-MTA slices, one per 60 degrees of
-phi. Each is the same flat block on ASAP7 with 28 SRAMs, about 139,000 placed
-cells and 23,831 registers, clocked at 1.4031 GHz, with an AHB-Lite register
-port on its own 400 MHz clock, full scan and memory BIST. The die is
-237.168 x 170.640 um and the core 232.848 x 166.320 um, inset by 2.16 um on
-every side (whole sign-off on route-5).
+phi. Each is the same flat block on ASAP7 with 28 SRAMs, 169,991 placed
+standard cells (140,679 after synthesis) and 30,167 registers, clocked at
+1.4031 GHz, with an AHB-Lite register port on its own 400 MHz clock, full
+scan and memory BIST. The die is 252.666 x 181.440 um and the core
+248.346 x 177.120 um, inset by 2.16 um on every side.
 
-The figures come from run route-5 (commit 2137237), the last routed
-database, which is not signed off (see Open items). We will replace them with
-those of the final sign-off run, and those already known to change are marked
-"to be filled from the final sign-off run".
+The layout figures come from run release-1.0 (commit 79d34d8, RTL frozen at
+e011f37), the build that is being signed off as release 1.0. Its sign-off run
+has not finished, so every figure that only the sign-off gives stands as a
+placeholder until the run's report is in.
 
 Pins
 ----
@@ -23,23 +23,23 @@ edge, every pin on the nearest free track. Buses run bit 0 first, along the
 west and east edges from south to north and along the north edge from west
 to east.
 
-=====  ====================  ====  ===============================================================
-Edge   Span                  Pins  Order
-=====  ====================  ====  ===============================================================
-west   5% to 95% of height   348   ``stub0``, ``stub1``, ``rst_n``, ``clk``, ``bx_start``, ``bx_bc0``,
-                                   ``stub2``, ``cand`` (valid before data)
-east   20% to 80% of height  143   ``out_valid``, ``out_data``, ``out_last``, ``out_bx``
-north  64% to 84% of width   115   ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
-                                   ``hburst``, ``hprot``, ``hready``, ``haddr``, ``hwdata``,
-                                   ``hreadyout``, ``hresp``, ``hrdata``
-north  86% to 97% of width   35    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-=====  ====================  ====  ===============================================================
+=====  ====================  ====================  ====  ===============================================================
+Edge   Span                  Pin centres, um       Pins  Order
+=====  ====================  ====================  ====  ===============================================================
+west   5% to 95% of height   y 9.324 to 172.140    348   ``stub0``, ``stub1``, ``rst_n``, ``clk``, ``bx_start``, ``bx_bc0``,
+                                                         ``stub2``, ``cand`` (valid before data)
+east   20% to 80% of height  y 36.684 to 144.780   143   ``out_valid``, ``out_data``, ``out_last``, ``out_bx``
+north  64% to 84% of width   x 161.916 to 212.028  115   ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
+                                                         ``hburst``, ``hprot``, ``hready``, ``haddr``, ``hwdata``,
+                                                         ``hreadyout``, ``hresp``, ``hrdata``
+north  86% to 97% of width   x 217.692 to 244.668  35    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+=====  ====================  ====================  ====  ===============================================================
 
 The position of every pin is in the pin order file, doc/mta_pin_order.csv,
-made by ``make pin-order`` from the routed DEF. On route-5 ``clk`` stands in
-the middle of the west edge (y = 81.564 um), ``hclk`` at the west end of the
-AHB group (x = 151.980 um) and ``scan_clk`` at the west end of the test group
-(x = 204.348 um).
+made by ``make pin-order`` from the routed DEF. On release-1.0 ``clk`` stands
+near the middle of the west edge (y = 86.748 um), ``hclk`` at the west end of
+the AHB group (x = 161.916 um) and ``scan_clk`` at the west end of the test
+group (x = 217.692 um).
 
 The block routes its signals on M1 to M7 and covers M8 and M9 with power
 straps 2 um wide and 1 um apart, so the top has no track over a slice.
@@ -60,43 +60,43 @@ its SRAMs. ``hclk`` (2.5 ns) is the fabric clock of the AHB port, clocks the
 AHB slave and its half of the register bridge, and is asynchronous to
 ``clk``. ``scan_clk`` (10 ns) comes from the tester and replaces both while
 ``test_mode`` is 1. Where the top derives ``clk`` and ``hclk`` is not given.
-Each
-root passes a test multiplexer, one AND-OR cell near the pin, and clock gates
-stand at each lane, the ROB, the AHB side and the MBIST controller. The
-bridge is the only crossing between ``clk`` and ``hclk``, so the top need not
-balance the two against each other.
+Each root passes a test multiplexer, one AND-OR cell near the pin, and
+clock gates stand at each lane, the ROB, the AHB side and the MBIST
+controller. The bridge is the only crossing between ``clk`` and ``hclk``, so
+the top need not balance the two against each other.
 
-The clock report of ``make final`` on route-5 gives the insertion delay from
-the clock pin to the register clock pins (midway between early and late
+The clock report of ``make final`` on release-1.0 gives the insertion delay
+from the clock pin to the register clock pins (midway between early and late
 arrival) and its spread over the registers:
 
 =============  =========  ======================  =====  ======================  =====
 Clock          Registers  Insertion at SS, ps     Skew   Insertion at FF, ps     Skew
 =============  =========  ======================  =====  ======================  =====
-``clk``        23,740     314.4 (304.4 to 333.0)  28.6   181.3 (173.7 to 194.1)  20.4
-``clk`` SRAMs  28         309.8 to 348.7                 177.7 to 199.2
-``hclk``       91         143.8 (142.4 to 144.7)  2.3    76.3 (75.4 to 77.1)     1.7
+``clk``        30,076     378.9 (363.3 to 398.7)  35.3   216.9 (205.4 to 232.0)  26.6
+``clk`` SRAMs  28         372.6 to 404.7                 214.6 to 233.5
+``hclk``       91         151.5 (151.0 to 152.7)  1.7    80.3 (79.6 to 83.8)     4.2
 =============  =========  ======================  =====  ======================  =====
 
 The port budgets count from the mean clock arrival at the registers, which
-the sign-off computes for itself. The whole sign-off on route-5 read:
+the sign-off computes for itself. The sign-off run of release-1.0 gives:
 
-============  =====  ======  ======  ======  ======================================
-Clock         Mode   SS, ps  TT, ps  FF, ps  Port registers from the mean at SS
-============  =====  ======  ======  ======  ======================================
-``clk``       func   314.5   229.8   182.1   16.7 ps (at most 35.6), 474 registers
-``hclk``      func   144.9   100.9   76.8    1.2 ps (at most 125), 87 registers
-``scan_clk``  shift  376.4   274.2   216.2   156.3 ps (at most 500), 5,266 registers
-============  =====  ======  ======  ======  ======================================
+============  =====  ========================  ========================  ========================  =====================================================================================
+Clock         Mode   SS, ps                    TT, ps                    FF, ps                    Port registers from the mean at SS
+============  =====  ========================  ========================  ========================  =====================================================================================
+``clk``       func   FILL:latency_clk_ss       FILL:latency_clk_tt       FILL:latency_clk_ff       FILL:port_spread_clk_ps ps (at most 35.6), FILL:port_registers_clk registers
+``hclk``      func   FILL:latency_hclk_ss      FILL:latency_hclk_tt      FILL:latency_hclk_ff      FILL:port_spread_hclk_ps ps (at most 125), FILL:port_registers_hclk registers
+``scan_clk``  shift  FILL:latency_scan_clk_ss  FILL:latency_scan_clk_tt  FILL:latency_scan_clk_ff  FILL:port_spread_scan_clk_ps ps (at most 500), FILL:port_registers_scan_clk registers
+============  =====  ========================  ========================  ========================  =====================================================================================
 
 The top must therefore clock the track finders, the stub receivers and the
 global sorter at the moment the block's registers see the edge, not the
 moment the edge reaches the ``clk`` pin. In the top's clock tree the ``clk``
-pin of a slice is a sink with an insertion delay of 314.5 ps at SS and
-182.1 ps at FF, and the balance must hold at both corners because the figure
-moves by 132 ps between them. The same applies to ``hclk`` against the AHB
-master and to ``scan_clk`` against the tester, where the budgets leave more
-room. The six slices share one layout, so their pins need the same latency.
+pin of a slice is a sink with an insertion delay of 378.9 ps at SS and
+216.9 ps at FF in the clock report of release-1.0, and the balance must hold
+at both corners because the figure moves by 162 ps between them. The same
+applies to ``hclk`` against the AHB master and to ``scan_clk`` against the
+tester, where the budgets leave more room. The six slices share one layout,
+so their pins need the same latency.
 
 Resets
 ------
@@ -167,8 +167,9 @@ port, ``rst_n`` included, has 3000 / 0 ps against ``scan_clk``.
 The inputs were timed as driven by ``BUFx4_ASAP7_75t_R`` and the outputs into
 5 fF. The top must drive each input at least that strongly and load each
 output with no more, which in practice puts a buffer beside every output pin.
-The whole sign-off on route-5 met every budget, with 111.0 ps of output
-setup slack at SS and 58.9 ps of output hold slack at FF.
+The sign-off run of release-1.0 gives FILL:output_setup_slack_ss_ps ps of
+output setup slack at SS and FILL:output_hold_slack_ff_ps ps of output hold
+slack at FF.
 
 Bumps and power grid
 --------------------
@@ -180,26 +181,33 @@ M9 straps run north to south and, like those on M8, are 2 um wide and 1 um
 apart, so each net has a strap every 6 um (Tadcaster-MTA specification,
 section Power grid).
 
-The offset of the array is a choice of the block. At present
-``flow/bumps.tcl`` centres it on the die, which gives 15 bumps in three rows
-of five, 7 VDD and 8 VSS. ``signoff/mta.bumps.toml`` lists them with 51 VDD
-and 57 VSS feed points. Positions are in um from the die's south-west corner:
+The offset of the array is a choice of the block. ``flow/bumps.tcl`` takes as
+many rows and columns as fit with every pad inside the die, centres that
+array on the die and puts VDD at the south-west bump. On the die of
+release-1.0 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
+``signoff/mta.bumps.toml`` lists them with 72 VDD and 66 VSS feed points.
+Positions are in um from the die's south-west corner:
 
 =========  ======  ======  =======  =======  =======
-y \\ x     18.584  68.584  118.584  168.584  218.584
+y \\ x     26.333  76.333  126.333  176.333  226.333
 =========  ======  ======  =======  =======  =======
-135.320    VSS     VDD     VSS      VDD      VSS
-85.320     VDD     VSS     VDD      VSS      VDD
-35.320     VSS     VDD     VSS      VDD      VSS
+165.720    VSS     VDD     VSS      VDD      VSS
+115.720    VDD     VSS     VDD      VSS      VDD
+65.720     VSS     VDD     VSS      VDD      VSS
+15.720     VDD     VSS     VDD      VSS      VDD
 =========  ======  ======  =======  =======  =======
 
-The outer bumps are 18.584 um from the west and east edges and 35.320 um from
+The outer bumps are 26.333 um from the west and east edges and 15.720 um from
 the south and north edges. The top's array must continue the block's, so
-each slice's die centre must sit on a VDD site of the top's 50 um grid. Two
-slices then stand apart by multiples of 50 um in x and in y, and the two
-multiples add up to an even number. The pattern is symmetric about the die
-centre, so a mirrored slice keeps every bump on its net. A change of outline
-moves the bumps, and ``make bumps`` then writes a new list, which the
+every bump of a slice must land on a site of the top's 50 um grid that
+carries the same net. For a slice in the block's own orientation this means
+that its south-west bump sits on a VDD site. Two such slices then stand apart
+by multiples of 50 um in x and in y, and the two multiples add up to an even
+number. The array has an odd number of columns and an even number of rows.
+A slice mirrored about its north-south axis therefore keeps every bump on its
+net, while a slice mirrored about its east-west axis or turned by 180 degrees
+swaps the nets and must have its south-west bump on a VSS site. A change of
+outline moves the bumps, and ``make bumps`` then writes a new list, which the
 sign-off compares with the floorplan's.
 
 IR drop
@@ -212,28 +220,29 @@ so the limit has to be shared between the block and the top. The
 specification gives the block the whole of it, split as 11 mV from the pads
 through M9 and M8, 3 mV through M7 to M5 and 1 mV below, and gives the top no
 share. Until the limit is shared out, the top's grid, bumps and package have
-what the block leaves. The sign-off takes the block's feed points as ideal
-supplies, so its figure covers only the drop below them.
+what the block leaves. The sign-off and the drop estimate take the block's
+feed points as ideal supplies, so their figures cover only the drop below
+them.
 
-Drops at 1.25 times the virus power, in mV and in % of 0.63 V:
+The sign-off's own IR analysis gives no figure on release-1.0, because it
+refuses the limits' SRAM powers (see Open items). In its place ``make
+ir-check`` runs the drop estimate on the routed grid with the same feed
+points, the cells at the instance powers of the virus run and the SRAMs at
+the specification's powers (1.2 mW a 256x32, 0.6 mW a 32x46, 1.5 mW a 64x64,
+31.2 mW in all), and judges it against 2.4% at the virus power. Drops at the
+virus power, in mV:
 
-====  ===========  ===============  =============  ==========================================
-Rail  Limit        Block, estimate  Top, estimate  Block and top, sign-off
-====  ===========  ===============  =============  ==========================================
-VDD   18.9 (3%)    15.0 (2.38%)     3.9 (0.62%)    to be filled from the final sign-off run
-VSS   18.9 (3%)    14.5 (2.30%)     4.4 (0.70%)    to be filled from the final sign-off run
-====  ===========  ===============  =============  ==========================================
+====  ===========  ==============================  ==================
+Rail  Limit        Block, estimate on release-1.0  Left for the top
+====  ===========  ==============================  ==================
+VDD   15.1 (2.4%)  FILL:ir_vdd_mv                  FILL:ir_vdd_top_mv
+VSS   15.1 (2.4%)  FILL:ir_vss_mv                  FILL:ir_vss_top_mv
+====  ===========  ==============================  ==================
 
-The estimate is ``make ir-estimate`` on route-5 at the specification's SRAM
-powers (1.2 mW a 256x32, 0.6 mW a 32x46, 1.5 mW a 64x64) and the cell powers
-of the virus run. It read 12.0 mV (1.91%) on VDD and 11.6 mV (1.84%) on VSS at
-the virus power, and the table scales that by 1.25. The whole sign-off on
-route-5 read 25.9 mV (4.11%) on VDD and 21.8 mV (3.46%) on VSS at a header
-register file of lane 0, because it added the specification's SRAM powers to
-the kit views' own Liberty power and took 179 mW of SRAMs where the
-specification takes 31.2 mW. The sign-off limits now subtract the views'
-clock power. The drop maps (``doc/ir_virus.png``, ``doc/ir_sustained.png``)
-come from route-5 and are to be remade from the final sign-off run.
+At 1.25 times the virus power, where the specification sets 3% (18.9 mV),
+every figure scales by 1.25. The drop maps (``doc/ir_virus.png``,
+``doc/ir_sustained.png``) come from the route-6 sign-off runs under the
+previous limits and have not been redrawn for release-1.0.
 
 Power
 -----
@@ -243,18 +252,22 @@ crossing, measured at SS on the routed netlist with extracted parasitics over
 crossings 4 to 12. ``virus`` has values chosen to toggle the heaviest nets,
 ``sustained`` has realistic ones.
 
-=============================  ========  ========  ==========  ========  =========================================
-Run on route-5                 Total     Cells     Clock tree  SRAMs     Final run
-=============================  ========  ========  ==========  ========  =========================================
-virus, whole sign-off          279.1 mW  99.85 mW  16.0 mW     179.3 mW  to be filled from the final sign-off run
-sustained, power-sustained     263.4 mW  84.56 mW  16.0 mW     178.9 mW  to be filled from the final sign-off run
-=============================  ========  ========  ==========  ========  =========================================
+===================================  =============================  =============================
+Run on release-1.0                   Cells, mW                      Clock tree, mW
+===================================  =============================  =============================
+virus, sign-off run                  FILL:power_virus_cells_mw      FILL:power_virus_clock_mw
+sustained, ``make power-sustained``  FILL:power_sustained_cells_mw  FILL:power_sustained_clock_mw
+===================================  =============================  =============================
 
-The cells column holds every standard cell, the clock tree included, and the
-sustained run is ``make power-sustained``. On route-5 the SRAM column is the
-kit views' Liberty power plus the specification's figures, so the SRAM power
-and the totals will change. The virus draws 1.181 times the sustained run's standard-cell power (``make
-virus-ratio`` on route-5), against the 1.2 that the specification asks for.
+The cells column holds every standard cell, the clock tree included. Both
+runs take it from the power analysis's instance table, because the sign-off's
+power check refuses the limits' SRAM powers and reports no total (see Open
+items). The kit's SRAM views draw the same 1.345 pJ at every clock edge
+whatever their size, so their power tells nothing about the SRAMs, and the IR
+estimate takes the specification's 31.2 mW instead. The virus draws
+FILL:virus_ratio times the sustained run's standard-cell power (``make
+virus-ratio`` on release-1.0), against the 1.2 that the specification asks
+for.
 
 Scan
 ----
@@ -275,14 +288,14 @@ every chain of the routed netlist and checks its length and polarity.
 ========  =============  ========  =========  ==========
 Chains    Flops a chain  Domain    Shift      Polarity
 ========  =============  ========  =========  ==========
-0 to 5    1,583          ``clk``   10 ns      inverted
-6 to 14   1,582          ``clk``   10 ns      as shifted
+0 to 11   2,005          ``clk``   10 ns      inverted
+12 to 14  2,004          ``clk``   10 ns      as shifted
 15        89             ``hclk``  10 ns      inverted
 ========  =============  ========  =========  ==========
 
-The lengths are those of route-5, so a full load takes 1,583 shift cycles
-(15.8 us). Only the functional and shift modes are constrained, and
-no capture mode or test pattern set is given.
+The lengths are those of release-1.0, 30,161 flops in all, so a full load
+takes 2,005 shift cycles (20.05 us). Only the functional and shift modes are
+constrained, and no capture mode or test pattern set is given.
 
 MBIST
 -----
@@ -321,9 +334,9 @@ Bits   SRAM, at six lanes
 27:24  ROB SRAM 0 to 3
 =====  ====================================================
 
-In bench run ``mbist`` of the whole sign-off on route-5 the test finished
-within 2,757 ``clk`` cycles of its start (``STATUS`` polled every 200
-cycles), on the RTL and on the routed netlist.
+In bench run ``mbist`` of the sign-off run of release-1.0 the test finished
+within FILL:mbist_cycles ``clk`` cycles of its start (``STATUS`` polled every
+200 cycles), on the RTL and on the routed netlist.
 
 SRAM timing views
 -----------------
@@ -336,15 +349,16 @@ Every figure that rests on these views is an estimate:
 
 - Slack on paths that touch an SRAM. The bank read takes 218 ps of access in
   the view, 240 ps derated.
-- The SRAMs' minimum period, met with 555.7 ps of slack in the whole
-  sign-off on route-5.
-- The SRAM power, and with it both workloads' totals and the IR drop.
+- The SRAMs' minimum period, met with FILL:sram_period_slack_ps ps of slack in
+  the sign-off run of release-1.0.
+- The SRAM power, and with it the IR drop.
 
-The worst setup path of route-5 at SS (+16.6 ps, whole sign-off) lies in the
-accumulator of lane 2 with no SRAM on it. At TT and FF the worst setup paths
-start at the read data of a calibration table. The kit has no layout of
-these SRAMs, so the GDS holds them as empty cells and the sign-off's LVS and
-DRC take them as black boxes from their LEF.
+The worst setup path of release-1.0 at SS in the flow's final report
+(+2.6 ps) lies in the accumulator of lane 3 with no SRAM on it. The sign-off
+run gives FILL:setup_slack_ss_ps ps of worst setup slack at SS,
+FILL:setup_slack_tt_ps ps at TT and FILL:setup_slack_ff_ps ps at FF. The kit
+has no layout of these SRAMs, so the GDS holds them as empty cells and the
+sign-off's LVS and DRC take them as black boxes from their LEF.
 
 Hand-off views
 --------------
@@ -352,7 +366,8 @@ Hand-off views
 ``make handoff`` writes the views below into ``build/mta/handoff/`` from the
 final stage of the build, together with ``manifest.txt``, which gives every
 file's size, sha256, the stage that made it and the commit of the checkout.
-The views are not kept in the repository.
+The views are not kept in the repository. The manifest of release-1.0 names
+checkout 79d34d8.
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +381,10 @@ The views are not kept in the repository.
      - merged GDS; the SRAM cells are empty, because the kit has no layout of
        its fakeram and fakeregfile macros
    * - ``mta.lef``
-     - abstract: size, 641 signal pins on M4 (west and east) and M5 (north),
-       VDD and VSS as 39 M9 straps each, and obstructions over the whole block
-       on every layer in use, M8 and M9 included
+     - abstract: size (252.666 x 181.440 um), 641 signal pins on M4 (west
+       and east) and M5 (north), VDD as 42 and VSS as 41 M9 straps, and
+       obstructions over the whole block on every layer in use, M8 and M9
+       included
    * - ``mta_ss.lib``, ``mta_tt.lib``, ``mta_ff.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C), TT (0.70 V,
        25 C) and FF (0.77 V, 0 C)
@@ -401,9 +417,11 @@ it is timed flat from the netlist, the SPEF and ``mta_shift.sdc``.
 
 Note that ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency`` in
 the block's constraints. The model turns that bound into an ordinary setup check
-to ``clk`` from the clock port, with the clock latency counted: 15.3 ps at SS,
-where the netlist needs 297.1 ps of the 712.7 ps bound. The top must keep its
-own bound on ``rst_n`` rather than rely on that arc.
+to ``clk`` from the clock port, with the clock latency counted. In the SS model
+of release-1.0 that arc reads -10.9 ps at zero slew, while the flow's final
+report has ``rst_n`` reach the first synchronizer stage 370.4 ps after the pin,
+with 33.1 ps of recovery time, against the 712.7 ps bound. The top must keep
+its own bound on ``rst_n`` rather than rely on that arc.
 
 Constraints
 -----------
@@ -426,19 +444,21 @@ Own check of the views
   with the hand-off netlist timed with its SPEF in the open timer, from the
   clock port with no input delay and no uncertainty, one clock at a time.
 
-The allowed difference is 6 ps. On route-5 the largest was 0.50 ps in setup
-(``hsize[2]``) and 5.45 ps in hold (``hready``). The three hold figures above
-3 ps are AHB inputs into bus-clock registers, where the open timer reads one
-AO32x1 arc about 5.5 ps slower than the place and route tool. The tool's own
-flat timing of that path gives exactly the model's figure. Figures into the
-core clock differ by at most 1.3 ps. ``make handoff-check-fails`` sees the
-check fail on a pin moved by 0.5 um, a setup check made 10 ps larger, a missing
-abstract and a model cut short.
+The allowed difference is 6 ps. On release-1.0 the largest was
+FILL:handoff_setup_diff_ps ps in setup (FILL:handoff_setup_diff_pin) and
+FILL:handoff_hold_diff_ps ps in hold (FILL:handoff_hold_diff_pin). On route-5
+the hold figures above 3 ps were AHB inputs into bus-clock registers, where
+the open timer reads one AO32x1 arc about 5.5 ps slower than the place and
+route tool, whose own flat timing of that path gave exactly the model's
+figure. ``make handoff-check-fails`` sees the check fail on a pin moved by
+0.5 um, a setup check made 10 ps larger, a missing abstract and a model cut
+short.
 
 ``make handoff-check`` also reads each mode's hand-off SDC back alone in the
-open timer, on the hand-off netlist and SPEF, at SS and FF. On route-5 that
-gave these worst slacks, close to the flow's final report (+10.8 ps setup at
-SS, +9.6 ps hold at FF):
+open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.0
+it gives these worst slacks, to be set beside the flow's final report
+(+2.6 ps setup at SS, +7.7 ps hold at FF in the functional mode and +4.5 ps
+in shift mode):
 
 .. list-table::
    :header-rows: 1
@@ -449,15 +469,15 @@ SS, +9.6 ps hold at FF):
      - Setup, FF
      - Hold, FF
    * - func
-     - +11.32 ps
-     - +13.50 ps
-     - +205.28 ps
-     - +9.65 ps
+     - FILL:readback_func_setup_ss_ps
+     - FILL:readback_func_hold_ss_ps
+     - FILL:readback_func_setup_ff_ps
+     - FILL:readback_func_hold_ff_ps
    * - shift
-     - +9317.24 ps
-     - +27.89 ps
-     - +9497.01 ps
-     - +10.56 ps
+     - FILL:readback_shift_setup_ss_ps
+     - FILL:readback_shift_hold_ss_ps
+     - FILL:readback_shift_setup_ff_ps
+     - FILL:readback_shift_hold_ff_ps
 
 The read-back is seen to fail on the functional constraints with the helper's
 ``source`` line taken out.
@@ -472,19 +492,24 @@ What the check does not cover
 Open items
 ----------
 
-- The latency from a crossing's last input to its ``out_last`` is 136 cycles
-  in bench run ``sparse_full`` against the specification's 128, and stands
-  in the sign-off's pending list (Tadcaster-MTA design review, R15). Until it
-  is closed the top cannot count on 128 cycles.
-- Two single-lane stub bursts in adjacent frames drop 21 of 64 stubs, which
-  ``QUEUE_DROPS`` counts (design review, R13).
-- The IR check of the whole sign-off on route-5 failed at 4.11% and 3.46%
-  because it took the SRAMs at their Liberty power plus the specification's
-  (design review, R19). The limits have changed since and the rows have left
-  the pending list, so the outcome is to be filled from the final sign-off
-  run.
-- The virus draws 1.181 times the sustained run's standard-cell power
-  against 1.2 (design review, R20).
-- Global routing on route-5 ended with 16 gcell edges over the adjusted
-  capacity by one track at the ROB SRAMs' pin edge, and detailed routing
-  ended with no violation.
+The new stub intake closes two items of route-5. Bench runs on the RTL frozen
+at e011f37 lose no stub in any run, the two-frame burst included, and the
+latency from a crossing's last input to its ``out_last`` reads 88 cycles in
+``sustained`` and 122 in ``sparse_full`` and ``streams``, against the
+specification's 128 (Tadcaster-MTA design review, R13 and R15). These remain:
+
+- When the last results of all six lanes move into crossing N, ``out_last``
+  comes 5 cycles after the last result instead of 3, so the latency is 130
+  cycles in the worst lane case (design review, R25). The case has not been
+  run on the bench. The top cannot count on 128 cycles for it.
+- The sign-off's power and IR checks refuse the limits' SRAM powers, which
+  are negative because each is the specification's power less the clock
+  power of the kit's SRAM view (design review, R19). Both rows stand in the
+  sign-off's pending list, so the sign-off gives no power total and no drop.
+  ``make ir-check``, the drop estimate, stands in for the IR check (see IR
+  drop).
+- Global routing on release-1.0 ended with 299 gcell edges over the adjusted
+  capacity, by 306 tracks in all and mostly on M4 and M6, every edge with
+  free tracks left. Detailed routing ended with no violation.
+- The virus draws FILL:virus_ratio times the sustained run's standard-cell
+  power on release-1.0, against 1.2 (design review, R20).
