@@ -656,17 +656,17 @@ straps are 2 um wide and 1 um apart, VDD and VSS alternating.
 The pitch and the checkerboard are fixed by the processor's bump array, but
 the array's offset to the block is ours to choose. We take as many rows and
 columns as fit with every pad inside the die and centre that array on the
-die, with VDD at the south-west bump. On the 237.168 x 170.640 um die this
-gives five columns from x = 18.584 um and four rows from y = 10.320 um, so
-20 bumps, ten of each net. The integration must place the block on the
-processor's array with this offset.
+die, with VDD at the south-west bump. On the 252.666 x 181.440 um die of
+the intake RTL this gives five columns from x = 26.333 um and four rows from
+y = 15.720 um, so 20 bumps, ten of each net. The integration must place the
+block on the processor's array with this offset.
 
 An array with a bump at the die centre fits only three rows, 35 um in from
 the north and south edges, with seven VDD bumps against eight VSS. The
 lanes' accumulators, at up to three times the mean power density of the
 core, stand largely in those edge bands east of the stub banks, and on
 route-5 the highest drop lay there, between the bumps of the south edge. The
-four-row array puts a row 10 um from each of these edges.
+four-row array puts a row 10 to 16 um from each of these edges.
 
 The SRAMs bring their supply out as short M4 bars, which the core's M5
 straps alone reach at one or two points. Every SRAM therefore has a grid of
