@@ -4,8 +4,9 @@ route-7: the intake RTL through the flow
 The new stub intake (RTL freeze at e011f37) grew the block to 140,679
 synthesized cells, and the outline grew with it to a core of 248.346 x
 177.120 um. Four builds of it decided which of the route-6 changes stay.
-All ran the committed scripts at six threads; the figures are the flow's
-own, after extraction.
+All ran the committed scripts at six threads (trial at 6d99392, rc at
+ae6cf25 and 9ed7a56, v1 at f4fb75f, v3 at f4fb75f with the header M6 pitch
+edited); the figures are the flow's own, after extraction.
 
 .. list-table::
    :header-rows: 1

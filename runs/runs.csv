@@ -18,8 +18,8 @@ route-5,final,6,119285,139056,20625.2,232.848 x 166.320,66.01,10.8,10.8,0.0,9.6,
 route-6,final,6,119285,138557,20548.9,232.848 x 166.320,66.01,8.2,8.2,0.0,8.5,7,0,341.3,24.9,6e12952,runs/route-6.rst
 route-6b,final,6,119285,,,232.848 x 166.320,66.01,6.0,6.0,0.0,2.3,18,0,331.1,33.8,ec93765,runs/route-6.rst
 synth-2,synth,6,140679,,28765.0,,,,,,,,,,,e011f37,runs/synth-2.rst
-route-7-trial,final,6,140679,169636,,248.346 x 177.120,66.00,6.1,6.1,0.0,6.3,570,0,381.5,52.1,ec6dd4d,runs/route-7.rst
+route-7-trial,final,6,140679,169636,,248.346 x 177.120,66.00,6.1,6.1,0.0,6.3,570,0,381.5,52.1,6d99392,runs/route-7.rst
 route-7-rc,final,6,140679,169281,,248.346 x 177.120,66.00,-0.8,-0.8,-0.8,5.0,696,0,,,ae6cf25,runs/route-7.rst
 route-7-rc2,route,6,140679,,,248.346 x 177.120,66.00,-7.2,-7.2,,,322,0,,,9ed7a56,runs/route-7.rst
-route-7-v3,route,6,140679,,,248.346 x 177.120,66.00,-9.7,-9.7,,,236,0,,,6468c40,runs/route-7.rst
+route-7-v3,route,6,140679,,,248.346 x 177.120,66.00,-9.7,-9.7,,,236,0,,,f4fb75f,runs/route-7.rst
 release-1.0,final,6,140679,169991,,248.346 x 177.120,66.00,2.6,2.6,0.0,4.5,299,0,378.9,35.3,,runs/release-1.0.rst
