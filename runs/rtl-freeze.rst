@@ -42,3 +42,13 @@ What stands open at this freeze and was left in the RTL on purpose:
   R25). No bench run makes that case.
 - The block is 17.9% larger than at the first freeze. Most of it is the
   second stub queue of each lane, which the two-frame burst needs.
+
+Changes after the freeze
+------------------------
+
+- 9ed7a56: the stub queue's entry storage is a packed array. The
+  sign-off's ``rtl`` check on the first layout of the frozen RTL ended
+  with an error, since it read the unpacked array, written from one gated
+  clock an entry, as a memory that no Liberty file holds. Synthesis gives
+  the same 140,679 cells, the bench passes, and the ``rtl`` check of
+  release 1.0 passes (``runs/release-1.0.rst``).
