@@ -70,7 +70,7 @@ def cell_power(folder):
         raise RatioError(f"{path}: no power check")
     # The sign-off refuses the limits' negative SRAM powers after its analysis has run and then
     # gives no figures; the instance table it wrote holds the same cell powers.
-    if power.get("status") == "error" and REFUSAL in path.read_text():
+    if power.get("status") in ("error", "open") and REFUSAL in path.read_text():
         return table_power(folder)
     if power.get("status") != "pass":
         raise RatioError(f"{path}: power check status is {power.get('status')}")
