@@ -188,11 +188,16 @@ runs are named by their ``+test`` argument.
      - sign-off ``ir``; ``make ir-estimate``
    * - R20
      - The virus draws 1.181 times the sustained run's standard-cell power
-       against 1.2 (route-5). Both runs pay the same 16 mW of clock tree,
-       and the flops draw 39 to 44 mW, much of it at their clock pins.
+       against 1.2 (route-5). Both runs pay the same clock tree, and the
+       flops draw much of their power at their clock pins.
      - medium
-     - Open. Other value choices that were tried (a table path pair chosen
-       by load, other weight nibbles) gave 1.147 to 1.184.
+     - Open. Three attempts measured on route-5 (``runs/virus-1.rst``):
+       SRAM accesses through copies of sent words and register reads
+       (1.191), a greedy and a measured search of value choices (1.175 to
+       1.187), candidate types searched on a copy of the lane datapath
+       (1.178 to 1.198 with the copies). The copies are outside the intake
+       RTL's bound on legal traffic, and without them release 1.0 reads
+       1.192 (90.12 mW against 75.62 mW).
      - ``make virus-ratio``
    * - R21
      - Two-frame burst: a stub waiting in the queue's one-entry write stage
