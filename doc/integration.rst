@@ -80,13 +80,13 @@ Clock          Registers  Insertion at SS, ps     Skew   Insertion at FF, ps    
 The port budgets count from the mean clock arrival at the registers, which
 the sign-off computes for itself. The sign-off run of release-1.0 gives:
 
-============  =====  ========================  ========================  ========================  =====================================================================================
-Clock         Mode   SS, ps                    TT, ps                    FF, ps                    Port registers from the mean at SS
-============  =====  ========================  ========================  ========================  =====================================================================================
-``clk``       func   FILL:latency_clk_ss       FILL:latency_clk_tt       FILL:latency_clk_ff       FILL:port_spread_clk_ps ps (at most 35.6), FILL:port_registers_clk registers
-``hclk``      func   FILL:latency_hclk_ss      FILL:latency_hclk_tt      FILL:latency_hclk_ff      FILL:port_spread_hclk_ps ps (at most 125), FILL:port_registers_hclk registers
-``scan_clk``  shift  FILL:latency_scan_clk_ss  FILL:latency_scan_clk_tt  FILL:latency_scan_clk_ff  FILL:port_spread_scan_clk_ps ps (at most 500), FILL:port_registers_scan_clk registers
-============  =====  ========================  ========================  ========================  =====================================================================================
+============  =====  ======  ======  ======  ==========================================
+Clock         Mode   SS, ps  TT, ps  FF, ps  Port registers from the mean at SS
+============  =====  ======  ======  ======  ==========================================
+``clk``       func   377.4   274.9   217.1   17.7 ps (at most 35.6), 474 registers
+``hclk``      func   152.2   106.0   80.7    0.8 ps (at most 125), 87 registers
+``scan_clk``  shift  456.6   335.7   265.8   229.8 ps (at most 500), 5,775 registers
+============  =====  ======  ======  ======  ==========================================
 
 The top must therefore clock the track finders, the stub receivers and the
 global sorter at the moment the block's registers see the edge, not the
@@ -167,8 +167,8 @@ port, ``rst_n`` included, has 3000 / 0 ps against ``scan_clk``.
 The inputs were timed as driven by ``BUFx4_ASAP7_75t_R`` and the outputs into
 5 fF. The top must drive each input at least that strongly and load each
 output with no more, which in practice puts a buffer beside every output pin.
-The sign-off run of release-1.0 gives FILL:output_setup_slack_ss_ps ps of
-output setup slack at SS and FILL:output_hold_slack_ff_ps ps of output hold
+The sign-off run of release-1.0 gives +94.1 ps of
+output setup slack at SS and +58.4 ps of output hold
 slack at FF.
 
 Bumps and power grid
@@ -235,14 +235,14 @@ virus power, in mV:
 ====  ===========  ==============================  ==================
 Rail  Limit        Block, estimate on release-1.0  Left for the top
 ====  ===========  ==============================  ==================
-VDD   15.1 (2.4%)  FILL:ir_vdd_mv                  FILL:ir_vdd_top_mv
-VSS   15.1 (2.4%)  FILL:ir_vss_mv                  FILL:ir_vss_top_mv
+VDD   15.1 (2.4%)  10.8 (1.72%)                    4.3
+VSS   15.1 (2.4%)  10.3 (1.64%)                    4.8
 ====  ===========  ==============================  ==================
 
 At 1.25 times the virus power, where the specification sets 3% (18.9 mV),
 every figure scales by 1.25. The drop maps (``doc/ir_virus.png``,
-``doc/ir_sustained.png``) come from the route-6 sign-off runs under the
-previous limits and have not been redrawn for release-1.0.
+``doc/ir_sustained.png``, ``make ir-maps``) are drawn from these estimates
+of release-1.0; the sustained run reads 10.4 mV on VDD and 9.9 mV on VSS.
 
 Power
 -----
@@ -253,10 +253,10 @@ crossings 4 to 12. ``virus`` has values chosen to toggle the heaviest nets,
 ``sustained`` has realistic ones.
 
 ===================================  =============================  =============================
-Run on release-1.0                   Cells, mW                      Clock tree, mW
+Run on release-1.0                   Cells, mW                      Clock buffers, mW
 ===================================  =============================  =============================
-virus, sign-off run                  FILL:power_virus_cells_mw      FILL:power_virus_clock_mw
-sustained, ``make power-sustained``  FILL:power_sustained_cells_mw  FILL:power_sustained_clock_mw
+virus, sign-off run                  90.12                          13.6
+sustained, ``make power-sustained``  75.62                          13.5
 ===================================  =============================  =============================
 
 The cells column holds every standard cell, the clock tree included. Both
@@ -265,7 +265,7 @@ power check refuses the limits' SRAM powers and reports no total (see Open
 items). The kit's SRAM views draw the same 1.345 pJ at every clock edge
 whatever their size, so their power tells nothing about the SRAMs, and the IR
 estimate takes the specification's 31.2 mW instead. The virus draws
-FILL:virus_ratio times the sustained run's standard-cell power (``make
+1.192 times the sustained run's standard-cell power (``make
 virus-ratio`` on release-1.0), against the 1.2 that the specification asks
 for.
 
@@ -335,7 +335,7 @@ Bits   SRAM, at six lanes
 =====  ====================================================
 
 In bench run ``mbist`` of the sign-off run of release-1.0 the test finished
-within FILL:mbist_cycles ``clk`` cycles of its start (``STATUS`` polled every
+within 2,757 ``clk`` cycles of its start (``STATUS`` polled every
 200 cycles), on the RTL and on the routed netlist.
 
 SRAM timing views
@@ -349,14 +349,14 @@ Every figure that rests on these views is an estimate:
 
 - Slack on paths that touch an SRAM. The bank read takes 218 ps of access in
   the view, 240 ps derated.
-- The SRAMs' minimum period, met with FILL:sram_period_slack_ps ps of slack in
+- The SRAMs' minimum period, met with +555.7 ps of slack in
   the sign-off run of release-1.0.
 - The SRAM power, and with it the IR drop.
 
 The worst setup path of release-1.0 at SS in the flow's final report
 (+2.6 ps) lies in the accumulator of lane 3 with no SRAM on it. The sign-off
-run gives FILL:setup_slack_ss_ps ps of worst setup slack at SS,
-FILL:setup_slack_tt_ps ps at TT and FILL:setup_slack_ff_ps ps at FF. The kit
+run gives +7.0 ps of worst setup slack at SS,
++146.3 ps at TT and +198.7 ps at FF. The kit
 has no layout of these SRAMs, so the GDS holds them as empty cells and the
 sign-off's LVS and DRC take them as black boxes from their LEF.
 
@@ -445,8 +445,8 @@ Own check of the views
   clock port with no input delay and no uncertainty, one clock at a time.
 
 The allowed difference is 6 ps. On release-1.0 the largest was
-FILL:handoff_setup_diff_ps ps in setup (FILL:handoff_setup_diff_pin) and
-FILL:handoff_hold_diff_ps ps in hold (FILL:handoff_hold_diff_pin). On route-5
+0.47 ps in setup (``htrans[1]``, into ``hclk``) and
+1.19 ps in hold (``scan_in[4]``, into ``clk``). On route-5
 the hold figures above 3 ps were AHB inputs into bus-clock registers, where
 the open timer reads one AO32x1 arc about 5.5 ps slower than the place and
 route tool, whose own flat timing of that path gave exactly the model's
@@ -469,15 +469,15 @@ in shift mode):
      - Setup, FF
      - Hold, FF
    * - func
-     - FILL:readback_func_setup_ss_ps
-     - FILL:readback_func_hold_ss_ps
-     - FILL:readback_func_setup_ff_ps
-     - FILL:readback_func_hold_ff_ps
+     - +2.99 ps
+     - +15.57 ps
+     - +193.27 ps
+     - +7.66 ps
    * - shift
-     - FILL:readback_shift_setup_ss_ps
-     - FILL:readback_shift_hold_ss_ps
-     - FILL:readback_shift_setup_ff_ps
-     - FILL:readback_shift_hold_ff_ps
+     - +9304.13 ps
+     - +21.73 ps
+     - +9480.57 ps
+     - +10.32 ps
 
 The read-back is seen to fail on the functional constraints with the helper's
 ``source`` line taken out.
@@ -511,5 +511,5 @@ specification's 128 (Tadcaster-MTA design review, R13 and R15). These remain:
 - Global routing on release-1.0 ended with 299 gcell edges over the adjusted
   capacity, by 306 tracks in all and mostly on M4 and M6, every edge with
   free tracks left. Detailed routing ended with no violation.
-- The virus draws FILL:virus_ratio times the sustained run's standard-cell
+- The virus draws 1.192 times the sustained run's standard-cell
   power on release-1.0, against 1.2 (design review, R20).

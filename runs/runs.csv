@@ -22,4 +22,4 @@ route-7-trial,final,6,140679,169636,,248.346 x 177.120,66.00,6.1,6.1,0.0,6.3,570
 route-7-rc,final,6,140679,169281,,248.346 x 177.120,66.00,-0.8,-0.8,-0.8,5.0,696,0,,,ae6cf25,runs/route-7.rst
 route-7-rc2,route,6,140679,,,248.346 x 177.120,66.00,-7.2,-7.2,,,322,0,,,9ed7a56,runs/route-7.rst
 route-7-v3,route,6,140679,,,248.346 x 177.120,66.00,-9.7,-9.7,,,236,0,,,f4fb75f,runs/route-7.rst
-release-1.0,final,6,140679,169991,,248.346 x 177.120,66.00,2.6,2.6,0.0,4.5,299,0,378.9,35.3,,runs/release-1.0.rst
+release-1.0,final,6,140679,169991,25781.5,248.346 x 177.120,66.00,2.6,2.6,0.0,4.5,299,0,378.9,35.3,79d34d8,runs/release-1.0.rst
