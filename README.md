@@ -316,9 +316,9 @@ release 1.0 design) with an empty HOME, 1,639 s in all:
 
 The equivalence step failed there: the proof held the netlist to every
 value of an x of the RTL and found no answer in its budget. With an x taken
-as don't care (007adbd) the same netlist is proved equal in 54 s, so the
-flow's line of steps ends after about 15 minutes and CI after about 17,
-set by the early sign-off.
+as don't care (007adbd) the same netlist is proved equal in 54 s. A second
+local run of `.ci/run`, on a clean clone of 8a09da6, passed all 11 steps in
+1,198 s, set by the early sign-off (1,059 s from placement).
 
 ### MBIST and scan
 
