@@ -634,8 +634,8 @@ module mta_tb;
     model.in_reset = 0;
     in_core_reset = 0;
 
-    if (!(test_name inside {"sustained", "virus", "sparse_full", "random", "limits", "streams", "moves", "ahb",
-                            "reset_core", "reset_ahb", "mbist"})) begin
+    if (!(test_name inside {"sustained", "virus", "sparse_full", "random", "limits", "streams", "moves",
+                            "moves_latency", "ahb", "reset_core", "reset_ahb", "mbist"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
@@ -650,6 +650,7 @@ module mta_tb;
   initial begin @(start_test); if (test_name == "limits") begin test_limits(); finish(); end end
   initial begin @(start_test); if (test_name == "streams") begin test_streams(); finish(); end end
   initial begin @(start_test); if (test_name == "moves") begin test_moves(); finish(); end end
+  initial begin @(start_test); if (test_name == "moves_latency") begin test_moves_latency(); finish(); end end
   initial begin @(start_test); if (test_name == "ahb") begin test_ahb(); finish(); end end
   initial begin @(start_test); if (test_name == "reset_core") begin test_reset_core(); finish(); end end
   initial begin @(start_test); if (test_name == "reset_ahb") begin test_reset_ahb(); finish(); end end
