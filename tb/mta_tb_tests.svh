@@ -1430,7 +1430,7 @@
       end
     end
     if (moved_in != LANES) fail($sformatf("%s: %0d last results moved into N, expected %0d", name, moved_in, LANES));
-    if (latest == 0 && first_move != last_move)
+    else if (latest == 0 && first_move != last_move)
       fail($sformatf("%s: the six moves reach the collector over %0d cycles, not in one", name, last_move - first_move + 1));
     if (latest > 0) begin
       int latest_close = -1;
@@ -1441,9 +1441,13 @@
 
     // N's region: the moves from N+1 are its last entries
     region_size = out_region[bx].size();
-    for (int e = region_size - LANES; e < region_size; e++)
-      if (e < 0 || out_region[bx][e][62:61] != 2'd2 || out_region[bx][e][16:5] != next_id[11:0])
-        fail($sformatf("%s: entry %0d of N's %0d is not a move from N+1", name, e, region_size));
+    begin
+      int moves = 0;
+      for (int e = region_size - LANES; e < region_size; e++)
+        if (e >= 0 && out_region[bx][e][62:61] == 2'd2 && out_region[bx][e][16:5] == next_id[11:0]) moves++;
+      if (moves != LANES)
+        fail($sformatf("%s: %0d of the last %0d entries of N's region are moves from N+1", name, moves, LANES));
+    end
     latency = out_last_cycle[bx] - start_cycles[0];
 
     // figures, in cycles from L, the last words of N+1 at the lanes
@@ -1479,6 +1483,11 @@
       moves_latency_round(names[shape], shape, latest[shape], latency[shape]);
       settle_part(names[shape]);
     end
+
+    // A round without its case, or a word unlike the model's, stops the run too, so that the exit
+    // status shows it beside the closing line.
+    if (errors + model.errors > 0)
+      fail_now($sformatf("moves_latency: %0d bench and %0d model errors in the rounds", errors, model.errors));
     judge_legal_traffic();
   endtask
 
