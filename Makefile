@@ -120,7 +120,7 @@ cts: $(BUILD)/cts.done
 # ROUTING
 # Global routing with repair in both modes, detailed routing with antenna repair, and fill cells.
 $(STAMPS)/route: FORCE | $(BUILD)/cts.done
-	$(call update_stamp,$@,$(STAMPS)/cts flow/route_timing.tcl,)
+	$(call update_stamp,$@,$(STAMPS)/cts flow/global_route.tcl flow/route_timing.tcl,)
 
 $(BUILD)/route.done: $(STAMPS)/route
 	$(FLOW) do-route
@@ -132,11 +132,15 @@ $(BUILD)/route.done: $(STAMPS)/route
 
 route: $(BUILD)/route.done
 
-# SLVT RECOVERY
-# Paths that routing left short of VT_REPAIR_SLACK first take SLVT cells, up to VT_SHARE_LIMIT; then
-# SLVT cells with setup slack to spare go back to LVT on the routed database, down to the target
-# share. Both keep every footprint, so no wire changes. The result replaces the flow's routed
-# database, from which the final stage starts.
+# ROUTED REPAIR AND SLVT RECOVERY
+# Paths that detailed routing left short of ROUTED_SETUP_MARGIN (ps) are repaired on the routed
+# database, with the changed nets routed again. Then paths still short of VT_REPAIR_SLACK take SLVT
+# cells, up to VT_SHARE_LIMIT, and SLVT cells with setup slack to spare go back to LVT, down to the
+# target share; both keep every footprint, so no wire changes. The result replaces the flow's
+# routed database, from which the final stage starts.
+ROUTED_SETUP_MARGIN  ?= 4
+ROUTED_HOLD_MARGIN   ?= 0
+ROUTED_REPAIR_ROUNDS ?= 3
 VT_SHARE_TARGET ?= 25
 VT_SLACK_STEPS  ?= 150 100 70 50 35 25 18
 VT_SLACK_FLOOR  ?= 5
@@ -144,10 +148,16 @@ VT_SHARE_LIMIT  ?= 27
 VT_REPAIR_SLACK ?= 3
 
 $(STAMPS)/eco: FORCE | $(BUILD)/route.done
-	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl,$(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK))
+	$(call update_stamp,$@,$(STAMPS)/route flow/routed_repair.tcl flow/modes.tcl flow/vt_recovery.tcl,$(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS) $(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK))
 
 $(BUILD)/eco.done: $(STAMPS)/eco
-	DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(RESULTS)/5_route.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \
+	cp $(BUILD)/route.odb $(RESULTS)/5_routed.odb
+	DATABASE_OUT=$(RESULTS)/5_routed_repair.odb ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+	  ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_REPAIR_ROUNDS=$(ROUTED_REPAIR_ROUNDS) \
+	  $(FLOW) run RUN_SCRIPT=flow/routed_repair.tcl RUN_LOG_NAME_STEM=routed_repair > $(REPAIR_LOG) 2>&1 \
+	  || { tail -20 $(REPAIR_LOG); exit 1; }
+	grep "^worst slack" $(REPAIR_LOG)
+	DATABASE_IN=$(RESULTS)/5_routed_repair.odb DATABASE_OUT=$(RESULTS)/5_route.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \
 	  VT_SLACK_STEPS="$(VT_SLACK_STEPS)" VT_SLACK_FLOOR=$(VT_SLACK_FLOOR) VT_SHARE_LIMIT=$(VT_SHARE_LIMIT) \
 	  VT_REPAIR_SLACK=$(VT_REPAIR_SLACK) \
 	  $(FLOW) run RUN_SCRIPT=flow/vt_recovery.tcl RUN_LOG_NAME_STEM=vt_recovery > $(BUILD)/logs/vt_recovery.log 2>&1 \
@@ -185,9 +195,10 @@ ROUTED_CHECK   ?= stop
 ROUTED_WORK     = $(BUILD)/routed
 ROUTED_REPORT   = $(ROUTED_WORK)/database.txt
 ROUTER_LOG      = $(BUILD)/logs/detailed_route.log
+REPAIR_LOG      = $(BUILD)/logs/routed_repair.log
 ROUTER_DRC      = $(REPORTS)/5_route_drc.rpt
 CHECK_ROUTED    = python3 scripts/check_routed.py --design $(DESIGN_TOP) --pending signoff/pending
-CHECK_ROUTED_ON = $(CHECK_ROUTED) --router-log $(ROUTER_LOG) --drc-report $(ROUTER_DRC) --timing $(BUILD)/final_timing.txt
+CHECK_ROUTED_ON = $(CHECK_ROUTED) --router-log $(ROUTER_LOG) --router-log $(REPAIR_LOG) --drc-report $(ROUTER_DRC) --timing $(BUILD)/final_timing.txt
 
 # $(1): database, $(2): report, $(3): log
 check_database = mkdir -p $(dir $(2)) && DATABASE=$(1) REPORT=$(2) $(call run_layout_script,flow/check_routed.tcl,$(3))
@@ -201,7 +212,8 @@ check-routed: $(ROUTED_REPORT)
 	$(CHECK_ROUTED_ON) --database-report $(ROUTED_REPORT)
 
 # The check has to fail on a database with one net's wire, one flop's VDD pin and the VSS terminal
-# taken off, on a router log that ends with violations, on a DRC report with one entry and on
+# taken off, on a router log or a routed repair's log that ends with violations, on a DRC report
+# with one entry and on
 # negative setup slack; it passes with that slack once signoff/pending lists it, and fails on a
 # missing report.
 ROUTED_BAD = $(ROUTED_WORK)/bad
@@ -219,6 +231,9 @@ check-routed-fails: $(ROUTED_REPORT)
 	sed -E '$$s/$$/\n[INFO DRT-0199]   Number of violations = 4./' $(ROUTER_LOG) > $(ROUTED_BAD)/router.log
 	$(CHECK_ROUTED) --router-log $(ROUTED_BAD)/router.log --drc-report $(ROUTER_DRC) --timing $(BUILD)/final_timing.txt \
 	  --database-report $(ROUTED_REPORT); test $$? -eq 1
+	sed -E '$$s/$$/\n[INFO DRT-0199]   Number of violations = 2./' $(REPAIR_LOG) > $(ROUTED_BAD)/repair.log
+	$(CHECK_ROUTED) --router-log $(ROUTER_LOG) --router-log $(ROUTED_BAD)/repair.log --drc-report $(ROUTER_DRC) \
+	  --timing $(BUILD)/final_timing.txt --database-report $(ROUTED_REPORT); test $$? -eq 1
 	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1, 1) - (2, 2) on Layer M3\n' > $(ROUTED_BAD)/drc.rpt
 	$(CHECK_ROUTED) --router-log $(ROUTER_LOG) --drc-report $(ROUTED_BAD)/drc.rpt --timing $(BUILD)/final_timing.txt \
 	  --database-report $(ROUTED_REPORT); test $$? -eq 1
@@ -229,7 +244,7 @@ check-routed-fails: $(ROUTED_REPORT)
 	python3 scripts/check_routed.py --design $(DESIGN_TOP) --pending $(ROUTED_BAD)/pending --router-log $(ROUTER_LOG) \
 	  --drc-report $(ROUTER_DRC) --timing $(ROUTED_BAD)/timing.txt --database-report $(ROUTED_REPORT) | grep "^OPEN worst setup slack"
 	$(CHECK_ROUTED_ON) --database-report $(ROUTED_BAD)/missing.txt; test $$? -eq 2
-	@echo "check-routed-fails: the check failed on the broken database, the router violations, the DRC entry, the negative slack and the missing report, and took the listed slack as open"
+	@echo "check-routed-fails: the check failed on the broken database, the router and repair violations, the DRC entry, the negative slack and the missing report, and took the listed slack as open"
 
 $(BUILD)/gds.done: $(BUILD)/final.done
 	$(FLOW) do-gds
@@ -407,8 +422,11 @@ signoff:
 # three, to stay inside the machine's 48 GB.
 SIGNOFF_RUN_CORES ?= 3
 
+# SIGNOFF_RUN_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_RUN_FLAGS ?=
+
 signoff-run: $(BUILD)/gds.done
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_RUN_CORES)
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RUN_FLAGS)
 
 signoff_early = signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) \
   --out build/signoff/$(DESIGN_TOP).early

@@ -67,8 +67,9 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
 # GLOBAL ROUTING
-# The repair after global routing works on both modes, as after the tree.
-export PRE_GLOBAL_ROUTE_TCL         = flow/modes.tcl
+# flow/global_route.tcl reads both modes for the repair after global routing, as after the tree,
+# and sets the share of each layer that global routing leaves to the detailed router.
+export PRE_GLOBAL_ROUTE_TCL         = flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL        = flow/route_timing.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -43,10 +43,15 @@ def listed(rows, check):
     return [line for name, _, line in rows if name == check]
 
 
-def router_violations(log_path, drc_path):
-    counts = VIOLATIONS.findall(read_text(log_path))
-    if not counts:
-        raise Unreadable(f"{log_path}: no violation count of the detailed router")
+def router_violations(log_paths, drc_path):
+    """The last count of the logs in the order given: the detailed routing stage's log first, which
+    must hold one, then those of later steps, which hold one only where they routed again."""
+    counts = []
+    for index, log_path in enumerate(log_paths):
+        found = VIOLATIONS.findall(read_text(log_path))
+        if index == 0 and not found:
+            raise Unreadable(f"{log_path}: no violation count of the detailed router")
+        counts += found
     entries = len(DRC_ENTRY.findall(read_text(drc_path)))
     return int(counts[-1]), entries
 
@@ -73,7 +78,7 @@ def database_faults(report_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True)
-    parser.add_argument("--router-log", required=True)
+    parser.add_argument("--router-log", required=True, action="append")
     parser.add_argument("--drc-report", required=True)
     parser.add_argument("--timing", required=True)
     parser.add_argument("--database-report", required=True)
