@@ -400,7 +400,7 @@ scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
 SIGNOFF_VIEWS ?= handoff
 SIGNOFF_STEPS = signoff-run power-sustained ir-check ir-check-fails check-routed check-routed-fails check-final check-fails \
   clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
-  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails \
+  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves \
   handoff-check handoff-check-fails pin-order-check pin-order-check-fails
 
 .PHONY: signoff-run
@@ -442,6 +442,24 @@ ci-early:
 
 versions:
 	@$(tool_versions)
+
+# LATENCY WITH MOVED RESULTS
+# The bench's moves_latency run moves every lane's last result of a full crossing back into the
+# crossing before, in three shapes of legal traffic, and fails where that crossing's latency exceeds
+# 128 cycles. It is a listed miss (design review R25) and stays out of the sign-off's bench, whose
+# twelve runs must pass for the mutant check; make signoff runs it.
+.PHONY: latency-moves
+LATENCY_WORK   = $(CHECKS_WORK)/latency
+BENCH_MODELS   = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) tests/models/fakeram7_256x32.sv
+BENCH_FILES    = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; \
+  [print("+incdir+" + f) for f in b["inc"]]; [print(f) for f in b["files"]]')
+
+latency-moves: FORCE
+	mkdir -p $(LATENCY_WORK)
+	printf '%s\n' $(DESIGN_FILES) $(BENCH_FILES) > $(LATENCY_WORK)/bench.f
+	$(call simulate,$(LATENCY_WORK)/bench.f,$(BENCH_MODELS),mta_tb,$(LATENCY_WORK)/moves_latency.log,+test=moves_latency +seed=1)
+	grep -E "^(FIGURE moves_latency|BENCH note: .*out_last of N)" $(LATENCY_WORK)/moves_latency.log
+	tail -1 $(LATENCY_WORK)/moves_latency.log | grep -qx "BENCH PASS"
 
 # POWER VIRUS
 # The virus's vectors follow the synthesized netlist and are committed, since the bench reads them.
