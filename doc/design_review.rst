@@ -237,14 +237,17 @@ runs are named by their ``+test`` argument.
        the reader's, then the reader, then the queue.
      - ``streams`` (burst against the reader on both bank parities)
    * - R25
-     - When all six lanes' last results move into N, N's region gets six
-       entries after the last result and ``out_last`` comes 5 cycles after
-       it, not 3: 130 cycles for the worst lane case.
+     - A last result of N+1 that moves into N is written to N's region and
+       read from there, so ``out_last`` of N comes 5 cycles after it, not
+       3. With the latest lane issuing its last stub in ``L+33``, one moved
+       result gives 130 cycles. Six moves in one cycle take 7 cycles but
+       come from lanes that finish by ``L+25``.
      - medium
-     - The budget states the step as 3, or 5 when all last results move
-       into N, and the total as 128, or 130 in that case. Open: the case
-       misses the limit by 2 cycles.
-     - not run; ``moves`` checks moved results, not this timing
+     - Open: the case misses the limit by 2 cycles. The budget states the
+       step as 3, or 5 with a moved last result.
+     - ``make latency-moves`` (bench run ``moves_latency``): 124, 129 and
+       130 cycles in its three shapes, failing; 128 with every last result
+       kept
    * - R26
      - Per-stream pass bits set in N's last cycle marked N+1's slots
        complete in N+1's first cycle, so its first stubs were dropped.

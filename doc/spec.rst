@@ -473,14 +473,23 @@ closing token and the reader never waits: each stub of N+1 is either stored,
 with its hit bit copied at the slot's opening, or queued, where the direct
 feed finds it. The last issue comes by ``L+33``, with no margin.
 
-The last step takes 3 cycles when the lanes' last results stay in N+1. When
-they all move into N, N's region gets ``LANES`` more results after the last
-one, read two a cycle, and ``out_last`` comes ``ceil(LANES/2) + 2 = 5``
-cycles after it. Together with the worst lane case this gives 130 cycles,
-which is over the specification's limit by 2. Both halves are needed: every
-lane at ``F = 32`` with nothing fitted before the frame end, and all six last
-results moved into N. We keep the case open rather than shorten another
-step.
+The last step takes 3 cycles when the lanes' last results stay in N+1. A
+last result that moves into N is written to N's region after N's own
+results and read from there, so ``out_last`` comes 5 cycles after one
+moved result, and ``ceil(k/2) + 4`` cycles after ``k`` moved results that
+reach the collector in one cycle. One move is enough for the worst case: a
+lane that issues its last stub in ``L+33`` and whose last result moves into
+N gives 69 + 5 + 33 + 18 + 5 = 130 cycles, 2 over the specification's limit.
+Six lanes cannot all issue that late, because headers come two a cycle and
+every stream in index order; six moves in one cycle come from lanes that
+finish by ``L+25`` and give 124.
+
+The bench's ``moves_latency`` run (``make latency-moves``) moves every
+lane's last result of a full crossing back into the one before, in three
+shapes of legal traffic. It reads 124 cycles with all six moves in one
+cycle, 129 with late headers and 130 with two candidates of 16 stubs a lane
+and late headers, and fails on the last two. The same traffic with every
+last result kept reads 128. The case is open.
 
 Two cases are built to be the worst that a sender produces in practice. We
 hold them to 124 cycles, 4 below the specification's limit.
