@@ -132,37 +132,37 @@ $(BUILD)/route.done: $(STAMPS)/route
 
 route: $(BUILD)/route.done
 
-# ROUTED REPAIR AND SLVT RECOVERY
-# Paths that detailed routing left short of ROUTED_SETUP_MARGIN (ps) are repaired on the routed
-# database, with the changed nets routed again. Then paths still short of VT_REPAIR_SLACK take SLVT
-# cells, up to VT_SHARE_LIMIT, and SLVT cells with setup slack to spare go back to LVT, down to the
-# target share; both keep every footprint, so no wire changes. The result replaces the flow's
-# routed database, from which the final stage starts.
-ROUTED_SETUP_MARGIN  ?= 4
-ROUTED_HOLD_MARGIN   ?= 0
-ROUTED_REPAIR_ROUNDS ?= 3
+# SLVT RECOVERY AND ROUTED REPAIR
+# Paths that routing left short of VT_REPAIR_SLACK first take SLVT cells, up to VT_SHARE_LIMIT; then
+# SLVT cells with setup slack to spare go back to LVT, down to the target share. Both keep every
+# footprint, so no wire changes. Paths still short of ROUTED_SETUP_MARGIN (ps) are then repaired on
+# the routed database, with the changed nets routed again. The repair comes last because the
+# recovery's swaps move the slack of their neighbours' paths. The result replaces the flow's routed
+# database, from which the final stage starts.
 VT_SHARE_TARGET ?= 25
 VT_SLACK_STEPS  ?= 150 100 70 50 35 25 18
 VT_SLACK_FLOOR  ?= 5
 VT_SHARE_LIMIT  ?= 27
 VT_REPAIR_SLACK ?= 3
+ROUTED_SETUP_MARGIN  ?= 4
+ROUTED_HOLD_MARGIN   ?= 0
+ROUTED_REPAIR_ROUNDS ?= 3
 
 $(STAMPS)/eco: FORCE | $(BUILD)/route.done
-	$(call update_stamp,$@,$(STAMPS)/route flow/routed_repair.tcl flow/modes.tcl flow/vt_recovery.tcl,$(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS) $(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK))
+	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl flow/routed_repair.tcl flow/modes.tcl,$(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
 
 $(BUILD)/eco.done: $(STAMPS)/eco
-	cp $(BUILD)/route.odb $(RESULTS)/5_routed.odb
-	DATABASE_OUT=$(RESULTS)/5_routed_repair.odb ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
-	  ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_REPAIR_ROUNDS=$(ROUTED_REPAIR_ROUNDS) \
-	  $(FLOW) run RUN_SCRIPT=flow/routed_repair.tcl RUN_LOG_NAME_STEM=routed_repair > $(REPAIR_LOG) 2>&1 \
-	  || { tail -20 $(REPAIR_LOG); exit 1; }
-	grep "^worst slack" $(REPAIR_LOG)
-	DATABASE_IN=$(RESULTS)/5_routed_repair.odb DATABASE_OUT=$(RESULTS)/5_route.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \
+	DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(RESULTS)/5_routed.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \
 	  VT_SLACK_STEPS="$(VT_SLACK_STEPS)" VT_SLACK_FLOOR=$(VT_SLACK_FLOOR) VT_SHARE_LIMIT=$(VT_SHARE_LIMIT) \
 	  VT_REPAIR_SLACK=$(VT_REPAIR_SLACK) \
 	  $(FLOW) run RUN_SCRIPT=flow/vt_recovery.tcl RUN_LOG_NAME_STEM=vt_recovery > $(BUILD)/logs/vt_recovery.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/vt_recovery.log; exit 1; }
 	grep "^vt_recovery:" $(BUILD)/logs/vt_recovery.log
+	DATABASE_OUT=$(RESULTS)/5_route.odb ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+	  ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_REPAIR_ROUNDS=$(ROUTED_REPAIR_ROUNDS) \
+	  $(FLOW) run RUN_SCRIPT=flow/routed_repair.tcl RUN_LOG_NAME_STEM=routed_repair > $(REPAIR_LOG) 2>&1 \
+	  || { tail -20 $(REPAIR_LOG); exit 1; }
+	grep "^worst slack" $(REPAIR_LOG)
 	$(call export_database,5_route,eco)
 	touch $@
 
