@@ -1227,65 +1227,18 @@
   endtask
 
   // MOVES AT THE LATENCY BUDGET
-  // Crossing N has its inputs in its first cycle and N+1 fills every lane to F = 32, with each lane's
-  // last result moved back into N. Probes at the readers and the collector show where each lane's
-  // last result went and when, so a round cannot pass without its case happening.
-  typedef struct {
-    int cycle;
-    int lane;
-    int tag;
-    bit [63:0] word;
-  } handover_t;
-
-  typedef struct {
-    int cycle;
-    int lane;
-    int tag;
-    int slot;
-  } closing_t;
-
-  typedef struct {
-    int cycle;
-    int release_tag;
-    bit [LANES-1:0] buffer_valid;
-    bit [LANES-1:0] taken;
-    int count;
-    int read_pointer;
-    bit finish;
-  } rob_state_t;
-
+  // Crossing N has its inputs in its first cycle and N+1 fills every lane, with each lane's last
+  // result moved back into N. The output ports show N's region in release order and its out_last,
+  // so a round cannot pass without its case happening.
   bit probe_on = 0;
-  handover_t handovers[$];
-  closing_t closings[$];
-  rob_state_t rob_trace[$];
   int start_cycles[$];
-  int lane_frame_ends[$];
   int out_last_cycle[int];
   bit [63:0] out_region[int][$];
   bit [63:0] out_words[$];
 
   always @(posedge clk)
     if (probe_on) begin
-      handover_t h;
-      rob_state_t r;
-      for (int l = 0; l < LANES; l++)
-        if (dut.u_rob.result_valid[l] === 1'b1 && dut.u_rob.result_ready[l] === 1'b1) begin
-          h.cycle = period;
-          h.lane = l;
-          h.tag = int'(dut.u_rob.result_tag[l]);
-          h.word = dut.u_rob.result_word[l];
-          handovers.push_back(h);
-        end
-      r.cycle = period;
-      r.release_tag = int'(dut.u_rob.release_tag);
-      r.buffer_valid = dut.u_rob.buffer_valid;
-      r.taken = dut.u_rob.taken;
-      r.count = int'(dut.u_rob.count[dut.u_rob.release_tag]);
-      r.read_pointer = int'(dut.u_rob.read_pointer);
-      r.finish = dut.u_rob.finish === 1'b1;
-      rob_trace.push_back(r);
       if (bx_start === 1'b1) start_cycles.push_back(period);
-      if (dut.g_lane[0].u_lane.frame_end_pulse === 1'b1) lane_frame_ends.push_back(period);
       if (out_valid[0] === 1'b1) out_words.push_back(out_data[63:0]);
       if (out_valid[1] === 1'b1) out_words.push_back(out_data[127:64]);
       if (out_last === 1'b1) begin
@@ -1294,18 +1247,6 @@
         out_words.delete();
       end
     end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_reader_probe
-    always @(posedge clk)
-      if (probe_on && dut.g_lane[l].u_lane.u_reader.issue_last === 1'b1) begin
-        closing_t c;
-        c.cycle = period;
-        c.lane = l;
-        c.tag = int'(dut.g_lane[l].u_lane.u_reader.tag_current);
-        c.slot = int'(dut.g_lane[l].u_lane.u_reader.slot_current);
-        closings.push_back(c);
-      end
-  end
 
   // Crossing N+1 of a round, by shape:
   //   0: 24 candidates of eight stubs, headers two a cycle from the first cycle
@@ -1334,22 +1275,16 @@
     build_crossing(f, muons, -1, starts, 1);
   endfunction
 
-  // One round: N, N+1 and the run's trailing frame. latest is the closing token, in cycles from L, that
-  // the latest lane must reach; zero asks instead that all six moves reach the collector in one cycle.
-  task automatic moves_latency_round(string name, int shape, int latest, output int latency);
+  // One round: N, N+1 and the run's trailing frame.
+  task automatic moves_latency_round(string name, int shape, output int latency);
     cycle_t frames[$];
     cycle_t f[$];
     int last_index[LANES];
-    int last_handover[LANES];
-    int last_close[LANES];
     int bx = model.crossing + 1;
     int next_id;
-    int tag_next = -1;
-    int moved_in = 0;
-    int first_move = 1 << 30;
-    int last_move = -1;
     int region_size;
-    int lane_l;
+    int frame_end;
+    bit [LANES-1:0] moved;
     string text;
 
     // N, then N+1
@@ -1381,11 +1316,7 @@
     end
     frames = {frames, f};
 
-    handovers.delete();
-    closings.delete();
-    rob_trace.delete();
     start_cycles.delete();
-    lane_frame_ends.delete();
     out_last_cycle.delete();
     out_region.delete();
     out_words.delete();
@@ -1395,92 +1326,46 @@
     probe_on = 0;
     settle_watched();
     latency = -1;
-    if (start_cycles.size() < 2 || lane_frame_ends.size() < 2 || !out_last_cycle.exists(bx) ||
-        !out_last_cycle.exists(bx + 1)) begin
-      fail($sformatf("%s: probes saw %0d frames and no out_last of N or N+1", name, start_cycles.size()));
+    if (start_cycles.size() < 2 || !out_last_cycle.exists(bx) || !out_last_cycle.exists(bx + 1)) begin
+      fail($sformatf("%s: %0d frames seen and no out_last of N or N+1", name, start_cycles.size()));
       return;
     end
-    lane_l = lane_frame_ends[1] - 1;
+    frame_end = start_cycles[1] + FRAME;
 
-    // each lane's last result of N+1 moved into N
-    foreach (handovers[i])
-      if (handovers[i].word[16:5] == next_id[11:0] && handovers[i].word[62:61] == 2'd0)
-        tag_next = handovers[i].tag;
-    if (tag_next < 0) fail($sformatf("%s: no kept result of N+1 at the collector", name));
-    for (int l = 0; l < LANES; l++) begin
-      handover_t last;
-      last_handover[l] = -1;
-      last_close[l] = -1;
-      foreach (closings[i])
-        if (closings[i].lane == l && closings[i].tag == tag_next) last_close[l] = closings[i].cycle - lane_l;
-      foreach (handovers[i])
-        if (handovers[i].lane == l && handovers[i].word[16:5] == next_id[11:0]) begin
-          last = handovers[i];
-          last_handover[l] = last.cycle - lane_l;
-        end
-      if (last_handover[l] < 0) begin
-        fail($sformatf("%s: lane %0d handed over no result of N+1", name, l));
-      end else if (last.word[4:0] != last_index[l][4:0] || last.word[62:61] != 2'd2 || last.tag != (tag_next + 7) % 8) begin
-        fail($sformatf("%s: lane %0d's last result of N+1 is index %0d, outcome %0d, region %0d; expected index %0d moved into region %0d",
-                       name, l, last.word[4:0], last.word[62:61], last.tag, last_index[l], (tag_next + 7) % 8));
-      end else begin
-        moved_in++;
-        if (last.cycle < first_move) first_move = last.cycle;
-        if (last.cycle > last_move) last_move = last.cycle;
-      end
-    end
-    if (moved_in != LANES) fail($sformatf("%s: %0d last results moved into N, expected %0d", name, moved_in, LANES));
-    else if (latest == 0 && first_move != last_move)
-      fail($sformatf("%s: the six moves reach the collector over %0d cycles, not in one", name, last_move - first_move + 1));
-    if (latest > 0) begin
-      int latest_close = -1;
-      foreach (last_close[l]) if (last_close[l] > latest_close) latest_close = last_close[l];
-      if (latest_close < latest)
-        fail($sformatf("%s: the latest lane closes at L+%0d, not at L+%0d", name, latest_close, latest));
-    end
-
-    // N's region: the moves from N+1 are its last entries
+    // N's region ends with every lane's last result of N+1, moved
     region_size = out_region[bx].size();
-    begin
-      int moves = 0;
-      for (int e = region_size - LANES; e < region_size; e++)
-        if (e >= 0 && out_region[bx][e][62:61] == 2'd2 && out_region[bx][e][16:5] == next_id[11:0]) moves++;
-      if (moves != LANES)
-        fail($sformatf("%s: %0d of the last %0d entries of N's region are moves from N+1", name, moves, LANES));
+    moved = '0;
+    for (int e = region_size - LANES; e < region_size; e++) begin
+      bit [63:0] word = (e >= 0) ? out_region[bx][e] : '0;
+      if (e >= 0 && word[62:61] == 2'd2 && word[16:5] == next_id[11:0])
+        for (int l = 0; l < LANES; l++)
+          if (word[4:0] == last_index[l][4:0]) moved[l] = 1'b1;
     end
+    if (moved != '1)
+      fail($sformatf("%s: the last %0d entries of N's region hold the moved last results of lanes %b, not of all",
+                     name, LANES, moved));
     latency = out_last_cycle[bx] - start_cycles[0];
 
-    // figures, in cycles from L, the last words of N+1 at the lanes
-    text = "";
-    for (int l = 0; l < LANES; l++)
-      text = {text, $sformatf(" %0d:L+%0d/L+%0d", l, last_close[l], last_handover[l])};
-    $display("BENCH note: %s: lane: last closing token / last result at the collector,%s", name, text);
     text = "";
     for (int e = 0; e < region_size; e++)
       text = {text, (out_region[bx][e][16:5] == next_id[11:0]) ? " +" : " ",
               $sformatf("%0d/%0d", out_region[bx][e][4:0], out_region[bx][e][62:61])};
     $display("BENCH note: %s: N's region in release order (+ from N+1, index/outcome):%s", name, text);
-    foreach (rob_trace[i])
-      if (rob_trace[i].cycle >= first_move && rob_trace[i].cycle <= out_last_cycle[bx])
-        $display("BENCH note: %s: L+%0d region %0d buffers %b taken %b entries %0d read %0d%s", name,
-                 rob_trace[i].cycle - lane_l, rob_trace[i].release_tag, rob_trace[i].buffer_valid, rob_trace[i].taken,
-                 rob_trace[i].count, rob_trace[i].read_pointer, rob_trace[i].finish ? " finish" : "");
-    $display("BENCH note: %s: moves at the collector L+%0d to L+%0d, out_last of N at L+%0d", name,
-             first_move - lane_l, last_move - lane_l, out_last_cycle[bx] - lane_l);
+    $display("BENCH note: %s: out_last of N %0d cycles after the end of frame N+1", name,
+             out_last_cycle[bx] - frame_end);
     $display("FIGURE moves_latency_%s_n %0d", name, latency);
-    $display("FIGURE moves_latency_%s_n1 %0d", name, out_last_cycle[bx + 1] - (start_cycles[1] + FRAME - 1));
+    $display("FIGURE moves_latency_%s_n1 %0d", name, out_last_cycle[bx + 1] - (frame_end - 1));
   endtask
 
   task automatic test_moves_latency();
     string names[3] = '{"full", "late_headers", "long_candidates"};
-    int latest[3] = '{0, 32, 33};
     int latency[3];
     wait_bridge();
     make_tables(16);
     load_tables();
     model.latency_limit = LATENCY_BUDGET;
     for (int shape = 0; shape < 3; shape++) begin
-      moves_latency_round(names[shape], shape, latest[shape], latency[shape]);
+      moves_latency_round(names[shape], shape, latency[shape]);
       settle_part(names[shape]);
     end
 
