@@ -69,7 +69,9 @@ placer's own estimate of crowding does not change: the placement and tree
 databases of the full flow with it were identical to release 1.0's.
 
 In the full flow, with timing-driven global routing and the repair after it,
-the overflow ended at 4 tracks on 4 edges, all at the header column. Detailed
+the overflow ended at 4 tracks on 4 edges, one track each: in the channel
+between the two lower SRAM bands beside lane 0's and lane 2's west banks
+(x 61 to 73 um, y 49 to 58 um), and one at the header column. Detailed
 routing stayed clean (0 violations). Setup after routing and the SLVT
 recovery read -0.6 ps (release 1.0: +2.6 ps).
 
@@ -119,7 +121,8 @@ shows it failing on a repair log that ends with two.
 Not fixed
 ---------
 
-The 4 tracks left over are at the header column, where the header register
-files block the lower layers across the lanes' path from the banks to the
-datapaths. Moving the headers out of that path changes the floorplan and was
-not tried. The release-1.1 record gives the figures of the whole build.
+The 4 tracks left over sit where the stub queues of lanes 0 and 2 read out
+across the channel between their bands, and at the header column, where the
+header register files block the lower layers across the lanes' path from
+the banks to the datapaths. Moving the headers out of that path, or giving
+the queues' read-out more room, changes the floorplan and was not tried. The release-1.1 record gives the figures of the whole build.

@@ -228,7 +228,7 @@ inputs changes:
 | `make floorplan` | outline, pins, macros, taps, power grid, scan flops |
 | `make place` | global placement, scan stitching, repair, detailed placement |
 | `make cts`, `make route` | clock tree, global and detailed routing |
-| `make eco` | SLVT recovery on the routed database |
+| `make eco` | SLVT recovery and timing repair on the routed database |
 | `make final`, `make gds` | fill, extraction, final netlist, DEF and merged GDS; `make final` stops when `make check-routed` fails |
 | `make check-routed` | router violations, worst setup and hold slack, unrouted nets and supply connections of the routed design |
 | `make images` | layout pictures, `doc/layout.png` among them |
@@ -236,6 +236,7 @@ inputs changes:
 | `make check-vt-final`, `make xcheck-rtl`, `make scan-shift` | SLVT share, no unknown control output after reset, scan shift; `make ci-own-checks` runs these with their failing inputs |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make virus` | virus vectors from the synthesized netlist |
+| `make latency-moves` | the bench's `moves_latency` run in the simulator (a listed miss, see Status) |
 | `make power-sustained`, `make virus-ratio` | power of the sustained run, and the virus's ratio to it |
 | `make ir-estimate`, `make ir-check`, `make ir-maps` | drop estimate on the routed grid, its check against the limit at the virus run's powers, and maps of both workloads |
 | `make handoff` | hand-off views in `build/mta/handoff/` with their manifest (`doc/integration.rst`) |
@@ -254,7 +255,7 @@ whole sign-off (`signoff run signoff/mta.toml -j 3`, reported in
 its failing input: the drop check, the routed design check, the floorplan
 check of the routed design, the clock report, the SLVT share, the X checks,
 the scan shift, equivalence, the virus ratio, the IR maps, the check of the
-hand-off views and the pin order. A failed step does not
+hand-off views, the pin order and the `moves_latency` run. A failed step does not
 stop the others, but nothing runs without a GDS. The target ends with the
 lists of passed and failed steps and fails when any step failed. During its
 build the routed design check only reports, so that the sign-off still
@@ -266,7 +267,8 @@ then judged again as a step.
 `make final` ends with `make check-routed`, so the flow stops on any of
 these:
 
-- a violation in the detailed router's last count or in its DRC report
+- a violation in the detailed router's last count, in its DRC report or in
+  the last count of the routed repair
 - negative setup or hold slack in the flow's final timing report, which
   covers both modes at both corners on extracted parasitics
 - a signal net with two or more pins and no wire
@@ -299,26 +301,24 @@ with thread counts pinned to share the 15 cores of the CI machine:
 The log of a step in the background is printed whole when the step ends,
 and the run closes with a count of passed and failed steps.
 
-Step times of a local run of `.ci/run` on a clean clone of b30119d (the
-release 1.0 design) with an empty HOME, 1,639 s in all:
+Step times of a local run of `.ci/run` on a clean clone of 05878fb with an
+empty HOME, which passed all 11 steps in 1,239 s. It ran beside the flow of
+`make signoff` for release 1.1, so its steps took longer than alone:
 
 | Step | Threads | Time |
 |---|---|---|
-| test command (bench, coverage, mutants), in the background | 6 | 557 s |
-| flow, synthesis to placement | 6 | 116 s |
-| early sign-off, in the background from placement | 3 | 920 s |
-| floorplan check and its failing inputs | 1 | 12 s |
-| flow, placement to GDS with the routed design check | 6 | 454 s |
-| routed design check's failing inputs, sign-off placement check | 1 to 6 | 39 s |
-| `make equivalence` (undecided at its 900 s budget in that run) | 4 | 774 s |
-| `make equivalence-fails` | 4 | 226 s |
-| `make ci-own-checks` | 2 | 18 s |
+| test command (bench, coverage, mutants), in the background | 6 | 596 s |
+| flow, synthesis to placement | 6 | 158 s |
+| early sign-off, in the background from placement | 3 | 1,042 s |
+| floorplan check and its failing inputs | 1 | 15 s |
+| flow, placement to GDS with the routed design check | 6 | 670 s |
+| routed design check's failing inputs, sign-off placement check | 1 to 6 | 48 s |
+| `make equivalence` | 4 | 70 s |
+| `make equivalence-fails` | 4 | 249 s |
+| `make ci-own-checks` | 2 | 29 s |
 
-The equivalence step failed there: the proof held the netlist to every
-value of an x of the RTL and found no answer in its budget. With an x taken
-as don't care (007adbd) the same netlist is proved equal in 54 s. A second
-local run of `.ci/run`, on a clean clone of 8a09da6, passed all 11 steps in
-1,198 s, set by the early sign-off (1,059 s from placement).
+The early sign-off sets the total. The `moves_latency` run is not a CI step:
+it fails, as a listed miss, and `make signoff` runs it.
 
 ### MBIST and scan
 
