@@ -9,9 +9,13 @@ scan and memory BIST. The die is 252.666 x 181.440 um and the core
 248.346 x 177.120 um, inset by 2.16 um on every side.
 
 The layout figures come from run release-1.0 (commit 79d34d8, RTL frozen at
-e011f37), the build that is being signed off as release 1.0. Its sign-off run
-has not finished, so every figure that only the sign-off gives stands as a
-placeholder until the run's report is in.
+e011f37). Release 1.1 (commit 05878fb) has the same RTL, outline, pins,
+bumps, placement and clock tree, and differs in routing and in the timing
+repair on the routed database. Its main figures are sign-off setup +8.0 ps
+and hold +9.0 ps, ``clk`` insertion 380.4 ps with 37.4 ps of skew at SS,
+170,213 routed cells, and a drop estimate at virus power of 10.8 mV on VDD
+and 10.3 mV on VSS (``runs/release-1.1.rst``). The other figures below are
+release-1.0's and have not been taken again on release 1.1.
 
 Pins
 ----
@@ -511,6 +515,8 @@ specification's 128 (Tadcaster-MTA design review, R13 and R15). These remain:
   drop).
 - Global routing on release-1.0 ended with 299 gcell edges over the adjusted
   capacity, by 306 tracks in all and mostly on M4 and M6, every edge with
-  free tracks left. Detailed routing ended with no violation.
+  free tracks left. On release 1.1, which leaves a tenth of M4 to M7 to the
+  detailed router instead of a quarter, 4 edges are over by a track each.
+  Detailed routing ended with no violation in both.
 - The virus draws 1.192 times the sustained run's standard-cell
   power on release-1.0, against 1.2 (design review, R20).

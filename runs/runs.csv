@@ -23,3 +23,6 @@ route-7-rc,final,6,140679,169281,,248.346 x 177.120,66.00,-0.8,-0.8,-0.8,5.0,696
 route-7-rc2,route,6,140679,,,248.346 x 177.120,66.00,-7.2,-7.2,,,322,0,,,9ed7a56,runs/route-7.rst
 route-7-v3,route,6,140679,,,248.346 x 177.120,66.00,-9.7,-9.7,,,236,0,,,f4fb75f,runs/route-7.rst
 release-1.0,final,6,140679,169991,25781.5,248.346 x 177.120,66.00,2.6,2.6,0.0,4.5,299,0,378.9,35.3,79d34d8,runs/release-1.0.rst
+route-8-bands,place,6,140679,,,248.346 x 177.120,66.00,-38.6,-38.6,-6250.9,2.2,397,,,,9c47014+,runs/route-8.rst
+route-8-reserve,final,6,140679,,,248.346 x 177.120,66.00,-0.6,-0.6,-0.7,8.8,4,0,,,9c47014+,runs/route-8.rst
+release-1.1,final,6,140679,170213,25730.1,248.346 x 177.120,66.00,4.4,4.4,0.0,9.4,4,0,380.4,37.4,05878fb,runs/release-1.1.rst

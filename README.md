@@ -11,54 +11,57 @@ AHB-Lite register port, full scan and memory BIST.
 
 ![Routed layout: macros and clock nets](doc/layout.png)
 
-The routed block of release 1.0: 28 SRAMs, the clock nets in colour.
+The routed block of release 1.1: 28 SRAMs, the clock nets in colour.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for the processor top in `doc/integration.rst`, with the pin order
 in `doc/mta_pin_order.csv`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 79d34d8. A clean checkout of it ran `make signoff`
-(`runs/release-1.0.rst`): the flow to the merged GDS, the hand-off views,
-the whole `signoff run signoff/mta.toml`, the sustained power run and every
-own check with its failing input, in 233 minutes. **The block is not signed
-off.** The sign-off ends `SIGNOFF FAIL` with 27 checks passing, `record`
-failing and `power` and `ir` open on `tool:` rows:
+Release 1.1 is commit 05878fb. It keeps release 1.0's RTL, floorplan and
+placement, and changes the routing: global routing keeps a tenth of M4 to M7
+for the detailed router instead of a quarter, and the routed database gets
+a timing repair after the SLVT recovery (`runs/route-8.rst`). It also adds
+the bench's `moves_latency` run, which found that the latency reaches 130
+cycles when a lane's last result moves into the crossing before.
 
-- the record check compared with the figures recorded on route-5; they were
-  recorded again on release 1.0's layout, except two figures of the timing
-  audits, which stay listed;
+A clean checkout of it, with an empty HOME, ran `make signoff
+RUN_NAME=release-1.1 SIGNOFF_RUN_FLAGS=--record` (`runs/release-1.1.rst`).
+**The block is not signed off.** The whole sign-off ends `SIGNOFF FAIL`
+with 26 checks passing, `power` and `ir` open on `tool:` rows, and `record`
+failing only on two rows of `signoff/pending` that its own `--record`
+made stale; the next commit (2ce9b2f) holds the renewed record and drops
+those rows. No whole sign-off has run on that commit. The `lock` check was
+not applicable in the clean checkout, which has no lock files beside it;
+run from this repository's usual place it passes (2 of 2).
+
+The open items are:
+
+- the latency with a moved last result, 130 cycles against 128 (design
+  review R25, `make latency-moves`);
 - the sign-off refuses the limits' SRAM powers, so it measures no power and
-  no IR drop; the drop estimate stands in and reads 1.72% and 1.64%;
+  no IR drop; the drop estimate stands in and reads 1.71% and 1.63%;
 - the virus draws 1.192 times the sustained run's standard-cell power
   against 1.2;
-- global routing leaves overflow, though detailed routing is clean.
-
-`make signoff` itself ended with 23 steps passed and 5 failed: the whole
-sign-off above, the sustained power run (the same refusal), the virus ratio
-and its failing inputs (the script did not read a refused check listed as
-open; fixed in 128c12c, which then reads 1.192), and `make equivalence`,
-undecided in its 900 s budget. With an x of the RTL taken as don't care
-(007adbd) the same routed netlist is proved equal to the RTL in 54 s. The
-commits after 79d34d8 change only documents, run records, the pending list,
-the sign-off record, the equivalence job and the ratio script.
+- global routing leaves 4 tracks over on 4 gcell edges, though detailed
+  routing is clean.
 
 ## Targets
 
-Measured on release 1.0 by the whole sign-off, the sustained power run of
-`signoff/mta-sustained.toml` and the own checks named in the table, all
-from the same `make signoff`. SRAM timing rests on the kit's typical-only
-views, so paths through SRAMs are estimates.
+Measured on release 1.1 by the whole sign-off, the sustained power run of
+`signoff/mta-sustained.toml`, the flow and the own checks named in the
+table, all from the same `make signoff`. SRAM timing rests on the kit's
+typical-only views, so paths through SRAMs are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | sign-off setup +7.0 ps, slack 45 of 45 items in both modes at SS, TT and FF; flow +2.6 ps after extraction | met |
-| hold at FF, 8 ps uncertainty | no negative slack | sign-off +6.8 ps; flow +4.5 ps | met |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | sign-off setup +8.0 ps, slack 45 of 45 items in both modes at SS, TT and FF; flow +4.4 ps after extraction | met |
+| hold at FF, 8 ps uncertainty | no negative slack | sign-off +9.0 ps; flow +9.4 ps | met |
 | port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | sign-off sdc 24 of 24, constrained 19 of 19 | met |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
-| latency, last input to `out_last`, no contention | at most 128 cycles | 122 (sparse_full and streams, the directed worst cases), 88 (sustained) | met |
+| latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 130 in `moves_latency`, where a lane's last result moves into the crossing before | open |
 | stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst on every lane included | met |
 | starting utilization | 66% | 66.00% | met |
 | outline | 1.4:1, west and east short | core 248.346 x 177.120 um (1.402:1), die 252.666 x 181.440 um | met |
@@ -66,76 +69,84 @@ views, so paths through SRAMs are estimates.
 | macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 (`make check-final`) | met |
 | scan | 15 balanced core chains, chain 15 on hclk | 2,004 to 2,005 flops a core chain, 89 on hclk; all 16 shift in the routed netlist (`make scan-shift`) | met |
 | signal layers | M1 to M7 | M1 to M7 in the routed DEF; sign-off routing passes | met |
-| router violations | none | 0 after detailed routing; sign-off drc passes | met |
-| global route overflow | none | 306 tracks on 299 gcell edges over the adjusted capacity, every edge with free tracks | open |
-| synthesized cells | about 80,000 at six lanes | 140,679 (30,167 registers), 169,991 after routing | over the plan, under the limit of 160,000 |
-| SLVT share | at most 28% of cells | 11.19% synthesized, 24.92% routed (`make check-vt-final`) | met |
+| router violations | none | 0 after detailed routing and after the routed repair; sign-off drc passes | met |
+| global route overflow | none | 4 tracks on 4 gcell edges over the adjusted capacity, every edge with free tracks | open |
+| synthesized cells | about 80,000 at six lanes | 140,679 (30,167 registers), 170,213 after routing | over the plan, under the limit of 160,000 |
+| SLVT share | at most 28% of cells | 11.19% synthesized, 24.88% routed (`make check-vt-final`) | met |
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`) | met |
-| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` of release 1.0 in 54 s with 007adbd (undecided in the release run before it); sign-off equiv and rtl pass | met |
-| clock tree | | `clk` 378.9 ps insertion, 35.3 ps skew at SS; `hclk` 151.5 ps, 1.7 ps (`make final` clock report) | |
-| IR drop at virus power | 2.4% per rail | sign-off refuses the limits' SRAM powers and runs no IR analysis; drop estimate 1.72% VDD, 1.64% VSS (`make ir-check`) | open (tool) |
-| virus power | at least 1.2 times sustained standard-cell power | 90.12 mW against 75.62 mW, 1.192 (`make virus-ratio`) | open |
+| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` of release 1.1 (about 70 s); sign-off equiv and rtl pass | met |
+| clock tree | | `clk` 380.4 ps insertion, 37.4 ps skew at SS; `hclk` 151.1 ps, 2.1 ps (`make final` clock report) | |
+| IR drop at virus power | 2.4% per rail | sign-off refuses the limits' SRAM powers and runs no IR analysis; drop estimate 1.71% VDD, 1.63% VSS (`make ir-check`) | open (tool) |
+| virus power | at least 1.2 times sustained standard-cell power | 89.64 mW against 75.20 mW, 1.192 (`make virus-ratio`) | open |
 
 ## Status
 
-The whole sign-off of release 1.0 ends as follows (excerpt of its report;
-`runs/signoff-release-1.0.txt` has every check line):
+The whole sign-off of release 1.1 ends as follows (excerpt of its report;
+`runs/signoff-release-1.1.txt` has every check line):
 
-    PASS  lock, rebuilt, size, grid, structure, design, placement, crossings
-    PASS  lvs, equiv, rtl, bench, coverage, electrical, parasitics, corners
+    PASS  rebuilt, size, structure, design, placement, grid, equiv, crossings
+    PASS  lvs, coverage, electrical, parasitics, corners, macros, bench, rtl
     PASS  slack        45 of 45 items passed
-    PASS  macros, routing, gatesim, drc, mutants, goals
+    PASS  routing, gatesim, drc, mutants, goals
     PASS  exceptions, constrained, clocks, sdc
     OPEN  power        0 of 1 items passed
             error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero [open: tool: ...]
     OPEN  ir           0 of 1 items passed
             error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero [open: tool: ...]
-    FAIL  record       7 of 19 items passed
-            fail synth_cells: 1.4065e+05, recorded as 1.1926e+05 (within 2.39e+03)
-            fail timed_endpoints: 1.2454e+05, recorded as 98453 (within 1.97e+03)
-            (and ten more figures of the route-5 record)
-    SIGNOFF FAIL mta (not signed off): 27 passed; failed: record; open: power, ir; not applicable: frozen, antenna, levels, faults
+    FAIL  record       0 of 2 items passed
+            fail pending/timed_endpoints: nothing fails under the pending row mta:record:timed_endpoints: remove the row
+            fail pending/excepted_endpoints: nothing fails under the pending row mta:record:excepted_endpoints: remove the row
+            note: 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL mta (not signed off): 26 passed; failed: record; open: power, ir; not applicable: lock, frozen, antenna, levels, faults
 
 Closed: the specification, interface and review table; the reference model;
-the RTL at six lanes with the new stub intake, frozen; the bench (12 runs)
-with coverage and mutants; both SDC modes; the layout at full size to a
-merged GDS with no router violation and positive setup and hold slack in
-both modes at both corners; equivalence of the routed netlist with the RTL;
-the scan shift through all 16 chains and MBIST on the routed netlist; the
-hand-off views with their check, the pin order and the integration notes.
+the RTL at six lanes with the new stub intake, frozen; the bench (12 runs in
+the sign-off) with coverage and mutants; both SDC modes; the layout at full
+size to a merged GDS with no router violation and positive setup and hold
+slack in both modes at all three corners; equivalence of the routed netlist
+with the RTL; the scan shift through all 16 chains and MBIST on the routed
+netlist; the hand-off views with their check, the pin order and the
+integration notes; the sign-off record, renewed from release 1.1's whole
+run.
 
 Open, each with its reason:
 
+- Latency with a moved last result (design review R25). When a lane's last
+  result of crossing N+1 moves into N, it is written to N's region after
+  N's own results and read from there, so N's `out_last` comes 5 cycles
+  after it instead of 3. With the latest lane issuing its last stub 33
+  cycles after the frame end reaches the lanes, that gives 130 cycles
+  against 128. The bench's `moves_latency` run builds three shapes of legal
+  traffic with every lane's last result moved and reads 124, 129 and 130
+  cycles (`make latency-moves`, which fails); the same traffic with the
+  results kept reads 128. The run stays out of the sign-off's bench, whose
+  twelve runs are all in use and must pass for the mutant check, so the
+  sign-off's `bench_max_latency_cycles` (122) does not show the case. The
+  fix is in the reorder buffer's handling of moved results, after the RTL
+  freeze, and has not been made.
 - Power and IR drop in the sign-off (`tool:` rows in `signoff/pending`).
   The limits take the kit views' placeholder clock power off each SRAM with
   a negative `power.macro_mw`, and the sign-off refuses any figure that is
-  not above zero. Its power analysis runs and writes its instance table, but
-  it gives no figures and runs no IR analysis. `make ir-check` stands in: the
-  drop estimate on the same grid and feed points, cells at the instance
-  powers of the sign-off's virus run and SRAMs at the specification's 1.2,
-  0.6 and 1.5 mW. It reads 1.72% on VDD and 1.64% on VSS against 2.4%.
-- Virus power: 1.192 times the sustained run's standard-cell power against
-  1.2 (90.12 mW against 75.62 mW, `runs/virus-1.rst`, design review R20).
-  Three attempts were measured on route-5 (SRAM accesses through copies of
-  sent words, a greedy search of value choices, a search of candidate
-  types on a copy of the lane datapath); their best, 1.198, sent copies
-  that the intake RTL's bound on legal traffic no longer allows, and the
-  vectors without copies give 1.192 on release 1.0. Both runs pay the same
-  13.6 mW of clock buffers and most of the flops' clock-pin power.
-- Global routing ends with 306 tracks over on 299 gcell edges, mostly M4
-  and M6 in the stub bank region; every edge has free tracks and detailed
-  routing ends with no violation (`runs/route-7.rst`).
-- Six lanes whose last results all move into one crossing would leave its
-  `out_last` 130 cycles after its last input (design review R25). No bench
-  run makes that case.
-- The sign-off's record check still holds route-5's figures for
-  `timed_endpoints` and `excepted_endpoints`, which only the timing audits
-  renew, and for `power_mw`, which can't be measured while the SRAM powers
-  are refused (`signoff/pending`); the other figures were recorded again
-  on release 1.0.
+  not above zero; sign-off 1.6d does the same. Its power analysis runs and
+  writes its instance table, but it gives no figures and runs no IR
+  analysis. `make ir-check` stands in: the drop estimate on the same grid
+  and feed points, cells at the instance powers of the sign-off's virus run
+  and SRAMs at the specification's 1.2, 0.6 and 1.5 mW. It reads 10.8 mV
+  (1.71%) on VDD and 10.3 mV (1.63%) on VSS against 2.4%.
+- Virus power: 1.192 times the sustained run's standard-cell power
+  (89.64 mW against 75.20 mW) against 1.2 (`runs/virus-1.rst`, design review
+  R20). Three attempts were measured on route-5 (SRAM accesses through
+  copies of sent words, a greedy search of value choices, a search of
+  candidate types on a copy of the lane datapath); their best, 1.198, sent
+  copies that the intake RTL's bound on legal traffic no longer allows.
+  Both runs pay the same clock tree and most of the flops' clock-pin power.
+- Global routing ends with 4 tracks over on 4 gcell edges, in the channel
+  between the two lower SRAM bands beside lane 0's and lane 2's west banks
+  and at the header column; every edge has free tracks and detailed routing
+  ends with no violation (`runs/route-8.rst`).
 
-Five mutants of the sign-off's draw survive in release 1.0 (27 of 30 and 18
-of 20 caught). Each was applied to a copy of the RTL and run against the
+Five mutants of the sign-off's draw survive in release 1.1, the same as in
+release 1.0 (27 of 30 and 18 of 20 caught). Each was applied to a copy of the RTL and run against the
 bench: one is equivalent (a header queue room test that is always true), one
 changes only `out_data` words whose valid bit is low, and three (an AHB
 bridge abort race that costs at most one wait state, a lane clock gate held
@@ -165,12 +176,12 @@ copy of the lane's accumulator and solver; the specification's section
 Both workloads are measured over crossings 4 to 12 of their bench runs, at
 SS on the routed netlist with extracted parasitics (the whole sign-off for
 the virus, `make power-sustained` for the sustained run), from the power
-check's instance table:
+check's instance table, on release 1.1:
 
 | Workload | Standard cells | SRAMs, Liberty | Estimated drop VDD / VSS (`make ir-maps`) |
 |---|---|---|---|
-| virus | 90.12 mW | 148.0 mW | 10.8 mV / 10.3 mV |
-| sustained | 75.62 mW | 147.7 mW | 10.4 mV / 9.9 mV |
+| virus | 89.64 mW | 148.0 mW | 10.8 mV / 10.2 mV |
+| sustained | 75.20 mW | 147.7 mW | 10.4 mV / 9.9 mV |
 
 The drop estimate takes the SRAMs at the specification's 31.2 mW in all,
 not at their Liberty power. The maps below show each rail's drop in 2 um
@@ -183,8 +194,8 @@ squares, with the SRAMs outlined and the bump pads marked.
 ### Equivalence
 
 `make equivalence` proves the flow's last netlist, `build/mta/final.v`
-(routed, scan chains stitched), equal to the RTL. On release 1.0's netlist
-the proof took 54 s at 4 threads. The proof has these limits:
+(routed, scan chains stitched), equal to the RTL. On release 1.1's netlist
+the proof took about 70 s at 4 threads. The proof has these limits:
 
 - `scan_en` is held low and `scan_out` is left out, since the RTL ties it
   low; the chains themselves are checked by `make scan-shift`.
