@@ -145,6 +145,19 @@ Open, each with its reason:
   and at the header column; every edge has free tracks and detailed routing
   ends with no violation (`runs/route-8.rst`).
 
+Weaknesses of the bench, found while building the `moves_latency` run and
+not mended:
+
+- `make_tables` and `build_crossing` put two random draws in one argument
+  list, whose order the two simulators evaluate differently, so one seed
+  gives different traffic in the simulator and in Verilator. The sign-off
+  runs the bench in Verilator only.
+- A failure through the bench's `fail()` ends the run with exit status 0 in
+  the simulator; only `$error` gives 1. The sign-off judges the closing
+  line (`BENCH PASS`), and `make latency-moves` does too.
+- The kit's model of the 256x32 SRAM ORs each write into the stored word.
+  Own runs of the bench take `tests/models/fakeram7_256x32.sv`.
+
 Five mutants of the sign-off's draw survive in release 1.1, the same as in
 release 1.0 (27 of 30 and 18 of 20 caught). Each was applied to a copy of the RTL and run against the
 bench: one is equivalent (a header queue room test that is always true), one
