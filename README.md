@@ -37,6 +37,11 @@ those rows. No whole sign-off has run on that commit. The `lock` check was
 not applicable in the clean checkout, which has no lock files beside it;
 run from this repository's usual place it passes (2 of 2).
 
+`make signoff` ended with 25 steps passed and 4 failed: the whole sign-off
+above, the virus ratio (1.192), `make latency-moves` (130 cycles) and the
+pin order check, whose pins matched and whose header still named release
+1.0's DEF; the file was written again from release 1.1's DEF afterwards.
+
 The open items are:
 
 - the latency with a moved last result, 130 cycles against 128 (design
