@@ -127,8 +127,11 @@ Open, each with its reason:
   results kept reads 128. The run stays out of the sign-off's bench, whose
   twelve runs are all in use and must pass for the mutant check, so the
   sign-off's `bench_max_latency_cycles` (122) does not show the case. The
-  fix is in the reorder buffer's handling of moved results, after the RTL
-  freeze, and has not been made.
+  fix is in the reorder buffer's handling of moved results: commit f9c0189
+  sends a result for the region being released straight to the output
+  stage and reads 123, 127 and 128 cycles with the function checks passing,
+  but its layout missed setup (-7.6 ps at best after the routed repair), so
+  the next commit takes it back until the layout closes.
 - Power and IR drop in the sign-off (`tool:` rows in `signoff/pending`).
   The limits take the kit views' placeholder clock power off each SRAM with
   a negative `power.macro_mw`, and the sign-off refuses any figure that is
