@@ -243,11 +243,14 @@ runs are named by their ``+test`` argument.
        result gives 130 cycles. Six moves in one cycle take 7 cycles but
        come from lanes that finish by ``L+25``.
      - medium
-     - Open: the case misses the limit by 2 cycles. The budget states the
-       step as 3, or 5 with a moved last result.
-     - ``make latency-moves`` (bench run ``moves_latency``): 124, 129 and
-       130 cycles in its three shapes, failing; 128 with every last result
-       kept
+     - A result handed over for the region being released, while all its
+       written entries are read and nothing for it waits in the collector,
+       goes straight to the ROB's output stage (lowest two lanes a cycle);
+       it still takes its entry, so the 32-entry limit holds. The step is
+       3 cycles with or without a moved last result.
+     - ``make latency-moves`` (bench run ``moves_latency``), failing on any
+       crossing over 128 cycles: 123, 127 and 128 cycles in its three
+       shapes (124, 129 and 130 before the fix)
    * - R26
      - Per-stream pass bits set in N's last cycle marked N+1's slots
        complete in N+1's first cycle, so its first stubs were dropped.

@@ -502,11 +502,13 @@ latency from a crossing's last input to its ``out_last`` reads 88 cycles in
 ``sustained`` and 122 in ``sparse_full`` and ``streams``, against the
 specification's 128 (Tadcaster-MTA design review, R13 and R15). These remain:
 
-- When a lane's last result moves into crossing N, ``out_last`` of N comes
-  5 cycles after that result instead of 3, so the latency reaches 130 cycles
-  in the worst lane case (design review, R25). The bench's
-  ``moves_latency`` run measures 130 (``make latency-moves``). The top
-  cannot count on 128 cycles for crossings that receive moved results.
+- Fixed: when a lane's last result moved into crossing N, ``out_last`` of
+  N came 5 cycles after that result instead of 3, so the latency reached
+  130 cycles in the worst lane case (design review, R25). Such a result now
+  goes straight to the ROB's output stage, and the bench's
+  ``moves_latency`` run reads 123, 127 and 128 cycles in its three shapes
+  (``make latency-moves``). The top can count on 128 cycles for every
+  crossing without contention.
 - The sign-off's power and IR checks refuse the limits' SRAM powers, which
   are negative because each is the specification's power less the clock
   power of the kit's SRAM view (design review, R19). Both rows stand in the

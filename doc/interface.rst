@@ -364,9 +364,9 @@ crossing with none) to the cycle of its ``out_last``. Traffic is without
 contention when it is legal, no counter but ``VETOES``, ``MOVES`` and
 ``SLOW`` moves, and ``F <= 32`` in every lane for every crossing. Without
 contention the latency is at most 128 cycles (the specification's budget),
-except where a lane's last result moves into the crossing before: that
-crossing's ``out_last`` then waits for the moved result, which takes up to
-130 cycles (Tadcaster-MTA design review, R25).
+also where a lane's last result moves into the crossing before: such a
+result goes straight to the output stage and takes no longer than a kept
+one (Tadcaster-MTA design review, R25).
 
 Where requests meet
 -------------------

@@ -456,11 +456,11 @@ every lane. Every crossing of a kind gave the same figures.
      - 18
      - 18
    * - collector and ROB write, read, output register
-     - 3 (5)
+     - 3
      - 3
      - 3
    * - total
-     - 128 (130)
+     - 128
      - 120
      - 122
 
@@ -473,23 +473,26 @@ closing token and the reader never waits: each stub of N+1 is either stored,
 with its hit bit copied at the slot's opening, or queued, where the direct
 feed finds it. The last issue comes by ``L+33``, with no margin.
 
-The last step takes 3 cycles when the lanes' last results stay in N+1. A
-last result that moves into N is written to N's region after N's own
-results and read from there, so ``out_last`` comes 5 cycles after one
-moved result, and ``ceil(k/2) + 4`` cycles after ``k`` moved results that
-reach the collector in one cycle. One move is enough for the worst case: a
-lane that issues its last stub in ``L+33`` and whose last result moves into
-N gives 69 + 5 + 33 + 18 + 5 = 130 cycles, 2 over the specification's limit.
-Six lanes cannot all issue that late, because headers come two a cycle and
-every stream in index order; six moves in one cycle come from lanes that
-finish by ``L+25`` and give 124.
+The last step takes 3 cycles when the lanes' last results stay in N+1, and
+no more when a last result moves into N. A result that the collector takes
+for the region being released, while every entry of that region is read and
+nothing else for it waits, goes from the hand-over straight to the ROB's
+output stage (see ROB and release), so it leaves one cycle after the
+hand-over, as a kept result's ``out_last`` does. Before this bypass, a moved
+last result was written to N's region and read from there, which took 2
+cycles more: a lane issuing its last stub in ``L+33`` whose last result
+moved into N gave 69 + 5 + 33 + 18 + 5 = 130 cycles (Tadcaster-MTA design
+review, R25). With ``k`` moved results in one cycle, the lowest two lanes
+take the bypass and the rest the SRAM path; six moves in one cycle come from
+lanes that finish by ``L+25``, because headers come two a cycle and every
+stream in index order.
 
 The bench's ``moves_latency`` run (``make latency-moves``) moves every
 lane's last result of a full crossing back into the one before, in three
-shapes of legal traffic. It reads 124 cycles with all six moves in one
-cycle, 129 with late headers and 130 with two candidates of 16 stubs a lane
-and late headers, and fails on the last two. The same traffic with every
-last result kept reads 128. The case is open.
+shapes of legal traffic, and fails on any crossing over 128 cycles. On the
+RTL with the bypass it reads 123 cycles with all six moves in one cycle,
+127 with late headers and 128 with two candidates of 16 stubs a lane and
+late headers; on the RTL before it, 124, 129 and 130.
 
 Two cases are built to be the worst that a sender produces in practice. We
 hold them to 124 cycles, 4 below the specification's limit.
@@ -561,6 +564,15 @@ ROB SRAM takes one write a cycle, so a result whose entry falls on an SRAM
 that is already written that cycle waits. A move into a region that is not
 open is dropped as a lost move. A region opens with its frame and is freed
 when its ``out_last`` has gone out.
+
+A result that the collector takes for the region being released goes
+straight to the output stage when every entry of that region written so far
+is read, no result for it waits in the collector, and the region holds at
+most 30 entries: the lowest two such lanes a cycle. Such a result still
+takes its entry, so the region's count and read pointer step together, and
+the 32-entry limit and its drops are decided on the SRAM path as before. A
+region never closes in the cycle of a hand-over for it, so ``out_last``
+comes with or after the bypassed words.
 
 The release engine follows the regions in tag order. It reads two entries a
 cycle of the region it is releasing, as far as they are written, and sends

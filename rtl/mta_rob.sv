@@ -65,6 +65,7 @@ module mta_rob #(
   logic [LANES-1:0][63:0]  buffer_word;
   logic [LANES-1:0][2:0]   buffer_tag;
   logic [LANES-1:0]        taken;
+  logic [LANES-1:0]        bypass;       // handed over straight to the output stage
 
   assign result_ready = ~buffer_valid;
 
@@ -72,13 +73,13 @@ module mta_rob #(
     if (!rst_n) begin
       buffer_valid <= '0;
     end else begin
-      buffer_valid <= (buffer_valid & ~taken) | (result_valid & ~buffer_valid);
+      buffer_valid <= (buffer_valid & ~taken) | (result_valid & ~buffer_valid & ~bypass);
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (result_valid[l] && !buffer_valid[l]) begin
+      if (result_valid[l] && !buffer_valid[l] && !bypass[l]) begin
         buffer_word[l] <= result_word[l];
         buffer_tag[l] <= result_tag[l];
       end
@@ -293,6 +294,35 @@ module mta_rob #(
 
   assign waiting = (|release_match) | (|arriving);
 
+  // BYPASS
+  // A result handed over for the region being released, while every entry written to it so far
+  // is read and nothing for it waits in the collector, goes straight to the output stage: the
+  // lowest two such lanes a cycle. Each still takes its entry, so count and read pointer step
+  // together and the region's 32-entry limit holds as before; a region within two entries of
+  // it takes the SRAM path, where drops are decided. The region cannot close in the cycle of a
+  // hand-over (arriving holds it open), so out_last follows the bypassed words at the earliest
+  // one cycle later, from the output stage.
+  logic             bypass_allowed;
+  logic [1:0]       bypass_count;
+  logic [1:0][63:0] bypass_word;
+  logic [1:0]       bypass_seen;
+
+  assign bypass_allowed = release_open & (available == 6'd0) & ~release_waits
+                        & (count[release_tag] <= 6'd30);
+
+  always_comb begin
+    bypass_seen = '0;
+    bypass_word = '0;
+    for (int l = 0; l < LANES; l++) begin
+      bypass[l] = bypass_allowed & arriving[l] & ~bypass_seen[1];
+      if (bypass[l]) begin
+        bypass_word[bypass_seen[0]] = bypass_word[bypass_seen[0]] | result_word[l];
+      end
+      bypass_seen = bypass[l] ? {bypass_seen[0], 1'b1} : bypass_seen;
+    end
+    bypass_count = {1'b0, bypass_seen[0]} + {1'b0, bypass_seen[1]};
+  end
+
   assign closed = release_open & ~waiting
                 & ((following_open & (&following_done))
                  | (~run & ~frame_active & ~following_open & (&release_done)));
@@ -318,7 +348,7 @@ module mta_rob #(
       following <= after_following;
       read_pointer <= '0;
     end else begin
-      read_pointer <= read_pointer + {4'b0, read_count};
+      read_pointer <= read_pointer + {4'b0, read_count} + {4'b0, bypass_count};
     end
   end
 
@@ -362,6 +392,9 @@ module mta_rob #(
       if (open[serve_region]) begin
         count[serve_region] <= region_count[serve_region];
       end
+      if (|bypass) begin
+        count[release_tag] <= count[release_tag] + {4'b0, bypass_count};
+      end
       if (frame_open_pulse) begin
         count[frame_open_tag] <= '0;
       end
@@ -403,19 +436,26 @@ module mta_rob #(
   logic [1:0]  stage_valid;
   logic [11:0] stage_bx;
   logic [1:0]  stage_bank;
+  logic        stage_bypass;
+  logic [1:0][63:0] stage_word;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_last <= 1'b0;
+      stage_bypass <= 1'b0;
     end else begin
-      stage_valid <= {read_count == 2'd2, read_count != 2'd0};
+      stage_bypass <= |bypass;
+      stage_valid <= {read_count == 2'd2 || bypass_count == 2'd2, read_count != 2'd0 || bypass_count != 2'd0};
       stage_last <= finish & ~empty;
     end
   end
 
   always_ff @(posedge gclk) begin
     stage_bank <= read_pointer[1:0];
+    if (|bypass) begin
+      stage_word <= bypass_word;
+    end
     if (finish) begin
       stage_bx <= release_bx;
     end
@@ -424,7 +464,8 @@ module mta_rob #(
   assign out_valid = stage_valid;
   assign out_last = stage_last | (closed & empty);
   assign out_bx = stage_last ? stage_bx : release_bx;
-  assign out_data = {read_word[stage_bank + 2'd1], read_word[stage_bank]};
+  assign out_data = stage_bypass ? {stage_word[1], stage_word[0]}
+                                  : {read_word[stage_bank + 2'd1], read_word[stage_bank]};
   assign ev_results = {1'b0, stage_valid[0]} + {1'b0, stage_valid[1]};
 
   always_ff @(posedge gclk) begin
