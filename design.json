@@ -14,6 +14,7 @@
     "rtl/mta_bridge.sv",
     "rtl/mta_calib.sv",
     "rtl/mta_distrib.sv",
+    "rtl/mta_csa_tree.sv",
     "rtl/mta_fit_accum.sv",
     "rtl/mta_fit_divide.sv",
     "rtl/mta_fit_solve.sv",

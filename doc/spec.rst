@@ -91,7 +91,8 @@ registers.
      - stub intake, two stub queues, two stub banks, header queue and SRAM,
        hit bits, reader, fit, arbitration
    * - ``mta_fit_accum``
-     - per-stub products, carry-save sums
+     - per-stub products, carry-save sums (carry-save trees in
+       ``mta_csa_tree``)
    * - ``mta_fit_solve``
      - sum resolution, determinant and numerators, two divisions
    * - ``mta_rob``
@@ -383,8 +384,8 @@ direct feed.
    * - 2
      - weighted path (``w L``)
    * - 3
-     - ``w t``, ``w L L`` and ``w L t``; the five terms added into the
-       carry-save sums by one full-adder level
+     - ``w t``, ``w L L`` and ``w L t`` as partial products; the five terms
+       added into the carry-save sums
    * - 4
      - carry-propagate resolution of the sums into the solver, first chunks
        of ``S_w``, ``S_L`` and ``S_t``
@@ -398,10 +399,15 @@ direct feed.
    * - 18
      - saturation, sign, windows and outcome; result to the collector
 
-The accumulator loop is one full-adder level and a register: each sum is
-held as a sum and a carry vector, and a stub's term is added by one 3:2
-compressor level. The term's product is formed in the same cycle, ahead of
-that level. Both vectors wrap at the width of their sum, which is exact in
+Each sum is held as a sum and a carry vector, and no carry propagates in the
+accumulator loop. The terms ``w`` and ``w L`` are added by one 3:2
+compressor level. The three products are never resolved: their partial
+products (a row for each bit of ``w``, of ``L`` and of ``w L`` in turn) go
+into a tree of 3:2 compressor levels together with the sum's two vectors,
+which leaves a sum and a carry vector again: three levels for ``S_t`` (six
+rows), five for ``S_LL`` (13) and six for ``S_Lt`` (17). A resolved product
+would put a carry-propagate adder into the loop, which is the longest path
+of the lane. All vectors wrap at the width of their sum, which is exact in
 two's complement because the resolved sum fits (``S_Lt`` needs 35 bits for
 16 stubs of weight 15, path 2047 and time 32767). The solver resolves the
 five sums with carry-propagate adders in the cycle after the last term, into

@@ -38,15 +38,18 @@ module mta_fit_accum (
   logic [10:0]        path_2;
   logic signed [15:0] time_2;
   logic [14:0]        weight_path_2;
-  logic signed [19:0] weight_time_2;
-  logic [25:0]        weight_square_2;
-  logic signed [30:0] weight_cross_2;
 
   logic [7:0]         add_weight;
   logic [18:0]        add_path;
-  logic [23:0]        add_time;
-  logic [29:0]        add_square;
-  logic [34:0]        add_cross;
+  logic [23:0]        time_rows [6];
+  logic [29:0]        square_rows [13];
+  logic [34:0]        cross_rows [17];
+  logic [23:0]        next_time_save;
+  logic [23:0]        next_time_carry;
+  logic [29:0]        next_square_save;
+  logic [29:0]        next_square_carry;
+  logic [34:0]        next_cross_save;
+  logic [34:0]        next_cross_carry;
   logic [7:0]         keep_weight_save;
   logic [7:0]         keep_weight_carry;
   logic [18:0]        keep_path_save;
@@ -99,19 +102,52 @@ module mta_fit_accum (
     weight_path_2 <= weight_1 * path_1;
   end
 
-  // SECOND PRODUCTS
-  assign weight_time_2 = $signed({1'b0, weight_2}) * time_2;
-  assign weight_square_2 = weight_path_2 * path_2;
-  assign weight_cross_2 = $signed({1'b0, weight_path_2}) * time_2;
-
   // CARRY-SAVE SUMS
-  // Each stub's terms go through one full-adder level into a sum and a carry vector, so the loop holds no
-  // carry chain. Both vectors wrap at the width of their sum, which is exact since the resolved sum fits.
+  // The weight and path terms go through one full-adder level into a sum and a carry vector. The
+  // three products w t, w L L and w L t are not resolved: their partial products enter a carry-save
+  // tree together with the sum's two vectors (mta_csa_tree), so the loop holds no carry chain. All
+  // vectors wrap at the width of their sum, which is exact since the resolved sum fits.
   assign add_weight = 8'(weight_2);
   assign add_path = 19'(weight_path_2);
-  assign add_time = 24'(weight_time_2);
-  assign add_square = 30'(weight_square_2);
-  assign add_cross = 35'(weight_cross_2);
+
+  // w t: a row of the signed time for each bit of the weight.
+  for (genvar i = 0; i < 4; i++) begin : g_time_row
+    assign time_rows[i] = weight_2[i] ? 24'(time_2) << i : '0;
+  end
+  assign time_rows[4] = keep_time_save;
+  assign time_rows[5] = keep_time_carry;
+
+  // w L L: a row of the weighted path for each bit of the path.
+  for (genvar i = 0; i < 11; i++) begin : g_square_row
+    assign square_rows[i] = path_2[i] ? 30'(weight_path_2) << i : '0;
+  end
+  assign square_rows[11] = keep_square_save;
+  assign square_rows[12] = keep_square_carry;
+
+  // w L t: a row of the signed time for each bit of the weighted path.
+  for (genvar i = 0; i < 15; i++) begin : g_cross_row
+    assign cross_rows[i] = weight_path_2[i] ? 35'(time_2) << i : '0;
+  end
+  assign cross_rows[15] = keep_cross_save;
+  assign cross_rows[16] = keep_cross_carry;
+
+  mta_csa_tree #(.ROWS(6), .WIDTH(24)) u_time_tree (
+    .rows  (time_rows),
+    .save  (next_time_save),
+    .carry (next_time_carry)
+  );
+
+  mta_csa_tree #(.ROWS(13), .WIDTH(30)) u_square_tree (
+    .rows  (square_rows),
+    .save  (next_square_save),
+    .carry (next_square_carry)
+  );
+
+  mta_csa_tree #(.ROWS(17), .WIDTH(35)) u_cross_tree (
+    .rows  (cross_rows),
+    .save  (next_cross_save),
+    .carry (next_cross_carry)
+  );
 
   assign keep_weight_save = weight_save & {8{!first[3]}};
   assign keep_weight_carry = weight_carry & {8{!first[3]}};
@@ -129,12 +165,12 @@ module mta_fit_accum (
     weight_carry <= {(keep_weight_save[6:0] & keep_weight_carry[6:0]) | (keep_weight_save[6:0] & add_weight[6:0]) | (keep_weight_carry[6:0] & add_weight[6:0]), 1'b0};
     path_save <= keep_path_save ^ keep_path_carry ^ add_path;
     path_carry <= {(keep_path_save[17:0] & keep_path_carry[17:0]) | (keep_path_save[17:0] & add_path[17:0]) | (keep_path_carry[17:0] & add_path[17:0]), 1'b0};
-    time_save <= keep_time_save ^ keep_time_carry ^ add_time;
-    time_carry <= {(keep_time_save[22:0] & keep_time_carry[22:0]) | (keep_time_save[22:0] & add_time[22:0]) | (keep_time_carry[22:0] & add_time[22:0]), 1'b0};
-    square_save <= keep_square_save ^ keep_square_carry ^ add_square;
-    square_carry <= {(keep_square_save[28:0] & keep_square_carry[28:0]) | (keep_square_save[28:0] & add_square[28:0]) | (keep_square_carry[28:0] & add_square[28:0]), 1'b0};
-    cross_save <= keep_cross_save ^ keep_cross_carry ^ add_cross;
-    cross_carry <= {(keep_cross_save[33:0] & keep_cross_carry[33:0]) | (keep_cross_save[33:0] & add_cross[33:0]) | (keep_cross_carry[33:0] & add_cross[33:0]), 1'b0};
+    time_save <= next_time_save;
+    time_carry <= next_time_carry;
+    square_save <= next_square_save;
+    square_carry <= next_square_carry;
+    cross_save <= next_cross_save;
+    cross_carry <= next_cross_carry;
     count <= (first[3] ? 5'd0 : count) + 5'(weight_2 != 4'd0);
   end
 
