@@ -5,8 +5,8 @@ The processor top carries six Tadcaster-MTA slices, one per 60 degrees of
 phi. Each is the same flat block on ASAP7 with 28 SRAMs, 169,991 placed
 standard cells (140,679 after synthesis) and 30,167 registers, clocked at
 1.4031 GHz, with an AHB-Lite register port on its own 400 MHz clock, full
-scan and memory BIST. The die is 252.666 x 181.440 um and the core
-248.346 x 177.120 um, inset by 2.16 um on every side.
+scan and memory BIST. The die is 252.720 x 181.980 um and the core
+248.400 x 177.660 um, inset by 2.16 um on every side.
 
 The layout figures come from run release-1.0 (commit 79d34d8, RTL frozen at
 e011f37). Release 1.1 (commit 05878fb) has the same RTL, outline, pins,
@@ -188,20 +188,20 @@ section Power grid).
 The offset of the array is a choice of the block. ``flow/bumps.tcl`` takes as
 many rows and columns as fit with every pad inside the die, centres that
 array on the die and puts VDD at the south-west bump. On the die of
-release-1.0 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
+release-1.2 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
 ``signoff/mta.bumps.toml`` lists them with 72 VDD and 66 VSS feed points.
 Positions are in um from the die's south-west corner:
 
 =========  ======  ======  =======  =======  =======
-y \\ x     26.333  76.333  126.333  176.333  226.333
+y \\ x     26.360  76.360  126.360  176.360  226.360
 =========  ======  ======  =======  =======  =======
-165.720    VSS     VDD     VSS      VDD      VSS
-115.720    VDD     VSS     VDD      VSS      VDD
-65.720     VSS     VDD     VSS      VDD      VSS
-15.720     VDD     VSS     VDD      VSS      VDD
+165.990    VSS     VDD     VSS      VDD      VSS
+115.990    VDD     VSS     VDD      VSS      VDD
+65.990     VSS     VDD     VSS      VDD      VSS
+15.990     VDD     VSS     VDD      VSS      VDD
 =========  ======  ======  =======  =======  =======
 
-The outer bumps are 26.333 um from the west and east edges and 15.720 um from
+The outer bumps are 26.360 um from the west and east edges and 15.990 um from
 the south and north edges. The top's array must continue the block's, so
 every bump of a slice must land on a site of the top's 50 um grid that
 carries the same net. For a slice in the block's own orientation this means
@@ -385,7 +385,7 @@ checkout 79d34d8.
      - merged GDS; the SRAM cells are empty, because the kit has no layout of
        its fakeram and fakeregfile macros
    * - ``mta.lef``
-     - abstract: size (252.666 x 181.440 um), 641 signal pins on M4 (west
+     - abstract: size (252.720 x 181.980 um), 641 signal pins on M4 (west
        and east) and M5 (north), VDD as 42 and VSS as 41 M9 straps, and
        obstructions over the whole block on every layer in use, M8 and M9
        included

@@ -683,9 +683,9 @@ straps are 2 um wide and 1 um apart, VDD and VSS alternating.
 The pitch and the checkerboard are fixed by the processor's bump array, but
 the array's offset to the block is ours to choose. We take as many rows and
 columns as fit with every pad inside the die and centre that array on the
-die, with VDD at the south-west bump. On the 252.666 x 181.440 um die of
-the intake RTL this gives five columns from x = 26.333 um and four rows from
-y = 15.720 um, so 20 bumps, ten of each net. The integration must place the
+die, with VDD at the south-west bump. On the 252.720 x 181.980 um die of
+the frozen RTL this gives five columns from x = 26.360 um and four rows from
+y = 15.990 um, so 20 bumps, ten of each net. The integration must place the
 block on the processor's array with this offset.
 
 An array with a bump at the die centre fits only three rows, 35 um in from
