@@ -30,13 +30,13 @@ to east.
 =====  ====================  ====================  ====  ===============================================================
 Edge   Span                  Pin centres, um       Pins  Order
 =====  ====================  ====================  ====  ===============================================================
-west   5% to 95% of height   y 9.324 to 172.140    348   ``stub0``, ``stub1``, ``rst_n``, ``clk``, ``bx_start``, ``bx_bc0``,
+west   5% to 95% of height   y 9.324 to 172.668    348   ``stub0``, ``stub1``, ``rst_n``, ``clk``, ``bx_start``, ``bx_bc0``,
                                                          ``stub2``, ``cand`` (valid before data)
-east   20% to 80% of height  y 36.684 to 144.780   143   ``out_valid``, ``out_data``, ``out_last``, ``out_bx``
-north  64% to 84% of width   x 161.916 to 212.028  115   ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
+east   20% to 80% of height  y 36.780 to 145.212   143   ``out_valid``, ``out_data``, ``out_last``, ``out_bx``
+north  64% to 84% of width   x 161.964 to 212.076  115   ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
                                                          ``hburst``, ``hprot``, ``hready``, ``haddr``, ``hwdata``,
                                                          ``hreadyout``, ``hresp``, ``hrdata``
-north  86% to 97% of width   x 217.692 to 244.668  35    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+north  86% to 97% of width   x 217.740 to 244.764  35    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  ====================  ====================  ====  ===============================================================
 
 The position of every pin is in the pin order file, doc/mta_pin_order.csv,

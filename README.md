@@ -11,12 +11,26 @@ AHB-Lite register port, full scan and memory BIST.
 
 ![Routed layout: macros and clock nets](doc/layout.png)
 
-The routed block of release 1.1: 28 SRAMs, the clock nets in colour.
+The routed block of release 1.2 (`make images`): 28 SRAMs, the clock nets in colour.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for the processor top in `doc/integration.rst`, with the pin order
 in `doc/mta_pin_order.csv`.
+
+## Since release 1.1
+
+The RTL gained the ROB bypass of design review R25, so a lane's last result
+that moves into the crossing before no longer adds two cycles: the bench's
+`moves_latency` run reads 123, 127 and 128 cycles, and CI runs it. With the
+bypass the layout missed setup by 7.6 ps at best; the cause was the
+products' carry-propagate adders in the accumulator loop, which now add
+their partial products through carry-save trees instead
+(`runs/route-9.rst`). The RTL is frozen again at 3b0a41d. On that layout
+the flow ends at setup +5.2 ps and hold +9.4 ps, and a sign-off run of
+slack and electrical alone read setup +11.5 ps and hold +9.0 ps (45 of 45)
+and 13 of 13. The figures in the table below are still release 1.1's
+where the table does not say otherwise.
 
 ## Release 1.1
 
@@ -66,7 +80,7 @@ typical-only views, so paths through SRAMs are estimates.
 | hold at FF, 8 ps uncertainty | no negative slack | sign-off +9.0 ps; flow +9.4 ps | met |
 | port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | sign-off sdc 24 of 24, constrained 19 of 19 | met |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
-| latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 130 in `moves_latency`, where a lane's last result moves into the crossing before | open |
+| latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 123, 127 and 128 in `moves_latency`, where every lane's last result moves into the crossing before (`make latency-moves`, CI) | met, no margin in `moves_latency` |
 | stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst on every lane included | met |
 | starting utilization | 66% | 66.00% | met |
 | outline | 1.4:1, west and east short | core 248.346 x 177.120 um (1.402:1), die 252.666 x 181.440 um | met |
@@ -116,22 +130,6 @@ run.
 
 Open, each with its reason:
 
-- Latency with a moved last result (design review R25). When a lane's last
-  result of crossing N+1 moves into N, it is written to N's region after
-  N's own results and read from there, so N's `out_last` comes 5 cycles
-  after it instead of 3. With the latest lane issuing its last stub 33
-  cycles after the frame end reaches the lanes, that gives 130 cycles
-  against 128. The bench's `moves_latency` run builds three shapes of legal
-  traffic with every lane's last result moved and reads 124, 129 and 130
-  cycles (`make latency-moves`, which fails); the same traffic with the
-  results kept reads 128. The run stays out of the sign-off's bench, whose
-  twelve runs are all in use and must pass for the mutant check, so the
-  sign-off's `bench_max_latency_cycles` (122) does not show the case. The
-  fix is in the reorder buffer's handling of moved results: commit f9c0189
-  sends a result for the region being released straight to the output
-  stage and reads 123, 127 and 128 cycles with the function checks passing,
-  but its layout missed setup (-7.6 ps at best after the routed repair), so
-  the next commit takes it back until the layout closes.
 - Power and IR drop in the sign-off (`tool:` rows in `signoff/pending`).
   The limits take the kit views' placeholder clock power off each SRAM with
   a negative `power.macro_mw`, and the sign-off refuses any figure that is
@@ -179,13 +177,15 @@ sign-off times the whole block in one piece.
 
 ### RTL freeze
 
-The RTL is frozen at commit e011f37, the last that changed `rtl/` apart
-from the packed queue storage of 9ed7a56, which the sign-off's `rtl` check
-needed (`runs/rtl-freeze.rst`). The first synthesis of the frozen RTL has
-140,679 cells, and the 66% rule gives a core of 248.346 x 177.120 um and a
-die of 252.666 x 181.440 um (45,844 um2). A later change to `rtl/` needs a
-reason from a report, a review or a failing test, named in its commit and
-in a run record.
+The RTL is frozen again at commit 3b0a41d, the last that changed `rtl/`
+(`runs/rtl-freeze.rst`). Since the freeze at e011f37 it gained the ROB
+bypass of design review R25, which holds the latency with a moved last
+result to 128 cycles, and the carry-save accumulator, which the layout with
+the bypass needed to meet setup (`runs/route-9.rst`). The first synthesis of
+the frozen RTL has 138,590 cells (30,296 registers), and the 66% rule gives
+a core of 248.400 x 177.660 um and a die of 252.720 x 181.980 um
+(45,990 um2). A later change to `rtl/` needs a reason from a report, a
+review or a failing test, named in its commit and in a run record.
 
 ### Power and IR drop
 
@@ -268,7 +268,7 @@ inputs changes:
 | `make check-vt-final`, `make xcheck-rtl`, `make scan-shift` | SLVT share, no unknown control output after reset, scan shift; `make ci-own-checks` runs these with their failing inputs |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make virus` | virus vectors from the synthesized netlist |
-| `make latency-moves` | the bench's `moves_latency` run in the simulator (a listed miss, see Status) |
+| `make latency-moves` | the bench's `moves_latency` run in the simulator, failing on a crossing over 128 cycles |
 | `make power-sustained`, `make virus-ratio` | power of the sustained run, and the virus's ratio to it |
 | `make ir-estimate`, `make ir-check`, `make ir-maps` | drop estimate on the routed grid, its check against the limit at the virus run's powers, and maps of both workloads |
 | `make handoff` | hand-off views in `build/mta/handoff/` with their manifest (`doc/integration.rst`) |
@@ -325,32 +325,35 @@ with thread counts pinned to share the 15 cores of the CI machine:
 - the flow at full size on 6 threads, which stops on the routed design
   check, then the floorplan check and its failing inputs, the routed design
   check's failing inputs, the sign-off placement check of the routed design,
-  equivalence of the routed netlist with the RTL and its failing input, and
-  the own checks of the netlists with their failing inputs
+  equivalence of the routed netlist with the RTL and its failing input, the
+  own checks of the netlists with their failing inputs, and the bench's
+  `moves_latency` run (`make latency-moves`)
 - the early sign-off of the placed design on 3 threads, started when
   placement ends
 
 The log of a step in the background is printed whole when the step ends,
 and the run closes with a count of passed and failed steps.
 
-Step times of a local run of `.ci/run` on a clean clone of 05878fb with an
-empty HOME, which passed all 11 steps in 1,239 s. It ran beside the flow of
-`make signoff` for release 1.1, so its steps took longer than alone:
+Step times of a local run of `.ci/run` on a clean clone of b7eaefa with an
+empty HOME, which passed all 12 steps in 1,167 s. It ran beside the flow of
+`make signoff` for release 1.2, so its steps took longer than alone:
 
 | Step | Threads | Time |
 |---|---|---|
-| test command (bench, coverage, mutants), in the background | 6 | 596 s |
+| test command (bench, coverage, mutants), in the background | 6 | 604 s |
 | flow, synthesis to placement | 6 | 158 s |
-| early sign-off, in the background from placement | 3 | 1,042 s |
-| floorplan check and its failing inputs | 1 | 15 s |
-| flow, placement to GDS with the routed design check | 6 | 670 s |
-| routed design check's failing inputs, sign-off placement check | 1 to 6 | 48 s |
-| `make equivalence` | 4 | 70 s |
-| `make equivalence-fails` | 4 | 249 s |
-| `make ci-own-checks` | 2 | 29 s |
+| early sign-off, in the background from placement | 3 | 911 s |
+| floorplan check and its failing inputs | 1 | 10 s |
+| flow, placement to GDS with the routed design check | 6 | 649 s |
+| routed design check's failing inputs, sign-off placement check | 1 to 6 | 52 s |
+| `make equivalence` | 4 | 65 s |
+| `make equivalence-fails` | 4 | 212 s |
+| `make ci-own-checks` | 2 | 20 s |
+| `make latency-moves` | 2 | 1 s |
 
-The early sign-off sets the total. The `moves_latency` run is not a CI step:
-it fails, as a listed miss, and `make signoff` runs it.
+The early sign-off sets the total. `make latency-moves` failed at 130
+cycles on the RTL before the ROB bypass, so it is seen failing on a bad
+design.
 
 ### MBIST and scan
 
