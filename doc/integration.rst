@@ -2,20 +2,19 @@ Tadcaster-MTA integration notes
 ===============================
 
 The processor top carries six Tadcaster-MTA slices, one per 60 degrees of
-phi. Each is the same flat block on ASAP7 with 28 SRAMs, 169,991 placed
-standard cells (140,679 after synthesis) and 30,167 registers, clocked at
+phi. Each is the same flat block on ASAP7 with 28 SRAMs, 169,397 placed
+standard cells (138,590 after synthesis) and 30,296 registers, clocked at
 1.4031 GHz, with an AHB-Lite register port on its own 400 MHz clock, full
 scan and memory BIST. The die is 252.720 x 181.980 um and the core
 248.400 x 177.660 um, inset by 2.16 um on every side.
 
-The layout figures come from run release-1.0 (commit 79d34d8, RTL frozen at
-e011f37). Release 1.1 (commit 05878fb) has the same RTL, outline, pins,
-bumps, placement and clock tree, and differs in routing and in the timing
-repair on the routed database. Its main figures are sign-off setup +8.0 ps
-and hold +9.0 ps, ``clk`` insertion 380.4 ps with 37.4 ps of skew at SS,
-170,213 routed cells, and a drop estimate at virus power of 10.8 mV on VDD
-and 10.3 mV on VSS (``runs/release-1.1.rst``). The other figures below are
-release-1.0's and have not been taken again on release 1.1.
+The outline, pins and bumps are those of run release-1.2 (layout of commit
+b7eaefa, RTL frozen at 3b0a41d). Its main figures are sign-off setup
++11.5 ps and hold +9.0 ps, ``clk`` insertion 379.0 ps with 43.2 ps of skew
+at SS, and a drop estimate at virus power of 10.3 mV on VDD and 9.8 mV on
+VSS (``runs/release-1.2.rst``). The other layout figures below are
+release-1.0's and have not been taken again since; the RTL and layout have
+changed, so they stand as indications only.
 
 Pins
 ----
@@ -518,7 +517,8 @@ specification's 128 (Tadcaster-MTA design review, R13 and R15). These remain:
 - Global routing on release-1.0 ended with 299 gcell edges over the adjusted
   capacity, by 306 tracks in all and mostly on M4 and M6, every edge with
   free tracks left. On release 1.1, which leaves a tenth of M4 to M7 to the
-  detailed router instead of a quarter, 4 edges are over by a track each.
-  Detailed routing ended with no violation in both.
-- The virus draws 1.192 times the sustained run's standard-cell
-  power on release-1.0, against 1.2 (design review, R20).
+  detailed router instead of a quarter, 4 edges are over by a track each,
+  and on release 1.2 12 edges. Detailed routing ended with no violation in
+  all three.
+- The virus draws 1.196 times the sustained run's standard-cell power on
+  release 1.2 (1.192 on release-1.0), against 1.2 (design review, R20).

@@ -26,3 +26,8 @@ release-1.0,final,6,140679,169991,25781.5,248.346 x 177.120,66.00,2.6,2.6,0.0,4.
 route-8-bands,place,6,140679,,,248.346 x 177.120,66.00,-38.6,-38.6,-6250.9,2.2,397,,,,9c47014+,runs/route-8.rst
 route-8-reserve,final,6,140679,,,248.346 x 177.120,66.00,-0.6,-0.6,-0.7,8.8,4,0,,,9c47014+,runs/route-8.rst
 release-1.1,final,6,140679,170213,25730.1,248.346 x 177.120,66.00,4.4,4.4,0.0,9.4,4,0,380.4,37.4,05878fb,runs/release-1.1.rst
+route-9-medium,route,6,138744,,,,66.00,-26.5,-26.5,,,,,,,f9c0189,runs/route-9.rst
+route-9-high,eco,6,137415,,,,66.00,-7.6,-7.6,-22.5,9.5,3,0,,,f9c0189+,runs/route-9.rst
+route-9-tries,route,6,139493,,,,66.00,-9.4,-9.4,,,,,,,f9c0189+,runs/route-9.rst
+route-9-reroute,route,6,138590,,,248.400 x 177.660,66.00,,,,,10,,,,03a3c06+,runs/route-9.rst
+release-1.2,final,6,138590,169397,25946.8,248.400 x 177.660,66.00,5.2,5.2,0.0,9.4,12,0,379.0,43.2,b7eaefa,runs/release-1.2.rst

@@ -18,114 +18,99 @@ The specification is in `doc/spec.rst`, the ports and registers in
 the notes for the processor top in `doc/integration.rst`, with the pin order
 in `doc/mta_pin_order.csv`.
 
-## Since release 1.1
+## Release 1.2
 
-The RTL gained the ROB bypass of design review R25, so a lane's last result
-that moves into the crossing before no longer adds two cycles: the bench's
+Release 1.2 is the layout of commit b7eaefa. Against release 1.1 the RTL
+gained the ROB bypass of design review R25, so a lane's last result that
+moves into the crossing before no longer adds two cycles: the bench's
 `moves_latency` run reads 123, 127 and 128 cycles, and CI runs it. With the
-bypass the layout missed setup by 7.6 ps at best; the cause was the
+bypass the layout first missed setup by 7.6 ps at best; the cause was the
 products' carry-propagate adders in the accumulator loop, which now add
 their partial products through carry-save trees instead
-(`runs/route-9.rst`). The RTL is frozen again at 3b0a41d. On that layout
-the flow ends at setup +5.2 ps and hold +9.4 ps, and a sign-off run of
-slack and electrical alone read setup +11.5 ps and hold +9.0 ps (45 of 45)
-and 13 of 13. The figures in the table below are still release 1.1's
-where the table does not say otherwise.
+(`runs/route-9.rst`). The RTL is frozen again at 3b0a41d
+(`runs/rtl-freeze.rst`). Release 1.1 (05878fb) is described in
+`runs/release-1.1.rst`.
 
-## Release 1.1
+A clean checkout of b7eaefa, with an empty HOME, ran `make signoff
+RUN_NAME=release-1.2 SIGNOFF_RUN_FLAGS=--record` (`runs/release-1.2.rst`).
+**The block is not signed off.** The whole sign-off ends `SIGNOFF OPEN`
+with 26 checks passing and only `power` and `ir` open, on `tool:` rows: the
+sign-off refuses the limits' SRAM powers. The `lock` check was not
+applicable in the clean checkout, which has no lock files beside it.
 
-Release 1.1 is commit 05878fb. It keeps release 1.0's RTL, floorplan and
-placement, and changes the routing: global routing keeps a tenth of M4 to M7
-for the detailed router instead of a quarter, and the routed database gets
-a timing repair after the SLVT recovery (`runs/route-8.rst`). It also adds
-the bench's `moves_latency` run, which found that the latency reaches 130
-cycles when a lane's last result moves into the crossing before.
-
-A clean checkout of it, with an empty HOME, ran `make signoff
-RUN_NAME=release-1.1 SIGNOFF_RUN_FLAGS=--record` (`runs/release-1.1.rst`).
-**The block is not signed off.** The whole sign-off ends `SIGNOFF FAIL`
-with 26 checks passing, `power` and `ir` open on `tool:` rows, and `record`
-failing only on two rows of `signoff/pending` that its own `--record`
-made stale; the next commit (2ce9b2f) holds the renewed record and drops
-those rows. No whole sign-off has run on that commit. The `lock` check was
-not applicable in the clean checkout, which has no lock files beside it;
-run from this repository's usual place it passes (2 of 2).
-
-`make signoff` ended with 25 steps passed and 4 failed: the whole sign-off
-above, the virus ratio (1.192), `make latency-moves` (130 cycles) and the
-pin order check, whose pins matched and whose header still named release
-1.0's DEF; the file was written again from release 1.1's DEF afterwards.
+`make signoff` ended with 27 steps passed and 2 failed: the virus ratio
+(1.196) and the check of the hand-off timing model, whose SS figures at the
+`hwdata` inputs differ from the netlist's timing by up to 17.4 ps against
+6 ps (`runs/release-1.2.rst`). `make latency-moves` and the pin order check
+passed.
 
 The open items are:
 
-- the latency with a moved last result, 130 cycles against 128 (design
-  review R25, `make latency-moves`);
 - the sign-off refuses the limits' SRAM powers, so it measures no power and
-  no IR drop; the drop estimate stands in and reads 1.71% and 1.63%;
-- the virus draws 1.192 times the sustained run's standard-cell power
+  no IR drop; the drop estimate stands in and reads 1.64% and 1.55%;
+- the virus draws 1.196 times the sustained run's standard-cell power
   against 1.2;
-- global routing leaves 4 tracks over on 4 gcell edges, though detailed
-  routing is clean.
+- global routing leaves 12 tracks over on 12 gcell edges, though detailed
+  routing is clean;
+- the hand-off SS timing model misses flat timing at 20 `hwdata` figures
+  by up to 17.4 ps, against 6 ps.
 
 ## Targets
 
-Measured on release 1.1 by the whole sign-off, the sustained power run of
+Measured on release 1.2 by the whole sign-off, the sustained power run of
 `signoff/mta-sustained.toml`, the flow and the own checks named in the
 table, all from the same `make signoff`. SRAM timing rests on the kit's
 typical-only views, so paths through SRAMs are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | sign-off setup +8.0 ps, slack 45 of 45 items in both modes at SS, TT and FF; flow +4.4 ps after extraction | met |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | sign-off setup +11.5 ps, slack 45 of 45 items in both modes at SS, TT and FF; flow +5.2 ps after extraction | met |
 | hold at FF, 8 ps uncertainty | no negative slack | sign-off +9.0 ps; flow +9.4 ps | met |
 | port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | sign-off sdc 24 of 24, constrained 19 of 19 | met |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
 | latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 123, 127 and 128 in `moves_latency`, where every lane's last result moves into the crossing before (`make latency-moves`, CI) | met, no margin in `moves_latency` |
 | stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst on every lane included | met |
 | starting utilization | 66% | 66.00% | met |
-| outline | 1.4:1, west and east short | core 248.346 x 177.120 um (1.402:1), die 252.666 x 181.440 um | met |
+| outline | 1.4:1, west and east short | core 248.400 x 177.660 um (1.398:1), die 252.720 x 181.980 um | met |
 | pins | inputs west, outputs east, AHB and test north | all pins on their edges, none south (`make check-final`) | met |
 | macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 (`make check-final`) | met |
-| scan | 15 balanced core chains, chain 15 on hclk | 2,004 to 2,005 flops a core chain, 89 on hclk; all 16 shift in the routed netlist (`make scan-shift`) | met |
+| scan | 15 balanced core chains, chain 15 on hclk | 2,013 to 2,014 flops a core chain, 89 on hclk; all 16 shift in the routed netlist (`make scan-shift`) | met |
 | signal layers | M1 to M7 | M1 to M7 in the routed DEF; sign-off routing passes | met |
 | router violations | none | 0 after detailed routing and after the routed repair; sign-off drc passes | met |
-| global route overflow | none | 4 tracks on 4 gcell edges over the adjusted capacity, every edge with free tracks | open |
-| synthesized cells | about 80,000 at six lanes | 140,679 (30,167 registers), 170,213 after routing | over the plan, under the limit of 160,000 |
-| SLVT share | at most 28% of cells | 11.19% synthesized, 24.88% routed (`make check-vt-final`) | met |
+| global route overflow | none | 12 tracks on 12 gcell edges over the adjusted capacity after the repairs (3 on 3 after the first route), every edge with free tracks | open |
+| synthesized cells | about 80,000 at six lanes | 138,590 (30,296 registers), 169,397 after routing | over the plan, under the limit of 160,000 |
+| SLVT share | at most 28% of cells | 12.21% synthesized, 24.55% routed (`make check-vt-final`) | met |
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`) | met |
-| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` of release 1.1 (about 70 s); sign-off equiv and rtl pass | met |
-| clock tree | | `clk` 380.4 ps insertion, 37.4 ps skew at SS; `hclk` 151.1 ps, 2.1 ps (`make final` clock report) | |
-| IR drop at virus power | 2.4% per rail | sign-off refuses the limits' SRAM powers and runs no IR analysis; drop estimate 1.71% VDD, 1.63% VSS (`make ir-check`) | open (tool) |
-| virus power | at least 1.2 times sustained standard-cell power | 89.64 mW against 75.20 mW, 1.192 (`make virus-ratio`) | open |
+| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` of release 1.2 (about 70 s); sign-off equiv and rtl pass | met |
+| clock tree | | `clk` 379.0 ps insertion, 43.2 ps skew at SS; `hclk` 159.9 ps, 3.3 ps (`make final` clock report) | |
+| IR drop at virus power | 2.4% per rail | sign-off refuses the limits' SRAM powers and runs no IR analysis; drop estimate 1.64% VDD, 1.55% VSS (`make ir-check`) | open (tool) |
+| virus power | at least 1.2 times sustained standard-cell power | 88.33 mW against 73.87 mW, 1.196 (`make virus-ratio`) | open |
 
 ## Status
 
-The whole sign-off of release 1.1 ends as follows (excerpt of its report;
-`runs/signoff-release-1.1.txt` has every check line):
+The whole sign-off of release 1.2 ends as follows (excerpt of its report;
+`runs/signoff-release-1.2.txt` has every check line):
 
-    PASS  rebuilt, size, structure, design, placement, grid, equiv, crossings
-    PASS  lvs, coverage, electrical, parasitics, corners, macros, bench, rtl
+    PASS  rebuilt, size, placement, structure, grid, design, crossings, lvs
+    PASS  equiv, electrical, parasitics, corners, coverage, macros, rtl, bench
     PASS  slack        45 of 45 items passed
-    PASS  routing, gatesim, drc, mutants, goals
-    PASS  exceptions, constrained, clocks, sdc
+    PASS  gatesim, routing, drc, mutants, clocks, exceptions, constrained, sdc, goals
     OPEN  power        0 of 1 items passed
             error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero [open: tool: ...]
     OPEN  ir           0 of 1 items passed
             error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero [open: tool: ...]
-    FAIL  record       0 of 2 items passed
-            fail pending/timed_endpoints: nothing fails under the pending row mta:record:timed_endpoints: remove the row
-            fail pending/excepted_endpoints: nothing fails under the pending row mta:record:excepted_endpoints: remove the row
-            note: 17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL mta (not signed off): 26 passed; failed: record; open: power, ir; not applicable: lock, frozen, antenna, levels, faults
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN mta (not signed off): 26 passed; open: power, ir; not applicable: lock, frozen, antenna, levels, faults, record
 
 Closed: the specification, interface and review table; the reference model;
-the RTL at six lanes with the new stub intake, frozen; the bench (12 runs in
+the RTL at six lanes with the new stub intake and the ROB bypass, frozen;
+the latency within 128 cycles in every bench run, `moves_latency` included; the bench (12 runs in
 the sign-off) with coverage and mutants; both SDC modes; the layout at full
 size to a merged GDS with no router violation and positive setup and hold
 slack in both modes at all three corners; equivalence of the routed netlist
 with the RTL; the scan shift through all 16 chains and MBIST on the routed
-netlist; the hand-off views with their check, the pin order and the
-integration notes; the sign-off record, renewed from release 1.1's whole
+netlist; the hand-off views and their abstract, the pin order and the
+integration notes; the sign-off record, renewed from release 1.2's whole
 run.
 
 Open, each with its reason:
@@ -133,23 +118,34 @@ Open, each with its reason:
 - Power and IR drop in the sign-off (`tool:` rows in `signoff/pending`).
   The limits take the kit views' placeholder clock power off each SRAM with
   a negative `power.macro_mw`, and the sign-off refuses any figure that is
-  not above zero; sign-off 1.6d does the same. Its power analysis runs and
+  not above zero; sign-off 1.6d did the same again on release 1.2. Its power analysis runs and
   writes its instance table, but it gives no figures and runs no IR
   analysis. `make ir-check` stands in: the drop estimate on the same grid
   and feed points, cells at the instance powers of the sign-off's virus run
-  and SRAMs at the specification's 1.2, 0.6 and 1.5 mW. It reads 10.8 mV
-  (1.71%) on VDD and 10.3 mV (1.63%) on VSS against 2.4%.
-- Virus power: 1.192 times the sustained run's standard-cell power
-  (89.64 mW against 75.20 mW) against 1.2 (`runs/virus-1.rst`, design review
-  R20). Three attempts were measured on route-5 (SRAM accesses through
+  and SRAMs at the specification's 1.2, 0.6 and 1.5 mW. It reads 10.3 mV
+  (1.64%) on VDD and 9.8 mV (1.55%) on VSS against 2.4%.
+- Virus power: 1.196 times the sustained run's standard-cell power
+  (88.33 mW against 73.87 mW on release 1.2, with vectors drawn again from
+  its netlist; 1.192 on release 1.1) against 1.2 (`runs/virus-1.rst`,
+  design review R20). Three attempts were measured on route-5 (SRAM accesses through
   copies of sent words, a greedy search of value choices, a search of
   candidate types on a copy of the lane datapath); their best, 1.198, sent
   copies that the intake RTL's bound on legal traffic no longer allows.
   Both runs pay the same clock tree and most of the flops' clock-pin power.
-- Global routing ends with 4 tracks over on 4 gcell edges, in the channel
-  between the two lower SRAM bands beside lane 0's and lane 2's west banks
-  and at the header column; every edge has free tracks and detailed routing
-  ends with no violation (`runs/route-8.rst`).
+- Global routing ends with 12 tracks over on 12 gcell edges, one each, in
+  the channels between the SRAM bands beside lanes 1 and 3 and at the header
+  column. The first global route leaves 3; the incremental routes of the
+  4,155 hold buffers that the repair after it adds leave the rest. Every
+  edge has free tracks and detailed routing ends with no violation. A full
+  global route of the repaired netlist with more passes left 10 and was not
+  taken (`runs/route-8.rst`, `runs/route-9.rst`).
+
+- Hand-off timing model: `make handoff-check` finds 20 figures of the SS
+  model at the `hwdata` inputs on `hclk` that differ from the netlist's
+  timing by more than 6 ps, up to 17.4 ps in hold (`hwdata[21]`) and 12.0 ps
+  in setup (`hwdata[23]`); release 1.1's model was within 1.42 ps. The
+  cause has not been looked into. The top must take these inputs from flat
+  timing until it is mended (`runs/release-1.2.rst`).
 
 Weaknesses of the bench, found while building the `moves_latency` run and
 not mended:
@@ -164,8 +160,8 @@ not mended:
 - The kit's model of the 256x32 SRAM ORs each write into the stored word.
   Own runs of the bench take `tests/models/fakeram7_256x32.sv`.
 
-Five mutants of the sign-off's draw survive in release 1.1, the same as in
-release 1.0 (27 of 30 and 18 of 20 caught). Each was applied to a copy of the RTL and run against the
+Five mutants of the sign-off's draw survive in release 1.2, the same as in
+releases 1.0 and 1.1 (27 of 30 and 18 of 20 caught). Each was applied to a copy of the RTL and run against the
 bench: one is equivalent (a header queue room test that is always true), one
 changes only `out_data` words whose valid bit is low, and three (an AHB
 bridge abort race that costs at most one wait state, a lane clock gate held
@@ -197,12 +193,12 @@ copy of the lane's accumulator and solver; the specification's section
 Both workloads are measured over crossings 4 to 12 of their bench runs, at
 SS on the routed netlist with extracted parasitics (the whole sign-off for
 the virus, `make power-sustained` for the sustained run), from the power
-check's instance table, on release 1.1:
+check's instance table, on release 1.2:
 
 | Workload | Standard cells | SRAMs, Liberty | Estimated drop VDD / VSS (`make ir-maps`) |
 |---|---|---|---|
-| virus | 89.64 mW | 148.0 mW | 10.8 mV / 10.2 mV |
-| sustained | 75.20 mW | 147.7 mW | 10.4 mV / 9.9 mV |
+| virus | 88.33 mW | 148.1 mW | 10.3 mV / 9.8 mV |
+| sustained | 73.87 mW | 147.7 mW | 9.9 mV / 9.5 mV |
 
 The drop estimate takes the SRAMs at the specification's 31.2 mW in all,
 not at their Liberty power. The maps below show each rail's drop in 2 um
@@ -215,7 +211,7 @@ squares, with the SRAMs outlined and the bump pads marked.
 ### Equivalence
 
 `make equivalence` proves the flow's last netlist, `build/mta/final.v`
-(routed, scan chains stitched), equal to the RTL. On release 1.1's netlist
+(routed, scan chains stitched), equal to the RTL. On release 1.2's netlist
 the proof took about 70 s at 4 threads. The proof has these limits:
 
 - `scan_en` is held low and `scan_out` is left out, since the RTL ties it
