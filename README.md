@@ -36,7 +36,8 @@ RUN_NAME=release-1.2 SIGNOFF_RUN_FLAGS=--record` (`runs/release-1.2.rst`).
 **The block is not signed off.** The whole sign-off ends `SIGNOFF OPEN`
 with 26 checks passing and only `power` and `ir` open, on `tool:` rows: the
 sign-off refuses the limits' SRAM powers. The `lock` check was not
-applicable in the clean checkout, which has no lock files beside it.
+applicable in the clean checkout, which has no lock files beside it; run
+from this repository's usual place it passes (2 of 2).
 
 `make signoff` ended with 27 steps passed and 2 failed: the virus ratio
 (1.196) and the check of the hand-off timing model, whose SS figures at the
