@@ -8,3 +8,8 @@ source flow/modes.tcl
 # free there. Set here, after placement, so that the placer's estimate of crowding stays as it was.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M3 0.25
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+
+# The repair after global routing keeps the buffers in place. Removing them, its setup pass took out
+# 1,277 and put 1,957 back, all to be routed again incrementally beside the hold buffers, and that
+# left more gcell edges over capacity than keeping them does.
+set ::env(SKIP_BUFFER_REMOVAL) 1
