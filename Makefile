@@ -688,8 +688,9 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 # OWN CHECK OF THE VIEWS
 # The abstract against the routed DEF, and the slow model's setup and hold at each input against
 # the hand-off netlist timed with its SPEF in the open timer, within HANDOFF_TOLERANCE_PS. The two
-# timers differ by up to 5.5 ps on hold into the bus-clock registers, where the open timer reads
-# one AO32x1 arc slower, so the tolerance is 6 ps.
+# timers read AO32x1 arcs into the bus-clock registers differently, by 5.5 ps at the slews of
+# route-5, so the tolerance is 6 ps. At the slower input slews of release 1.2 they differ by up
+# to 17.4 ps, and the check fails there (integration notes, Own check of the views).
 STA ?= sta
 HANDOFF_TOLERANCE_PS ?= 6
 # rst_n is bounded by set_max_delay -ignore_clock_latency. The model turns that into an ordinary

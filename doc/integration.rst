@@ -457,6 +457,20 @@ figure. ``make handoff-check-fails`` sees the check fail on a pin moved by
 0.5 um, a setup check made 10 ps larger, a missing abstract and a model cut
 short.
 
+On release 1.2 the same AO32x1 arcs differ by up to 17.4 ps, and the check
+fails on 20 ``hwdata`` figures. At ``hwdata[21]`` the port buffer
+(HB1xp67) drives 5.1 fF on two loads, so the AO32x1 gate behind it sees an
+input slew of 86 ps falling and 121 ps rising. At that slew the place and
+route tool times the gate's A2 arc at 33.1 ps early and 68.5 ps late, the
+open timer at 50.5 ps and 56.6 ps. The sign-off's timer, run on the same
+netlist, SPEF and constraints, gives the open timer's path figures exactly
+(hold slack -60.50 ps and setup slack 2,470.07 ps, against the place and
+route tool's -77.93 ps and 2,458.21 ps). The model follows the place and
+route tool, so at these inputs it asks for up to 17.4 ps more hold and
+12.0 ps more setup than the sign-off's timing of the block. A top timed
+with the model is therefore safe there, at that cost. The check keeps its
+6 ps tolerance and stands as a listed miss.
+
 ``make handoff-check`` also reads each mode's hand-off SDC back alone in the
 open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.0
 it gives these worst slacks, to be set beside the flow's final report
