@@ -630,10 +630,15 @@ class LaneCopy:
     def __init__(self):
         self.value = {}
         self.toggles = 0
+        self.divider_toggles = 0
 
-    def put(self, name, value, bits):
+    def put(self, name, value, bits, divider=False):
         value = wrap(value, bits)
-        self.toggles += bin(self.value.get(name, 0) ^ value).count("1")
+        toggles = bin(self.value.get(name, 0) ^ value).count("1")
+        if divider:
+            self.divider_toggles += toggles
+        else:
+            self.toggles += toggles
         self.value[name] = value
 
     def get(self, name):
@@ -641,13 +646,16 @@ class LaneCopy:
 
 
 def lane_toggles(tokens):
-    """Toggles of the lane datapath for tokens (weight, path, time, first, last), None for a cycle without."""
+    """Toggles of the accumulator and solver and of the dividers for tokens (weight, path, time, first, last),
+    None for a cycle without."""
     lane = LaneCopy()
     stage = [None, None]
     sums = {key: (0, 0) for key in WIDTHS}
     hold = None
     passes = PASSES
+    last_pass = False
     for token in tokens + [None] * 16:
+        divide_step(lane, last_pass)
         weight_2, path_2 = lane.get("weight_2"), lane.get("path_2")
         time_2 = signed(lane.get("time_2"), 16)
         weight_path_2 = lane.get("weight_path_2")
@@ -671,6 +679,7 @@ def lane_toggles(tokens):
             passes = 0
         elif passes < PASSES:
             passes += 1
+        last_pass = hold is not None and passes == PASSES - 1
         if hold is not None and passes < PASSES:
             shift = 20 - 4 * passes
             weight_chunk = (hold["w"] >> shift) & 15 if shift < 8 else 0
@@ -701,10 +710,41 @@ def lane_toggles(tokens):
         lane.put("path_1", path, 11)
         lane.put("time_1", time, 16)
         stage = [token, stage[0]]
-    return lane.toggles
+    return lane.toggles, lane.divider_toggles
 
 
 PASSES = 6
+
+
+# DIVIDERS
+# Both dividers step in every cycle, also after their six steps, so what they switch between two fits
+# depends on the remainders that the fit leaves (mta_fit_divide). Each has its remainder, shift register
+# and three trial differences; the divisor and its triple are loaded with them.
+def divide_step(lane, load):
+    """One cycle of both dividers: a load from the solver's last pass, or a radix-4 step."""
+    divisor = lane.get("divisor")
+    for name in ("time", "beta"):
+        remainder, shift = lane.get(name + "_remainder"), lane.get(name + "_shift")
+        partial = (remainder << 2) | (shift >> 10)
+        trials = [partial - k * divisor for k in (1, 2, 3)]
+        for k, trial in enumerate(trials, start=1):
+            lane.put(f"{name}_less_{k}", trial, 41, divider=True)
+        digit = next((k for k in (3, 2, 1) if trials[k - 1] >= 0), 0)
+        if load:
+            continue
+        lane.put(name + "_remainder", trials[digit - 1] if digit else partial, 38, divider=True)
+        lane.put(name + "_shift", (shift << 2) | digit, 12, divider=True)
+    if not load:
+        return
+    determinant = lane.get("determinant")
+    time_magnitude = abs(signed(lane.get("time_numerator"), 55))
+    beta_magnitude = abs(signed(lane.get("beta_numerator"), 44))
+    lane.put("divisor", determinant, 38, divider=True)
+    lane.put("divisor_triple", 3 * determinant, 40, divider=True)
+    lane.put("time_remainder", time_magnitude >> 12, 38, divider=True)
+    lane.put("time_shift", time_magnitude, 12, divider=True)
+    lane.put("beta_remainder", beta_magnitude >> 4, 38, divider=True)
+    lane.put("beta_shift", beta_magnitude << 8, 12, divider=True)
 
 
 def type_stubs(kind_values):
@@ -771,14 +811,44 @@ def types_of(lows):
     return [(tuple(low), complement_kind(low)) for low in lows]
 
 
-def choose_types(start):
+def scan_types(lows, score):
+    """The best path and time of each type in turn on a coarse grid, the other type held."""
+    best = score(lows)
+    for number in range(len(lows)):
+        for path in range(0, 2048, 8):
+            for time in range(-2048, 0, 8):
+                trial = [list(low) for low in lows]
+                trial[number][1:] = [path, time]
+                if not kept(types_of(trial)[number]):
+                    continue
+                trial_score = score(trial)
+                if trial_score > best:
+                    lows, best = trial, trial_score
+    return lows
+
+
+def choose_types(start, floor):
     """Two candidate types with the most lane datapath toggles.
 
     Only the low chamber's values are searched. The high chamber's are their complements, so that the
-    calibrated word that the distribution and the queues carry flips every bit from one stub to the next."""
+    calibrated word that the distribution and the queues carry flips every bit from one stub to the next.
+    The types are first searched on the accumulator and solver alone. A second search adds the dividers'
+    toggles, but keeps the accumulator and solver at floor times what the first search found, since
+    their products switch far more logic a toggle than the dividers' subtractions."""
+    def toggles(values):
+        return lane_toggles(lane_tokens(types_of(values), 2))
+
     lows = [list(kinds[0]) for kinds in start]
-    lows, toggles = improve_types(lows, lambda values: lane_toggles(lane_tokens(types_of(values), 2)))
-    return types_of(lows), toggles
+    lows, _ = improve_types(lows, lambda values: toggles(values)[0])
+    least = floor * toggles(lows)[0]
+
+    def score(values):
+        datapath, divider = toggles(values)
+        return datapath + divider if datapath >= least else -1
+
+    lows = scan_types(lows, score)
+    lows, _ = improve_types(lows, score)
+    return types_of(lows), toggles(lows)
 
 
 # SCHEDULE
@@ -969,7 +1039,7 @@ def write_vectors(path, crossings, choice, netlist):
 
 
 def write_report(path, loads, choice, fits, nets, lane_score):
-    rows = [f"nets {nets}", f"fits {fits}", f"lane datapath toggles {lane_score}", ""]
+    rows = [f"nets {nets}", f"fits {fits}", f"lane datapath toggles {lane_score[0]}, divider toggles {lane_score[1]}", ""]
     for title, kind, units, fields in (
             ("stub word", "stub", range(6), STUB_FIELDS),
             ("candidate word", "candidate", range(2), CANDIDATE_FIELDS),
@@ -1009,11 +1079,11 @@ def pair_types(loads):
     return types
 
 
-def replica_types(loads):
+def replica_types(loads, floor):
     """Two candidate types with their own chambers and qualities, chosen on the lane datapath copy."""
     start = [tuple((kinds["weights"][k], kinds["paths"][k], kinds["times"][k]) for k in (0, 1))
              for kinds in pair_types(loads)]
-    found, _ = choose_types(start)
+    found, _ = choose_types(start, floor)
     offset_loads = mean_field_load(loads, "table", range(6), 0, 16)
     types = []
     for number, kinds in enumerate(found):
@@ -1052,6 +1122,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--stages", type=int, default=14, help="register stages a toggle is followed through")
     parser.add_argument("--batch", type=int, default=48)
+    parser.add_argument("--datapath-floor", type=float, default=1.0,
+                        help="share of the accumulator and solver toggles kept while the dividers' are added")
     args = parser.parse_args()
 
     try:
@@ -1062,7 +1134,7 @@ def main():
         propagator = Propagator(graph, args.stages)
         loads = field_loads(graph, propagator, args.batch)
 
-        types = replica_types(loads)
+        types = replica_types(loads, args.datapath_floor)
         table, weights = tables_and_weights(types)
         choice = {
             "types": types,
