@@ -739,7 +739,13 @@ toggle in a lane over two crossings. Candidates come in two types that
 alternate along each lane, each with its own chamber pair (``0x55`` and
 ``0xAA``, ``0x33`` and ``0xCC``) and quality pair (2 and 5, 1 and 6). A
 greedy search over the low chamber's weight, path and calibrated time of
-each type keeps the values with the most toggles in the copy. The high
+each type keeps the values with the most toggles in the copy. The copy also
+steps both dividers, which go on stepping after their six steps, so what
+they switch depends on the remainder that each fit leaves. A second search
+starts from a scan of each type's path and time and adds the dividers'
+toggles to the count, but keeps the accumulators' and the solver's toggles
+at least at what the first search found, since that count ranked the
+measured runs in the order of their power. The high
 chamber's weight, path and time are the complements of the low one's, so
 the calibrated word flips all 31 bits from one stub to the next through the
 calibration, the distribution and the queues. Every fit stays kept:
@@ -764,4 +770,7 @@ checks run on the virus, and ``signoff/mta-sustained.toml`` measures the
 sustained run with the same settings. On route-5 the generator with copies
 drew 101.31 mW of standard cells against 84.56 mW for the sustained run,
 1.198 times, short of the specification's 1.2 (``runs/virus-1.rst``); the
-release run gives the figure of the vectors without copies.
+release run gives the figure of the vectors without copies. On release 1.2's
+layout the vectors without the dividers in the copy drew 88.33 mW against
+73.87 mW, 1.196 times, and the vectors with them draw 88.90 mW, 1.203 times
+(run record virus-2).

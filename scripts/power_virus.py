@@ -719,7 +719,7 @@ PASSES = 6
 # DIVIDERS
 # Both dividers step in every cycle, also after their six steps, so what they switch between two fits
 # depends on the remainders that the fit leaves (mta_fit_divide). Each has its remainder, shift register
-# and three trial differences; the divisor and its triple are loaded with them.
+# and three trial differences. The divisor and its triple are loaded with them.
 def divide_step(lane, load):
     """One cycle of both dividers: a load from the solver's last pass, or a radix-4 step."""
     divisor = lane.get("divisor")
@@ -833,8 +833,8 @@ def choose_types(start, floor):
     Only the low chamber's values are searched. The high chamber's are their complements, so that the
     calibrated word that the distribution and the queues carry flips every bit from one stub to the next.
     The types are first searched on the accumulator and solver alone. A second search adds the dividers'
-    toggles, but keeps the accumulator and solver at floor times what the first search found, since
-    their products switch far more logic a toggle than the dividers' subtractions."""
+    toggles, but keeps the accumulator and solver at floor times what the first search found. Their
+    count ranked the measured runs in the order of their power, and a lower floor measured less."""
     def toggles(values):
         return lane_toggles(lane_tokens(types_of(values), 2))
 
@@ -1039,7 +1039,8 @@ def write_vectors(path, crossings, choice, netlist):
 
 
 def write_report(path, loads, choice, fits, nets, lane_score):
-    rows = [f"nets {nets}", f"fits {fits}", f"lane datapath toggles {lane_score[0]}, divider toggles {lane_score[1]}", ""]
+    rows = [f"nets {nets}", f"fits {fits}",
+            f"lane datapath toggles {lane_score[0]}, divider toggles {lane_score[1]}", ""]
     for title, kind, units, fields in (
             ("stub word", "stub", range(6), STUB_FIELDS),
             ("candidate word", "candidate", range(2), CANDIDATE_FIELDS),
