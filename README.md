@@ -50,7 +50,9 @@ The open items are:
 - the sign-off refuses the limits' SRAM powers, so it measures no power and
   no IR drop; the drop estimate stands in and reads 1.64% and 1.55%;
 - the virus draws 1.196 times the sustained run's standard-cell power
-  against 1.2;
+  against 1.2 in the release run; the vectors drawn since with the dividers
+  in the lane copy reach 1.203 in the power check alone, which has not been
+  repeated in a whole sign-off;
 - global routing leaves 12 tracks over on 12 gcell edges, though detailed
   routing is clean;
 - the hand-off SS timing model misses flat timing at 20 `hwdata` figures
@@ -85,7 +87,7 @@ typical-only views, so paths through SRAMs are estimates.
 | equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` of release 1.2 (about 70 s); sign-off equiv and rtl pass | met |
 | clock tree | | `clk` 379.0 ps insertion, 43.2 ps skew at SS; `hclk` 159.9 ps, 3.3 ps (`make final` clock report) | |
 | IR drop at virus power | 2.4% per rail | sign-off refuses the limits' SRAM powers and runs no IR analysis; drop estimate 1.64% VDD, 1.55% VSS (`make ir-check`) | open (tool) |
-| virus power | at least 1.2 times sustained standard-cell power | 88.33 mW against 73.87 mW, 1.196 (`make virus-ratio`) | open |
+| virus power | at least 1.2 times sustained standard-cell power | 88.33 mW against 73.87 mW, 1.196 (`make virus-ratio`); 88.90 mW, 1.203, with the vectors of record virus-2 in the power check alone | met in the power check alone, whole sign-off not repeated |
 
 ## Status
 
@@ -133,6 +135,11 @@ Open, each with its reason:
   candidate types on a copy of the lane datapath); their best, 1.198, sent
   copies that the intake RTL's bound on legal traffic no longer allows.
   Both runs pay the same clock tree and most of the flops' clock-pin power.
+  The generator now also steps the lane's dividers in its copy and searches
+  the types again for their toggles, keeping the accumulator and solver
+  toggles. Its vectors draw 88.90 mW, 1.203 times, measured by the power
+  check alone on release 1.2's layout (record virus-2). The whole sign-off
+  has not been run with them.
 - Global routing ends with 12 tracks over on 12 gcell edges, one each, in
   the channels between the SRAM bands beside lanes 1 and 3 and at the header
   column. The first global route leaves 3; the incremental routes of the
@@ -189,17 +196,22 @@ review or a failing test, named in its commit and in a run record.
 The virus vectors come from `scripts/power_virus.py`, which reads the
 synthesized netlist and assigns stub, candidate, table and weight values
 greedily by the load they switch, with a search of the candidate types on a
-copy of the lane's accumulator and solver; the specification's section
-"Power workloads" gives the method and `runs/virus-1.rst` the attempts.
-Both workloads are measured over crossings 4 to 12 of their bench runs, at
-SS on the routed netlist with extracted parasitics (the whole sign-off for
-the virus, `make power-sustained` for the sustained run), from the power
-check's instance table, on release 1.2:
+copy of the lane's accumulator, solver and dividers; the specification's
+section "Power workloads" gives the method, and `runs/virus-1.rst` and the
+record virus-2 give the attempts. Both workloads are measured over
+crossings 4 to 12 of their bench runs, at SS on the routed netlist with
+extracted parasitics (the whole sign-off for the virus, `make
+power-sustained` for the sustained run), from the power check's instance
+table, on release 1.2:
 
 | Workload | Standard cells | SRAMs, Liberty | Estimated drop VDD / VSS (`make ir-maps`) |
 |---|---|---|---|
 | virus | 88.33 mW | 148.1 mW | 10.3 mV / 9.8 mV |
 | sustained | 73.87 mW | 147.7 mW | 9.9 mV / 9.5 mV |
+
+The committed vectors, drawn since with the dividers in the copy, draw
+88.90 mW of standard cells and 148.1 mW of SRAMs on the same layout in the
+power check alone, with an estimated drop of 10.3 mV on VDD and 9.8 mV on VSS.
 
 The drop estimate takes the SRAMs at the specification's 31.2 mW in all,
 not at their Liberty power. The maps below show each rail's drop in 2 um
