@@ -129,10 +129,10 @@ Results
      -
 
 In ``virus-2a`` the dividers gained 0.33 mW, mostly in the remainder of the
-``t0`` divider (2.52 to 2.70 mW). Because both types now share their time
-pair, a stub of one type followed by one of the other on a stub band still
-flips every time bit, and the input, calibration and distribution and the
-stub queues gained 0.21 mW with it. In ``virus-2b`` the dividers gained
+``t0`` divider (2.52 to 2.70 mW). The input, calibration and distribution
+and the stub queues gained 0.21 mW as well. Both types now share their time
+pair, so a stub of one type followed by one of the other still flips every
+time bit, which is the likely reason. In ``virus-2b`` the dividers gained
 0.56 mW, but the two types' times differ again, and those blocks lost
 0.26 mW. The generator and the bench keep ``virus-2a``.
 
@@ -154,8 +154,8 @@ What went unchecked
 
 The whole ``make signoff`` was not run with the new vectors, and the
 sustained run was not measured again, so the ratio uses release 1.2's
-73.87 mW. ``make ir-check`` was not used, since in this build it would
-first run synthesis again. The margin is 0.25 mW over the 88.64 mW that
+73.87 mW. ``make ir-check`` was not used, since its dry run in this build
+lists the flow stages from synthesis on. The margin is 0.25 mW over the 88.64 mW that
 1.2 times needs, so a new netlist calls for the vectors to be drawn and
 measured again.
 
@@ -164,5 +164,5 @@ registers may be written while running, but the virus run fits 16 AHB
 transfers, and the AHB slave, the bridge and all registers together drew
 only 0.09 mW more than in the sustained run, with 0.05 mW for each weight
 register. Writes could not make up 0.31 mW. Weights free of the complement
-rule were not tried either, for the reason in the first record, since the
-weight bits of the calibrated word would stop flipping.
+rule were not tried either, since the weight bits of the calibrated word
+would stop flipping (first record).
