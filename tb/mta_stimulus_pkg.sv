@@ -153,7 +153,10 @@ package mta_stimulus_pkg;
   endclass
 
   // RANDOM NUMBERS
-  // A generator of its own, so a seed gives the same traffic in every simulator.
+  // A generator of its own, so a seed gives the same traffic in every simulator. Take each draw in a
+  // statement of its own, since the simulators evaluate the arguments of one call in different orders.
+  // Draws that were once arguments of one call are taken last argument first, the order Verilator gave
+  // them, so that the sign-off's traffic stays as it was.
   class random;
     bit [63:0] state;
 

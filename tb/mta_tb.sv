@@ -417,8 +417,13 @@ module mta_tb;
                              int offset_range = 3000);
     cal = new();
     for (int s = 0; s < 3; s++)
-      for (int i = 0; i < per_subsystem; i++)
-        cal.add(s, 16 * i + 5 * s + 1, rng.range(-offset_range, offset_range), rng.range(path_low, path_high));
+      for (int i = 0; i < per_subsystem; i++) begin
+        int offset;
+        int path;
+        path = rng.range(path_low, path_high);
+        offset = rng.range(-offset_range, offset_range);
+        cal.add(s, 16 * i + 5 * s + 1, offset, path);
+      end
   endtask
 
   // RESETS
@@ -546,10 +551,14 @@ module mta_tb;
     muon_t ordered[$];
     new_frame(f, FRAME, 0, measure);
     crossing_id++;
-    foreach (muons[i])
+    foreach (muons[i]) begin
+      bit [31:0] reserved;
+      bit [31:0] extra;
+      reserved = rng.next();
+      extra = rng.next();
       void'(put_candidate(f, (cand_start < 0) ? muons[i].cycle : cand_start + i / 2,
-                          candidate_word(muons[i].index, track_of(crossing_id, muons[i].index, rng.next()),
-                                         rng.next())));
+                          candidate_word(muons[i].index, track_of(crossing_id, muons[i].index, extra), reserved)));
+    end
     // Ordered by hand: a keyed sort of a struct queue scrambles the order in the simulator.
     for (int k = 0; k < 32; k++)
       foreach (muons[i]) if (muons[i].index == k) ordered.push_back(muons[i]);

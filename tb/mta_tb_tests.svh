@@ -122,12 +122,15 @@
     foreach (indices[i]) begin
       int c;
       int tries = 0;
+      bit [31:0] reserved;
+      bit [31:0] extra;
       do begin
         c = rng.range(0, FRAME - 1);
         tries++;
       end while (f[c].cand_valid == 2'b11 && tries < 100);
-      void'(put_candidate(f, c, candidate_word(indices[i], track_of(crossing_id, indices[i], rng.next()),
-                                               rng.next())));
+      reserved = rng.next();
+      extra = rng.next();
+      void'(put_candidate(f, c, candidate_word(indices[i], track_of(crossing_id, indices[i], extra), reserved)));
     end
     indices.sort();
     foreach (indices[i]) begin
@@ -345,8 +348,12 @@
       new_frame(f, FRAME, 0, 1);
       crossing_id++;
       for (int k = 0; k < lane; k++) begin
+        int t0;
+        int inv_beta;
         void'(put_candidate(f, k / 2, candidate_word(k, track_of(crossing_id, k))));
-        put_muon_stubs(f, k, 8, rng.range(-100, 100), rng.range(240, 300), 2 + 4 * k, 2);
+        inv_beta = rng.range(240, 300);
+        t0 = rng.range(-100, 100);
+        put_muon_stubs(f, k, 8, t0, inv_beta, 2 + 4 * k, 2);
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
         int k = lane + LANES * slot;
@@ -379,7 +386,12 @@
     for (int l = 0; l < LANES; l++) begin
       int g = (c + l) % 6;
       for (int p = 0; p < 4; p++) begin
-        muon_t m = muon(l + LANES * pairs[g][p], 4, rng.range(-500, 500), rng.range(200, 900), 4);
+        muon_t m;
+        int t0;
+        int inv_beta;
+        inv_beta = rng.range(200, 900);
+        t0 = rng.range(-500, 500);
+        m = muon(l + LANES * pairs[g][p], 4, t0, inv_beta, 4);
         m.cycle = 2 * l + p / 2;
         muons.push_back(m);
       end
@@ -390,6 +402,8 @@
   task automatic test_random();
     cycle_t frames[$];
     cycle_t f[$];
+    int t0_keep;
+    int beta_slow;
     wait_bridge();
     wide_tables(12);
     load_tables();
@@ -414,7 +428,9 @@
     finish_run("random traffic");
 
     // wide values with open windows, so the arithmetic shows in the words
-    set_thresholds(rng.range(0, 300), 2047, 0, 4095, rng.range(0, 4095));
+    beta_slow = rng.range(0, 4095);
+    t0_keep = rng.range(0, 300);
+    set_thresholds(t0_keep, 2047, 0, 4095, beta_slow);
     frames.delete();
     for (int c = 0; c < 12; c++) begin
       random_crossing(f, 60);
@@ -909,14 +925,22 @@
       if (j > 0)
         for (int slot = 0; slot < SLOTS; slot++) begin
           int k = (j - 1) + LANES * slot;
+          int t0;
+          int inv_beta;
           void'(put_candidate(f, slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
-          put_muon_stubs(f, k, 4, rng.range(-150, 150), rng.range(230, 330), 2 + 2 * slot, 2);
+          inv_beta = rng.range(230, 330);
+          t0 = rng.range(-150, 150);
+          put_muon_stubs(f, k, 4, t0, inv_beta, 2 + 2 * slot, 2);
         end
       if (j < LANES)
         for (int slot = 0; slot < SLOTS; slot++) begin
           int k = j + LANES * slot;
+          int t0;
+          int inv_beta;
           void'(put_candidate(f, 33 + slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
-          put_muon_stubs(f, k, 4, rng.range(-150, 150), rng.range(230, 330), 12 + 3 * slot, 2, 4);
+          inv_beta = rng.range(230, 330);
+          t0 = rng.range(-150, 150);
+          put_muon_stubs(f, k, 4, t0, inv_beta, 12 + 3 * slot, 2, 4);
         end
       frames = {frames, f};
     end
@@ -1035,8 +1059,12 @@
       crossing_id++;
       for (int k = 0; k < LANES; k++)
         if (k != lane) begin
+          int t0;
+          int inv_beta;
           void'(put_candidate(f, k / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
-          put_muon_stubs(f, k, 4, rng.range(-100, 100), rng.range(240, 300), 2 + 3 * k, 2);
+          inv_beta = rng.range(240, 300);
+          t0 = rng.range(-100, 100);
+          put_muon_stubs(f, k, 4, t0, inv_beta, 2 + 3 * k, 2);
         end
       frames = {frames, f};
 
