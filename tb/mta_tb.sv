@@ -146,13 +146,16 @@ module mta_tb;
     $error("BENCH ERROR %0t ns period %0d: %s", $realtime, period, text);
   endfunction
 
+  // A failed run ends with $stop, so that both simulators leave with exit status 1 and the closing line
+  // stays the bench's last. $finish would leave with 0, and $fatal prints a line of its own.
   task automatic finish();
     if (errors + model.errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL: %0d bench and %0d model errors", errors, model.errors);
+      $stop;
     end
-    $finish;
   endtask
 
   // WATCHED RESULTS
