@@ -155,18 +155,39 @@ Open, each with its reason:
   cause has not been looked into. The top must take these inputs from flat
   timing until it is mended (`runs/release-1.2.rst`).
 
-Weaknesses of the bench, found while building the `moves_latency` run and
-not mended:
+Weaknesses of the bench, found while building the `moves_latency` run.
+Two of them are mended:
 
-- `make_tables` and `build_crossing` put two random draws in one argument
-  list, whose order the two simulators evaluate differently, so one seed
-  gives different traffic in the simulator and in Verilator. The sign-off
-  runs the bench in Verilator only.
-- A failure through the bench's `fail()` ends the run with exit status 0 in
-  the simulator; only `$error` gives 1. The sign-off judges the closing
-  line (`BENCH PASS`), and `make latency-moves` does too.
+- Random draws that shared one argument list, in `make_tables`,
+  `build_crossing` and seven more calls, are now taken in statements of
+  their own, in the order Verilator took them. The sign-off's bench gave the
+  same logs and figures in all twelve runs before and after, and in a copy
+  of the bench a digest of the inputs at the ports in every cycle stayed the
+  same in Verilator. In `moves_latency` with seed 1, the simulator's notes
+  on the release order of each round differed from Verilator's before and
+  match them now.
+- A failed run now ends with `$stop`, so it leaves both simulators with exit
+  status 1 and still closes with `BENCH FAIL`. A copy of the bench that
+  expected the wrong ID value failed its ahb, virus, reset_core and
+  reset_ahb runs with exit status 1 in both simulators, and the sign-off
+  failed its bench on them. The bench itself passes every run with exit
+  status 0.
+
+Not mended:
+
 - The kit's model of the 256x32 SRAM ORs each write into the stored word.
   Own runs of the bench take `tests/models/fakeram7_256x32.sv`.
+- The same digest found two other places where one seed drives different
+  inputs in the two simulators. `random_crossing` orders its candidates with
+  the queue's `shuffle()`, which draws from each simulator's own generator.
+  The stream driver pops the schedule inside a conditional that Verilator
+  evaluates whole, the pop before the test of the queue's size, so the last
+  cycle a test queues reaches the ports idle. Every run of frames ends with
+  idle cycles, but the ahb run loses one of its two cycles of words outside
+  a frame, and reset_core loses the stub queued before its first core reset
+  and the last of three candidate cycles queued after its second. Mending
+  either changes the sign-off's traffic in the random, ahb and reset_core
+  runs.
 
 Five mutants of the sign-off's draw survive in release 1.2, the same as in
 releases 1.0 and 1.1 (27 of 30 and 18 of 20 caught). Each was applied to a copy of the RTL and run against the
