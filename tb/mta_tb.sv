@@ -225,11 +225,18 @@ module mta_tb;
 
   always @(negedge clk) begin
     cycle_t c;
+    int queued;
     bit [1:0] valid[3];
     bit [79:0] data[3];
     period++;
     monitor();
-    c = (schedule.size() > 0) ? schedule.pop_front() : idle_cycle();
+
+    // Read the queue's size in a statement before the pop. Verilator evaluates a pop inside a
+    // conditional ahead of the size test, so the last queued cycle would reach the ports idle.
+    queued = schedule.size();
+    if (queued > 0) c = schedule.pop_front();
+    else c = idle_cycle();
+
     bx_start <= c.bx_start;
     bx_bc0 <= c.bx_bc0;
     cand_valid <= c.cand_valid;
