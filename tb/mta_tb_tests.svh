@@ -109,6 +109,19 @@
     if (i < words.size()) fail("bench: stream does not fit its frame");
   endfunction
 
+  // Fisher-Yates shuffle with the bench's generator. The queue's own shuffle() draws from each
+  // simulator's generator, so one seed would give the candidates a different order in each.
+  function automatic void shuffle_indices(ref int indices[$]);
+    for (int i = indices.size() - 1; i > 0; i--) begin
+      int j;
+      int held;
+      j = rng.range(0, i);
+      held = indices[i];
+      indices[i] = indices[j];
+      indices[j] = held;
+    end
+  endfunction
+
   // A random crossing without contention: at most 32 stubs a lane, streams in index order.
   function automatic void random_crossing(ref cycle_t f[$], input int wild_percent = 0);
     stub_t all[$];
@@ -118,7 +131,7 @@
     crossing_id++;
     for (int l = 0; l < LANES; l++) lane_stubs[l] = 0;
     for (int k = 0; k < INDEX_LIMIT; k++) if (rng.chance(70)) indices.push_back(k);
-    indices.shuffle();
+    shuffle_indices(indices);
     foreach (indices[i]) begin
       int c;
       int tries = 0;
