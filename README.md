@@ -156,7 +156,7 @@ Open, each with its reason:
   timing until it is mended (`runs/release-1.2.rst`).
 
 Weaknesses of the bench, found while building the `moves_latency` run.
-Two of them are mended:
+Four of them are mended:
 
 - Random draws that shared one argument list, in `make_tables`,
   `build_crossing` and seven more calls, are now taken in statements of
@@ -172,22 +172,31 @@ Two of them are mended:
   reset_ahb runs with exit status 1 in both simulators, and the sign-off
   failed its bench on them. The bench itself passes every run with exit
   status 0.
+- The stream driver reads the schedule's size in a statement of its own
+  before it pops. Verilator evaluated the pop inside the old conditional
+  ahead of the size test, so the last cycle a test queued reached the ports
+  idle. The ahb run lost one of its two cycles of words outside a frame, and
+  reset_core lost the stub queued before its first core reset and the last
+  of three candidate cycles queued after its second. In a copy of the bench
+  with a digest of the inputs at the ports in every cycle, the ahb and
+  reset_core runs gave different digests in the two simulators before and
+  give the simulator's digest in Verilator now.
+- `random_crossing` orders its candidates with a shuffle driven by the
+  bench's own generator. The queue's `shuffle()` drew from each simulator's
+  own generator, so one seed placed the candidates of both random runs in a
+  different order in each simulator. With both mended, the digest is the
+  same in the two simulators in all twelve runs of the sign-off's bench and
+  in `moves_latency`, against eight of twelve before. The random, ahb and
+  reset_core runs now drive other traffic in the sign-off, whose bench still
+  passes 17 of 17 items with latencies of 88 and 122 cycles. Coverage stays
+  at 99.83% of lines and 99.11% of branches with the same uncovered items,
+  the same five mutants survive, and `make latency-moves` still reads 123,
+  127 and 128 cycles.
 
 Not mended:
 
 - The kit's model of the 256x32 SRAM ORs each write into the stored word.
   Own runs of the bench take `tests/models/fakeram7_256x32.sv`.
-- The same digest found two other places where one seed drives different
-  inputs in the two simulators. `random_crossing` orders its candidates with
-  the queue's `shuffle()`, which draws from each simulator's own generator.
-  The stream driver pops the schedule inside a conditional that Verilator
-  evaluates whole, the pop before the test of the queue's size, so the last
-  cycle a test queues reaches the ports idle. Every run of frames ends with
-  idle cycles, but the ahb run loses one of its two cycles of words outside
-  a frame, and reset_core loses the stub queued before its first core reset
-  and the last of three candidate cycles queued after its second. Mending
-  either changes the sign-off's traffic in the random, ahb and reset_core
-  runs.
 
 Five mutants of the sign-off's draw survive in release 1.2, the same as in
 releases 1.0 and 1.1 (27 of 30 and 18 of 20 caught). Each was applied to a copy of the RTL and run against the
