@@ -166,3 +166,20 @@ only 0.09 mW more than in the sustained run, with 0.05 mW for each weight
 register. Writes could not make up 0.31 mW. Weights free of the complement
 rule were not tried either, since the weight bits of the calibrated word
 would stop flipping (first record).
+
+On release 1.3's layout
+-----------------------
+
+Release 1.3 (``runs/release-1.3.rst``) keeps the netlist of synthesis, so
+``make virus`` draws the same vectors, but its layout differs after global
+routing. Both workloads were measured again on its routed database with the
+committed vectors, each by the power check alone (``virus-13``:
+``signoff run signoff/mta.toml --only power -j 2``; ``sustained-13``: the
+same with ``signoff/mta-sustained.toml``)::
+
+    virus-ratio: test=virus 88.322 mW of standard cells (236.447 mW in all), test=sustained 73.339 mW (221.012 mW in all)
+    virus-ratio: pass, ratio 1.204 against at least 1.2
+
+Against release 1.2's layout the virus lost 0.58 mW and the sustained run
+0.53 mW, so the ratio stays above 1.2 with a margin of 0.33 mW. The release
+run itself measured the vectors that came before this record.
