@@ -471,6 +471,15 @@ route tool, so at these inputs it asks for up to 17.4 ps more hold and
 with the model is therefore safe there, at that cost. The check keeps its
 6 ps tolerance and stands as a listed miss.
 
+The open timer (OpenSTA 3.1.0, the one that times the netlist for this check)
+can write a timing model itself, from the hand-off netlist, SPEF and the same
+constraints. Tried on release 1.3's hand-off views, its model holds one
+scalar setup and hold figure for each input in place of tables over slew, and
+744 of its 745 compared figures lie more than 6 ps below the netlist's timing,
+in setup and in hold alike (up to 30.9 ps in setup and 31.6 ps in hold, at
+``scan_in[7]``). A model that understates hold by 25 ps is
+unsafe for the top, so the place and route tool keeps writing the models.
+
 ``make handoff-check`` also reads each mode's hand-off SDC back alone in the
 open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.0
 it gives these worst slacks, to be set beside the flow's final report
