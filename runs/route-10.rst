@@ -41,6 +41,21 @@ Trials
   The clock skew went from 67.5 to 65.0 ps by the tree's own estimate, the
   repair after the tree inserted 7,649 hold buffers (7,289 in release 1.2),
   and the global route ended at 9 and then 13 edges. Dropped.
+- Wider hold margin in the repair after the tree, so that fewer hold
+  buffers come after global routing, where they are routed incrementally
+  (on release 1.3's tree database, which is release 1.2's; the flow's
+  margin of 10 ps stays for every later repair). At 30 ps the hold pass
+  inserted 33,020 buffers and stopped at the repair's buffer limit;
+  stopped. At 15 ps it inserted 11,798 (7,289 at 10 ps) and left setup at
+  +1.1 ps by the tree's estimate; the global route then started at 7 edges
+  and ended at 8, and the hold pass after it still found 656 endpoints and
+  inserted 2,901 buffers. Its worst endpoint was the same scan input as at
+  10 ps (``g_lane[4].u_lane.ev_vetoes``, ``SI``), at -12.4 ps against
+  -19.0 ps, although the repair after the tree had left it at least 15 ps
+  over: the estimate after global routing, with the setup repair before the
+  hold pass, reads such paths up to 27 ps shorter, so no margin at the tree
+  takes their buffers out of the incremental routes. Stopped after global
+  routing and dropped.
 
 .. list-table:: Global routing overflow, gcell edges one track over
    :header-rows: 1
@@ -70,6 +85,11 @@ Trials
      - 16
      - 13
      - 3,861
+   * - buffers kept, hold margin 15 ps at the tree
+     - 7
+     - 10
+     - 8
+     - 2,901
 
 Cause and what is left
 ----------------------
@@ -82,8 +102,9 @@ design carries about 11,400 hold buffers in all (7,289 from the repair
 after the tree and 4,155 after global routing in release 1.2), and the
 worst endpoints of each hold pass are scan inputs. A flop feeding its
 scan neighbour directly misses hold wherever the tree's skew between the
-two exceeds its clock-to-output, so we expect fewer hold buffers from less
-skew between scan neighbours rather than from another placement density.
+two exceeds its clock-to-output, so fewer hold buffers would come from less
+skew between scan neighbours rather than from another placement density or
+a wider margin.
 Not tried: scan chain order by clock tree leaf, which needs the chains
 stitched after the tree.
 

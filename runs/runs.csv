@@ -33,3 +33,4 @@ route-9-reroute,route,6,138590,,,248.400 x 177.660,66.00,,,,,10,,,,03a3c06+,runs
 release-1.2,final,6,138590,169397,25946.8,248.400 x 177.660,66.00,5.2,5.2,0.0,9.4,12,0,379.0,43.2,b7eaefa,runs/release-1.2.rst
 route-10-bands,route,6,138590,,,248.400 x 177.660,66.00,-37.5,-37.5,-8724.9,,3,,,,4f842ac+,runs/route-10.rst
 route-10-tree,route,6,138590,,,248.400 x 177.660,66.00,,,,,13,,,,4f842ac+,runs/route-10.rst
+route-10-margin,route,6,138590,,,248.400 x 177.660,66.00,7.9,7.9,0.0,10.5,8,,,,291e38f+,runs/route-10.rst
