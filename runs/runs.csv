@@ -34,3 +34,4 @@ release-1.2,final,6,138590,169397,25946.8,248.400 x 177.660,66.00,5.2,5.2,0.0,9.
 route-10-bands,route,6,138590,,,248.400 x 177.660,66.00,-37.5,-37.5,-8724.9,,3,,,,4f842ac+,runs/route-10.rst
 route-10-tree,route,6,138590,,,248.400 x 177.660,66.00,,,,,13,,,,4f842ac+,runs/route-10.rst
 route-10-margin,route,6,138590,,,248.400 x 177.660,66.00,7.9,7.9,0.0,10.5,8,,,,291e38f+,runs/route-10.rst
+release-1.3,final,6,138590,168616,,248.400 x 177.660,66.00,4.6,4.6,0.0,9.0,5,0,378.9,41.6,291e38f,runs/release-1.3.rst
