@@ -96,7 +96,7 @@ $(BUILD)/place.done: $(STAMPS)/place
 	$(FLOW) do-place do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(call export_database,3_place,place)
-	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
+	cp $(RESULTS)/scan_chains.txt $(BUILD)/place_scan_chains.txt
 	cp $(REPORTS)/place_timing.txt $(BUILD)/place_timing.txt
 	touch $@
 
@@ -104,13 +104,20 @@ place: $(BUILD)/place.done
 
 # CLOCK TREE
 # The clock report times each corner in a session of its own and fails on a clock without a tree.
+# SCAN_ORDER_BY_TREE=1 puts the scan chains in order again after the tree, with horizontal distance
+# weighted SCAN_ORDER_HORIZONTAL_WEIGHT times the vertical (flow/scan_order.tcl); it is off, since
+# it left more global routing overflow than it saved (runs/route-11.rst). The chains after this stage
+# are build/mta/scan_chains.txt, those after placement build/mta/place_scan_chains.txt.
+export SCAN_ORDER_BY_TREE          ?= 0
+export SCAN_ORDER_HORIZONTAL_WEIGHT ?= 8
 $(STAMPS)/cts: FORCE | $(BUILD)/place.done
-	$(call update_stamp,$@,$(STAMPS)/place $(SHIFT_SDC) flow/clock_tree.tcl flow/cts_repair.tcl flow/modes.tcl flow/clock_report.tcl,)
+	$(call update_stamp,$@,$(STAMPS)/place $(SHIFT_SDC) flow/clock_tree.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/modes.tcl flow/clock_report.tcl,$(SCAN_ORDER_BY_TREE) $(SCAN_ORDER_HORIZONTAL_WEIGHT))
 
 $(BUILD)/cts.done: $(STAMPS)/cts
 	$(FLOW) do-cts
 	$(call export_database,4_cts,cts)
 	cp $(REPORTS)/cts_timing.txt $(BUILD)/cts_timing.txt
+	cp $(RESULTS)/scan_chains_cts.txt $(BUILD)/scan_chains.txt
 	$(call clock_report,$(BUILD)/cts.odb,slow,$(BUILD)/cts_clocks_slow.txt)
 	$(call clock_report,$(BUILD)/cts.odb,fast,$(BUILD)/cts_clocks_fast.txt)
 	touch $@
@@ -273,7 +280,7 @@ CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --netlist $(N
   --pin-order $(BUILD)/pin_order.txt
 
 check: $(BUILD)/place.done
-	$(CHECK) --def $(BUILD)/place.def --scan-chains $(BUILD)/scan_chains.txt
+	$(CHECK) --def $(BUILD)/place.def --scan-chains $(BUILD)/place_scan_chains.txt
 
 # The routed design is held to the same targets, its wiring to M1 to M7 too.
 check-final: $(BUILD)/final.done
@@ -283,8 +290,8 @@ check-final: $(BUILD)/final.done
 check-fails: $(BUILD)/place.done
 	mkdir -p $(BUILD)/check
 	python3 scripts/make_bad_def.py $(BUILD)/place.def $(BUILD)/check/macro_r180.def
-	! $(CHECK) --def $(BUILD)/check/macro_r180.def --scan-chains $(BUILD)/scan_chains.txt
-	! $(CHECK) --def $(BUILD)/check/missing.def --scan-chains $(BUILD)/scan_chains.txt
+	! $(CHECK) --def $(BUILD)/check/macro_r180.def --scan-chains $(BUILD)/place_scan_chains.txt
+	! $(CHECK) --def $(BUILD)/check/missing.def --scan-chains $(BUILD)/place_scan_chains.txt
 	@echo "check-fails: the check failed on both bad inputs"
 
 # The clock report has to fail on a database without a tree.

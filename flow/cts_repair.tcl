@@ -64,6 +64,16 @@ dict for {inst_name pins} $srams {
     [$leaf getName] [ord::dbu_to_microns $distance]]
 }
 
+# SCAN ORDER
+# With SCAN_ORDER_BY_TREE at 1 the chains are put in order again by the tree (flow/scan_order.tcl);
+# at 0, the default, they stay as stitched after global placement. Either way the chains as they
+# stand after this stage are written to scan_chains_cts.txt.
+if {$::env(SCAN_ORDER_BY_TREE)} {
+  source flow/scan_order.tcl
+} else {
+  file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_cts.txt
+}
+
 # LEGAL PLACES
 detailed_placement
 
