@@ -105,8 +105,8 @@ scan neighbour directly misses hold wherever the tree's skew between the
 two exceeds its clock-to-output, so fewer hold buffers would come from less
 skew between scan neighbours rather than from another placement density or
 a wider margin.
-Not tried: scan chain order by clock tree leaf, which needs the chains
-stitched after the tree.
+Scan chain order by clock tree, with the chains stitched again after the
+tree, was tried next (``runs/route-11.rst``).
 
 The whole sign-off of the kept layout is release 1.3
 (``runs/release-1.3.rst``).

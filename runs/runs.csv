@@ -35,3 +35,6 @@ route-10-bands,route,6,138590,,,248.400 x 177.660,66.00,-37.5,-37.5,-8724.9,,3,,
 route-10-tree,route,6,138590,,,248.400 x 177.660,66.00,,,,,13,,,,4f842ac+,runs/route-10.rst
 route-10-margin,route,6,138590,,,248.400 x 177.660,66.00,7.9,7.9,0.0,10.5,8,,,,291e38f+,runs/route-10.rst
 release-1.3,final,6,138590,168616,,248.400 x 177.660,66.00,4.6,4.6,0.0,9.0,5,0,378.9,41.6,291e38f,runs/release-1.3.rst
+route-11-leaf,route,6,138590,,,248.400 x 177.660,66.00,,,,,38,,,,3653d41+,runs/route-11.rst
+route-11-weight1,route,6,138590,164720,,248.400 x 177.660,66.00,5.9,5.9,0.0,6.4,12,0,385.5,43.1,c941883+,runs/route-11.rst
+route-11-weight8,route,6,138590,165139,,248.400 x 177.660,66.00,4.5,4.5,0.0,8.8,12,0,382.3,42.1,c941883+,runs/route-11.rst

@@ -42,8 +42,8 @@ The open items are:
 - the sign-off refuses the limits' SRAM powers, so it measures no power and
   no IR drop; the drop estimate stands in and reads 1.63% on VDD and 1.55% on VSS;
 - global routing leaves 5 tracks over on 5 gcell edges, though detailed
-  routing is clean; four ways of removing them were tried and dropped
-  (`runs/route-8.rst`, `runs/route-9.rst`, `runs/route-10.rst`);
+  routing is clean; five ways of removing them were tried and dropped
+  (`runs/route-8.rst` to `runs/route-11.rst`);
 - the hand-off SS timing model misses flat timing at 20 `hwdata`
   figures by up to 17.5 ps, against 6 ps: the place and route tool's
   timer reads one AO32x1 arc there differently from the sign-off's, and the
@@ -131,10 +131,14 @@ Open, each with its reason:
   -37.5 ps), a tree evened out after CTS (13 edges) and a wider hold margin
   at the tree (8 edges, still 2,901 hold buffers after global routing).
   Keeping the buffers that the repair after global routing finds in place
-  took the overflow from 12 to 5 edges and was kept. The worst endpoints of
-  every hold pass are scan inputs, so the next step is a scan order that
-  follows the clock tree's leaves, which needs the chains stitched again
-  after the tree; it has not been tried.
+  took the overflow from 12 to 5 edges and was kept. Nine tenths of the
+  hold buffers feed scan inputs, mostly on paths between two clock gates'
+  trees, so the chains were put in order again by the tree after it was
+  built (`runs/route-11.rst`, `SCAN_ORDER_BY_TREE=1`): 7,854 or 9,151 hold
+  buffers instead of 11,871 and 164,720 or 165,139 cells instead of
+  168,616, at positive setup and hold, but 12 edges over after global
+  routing. It is off in the flow; the overflow edges stay in the channel
+  beside the header column and in the band gap above lanes 0 and 1.
 - Hand-off timing model: `make handoff-check` finds 20 figures of
   the SS model at the `hwdata` inputs on `hclk` that differ from the
   netlist's timing by more than 6 ps, up to 17.5 ps. The port
@@ -352,9 +356,10 @@ with thread counts pinned to share the 15 cores of the CI machine:
 - the flow at full size on 6 threads, which stops on the routed design
   check, then the floorplan check and its failing inputs, the routed design
   check's failing inputs, the sign-off placement check of the routed design,
-  equivalence of the routed netlist with the RTL and its failing input, the
-  own checks of the netlists with their failing inputs, and the bench's
-  `moves_latency` run (`make latency-moves`)
+  equivalence of the routed netlist with the RTL, the own checks of the
+  netlists with their failing inputs, and the bench's `moves_latency` run
+  (`make latency-moves`); the equivalence check's failing input runs on 4
+  threads beside these steps, once the flow has ended
 - the early sign-off of the placed design on 3 threads, started when
   placement ends
 
