@@ -366,25 +366,27 @@ with thread counts pinned to share the 15 cores of the CI machine:
 The log of a step in the background is printed whole when the step ends,
 and the run closes with a count of passed and failed steps.
 
-Step times of a local run of `.ci/run` on a clean clone of e144c91 with an
-empty HOME, which passed all 12 steps in 2,093 s. It ran beside the timing
-audit and the own checks of release 1.3's `make signoff`, so its steps took
-longer than alone (the run on b7eaefa, beside a flow, took 1,167 s):
+Step times of a local run of `.ci/run` on a clean clone of 84e379e with an
+empty HOME, which passed all 12 steps in 2,189 s. It ran at a lower
+priority beside the whole sign-off of release 1.3 (three jobs, its timing
+audits and DRC among them), so its steps took longer than alone (the run on
+b7eaefa, beside a flow, took 1,167 s):
 
 | Step | Threads | Time |
 |---|---|---|
-| test command (bench, coverage, mutants), in the background | 6 | 710 s |
-| flow, synthesis to placement | 6 | 336 s |
-| early sign-off, in the background from placement | 3 | 1,757 s |
-| floorplan check and its failing inputs | 1 | 19 s |
-| flow, placement to GDS with the routed design check | 6 | 1,098 s |
-| routed design check's failing inputs, sign-off placement check | 1 to 6 | 80 s |
-| `make equivalence` | 4 | 109 s |
-| `make equivalence-fails` | 4 | 394 s |
-| `make ci-own-checks` | 2 | 38 s |
-| `make latency-moves` | 2 | 1 s |
+| test command (bench, coverage, mutants), in the background | 6 | 738 s |
+| flow, synthesis to placement | 6 | 310 s |
+| early sign-off, in the background from placement | 3 | 1,879 s |
+| floorplan check and its failing inputs | 1 | 21 s |
+| flow, placement to GDS with the routed design check | 6 | 1,201 s |
+| routed design check's failing inputs, sign-off placement check | 1 to 6 | 91 s |
+| `make equivalence-fails`, in the background from here | 4 | 404 s |
+| `make equivalence` | 4 | 124 s |
+| `make ci-own-checks` | 2 | 39 s |
+| `make latency-moves` | 2 | 0 s |
 
-The early sign-off sets the total. `make latency-moves` failed at 130
+The early sign-off sets the total; the steps after the flow ended at
+1,945 s. `make latency-moves` failed at 130
 cycles on the RTL before the ROB bypass, so it is seen failing on a bad
 design.
 
