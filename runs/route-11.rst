@@ -99,6 +99,22 @@ that raises the overflow, because the repair after the tree leaves most
 scan endpoints at its 10 ps margin and the routed parasitics take some
 below it again.
 
+Pin-dense cells
+---------------
+
+The overflow edges of release 1.3 and of both window trials hold many
+OA332x1 cells, the eight-pin gates of the stub queues' read-out: 56 of the
+343 instances from x = 128 to 130 um, y = 100 to 125 um, and 32 of 305 at
+x = 95 to 100 um, y = 46 to 56 um (release 1.3's routed DEF). One more
+trial gave every OA332x1 one site of padding on each side in detailed
+placement (a hook before the flow's detailed placement, not committed),
+from the floorplan on, scan order as stitched. Placement ended at -0.1 ps
+(-2.4 ps in release 1.3), but the repair after the tree at -32.9 ps, and
+global routing at 9 edges over, again along x = 128.8 um: the padding
+spreads the gates by a site and leaves the column where it was, so the
+column is not made by the gates' pin access alone. Dropped before detailed
+routing.
+
 Not kept as the flow's default: ``SCAN_ORDER_BY_TREE`` stays 0, so the
 layout is release 1.3's. The option and its script stay in the flow for a
 run that also widens the header channel or the band gap, since together
