@@ -112,8 +112,8 @@ from the floorplan on, scan order as stitched. Placement ended at -0.1 ps
 (-2.4 ps in release 1.3), but the repair after the tree at -32.9 ps, and
 global routing at 9 edges over, again along x = 128.8 um: the padding
 spreads the gates by a site and leaves the column where it was, so the
-column is not made by the gates' pin access alone. Dropped before detailed
-routing.
+column is not made by the gates' pin access alone. Stopped after detailed
+routing; dropped.
 
 Not kept as the flow's default: ``SCAN_ORDER_BY_TREE`` stays 0, so the
 layout is release 1.3's. The option and its script stay in the flow for a
