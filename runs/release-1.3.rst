@@ -22,15 +22,27 @@ same flow run from an earlier checkout of the same layout inputs (commit
 Verdict
 -------
 
-The whole sign-off had not ended when this record was written, so it has
-no verdict line, no ``report.json`` and no renewed ``runs/signoff.csv``
-(the record stays release 1.2's). Of the checks that had reported, 21 pass,
-``lock``, ``frozen`` and ``antenna`` are not applicable, and ``power`` and
-``ir`` are open on their ``tool:`` rows: sign-off 1.6d again refuses the
-limits' negative ``power.macro_mw`` after its power analysis has run, gives
-no power figures and runs no IR analysis. ``clocks``, ``exceptions``,
-``constrained``, ``sdc``, ``goals`` and ``record`` had not reported. The
-block is not signed off.
+The first whole sign-off (from 03:14) stopped unfinished: its process was
+gone before its shift-mode timing audit had reported. It was started again
+at 09:01 on the same build: the clone was checked out at 3653d41, whose
+changes after 291e38f are documents, pictures and run records only, and
+``make signoff-run SIGNOFF_RUN_FLAGS=--record`` found every stage's inputs
+unchanged and rebuilt nothing. At 14:20, when this record was last written,
+that run had not ended either: its functional timing audit took from 10:25
+to 12:38, and the shift-mode audit that started then was still running.
+So there is still no verdict line, no ``report.json`` and no renewed
+``runs/signoff.csv`` (the record stays release 1.2's).
+
+Of the checks that had reported in the second run, 21 pass (rebuilt,
+design, size, structure, placement, equiv, lvs, crossings, grid, bench,
+coverage, rtl, electrical, parasitics, slack 45 of 45, corners, macros,
+routing, gatesim 24 of 24, drc and mutants, the same as in the first run),
+``lock``, ``frozen`` and ``antenna`` are not applicable, and
+``power`` and ``ir`` are open on their ``tool:`` rows: sign-off 1.6d again
+refuses the limits' negative ``power.macro_mw`` after its power analysis
+has run, gives no power figures and runs no IR analysis. ``clocks``,
+``exceptions``, ``constrained``, ``sdc``, ``goals`` and ``record`` had not
+reported. The block is not signed off.
 
 ``runs/signoff-release-1.3.txt`` has every check line.
 
@@ -129,7 +141,8 @@ pin-order-check-fails. Failed:
   (Own check of the views). The read-backs gave +4.89/+20.61 ps (func SS),
   +209.78/+9.73 ps (func FF), and positive slack in shift mode.
 - ``pin-order-check``: only the header, which named release 1.2's DEF; the
-  file is written again from release 1.3's and its pins are unchanged.
+  file is written again from release 1.3's and its pins are unchanged. Run
+  again on this build at 3653d41, it passes.
 
 Not run: ``virus-ratio`` and ``virus-ratio-fails``, which need the
 sign-off's report.

@@ -30,15 +30,16 @@ bench's mended draw order, stream driver and shuffle (Status). Release 1.2
 
 A clean checkout of 291e38f, with an empty HOME, ran `make signoff
 RUN_NAME=release-1.3 SIGNOFF_RUN_FLAGS=--record` (`runs/release-1.3.rst`).
-**The block is not signed off.** The whole sign-off had not ended when this was committed: its shift-mode timing audit, which feeds the record's endpoint counts, was still running, and `clocks`, `exceptions`, `constrained`, `sdc`, `goals` and `record` had not reported. Of the checks that had, 21 pass (slack 45 of 45, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage, mutants among them), `lock`, `frozen` and `antenna` are not applicable, and only `power` and `ir` are open, on `tool:` rows: sign-off 1.6d again refuses the limits' SRAM powers. No `report.json` and no renewed `runs/signoff.csv` exist for this release; the record stays release 1.2's.
+**The block is not signed off.** That first whole sign-off stopped before its shift-mode timing audit had reported. It was run again from 09:01 on the same build (the clone checked out at 3653d41, whose later changes are documents and run records only, so no stage was rebuilt); at 14:20, when these files were last written, its shift-mode audit was still running, so `clocks`, `exceptions`, `constrained`, `sdc`, `goals` and `record` had not reported. Of the checks that had, 21 pass (slack 45 of 45, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage, mutants among them), `lock`, `frozen` and `antenna` are not applicable, and only `power` and `ir` are open, on `tool:` rows: sign-off 1.6d again refuses the limits' SRAM powers. No `report.json` and no renewed `runs/signoff.csv` exist for this release; the record stays release 1.2's.
 
-The own checks of `make signoff` were run as steps in the same build while the sign-off's last audit ran: 22 passed (with `gds` and `handoff` of `make signoff` itself, 24), and 2 failed: the check of the hand-off timing model (20 `hwdata` figures up to 17.5 ps off, against 6 ps) and the pin order check, only on its header, which named release 1.2's DEF (the file is written again from release 1.3; the pins are the same). `make virus-ratio` and its failing inputs need the sign-off's report and were not run; the power instance tables that it reads give 88.32 mW against 73.34 mW of standard cells, 1.204.
+The own checks of `make signoff` were run as steps in the same build while the sign-off's last audit ran: 22 passed (with `gds` and `handoff` of `make signoff` itself, 24), and 2 failed: the check of the hand-off timing model (20 `hwdata` figures up to 17.5 ps off, against 6 ps) and the pin order check, only on its header, which named release 1.2's DEF (the file is written again from release 1.3; the pins are the same, and the check passes on it). `make virus-ratio` and its failing inputs need the sign-off's report and were not run; the power instance tables that it reads give 88.32 mW against 73.34 mW of standard cells, 1.204.
 
 The open items are:
 
-- the whole sign-off of release 1.3 has no verdict yet: six checks had not
-  reported and the record was not renewed, so it has to be run again to
-  its end; `make virus-ratio` waits on it;
+- the whole sign-off of release 1.3 has no verdict yet: in both runs six
+  checks had not reported when the files were written (each run's two
+  single-thread timing audits take over four hours together on this
+  machine), and the record was not renewed; `make virus-ratio` waits on it;
 - the sign-off refuses the limits' SRAM powers, so it measures no power and
   no IR drop; the drop estimate stands in and reads 1.63% on VDD and 1.55% on VSS;
 - global routing leaves 5 tracks over on 5 gcell edges, though detailed
@@ -83,10 +84,10 @@ the kit's typical-only views, so paths through SRAMs are estimates.
 
 ## Status
 
-The whole sign-off of release 1.3 ends as follows (excerpt of its report;
-`runs/signoff-release-1.3.txt` has every check line):
+The whole sign-off of release 1.3 stands as follows (excerpt of its
+output; `runs/signoff-release-1.3.txt` has every check line reported):
 
-    (check lines as far as reported at 08:24; the run had not ended)
+    (check lines of the second run as far as reported at 14:20; it had not ended)
     PASS  rebuilt, size, design, placement, structure, grid, crossings, lvs, equiv
     PASS  macros, electrical, parasitics, corners, coverage, bench, rtl, routing
     PASS  slack        45 of 45 items passed
