@@ -183,14 +183,20 @@ Every stub leaves its queue in one of three ways:
 
 A queue frees entries only at its head, which moves at most one entry a
 cycle: past an empty entry, a written or dropped one, or the one that the
-reader takes. There is no write stage. The bank address and word come from
-the head entry in the cycle of the write, so a stub is always either queued,
+reader takes. A queue in which no entry is live counts as empty at once,
+whatever entries the head has still to pass, and restarts at the current
+column. There is no write stage. The bank address and word come from the
+head entry in the cycle of the write, so a stub is always either queued,
 where the direct feed can find it, or stored with its hit bit set.
 
-The head never writes a stub of the slot that the reader is fitting, because
+The head does not write a stub of the slot that the reader is fitting, since
 the reader copied that slot's hit bits when it opened it. Such a stub waits
 at the head until the reader takes it. The direct feed offers the oldest stub
-of that slot, so a waiting head is the one offered.
+of that slot, so a waiting head is the one offered. The one exception is a
+queue past its drain deadline (see Queue depth) whose reader waits for
+solver credit: the head then writes the stub, unless the slot already holds
+its station, and the reader adds the station to ``remaining`` and ``fed`` in
+the next cycle.
 
 Bank port
 ~~~~~~~~~
@@ -205,8 +211,9 @@ A bank has one access a cycle. Its owner is chosen per cycle, in this order:
    * - MBIST running
      - MBIST only
    * - the queue holds a crossing other than the reader's (the reader lags
-       on this bank) and its head holds a stub to write
-     - queue write; the reader waits
+       on this bank), or is past its drain deadline, and its head holds a
+       stub to write
+     - queue write; the reader waits or feeds
    * - the reader reads a stored stub of the open slot
      - reader
    * - otherwise
@@ -234,11 +241,20 @@ both bursts. When the reader lags on the same bank, the queue wins the port,
 the head moves every cycle and the peak is ``32 - 5 = 27``. The queue is 30
 deep.
 
-A queue is empty before its bank's next crossing starts. That crossing comes
-two frames later, at least 35 cycles after the frame end of the one that is
-queued. After that frame end no more stubs come, and the head moves in every
-cycle except those in which the reader reads one of the at most
-``32 - queued`` stored stubs, so the queue drains within 32 cycles.
+A queue must be empty when its bank's next crossing brings stubs, two
+frames later and at least 35 cycles after the frame end of the crossing that
+it holds. After that frame end no more of its stubs come, but the head does
+not move in every cycle: it waits while the reader reads the bank, and a
+stub of the open slot waits for the direct feed. Each queue therefore keeps
+a drain deadline. The frame end of its crossing loads a counter with the 34
+cycles that follow it, and from the cycle in which the queue holds as many
+entries as cycles are left, the queue owns its bank port and the head moves
+in every cycle. It passes an emptied entry, drops a repeat, writes a stub,
+or gives a stub of the open slot to the direct feed, which the reader takes
+in place of a bank read. Where the reader waits for solver credit, the head
+writes that stub too. The queue is thus empty by the cycle in which the next
+crossing's stubs can come, however far the reader lags, and the reader loses
+a cycle only where it has a stored stub to read and no queued one to feed.
 
 Two bursts of one lane in adjacent frames (end of frame N, start of N+1) use
 different queues, since N and N+1 differ in ``tag[0]``. In the bench's case
@@ -285,9 +301,11 @@ cycles, and ``n`` is at most 16. A lane's fit time for a crossing is
 stubs give ``F = 32``. Legal traffic can give up to ``F = 48`` (two
 candidates of 16 stubs and two without stubs).
 
-A lane sustains ``F = 35`` a crossing. A lane with more falls behind by
-``F - 35`` cycles a crossing. Its stubs stay in the bank and nothing is
-lost: the banks and the ROB hold eight crossings, the ROB region of a
+The first slot of a crossing opens in the cycle of the previous crossing's
+last closing token, as a slot within a crossing does, so a lane that lags
+fits each crossing in ``F`` cycles. A lane sustains ``F = 35`` a crossing. A
+lane with more falls behind by ``F - 35`` cycles a crossing. Its stubs stay
+in the bank and nothing is lost: the banks and the ROB hold eight crossings, the ROB region of a
 crossing is released only after every lane has fitted it, and the input
 unit refuses a ``bx_start`` whose region is still in use. The refused frame
 is counted in ``OVERRUNS`` and its words in ``OUTSIDE``. The latency target
@@ -314,7 +332,8 @@ Lane pipeline
 -------------
 
 The reader fits crossings in tag order. It takes crossing M once it has
-finished M-1, and works on M while its stubs still come in. Within M it fits
+finished M-1, and works on M while its stubs still come in. If M has a
+header by then, M's first slot opens in the cycle in which M-1 finishes. Within M it fits
 one slot at a time, the open slot. It opens the lowest slot that is not yet
 done and whose header has been taken: the header-valid bit is set when the
 header queue takes the header, so a header still queued counts. A slot
@@ -324,9 +343,10 @@ closing token, and its first stub issues in the next cycle. The slot order
 within a crossing does not matter, because the order of words inside a
 crossing is free.
 
-Crossing M is finished once its frame has ended, every slot with a header
-is done, and its queue holds none of its stubs. The last condition lets the
-queue drop the repeats of closed slots, so each one is counted.
+Crossing M is finished once its frame has ended and every slot with a
+header is done, in the cycle of its last closing token. Its queue keeps the
+slots that were fitted and goes on dropping their repeats at the head, so
+each one is counted, and writes the stubs of slots without a header.
 
 On opening slot ``s`` the reader copies ``hit[M][s]`` into ``remaining`` and
 into a 16-bit mask ``fed``, adding the queue's write of that cycle and the
@@ -339,7 +359,8 @@ previous one, whose hit bits are not set yet. Then, each cycle:
      - Action
    * - ``remaining`` not zero and the port not taken by a lagging queue
      - read the lowest station of ``remaining`` from the bank
-   * - the queue that holds M has a stub of slot ``s``
+   * - the queue that holds M has a stub of slot ``s``, and ``remaining``
+       is zero or the port is taken
      - direct feed of the oldest such stub: search from the head over
        30 entries, a 30:1 multiplexer and a register; the entry is marked
        empty

@@ -74,9 +74,11 @@ module mta_lane #(
   logic [2:0]       accepted_count;
   logic             intake_cut;
   logic [2:0]       stubs_dropped;
-  logic [1:0]       queue_holds;
   logic [1:0]       queue_repeat;
   logic [3:0]       reader_closed;
+  logic             reader_held;
+  logic             reader_finish;
+  logic [3:0]       reader_opened;
   logic [1:0]       queue_feed_take;
 
   logic        header_empty;
@@ -213,11 +215,16 @@ module mta_lane #(
       .taken           (stubs_taken),
       .accepted_count  (accepted_count),
       .cut             (intake_cut),
+      .frame_end_pulse (frame_end_pulse),
+      .frame_end_tag   (frame_end_tag),
       .reader_tag      (reader_tag),
       .reader_open     (reader_open),
       .reader_slot     (reader_slot),
       .reader_closed   (reader_closed),
       .reader_read     (bank_read[b]),
+      .reader_held     (reader_held),
+      .reader_finish   (reader_finish),
+      .reader_opened   (reader_opened),
       .feed_take       (queue_feed_take[b]),
       .space           (queue_space[b]),
       .write_first     (queue_write_first[b]),
@@ -227,7 +234,6 @@ module mta_lane #(
       .written_tag     (queue_tag[b]),
       .written_slot    (queue_slot[b]),
       .written_station (queue_station[b]),
-      .holds_reader    (queue_holds[b]),
       .repeat_drop     (queue_repeat[b]),
       .feed_valid      (queue_feed_valid[b]),
       .feed_more       (queue_feed_more[b]),
@@ -331,7 +337,6 @@ module mta_lane #(
     .bank_write        (bank_write),
     .write_first       (queue_write_first),
     .repeat_drop       (queue_repeat),
-    .queue_holds       (queue_holds[reader_tag[0]]),
     .feed_valid        (queue_feed_valid[reader_tag[0]]),
     .feed_more         (queue_feed_more[reader_tag[0]]),
     .feed_station      (queue_feed_station[reader_tag[0]]),
@@ -340,6 +345,9 @@ module mta_lane #(
     .reader_open       (reader_open),
     .reader_slot       (reader_slot),
     .reader_closed     (reader_closed),
+    .reader_held       (reader_held),
+    .reader_finish     (reader_finish),
+    .reader_opened     (reader_opened),
     .bank_read         (bank_read),
     .read_address      (read_address),
     .feed_take         (feed_take),

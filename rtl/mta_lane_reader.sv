@@ -14,7 +14,6 @@ module mta_lane_reader (
   output logic [1:0]      bank_write,      // a queue write that is not a repeated station
   input  logic [1:0]      write_first,
   input  logic [1:0]      repeat_drop,     // queue heads dropped as repeated stations
-  input  logic            queue_holds,     // the queue of the reader's crossing still holds some of it
   input  logic            feed_valid,
   input  logic            feed_more,
   input  logic [3:0]      feed_station,
@@ -23,6 +22,9 @@ module mta_lane_reader (
   output logic            reader_open,
   output logic [1:0]      reader_slot,
   output logic [3:0]      reader_closed,
+  output logic            reader_held,     // the open slot waits for solver credit
+  output logic            reader_finish,
+  output logic [3:0]      reader_opened,   // slots opened in the reader's crossing
   output logic [1:0]      bank_read,       // address at the bank this cycle
   output logic [7:0]      read_address,
   output logic            feed_take,
@@ -86,6 +88,14 @@ module mta_lane_reader (
   logic [3:0]            slot_source;
   logic [1:0]            slot_next;
   logic                  take_slot;
+  logic [2:0]            tag_following;
+  logic [3:0]            next_source;
+  logic [1:0]            next_slot;
+  logic                  take_next;       // the next crossing's first slot opens as this one finishes
+  logic [15:0]           next_hits;
+  logic [1:0]            open_write;      // the queue writes a stub of the open slot
+  logic [1:0]            open_stored;
+  logic [15:0]           open_bits;
   logic [1:0]            write_repeat;
   logic                  header_pair;
 
@@ -108,12 +118,23 @@ module mta_lane_reader (
   assign opening = tag != tag_seen;
   assign header_pair = header_take == 2'b11 && header_slot[0] == header_slot[1];
 
+  // A queue under its drain deadline writes a stub of the open slot while the reader waits for credit.
+  // Such a stub repeats a station if the slot has it stored or fitted, and is otherwise added to the
+  // slot's stations in the next cycle.
   always_comb begin
+    open_bits = '0;
     for (int b = 0; b < 2; b++) begin
+      open_write[b] = stub_written[b] && candidate_live && stub_tag[b] == tag_current
+                   && stub_slot[b] == slot_current;
       write_repeat[b] = stub_written[b] && (hit[stub_tag[b]][stub_slot[b]][stub_station[b]]
                                          || (set_valid[b] && set_slot[b] == stub_slot[b]
-                                             && set_station[b] == stub_station[b]));
+                                             && set_station[b] == stub_station[b])
+                                         || (open_write[b] && fed_now[stub_station[b]]));
       bank_write[b] = stub_written[b] && !write_repeat[b];
+      open_stored[b] = open_write[b] && !write_repeat[b];
+      if (open_stored[b]) begin
+        open_bits = open_bits | 16'(1) << stub_station[b];
+      end
     end
     duplicate_stubs = 3'(write_repeat[0]) + 3'(write_repeat[1]) + 3'(repeat_drop[0]) + 3'(repeat_drop[1])
                     + 3'(feed_repeat);
@@ -155,12 +176,21 @@ module mta_lane_reader (
 
   always_comb begin
     slot_next = '0;
+    next_slot = '0;
     for (int k = 3; k >= 0; k--) begin
       if (slot_source[k]) begin
         slot_next = 2'(k);
       end
+      if (next_source[k]) begin
+        next_slot = 2'(k);
+      end
     end
   end
+
+  // The first slot of the next crossing is found ahead, so that it can open in the cycle of this
+  // crossing's last closing token.
+  assign tag_following = tag_current + 3'd1;
+  assign next_source = header_valid[tag_following];
 
   always_comb begin
     station = '0;
@@ -185,8 +215,8 @@ module mta_lane_reader (
   assign credit = outstanding < 4'd4;
   assign go = candidate_live && (!candidate_first || credit);
   assign issue_read = go && remaining != 16'd0 && !write_first[tag_current[0]];
-  assign issue_feed = go && remaining == 16'd0 && feed_valid;
-  assign left_after = issue_read ? more_read || feed_valid : feed_more;
+  assign issue_feed = go && feed_valid && (remaining == 16'd0 || write_first[tag_current[0]]);
+  assign left_after = issue_read ? more_read || feed_valid : feed_more || remaining != 16'd0;
   assign token_only = go && complete && remaining == 16'd0 && !feed_valid && spacing == 3'd7;
   assign issue = issue_read || issue_feed || token_only;
   assign issue_last = token_only || ((issue_read || issue_feed) && complete && !left_after && spacing == 3'd7);
@@ -198,8 +228,8 @@ module mta_lane_reader (
   assign select_feed = feed_issued && !feed_repeat;
 
   assign take_slot = slot_source != 4'd0 && (!candidate_live || issue_last);
-  // The crossing is finished once its queue has dropped the last repeated stations, so that each is counted.
-  assign finish = complete && slot_source == 4'd0 && !candidate_live && !queue_holds && done_count != 2'd2;
+  assign finish = complete && slot_source == 4'd0 && (!candidate_live || issue_last) && done_count != 2'd2;
+  assign take_next = finish && next_source != 4'd0;
 
   // The slot's hit bits are copied when it opens, which keeps the hit-bit multiplexer out of the path to the
   // bank address. A stub that its queue writes in that cycle is not yet in the hit bits, so it is added here.
@@ -211,6 +241,18 @@ module mta_lane_reader (
       end
       if (stub_written[b] && stub_tag[b] == tag_current && stub_slot[b] == slot_next) begin
         slot_hits[stub_station[b]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    next_hits = hit[tag_following][next_slot];
+    for (int b = 0; b < 2; b++) begin
+      if (set_valid[b] && set_tag[b] == tag_following && set_slot[b] == next_slot) begin
+        next_hits[set_station[b]] = 1'b1;
+      end
+      if (stub_written[b] && stub_tag[b] == tag_following && stub_slot[b] == next_slot) begin
+        next_hits[stub_station[b]] = 1'b1;
       end
     end
   end
@@ -231,11 +273,13 @@ module mta_lane_reader (
       end
       if (finish) begin
         ended[tag_current] <= 1'b0;
-        tag_current <= tag_current + 3'd1;
-        opened <= '0;
+        tag_current <= tag_following;
+        opened <= take_next ? 4'(1) << next_slot : 4'd0;
       end
       if (take_slot) begin
         opened[slot_next] <= 1'b1;
+      end
+      if (take_slot || take_next) begin
         candidate_live <= 1'b1;
         candidate_first <= 1'b1;
       end else begin
@@ -257,15 +301,17 @@ module mta_lane_reader (
   end
 
   always_ff @(posedge clk) begin
-    if (take_slot) begin
+    if (take_next) begin
+      slot_current <= next_slot;
+      remaining <= next_hits;
+      fed <= next_hits;
+    end else if (take_slot) begin
       slot_current <= slot_next;
       remaining <= slot_hits;
       fed <= slot_hits;
     end else begin
-      if (issue_read) begin
-        remaining <= remaining & ~station_bit;
-      end
-      fed <= fed_now;
+      remaining <= (issue_read ? remaining & ~station_bit : remaining) | open_bits;
+      fed <= fed_now | open_bits;
     end
     fed_station <= feed_station;
     fed_before <= fed_now;
@@ -290,6 +336,9 @@ module mta_lane_reader (
   assign reader_open = candidate_live;
   assign reader_slot = slot_current;
   assign reader_closed = opened & ~(candidate_live ? 4'(1) << slot_current : 4'd0);
+  assign reader_held = candidate_live && candidate_first && !credit;
+  assign reader_finish = finish;
+  assign reader_opened = opened;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -301,7 +350,7 @@ module mta_lane_reader (
     end else begin
       token_valid <= issue;
       set_valid <= stub_written;
-      fed_pending <= issue_feed && !take_slot;
+      fed_pending <= issue_feed && !take_slot && !take_next;
       select_bank <= bank_read;
       feed_issued <= issue_feed;
     end

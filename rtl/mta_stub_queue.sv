@@ -13,11 +13,16 @@ module mta_stub_queue #(
   input  logic [2:0]       taken,
   input  logic [2:0]       accepted_count,
   input  logic             cut,
+  input  logic             frame_end_pulse,
+  input  logic [2:0]       frame_end_tag,
   input  logic [2:0]       reader_tag,    // crossing that the reader fits
   input  logic             reader_open,   // the reader has a slot open
   input  logic [1:0]       reader_slot,
   input  logic [3:0]       reader_closed, // slots of the reader's crossing already closed
   input  logic             reader_read,   // the reader reads this bank this cycle
+  input  logic             reader_held,   // the reader's open slot waits for solver credit
+  input  logic             reader_finish, // the reader finishes its crossing this cycle
+  input  logic [3:0]       reader_opened,
   input  logic             feed_take,     // the reader takes the offered stub this cycle
   output logic [4:0]       space,
   output logic             write_first,   // the queue holds another crossing and owns the port
@@ -27,7 +32,6 @@ module mta_stub_queue #(
   output logic [2:0]       written_tag,
   output logic [1:0]       written_slot,
   output logic [3:0]       written_station,
-  output logic             holds_reader,  // stubs of the reader's crossing are queued
   output logic             repeat_drop,   // the head repeats a fitted station and is dropped
   output logic             feed_valid,    // a stub of the open slot is offered
   output logic             feed_more,     // and at least one more is queued
@@ -54,7 +58,14 @@ module mta_stub_queue #(
   logic [DEPTH-1:0]         live_next;
   logic [4:0]               head_pointer;
   logic [4:0]               count;
+  logic                     vacant;        // no entry is live, whatever the count
+  logic [4:0]               occupied;
   logic [2:0]               held_tag;
+  logic [5:0]               left;          // cycles to the drain deadline, 63 when none runs
+  logic                     urgent;
+  logic                     holds_reader;  // live stubs of the reader's crossing
+  logic                     finished;      // the reader has finished the held crossing
+  logic [3:0]               finished_slots;
   logic [DEPTH-1:0]         head_select;
   logic                     head_live;
   logic                     head_open;
@@ -88,7 +99,10 @@ module mta_stub_queue #(
   // SPACE
   // A queue that still holds an older crossing takes nothing, which only a frame shorter than 35 cycles
   // leads to. The space leaves out this cycle's pop, which keeps the port grant out of the intake path.
-  assign space = (count != 5'd0 && held_tag != tag) ? 5'd0 : 5'(DEPTH) - count;
+  // Entries that the direct feed has emptied count until the head passes them, unless none is live.
+  assign vacant = live == '0;
+  assign occupied = vacant ? 5'd0 : count;
+  assign space = (occupied != 5'd0 && held_tag != tag) ? 5'd0 : 5'(DEPTH) - occupied;
   assign selected = tag[0] == 1'(BANK);
 
   // ENTRIES
@@ -123,7 +137,7 @@ module mta_stub_queue #(
   // only repeat a fitted station, and is dropped at the head.
   assign head_select = DEPTH'(1) << head_pointer;
   assign head_live = count != 5'd0 && live[head_pointer];
-  assign holds_reader = count != 5'd0 && held_tag == reader_tag;
+  assign holds_reader = !vacant && held_tag == reader_tag;
 
   always_comb begin
     head_data = '0;
@@ -144,11 +158,47 @@ module mta_stub_queue #(
   end
 
   assign head_open = head_live && holds_reader && reader_open && head_slot == reader_slot;
-  assign head_repeat = head_live && holds_reader && reader_closed[head_slot];
+  assign head_repeat = head_live && ((holds_reader && reader_closed[head_slot])
+                                  || (finished && finished_slots[head_slot]));
   assign head_match = head_open;
-  assign head_writable = head_live && !head_open && !head_repeat && !reader_read;
-  assign write_first = head_live && held_tag != reader_tag;
+  assign head_writable = head_live && !head_repeat && !reader_read && (!head_open || (urgent && reader_held));
+  assign write_first = head_live && !head_repeat && (held_tag != reader_tag || urgent);
   assign repeat_drop = head_repeat;
+
+  // DRAIN DEADLINE
+  // The bank's next crossing can bring stubs 35 cycles after this one's frame end. From the cycle in
+  // which the queue holds as many entries as cycles are left, the head moves in every cycle: it wins
+  // the port, and a stub of the open slot that the reader cannot take is written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left <= '1;
+    end else if (frame_end_pulse && frame_end_tag[0] == 1'(BANK)) begin
+      left <= 6'd34;
+    end else if (occupied == 5'd0) begin
+      left <= '1;
+    end else if (left != 6'd0 && left != '1) begin
+      left <= left - 6'd1;
+    end
+  end
+
+  assign urgent = occupied != 5'd0 && {1'b0, occupied} >= left;
+
+  // A finished crossing's queue goes on dropping the repeats of its slots, so that each is counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= 1'b0;
+    end else if (reader_finish && holds_reader) begin
+      finished <= 1'b1;
+    end else if (occupied == 5'd0) begin
+      finished <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_finish && holds_reader) begin
+      finished_slots <= reader_opened;
+    end
+  end
 
   // DIRECT FEED
   // The oldest stub of the open slot is offered, searched from the head round the ring, so that of two
@@ -190,16 +240,16 @@ module mta_stub_queue #(
   assign written_station = head_station;
 
   // ENTRY STATE
-  assign pop = count != 5'd0 && (!live[head_pointer] || head_repeat || write_enable || (feed_take && head_match));
+  assign pop = occupied != 5'd0 && (!live[head_pointer] || head_repeat || write_enable || (feed_take && head_match));
   // The count after the intake comes from the accepted stubs, not the taken ones, to keep the path short. A
   // cut fills the queue, unless it holds another crossing and takes nothing.
   always_comb begin
     if (!selected) begin
-      count_plus = count;
+      count_plus = occupied;
     end else if (cut) begin
-      count_plus = space == 5'd0 ? count : 5'(DEPTH);
+      count_plus = space == 5'd0 ? occupied : 5'(DEPTH);
     end else begin
-      count_plus = count + 5'(accepted_count);
+      count_plus = occupied + 5'(accepted_count);
     end
   end
 
@@ -225,7 +275,7 @@ module mta_stub_queue #(
       held_tag <= '0;
     end else begin
       live <= live_next;
-      if (count == 5'd0) begin
+      if (occupied == 5'd0) begin
         head_pointer <= tail_pointer;
       end else if (pop) begin
         head_pointer <= head_pointer == 5'(DEPTH - 1) ? 5'd0 : head_pointer + 5'd1;
@@ -242,6 +292,6 @@ module mta_stub_queue #(
     end
   end
 
-  assign empty = count == 5'd0;
+  assign empty = occupied == 5'd0;
 
 endmodule
