@@ -361,8 +361,9 @@ Latency
 The latency of a crossing is counted in ``clk`` cycles from the cycle of its
 last input word (a candidate or a stub that is taken, or ``bx_start`` for a
 crossing with none) to the cycle of its ``out_last``. Traffic is without
-contention when it is legal, no counter but ``VETOES``, ``MOVES`` and
-``SLOW`` moves, and ``F <= 32`` in every lane for every crossing. Without
+contention when it is legal, no counter other than ``CANDIDATES``,
+``STUBS``, ``VETOES``, ``MOVES``, ``SLOW``, ``LOST_MOVES`` and ``RESULTS``
+moves, and ``F <= 32`` in every lane for every crossing. Without
 contention the latency is at most 128 cycles (the specification's budget),
 also where a lane's last result moves into the crossing before: such a
 result goes straight to the output stage and takes no longer than a kept
@@ -397,8 +398,8 @@ Where requests meet
      - both go on; the queue waits for the port or the reader does, and no
        stub is lost
    * - stub whose candidate never comes
-     - written to the bank, never read and not counted; its hit bit is
-       cleared when the frame of its tag opens again
+     - written to the bank, never read, and counted only in ``STUBS``; its
+       hit bit is cleared when the frame of its tag opens again
    * - candidate without stubs, or with one weighted stub
      - fitted as degenerate and vetoed
    * - ROB region full (32 results)
@@ -421,11 +422,13 @@ not read until written again. ``out_valid`` and ``out_last`` are 0 from the
 first ``clk`` edge of the reset. Streams are ignored while the core is in
 reset and until the first accepted ``bx_start`` after it; with ``CTRL.RUN``
 at 0 that is after software sets ``RUN``. The AHB side sees the core reset
-through a synchronizer; from then until two ``hclk`` cycles after the core
-leaves reset, every transfer that needs the core ends in ERROR. A transfer in
-flight when the core reset comes ends in ERROR; a register write in flight may
-or may not have been done, depending on where the reset meets it, so software
-writes it again after a core reset.
+and the core's answers through two-stage synchronizers. Every transfer that
+needs the core and whose address phase comes after ``rst_n`` falls ends in
+ERROR, until one to three ``hclk`` cycles after the core leaves reset. A
+transfer in flight when ``rst_n`` falls ends in ERROR, or OKAY if the core
+had already answered it. A register write in flight may or may not have been
+done, depending on where the reset meets it, so software writes it again
+after a core reset.
 
 An AHB reset (``hresetn``) clears the AHB slave and the ``hclk`` half of the
 bridge. ``hreadyout`` is 1 during reset. The core half returns to idle when
@@ -541,9 +544,21 @@ Word addresses, in bytes from the block's base.
 
 Unused register bits read 0 and ignore writes. ``STATUS.IDLE`` is 1 when
 ``RUN`` is 0 and every frame, queue, lane, ROB region and output of the run
-has finished. ``MBIST_START`` is taken only when the block is stopped;
-otherwise the write ends in ERROR. While MBIST runs, ``IDLE`` stays 1 and
-``RUN`` can't be set (the write ends in ERROR).
+has finished.
+
+A ``WEIGHTs`` write applies to the stubs that arrive from one cycle on, which
+lies between the write's address phase and its response. A threshold write
+applies in every lane at once to the candidates judged from one cycle on,
+which lies between the write's address phase and its response. A candidate
+is judged between its frame's end and its crossing's ``out_last``.
+
+``MBIST_START`` is taken only when the block is stopped; otherwise the write
+ends in ERROR. While MBIST runs, ``IDLE`` stays 1 and the block counts as
+stopped, but ``RUN`` can't be set (the write ends in ERROR). A table read or
+write then ends OKAY but does not reach the table, since the test
+multiplexers hold the SRAMs, so a write made during the test is lost. A
+second ``MBIST_START`` starts the test again, and ``CLEAR`` and a ``CTRL``
+write with ``RUN`` at 0 act as usual.
 
 Counters, each 16 bits, saturating at 0xFFFF, cleared by reset and
 ``CTRL.CLEAR``. A counter adds every event of a cycle.
@@ -556,10 +571,11 @@ Counters, each 16 bits, saturating at 0xFFFF, cleared by reset and
      - Counts
    * - 0
      - ``CANDIDATES``
-     - candidates taken into a lane
+     - candidates taken into a lane, repeats included
    * - 1
      - ``STUBS``
-     - stubs taken into a lane queue
+     - stubs taken into a lane queue, repeats and stubs without a candidate
+       included
    * - 2
      - ``INDEX_DROPS``
      - candidates and stubs with index ``4 x LANES`` or more
