@@ -468,6 +468,28 @@ latency-moves: FORCE
 	grep -E "^(FIGURE moves_latency|BENCH note: .*out_last of N)" $(LATENCY_WORK)/moves_latency.log
 	tail -1 $(LATENCY_WORK)/moves_latency.log | grep -qx "BENCH PASS"
 
+# DIRECTED FAULT RUNS
+# Four bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
+# without a refused bx_start, crossing numbers and moves around refused frames, and a stop with a quick
+# restart. Every run goes on after a failure, prints one line, and must end in BENCH PASS.
+.PHONY: bench-directed
+DIRECTED_WORK  = $(CHECKS_WORK)/directed
+DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart
+DIRECTED_LANES = 6 3
+
+bench-directed: FORCE
+	mkdir -p $(DIRECTED_WORK)
+	printf '%s\n' $(DESIGN_FILES) $(BENCH_FILES) > $(DIRECTED_WORK)/bench.f
+	@failed=0; \
+	$(foreach test,$(DIRECTED_TESTS),$(foreach lanes,$(DIRECTED_LANES),\
+	  log=$(DIRECTED_WORK)/$(test)_$(lanes).log; start=$$(date +%s); \
+	  ( $(call simulate,$(DIRECTED_WORK)/bench.f,$(BENCH_MODELS),mta_tb,$$log,+define+MTA_LANES=$(lanes) +test=$(test) +seed=1) ) > /dev/null; \
+	  result=$$(tail -1 $$log 2> /dev/null); \
+	  echo "bench-directed: $(test) at $(lanes) lanes: $${result:-no log} ($$(( $$(date +%s) - start )) s)"; \
+	  [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1));)) \
+	echo "bench-directed: $$failed of $(words $(DIRECTED_TESTS) $(DIRECTED_TESTS)) runs failed"; \
+	[ $$failed -eq 0 ]
+
 # POWER VIRUS
 # The virus's vectors follow the synthesized netlist and are committed, since the bench reads them.
 # The whole sign-off measures the virus; the sustained run is measured by a configuration of its own.

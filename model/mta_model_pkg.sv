@@ -2,7 +2,10 @@
 package mta_model_pkg;
 
   // SIZES
-  localparam int LANES = 6;
+`ifndef MTA_LANES
+`define MTA_LANES 6
+`endif
+  localparam int LANES = `MTA_LANES;
   localparam int SLOTS = 4;
   localparam int INDEX_LIMIT = SLOTS * LANES;
   localparam int STATIONS = 16;
@@ -258,6 +261,9 @@ package mta_model_pkg;
     int min_fits;
     int latency_limit;
     int over_limit;
+    int refusals;
+    int refused_bx[$];
+    int latencies[$];  // of measured crossings, in release order
     bit measure_next;
     int period;
 
@@ -303,6 +309,9 @@ package mta_model_pkg;
       end
       clear_counters();
       max_latency = 0;
+      latencies.delete();
+      refusals = 0;
+      refused_bx.delete();
       min_fits = 1 << 30;
       released_crossings = 0;
       measure_next = 0;
@@ -372,14 +381,17 @@ package mta_model_pkg;
         if (running && !bx_start) count(CNT_FRAME_ERRORS, 1);
       end
 
-      // bx_start
-      if (bx_start) begin
+      // bx_start: a refused one still takes a crossing number, so the crossings around it are no
+      // neighbours
+      if (bx_start && running) begin
         next_tag = (last_tag + 1) % TAGS;
-        if (!running) begin
-          // not accepted, not counted
-        end else if (region_busy[next_tag]) begin
+        crossing = bx_bc0 ? 0 : (crossing == ORBIT_LAST ? 0 : crossing + 1);
+        number++;
+        if (region_busy[next_tag]) begin
           count(CNT_OVERRUNS, 1);
           refused_period[next_tag] = p;
+          refusals++;
+          refused_bx.push_back(crossing);
         end else begin
           if (p - region_freed_period[next_tag] < 4)
             error($sformatf("bx_start too close to the release of tag %0d", next_tag));
@@ -388,8 +400,6 @@ package mta_model_pkg;
             close_frame();
           end
           last_tag = next_tag;
-          crossing = bx_bc0 ? 0 : (crossing == ORBIT_LAST ? 0 : crossing + 1);
-          number++;
           current = new(number, run, next_tag, crossing, p);
           current.measured = measure_next;
           frames.push_back(current);
@@ -497,7 +507,8 @@ package mta_model_pkg;
       end
     endfunction
 
-    // Neighbour of f in the same run, or null when there is none.
+    // Neighbour of f: the crossing accepted next to it in the same run, with no refused bx_start
+    // between them, or null when there is none.
     function bit neighbour_known(mta_frame f, int direction, output mta_frame neighbour);
       neighbour = null;
       if (direction < 0) begin
@@ -511,6 +522,8 @@ package mta_model_pkg;
           if (frames[i].run == f.run) neighbour = frames[i];
           return 1;
         end
+      // a refused bx_start came next
+      if (number > f.number) return 1;
       return !(running && run == f.run) || in_reset;
     endfunction
 
@@ -655,6 +668,7 @@ package mta_model_pkg;
       if (e.measured) begin
         if (!e.legal) error($sformatf("crossing %0d is measured but its inputs are not traffic without contention", e.bx));
         if (latency > max_latency) max_latency = latency;
+        latencies.push_back(latency);
         if (seen.size() < min_fits) min_fits = seen.size();
         if (latency_limit > 0 && latency > latency_limit) begin
           over_limit++;

@@ -81,7 +81,7 @@ module mta_tb;
 
   assign hready = hreadyout;
 
-  mta dut (
+  mta #(.LANES(LANES)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .bx_start(bx_start),
@@ -639,7 +639,7 @@ module mta_tb;
     rng = new(seed);
     cal = new();
     scan_clock_on = (test_name == "mbist");
-    $display("BENCH test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    $display("BENCH test %s seed %0d period %0.4f ns lanes %0d", test_name, seed, period_ns, LANES);
     #0.1;
     rst_n = 0;
     hresetn = 0;
@@ -654,7 +654,8 @@ module mta_tb;
     in_core_reset = 0;
 
     if (!(test_name inside {"sustained", "virus", "sparse_full", "random", "limits", "streams", "moves",
-                            "moves_latency", "ahb", "reset_core", "reset_ahb", "mbist"})) begin
+                            "moves_latency", "ahb", "reset_core", "reset_ahb", "mbist", "queue_drops",
+                            "sustain_35", "refused_numbering", "quick_restart"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
@@ -674,6 +675,10 @@ module mta_tb;
   initial begin @(start_test); if (test_name == "reset_core") begin test_reset_core(); finish(); end end
   initial begin @(start_test); if (test_name == "reset_ahb") begin test_reset_ahb(); finish(); end end
   initial begin @(start_test); if (test_name == "mbist") begin test_mbist(); finish(); end end
+  initial begin @(start_test); if (test_name == "queue_drops") begin test_queue_drops(); finish(); end end
+  initial begin @(start_test); if (test_name == "sustain_35") begin test_sustain_35(); finish(); end end
+  initial begin @(start_test); if (test_name == "refused_numbering") begin test_refused_numbering(); finish(); end end
+  initial begin @(start_test); if (test_name == "quick_restart") begin test_quick_restart(); finish(); end end
 
   // WATCHDOG
   initial begin

@@ -1867,3 +1867,471 @@
     expect_register(ADDR_STATUS, 32'h2, "STATUS after core reset");
     expect_register(ADDR_FAIL0, 0, "MBIST_FAIL0 after core reset");
   endtask
+
+  // QUEUE DEPTH UNDER LEGAL BURSTS
+  // Stubs of one candidate on a line, stations from 0, the streams taken in turn from a list.
+  function automatic void line_muon(ref stub_t all[$], input int index, input int stubs, input int streams[$],
+                                    input int t0, input int inv_beta);
+    for (int j = 0; j < stubs; j++) begin
+      stub_t s;
+      s.stream = streams[j % streams.size()];
+      s.word = line_stub(s.stream, index, j, chamber(s.stream, index + j), 3 + (index + j) % 5, t0, inv_beta);
+      all.push_back(s);
+    end
+  endfunction
+
+  // Candidates in random order and random cycles of a window, at most two a cycle.
+  function automatic void scatter_candidates(ref cycle_t f[$], input int indices[$], input int first,
+                                             input int last);
+    shuffle_indices(indices);
+    foreach (indices[i]) begin
+      int c;
+      do c = rng.range(first, last); while (f[c].cand_valid == 2'b11);
+      void'(put_candidate(f, c, candidate_word(indices[i], track_of(crossing_id, indices[i], rng.next()))));
+    end
+  endfunction
+
+  // Lane `late` gets four candidates of eight stubs, its headers in the frame's last 12 cycles and its
+  // 32 stubs on stream 2 in cycles 19 to 34. Every other lane gets four candidates of six stubs on streams
+  // 0 and 1, headers and stubs from the frame's first cycle.
+  function automatic void late_lane_crossing(ref cycle_t f[$], input int late);
+    stub_t all[$];
+    int late_indices[$];
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      int lane = k % LANES;
+      int t0 = rng.range(-150, 150);
+      int inv_beta = rng.range(240, 300);
+      if (lane == late) late_indices.push_back(k);
+      else void'(put_candidate(f, (k - k / LANES - 1) / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+      if (lane == late) line_muon(all, k, 8, '{2}, t0, inv_beta);
+      else line_muon(all, k, 6, '{0, 1}, t0, inv_beta);
+    end
+    scatter_candidates(f, late_indices, FRAME - 12, FRAME - 1);
+    for (int s = 0; s < 3; s++) begin
+      bit [39:0] words[$];
+      stream_words(all, s, words);
+      void'(pack_stream(f, s, words, (s == 2) ? FRAME - words.size() / 2 : 0));
+    end
+  endfunction
+
+  // Candidate 3 and its two stubs, all in the first cycle.
+  function automatic void single_crossing(ref cycle_t f[$]);
+    stub_t all[$];
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    void'(put_candidate(f, 0, candidate_word(3, track_of(crossing_id, 3, rng.next()))));
+    line_muon(all, 3, 2, '{0, 1}, rng.range(-100, 100), 256);
+    foreach (all[i]) void'(put_stub(f, all[i].stream, 0, all[i].word));
+  endfunction
+
+  // Every lane four candidates of three to eight stubs (F = 32), each stream's stubs two a cycle from the
+  // first cycle or up to the last. The headers come in random order in the frame's first or last 12 cycles.
+  function automatic void full_lanes_crossing(ref cycle_t f[$], input bit late);
+    stub_t all[$];
+    int indices[$];
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      stub_t list[$];
+      int t0 = rng.range(-150, 150);
+      int inv_beta = rng.range(240, 300);
+      int stubs = 8;
+      indices.push_back(k);
+      make_muon(cal, rng, k, stubs, t0, inv_beta, 4, k, list);
+      all = {all, list};
+    end
+    scatter_candidates(f, indices, 0, FRAME - 1);
+    for (int s = 0; s < 3; s++) begin
+      bit [39:0] words[$];
+      stream_words(all, s, words);
+      void'(pack_stream(f, s, words, late ? FRAME - (words.size() + 1) / 2 : 0));
+    end
+  endfunction
+
+  // A stream's words in index order on word places drawn at random over the whole frame.
+  function automatic void pack_stream_spread(ref cycle_t f[$], input int stream, input bit [39:0] words[$]);
+    bit taken[2 * FRAME];
+    int place = 0;
+    foreach (taken[i]) taken[i] = 0;
+    foreach (words[i]) begin
+      int p;
+      do p = rng.range(0, 2 * FRAME - 1); while (taken[p]);
+      taken[p] = 1;
+    end
+    foreach (taken[p])
+      if (taken[p]) begin
+        void'(put_stub(f, stream, p / 2, words[place]));
+        place++;
+      end
+  endfunction
+
+  // Every lane four candidates of eight stubs, candidates in random cycles, each stream in index order
+  // at random places in the frame.
+  function automatic void random_full_crossing(ref cycle_t f[$]);
+    stub_t all[$];
+    new_frame(f);
+    crossing_id++;
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      stub_t list[$];
+      int c;
+      int t0;
+      int inv_beta;
+      do c = rng.range(0, FRAME - 1); while (f[c].cand_valid == 2'b11);
+      void'(put_candidate(f, c, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+      t0 = rng.range(-150, 150);
+      inv_beta = rng.range(240, 300);
+      make_muon(cal, rng, k, 8, t0, inv_beta, 4, k, list);
+      all = {all, list};
+    end
+    for (int s = 0; s < 3; s++) begin
+      bit [39:0] words[$];
+      stream_words(all, s, words);
+      pack_stream_spread(f, s, words);
+    end
+  endfunction
+
+  // Lane 0 gets two candidates of 16 stubs and two without stubs (F = 48), headers in the first cycle,
+  // all 32 stubs in six cycles at the frame's end or start.
+  function automatic void long_lane_crossing(ref cycle_t f[$], input bit at_end);
+    new_frame(f);
+    crossing_id++;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int k = LANES * slot;
+      void'(put_candidate(f, slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+    end
+    burst_stubs(f, '{0, LANES}, 16, at_end ? FRAME - 6 : 0);
+  endfunction
+
+  task automatic queue_drops_part(string name, cycle_t frames[$]);
+    run_frames(frames);
+    finish_run(name);
+    settle_part(name);
+  endtask
+
+  task automatic test_queue_drops();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int refusals;
+    wait_bridge();
+    make_tables(16);
+    load_tables();
+    model.latency_limit = LATENCY_BUDGET;
+
+    // a late lane in N, a single candidate in N+1, the next lane late in N+2
+    for (int n = 0; n < 24; n++) begin
+      late_lane_crossing(f, n % LANES);
+      frames = {frames, f};
+      single_crossing(f);
+      frames = {frames, f};
+    end
+    queue_drops_part("queue_drops late lane", frames);
+
+    // every lane at F = 32, the stubs of N late and those of N+2 early
+    frames.delete();
+    for (int n = 0; n < 24; n++) begin
+      full_lanes_crossing(f, n % 2 == 0);
+      frames = {frames, f};
+      single_crossing(f);
+      frames = {frames, f};
+    end
+    queue_drops_part("queue_drops late then early", frames);
+
+    // lane 0 at F = 48, stubs at the end of two frames, then at the start of two
+    model.latency_limit = 0;
+    refusals = model.refusals;
+    frames.delete();
+    for (int n = 0; n < 4; n++) begin
+      long_lane_crossing(f, n < 2);
+      frames = {frames, f};
+    end
+    queue_drops_part("queue_drops F = 48", frames);
+    if (model.refusals != refusals) fail("bench: a bx_start of the F = 48 case was refused");
+
+    // full load in random cycles, four runs
+    for (int r = 0; r < 4; r++) begin
+      frames.delete();
+      for (int n = 0; n < 48; n++) begin
+        random_full_crossing(f);
+        frames = {frames, f};
+      end
+      queue_drops_part($sformatf("queue_drops random full load %0d", r), frames);
+    end
+    $display("FIGURE queue_drops_lost_stubs %0d", lost_stubs);
+    judge_legal_traffic();
+  endtask
+
+  // READER LOAD
+  // Every lane at F = 32 + extra in each crossing, in one of three shapes: 8 + extra, 8, 8 and a candidate
+  // without stubs; 16, 8 + extra and one without; 8, 8 + extra, 8 and one with a single stub.
+  function automatic void loaded_crossing(ref cycle_t f[$], input int extra);
+    int shapes[3][4] = '{'{8, 8, 8, 0}, '{16, 8, 0, -1}, '{8, 8, 8, 1}};
+    int bigger[3] = '{0, 1, 1};
+    muon_t muons[$];
+    int stubs[LANES][SLOTS];
+    int starts[3];
+    for (int l = 0; l < LANES; l++) begin
+      int shape = rng.range(0, 2);
+      for (int slot = 0; slot < SLOTS; slot++)
+        stubs[l][slot] = shapes[shape][slot] + ((slot == bigger[shape]) ? extra : 0);
+    end
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      int n = stubs[k % LANES][k / LANES];
+      int t0;
+      int inv_beta;
+      t0 = rng.range(-150, 150);
+      inv_beta = rng.range(240, 300);
+      if (n >= 0) muons.push_back(muon(k, n, t0, inv_beta, 6));
+    end
+    for (int s = 0; s < 3; s++) starts[s] = rng.range(0, 2);
+    build_crossing(f, muons, 0, starts, 1);
+  endfunction
+
+  // Crossings back to back at one fit time. No bx_start may be refused, and the latency may not grow.
+  task automatic sustain_part(int fit_time, int crossings);
+    cycle_t frames[$];
+    cycle_t f[$];
+    int early = 0;
+    int late = 0;
+    int window = 20;
+    string name = $sformatf("sustain F = %0d", fit_time);
+    model.latencies.delete();
+    model.refusals = 0;
+    for (int n = 0; n < crossings; n++) begin
+      loaded_crossing(f, fit_time - 32);
+      frames = {frames, f};
+    end
+    run_frames(frames);
+    finish_run(name);
+    settle_part(name);
+    if (model.refusals != 0)
+      fail_now($sformatf("%s: %0d of %0d bx_start refused, the lanes fall behind", name, model.refusals, crossings));
+    if (model.latencies.size() != crossings) begin
+      fail($sformatf("%s: %0d of %0d crossings released", name, model.latencies.size(), crossings));
+      return;
+    end
+    for (int i = 0; i < window; i++) begin
+      early = (model.latencies[window + i] > early) ? model.latencies[window + i] : early;
+      late = (model.latencies[crossings - 1 - i] > late) ? model.latencies[crossings - 1 - i] : late;
+    end
+    $display("FIGURE sustain_%0d_latency_early %0d", fit_time, early);
+    $display("FIGURE sustain_%0d_latency_late %0d", fit_time, late);
+    if (late > early + 8)
+      fail_now($sformatf("%s: worst latency %0d cycles at the end against %0d early, the lanes fall behind",
+                         name, late, early));
+  endtask
+
+  task automatic test_sustain_35();
+    wait_bridge();
+    make_tables(16);
+    load_tables();
+    sustain_part(35, 150);
+    sustain_part(34, 150);
+    sustain_part(33, 150);
+    judge_legal_traffic();
+  endtask
+
+  // NUMBERING ACROSS REFUSED FRAMES
+  // Every lane two candidates of 16 stubs and two without (F = 48). Slot 0 moves to the next crossing in
+  // a third of the lanes and to the one before in another third, in turn over the crossings.
+  function automatic void overloaded_crossing(ref cycle_t f[$], input int n);
+    muon_t muons[$];
+    int starts[3] = '{0, 1, 2};
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      int lane = k % LANES;
+      int slot = k / LANES;
+      int t0;
+      int inv_beta;
+      t0 = rng.range(-100, 100);
+      inv_beta = rng.range(240, 300);
+      if (slot == 0 && (lane + n) % 3 == 1) t0 = rng.range(260, 420);
+      if (slot == 0 && (lane + n) % 3 == 2) t0 = -rng.range(260, 420);
+      muons.push_back(muon(k, (slot < 2) ? 16 : 0, t0, inv_beta, 6));
+    end
+    build_crossing(f, muons, 0, starts);
+  endfunction
+
+  // A frame of one cycle with one candidate of three stubs, kept or moved by its t0.
+  function automatic void one_cycle_crossing(ref cycle_t f[$], input int index, input int t0);
+    new_frame(f, 1);
+    crossing_id++;
+    void'(put_candidate(f, 0, candidate_word(index, track_of(crossing_id, index, rng.next()))));
+    put_muon_stubs(f, index, 3, t0, 256, 0);
+  endfunction
+
+  // Crossing A at F = 48 holds its region while seven frames of one cycle take the other tags, so the
+  // next two bx_start are refused well before A is released, the second with bx_bc0 in the second
+  // round. The crossings on either side of them are no neighbours, and a move out of either towards
+  // the refused ones is lost. The refusals are placed away from any release on purpose: with F = 48
+  // frames back to back a refusal can meet a release within a cycle or two, and the ports do not
+  // tell which came first.
+  task automatic refused_round(int round, output int expected_lost);
+    cycle_t frames[$];
+    cycle_t f[$];
+    int first = model.crossing + 1;
+    int last_before;
+    expected_lost = 0;
+
+    // A, then empty frames of one cycle and one whose candidate moves to the next crossing. Only that
+    // one uses the other bank than A, whose queues may still hold A's stubs.
+    overloaded_crossing(f, round);
+    frames = {frames, f};
+    for (int b = 1; b < TAGS - 1; b++) begin
+      new_frame(f, 1);
+      frames = {frames, f};
+    end
+    one_cycle_crossing(f, 1, 380);
+    watch(track_in(f, 1), -1, -1, $sformatf("round %0d: move into a refused crossing", round));
+    frames = {frames, f};
+    last_before = first + TAGS - 1;
+    expected_lost++;
+
+    // two refused bx_start, the second with bx_bc0 in the second round
+    for (int r = 0; r < 2; r++) begin
+      new_frame(f, 1, round == 1 && r == 1);
+      frames = {frames, f};
+    end
+
+    // well after A's release: two crossings at F = 48, the first one's moves back are lost
+    for (int i = 0; i < 300; i++) frames.push_back(idle_cycle());
+    overloaded_crossing(f, round + 1);
+    for (int k = 0; k < LANES; k++)
+      if ((k + round + 1) % 3 == 2) begin
+        watch(track_in(f, k), -1, -1, $sformatf("round %0d: move back into a refused crossing", round));
+        expected_lost++;
+      end
+    frames = {frames, f};
+    overloaded_crossing(f, round + 2);
+    frames = {frames, f};
+    run_frames(frames);
+    finish_run($sformatf("refused numbering round %0d", round));
+    settle_watched();
+    $display("BENCH note: round %0d: crossings %0d to %0d, refused %0d and %0d, then %0d", round, first, last_before,
+             last_before + 1, (round == 1) ? 0 : last_before + 2, (round == 1) ? 1 : last_before + 3);
+  endtask
+
+  task automatic test_refused_numbering();
+    int value[COUNTERS];
+    int lost;
+    string text = "";
+    setup(8);
+    core_reset();
+    wait_bridge();
+    for (int round = 0; round < 2; round++) begin
+      refused_round(round, lost);
+      read_counters(value);
+      if (value[CNT_OVERRUNS] != 2) fail($sformatf("round %0d: OVERRUNS %0d, expected 2", round, value[CNT_OVERRUNS]));
+      if (value[CNT_LOST_MOVES] < lost)
+        fail($sformatf("round %0d: LOST_MOVES %0d, expected at least %0d", round, value[CNT_LOST_MOVES], lost));
+      clear_counters();
+    end
+    foreach (model.refused_bx[i]) text = {text, $sformatf(" %0d", model.refused_bx[i])};
+    $display("BENCH note: refused crossings:%s", text);
+    if (model.refusals != 4) fail($sformatf("bench: %0d bx_start refused, expected 4", model.refusals));
+  endtask
+
+  // QUICK RESTART
+  // Every candidate with two stubs, all words in the first 12 cycles. The odd ones move in the given
+  // direction and the even ones are kept.
+  function automatic void two_stub_crossing(ref cycle_t f[$], input int direction);
+    new_frame(f);
+    crossing_id++;
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      int t0;
+      stub_t list[$];
+      t0 = rng.range(-100, 100);
+      if (k % 2 == 1) t0 = direction * rng.range(T0_KEEP_RESET + 11, T0_MOVE_RESET - 10);
+      void'(put_candidate(f, k / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+      if (k % 2 == 0) line_muon(list, k, 2, '{0, 1}, t0, 256);
+      else line_muon(list, k, 2, '{2}, t0, 256);
+      foreach (list[i]) void'(put_stub(f, list[i].stream, k / 2, list[i].word));
+    end
+  endfunction
+
+  // A run stopped inside the frame of its last crossing L and set again at once, before the block is
+  // idle, then the first crossing F of the new run. The odd candidates of L move to the next crossing
+  // and those of F to the one before; L and F are no neighbours, so every such move is lost.
+  task automatic test_quick_restart();
+    cycle_t f[$];
+    muon_t muons[$];
+    int rounds = 16;
+    int base;
+    int busy_restarts = 0;
+    int value[COUNTERS];
+    longint lost_expected = 0;
+    setup(8);
+    start_cycles.delete();
+    out_last_cycle.delete();
+    out_region.delete();
+    out_words.delete();
+    probe_on = 1;
+    write_register(ADDR_CTRL, CTRL_RUN);
+    repeat (4) @(negedge clk);
+    base = model.crossing;
+    for (int r = 0; r < rounds; r++) begin
+      int stop_cycle = 13 + (7 * r) % 22;
+      int delay = (13 * r) % 41;
+      int last = base + 3 * r + 2;
+      int restarted;
+
+      // an ordinary crossing, then L
+      muons = '{muon(0, 5, 20), muon(LANES + 1, 5, -30)};
+      simple_crossing(f, muons);
+      foreach (f[i]) schedule.push_back(f[i]);
+      two_stub_crossing(f, 1);
+      for (int k = 1; k < INDEX_LIMIT; k += 2)
+        watch(track_in(f, k), -1, -1, $sformatf("round %0d: move out of the last crossing %0d of a run", r, last));
+      foreach (f[i]) schedule.push_back(f[i]);
+
+      // RUN 0 from a cycle of L's frame, RUN 1 right after it
+      while (schedule.size() > FRAME - stop_cycle) @(negedge clk);
+      write_register(ADDR_CTRL, 0);
+      write_register(ADDR_CTRL, CTRL_RUN);
+      restarted = period;
+      if (!out_last_cycle.exists(last)) busy_restarts++;
+
+      // F
+      repeat (delay) @(negedge clk);
+      two_stub_crossing(f, -1);
+      for (int k = 1; k < INDEX_LIMIT; k += 2)
+        watch(track_in(f, k), -1, -1, $sformatf("round %0d: move out of the first crossing %0d of a run", r, last + 1));
+      foreach (f[i]) schedule.push_back(f[i]);
+      while (start_cycles.size() < 3 * r + 3) @(negedge clk);
+      $display("BENCH note: round %0d: RUN 0 from cycle %0d of L (crossing %0d), RUN 1 done %0d cycles after L's start, F %0d cycles after it",
+               r, stop_cycle, last, restarted - start_cycles[3 * r + 1], start_cycles[3 * r + 2] - restarted);
+    end
+
+    // one more crossing, then the run ends
+    begin
+      cycle_t frames[$];
+      muons = '{muon(2, 5, 10)};
+      simple_crossing(f, muons);
+      frames = {frames, f};
+      run_frames(frames, 1, 0);
+    end
+    model.count_min[CNT_FRAME_ERRORS] = 0;
+    model.count_max[CNT_FRAME_ERRORS] += rounds;
+    finish_run("quick restart");
+    probe_on = 0;
+    settle_watched();
+
+    // L closes once its own lanes are done, within the latency budget of its last input in cycle 11
+    for (int r = 0; r < rounds; r++) begin
+      int last = base + 3 * r + 2;
+      int l_start = start_cycles[3 * r + 1];
+      if (!out_last_cycle.exists(last)) fail($sformatf("round %0d: no out_last for crossing %0d", r, last));
+      else begin
+        $display("BENCH note: round %0d: out_last of L %0d cycles after L's start, F's frame ends at %0d",
+                 r, out_last_cycle[last] - l_start, start_cycles[3 * r + 2] + FRAME - l_start);
+        if (out_last_cycle[last] - (l_start + 11) > LATENCY_BUDGET)
+          fail($sformatf("round %0d: out_last of crossing %0d %0d cycles after its last input, it waits for F",
+                         r, last, out_last_cycle[last] - (l_start + 11)));
+      end
+    end
+    read_counters(value);
+    $display("FIGURE quick_restart_busy_restarts %0d", busy_restarts);
+    $display("FIGURE quick_restart_lost_moves %0d", value[CNT_LOST_MOVES]);
+    $display("BENCH note: quick restart FRAME_ERRORS %0d", value[CNT_FRAME_ERRORS]);
+    if (busy_restarts == 0) fail("bench: every restart came after L had closed");
+  endtask
