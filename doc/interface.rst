@@ -243,13 +243,21 @@ Each accepted ``bx_start``:
 
 - ends the frame that is open, if any;
 - advances the 3-bit tag, which only a core reset clears (the first frame
-  after reset has tag 0);
-- sets the 12-bit crossing number to 0 if ``bx_bc0`` is 1, else to the
-  previous number plus 1, from 3563 back to 0 (the number is 0 after reset,
-  so a first frame without ``bx_bc0`` is crossing 1).
+  after reset has tag 0), so the tags of accepted frames are consecutive.
 
-The crossing number is stored with its tag and given out as ``out_bx``, so
-moves across the orbit wrap are released under the right number.
+Every ``bx_start`` that comes while ``CTRL.RUN`` is 1, accepted or refused,
+sets the 12-bit crossing number to 0 if ``bx_bc0`` is 1, else to the
+previous number plus 1, from 3563 back to 0. A ``bx_start`` while ``RUN`` is
+0 changes nothing. The number is 0 after reset, so a first frame without
+``bx_bc0`` is crossing 1. The crossing number is stored with its tag and
+given out as ``out_bx``, so every crossing is released under the number of
+the bunch crossing it was sent in, also after a refused frame and across the
+orbit wrap.
+
+Two crossings are neighbours when they were accepted one after the other in
+one run with no refused ``bx_start`` between them. A run ends when
+``CTRL.RUN`` is cleared. The next crossing accepted after ``RUN`` is set
+again starts a new run, even if the block never went idle.
 
 Stream words are taken only inside an open frame. A frame closes after its
 35th cycle, or earlier at the next accepted ``bx_start``. Words outside an
@@ -310,9 +318,11 @@ With ``a = |t0|`` and the threshold registers below, in this order:
    (N-1).
 
 ``slow`` is ``inv_beta > BETA_SLOW``. The comparisons are signed, with the
-registers taken as non-negative. A move into a crossing whose region is not
-open (the crossing before the first of a run, or the one after the last) is
-vetoed as a lost move. Vetoed candidates are counted (``VETOES``, and also
+registers taken as non-negative. A move is vetoed as a lost move when the
+crossing it goes to is not a neighbour of the candidate's own crossing or
+its region is not open. Moves into a refused crossing, into the crossing
+before the first of a run and into the one after the last of a run are
+therefore lost. Vetoed candidates are counted (``VETOES``, and also
 ``LOST_MOVES`` for those) and never released.
 
 With the reset values, a candidate is kept for ``|t0|`` up to 12.44 ns and
@@ -329,10 +339,11 @@ cycle of ``out_last`` itself. ``out_last`` may come alone, with
 ``2'b01`` when one word goes out; ``2'b10`` never occurs. ``out_data`` is
 undefined where its valid bit is 0, and ``out_bx`` where ``out_last`` is 0.
 
-Crossing N is closed once every result of crossing N+1 has been written into
-the ROB, since moves into N come only from N-1 and N+1. When processing
-stops (``CTRL.RUN`` cleared), the last crossing of the run closes without
-waiting for a neighbour.
+Crossing N is closed once every result of its next neighbour N+1 has been
+written into the ROB, since moves into N come only from its neighbours. A
+crossing that has no next neighbour, because the next ``bx_start`` was
+refused or ``CTRL.RUN`` was cleared after the crossing was accepted, closes
+once its own results are written, without waiting for a later crossing.
 
 The order of words inside a crossing is free. A scoreboard compares each
 crossing as a set of words.

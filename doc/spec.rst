@@ -567,9 +567,30 @@ ROB and release
 The collector takes up to ``LANES`` results a cycle. Each result gets the
 next entry of its target region; a region full at 32 drops the result. Each
 ROB SRAM takes one write a cycle, so a result whose entry falls on an SRAM
-that is already written that cycle waits. A move into a region that is not
-open is dropped as a lost move. A region opens with its frame and is freed
-when its ``out_last`` has gone out.
+that is already written that cycle waits. A region opens with its frame and
+is freed when its ``out_last`` has gone out.
+
+The ROB keeps two bits a region, which carry the neighbour rule of
+Tadcaster-MTA interface (Frames and crossings):
+
+- ``followed``, set when the next region opens with the next neighbour of
+  the region's crossing;
+- ``chain_last``, set when the region's crossing can get no next neighbour.
+
+Both are cleared when the region opens. The input unit marks each frame it
+opens as the next neighbour of the previous accepted frame or not. When a
+``bx_start`` after an accepted frame is refused, or ``CTRL.RUN`` falls to 0
+after it, the input unit names that frame to the ROB, which sets the
+region's ``chain_last``. Both signals come from registers of the input unit.
+
+The collector checks every result as the lane hands it over. A kept result
+needs its region open, a move to the next crossing needs the target region
+open and ``followed`` set on the region before it, and a move to the
+previous crossing needs the target region open with ``followed`` set. A
+result that fails is a lost move. It is counted at once and never enters
+the collector, so it takes no entry and no allocation cycle. The check can
+be made this early because a target region is neither freed nor opened
+again while a result for it is in the ROB.
 
 A result that the collector takes for the region being released goes
 straight to the output stage when every entry of that region written so far
@@ -583,9 +604,11 @@ comes with or after the bypassed words.
 The release engine follows the regions in tag order. It reads two entries a
 cycle of the region it is releasing, as far as they are written, and sends
 ``out_last`` once the region is closed and all its entries have been read.
-Region N is closed when every lane has finished crossing N+1 and no result
-for N+1 or N is waiting in the collector, or, after a stop, when every lane
-has finished N.
+Region N is closed when no result for it is waiting in the collector and
+either ``followed`` is set and every lane has finished crossing N+1, or
+``chain_last`` is set and every lane has finished N. The release engine holds
+both bits of the region it is releasing in registers of its own, like its
+``open`` and ``finished`` state.
 
 Clocking
 --------

@@ -208,6 +208,9 @@ module mta #(
   logic                frame_open_pulse;
   logic [2:0]          frame_open_tag;
   logic [11:0]         frame_open_bx;
+  logic                frame_open_chained;
+  logic                chain_end_pulse;
+  logic [2:0]          chain_end_tag;
   logic                frame_end_pulse;
   logic [2:0]          frame_end_tag;
   logic                frame_active;
@@ -246,6 +249,9 @@ module mta #(
     .frame_open_pulse (frame_open_pulse),
     .frame_open_tag   (frame_open_tag),
     .frame_open_bx    (frame_open_bx),
+    .frame_open_chained (frame_open_chained),
+    .chain_end_pulse  (chain_end_pulse),
+    .chain_end_tag    (chain_end_tag),
     .frame_end_pulse  (frame_end_pulse),
     .frame_end_tag    (frame_end_tag),
     .frame_active     (frame_active),
@@ -434,7 +440,7 @@ module mta #(
   logic                rob_last;
   logic [11:0]         rob_bx;
   logic                rob_idle;
-  logic [2:0]          rob_ev_lost_moves;
+  logic [3:0]          rob_ev_lost_moves;
   logic [2:0]          rob_ev_rob_drops;
   logic [1:0]          rob_ev_slow;
   logic [1:0]          rob_ev_results;
@@ -443,7 +449,6 @@ module mta #(
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .run              (run),
     .result_valid     (result_valid),
     .result_word      (result_word),
     .result_tag       (result_tag),
@@ -453,7 +458,9 @@ module mta #(
     .frame_open_pulse (frame_open_pulse),
     .frame_open_tag   (frame_open_tag),
     .frame_open_bx    (frame_open_bx),
-    .frame_active     (frame_active),
+    .frame_open_chained (frame_open_chained),
+    .chain_end_pulse  (chain_end_pulse),
+    .chain_end_tag    (chain_end_tag),
     .bist_mode        (bist_mode),
     .bist_read        (bist_read),
     .bist_write       (bist_write),

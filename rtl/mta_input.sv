@@ -34,6 +34,9 @@ module mta_input #(
   output logic             frame_open_pulse,
   output logic [2:0]       frame_open_tag,
   output logic [11:0]      frame_open_bx,
+  output logic             frame_open_chained,  // the frame is the next neighbour of the one before
+  output logic             chain_end_pulse,
+  output logic [2:0]       chain_end_tag,       // this frame gets no next neighbour
   output logic             frame_end_pulse,
   output logic [2:0]       frame_end_tag,
   output logic             frame_active,
@@ -125,7 +128,8 @@ module mta_input #(
 
   // FRAME CONTROL
   logic [2:0]  tag;          // tag of the last accepted frame
-  logic [11:0] bx;           // crossing number of the last accepted frame
+  logic [11:0] bx;           // crossing number of the last bx_start while running
+  logic        chained;      // the last accepted frame can still be followed by its neighbour
   logic        open;         // the frame goes on into this cycle
   logic [5:0]  frame_cycle;  // cycle of the open frame, 1 to 34
   logic        closing;      // the previous cycle was the frame's 35th
@@ -136,6 +140,7 @@ module mta_input #(
   logic        in_frame;
   logic        frame_ends;
   logic        frame_error;
+  logic        chain_ends;
 
   assign next_tag = tag + 3'd1;
   assign accept = port_bx_start & run & region_free[next_tag];
@@ -143,6 +148,7 @@ module mta_input #(
   assign in_frame = accept | open;
   assign frame_ends = closing | (accept & open);
   assign frame_error = (accept & open) | (closing & run & ~port_bx_start);
+  assign chain_ends = chained & (overrun | ~run);
 
   always_comb begin
     if (port_bx_bc0 || bx == LAST_BX) begin
@@ -159,11 +165,15 @@ module mta_input #(
       open <= 1'b0;
       frame_cycle <= '0;
       closing <= 1'b0;
+      chained <= 1'b0;
     end else begin
       closing <= open & ~accept & (frame_cycle == FRAME_LAST);
+      chained <= accept | (chained & ~chain_ends);
+      if (port_bx_start && run) begin
+        bx <= next_bx;
+      end
       if (accept) begin
         tag <= next_tag;
-        bx <= next_bx;
         open <= 1'b1;
         frame_cycle <= 6'd1;
       end else if (open) begin
@@ -224,6 +234,7 @@ module mta_input #(
       in_stub_valid <= '0;
       in_cand_valid <= '0;
       frame_open_pulse <= 1'b0;
+      chain_end_pulse <= 1'b0;
       frame_end_pulse <= 1'b0;
       frame_active <= 1'b0;
       ev_index_drops <= '0;
@@ -234,6 +245,7 @@ module mta_input #(
       in_stub_valid <= stub_taken;
       in_cand_valid <= cand_taken;
       frame_open_pulse <= accept;
+      chain_end_pulse <= chain_ends;
       frame_end_pulse <= frame_ends;
       frame_active <= in_frame;
       ev_index_drops <= dropped_count;
@@ -260,6 +272,8 @@ module mta_input #(
     in_tag <= accept ? next_tag : tag;
     frame_open_tag <= next_tag;
     frame_open_bx <= next_bx;
+    frame_open_chained <= chained;
+    chain_end_tag <= tag;
     frame_end_tag <= tag;
   end
 

@@ -35,7 +35,7 @@ module mta_regs #(
   input  logic [LANES-1:0][1:0]     lane_ev_header_drops,
   input  logic [LANES-1:0]          lane_ev_vetoes,
   input  logic [LANES-1:0]          lane_ev_moves,
-  input  logic [2:0]                rob_ev_lost_moves,
+  input  logic [3:0]                rob_ev_lost_moves,
   input  logic [2:0]                rob_ev_rob_drops,
   input  logic [1:0]                rob_ev_slow,
   input  logic [1:0]                rob_ev_results,
@@ -86,7 +86,7 @@ module mta_regs #(
   logic [LANES-1:0][1:0]      header_drops_q;
   logic [LANES-1:0]           vetoes_q;
   logic [LANES-1:0]           moves_q;
-  logic [2:0]                 lost_moves_q;
+  logic [3:0]                 lost_moves_q;
   logic [2:0]                 rob_drops_q;
   logic [1:0]                 slow_q;
   logic [1:0]                 results_q;

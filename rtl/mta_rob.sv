@@ -5,7 +5,6 @@ module mta_rob #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
-  input  logic                     run,
 
   input  logic [LANES-1:0]         result_valid,
   input  logic [LANES-1:0][63:0]   result_word,
@@ -17,7 +16,9 @@ module mta_rob #(
   input  logic                     frame_open_pulse,
   input  logic [2:0]               frame_open_tag,
   input  logic [11:0]              frame_open_bx,
-  input  logic                     frame_active,
+  input  logic                     frame_open_chained,
+  input  logic                     chain_end_pulse,
+  input  logic [2:0]               chain_end_tag,
 
   input  logic                     bist_mode,
   input  logic                     bist_read,
@@ -33,7 +34,7 @@ module mta_rob #(
 
   output logic [7:0]               region_free,
   output logic                     idle,
-  output logic [2:0]               ev_lost_moves,
+  output logic [3:0]               ev_lost_moves,
   output logic [2:0]               ev_rob_drops,
   output logic [1:0]               ev_slow,
   output logic [1:0]               ev_results
@@ -44,7 +45,8 @@ module mta_rob #(
   logic busy;
   logic clock_enable;
 
-  assign clock_enable = ~rst_n | bist_mode | frame_open_pulse | (|result_valid) | (|done_pulse) | busy;
+  assign clock_enable = ~rst_n | bist_mode | frame_open_pulse | chain_end_pulse | (|result_valid)
+                      | (|done_pulse) | busy;
 
   mta_clock_gate u_clock_gate (
     .clk         (clk),
@@ -58,6 +60,35 @@ module mta_rob #(
   logic [7:0][5:0]        count;      // entries taken
   logic [7:0][11:0]       region_bx;
   logic [7:0][LANES-1:0]  finished;   // lanes done with the region's crossing
+  logic [7:0]             followed;   // the next region holds this crossing's next neighbour
+  logic [7:0]             chain_last; // this crossing gets no next neighbour
+
+  // NEIGHBOUR CHECK
+  // A move to a crossing that is not a neighbour is lost at the hand-over and takes no entry, so
+  // the allocation sees only results that are stored. Neither the target region nor its link
+  // changes while a result waits in the ROB.
+  logic [7:0]              reach_next;      // open, and the next neighbour of the region before
+  logic [7:0]              reach_previous;  // open, and the previous neighbour of the region after
+  logic [LANES-1:0]        handover;
+  logic [LANES-1:0]        reachable;
+  logic [LANES-1:0]        lost;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      reach_next[r] = open[r] & followed[(r + 7) % 8];
+      reach_previous[r] = open[r] & followed[r];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      case (result_word[l][62:61])
+        2'd1:    reachable[l] = reach_next[result_tag[l]];
+        2'd2:    reachable[l] = reach_previous[result_tag[l]];
+        default: reachable[l] = open[result_tag[l]];
+      endcase
+    end
+  end
+
+  assign handover = result_valid & result_ready;
+  assign lost = handover & ~reachable;
 
   // COLLECTOR BUFFERS
   // Ready comes from the buffer register alone, so a lane sees no path through the allocation.
@@ -73,13 +104,14 @@ module mta_rob #(
     if (!rst_n) begin
       buffer_valid <= '0;
     end else begin
-      buffer_valid <= (buffer_valid & ~taken) | (result_valid & ~buffer_valid & ~bypass);
+      buffer_valid <= (buffer_valid & ~taken) | (handover & reachable & ~bypass);
     end
   end
 
+  // A lost result is written too and left invalid, which keeps the neighbour check off the enable.
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (result_valid[l] && !buffer_valid[l] && !bypass[l]) begin
+      if (handover[l] && !bypass[l]) begin
         buffer_word[l] <= result_word[l];
         buffer_tag[l] <= result_tag[l];
       end
@@ -107,11 +139,9 @@ module mta_rob #(
   logic [LANES-1:0][1:0]        bank;         // SRAM of the lane's entry
   logic [7:0][3:0]              near_full;    // bit k: a result k places behind the first is dropped
   logic [LANES-1:0]             full;
-  logic [LANES-1:0]             lane_open;
   logic [LANES-1:0]             stored;
-  logic [LANES-1:0]             lost;
   logic [LANES-1:0]             dropped;
-  logic [2:0]                   lost_count;
+  logic [3:0]                   lost_count;
   logic [2:0]                   dropped_count;
   logic [7:0][3:0]              waiting_count;
   logic [7:0][2:0]              region_waiting;
@@ -157,13 +187,11 @@ module mta_rob #(
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      lane_open[l] = open[buffer_tag[l]];
       bank[l] = count[buffer_tag[l]][1:0] + ahead[l][1:0];
       full[l] = near_full[buffer_tag[l]][ahead[l][1:0]];
       taken[l] = match[l] & (ahead[l] < 4'd4);
-      stored[l] = taken[l] & lane_open[l] & ~full[l];
-      lost[l] = taken[l] & ~lane_open[l];
-      dropped[l] = taken[l] & lane_open[l] & full[l];
+      stored[l] = taken[l] & ~full[l];
+      dropped[l] = taken[l] & full[l];
     end
   end
 
@@ -171,7 +199,7 @@ module mta_rob #(
     lost_count = '0;
     dropped_count = '0;
     for (int l = 0; l < LANES; l++) begin
-      lost_count = lost_count + 3'(lost[l]);
+      lost_count = lost_count + 4'(lost[l]);
       dropped_count = dropped_count + 3'(dropped[l]);
     end
   end
@@ -252,6 +280,7 @@ module mta_rob #(
   logic [5:0]             available;
   logic [1:0]             read_count;
   logic [LANES-1:0]       arriving;     // handed over this cycle for the region being released
+  logic [LANES-1:0]       release_reach;
   logic [LANES-1:0]       following_done;
   logic [LANES-1:0]       release_done;
   logic                   waiting;
@@ -263,7 +292,8 @@ module mta_rob #(
   // The state of the released and the following region is also kept in registers of its own,
   // so that out_last and out_bx do not wait for a select by tag.
   logic                   release_open;
-  logic                   following_open;
+  logic                   release_followed;
+  logic                   release_chain_last;
   logic [LANES-1:0]       release_finished;
   logic [LANES-1:0]       following_finished;
   logic [11:0]            release_bx;
@@ -281,12 +311,12 @@ module mta_rob #(
     end
   end
 
-  // Region closes when the next crossing is complete, or after a stop when its own is. A done
-  // pulse and a hand-over count in their own cycle, so a region can close as its last lane
-  // finishes.
+  // Region closes when its next neighbour is complete, or, where it has none, when its own
+  // crossing is. A done pulse and a hand-over count in their own cycle, so a region can close as
+  // its last lane finishes.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      arriving[l] = result_valid[l] & ~buffer_valid[l] & (result_tag[l] == release_tag);
+      arriving[l] = handover[l] & (result_tag[l] == release_tag);
       following_done[l] = following_finished[l] | (done_pulse[l] & (done_tag[l] == following));
       release_done[l] = release_finished[l] | (done_pulse[l] & (done_tag[l] == release_tag));
     end
@@ -310,11 +340,21 @@ module mta_rob #(
   assign bypass_allowed = release_open & (available == 6'd0) & ~release_waits
                         & (count[release_tag] <= 6'd30);
 
+  // The neighbour check of a result for the region being released needs no select by tag. A move
+  // into it from the crossing before can no longer come, so only kept results and moves back from
+  // a followed region are bypassed. A lost move still holds the region open for its cycle.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      release_reach[l] = (result_word[l][62:61] != 2'd1)
+                       & ((result_word[l][62:61] != 2'd2) | release_followed);
+    end
+  end
+
   always_comb begin
     bypass_seen = '0;
     bypass_word = '0;
     for (int l = 0; l < LANES; l++) begin
-      bypass[l] = bypass_allowed & arriving[l] & ~bypass_seen[1];
+      bypass[l] = bypass_allowed & arriving[l] & release_reach[l] & ~bypass_seen[1];
       if (bypass[l]) begin
         bypass_word[bypass_seen[0]] = bypass_word[bypass_seen[0]] | result_word[l];
       end
@@ -324,8 +364,7 @@ module mta_rob #(
   end
 
   assign closed = release_open & ~waiting
-                & ((following_open & (&following_done))
-                 | (~run & ~frame_active & ~following_open & (&release_done)));
+                & ((release_followed & (&following_done)) | (release_chain_last & (&release_done)));
 
   // An empty region sends out_last at once, unless one went out behind a read the cycle before.
   assign finish = closed & (available <= 6'd2) & ~(empty & stage_last);
@@ -368,6 +407,8 @@ module mta_rob #(
   logic [7:0]             opening;
   logic [7:0]             open_next;
   logic [7:0][LANES-1:0]  finished_next;
+  logic [7:0]             followed_next;
+  logic [7:0]             chain_last_next;
   logic [7:0][11:0]       bx_next;
 
   always_comb begin
@@ -375,9 +416,13 @@ module mta_rob #(
       opening[r] = frame_open_pulse & (frame_open_tag == 3'(r));
       open_next[r] = open[r] | opening[r];
       bx_next[r] = opening[r] ? frame_open_bx : region_bx[r];
+      chain_last_next[r] = ~opening[r] & (chain_last[r] | (chain_end_pulse & (chain_end_tag == 3'(r))));
       for (int l = 0; l < LANES; l++) begin
         finished_next[r][l] = ~opening[r] & (finished[r][l] | (done_pulse[l] & (done_tag[l] == 3'(r))));
       end
+    end
+    for (int r = 0; r < 8; r++) begin
+      followed_next[r] = ~opening[r] & (followed[r] | (opening[(r + 1) % 8] & frame_open_chained));
     end
   end
 
@@ -386,9 +431,13 @@ module mta_rob #(
       open <= '0;
       count <= '0;
       finished <= '0;
+      followed <= '0;
+      chain_last <= '0;
     end else begin
       open <= open_next & ~({7'b0, finish} << release_tag);
       finished <= finished_next;
+      followed <= followed_next;
+      chain_last <= chain_last_next;
       if (open[serve_region]) begin
         count[serve_region] <= region_count[serve_region];
       end
@@ -410,17 +459,20 @@ module mta_rob #(
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       release_open <= 1'b0;
-      following_open <= 1'b0;
+      release_followed <= 1'b0;
+      release_chain_last <= 1'b0;
       release_finished <= '0;
       following_finished <= '0;
     end else if (finish) begin
       release_open <= open_next[following];
-      following_open <= open_next[after_following];
+      release_followed <= followed_next[following];
+      release_chain_last <= chain_last_next[following];
       release_finished <= finished_next[following];
       following_finished <= finished_next[after_following];
     end else begin
       release_open <= open_next[release_tag];
-      following_open <= open_next[following];
+      release_followed <= followed_next[release_tag];
+      release_chain_last <= chain_last_next[release_tag];
       release_finished <= finished_next[release_tag];
       following_finished <= finished_next[following];
     end
