@@ -260,12 +260,16 @@ one run with no refused ``bx_start`` between them. A run ends when
 again starts a new run, even if the block never went idle.
 
 Stream words are taken only inside an open frame. A frame closes after its
-35th cycle, or earlier at the next accepted ``bx_start``. Words outside an
+35th cycle, or earlier at the next accepted ``bx_start``. Clearing
+``CTRL.RUN`` does not close it, and the frame takes its words to its end.
+Words outside an
 open frame are ignored and counted (``OUTSIDE``). A ``bx_start`` that ends a
 frame before its 35th cycle counts as ``FRAME_ERRORS``; so does a frame that
 closes after 35 cycles while ``CTRL.RUN`` is 1 with no ``bx_start`` in the
 next cycle. A ``bx_start`` that is not accepted because its region is not
-yet released counts as ``OVERRUNS``, and its frame is ignored as a whole.
+yet released counts as ``OVERRUNS``, and its frame is ignored as a whole. A
+refused ``bx_start`` does not end a frame that is still open, which takes
+the words until its 35th cycle.
 
 Candidate index ``k`` goes to lane ``k mod LANES``, slot ``k div LANES``. A
 lane has four slots, so indices from ``4 x LANES`` (24) up are dropped and
@@ -614,7 +618,7 @@ Counters, each 16 bits, saturating at 0xFFFF, cleared by reset and
      - released candidates flagged slow
    * - 10
      - ``LOST_MOVES``
-     - moves into a crossing whose region is not open
+     - moves into a crossing that is not a neighbour (see Arbitration)
    * - 11
      - ``ROB_DROPS``
      - results lost to a full ROB region
