@@ -490,6 +490,16 @@ bench-directed: FORCE
 	echo "bench-directed: $$failed of $(words $(DIRECTED_TESTS) $(DIRECTED_TESTS)) runs failed"; \
 	[ $$failed -eq 0 ]
 
+# LATENCY BUDGET STEPS
+# sparse_full with the latency probe: the steps of the specification's latency budget for each
+# measured crossing, from the event lines that the probe prints.
+.PHONY: latency-steps
+latency-steps: FORCE
+	mkdir -p $(LATENCY_WORK)
+	printf '%s\n' $(DESIGN_FILES) $(BENCH_FILES) > $(LATENCY_WORK)/bench.f
+	$(call simulate,$(LATENCY_WORK)/bench.f,$(BENCH_MODELS),mta_tb,$(LATENCY_WORK)/sparse_full_probe.log,+define+LATENCY_PROBE +test=sparse_full +seed=1)
+	python3 scripts/latency_steps.py $(LATENCY_WORK)/sparse_full_probe.log
+
 # POWER VIRUS
 # The virus's vectors follow the synthesized netlist and are committed, since the bench reads them.
 # The whole sign-off measures the virus; the sustained run is measured by a configuration of its own.

@@ -454,10 +454,12 @@ the cycle in which the last words of frame N+1 reach the lanes. The frame
 end reaches the lanes in cycle ``L+1``, and from then on every slot of N+1
 is complete and every header is known.
 
-The measured figures come from signal probes in a copy of the bench, run on
+The measured figures come from the bench's latency probe
+(``make latency-steps``, ``scripts/latency_steps.py``), run on
 ``sparse_full`` (seed 1): its four full crossings, and its twelve directed
 crossings in which one lane gets its 32 stubs last, once in each bank of
-every lane. Every crossing of a kind gave the same figures.
+every lane. Every crossing of a kind gave the same figures, and no queue
+passed its drain deadline.
 
 .. list-table::
    :header-rows: 1
@@ -496,9 +498,12 @@ the worst case nothing of N+1 can be fitted before the frame end, for
 example when a lane's headers come in the frame's last cycle. The reader
 then opens the first slot in ``L+1``, issues from ``L+2`` and needs ``F``
 issue cycles, since every later slot opens in the cycle of the previous
-closing token and the reader never waits: each stub of N+1 is either stored,
-with its hit bit copied at the slot's opening, or queued, where the direct
-feed finds it. The last issue comes by ``L+33``, with no margin.
+closing token and the reader does not wait: each stub of N+1 is either
+stored, with its hit bit copied at the slot's opening, or queued, where the
+direct feed finds it. The last issue comes by ``L+33``, with no margin. The
+one wait left is for a stored stub while N+1's queue, past its drain
+deadline, writes the port; the bench's runs that hold crossings to the
+budget show none above 126 cycles (``queue_drops``, ``sparse_full``).
 
 The last step takes 3 cycles when the lanes' last results stay in N+1, and
 no more when a last result moves into N. A result that the collector takes

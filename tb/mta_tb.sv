@@ -628,6 +628,9 @@ module mta_tb;
 
   // TESTS
   `include "mta_tb_tests.svh"
+`ifdef LATENCY_PROBE
+  `include "mta_latency_probe.svh"
+`endif
 
   // MAIN
   initial begin
