@@ -477,13 +477,16 @@ DIRECTED_WORK  = $(CHECKS_WORK)/directed
 DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart
 DIRECTED_LANES = 6 3
 
+# The sign-off's bench keeps the block's parameters. Runs at another size take the instance with
+# LANES from tests/cases/mta_dut_lanes.svh, ahead of the bench in their file list.
 bench-directed: FORCE
 	mkdir -p $(DIRECTED_WORK)
 	printf '%s\n' $(DESIGN_FILES) $(BENCH_FILES) > $(DIRECTED_WORK)/bench.f
+	printf '%s\n' tests/cases/mta_dut_lanes.svh $(DESIGN_FILES) $(BENCH_FILES) > $(DIRECTED_WORK)/bench_lanes.f
 	@failed=0; \
 	$(foreach test,$(DIRECTED_TESTS),$(foreach lanes,$(DIRECTED_LANES),\
 	  log=$(DIRECTED_WORK)/$(test)_$(lanes).log; start=$$(date +%s); \
-	  ( $(call simulate,$(DIRECTED_WORK)/bench.f,$(BENCH_MODELS),mta_tb,$$log,+define+MTA_LANES=$(lanes) +test=$(test) +seed=1) ) > /dev/null; \
+	  ( $(call simulate,$(DIRECTED_WORK)/$(if $(filter 6,$(lanes)),bench.f,bench_lanes.f),$(BENCH_MODELS),mta_tb,$$log,+define+MTA_LANES=$(lanes) +test=$(test) +seed=1) ) > /dev/null; \
 	  result=$$(tail -1 $$log 2> /dev/null); \
 	  echo "bench-directed: $(test) at $(lanes) lanes: $${result:-no log} ($$(( $$(date +%s) - start )) s)"; \
 	  [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1));)) \

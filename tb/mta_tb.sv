@@ -81,7 +81,12 @@ module mta_tb;
 
   assign hready = hreadyout;
 
-  mta #(.LANES(LANES)) dut (
+  // Runs at another size than the block's default name the instance in MTA_DUT.
+`ifdef MTA_DUT
+  `MTA_DUT dut (
+`else
+  mta dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .bx_start(bx_start),
