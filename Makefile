@@ -156,7 +156,7 @@ ROUTED_HOLD_MARGIN   ?= 0
 ROUTED_REPAIR_ROUNDS ?= 3
 
 $(STAMPS)/eco: FORCE | $(BUILD)/route.done
-	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl tools/routed_repair.tcl flow/modes.tcl,$(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
+	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl tools/routed_repair.tcl flow/register_vt.tcl flow/modes.tcl,$(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
 
 $(BUILD)/eco.done: $(STAMPS)/eco
 	DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(RESULTS)/5_routed.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \
@@ -170,6 +170,10 @@ $(BUILD)/eco.done: $(STAMPS)/eco
 	  $(FLOW) run RUN_SCRIPT=tools/routed_repair.tcl RUN_LOG_NAME_STEM=routed_repair > $(REPAIR_LOG) 2>&1 \
 	  || { tail -20 $(REPAIR_LOG); exit 1; }
 	grep "^worst slack" $(REPAIR_LOG)
+	DATABASE_IN=$(RESULTS)/5_route.odb DATABASE_OUT=$(RESULTS)/5_route.odb ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+	  $(FLOW) run RUN_SCRIPT=flow/register_vt.tcl RUN_LOG_NAME_STEM=register_vt > $(BUILD)/logs/register_vt.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/register_vt.log; exit 1; }
+	grep "^register_vt:" $(BUILD)/logs/register_vt.log
 	$(call export_database,5_route,eco)
 	touch $@
 
