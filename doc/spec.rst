@@ -318,7 +318,10 @@ Synthesis gives 140,679 cells for the block against 119,313 with the single
 32-entry queue (both at ``LANES = 6``, run record synth-2), about 3,560
 cells more a lane; the lane synthesized alone grows from 17,354 to 20,439.
 Most of it is the second queue's 30 entries with their head and feed
-multiplexers.
+multiplexers. The drain deadline, the vacancy test and the reader's look
+ahead to the next crossing's first slot take the block from 138,590 to
+141,242 cells in synthesis, about 440 a lane, and the neighbour rule of the
+input unit and the ROB to 143,883 (run record synth-3).
 
 Header queue depth
 ------------------
@@ -732,9 +735,9 @@ straps are 2 um wide and 1 um apart, VDD and VSS alternating.
 The pitch and the checkerboard are fixed by the processor's bump array, but
 the array's offset to the block is ours to choose. We take as many rows and
 columns as fit with every pad inside the die and centre that array on the
-die, with VDD at the south-west bump. On the 252.720 x 181.980 um die of
-the frozen RTL this gives five columns from x = 26.360 um and four rows from
-y = 15.990 um, so 20 bumps, ten of each net. The integration must place the
+die, with VDD at the south-west bump. On the 255.312 x 183.600 um die of
+the frozen RTL this gives five columns from x = 27.656 um and four rows from
+y = 16.800 um, so 20 bumps, ten of each net. The integration must place the
 block on the processor's array with this offset.
 
 An array with a bump at the die centre fits only three rows, 35 um in from

@@ -39,3 +39,4 @@ route-11-leaf,route,6,138590,,,248.400 x 177.660,66.00,,,,,38,,,,3653d41+,runs/r
 route-11-weight1,route,6,138590,164720,,248.400 x 177.660,66.00,5.9,5.9,0.0,6.4,12,0,385.5,43.1,c941883+,runs/route-11.rst
 route-11-weight8,route,6,138590,165139,,248.400 x 177.660,66.00,4.5,4.5,0.0,8.8,12,0,382.3,42.1,c941883+,runs/route-11.rst
 route-11-pad,route,6,138590,,,248.400 x 177.660,66.00,-32.9,-32.9,-597.6,10.0,9,,,,0b1fc7c+,runs/route-11.rst
+synth-3,synth,6,143883,,29434.7,,,,,,,,,,,b7b30f4,runs/rtl-freeze.rst
