@@ -411,7 +411,7 @@ scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
 SIGNOFF_VIEWS ?= handoff
 SIGNOFF_STEPS = signoff-run power-sustained ir-check ir-check-fails check-routed check-routed-fails check-final check-fails \
   clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
-  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves \
+  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves bench-directed latency-steps \
   handoff-check handoff-check-fails pin-order-check pin-order-check-fails
 
 .PHONY: signoff-run

@@ -301,6 +301,8 @@ inputs changes:
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make virus` | virus vectors from the synthesized netlist |
 | `make latency-moves` | the bench's `moves_latency` run in the simulator, failing on a crossing over 128 cycles |
+| `make bench-directed` | the directed runs `queue_drops`, `sustain_35`, `refused_numbering` and `quick_restart`, each at six and at three lanes, failing unless every run ends in BENCH PASS |
+| `make latency-steps` | sparse_full with the bench's latency probe, split into the steps of the specification's latency budget |
 | `make power-sustained`, `make virus-ratio` | power of the sustained run, and the virus's ratio to it |
 | `make ir-estimate`, `make ir-check`, `make ir-maps` | drop estimate on the routed grid, its check against the limit at the virus run's powers, and maps of both workloads |
 | `make handoff` | hand-off views in `build/mta/handoff/` with their manifest (`doc/integration.rst`) |
@@ -319,7 +321,8 @@ whole sign-off (`signoff run signoff/mta.toml -j 3`, reported in
 its failing input: the drop check, the routed design check, the floorplan
 check of the routed design, the clock report, the SLVT share, the X checks,
 the scan shift, equivalence, the virus ratio, the IR maps, the check of the
-hand-off views, the pin order and the `moves_latency` run. A failed step does not
+hand-off views, the pin order, the `moves_latency` run, the directed runs and the
+latency steps. A failed step does not
 stop the others, but nothing runs without a GDS. The target ends with the
 lists of passed and failed steps and fails when any step failed. During its
 build the routed design check only reports, so that the sign-off still
@@ -354,7 +357,8 @@ more thorough (opens, shorts, slack from its own extraction), run in
 with thread counts pinned to share the 15 cores of the CI machine:
 
 - the test command on 6 threads
-- the flow at full size on 6 threads, which stops on the routed design
+- the directed bench runs at six and three lanes and the latency steps
+  (seconds each), then the flow at full size on 6 threads, which stops on the routed design
   check, then the floorplan check and its failing inputs, the routed design
   check's failing inputs, the sign-off placement check of the routed design,
   equivalence of the routed netlist with the RTL, the own checks of the
