@@ -264,7 +264,7 @@ module mta_lane #(
 
   // STUB BANKS
   // The queue and the reader never want one bank in the same cycle: the reader waits while the queue holds
-  // a newer crossing, and otherwise the queue does.
+  // a newer crossing or is past its drain deadline, and otherwise the queue does.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_enable[b] = bank_read[b] || bank_write[b];

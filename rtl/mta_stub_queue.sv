@@ -230,8 +230,7 @@ module mta_stub_queue #(
   assign feed_word = feed_data[30:0];
 
   // BANK WRITE
-  // The head writes in the same cycle as a direct feed elsewhere in the queue, so the head moves in every
-  // cycle without a bank read.
+  // The head writes in the same cycle as a direct feed elsewhere in the queue.
   assign write_enable = head_writable;
   assign write_address = {held_tag[2:1], head_slot, head_station};
   assign write_word = head_data;
