@@ -2,19 +2,20 @@ Tadcaster-MTA integration notes
 ===============================
 
 The processor top carries six Tadcaster-MTA slices, one per 60 degrees of
-phi. Each is the same flat block on ASAP7 with 28 SRAMs, 169,397 placed
-standard cells (138,590 after synthesis) and 30,296 registers, clocked at
+phi. Each is the same flat block on ASAP7 with 28 SRAMs, 179,115 placed
+standard cells (143,883 after synthesis) and 30,453 registers, clocked at
 1.4031 GHz, with an AHB-Lite register port on its own 400 MHz clock, full
-scan and memory BIST. The die is 252.720 x 181.980 um and the core
-248.400 x 177.660 um, inset by 2.16 um on every side.
+scan and memory BIST. The die is 255.312 x 183.600 um and the core
+250.992 x 179.280 um, inset by 2.16 um on every side.
 
-The outline, pins and bumps are those of run release-1.2 (layout of commit
-b7eaefa, RTL frozen at 3b0a41d). Its main figures are sign-off setup
-+11.5 ps and hold +9.0 ps, ``clk`` insertion 379.0 ps with 43.2 ps of skew
-at SS, and a drop estimate at virus power of 10.3 mV on VDD and 9.8 mV on
-VSS (``runs/release-1.2.rst``). The other layout figures below are
-release-1.0's and have not been taken again since; the RTL and layout have
-changed, so they stand as indications only.
+The outline, pins, bumps, clock tree and hand-off views are those of run
+release-1.4 (layout of commit 8b31949, RTL frozen at b7b30f4). The flow's
+final report gives +3.2 ps of setup slack and +8.8 ps of hold slack, the
+worst over both modes and corners. The figures of the sign-off, the drop
+estimate, the power runs, the bench and the check of the views have not
+been taken again on this layout. Where they appear below, each is named
+with the earlier run it comes from, and since the RTL and layout have
+changed they stand as indications only.
 
 Pins
 ----
@@ -29,20 +30,18 @@ to east.
 =====  ====================  ====================  ====  ===============================================================
 Edge   Span                  Pin centres, um       Pins  Order
 =====  ====================  ====================  ====  ===============================================================
-west   5% to 95% of height   y 9.324 to 172.668    348   ``stub0``, ``stub1``, ``rst_n``, ``clk``, ``bx_start``, ``bx_bc0``,
+west   5% to 95% of height   y 9.420 to 174.204    348   ``stub0``, ``stub1``, ``rst_n``, ``clk``, ``bx_start``, ``bx_bc0``,
                                                          ``stub2``, ``cand`` (valid before data)
-east   20% to 80% of height  y 36.780 to 145.212   143   ``out_valid``, ``out_data``, ``out_last``, ``out_bx``
-north  64% to 84% of width   x 161.964 to 212.076  115   ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
+east   20% to 80% of height  y 37.116 to 146.508   143   ``out_valid``, ``out_data``, ``out_last``, ``out_bx``
+north  64% to 84% of width   x 163.644 to 214.236  115   ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
                                                          ``hburst``, ``hprot``, ``hready``, ``haddr``, ``hwdata``,
                                                          ``hreadyout``, ``hresp``, ``hrdata``
-north  86% to 97% of width   x 217.740 to 244.764  35    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+north  86% to 97% of width   x 219.948 to 247.260  35    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  ====================  ====================  ====  ===============================================================
 
-The position of every pin is in the pin order file, doc/mta_pin_order.csv,
-made by ``make pin-order`` from the routed DEF. On release-1.0 ``clk`` stands
-near the middle of the west edge (y = 86.748 um), ``hclk`` at the west end of
-the AHB group (x = 161.916 um) and ``scan_clk`` at the west end of the test
-group (x = 217.692 um).
+``clk`` stands near the middle of the west edge (y = 87.756 um), ``hclk`` at
+the west end of the AHB group (x = 163.644 um) and ``scan_clk`` at the west
+end of the test group (x = 219.948 um).
 
 The block routes its signals on M1 to M7 and covers M8 and M9 with power
 straps 2 um wide and 1 um apart, so the top has no track over a slice.
@@ -50,7 +49,7 @@ straps 2 um wide and 1 um apart, so the top has no track over a slice.
 ``doc/mta_pin_order.csv`` lists every pin by edge and its order along the
 edge, counted from the south-west corner (west to east on the north edge,
 south to north on the east and west edges), with the position of the pin
-shape's centre in um and its layer. The supply straps follow as edge
+shape's centre in um and its layer. The 84 supply straps follow as edge
 ``area``, ordered west to east. ``make pin-order`` regenerates the file from
 the routed DEF, and ``make pin-order-check`` compares it with what the current
 DEF gives.
@@ -68,20 +67,20 @@ clock gates stand at each lane, the ROB, the AHB side and the MBIST
 controller. The bridge is the only crossing between ``clk`` and ``hclk``, so
 the top need not balance the two against each other.
 
-The clock report of ``make final`` on release-1.0 gives the insertion delay
-from the clock pin to the register clock pins (midway between early and late
-arrival) and its spread over the registers:
+The clock report of ``make final`` gives the insertion delay from the clock
+pin to the register clock pins (midway between early and late arrival) and
+its spread over the registers:
 
 =============  =========  ======================  =====  ======================  =====
 Clock          Registers  Insertion at SS, ps     Skew   Insertion at FF, ps     Skew
 =============  =========  ======================  =====  ======================  =====
-``clk``        30,076     378.9 (363.3 to 398.7)  35.3   216.9 (205.4 to 232.0)  26.6
-``clk`` SRAMs  28         372.6 to 404.7                 214.6 to 233.5
-``hclk``       91         151.5 (151.0 to 152.7)  1.7    80.3 (79.6 to 83.8)     4.2
+``clk``        30,362     388.0 (369.3 to 430.2)  60.9   225.4 (214.0 to 243.8)  29.8
+``clk`` SRAMs  28         373.1 to 434.0                 215.8 to 252.5
+``hclk``       91         225.3 (224.6 to 226.0)  1.5    129.0 (128.4 to 129.5)  1.2
 =============  =========  ======================  =====  ======================  =====
 
 The port budgets count from the mean clock arrival at the registers, which
-the sign-off computes for itself. The sign-off run of release-1.0 gives:
+the sign-off computes for itself. The sign-off run of release-1.0 gave:
 
 ============  =====  ======  ======  ======  ==========================================
 Clock         Mode   SS, ps  TT, ps  FF, ps  Port registers from the mean at SS
@@ -94,9 +93,9 @@ Clock         Mode   SS, ps  TT, ps  FF, ps  Port registers from the mean at SS
 The top must therefore clock the track finders, the stub receivers and the
 global sorter at the moment the block's registers see the edge, not the
 moment the edge reaches the ``clk`` pin. In the top's clock tree the ``clk``
-pin of a slice is a sink with an insertion delay of 378.9 ps at SS and
-216.9 ps at FF in the clock report of release-1.0, and the balance must hold
-at both corners because the figure moves by 162 ps between them. The same
+pin of a slice is a sink with an insertion delay of 388.0 ps at SS and
+225.4 ps at FF in the clock report, and the balance must hold at both
+corners because the figure moves by 163 ps between them. The same
 applies to ``hclk`` against the AHB master and to ``scan_clk`` against the
 tester, where the budgets leave more room. The six slices share one layout,
 so their pins need the same latency.
@@ -170,9 +169,8 @@ port, ``rst_n`` included, has 3000 / 0 ps against ``scan_clk``.
 The inputs were timed as driven by ``BUFx4_ASAP7_75t_R`` and the outputs into
 5 fF. The top must drive each input at least that strongly and load each
 output with no more, which in practice puts a buffer beside every output pin.
-The sign-off run of release-1.0 gives +94.1 ps of
-output setup slack at SS and +58.4 ps of output hold
-slack at FF.
+The sign-off run of release-1.0 gave +94.1 ps of output setup slack at SS
+and +58.4 ps of output hold slack at FF.
 
 Bumps and power grid
 --------------------
@@ -187,20 +185,20 @@ section Power grid).
 The offset of the array is a choice of the block. ``flow/bumps.tcl`` takes as
 many rows and columns as fit with every pad inside the die, centres that
 array on the die and puts VDD at the south-west bump. On the die of
-release-1.2 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
-``signoff/mta.bumps.toml`` lists them with 72 VDD and 66 VSS feed points.
+release-1.4 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
+``signoff/mta.bumps.toml`` lists them with 72 VDD and 72 VSS feed points.
 Positions are in um from the die's south-west corner:
 
 =========  ======  ======  =======  =======  =======
-y \\ x     26.360  76.360  126.360  176.360  226.360
+y \\ x     27.656  77.656  127.656  177.656  227.656
 =========  ======  ======  =======  =======  =======
-165.990    VSS     VDD     VSS      VDD      VSS
-115.990    VDD     VSS     VDD      VSS      VDD
-65.990     VSS     VDD     VSS      VDD      VSS
-15.990     VDD     VSS     VDD      VSS      VDD
+166.800    VSS     VDD     VSS      VDD      VSS
+116.800    VDD     VSS     VDD      VSS      VDD
+66.800     VSS     VDD     VSS      VDD      VSS
+16.800     VDD     VSS     VDD      VSS      VDD
 =========  ======  ======  =======  =======  =======
 
-The outer bumps are 26.360 um from the west and east edges and 15.990 um from
+The outer bumps are 27.656 um from the west and east edges and 16.800 um from
 the south and north edges. The top's array must continue the block's, so
 every bump of a slice must land on a site of the top's 50 um grid that
 carries the same net. For a slice in the block's own orientation this means
@@ -291,14 +289,14 @@ every chain of the routed netlist and checks its length and polarity.
 ========  =============  ========  =========  ==========
 Chains    Flops a chain  Domain    Shift      Polarity
 ========  =============  ========  =========  ==========
-0 to 11   2,005          ``clk``   10 ns      inverted
-12 to 14  2,004          ``clk``   10 ns      as shifted
+0 to 12   2,024          ``clk``   10 ns      as shifted
+13, 14    2,023          ``clk``   10 ns      inverted
 15        89             ``hclk``  10 ns      inverted
 ========  =============  ========  =========  ==========
 
-The lengths are those of release-1.0, 30,161 flops in all, so a full load
-takes 2,005 shift cycles (20.05 us). Only the functional and shift modes are
-constrained, and no capture mode or test pattern set is given.
+The chains hold 30,447 flops in all, so a full load takes 2,024 shift
+cycles (20.24 us). Only the functional and shift modes are constrained, and
+no capture mode or test pattern set is given.
 
 MBIST
 -----
@@ -356,12 +354,12 @@ Every figure that rests on these views is an estimate:
   the sign-off run of release-1.0.
 - The SRAM power, and with it the IR drop.
 
-The worst setup path of release-1.0 at SS in the flow's final report
-(+2.6 ps) lies in the accumulator of lane 3 with no SRAM on it. The sign-off
-run gives +7.0 ps of worst setup slack at SS,
-+146.3 ps at TT and +198.7 ps at FF. The kit
-has no layout of these SRAMs, so the GDS holds them as empty cells and the
-sign-off's LVS and DRC take them as black boxes from their LEF.
+The worst setup path at SS in the flow's final report (+3.2 ps) lies in the
+fit solver of lane 4 with no SRAM on it. The sign-off run of release-1.0
+gave +7.0 ps of worst setup slack at SS, +146.3 ps at TT and +198.7 ps at
+FF. The kit has no layout of these SRAMs, so the GDS holds them as empty
+cells and the sign-off's LVS and DRC take them as black boxes from their
+LEF.
 
 Hand-off views
 --------------
@@ -369,8 +367,8 @@ Hand-off views
 ``make handoff`` writes the views below into ``build/mta/handoff/`` from the
 final stage of the build, together with ``manifest.txt``, which gives every
 file's size, sha256, the stage that made it and the commit of the checkout.
-The views are not kept in the repository. The manifest of release-1.0 names
-checkout 79d34d8.
+The views are not kept in the repository. The manifest written from this
+layout names checkout 1d437f8.
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +382,8 @@ checkout 79d34d8.
      - merged GDS; the SRAM cells are empty, because the kit has no layout of
        its fakeram and fakeregfile macros
    * - ``mta.lef``
-     - abstract: size (252.720 x 181.980 um), 641 signal pins on M4 (west
-       and east) and M5 (north), VDD as 42 and VSS as 41 M9 straps, and
+     - abstract: size (255.312 x 183.600 um), 641 signal pins on M4 (west
+       and east) and M5 (north), VDD and VSS as 42 M9 straps each, and
        obstructions over the whole block on every layer in use, M8 and M9
        included
    * - ``mta_ss.lib``, ``mta_tt.lib``, ``mta_ff.lib``
@@ -421,9 +419,9 @@ it is timed flat from the netlist, the SPEF and ``mta_shift.sdc``.
 Note that ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency`` in
 the block's constraints. The model turns that bound into an ordinary setup check
 to ``clk`` from the clock port, with the clock latency counted. In the SS model
-of release-1.0 that arc reads -10.9 ps at zero slew, while the flow's final
-report has ``rst_n`` reach the first synchronizer stage 370.4 ps after the pin,
-with 33.1 ps of recovery time, against the 712.7 ps bound. The top must keep
+that arc reads +24.5 ps at zero slew, while the flow's final report has
+``rst_n`` reach the first synchronizer stage 418.0 ps after the pin, with
+31.9 ps of recovery time, against the 712.7 ps bound. The top must keep
 its own bound on ``rst_n`` rather than rely on that arc.
 
 Constraints
@@ -447,9 +445,9 @@ Own check of the views
   with the hand-off netlist timed with its SPEF in the open timer, from the
   clock port with no input delay and no uncertainty, one clock at a time.
 
-The allowed difference is 6 ps. On release-1.0 the largest was
-0.47 ps in setup (``htrans[1]``, into ``hclk``) and
-1.19 ps in hold (``scan_in[4]``, into ``clk``). On route-5
+The allowed difference is 6 ps. The check has not been run on the views of
+release-1.4. On release-1.0 the largest was 0.47 ps in setup (``htrans[1]``,
+into ``hclk``) and 1.19 ps in hold (``scan_in[4]``, into ``clk``). On route-5
 the hold figures above 3 ps were AHB inputs into bus-clock registers, where
 the open timer reads one AO32x1 arc about 5.5 ps slower than the place and
 route tool, whose own flat timing of that path gave exactly the model's
@@ -482,7 +480,7 @@ unsafe for the top, so the place and route tool keeps writing the models.
 
 ``make handoff-check`` also reads each mode's hand-off SDC back alone in the
 open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.0
-it gives these worst slacks, to be set beside the flow's final report
+it gave these worst slacks, to be set beside that run's flow final report
 (+2.6 ps setup at SS, +7.7 ps hold at FF in the functional mode and +4.5 ps
 in shift mode):
 
@@ -537,11 +535,9 @@ specification's 128 (Tadcaster-MTA design review, R13 and R15). These remain:
   sign-off's pending list, so the sign-off gives no power total and no drop.
   ``make ir-check``, the drop estimate, stands in for the IR check (see IR
   drop).
-- Global routing on release-1.0 ended with 299 gcell edges over the adjusted
-  capacity, by 306 tracks in all and mostly on M4 and M6, every edge with
-  free tracks left. On release 1.1, which leaves a tenth of M4 to M7 to the
-  detailed router instead of a quarter, 4 edges are over by a track each,
-  and on release 1.2 12 edges. Detailed routing ended with no violation in
-  all three.
+- Global routing on release-1.4 ends with 8 gcell edges over the adjusted
+  capacity by one track each, every edge with free tracks left. Detailed
+  routing ends with no violation.
 - The virus draws 1.196 times the sustained run's standard-cell power on
-  release 1.2 (1.192 on release-1.0), against 1.2 (design review, R20).
+  release 1.2, against 1.2 (design review, R20). The ratio has not been
+  measured on release-1.4.
