@@ -156,7 +156,7 @@ ROUTED_HOLD_MARGIN   ?= 0
 ROUTED_REPAIR_ROUNDS ?= 3
 
 $(STAMPS)/eco: FORCE | $(BUILD)/route.done
-	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl tools/routed_repair.tcl flow/register_vt.tcl flow/modes.tcl,$(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
+	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl flow/slow_timing.tcl tools/routed_repair.tcl flow/register_vt.tcl flow/modes.tcl,$(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
 
 $(BUILD)/eco.done: $(STAMPS)/eco
 	DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(RESULTS)/5_routed.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \

@@ -3,16 +3,8 @@
 # footprint, whose setup time is shorter. Pins, wires and the clock arrival stay as they are; hold
 # at the fast corner is judged by the final report, and the flop launches its own paths a little
 # earlier, which only the registers it feeds see.
-set ::clock_tree_built 1
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env(SLOW_LIB_FILES) { read_liberty $library }
-read_db $::env(DATABASE_IN)
-read_sdc $::env(CONSTRAINTS_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/register_vt.spef
-read_spef $::env(RESULTS_DIR)/register_vt.spef
+set spef_stem register_vt
+source flow/slow_timing.tcl
 
 set margin $::env(ROUTED_SETUP_MARGIN)
 set swapped 0

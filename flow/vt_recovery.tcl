@@ -4,16 +4,8 @@
 # footprint and pins, so no wire changes. Setup is timed at the slow corner in the functional mode,
 # where every path of the core clock is; hold only gains from slower cells, and the final report
 # times both modes at both corners.
-set ::clock_tree_built 1
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env(SLOW_LIB_FILES) { read_liberty $library }
-read_db $::env(DATABASE_IN)
-read_sdc $::env(CONSTRAINTS_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/vt_recovery.spef
-read_spef $::env(RESULTS_DIR)/vt_recovery.spef
+set spef_stem vt_recovery
+source flow/slow_timing.tcl
 
 proc setup_slack {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
