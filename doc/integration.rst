@@ -9,13 +9,14 @@ scan and memory BIST. The die is 255.312 x 183.600 um and the core
 250.992 x 179.280 um, inset by 2.16 um on every side.
 
 The outline, pins, bumps, clock tree and hand-off views are those of run
-release-1.4 (layout of commit 8b31949, RTL frozen at b7b30f4). The flow's
+release-1.4 (layout of commit acf3222, RTL frozen at b7b30f4). The flow's
 final report gives +3.2 ps of setup slack and +8.8 ps of hold slack, the
-worst over both modes and corners. The figures of the sign-off, the drop
-estimate, the power runs, the bench and the check of the views have not
-been taken again on this layout. Where they appear below, each is named
-with the earlier run it comes from, and since the RTL and layout have
-changed they stand as indications only.
+sign-off's slack check +8.4 ps and +8.6 ps, the worst over both modes and
+corners, and the check of the views passes (``runs/release-1.4.rst``). The
+figures of the drop estimate and the power runs have not been taken again
+on this layout. Where they appear below, each is named with the earlier
+run it comes from, and since the RTL and layout have changed they stand as
+indications only.
 
 Pins
 ----
@@ -445,9 +446,10 @@ Own check of the views
   with the hand-off netlist timed with its SPEF in the open timer, from the
   clock port with no input delay and no uncertainty, one clock at a time.
 
-The allowed difference is 6 ps. The check has not been run on the views of
-release-1.4. On release-1.0 the largest was 0.47 ps in setup (``htrans[1]``,
-into ``hclk``) and 1.19 ps in hold (``scan_in[4]``, into ``clk``). On route-5
+The allowed difference is 6 ps. On release-1.4 the check passes: of 373
+setup and 372 hold figures the largest difference is 0.45 ps in setup
+(``cand_data[29]``, into ``clk``) and 1.51 ps in hold (``hresetn``, into
+``hclk``). On route-5
 the hold figures above 3 ps were AHB inputs into bus-clock registers, where
 the open timer reads one AO32x1 arc about 5.5 ps slower than the place and
 route tool, whose own flat timing of that path gave exactly the model's
@@ -455,8 +457,9 @@ figure. ``make handoff-check-fails`` sees the check fail on a pin moved by
 0.5 um, a setup check made 10 ps larger, a missing abstract and a model cut
 short.
 
-On release 1.2 the same AO32x1 arcs differ by up to 17.4 ps, and the check
-fails on 20 ``hwdata`` figures. At ``hwdata[21]`` the port buffer
+On release 1.2 and 1.3 the same AO32x1 arcs differed by up to 17.4 ps, and
+the check failed on 20 ``hwdata`` figures; on release-1.4 no figure differs
+by more than 1.51 ps, and why the arcs now agree was not traced. At ``hwdata[21]`` the port buffer
 (HB1xp67) drives 5.1 fF on two loads, so the AO32x1 gate behind it sees an
 input slew of 86 ps falling and 121 ps rising. At that slew the place and
 route tool times the gate's A2 arc at 33.1 ps early and 68.5 ps late, the
@@ -479,10 +482,9 @@ in setup and in hold alike (up to 30.9 ps in setup and 31.6 ps in hold, at
 unsafe for the top, so the place and route tool keeps writing the models.
 
 ``make handoff-check`` also reads each mode's hand-off SDC back alone in the
-open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.0
-it gave these worst slacks, to be set beside that run's flow final report
-(+2.6 ps setup at SS, +7.7 ps hold at FF in the functional mode and +4.5 ps
-in shift mode):
+open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.4
+it gave these worst slacks, to be set beside the flow's final report
+(+3.2 ps setup, +8.8 ps hold):
 
 .. list-table::
    :header-rows: 1
@@ -493,15 +495,15 @@ in shift mode):
      - Setup, FF
      - Hold, FF
    * - func
-     - +2.99 ps
-     - +15.57 ps
-     - +193.27 ps
-     - +7.66 ps
+     - +3.25 ps
+     - +19.54 ps
+     - +191.92 ps
+     - +8.76 ps
    * - shift
-     - +9304.13 ps
-     - +21.73 ps
-     - +9480.57 ps
-     - +10.32 ps
+     - +9297.72 ps
+     - +28.45 ps
+     - +9479.22 ps
+     - +10.31 ps
 
 The read-back is seen to fail on the functional constraints with the helper's
 ``source`` line taken out.
