@@ -40,4 +40,4 @@ route-11-weight1,route,6,138590,164720,,248.400 x 177.660,66.00,5.9,5.9,0.0,6.4,
 route-11-weight8,route,6,138590,165139,,248.400 x 177.660,66.00,4.5,4.5,0.0,8.8,12,0,382.3,42.1,c941883+,runs/route-11.rst
 route-11-pad,route,6,138590,,,248.400 x 177.660,66.00,-32.9,-32.9,-597.6,10.0,9,,,,0b1fc7c+,runs/route-11.rst
 synth-3,synth,6,143883,,29434.7,,,,,,,,,,,b7b30f4,runs/rtl-freeze.rst
-release-1.4,final,6,143883,179115,,250.992 x 179.280,66.00,3.2,3.2,0.0,8.8,8,0,388.0,60.9,8b31949,runs/release-1.4.rst
+release-1.4,final,6,143883,179115,,250.992 x 179.280,66.00,3.2,3.2,0.0,8.8,8,0,388.0,60.9,acf3222,runs/release-1.4.rst

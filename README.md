@@ -11,146 +11,171 @@ AHB-Lite register port, full scan and memory BIST.
 
 ![Routed layout: macros and clock nets](doc/layout.png)
 
-The routed block of release 1.3 (`make images` on its build): 28 SRAMs, the clock nets in colour.
+The routed block of release 1.4 (`make images` on its build): 28 SRAMs, the clock nets in colour.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for the processor top in `doc/integration.rst`, with the pin order
 in `doc/mta_pin_order.csv`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the layout of commit 291e38f. Against release 1.2 the RTL,
-the synthesized netlist and the layout up to global routing are the same;
-the repair after global routing keeps the buffers in place, so global
-routing ends at 5 gcell edges over instead of 12 (`runs/route-10.rst`).
-The release also carries the virus vectors of record virus-2 and the
-bench's mended draw order, stream driver and shuffle (Status). Release 1.2
-(b7eaefa) is described in `runs/release-1.2.rst`.
+Release 1.4 is the first layout of the RTL frozen at b7b30f4, built from
+commit acf3222. Against release 1.3 the RTL mends four faults of function,
+each shown by a directed bench run that fails on the RTL before and passes
+on this one (`make bench-directed`, at six and at three lanes):
 
-A clean checkout of 291e38f, with an empty HOME, ran `make signoff
-RUN_NAME=release-1.3 SIGNOFF_RUN_FLAGS=--record` (`runs/release-1.3.rst`).
-**The block is not signed off.** That first whole sign-off stopped before its shift-mode timing audit had reported. It was run again from 09:01 on the same build (the clone checked out at 3653d41, whose later changes are documents and run records only, so no stage was rebuilt); at 14:20, when these files were last written, its shift-mode audit was still running, so `clocks`, `exceptions`, `constrained`, `sdc`, `goals` and `record` had not reported. Of the checks that had, 21 pass (slack 45 of 45, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage, mutants among them), `lock`, `frozen` and `antenna` are not applicable, and only `power` and `ir` are open, on `tool:` rows: sign-off 1.6d again refuses the limits' SRAM powers. No `report.json` and no renewed `runs/signoff.csv` exist for this release; the record stays release 1.2's.
+- stubs of legal traffic were lost when a stub queue still held part of
+  crossing N as N+2's stubs came; each queue now keeps a drain deadline
+  from its crossing's frame end and counts as empty once no entry is live
+  (`queue_drops`);
+- a lane fitted each crossing in F + 2 cycles and so sustained F = 33, not
+  35; the next crossing's first slot now opens in the cycle of the last
+  closing token (`sustain_35`);
+- after a refused `bx_start` later crossings carried the wrong `out_bx` and
+  moves landed in a crossing that was not a neighbour; every `bx_start`
+  while RUN is 1 now sets the number, and a move into a crossing that is
+  not a neighbour is lost (`refused_numbering`);
+- after a stop and a quick restart, moves crossed between the two runs;
+  crossings of two runs are no longer neighbours, and the last crossing of
+  a run closes on its own lanes (`quick_restart`).
 
-The own checks of `make signoff` were run as steps in the same build while the sign-off's last audit ran: 22 passed (with `gds` and `handoff` of `make signoff` itself, 24), and 2 failed: the check of the hand-off timing model (20 `hwdata` figures up to 17.5 ps off, against 6 ps) and the pin order check, only on its header, which named release 1.2's DEF (the file is written again from release 1.3; the pins are the same, and the check passes on it). `make virus-ratio` and its failing inputs need the sign-off's report and were not run; the power instance tables that it reads give 88.32 mW against 73.34 mW of standard cells, 1.204.
+The interface note and the specification state the new rules (Frames and
+crossings, Arbitration, Release; Stub intake, Queue depth, Reader load, Lane
+pipeline, Latency budget), and `runs/rtl-freeze.rst` gives the freeze. The
+block grew to 143,883 cells in synthesis, so the 66% rule gives a larger
+outline (die 255.312 x 183.600 um) and new bump positions. The layout closed
+with +3.2 ps of setup and +8.8 ps of hold in the flow after two new ECO
+steps, which give three late capture registers the SLVT flop of their
+footprint (`flow/register_vt.tcl`) and the driver of a slow `scan_en` net
+the SLVT cell of its footprint (`flow/slew_vt.tcl`). A clean clone of
+8b31949, the layout before the second step, with an empty HOME, ran `make
+signoff RUN_NAME=release-1.4 SIGNOFF_RUN_FLAGS=--record`; the sign-off's
+timing checks were run again on acf3222. Their state is in
+`runs/release-1.4.rst` and under Status. Release 1.3 (291e38f)
+is described in `runs/release-1.3.rst`.
 
-The open items are:
-
-- the whole sign-off of release 1.3 has no verdict yet: in both runs six
-  checks had not reported when the files were written (each run's two
-  single-thread timing audits take over four hours together on this
-  machine), and the record was not renewed; `make virus-ratio` waits on it;
-- the sign-off refuses the limits' SRAM powers, so it measures no power and
-  no IR drop; the drop estimate stands in and reads 1.63% on VDD and 1.55% on VSS;
-- global routing leaves 5 tracks over on 5 gcell edges, though detailed
-  routing is clean; five ways of removing them were tried and dropped
-  (`runs/route-8.rst` to `runs/route-11.rst`);
-- the hand-off SS timing model misses flat timing at 20 `hwdata`
-  figures by up to 17.5 ps, against 6 ps: the place and route tool's
-  timer reads one AO32x1 arc there differently from the sign-off's, and the
-  open timer's own model is scalar and further off (integration notes, Own
-  check of the views).
+**The block is not signed off.** The whole sign-off on 8b31949 had not
+ended at 02:20: its two single-thread timing audits take about four
+hours together, so `clocks`, `exceptions`, `constrained`, `sdc`, `goals`
+and `record` had not reported. Of the checks that had, 20 pass, `power` and
+`ir` are open on their `tool:` rows, and `electrical` fails on one
+`scan_en` net, which the slew ECO of acf3222 mends (`electrical`, `slack`,
+`parasitics` and `corners` pass on release 1.4). The own checks of
+`make signoff` in the clone wait behind it; the same checks run on the
+working build of acf3222 and in CI pass (`runs/release-1.4.rst`).
 
 ## Targets
 
-Measured on release 1.3 by the whole sign-off, the sustained power run of
-`signoff/mta-sustained.toml`, the flow and the own checks named in the
-table, all on the build of the same `make signoff`. SRAM timing rests on
-the kit's typical-only views, so paths through SRAMs are estimates.
+Measured on release 1.4 by the flow and its own checks on the build of
+acf3222 (CI on 4f7209d, the same layout), the bench on the RTL frozen at
+b7b30f4, the sign-off's timing checks on acf3222, and the whole sign-off on
+8b31949 where it had reported (`runs/release-1.4.rst`). SRAM timing rests on the
+kit's typical-only views, so paths through SRAMs are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | worst setup +10.4 ps in the slack check's reports (func, SS), slack 45 of 45 items in both modes at SS, TT and FF; flow +4.6 ps after extraction | met |
-| hold at FF, 8 ps uncertainty | no negative slack | worst +6.5 ps in the slack check's reports (shift, FF, an input port); flow +9.0 ps | met |
-| port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | sign-off sdc and constrained had not reported; hand-off constraints read back alone at SS and FF with positive slack | not judged in this release |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | worst setup +8.4 ps (func, SS) in the sign-off's slack check, 45 of 45 items in both modes at SS, TT and FF; flow +3.2 ps after extraction | met |
+| hold at FF, 8 ps uncertainty | no negative slack | worst +8.6 ps (FF) in the sign-off's slack check; flow +8.8 ps | met |
+| port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | the whole sign-off's `sdc` and `constrained` had not reported; the early sign-off of the placed design passes (CI), and the hand-off constraints read back alone at SS and FF with positive slack | not judged in this release |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
-| latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 123, 127 and 128 in `moves_latency`, where every lane's last result moves into the crossing before (`make latency-moves`, CI) | met, no margin in `moves_latency` |
-| stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst on every lane included | met |
+| latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained), 126 in `queue_drops`; 123, 127 and 128 in `moves_latency` (`make latency-moves`); budget by step 69 + 5 + 27 + 18 + 3 (`make latency-steps`) | met, no margin in `moves_latency` |
+| stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst and the four inputs of `queue_drops` at six and three lanes included (`make bench-directed`) | met |
+| reader load | a lane sustains F = 35 a crossing | 150 crossings at F = 35, 34 and 33 in every lane, no `bx_start` refused, at six and three lanes (`sustain_35`) | met |
+| crossing numbers and neighbours | `out_bx` is the crossing sent; moves only into a neighbour of the same run | `refused_numbering` and `quick_restart` pass at six and three lanes | met |
 | starting utilization | 66% | 66.00% | met |
-| outline | 1.4:1, west and east short | core 248.400 x 177.660 um (1.398:1), die 252.720 x 181.980 um | met |
+| outline | 1.4:1, west and east short | core 250.992 x 179.280 um (1.400:1), die 255.312 x 183.600 um | met |
 | pins | inputs west, outputs east, AHB and test north | all pins on their edges, none south (`make check-final`) | met |
 | macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 (`make check-final`); sign-off macros 15 of 15 | met |
-| scan | 15 balanced core chains, chain 15 on hclk | 2,013 to 2,014 flops a core chain, 89 on hclk; all 16 shift in the routed netlist (`make scan-shift`) | met |
-| signal layers | M1 to M7 | M1 to M7 in the routed DEF; sign-off routing passes | met |
-| router violations | none | 0 after detailed routing and after the routed repair; sign-off drc passes | met |
-| global route overflow | none | 5 tracks on 5 gcell edges over the adjusted capacity after the repairs (3 on 3 after the first route), every edge with free tracks | open |
-| synthesized cells | about 80,000 at six lanes | 138,590 (30,296 registers), 168,616 standard cells in the routed netlist after routing | over the plan, under the limit of 160,000 |
-| SLVT share | at most 28% of cells | 12.21% synthesized, 23.66% of 168,616 routed standard cells (`make check-vt-final`) | met |
-| control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`) | met |
-| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` of release 1.3 (about 105 s); sign-off equiv and rtl pass | met |
-| clock tree | | `clk` 378.9 ps insertion, 41.6 ps skew at SS; `hclk` 160.3 ps, 3.8 ps (`make final` clock report) | |
-| IR drop at virus power | 2.4% per rail | sign-off refuses the limits' SRAM powers and runs no IR analysis; drop estimate 1.63% on VDD and 1.55% on VSS (`make ir-check`) | open (tool) |
-| virus power | at least 1.2 times sustained standard-cell power | 88.32 mW against 73.34 mW, 1.204, from the power instance tables; `make virus-ratio` not run (needs the sign-off report) (`make virus-ratio`) | met by the tables, check not run |
+| scan | 15 balanced core chains, chain 15 on hclk | 2,023 to 2,024 flops a core chain, 89 on hclk; all 16 shift in the routed netlist (`make scan-shift`, CI) | met |
+| signal layers | M1 to M7 | M1 to M7 in the routed DEF; sign-off routing 6 of 6 | met |
+| router violations | none | 0 after detailed routing and after the routed repair; sign-off drc 3 of 3 (8b31949) | met |
+| global route overflow | none | 8 tracks on 8 gcell edges over the adjusted capacity after the repairs (3 on 3 after the first route), every edge with free tracks | open |
+| slew, capacitance | Liberty's limits | sign-off electrical 13 of 13 on release 1.4; 11 of 13 on 8b31949 before the slew ECO (one `scan_en` net at 0.3298 ns against 0.32 at SS) | met |
+| synthesized cells | about 80,000 at six lanes | 143,883 (30,453 registers), 179,115 standard cells in the routed netlist | over the plan, under the sign-off's size limit (size 2 of 2) |
+| SLVT share | at most 28% of cells | 8.80% synthesized, 24.89% of 179,115 routed standard cells (`make check-vt-final`) | met |
+| control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`, CI) | met |
+| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` (CI); sign-off equiv and rtl pass (8b31949) | met |
+| clock tree | | `clk` 388.0 ps insertion, 60.9 ps skew at SS; `hclk` 225.3 ps, 1.5 ps (`make final` clock report) | |
+| IR drop at virus power | 2.4% per rail | the sign-off refuses the limits' SRAM powers and runs no IR analysis; drop estimate 10.9 mV (1.72%) on VDD and 9.3 mV (1.47%) on VSS (`make ir-check`) | open (tool) |
+| virus power | at least 1.2 times sustained standard-cell power | 90.36 mW against 74.88 mW, 1.207, from the power instance tables (virus: the whole sign-off on 8b31949; sustained: `make power-sustained` on release 1.4); `make virus-ratio` waits for the whole run's report | met by the tables, check not run |
 
 ## Status
 
-The whole sign-off of release 1.3 stands as follows (excerpt of its
-output; `runs/signoff-release-1.3.txt` has every check line reported):
+The whole sign-off ran on the layout of 8b31949, before the slew ECO. As
+far as it had reported at 02:20 (excerpt of its output;
+`runs/signoff-release-1.4.txt` has every check line reported):
 
-    (check lines of the second run as far as reported at 14:20; it had not ended)
-    PASS  rebuilt, size, design, placement, structure, grid, crossings, lvs, equiv
-    PASS  macros, electrical, parasitics, corners, coverage, bench, rtl, routing
+    PASS  rebuilt, size, placement, design, structure, grid, crossings, equiv, lvs
+    PASS  rtl, macros, coverage, bench 17 of 17, parasitics, corners
     PASS  slack        45 of 45 items passed
-    PASS  gatesim      24 of 24, drc 3 of 3, mutants 2 of 2
-    OPEN  power        0 of 1 items passed
-            error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero [open: tool: ...]
-    OPEN  ir           0 of 1 items passed
-            error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero [open: tool: ...]
+    PASS  gatesim 24 of 24, routing 6 of 6, drc 3 of 3, mutants 2 of 2
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 10 pins over; worst rebuffer2509/A 0.3298 ns (at most 0.32), rebuffer2516/A 0.3298 ns (at most 0.32)
+    OPEN  power, ir    0 of 1 items passed [open: tool: ...]
     N/A   lock, frozen, antenna
     not reported: clocks, exceptions, constrained, sdc, goals, record
 
+The electrical failure is one net of the scan enable tree, which both modes
+hold constant, so the flow's repair saw no slew there. The ECO stage now
+swaps the driver of such a net to SLVT (`flow/slew_vt.tcl`, commit
+acf3222), and `signoff run signoff/mta.toml --only
+electrical,slack,parasitics,corners` on that layout gives:
+
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        45 of 45 items passed (setup +8.4 ps func SS, hold +8.6 ps FF)
+    PASS  corners      11 of 11 items passed
+
+Release 1.4 is that layout. Its other checks were not run again on it: the
+ECO changes the masters of two inverters and nothing else (same footprint,
+pins and wires), and CI's equivalence, placement and own checks pass on it.
+
 Closed: the specification, interface and review table; the reference model;
-the RTL at six lanes with the new stub intake and the ROB bypass, frozen;
-the latency within 128 cycles in every bench run, `moves_latency` included;
-the bench (12 runs in the sign-off) with coverage and mutants; both SDC
-modes; the layout at full size to a merged GDS with no router violation and
-positive setup and hold slack in both modes at all three corners;
-equivalence of the routed netlist with the RTL; the scan shift through all
-16 chains and MBIST on the routed netlist; the hand-off views and their
-abstract, the pin order and the integration notes; the virus ratio by the instance tables (1.204).
+the RTL at six lanes with the drain deadline, the crossing-to-crossing slot
+opening and the neighbour rule, frozen; no stub of legal traffic lost and
+F = 35 sustained in every bench run at six and three lanes; crossing
+numbers and moves across refused frames and quick restarts; the latency
+within 128 cycles in every bench run, `moves_latency` included; the bench
+(12 runs in the sign-off, 8 directed runs in CI) with coverage and mutants;
+both SDC modes; the layout at full size to a merged GDS with no router
+violation, positive setup and hold slack in both modes at all three corners
+and no slew over Liberty's limits; equivalence of the routed netlist with
+the RTL; the scan shift through all 16 chains and MBIST on the routed
+netlist; the hand-off views, their check (largest difference 1.51 ps) and
+abstract, the pin order and the integration notes.
 
 Open, each with its reason:
 
+- No whole sign-off of the released layout has a verdict. The whole run on
+  8b31949 fails electrical (mended by the ECO, see above) and had not
+  ended its timing audits, so it gives no verdict.
+  A whole run on acf3222 from a clean build needs about four hours on this
+  machine, most of it in the two single-thread timing audits.
 - Power and IR drop in the sign-off (`tool:` rows in `signoff/pending`).
   The limits take the kit views' placeholder clock power off each SRAM with
   a negative `power.macro_mw`, and the sign-off refuses any figure that is
-  not above zero; sign-off 1.6d did the same again on release 1.3. Its
+  not above zero; sign-off 1.6d did the same again on release 1.4. Its
   power analysis runs and writes its instance table, but it gives no
   figures and runs no IR analysis. `make ir-check` stands in: the drop
   estimate on the same grid and feed points, cells at the instance powers
   of the sign-off's virus run and SRAMs at the specification's 1.2, 0.6 and
-  1.5 mW. It reads 10.3 mV (1.63%) on VDD and 9.8 mV (1.55%) on VSS against 2.4%.
-- Global routing ends with 5 tracks over on 5 gcell edges, one each, in the
-  gaps between the SRAM bands and next to macro edges. The first global
-  route leaves 3; the incremental routes of the 4,222 hold buffers that the
-  repair after it adds leave the rest. Every edge has free tracks and
-  detailed routing ends with no violation. Tried: routing
-  reserves per layer (`runs/route-8.rst`, 306 to 4 edges, kept), and,
-  dropped, a full global route of the repaired netlist
-  with more passes (10 edges, `runs/route-9.rst`), and in
-  `runs/route-10.rst` a density limit in the band gaps (3 edges, setup
-  -37.5 ps), a tree evened out after CTS (13 edges) and a wider hold margin
-  at the tree (8 edges, still 2,901 hold buffers after global routing).
-  Keeping the buffers that the repair after global routing finds in place
-  took the overflow from 12 to 5 edges and was kept. Nine tenths of the
-  hold buffers feed scan inputs, mostly on paths between two clock gates'
-  trees, so the chains were put in order again by the tree after it was
-  built (`runs/route-11.rst`, `SCAN_ORDER_BY_TREE=1`): 7,854 or 9,151 hold
-  buffers instead of 11,871 and 164,720 or 165,139 cells instead of
-  168,616, at positive setup and hold, but 12 edges over after global
-  routing. It is off in the flow; the overflow edges stay in the channel
-  beside the header column and in the band gap above lanes 0 and 1.
-- Hand-off timing model: `make handoff-check` finds 20 figures of
-  the SS model at the `hwdata` inputs on `hclk` that differ from the
-  netlist's timing by more than 6 ps, up to 17.5 ps. The port
-  buffer there drives two loads, so the AO32x1 gate behind it sees an input
-  slew of 86 to 121 ps, where the place and route tool's timer reads its A2
-  arc up to 17 ps off the open timer's; the sign-off's timer gives the open
-  timer's figures exactly. The model asks for more hold and setup than the
-  block needs there, so a top timed with it is safe at that cost. The open
-  timer's own model was tried and is scalar and up to 31.6 ps under the
-  netlist's hold, so it was not taken (integration notes, Own check of the
-  views).
+  1.5 mW. On release 1.4 it reads 10.9 mV (1.72%) on VDD and 9.3 mV
+  (1.47%) on VSS against 2.4%, with the instance powers of the whole
+  sign-off's virus run on 8b31949.
+- Global routing ends with 8 tracks over on 8 gcell edges after the
+  repairs, one each (3 on 3 after the first route); every edge has free
+  tracks and detailed routing ends with no violation. The attempts on
+  release 1.3's layout are in `runs/route-8.rst` to `runs/route-11.rst`:
+  routing reserves per layer (kept), a density limit in the band gaps, a
+  tree evened out after CTS, a wider hold margin at the tree, keeping the
+  repair's buffers in place (kept), and scan order by clock tree
+  (`SCAN_ORDER_BY_TREE=1`, off). None was tried again on this outline.
+- Mutants: four survivors of the sign-off's draw lie in the new logic of
+  the stub queue and reader (a vacancy test, the finished crossing's slot
+  latch, and two terms of the write of an open slot's stub past the drain
+  deadline); `runs/rtl-freeze.rst` gives why the bench misses each, and no
+  test for them is written yet. The five older survivors stand as below.
 
 Weaknesses of the bench, found while building the `moves_latency` run.
 Four of them are mended:
@@ -195,8 +220,11 @@ Not mended:
 - The kit's model of the 256x32 SRAM ORs each write into the stored word.
   Own runs of the bench take `tests/models/fakeram7_256x32.sv`.
 
-Five mutants of the sign-off's draw survive in release 1.3, the same as in
-releases 1.0 to 1.2 (27 of 30 and 18 of 20 caught). Each was applied to a copy of the RTL and run against the
+Nine mutants of the sign-off's draw survive in release 1.4 (26 of 30 and
+15 of 20 caught, runs that hang counted as caught, against thresholds of
+85% and 70%; `mutants.csv` of the whole run): four in the new logic,
+listed under Open, and five that survived in releases 1.0 to 1.3 as well.
+Each of those five was applied to a copy of the RTL and run against the
 bench: one is equivalent (a header queue room test that is always true), one
 changes only `out_data` words whose valid bit is low, and three (an AHB
 bridge abort race that costs at most one wait state, a lane clock gate held
@@ -208,15 +236,14 @@ sign-off times the whole block in one piece.
 
 ### RTL freeze
 
-The RTL is frozen again at commit 3b0a41d, the last that changed `rtl/`
-(`runs/rtl-freeze.rst`). Since the freeze at e011f37 it gained the ROB
-bypass of design review R25, which holds the latency with a moved last
-result to 128 cycles, and the carry-save accumulator, which the layout with
-the bypass needed to meet setup (`runs/route-9.rst`). The first synthesis of
-the frozen RTL has 138,590 cells (30,296 registers), and the 66% rule gives
-a core of 248.400 x 177.660 um and a die of 252.720 x 181.980 um
-(45,990 um2). A later change to `rtl/` needs a reason from a report, a
-review or a failing test, named in its commit and in a run record.
+The RTL is frozen again at commit b7b30f4 (`runs/rtl-freeze.rst`); 1d437f8
+changes two comments only, and synthesis gives the same netlist. Since the
+freeze at 3b0a41d it mends four faults of function, each with a directed
+bench run (Release 1.4). The first synthesis of the frozen RTL has 143,883
+cells (30,453 registers), and the 66% rule gives a core of 250.992 x
+179.280 um and a die of 255.312 x 183.600 um (46,875 um2). A later change
+to `rtl/` needs a reason from a report, a review or a failing test, named
+in its commit and in a run record.
 
 ### Power and IR drop
 
@@ -229,12 +256,13 @@ record virus-2 (`runs/virus-2.rst`) give the attempts. Both workloads are measur
 crossings 4 to 12 of their bench runs, at SS on the routed netlist with
 extracted parasitics (the whole sign-off for the virus, `make
 power-sustained` for the sustained run), from the power check's instance
-table, on release 1.3:
+table, on release 1.4 (the virus on the whole sign-off's layout of
+8b31949, which differs from release 1.4 in two inverters' masters):
 
 | Workload | Standard cells | SRAMs, Liberty | Estimated drop VDD / VSS (`make ir-maps`) |
 |---|---|---|---|
-| virus | 88.32 mW | 148.1 mW | 10.3 mV / 9.8 mV |
-| sustained | 73.34 mW | 147.7 mW | 9.8 mV / 9.4 mV |
+| virus | 90.36 mW | 148.2 mW | 10.9 mV / 9.3 mV |
+| sustained | 74.88 mW | 147.7 mW | 10.3 mV / 8.9 mV |
 
 The drop estimate takes the SRAMs at the specification's 31.2 mW in all,
 not at their Liberty power. The maps below show each rail's drop in 2 um
@@ -247,8 +275,8 @@ squares, with the SRAMs outlined and the bump pads marked.
 ### Equivalence
 
 `make equivalence` proves the flow's last netlist, `build/mta/final.v`
-(routed, scan chains stitched), equal to the RTL. On release 1.3's netlist
-the proof took about 105 s at 4 threads, with the release's sign-off running beside it. The proof has these limits:
+(routed, scan chains stitched), equal to the RTL. On release 1.4's netlist
+the proof took 76 s at 4 threads in CI, with the release's sign-off running beside it. The proof has these limits:
 
 - `scan_en` is held low and `scan_out` is left out, since the RTL ties it
   low; the chains themselves are checked by `make scan-shift`.
@@ -371,29 +399,30 @@ with thread counts pinned to share the 15 cores of the CI machine:
 The log of a step in the background is printed whole when the step ends,
 and the run closes with a count of passed and failed steps.
 
-Step times of a local run of `.ci/run` on a clean clone of 84e379e with an
-empty HOME, which passed all 12 steps in 2,189 s. It ran at a lower
-priority beside the whole sign-off of release 1.3 (three jobs, its timing
-audits and DRC among them), so its steps took longer than alone (the run on
-b7eaefa, beside a flow, took 1,167 s):
+Step times of a local run of `.ci/run` on a clean clone of 4f7209d with an
+empty HOME, which passed all 14 steps in 1,364 s. It ran at a lower
+priority beside the whole sign-off of release 1.4 (three jobs, its timing
+audits among them) and the sustained power run:
 
 | Step | Threads | Time |
 |---|---|---|
-| test command (bench, coverage, mutants), in the background | 6 | 738 s |
-| flow, synthesis to placement | 6 | 310 s |
-| early sign-off, in the background from placement | 3 | 1,879 s |
-| floorplan check and its failing inputs | 1 | 21 s |
-| flow, placement to GDS with the routed design check | 6 | 1,201 s |
-| routed design check's failing inputs, sign-off placement check | 1 to 6 | 91 s |
-| `make equivalence-fails`, in the background from here | 4 | 404 s |
-| `make equivalence` | 4 | 124 s |
-| `make ci-own-checks` | 2 | 39 s |
-| `make latency-moves` | 2 | 0 s |
+| test command (bench, coverage, mutants), in the background | 6 | 812 s |
+| directed bench runs and latency steps | 2 | 10 s |
+| flow, synthesis to placement | 6 | 202 s |
+| early sign-off, in the background from placement | 3 | 1,066 s |
+| floorplan check and its failing inputs | 1 | 16 s |
+| flow, placement to GDS with the routed design check | 6 | 859 s |
+| routed design check's failing inputs, sign-off placement check | 1 to 6 | 49 s |
+| `make equivalence-fails`, in the background from here | 4 | 271 s |
+| `make equivalence` | 4 | 76 s |
+| `make ci-own-checks` | 2 | 20 s |
+| `make latency-moves` | 2 | 1 s |
 
-The early sign-off sets the total; the steps after the flow ended at
-1,945 s. `make latency-moves` failed at 130
-cycles on the RTL before the ROB bypass, so it is seen failing on a bad
-design.
+The early sign-off and the broken netlist's equivalence run end last; the
+clone's routed DEF equals release 1.4's (md5 5f7fb3ef). `make
+latency-moves` failed at 130 cycles on the RTL before the ROB bypass, and
+each directed run fails on the RTL of 3b0a41d, so both are seen failing on
+a bad design.
 
 ### MBIST and scan
 
