@@ -360,7 +360,7 @@ previous one, whose hit bits are not set yet. Then, each cycle:
 
    * - Condition, in order
      - Action
-   * - ``remaining`` not zero and the port not taken by a lagging queue
+   * - ``remaining`` not zero and the port not taken by the queue (see Bank port)
      - read the lowest station of ``remaining`` from the bank
    * - the queue that holds M has a stub of slot ``s``, and ``remaining``
        is zero or the port is taken
