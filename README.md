@@ -219,6 +219,23 @@ Not mended:
 
 - The kit's model of the 256x32 SRAM ORs each write into the stored word.
   Own runs of the bench take `tests/models/fakeram7_256x32.sv`.
+- `refused_numbering` places its refused `bx_start` far from any region
+  release: with F = 48 frames back to back a refusal often falls within a
+  cycle or two of a release, and the ports cannot show which came first, so
+  the model's guard would fail about three refusals in ten. Back-to-back
+  refusals are therefore not covered, and the run does not check that the
+  crossing before a refused one closes without waiting.
+- `quick_restart` allows up to 16 `FRAME_ERRORS` above the model's count,
+  since where the RUN write lands against L's frame end varies by round,
+  and checks that L does not wait for F by L's `out_last` coming within
+  128 cycles of its last input.
+- The full load at random places in `queue_drops` lost no stub on the RTL
+  before the mend in four runs at either size, and its F = 32 part lost
+  none at six lanes; the run fails there through its other inputs.
+- The bench never holds a reader for solver credit (a probe of every
+  directed run and of moves, random, limits, streams, sustained and virus
+  found no such cycle), so the write of an open slot's stub past the drain
+  deadline is not exercised.
 
 Nine mutants of the sign-off's draw survive in release 1.4 (26 of 30 and
 15 of 20 caught, runs that hang counted as caught, against thresholds of
