@@ -44,8 +44,8 @@ Verdict
 -------
 
 The whole sign-off on 8b31949 had not ended when this record was last
-written (02:20): its functional timing audit started at 00:39 and,
-as on release 1.3, the shift-mode audit follows it, so ``clocks``,
+written (03:40): its functional timing audit took 00:39 to 02:31, and
+the shift-mode audit that started then was still running, so ``clocks``,
 ``exceptions``, ``constrained``, ``sdc``, ``goals`` and ``record`` had not
 reported, and there is no verdict line, no ``report.json`` and no renewed
 ``runs/signoff.csv`` (the record stays release 1.2's). Of the checks that

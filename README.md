@@ -56,8 +56,8 @@ timing checks were run again on acf3222. Their state is in
 is described in `runs/release-1.3.rst`.
 
 **The block is not signed off.** The whole sign-off on 8b31949 had not
-ended at 02:20: its two single-thread timing audits take about four
-hours together, so `clocks`, `exceptions`, `constrained`, `sdc`, `goals`
+ended at 03:40: its functional timing audit took 00:39 to 02:31, and the
+shift-mode audit that started then was still running, so `clocks`, `exceptions`, `constrained`, `sdc`, `goals`
 and `record` had not reported. Of the checks that had, 20 pass, `power` and
 `ir` are open on their `tool:` rows, and `electrical` fails on one
 `scan_en` net, which the slew ECO of acf3222 mends (`electrical`, `slack`,
@@ -103,7 +103,7 @@ kit's typical-only views, so paths through SRAMs are estimates.
 ## Status
 
 The whole sign-off ran on the layout of 8b31949, before the slew ECO. As
-far as it had reported at 02:20 (excerpt of its output;
+far as it had reported at 03:40 (excerpt of its output;
 `runs/signoff-release-1.4.txt` has every check line reported):
 
     PASS  rebuilt, size, placement, design, structure, grid, crossings, equiv, lvs
