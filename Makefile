@@ -480,12 +480,13 @@ latency-moves: FORCE
 	tail -1 $(LATENCY_WORK)/moves_latency.log | grep -qx "BENCH PASS"
 
 # DIRECTED FAULT RUNS
-# Four bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
-# without a refused bx_start, crossing numbers and moves around refused frames, and a stop with a quick
-# restart. Every run goes on after a failure, prints one line, and must end in BENCH PASS.
+# Five bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
+# without a refused bx_start, crossing numbers and moves around refused frames, a stop with a quick
+# restart, and late bursts of one lane whose queue reaches its drain deadline while the reader waits,
+# held to 128 cycles. Every run goes on after a failure, prints one line, and must end in BENCH PASS.
 .PHONY: bench-directed
 DIRECTED_WORK  = $(CHECKS_WORK)/directed
-DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart
+DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart drain_wait
 DIRECTED_LANES = 6 3
 
 # The sign-off's bench keeps the block's parameters. Runs at another size take the instance with

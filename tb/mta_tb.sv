@@ -663,7 +663,7 @@ module mta_tb;
 
     if (!(test_name inside {"sustained", "virus", "sparse_full", "random", "limits", "streams", "moves",
                             "moves_latency", "ahb", "reset_core", "reset_ahb", "mbist", "queue_drops",
-                            "sustain_35", "refused_numbering", "quick_restart"})) begin
+                            "sustain_35", "refused_numbering", "quick_restart", "drain_wait"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
@@ -687,6 +687,7 @@ module mta_tb;
   initial begin @(start_test); if (test_name == "sustain_35") begin test_sustain_35(); finish(); end end
   initial begin @(start_test); if (test_name == "refused_numbering") begin test_refused_numbering(); finish(); end end
   initial begin @(start_test); if (test_name == "quick_restart") begin test_quick_restart(); finish(); end end
+  initial begin @(start_test); if (test_name == "drain_wait") begin test_drain_wait(); finish(); end end
 
   // WATCHDOG
   initial begin

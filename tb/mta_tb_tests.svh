@@ -2335,3 +2335,270 @@
     $display("BENCH note: quick restart FRAME_ERRORS %0d", value[CNT_FRAME_ERRORS]);
     if (busy_restarts == 0) fail("bench: every restart came after L had closed");
   endtask
+
+  // DRAIN DEADLINE AT THE LATENCY BUDGET
+  // Crossing N has two candidates of two stubs in its first cycle, so its out_last waits for N+1. In
+  // N+1 one lane gets four candidates of eight stubs (F = 32) with its headers in the frame's last two
+  // cycles, and each stream sends a first part of the lane's stubs early and the rest in the last
+  // cycles. The queue of N+1 then reaches its drain deadline while the reader still has stored stubs
+  // of N+1 to read.
+  typedef struct {
+    int stream;
+    int cycle;
+    int word;
+    int slot;
+    int station;
+  } drain_stub_t;
+
+  localparam int DRAIN_SEED = 35;  // generator of the drawn placements
+  localparam int DRAIN_WRITTEN = 4;
+  localparam int DRAIN_DRAWN = 24;
+
+  // N of a pair
+  function automatic void drain_sparse_crossing(ref cycle_t f[$]);
+    stub_t all[$];
+    int t0;
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    void'(put_candidate(f, 0, candidate_word(3, track_of(crossing_id, 3))));
+    void'(put_candidate(f, 0, candidate_word(10, track_of(crossing_id, 10))));
+    t0 = rng.range(-100, 100);
+    line_muon(all, 3, 2, '{0, 1}, t0, 256);
+    t0 = rng.range(-100, 100);
+    line_muon(all, 10, 2, '{1, 2}, t0, 256);
+    foreach (all[i]) void'(put_stub(f, all[i].stream, 0, all[i].word));
+  endfunction
+
+  // N+1 of a pair. The headers fill the word places of the frame's last two cycles in the given slot
+  // order, and every stub sits on its own word place.
+  function automatic void drain_crossing(ref cycle_t f[$], input int lane, input int header_slots[4],
+                                         input drain_stub_t stubs[$]);
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    foreach (header_slots[i]) begin
+      int k = lane + LANES * header_slots[i];
+      void'(put_candidate(f, FRAME - 2 + i / 2, candidate_word(k, track_of(crossing_id, k))));
+    end
+    foreach (stubs[i]) begin
+      int s = stubs[i].stream;
+      int place = 2 * s + stubs[i].word;
+      int c = stubs[i].cycle;
+      int k = lane + LANES * stubs[i].slot;
+      if (f[c].stub_valid[place]) fail($sformatf("bench: two stubs on stream %0d word %0d of cycle %0d", s,
+                                                 stubs[i].word, c));
+      f[c].stub_valid[place] = 1;
+      f[c].stub_data[40 * place +: 40] = line_stub(s, k, stubs[i].station, chamber(s, stubs[i].station),
+                                                   3 + stubs[i].station % 5, 10);
+    end
+  endfunction
+
+  // Written placement in lane 2: stream, cycle, word, slot, station
+  function automatic void written_placement(output int lane, output int header_slots[4],
+                                            output drain_stub_t stubs[$]);
+    int table_rows[32][5] = '{
+      '{0, 29, 0, 0, 6}, '{0, 29, 1, 2, 8}, '{0, 30, 0, 2, 6}, '{0, 30, 1, 2, 2},
+      '{0, 31, 0, 2, 12}, '{0, 31, 1, 3, 0}, '{0, 32, 0, 3, 10}, '{0, 32, 1, 3, 9},
+      '{0, 33, 0, 3, 12}, '{0, 33, 1, 3, 2}, '{0, 34, 0, 3, 5}, '{0, 34, 1, 3, 15},
+      '{1, 3, 0, 0, 10}, '{1, 7, 0, 0, 5}, '{1, 16, 0, 0, 2}, '{1, 24, 0, 1, 15},
+      '{1, 27, 0, 1, 13}, '{1, 28, 0, 1, 9}, '{1, 30, 0, 2, 0}, '{1, 30, 1, 2, 10},
+      '{1, 31, 0, 2, 15}, '{1, 32, 0, 3, 1},
+      '{2, 20, 0, 0, 12}, '{2, 30, 1, 0, 14}, '{2, 31, 0, 0, 0}, '{2, 31, 1, 0, 8},
+      '{2, 32, 0, 1, 14}, '{2, 32, 1, 1, 3}, '{2, 33, 0, 1, 5}, '{2, 33, 1, 1, 8},
+      '{2, 34, 0, 1, 7}, '{2, 34, 1, 2, 4}};
+    lane = 2;
+    header_slots = '{2, 1, 3, 0};
+    stubs.delete();
+    foreach (table_rows[i]) begin
+      drain_stub_t stub;
+      stub.stream = table_rows[i][0];
+      stub.cycle = table_rows[i][1];
+      stub.word = table_rows[i][2];
+      stub.slot = table_rows[i][3];
+      stub.station = table_rows[i][4];
+      stubs.push_back(stub);
+    end
+  endfunction
+
+  // A drawn placement of the same shape: a lane, the order of its headers with slot 0 last, eight
+  // stations a slot on streams drawn one by one, and each stream's first zero to three stubs one a
+  // cycle at drawn cycles, the rest two a cycle up to one of the frame's last three cycles. With slot 0
+  // last the reader opens a higher slot first, as in the written placement; other orders met the
+  // drain deadline in none of the draws tried.
+  function automatic void drawn_placement(random draw, output int lane, output int header_slots[4],
+                                          output drain_stub_t stubs[$]);
+    drain_stub_t pool[$];
+    int order[3] = '{1, 2, 3};
+    stubs.delete();
+    lane = draw.range(0, LANES - 1);
+    for (int i = 2; i > 0; i--) begin
+      int j;
+      int held;
+      j = draw.range(0, i);
+      held = order[i];
+      order[i] = order[j];
+      order[j] = held;
+    end
+    header_slots = '{order[0], order[1], order[2], 0};
+
+    // stations in slot order, each slot's in drawn order
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int stations[16];
+      foreach (stations[i]) stations[i] = i;
+      for (int i = 15; i > 0; i--) begin
+        int j;
+        int held;
+        j = draw.range(0, i);
+        held = stations[i];
+        stations[i] = stations[j];
+        stations[j] = held;
+      end
+      for (int j = 0; j < 8; j++) begin
+        drain_stub_t stub;
+        stub.stream = draw.range(0, 2);
+        stub.slot = slot;
+        stub.station = stations[j];
+        stub.cycle = 0;
+        stub.word = 0;
+        pool.push_back(stub);
+      end
+    end
+
+    // early part, then the last cycles. Verilator loses writes into queues held in an array, so each
+    // stream's stubs are copied out of one queue.
+    for (int s = 0; s < 3; s++) begin
+      drain_stub_t mine[$];
+      bit taken[FRAME];
+      int early;
+      int late;
+      int last_cycle;
+      int first_late;
+      int i = 0;
+      foreach (pool[k]) if (pool[k].stream == s) mine.push_back(pool[k]);
+      early = draw.range(0, (mine.size() < 3) ? mine.size() : 3);
+      late = mine.size() - early;
+      last_cycle = FRAME - 1 - draw.range(0, 2);
+      first_late = last_cycle - (late + 1) / 2 + 1;
+      foreach (taken[c]) taken[c] = 0;
+      for (int e = 0; e < early; e++) begin
+        int c;
+        do c = draw.range(0, first_late - 1); while (taken[c]);
+        taken[c] = 1;
+      end
+      for (int c = 0; c < first_late; c++)
+        if (taken[c]) begin
+          drain_stub_t stub = mine[i];
+          stub.cycle = c;
+          stub.word = draw.range(0, 1);
+          stubs.push_back(stub);
+          i++;
+        end
+      for (int j = 0; j < late; j++) begin
+        drain_stub_t stub = mine[i];
+        int position = j + late % 2;
+        stub.cycle = first_late + position / 2;
+        stub.word = position % 2;
+        stubs.push_back(stub);
+        i++;
+      end
+    end
+  endfunction
+
+  // Frame cycle of the last word of a frame, or -1.
+  function automatic int last_input_cycle(cycle_t f[$]);
+    int found = -1;
+    foreach (f[c]) if (|f[c].cand_valid || |f[c].stub_valid) found = c;
+    return found;
+  endfunction
+
+  task automatic test_drain_wait();
+    cycle_t frames[$];
+    cycle_t f[$];
+    random draw;
+    string names[$];
+    int pair_frame[$];
+    int last_input[$];
+    int frame_count = 0;
+    int first_bx;
+    int refusals;
+    int worst = 0;
+    wait_bridge();
+    make_tables(16);
+    load_tables();
+    model.latency_limit = LATENCY_BUDGET;
+    draw = new(DRAIN_SEED);
+
+    // written pairs, an empty frame after the second so that N+1 uses each bank twice, then drawn
+    // pairs with an empty frame in front of about half of them
+    for (int p = 0; p < DRAIN_WRITTEN + DRAIN_DRAWN; p++) begin
+      int lane;
+      int header_slots[4];
+      drain_stub_t stubs[$];
+      string text = "";
+      if (p == 2 || (p >= DRAIN_WRITTEN && draw.chance(50))) begin
+        new_frame(f, FRAME, 0, 1);
+        frames = {frames, f};
+        frame_count++;
+      end
+      if (p < DRAIN_WRITTEN) begin
+        written_placement(lane, header_slots, stubs);
+        names.push_back($sformatf("written_%0d", p + 1));
+      end else begin
+        drawn_placement(draw, lane, header_slots, stubs);
+        names.push_back($sformatf("drawn_%0d", p - DRAIN_WRITTEN + 1));
+      end
+      drain_sparse_crossing(f);
+      frames = {frames, f};
+      pair_frame.push_back(frame_count);
+      frame_count++;
+      drain_crossing(f, lane, header_slots, stubs);
+      if (f.size() != FRAME || lane_stub_cycle(f, lane, 1) < FRAME - 3 || stubs.size() != 32)
+        fail($sformatf("bench: %s: N+1 is not of the pair's shape", names[p]));
+      last_input.push_back(last_input_cycle(f));
+      frames = {frames, f};
+      frame_count++;
+      for (int s = 0; s < 3; s++) begin
+        int early = 0;
+        foreach (stubs[i]) if (stubs[i].stream == s && stubs[i].cycle < FRAME - 6) early++;
+        text = {text, $sformatf(" %0d", early)};
+      end
+      $display("BENCH note: drain_wait %s: lane %0d, headers of slots %0d %0d %0d %0d, stubs before cycle %0d by stream%s",
+               names[p], lane, header_slots[0], header_slots[1], header_slots[2], header_slots[3], FRAME - 6, text);
+    end
+
+    first_bx = model.crossing + 1;
+    refusals = model.refusals;
+    start_cycles.delete();
+    out_last_cycle.delete();
+    out_region.delete();
+    out_words.delete();
+    probe_on = 1;
+    run_frames(frames);
+    finish_run("drain_wait");
+    probe_on = 0;
+    if (model.refusals != refusals) fail($sformatf("drain_wait: %0d bx_start refused", model.refusals - refusals));
+
+    // N from its bx_start, its only input cycle, and N+1 from its last input
+    foreach (pair_frame[p]) begin
+      int n = pair_frame[p];
+      int bx = first_bx + n;
+      int latency_n;
+      int latency_next;
+      if (start_cycles.size() < n + 2 || !out_last_cycle.exists(bx) || !out_last_cycle.exists(bx + 1)) begin
+        fail($sformatf("drain_wait %s: %0d frames seen and no out_last of N or N+1", names[p], start_cycles.size()));
+        continue;
+      end
+      latency_n = out_last_cycle[bx] - start_cycles[n];
+      latency_next = out_last_cycle[bx + 1] - (start_cycles[n + 1] + last_input[p]);
+      $display("FIGURE drain_wait_%s_n %0d", names[p], latency_n);
+      $display("FIGURE drain_wait_%s_n1 %0d", names[p], latency_next);
+      if (latency_n > worst) worst = latency_n;
+      if (latency_next > worst) worst = latency_next;
+      if (latency_n > LATENCY_BUDGET)
+        fail($sformatf("drain_wait %s: out_last of crossing N %0d cycles after its bx_start, budget %0d", names[p],
+                       latency_n, LATENCY_BUDGET));
+    end
+    if (model.max_latency > worst) worst = model.max_latency;
+    $display("FIGURE drain_wait_latency %0d", worst);
+    settle_part("drain_wait");
+    judge_legal_traffic();
+  endtask
