@@ -480,13 +480,14 @@ latency-moves: FORCE
 	tail -1 $(LATENCY_WORK)/moves_latency.log | grep -qx "BENCH PASS"
 
 # DIRECTED FAULT RUNS
-# Five bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
+# Six bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
 # without a refused bx_start, crossing numbers and moves around refused frames, a stop with a quick
-# restart, and late bursts of one lane whose queue reaches its drain deadline while the reader waits,
-# held to 128 cycles. Every run goes on after a failure, prints one line, and must end in BENCH PASS.
+# restart, late bursts of one lane with its headers in the frame's last two cycles, and seeded random
+# traffic without contention, the last two held to the latency budget. Every run goes on after a
+# failure, prints one line, and must end in BENCH PASS.
 .PHONY: bench-directed
 DIRECTED_WORK  = $(CHECKS_WORK)/directed
-DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart drain_wait
+DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart drain_wait latency_random
 DIRECTED_LANES = 6 3
 
 # The sign-off's bench keeps the block's parameters. Runs at another size take the instance with

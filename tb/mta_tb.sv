@@ -662,6 +662,7 @@ module mta_tb;
     in_core_reset = 0;
 
     if (!(test_name inside {"sustained", "virus", "sparse_full", "random", "limits", "streams", "moves",
+                            "latency_random",
                             "moves_latency", "ahb", "reset_core", "reset_ahb", "mbist", "queue_drops",
                             "sustain_35", "refused_numbering", "quick_restart", "drain_wait"})) begin
       fail($sformatf("unknown test %s", test_name));
@@ -679,6 +680,7 @@ module mta_tb;
   initial begin @(start_test); if (test_name == "streams") begin test_streams(); finish(); end end
   initial begin @(start_test); if (test_name == "moves") begin test_moves(); finish(); end end
   initial begin @(start_test); if (test_name == "moves_latency") begin test_moves_latency(); finish(); end end
+  initial begin @(start_test); if (test_name == "latency_random") begin test_latency_random(); finish(); end end
   initial begin @(start_test); if (test_name == "ahb") begin test_ahb(); finish(); end end
   initial begin @(start_test); if (test_name == "reset_core") begin test_reset_core(); finish(); end end
   initial begin @(start_test); if (test_name == "reset_ahb") begin test_reset_ahb(); finish(); end end

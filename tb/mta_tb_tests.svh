@@ -1412,6 +1412,638 @@
     judge_legal_traffic();
   endtask
 
+  // LATENCY UNDER RANDOM LEGAL TRAFFIC
+  // Each lane of a crossing gets a load (stubs per slot) and a timing for its headers and stubs. The
+  // plan of the crossing being built is held here.
+  localparam int LOAD_EMPTY = 0;
+  localparam int LOAD_EIGHTS = 1;
+  localparam int LOAD_SHORT = 2;
+  localparam int LOAD_LONG = 3;
+  localparam int LOAD_ORPHAN = 4;
+  localparam int LOAD_LIGHT = 5;
+  localparam int LOAD_MIXED = 6;
+  localparam int LOAD_FIRST = 7;
+
+  localparam int STUBS_SPREAD = 0;
+  localparam int STUBS_CROWDED = 1;
+  localparam int STUBS_SPLIT = 2;
+  localparam int STUBS_EARLY = 3;
+  localparam int STUBS_FIRST = 4;
+
+  localparam int HEADERS_EARLY = 0;
+  localparam int HEADERS_LATE = 1;
+  localparam int HEADERS_LAST = 2;
+  localparam int HEADERS_ANY = 3;
+  localparam int HEADERS_FIRST = 4;
+  localparam int HEADERS_END = 5;
+  localparam int HEADERS_REVERSED = 6;
+
+  localparam int CROSSING_SPARSE = 0;
+  localparam int CROSSING_HEAVY = 1;
+  localparam int CROSSING_MIXED = 2;
+
+  int plan_stubs[LANES][SLOTS];   // -1: the slot sends nothing
+  bit plan_header[LANES][SLOTS];  // 0 with stubs: stubs without a candidate
+  int plan_load[LANES];
+  int plan_timing[LANES];
+  int plan_headers[LANES];
+  int plan_crowd[LANES];          // last cycles of the frame that late stubs go to
+  bit [2:0] plan_streams[LANES];  // streams that the lane's stations are drawn on
+  int plan_order[$];              // lanes in the order they take their places
+
+  typedef struct {
+    int index;
+    int station;
+    int stream;
+    int want;
+    int low;
+    int high;
+    int cycle;
+  } wanted_stub_t;
+
+  function automatic string load_name(int load);
+    case (load)
+      LOAD_EMPTY: return "empty";
+      LOAD_EIGHTS: return "eights";
+      LOAD_SHORT: return "short";
+      LOAD_LONG: return "long";
+      LOAD_ORPHAN: return "orphan";
+      LOAD_LIGHT: return "light";
+      LOAD_MIXED: return "mixed";
+      default: return "first";
+    endcase
+  endfunction
+
+  function automatic string timing_name(int timing, int headers, int crowd);
+    string stubs;
+    string heads;
+    case (timing)
+      STUBS_SPREAD: stubs = "spread";
+      STUBS_CROWDED: stubs = $sformatf("crowded%0d", crowd);
+      STUBS_SPLIT: stubs = $sformatf("split%0d", crowd);
+      STUBS_EARLY: stubs = "early";
+      default: stubs = "first";
+    endcase
+    case (headers)
+      HEADERS_EARLY: heads = "early";
+      HEADERS_LATE: heads = "late";
+      HEADERS_LAST: heads = "last2";
+      HEADERS_ANY: heads = "any";
+      HEADERS_END: heads = "end";
+      HEADERS_REVERSED: heads = "reversed";
+      default: heads = "first";
+    endcase
+    return {"stubs ", stubs, " headers ", heads};
+  endfunction
+
+  function automatic string crossing_name(int kind);
+    case (kind)
+      CROSSING_SPARSE: return "sparse";
+      CROSSING_HEAVY: return "heavy";
+      default: return "mixed";
+    endcase
+  endfunction
+
+  // Slot kinds: 0 nothing, 1 candidate without stubs, 2 one to seven stubs, 3 eight, 4 nine to 16,
+  // 5 stubs without a candidate. A slot takes what is left of the lane's F and stubs, or nothing.
+  function automatic void plan_slot(int lane, int slot, int kind, ref int fit_time, ref int stub_count);
+    int n;
+    bit candidate = (kind != 5);
+    case (kind)
+      0: return;
+      1: n = 0;
+      2: n = rng.range(1, 7);
+      3: n = 8;
+      4: n = rng.range(9, 16);
+      default: n = rng.range(1, 16);
+    endcase
+    if (n > 32 - stub_count) n = 32 - stub_count;
+    if (candidate && n > 32 - fit_time) n = 32 - fit_time;
+    if (candidate && fit_time + ((n > 8) ? n : 8) > 32) return;
+    if (!candidate && n <= 0) return;
+    plan_stubs[lane][slot] = n;
+    plan_header[lane][slot] = candidate;
+    stub_count += n;
+    if (candidate) fit_time += (n > 8) ? n : 8;
+  endfunction
+
+  function automatic void plan_lane(int lane, int load, int timing, int headers);
+    int slots[$] = '{0, 1, 2, 3};
+    int fit_time = 0;
+    int stub_count = 0;
+    int long_kinds[4] = '{4, 3, 2, 1};
+    int orphan_kinds[3] = '{3, 2, 4};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      plan_stubs[lane][slot] = -1;
+      plan_header[lane][slot] = 0;
+    end
+    plan_load[lane] = load;
+    plan_timing[lane] = timing;
+    plan_headers[lane] = headers;
+    plan_crowd[lane] = rng.range(6, 10);
+    plan_streams[lane] = 3'b111;
+    shuffle_indices(slots);
+    foreach (slots[i]) begin
+      int kind;
+      case (load)
+        LOAD_EMPTY: kind = 0;
+        LOAD_EIGHTS: kind = 3;
+        LOAD_SHORT: kind = 2;
+        LOAD_LONG: kind = (i == 0) ? 4 : long_kinds[rng.range(0, 3)];
+        LOAD_ORPHAN: kind = (i == 0) ? 5 : orphan_kinds[rng.range(0, 2)];
+        LOAD_LIGHT: begin
+          bit second;
+          second = rng.chance(50);
+          kind = (i == 0 || (i == 1 && second)) ? 2 + second : 0;
+        end
+        default: kind = rng.range(0, 5);
+      endcase
+      plan_slot(lane, slots[i], kind, fit_time, stub_count);
+    end
+  endfunction
+
+  // Crossing N of the worst case: up to two indices, at most six stubs, all in the frame's first cycle.
+  function automatic void plan_sparse();
+    int indices[$];
+    int budget = 6;
+    int count;
+    plan_order.delete();
+    for (int l = 0; l < LANES; l++) begin
+      plan_lane(l, LOAD_EMPTY, STUBS_FIRST, HEADERS_FIRST);
+      plan_order.push_back(l);
+    end
+    for (int k = 0; k < INDEX_LIMIT; k++) indices.push_back(k);
+    shuffle_indices(indices);
+    count = rng.range(0, 2);
+    for (int i = 0; i < count; i++) begin
+      int k = indices[i];
+      int n;
+      n = rng.range(0, budget);
+      plan_load[k % LANES] = LOAD_FIRST;
+      plan_stubs[k % LANES][k / LANES] = n;
+      plan_header[k % LANES][k / LANES] = rng.chance(85);
+      if (n == 0) plan_header[k % LANES][k / LANES] = 1;
+      budget -= n;
+    end
+  endfunction
+
+  // Crossing N+1 of the worst case: one or two lanes take their places first with late headers and
+  // stubs at the frame's end, the first one mostly with four candidates of eight stubs in the last six
+  // to ten cycles; the others fit around them.
+  function automatic void plan_heavy();
+    int lanes[$];
+    int focus_loads[8] = '{LOAD_EIGHTS, LOAD_EIGHTS, LOAD_EIGHTS, LOAD_EIGHTS, LOAD_ORPHAN, LOAD_ORPHAN, LOAD_LONG,
+                           LOAD_MIXED};
+    int other_loads[6] = '{LOAD_EMPTY, LOAD_EIGHTS, LOAD_LONG, LOAD_SHORT, LOAD_ORPHAN, LOAD_LIGHT};
+    int other_timings[3] = '{STUBS_SPREAD, STUBS_EARLY, STUBS_SPLIT};
+    int other_headers[3] = '{HEADERS_ANY, HEADERS_EARLY, HEADERS_LATE};
+    int focus;
+    focus = rng.chance(75) ? 2 : 1;
+    if (LANES == 1) focus = 1;
+    for (int l = 0; l < LANES; l++) lanes.push_back(l);
+    shuffle_indices(lanes);
+    plan_order = lanes;
+    foreach (lanes[i]) begin
+      int load;
+      int timing;
+      int headers;
+      int draw;
+      draw = rng.range(0, 99);
+      if (i == 0 && draw < 60) begin
+        load = LOAD_EIGHTS;
+        timing = STUBS_CROWDED;
+        draw = rng.range(0, 99);
+        headers = (draw < 40) ? HEADERS_LAST : (draw < 85) ? HEADERS_END : HEADERS_LATE;
+      end else if (i < focus) begin
+        load = focus_loads[rng.range(0, 7)];
+        draw = rng.range(0, 99);
+        timing = (draw < 42) ? STUBS_SPLIT : (draw < 92) ? STUBS_CROWDED : STUBS_SPREAD;
+        draw = rng.range(0, 99);
+        headers = (draw < 30) ? HEADERS_LAST : (draw < 60) ? HEADERS_END : (draw < 85) ? HEADERS_REVERSED :
+                  (draw < 95) ? HEADERS_LATE : HEADERS_ANY;
+      end else begin
+        load = other_loads[rng.range(0, 5)];
+        timing = other_timings[rng.range(0, 2)];
+        headers = other_headers[rng.range(0, 2)];
+      end
+      plan_lane(lanes[i], load, timing, headers);
+      if (i < focus && timing != STUBS_CROWDED && rng.chance(50)) begin
+        int unused;
+        unused = rng.range(0, 2);
+        plan_streams[lanes[i]] = ~(3'b001 << unused);
+      end
+    end
+  endfunction
+
+  function automatic void plan_mixed();
+    int lanes[$];
+    for (int l = 0; l < LANES; l++) lanes.push_back(l);
+    shuffle_indices(lanes);
+    plan_order = lanes;
+    foreach (lanes[i]) begin
+      int load;
+      int timing;
+      int headers;
+      load = rng.range(LOAD_EIGHTS, LOAD_MIXED);
+      if (rng.chance(25)) load = LOAD_EMPTY;
+      timing = rng.range(STUBS_SPREAD, STUBS_EARLY);
+      headers = rng.range(HEADERS_EARLY, HEADERS_ANY);
+      plan_lane(lanes[i], load, timing, headers);
+    end
+  endfunction
+
+  // Stations of a slot, distinct, the first two of either parity so that the fit has two path lengths.
+  function automatic void slot_stations(int n, output int stations[$]);
+    bit used[STATIONS];
+    stations.delete();
+    foreach (used[i]) used[i] = 0;
+    for (int j = 0; j < n; j++) begin
+      int station;
+      do begin
+        station = rng.range(0, STATIONS - 1);
+        if (j < 2) station = 2 * (station / 2) + j;
+      end while (used[station]);
+      used[station] = 1;
+      stations.push_back(station);
+    end
+  endfunction
+
+  function automatic int wanted_cycle(int timing, int crowd, bit early);
+    case (timing)
+      STUBS_SPREAD: return rng.range(0, FRAME - 1);
+      STUBS_CROWDED: return rng.range(FRAME - crowd, FRAME - 1);
+      STUBS_SPLIT: return early ? rng.range(0, FRAME - 15) : rng.range(FRAME - crowd, FRAME - 1);
+      STUBS_EARLY: return rng.range(0, 12);
+      default: return 0;
+    endcase
+  endfunction
+
+  // A lane's stubs with the cycles they want, stations on streams at random. Each stream's wanted
+  // cycles rise with the slot; a split lane sends its lowest 15 to 45 percent on each stream early.
+  function automatic void lane_wishes(int lane, ref wanted_stub_t wishes[$]);
+    wanted_stub_t mine[$];
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (plan_stubs[lane][slot] > 0) begin
+        int stations[$];
+        slot_stations(plan_stubs[lane][slot], stations);
+        foreach (stations[j]) begin
+          wanted_stub_t w;
+          w.index = lane + LANES * slot;
+          w.station = stations[j];
+          do w.stream = rng.range(0, 2); while (!plan_streams[lane][w.stream]);
+          w.low = 0;
+          w.high = (plan_timing[lane] == STUBS_FIRST) ? 0 : FRAME - 1;
+          w.want = 0;
+          w.cycle = -1;
+          mine.push_back(w);
+        end
+      end
+    for (int s = 0; s < 3; s++) begin
+      int times[$];
+      int count = 0;
+      int early;
+      int next = 0;
+      foreach (mine[i]) if (mine[i].stream == s) count++;
+      early = (count * rng.range(15, 45) + 50) / 100;
+      for (int j = 0; j < count; j++) begin
+        int t;
+        t = wanted_cycle(plan_timing[lane], plan_crowd[lane], j < early);
+        times.push_back(t);
+      end
+      times.sort();
+      foreach (mine[i])
+        if (mine[i].stream == s) begin
+          mine[i].want = times[next];
+          next++;
+        end
+    end
+    wishes = {wishes, mine};
+  endfunction
+
+  // Stubs in the lanes' order, each on the free word place nearest its wanted cycle that keeps the
+  // stream in index order, on its own stream or else on another. A stub without such a place is left
+  // out, which only lowers its lane's F.
+  function automatic int place_stubs(wanted_stub_t wishes[$], output wanted_stub_t placed[$]);
+    int used[3][FRAME];
+    int left_out = 0;
+    placed.delete();
+    foreach (used[s, c]) used[s][c] = 0;
+    foreach (wishes[i]) begin
+      bit done = 0;
+      for (int t = 0; t < 3 && !done; t++) begin
+        int s = (wishes[i].stream + t) % 3;
+        int low = wishes[i].low;
+        int high = wishes[i].high;
+        int best = -1;
+        foreach (placed[j])
+          if (placed[j].stream == s) begin
+            if (placed[j].index < wishes[i].index && placed[j].cycle > low) low = placed[j].cycle;
+            if (placed[j].index > wishes[i].index && placed[j].cycle < high) high = placed[j].cycle;
+          end
+        for (int c = low; c <= high; c++)
+          if (used[s][c] < 2 &&
+              (best < 0 || ((c > wishes[i].want) ? c - wishes[i].want : wishes[i].want - c) <
+                           ((best > wishes[i].want) ? best - wishes[i].want : wishes[i].want - best)))
+            best = c;
+        if (best >= 0) begin
+          wanted_stub_t w = wishes[i];
+          w.stream = s;
+          w.cycle = best;
+          placed.push_back(w);
+          used[s][best]++;
+          done = 1;
+        end
+      end
+      if (!done) left_out++;
+    end
+    return left_out;
+  endfunction
+
+  function automatic int header_cycle(int headers);
+    case (headers)
+      HEADERS_EARLY: return rng.range(0, 8);
+      HEADERS_LATE: return rng.range(18, FRAME - 3);
+      HEADERS_LAST: return rng.range(FRAME - 2, FRAME - 1);
+      HEADERS_ANY: return rng.range(0, FRAME - 1);
+      HEADERS_END: return rng.range(FRAME - 6, FRAME - 1);
+      default: return 0;
+    endcase
+  endfunction
+
+  // The planned crossing as a frame. Candidates keep their t0 within T0_KEEP and inv_beta below
+  // BETA_SLOW; the tables give even stations path 0 and odd ones path 256.
+  function automatic void plan_crossing(ref cycle_t f[$], output int left_out);
+    wanted_stub_t wishes[$];
+    wanted_stub_t placed[$];
+    int t0[INDEX_LIMIT];
+    int inv_beta[INDEX_LIMIT];
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      t0[k] = rng.range(-120, 120);
+      inv_beta[k] = rng.range(236, 276);
+    end
+
+    // headers, a lane's slots in random order, or from the highest down over its last cycles
+    foreach (plan_order[i]) begin
+      int lane = plan_order[i];
+      int slots[$] = '{0, 1, 2, 3};
+      int step;
+      step = rng.range(1, 2);
+      if (plan_headers[lane] == HEADERS_REVERSED) slots = '{3, 2, 1, 0};
+      else shuffle_indices(slots);
+      foreach (slots[j])
+        if (plan_header[lane][slots[j]]) begin
+          int slot = slots[j];
+          int k = lane + LANES * slot;
+          int want;
+          int high = (plan_headers[lane] == HEADERS_FIRST) ? 0 : FRAME - 1;
+          int best = -1;
+          bit [31:0] extra;
+          bit [31:0] reserved;
+          want = header_cycle(plan_headers[lane]);
+          if (plan_headers[lane] == HEADERS_REVERSED) want = FRAME - 1 - step * (SLOTS - 1 - slot);
+          extra = rng.next();
+          reserved = rng.next();
+          for (int c = 0; c <= high; c++)
+            if (f[c].cand_valid != 2'b11 &&
+                (best < 0 || ((c > want) ? c - want : want - c) < ((best > want) ? best - want : want - best)))
+              best = c;
+          if (best < 0) fail("bench: no cycle left for a header");
+          else void'(put_candidate(f, best, candidate_word(k, track_of(crossing_id, k, extra), reserved)));
+        end
+    end
+
+    // stubs, each stream's words of a cycle in index order
+    foreach (plan_order[i]) lane_wishes(plan_order[i], wishes);
+    left_out = place_stubs(wishes, placed);
+    for (int s = 0; s < 3; s++)
+      for (int c = 0; c < FRAME; c++) begin
+        wanted_stub_t cycle_stubs[$];
+        foreach (placed[j])
+          if (placed[j].stream == s && placed[j].cycle == c) begin
+            if (cycle_stubs.size() > 0 && cycle_stubs[0].index > placed[j].index) cycle_stubs.push_front(placed[j]);
+            else cycle_stubs.push_back(placed[j]);
+          end
+        foreach (cycle_stubs[j]) begin
+          int k = cycle_stubs[j].index;
+          int entry;
+          int quality;
+          entry = 2 * rng.range(0, 3) + cycle_stubs[j].station % 2;
+          quality = rng.range(1, 7);
+          void'(put_stub(f, s, c, line_stub(s, k, cycle_stubs[j].station, chamber(s, entry), quality, t0[k],
+                                            inv_beta[k])));
+        end
+      end
+  endfunction
+
+  // Traffic without contention, checked on the frame itself: 35 cycles, indices below the limit, no
+  // repeated candidate or station, each stream in index order, and in every lane at most four
+  // candidates, at most 32 stubs and F of at most 32.
+  function automatic void check_without_contention(cycle_t f[$], string where);
+    bit candidate[32];
+    bit station_seen[32][STATIONS];
+    int stations[32];
+    int last_index[3] = '{0, 0, 0};
+    int lane_candidates[LANES];
+    int lane_stubs[LANES];
+    int fit_time[LANES];
+    if (f.size() != FRAME) fail($sformatf("bench: %s: frame of %0d cycles", where, f.size()));
+    foreach (candidate[k]) begin
+      candidate[k] = 0;
+      stations[k] = 0;
+      for (int st = 0; st < STATIONS; st++) station_seen[k][st] = 0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_candidates[l] = 0;
+      lane_stubs[l] = 0;
+      fit_time[l] = 0;
+    end
+    foreach (f[c]) begin
+      for (int w = 0; w < 2; w++)
+        if (f[c].cand_valid[w]) begin
+          int k = f[c].cand_data[48*w +: 5];
+          if (k >= INDEX_LIMIT || candidate[k]) fail($sformatf("bench: %s: candidate %0d dropped or repeated", where, k));
+          else begin
+            candidate[k] = 1;
+            lane_candidates[k % LANES]++;
+          end
+        end
+      for (int s = 0; s < 3; s++)
+        for (int w = 0; w < 2; w++)
+          if (f[c].stub_valid[2*s+w]) begin
+            bit [39:0] word = f[c].stub_data[80*s+40*w +: 40];
+            int k = word[4:0];
+            int st = word[8:5];
+            if (k < last_index[s]) fail($sformatf("bench: %s: stream %0d out of index order in cycle %0d", where, s, c));
+            last_index[s] = k;
+            if (k >= INDEX_LIMIT || station_seen[k][st])
+              fail($sformatf("bench: %s: stub %0d/%0d dropped or repeated", where, k, st));
+            else begin
+              station_seen[k][st] = 1;
+              stations[k]++;
+              lane_stubs[k % LANES]++;
+            end
+          end
+    end
+    for (int k = 0; k < INDEX_LIMIT; k++)
+      if (candidate[k]) fit_time[k % LANES] += (stations[k] > 8) ? stations[k] : 8;
+    for (int l = 0; l < LANES; l++)
+      if (lane_candidates[l] > SLOTS || lane_stubs[l] > 32 || fit_time[l] > 32)
+        fail($sformatf("bench: %s: lane %0d has %0d candidates, %0d stubs, F = %0d", where, l, lane_candidates[l],
+                       lane_stubs[l], fit_time[l]));
+  endfunction
+
+  // One lane of a frame as it came out: stubs a slot (o: without a candidate, -: nothing), F, the
+  // header cycle of each slot and the stubs before and in the frame's last ten cycles.
+  function automatic string lane_text(cycle_t f[$], int lane);
+    int stubs[SLOTS];
+    bit header[SLOTS];
+    int header_at[SLOTS];
+    string headers = "";
+    int early = 0;
+    int late = 0;
+    int fit_time = 0;
+    string text = "";
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      stubs[slot] = 0;
+      header[slot] = 0;
+    end
+    foreach (f[c]) begin
+      for (int w = 0; w < 2; w++)
+        if (f[c].cand_valid[w] && int'(f[c].cand_data[48*w +: 5]) % LANES == lane) begin
+          header[int'(f[c].cand_data[48*w +: 5]) / LANES] = 1;
+          header_at[int'(f[c].cand_data[48*w +: 5]) / LANES] = c;
+        end
+      for (int w = 0; w < 6; w++)
+        if (f[c].stub_valid[w] && int'(f[c].stub_data[40*w +: 5]) % LANES == lane) begin
+          stubs[int'(f[c].stub_data[40*w +: 5]) / LANES]++;
+          if (c < FRAME - 10) early++;
+          else late++;
+        end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (header[slot]) fit_time += (stubs[slot] > 8) ? stubs[slot] : 8;
+      text = {text, (slot > 0) ? "/" : "", header[slot] ? $sformatf("%0d", stubs[slot]) :
+                                           (stubs[slot] > 0) ? $sformatf("o%0d", stubs[slot]) : "-"};
+      headers = {headers, (slot > 0) ? "/" : "", header[slot] ? $sformatf("%0d", header_at[slot]) : "-"};
+    end
+    if (plan_load[lane] == LOAD_EMPTY) return $sformatf("lane %0d empty", lane);
+    return $sformatf("lane %0d %s %s, F %0d, headers in %s, stubs %0d early %0d late", lane,
+                     load_name(plan_load[lane]), text, fit_time, headers, early, late);
+  endfunction
+
+  function automatic string crossing_text(cycle_t f[$], int kind);
+    string text = crossing_name(kind);
+    foreach (plan_order[i])
+      if (plan_load[plan_order[i]] != LOAD_EMPTY)
+        text = {text, "; ", lane_text(f, plan_order[i]), " (", timing_name(plan_timing[plan_order[i]],
+                plan_headers[plan_order[i]], plan_crowd[plan_order[i]]), ")"};
+    return text;
+  endfunction
+
+  // Tables of eight chambers a subsystem, path 0 on even entries and 256 on odd ones.
+  task automatic parity_tables();
+    cal = new();
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < 8; i++) begin
+        int offset;
+        offset = rng.range(-3000, 3000);
+        cal.add(s, 16 * i + 5 * s + 1, offset, 256 * (i % 2));
+      end
+    load_tables();
+  endtask
+
+  // Crossings back to back, each sparse one followed by a heavy one, every crossing measured. A plan
+  // whose stubs cannot all keep their streams in index order is drawn again, up to twelve times, and
+  // the one that leaves out the fewest is taken.
+  task automatic test_latency_random();
+    cycle_t frames[$];
+    cycle_t f[$];
+    string texts[$];
+    int kinds[$];
+    int value[COUNTERS];
+    int crossings = 80;
+    int first_bx;
+    int left_out = 0;
+    int over = 0;
+    int worst = 0;
+    int worst_kind[3] = '{0, 0, 0};
+    int allowed[7] = '{CNT_CANDIDATES, CNT_STUBS, CNT_VETOES, CNT_MOVES, CNT_SLOW, CNT_LOST_MOVES, CNT_RESULTS};
+    wait_bridge();
+    parity_tables();
+    model.latency_limit = LATENCY_BUDGET;
+    model.latencies.delete();
+    first_bx = model.crossing + 1;
+
+    for (int n = 0; n < crossings; n++) begin
+      int kind;
+      int draw;
+      int missing;
+      int fewest = -1;
+      string text;
+      draw = rng.range(0, 99);
+      if (n > 0 && kinds[n - 1] == CROSSING_SPARSE) kind = CROSSING_HEAVY;
+      else kind = (draw < 70 && n < crossings - 1) ? CROSSING_SPARSE : (draw < 82) ? CROSSING_HEAVY : CROSSING_MIXED;
+      for (int attempt = 0; attempt < 12 && fewest != 0; attempt++) begin
+        cycle_t trial[$];
+        case (kind)
+          CROSSING_SPARSE: plan_sparse();
+          CROSSING_HEAVY: plan_heavy();
+          default: plan_mixed();
+        endcase
+        plan_crossing(trial, missing);
+        if (fewest < 0 || missing < fewest) begin
+          fewest = missing;
+          f = trial;
+          text = crossing_text(trial, kind);
+        end
+      end
+      left_out += fewest;
+      check_without_contention(f, $sformatf("crossing %0d", first_bx + n));
+      kinds.push_back(kind);
+      texts.push_back(text);
+      frames = {frames, f};
+    end
+    $display("BENCH note: latency_random: %0d crossings, %0d planned stubs left out for want of a place in index order",
+             crossings, left_out);
+
+    run_frames(frames);
+    finish_run("latency_random");
+    read_counters(value);
+    for (int i = 0; i < COUNTERS; i++) begin
+      bit listed = 0;
+      foreach (allowed[a]) if (allowed[a] == i) listed = 1;
+      if (!listed && value[i] != 0)
+        fail($sformatf("latency_random: counter %s is %0d, traffic without contention keeps it at 0", counter_name(i),
+                       value[i]));
+    end
+
+    // latency of each crossing, in release order
+    if (model.latencies.size() != crossings)
+      fail($sformatf("latency_random: %0d of %0d crossings measured", model.latencies.size(), crossings));
+    foreach (model.latencies[i])
+      if (i < crossings) begin
+        int latency = model.latencies[i];
+        if (latency > worst_kind[kinds[i]]) worst_kind[kinds[i]] = latency;
+        if (latency > model.latencies[worst]) worst = i;
+        if (latency > LATENCY_BUDGET) begin
+          over++;
+          $display("BENCH note: latency_random: crossing %0d, %0d cycles: %s || after it: %s", first_bx + i, latency,
+                   texts[i], (i + 1 < crossings) ? texts[i + 1] : "none");
+        end
+      end
+    if (model.latencies.size() > 0)
+      $display("BENCH note: latency_random: worst crossing %0d, %0d cycles: %s || after it: %s", first_bx + worst,
+               model.latencies[worst], texts[worst], (worst + 1 < crossings) ? texts[worst + 1] : "none");
+    $display("FIGURE latency_random_sparse_cycles %0d", worst_kind[CROSSING_SPARSE]);
+    $display("FIGURE latency_random_heavy_cycles %0d", worst_kind[CROSSING_HEAVY]);
+    $display("FIGURE latency_random_mixed_cycles %0d", worst_kind[CROSSING_MIXED]);
+    $display("FIGURE latency_random_over_budget %0d", over);
+    settle_part("latency_random");
+    judge_legal_traffic();
+  endtask
+
   // AHB
   task automatic test_ahb();
     bit [31:0] value;
