@@ -482,9 +482,9 @@ latency-moves: FORCE
 # DIRECTED FAULT RUNS
 # Six bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
 # without a refused bx_start, crossing numbers and moves around refused frames, a stop with a quick
-# restart, late bursts of one lane with its headers in the frame's last two cycles, and seeded random
-# traffic without contention, the last two held to the latency budget. Every run goes on after a
-# failure, prints one line, and must end in BENCH PASS.
+# restart, late bursts of one lane (headers in the frame's last two cycles, then five written worst
+# shapes, each in a run of its own), and seeded random traffic without contention, the last two held
+# to the latency budget. Every run goes on after a failure, prints one line, and must end in BENCH PASS.
 .PHONY: bench-directed
 DIRECTED_WORK  = $(CHECKS_WORK)/directed
 DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart drain_wait latency_random

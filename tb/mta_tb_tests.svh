@@ -3142,6 +3142,273 @@
     return found;
   endfunction
 
+  // WORST SHAPES, WRITTEN OUT
+  // Late bursts of lane 2 in the shapes that went furthest over the budget in drawn traffic, each
+  // typed in as header rows (cycle, word, slot) and stub rows (cycle, stream, word, slot, station). A
+  // slot without a header row sends stubs without a candidate.
+  typedef struct {
+    int cycle;
+    int word;
+    int slot;
+  } drain_header_t;
+
+  localparam int SHAPE_LANE = 2;
+
+  function automatic drain_stub_t shape_stub(int row[5]);
+    drain_stub_t stub;
+    stub.cycle = row[0];
+    stub.stream = row[1];
+    stub.word = row[2];
+    stub.slot = row[3];
+    stub.station = row[4];
+    return stub;
+  endfunction
+
+  function automatic drain_header_t shape_header(int row[3]);
+    drain_header_t header;
+    header.cycle = row[0];
+    header.word = row[1];
+    header.slot = row[2];
+    return header;
+  endfunction
+
+  localparam int SHAPES = 5;
+
+  // Shapes by part: header rows (cycle, word, slot), stub rows (cycle, stream, word, slot, station)
+  function automatic void shape_placement(int part, output string name, output int window,
+                                          output drain_header_t headers[$], output drain_stub_t stubs[$]);
+    headers.delete();
+    stubs.delete();
+    case (part)
+      // highest slot's header first, four of eight in the last eight cycles
+      0: begin
+        int header_rows[4][3] = '{'{29, 0, 3}, '{31, 0, 0}, '{32, 0, 1}, '{32, 1, 2}};
+        int stub_rows[32][5] = '{
+          '{27, 0, 0, 0, 11}, '{27, 0, 1, 0, 5}, '{27, 1, 0, 0, 8}, '{27, 1, 1, 0, 1},
+          '{27, 2, 1, 0, 7}, '{28, 0, 0, 0, 3}, '{28, 0, 1, 0, 12}, '{28, 1, 0, 0, 0},
+          '{28, 2, 0, 1, 9}, '{29, 0, 0, 1, 0}, '{29, 0, 1, 1, 12}, '{29, 1, 0, 1, 15},
+          '{29, 1, 1, 1, 4}, '{29, 2, 0, 1, 5}, '{29, 2, 1, 1, 7}, '{30, 0, 0, 1, 11},
+          '{30, 1, 1, 2, 12}, '{31, 0, 1, 2, 5}, '{31, 1, 0, 2, 6}, '{32, 0, 0, 2, 15},
+          '{32, 1, 0, 2, 1}, '{33, 0, 0, 2, 9}, '{33, 0, 1, 3, 15}, '{33, 1, 0, 2, 14},
+          '{33, 1, 1, 2, 7}, '{33, 2, 0, 3, 3}, '{33, 2, 1, 3, 8}, '{34, 0, 0, 3, 9},
+          '{34, 1, 0, 3, 4}, '{34, 1, 1, 3, 12}, '{34, 2, 0, 3, 7}, '{34, 2, 1, 3, 5}};
+        name = "high_first";
+        window = 8;
+        foreach (header_rows[r]) headers.push_back(shape_header(header_rows[r]));
+        foreach (stub_rows[r]) stubs.push_back(shape_stub(stub_rows[r]));
+      end
+      // same stubs, headers from slot 3 down over the last four cycles
+      1: begin
+        int header_rows[4][3] = '{'{31, 0, 3}, '{32, 0, 2}, '{33, 0, 1}, '{34, 0, 0}};
+        int stub_rows[32][5] = '{
+          '{27, 0, 0, 0, 11}, '{27, 0, 1, 0, 5}, '{27, 1, 0, 0, 8}, '{27, 1, 1, 0, 1},
+          '{27, 2, 1, 0, 7}, '{28, 0, 0, 0, 3}, '{28, 0, 1, 0, 12}, '{28, 1, 0, 0, 0},
+          '{28, 2, 0, 1, 9}, '{29, 0, 0, 1, 0}, '{29, 0, 1, 1, 12}, '{29, 1, 0, 1, 15},
+          '{29, 1, 1, 1, 4}, '{29, 2, 0, 1, 5}, '{29, 2, 1, 1, 7}, '{30, 0, 0, 1, 11},
+          '{30, 1, 1, 2, 12}, '{31, 0, 1, 2, 5}, '{31, 1, 0, 2, 6}, '{32, 0, 0, 2, 15},
+          '{32, 1, 0, 2, 1}, '{33, 0, 0, 2, 9}, '{33, 0, 1, 3, 15}, '{33, 1, 0, 2, 14},
+          '{33, 1, 1, 2, 7}, '{33, 2, 0, 3, 3}, '{33, 2, 1, 3, 8}, '{34, 0, 0, 3, 9},
+          '{34, 1, 0, 3, 4}, '{34, 1, 1, 3, 12}, '{34, 2, 0, 3, 7}, '{34, 2, 1, 3, 5}};
+        name = "reversed";
+        window = 8;
+        foreach (header_rows[r]) headers.push_back(shape_header(header_rows[r]));
+        foreach (stub_rows[r]) stubs.push_back(shape_stub(stub_rows[r]));
+      end
+      // Same stubs with every header at the frame's start. A cycle carries two candidates, so the
+      // headers take the first two cycles.
+      2: begin
+        int header_rows[4][3] = '{'{0, 0, 3}, '{0, 1, 2}, '{1, 0, 1}, '{1, 1, 0}};
+        int stub_rows[32][5] = '{
+          '{27, 0, 0, 0, 11}, '{27, 0, 1, 0, 5}, '{27, 1, 0, 0, 8}, '{27, 1, 1, 0, 1},
+          '{27, 2, 1, 0, 7}, '{28, 0, 0, 0, 3}, '{28, 0, 1, 0, 12}, '{28, 1, 0, 0, 0},
+          '{28, 2, 0, 1, 9}, '{29, 0, 0, 1, 0}, '{29, 0, 1, 1, 12}, '{29, 1, 0, 1, 15},
+          '{29, 1, 1, 1, 4}, '{29, 2, 0, 1, 5}, '{29, 2, 1, 1, 7}, '{30, 0, 0, 1, 11},
+          '{30, 1, 1, 2, 12}, '{31, 0, 1, 2, 5}, '{31, 1, 0, 2, 6}, '{32, 0, 0, 2, 15},
+          '{32, 1, 0, 2, 1}, '{33, 0, 0, 2, 9}, '{33, 0, 1, 3, 15}, '{33, 1, 0, 2, 14},
+          '{33, 1, 1, 2, 7}, '{33, 2, 0, 3, 3}, '{33, 2, 1, 3, 8}, '{34, 0, 0, 3, 9},
+          '{34, 1, 0, 3, 4}, '{34, 1, 1, 3, 12}, '{34, 2, 0, 3, 7}, '{34, 2, 1, 3, 5}};
+        name = "headers_first";
+        window = 8;
+        foreach (header_rows[r]) headers.push_back(shape_header(header_rows[r]));
+        foreach (stub_rows[r]) stubs.push_back(shape_stub(stub_rows[r]));
+      end
+      // candidates of 0, 2 and 16 stubs and 14 stubs without one, in the last nine cycles
+      3: begin
+        int header_rows[3][3] = '{'{23, 0, 0}, '{24, 0, 2}, '{25, 0, 1}};
+        int stub_rows[32][5] = '{
+          '{26, 0, 0, 2, 15}, '{26, 1, 1, 1, 7}, '{27, 0, 1, 2, 8}, '{27, 2, 0, 1, 3},
+          '{28, 0, 0, 2, 1}, '{28, 0, 1, 2, 9}, '{28, 1, 0, 2, 12}, '{28, 2, 1, 2, 13},
+          '{29, 0, 0, 2, 2}, '{29, 0, 1, 2, 4}, '{29, 2, 0, 2, 3}, '{30, 0, 0, 2, 11},
+          '{30, 0, 1, 2, 7}, '{30, 1, 0, 2, 10}, '{30, 2, 0, 2, 5}, '{30, 2, 1, 2, 6},
+          '{31, 1, 0, 2, 0}, '{31, 1, 1, 2, 14}, '{31, 2, 0, 3, 10}, '{31, 2, 1, 3, 4},
+          '{32, 0, 1, 3, 1}, '{32, 1, 0, 3, 5}, '{32, 1, 1, 3, 6}, '{32, 2, 1, 3, 9},
+          '{33, 0, 0, 3, 13}, '{33, 0, 1, 3, 15}, '{33, 1, 0, 3, 2}, '{33, 2, 0, 3, 12},
+          '{33, 2, 1, 3, 14}, '{34, 0, 0, 3, 8}, '{34, 0, 1, 3, 0}, '{34, 2, 0, 3, 3}};
+        name = "orphan_crowd";
+        window = 9;
+        foreach (header_rows[r]) headers.push_back(shape_header(header_rows[r]));
+        foreach (stub_rows[r]) stubs.push_back(shape_stub(stub_rows[r]));
+      end
+      // one stub, then three of eight, in the last six cycles
+      4: begin
+        int header_rows[4][3] = '{'{33, 0, 3}, '{33, 1, 2}, '{34, 0, 1}, '{34, 1, 0}};
+        int stub_rows[25][5] = '{
+          '{29, 0, 0, 1, 4}, '{29, 0, 1, 1, 0}, '{29, 1, 0, 0, 6}, '{29, 1, 1, 1, 5},
+          '{29, 2, 1, 1, 12}, '{30, 0, 0, 1, 6}, '{30, 0, 1, 2, 2}, '{30, 1, 0, 1, 10},
+          '{30, 1, 1, 1, 14}, '{31, 0, 0, 2, 11}, '{31, 0, 1, 3, 2}, '{31, 1, 0, 2, 4},
+          '{31, 1, 1, 2, 9}, '{31, 2, 0, 1, 2}, '{31, 2, 1, 2, 5}, '{32, 0, 0, 3, 5},
+          '{32, 1, 0, 2, 12}, '{33, 0, 0, 3, 7}, '{33, 1, 1, 2, 14}, '{33, 2, 0, 2, 0},
+          '{34, 0, 0, 3, 13}, '{34, 0, 1, 3, 15}, '{34, 1, 0, 3, 11}, '{34, 2, 0, 3, 4},
+          '{34, 2, 1, 3, 14}};
+        name = "single_first";
+        window = 6;
+        foreach (header_rows[r]) headers.push_back(shape_header(header_rows[r]));
+        foreach (stub_rows[r]) stubs.push_back(shape_stub(stub_rows[r]));
+      end
+      default: fail($sformatf("bench: no shape %0d", part));
+    endcase
+  endfunction
+
+  // N+1 of a shape: every header and stub on the word place its row names
+  function automatic void shape_crossing(ref cycle_t f[$], input drain_header_t headers[$],
+                                         input drain_stub_t stubs[$]);
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    foreach (headers[i]) begin
+      int k = SHAPE_LANE + LANES * headers[i].slot;
+      int w = headers[i].word;
+      int c = headers[i].cycle;
+      if (f[c].cand_valid[w]) fail($sformatf("bench: two headers on word %0d of cycle %0d", w, c));
+      f[c].cand_valid[w] = 1;
+      f[c].cand_data[48*w +: 48] = candidate_word(k, track_of(crossing_id, k));
+    end
+    foreach (stubs[i]) begin
+      int place = 2 * stubs[i].stream + stubs[i].word;
+      int c = stubs[i].cycle;
+      int k = SHAPE_LANE + LANES * stubs[i].slot;
+      if (f[c].stub_valid[place])
+        fail($sformatf("bench: two stubs on stream %0d word %0d of cycle %0d", stubs[i].stream, stubs[i].word, c));
+      f[c].stub_valid[place] = 1;
+      f[c].stub_data[40 * place +: 40] = line_stub(stubs[i].stream, k, stubs[i].station,
+                                                   chamber(stubs[i].stream, stubs[i].station),
+                                                   3 + stubs[i].station % 5, 10);
+    end
+  endfunction
+
+  // The lane's F, stub count, first stub cycle and header cycles by slot
+  function automatic string shape_text(cycle_t f[$], output int fit_time, output int stub_count,
+                                       output int first_stub);
+    int per_slot[SLOTS];
+    int header_at[SLOTS];
+    string text = "";
+    fit_time = 0;
+    stub_count = 0;
+    first_stub = -1;
+    foreach (per_slot[i]) begin
+      per_slot[i] = 0;
+      header_at[i] = -1;
+    end
+    foreach (f[c]) begin
+      for (int w = 0; w < 2; w++)
+        if (f[c].cand_valid[w] && int'(f[c].cand_data[48*w +: 5]) % LANES == SHAPE_LANE)
+          header_at[int'(f[c].cand_data[48*w +: 5]) / LANES] = c;
+      for (int w = 0; w < 6; w++)
+        if (f[c].stub_valid[w] && int'(f[c].stub_data[40*w +: 5]) % LANES == SHAPE_LANE) begin
+          per_slot[int'(f[c].stub_data[40*w +: 5]) / LANES]++;
+          stub_count++;
+          if (first_stub < 0) first_stub = c;
+        end
+    end
+    foreach (per_slot[i]) begin
+      if (header_at[i] >= 0) fit_time += (per_slot[i] > 8) ? per_slot[i] : 8;
+      text = {text, (i > 0) ? "/" : "", (header_at[i] >= 0) ? $sformatf("%0d@%0d", per_slot[i], header_at[i]) :
+                                         $sformatf("o%0d", per_slot[i])};
+    end
+    return text;
+  endfunction
+
+  // Each shape in its own run, played twice so that N+1 uses both banks, with three empty frames
+  // between the pairs to let the lane drain. A shape's figure is the worst of N from its bx_start
+  // and N+1 from its last input.
+  task automatic drain_shapes();
+    for (int part = 0; part < SHAPES; part++) begin
+      cycle_t frames[$];
+      cycle_t f[$];
+      drain_header_t headers[$];
+      drain_stub_t stubs[$];
+      string name;
+      string text;
+      int window;
+      int fit_time;
+      int stub_count;
+      int first_stub;
+      int pair_frame[2];
+      int last_input;
+      int first_bx;
+      int refusals;
+      int worst = 0;
+      shape_placement(part, name, window, headers, stubs);
+
+      new_frame(f, FRAME, 0, 1);
+      frames = {frames, f};
+      for (int p = 0; p < 2; p++) begin
+        if (p > 0)
+          repeat (3) begin
+            new_frame(f, FRAME, 0, 1);
+            frames = {frames, f};
+          end
+        drain_sparse_crossing(f);
+        pair_frame[p] = frames.size() / FRAME;
+        frames = {frames, f};
+        shape_crossing(f, headers, stubs);
+        frames = {frames, f};
+      end
+
+      // shape as played
+      check_without_contention(f, name);
+      text = shape_text(f, fit_time, stub_count, first_stub);
+      last_input = last_input_cycle(f);
+      $display("BENCH note: drain_wait %s: lane %0d, stubs@header by slot %s, F %0d, %0d stubs from cycle %0d",
+               name, SHAPE_LANE, text, fit_time, stub_count, first_stub);
+      if (fit_time != 32 || stub_count != stubs.size() || first_stub < FRAME - window)
+        fail($sformatf("bench: drain_wait %s: N+1 is not of the shape's F, stubs and last %0d cycles", name, window));
+
+      first_bx = model.crossing + 1;
+      refusals = model.refusals;
+      start_cycles.delete();
+      out_last_cycle.delete();
+      out_region.delete();
+      out_words.delete();
+      probe_on = 1;
+      run_frames(frames);
+      finish_run({"drain_wait ", name});
+      probe_on = 0;
+      if (model.refusals != refusals) fail($sformatf("drain_wait %s: %0d bx_start refused", name, model.refusals - refusals));
+
+      foreach (pair_frame[p]) begin
+        int n = pair_frame[p];
+        int bx = first_bx + n;
+        int latency_n;
+        int latency_next;
+        if (start_cycles.size() < n + 2 || !out_last_cycle.exists(bx) || !out_last_cycle.exists(bx + 1)) begin
+          fail($sformatf("drain_wait %s: %0d frames seen and no out_last of N or N+1", name, start_cycles.size()));
+          continue;
+        end
+        latency_n = out_last_cycle[bx] - start_cycles[n];
+        latency_next = out_last_cycle[bx + 1] - (start_cycles[n + 1] + last_input);
+        $display("BENCH note: drain_wait %s, pair %0d: N %0d cycles from its bx_start, N+1 %0d from its last input",
+                 name, p + 1, latency_n, latency_next);
+        if (latency_n > worst) worst = latency_n;
+        if (latency_next > worst) worst = latency_next;
+        if (latency_n > LATENCY_BUDGET || latency_next > LATENCY_BUDGET)
+          fail($sformatf("drain_wait %s, pair %0d: N %0d and N+1 %0d cycles, budget %0d", name, p + 1, latency_n,
+                         latency_next, LATENCY_BUDGET));
+      end
+      $display("FIGURE drain_wait_%s %0d", name, worst);
+      settle_part({"drain_wait ", name});
+    end
+  endtask
+
   task automatic test_drain_wait();
     cycle_t frames[$];
     cycle_t f[$];
@@ -3232,5 +3499,7 @@
     if (model.max_latency > worst) worst = model.max_latency;
     $display("FIGURE drain_wait_latency %0d", worst);
     settle_part("drain_wait");
+
+    drain_shapes();
     judge_legal_traffic();
   endtask
