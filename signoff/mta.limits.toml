@@ -12,11 +12,12 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"                         # 0.63 V, 100 C
-# The kit's SRAM views draw 1.345 pJ at every clock edge whatever their size, 3.774 mW a clock
-# pin at 1.4031 GHz. The sign-off adds these figures to that, so each SRAM enters the IR analysis
-# at the specification's power, accessed every cycle: 1.2 mW for a 256x32 (one clock pin), 0.6 mW
-# for a 32x46 and 1.5 mW for a 64x64 (two clock pins each), plus its pins' own switching power.
-macro_mw = { fakeram7_256x32 = -2.574, fakeregfile_32x46 = -6.949, fakeregfile_64x64 = -6.049 }
+# Each SRAM enters the power and IR analysis at the specification's power, accessed every cycle:
+# 1.2 mW for a 256x32, 0.6 mW for a 32x46 and 1.5 mW for a 64x64, plus its pins' own switching
+# power. The sign-off adds these figures to the internal power of the SRAM's Liberty view and takes
+# only figures above zero. The kit's views draw 1.345 pJ at every clock edge whatever their size,
+# so the views that the sign-off reads for the SRAMs must give no internal power of their own.
+macro_mw = { fakeram7_256x32 = 1.2, fakeregfile_32x46 = 0.6, fakeregfile_64x64 = 1.5 }
 
 [timing]
 max_delay_ns = 0.7127                 # one core period bounds the register crossing and the asynchronous core reset
