@@ -409,6 +409,34 @@ scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
 	grep "cannot read the chain file" $(SCAN_WORK)/missing.log
 	@echo "scan-shift-fails: the shift check failed on the bypassed flop and on the missing chain file"
 
+# SRAM POWER VIEWS
+# The sign-off adds the specification's SRAM powers to the internal power of the SRAMs' Liberty views,
+# and the kit's views draw 1.345 pJ at every clock edge whatever the size. The sign-off reads copies
+# without the internal_power groups instead, each checked against the kit's view outside them.
+SRAM_MACROS      = fakeram7_256x32 fakeregfile_32x46 fakeregfile_64x64
+SRAM_KIT_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_VIEWS_DIR   = $(BUILD)/views
+SRAM_VIEWS       = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS_DIR)/$(macro).lib)
+SRAM_VIEW        = python3 scripts/sram_views.py
+
+.PHONY: sram-views sram-views-fails
+sram-views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS_DIR)/%.lib: $(SRAM_KIT_LIBERTY)/%.lib scripts/sram_views.py
+	$(SRAM_VIEW) --input $< --output $@
+
+# The view check has to fail on a source without internal power (a written view given as the
+# source) and on a view with the clock pin's capacitance changed (exit 1 each).
+sram-views-fails: $(SRAM_VIEWS)
+	mkdir -p $(CHECKS_WORK)/views
+	rm -f $(CHECKS_WORK)/views/no_power.lib
+	$(SRAM_VIEW) --input $(SRAM_VIEWS_DIR)/fakeram7_256x32.lib --output $(CHECKS_WORK)/views/no_power.lib; test $$? -eq 1
+	test ! -e $(CHECKS_WORK)/views/no_power.lib
+	sed 's/capacitance : 0.025;/capacitance : 0.026;/' $(SRAM_VIEWS_DIR)/fakeram7_256x32.lib > $(CHECKS_WORK)/views/changed.lib
+	! cmp -s $(SRAM_VIEWS_DIR)/fakeram7_256x32.lib $(CHECKS_WORK)/views/changed.lib
+	$(SRAM_VIEW) --check --input $(SRAM_KIT_LIBERTY)/fakeram7_256x32.lib --output $(CHECKS_WORK)/views/changed.lib; test $$? -eq 1
+	@echo "sram-views-fails: the view check failed on the source without internal power and on the changed view"
+
 # SIGN-OFF
 # The build to GDS, the hand-off views, the whole sign-off, the sustained power run and the own
 # checks with their failing inputs. Every step runs even when one before it failed, except that
@@ -416,7 +444,7 @@ scan-shift-fails: $(BUILD)/final.v $(BUILD)/scan_chains.txt
 # routed design check does not stop this build, so that the sign-off still judges the layout; it is
 # judged again among the steps. SIGNOFF_VIEWS names the targets of the hand-off views.
 SIGNOFF_VIEWS ?= handoff
-SIGNOFF_STEPS = signoff-run power-sustained ir-check ir-check-fails check-routed check-routed-fails check-final check-fails \
+SIGNOFF_STEPS = signoff-run power-sustained sram-views-fails ir-check ir-check-fails check-routed check-routed-fails check-final check-fails \
   clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
   equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves bench-directed latency-steps \
   handoff-check handoff-check-fails pin-order-check pin-order-check-fails
@@ -443,18 +471,18 @@ SIGNOFF_RUN_CORES ?= 3
 # SIGNOFF_RUN_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_RUN_FLAGS ?=
 
-signoff-run: $(BUILD)/gds.done
+signoff-run: $(BUILD)/gds.done $(SRAM_VIEWS)
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RUN_FLAGS)
 
 signoff_early = signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) \
   --out build/signoff/$(DESIGN_TOP).early
 
-signoff-early: $(BUILD)/place.done
+signoff-early: $(BUILD)/place.done $(SRAM_VIEWS)
 	$(signoff_early)
 
 # CI starts this beside the flow once the design is placed. It names no stage, since two makes
 # would otherwise hash the same stage inputs at once.
-ci-early:
+ci-early: $(SRAM_VIEWS)
 	test -f $(BUILD)/place.done
 	$(signoff_early)
 
@@ -530,7 +558,7 @@ virus: $(NETLIST)
 	python3 scripts/power_virus.py --netlist $(NETLIST) --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  --output $(VIRUS_VECTORS) --report $(BUILD)/virus/loads.txt
 
-power-sustained:
+power-sustained: $(SRAM_VIEWS)
 	signoff run signoff/$(DESIGN_TOP)-sustained.toml --only power,ir -j $(POWER_CORES) --out $(POWER_SUSTAINED)
 
 virus-ratio:
@@ -583,7 +611,7 @@ SIGNOFF_CORES  ?= 8
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: test ci-flow ci-early ci-own-checks ci-placement bumps equivalence tools-present
-test:
+test: $(SRAM_VIEWS)
 	signoff run signoff/$(DESIGN_TOP).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).function
 
 ci-flow: $(BUILD)/gds.done check-final
@@ -597,7 +625,7 @@ ci-own-checks: $(BUILD)/gds.done
 
 # Macros and cells of the routed design on legal sites, inside the die and near a tap. Routing and
 # slack are left to check-routed, which the flow runs, and to the whole sign-off.
-ci-placement: $(BUILD)/gds.done
+ci-placement: $(BUILD)/gds.done $(SRAM_VIEWS)
 	signoff run signoff/$(DESIGN_TOP).toml --only placement -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).placement
 
 # The bump list follows the outline. It is committed, since the sign-off configuration reads it;
