@@ -13,16 +13,29 @@ name = "shift"
 sdc = ["constraints/mta_shift.sdc"]
 
 # MACROS
+# The SRAMs are read from copies of the kit's views without internal power (make sram-views). The
+# kit's views give every SRAM the same 1.345 pJ at each clock edge, whatever its size, while the
+# limits' power.macro_mw already holds each SRAM's access power from the specification and is added
+# to the view's own. Timing arcs, capacitances and leakage are the kit's, in every corner.
 [[macro]]
 name = "fakeram7_256x32"
+lib.slow = "build/mta/views/fakeram7_256x32.lib"
+lib.typical = "build/mta/views/fakeram7_256x32.lib"
+lib.fast = "build/mta/views/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
+lib.slow = "build/mta/views/fakeregfile_32x46.lib"
+lib.typical = "build/mta/views/fakeregfile_32x46.lib"
+lib.fast = "build/mta/views/fakeregfile_32x46.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+lib.slow = "build/mta/views/fakeregfile_64x64.lib"
+lib.typical = "build/mta/views/fakeregfile_64x64.lib"
+lib.fast = "build/mta/views/fakeregfile_64x64.lib"
 
 # STRUCTURE
 [[allow]]
