@@ -67,8 +67,8 @@ Each lane puts its stubs into the queue of the filling bank of its two stub
 banks (bank = ``tag[0]``), which writes them one a cycle into the bank.
 Headers go through a five-entry queue into the header SRAM. The lane's reader
 fits a crossing one slot at a time while its stubs still come in, one stub a
-cycle into the fit accumulator: stored stubs from the bank in station order,
-and stubs still queued straight from the queue. The
+cycle into the fit accumulator: stubs still queued straight from the queue,
+and stored stubs from the bank in station order. The
 solver resolves the sums, divides, and the arbiter decides the outcome. The
 collector appends the results to the ROB region of their target crossing and
 the release engine sends crossings out in order through the output
@@ -172,31 +172,44 @@ come between two of its own, and an empty queue restarts at the current
 column. Each entry has its own clock gate in place of a hold multiplexer on
 each of its bits.
 
-Every stub leaves its queue in one of three ways:
+Every stub leaves its queue in one of four ways:
 
 - the head writes it into the bank at ``{tag[2:1], slot, station}``, and its
   hit bit is set in the next cycle;
 - the reader takes it straight to the accumulator (direct feed) when it
   belongs to the slot that the reader is fitting, from any entry. The entry
   is marked empty, and the stub is never written;
-- the head drops it when it repeats a station (see Repeated stations).
+- the head drops it when it repeats a station (see Repeated stations);
+- after its frame has ended, the head passes a stub whose slot has no
+  header without a bank write, since no reader would read it. The reader
+  still tests it for a repeated station and sets its hit bit, so
+  ``DUP_STUBS`` counts as if it had been written.
 
-A queue frees entries only at its head, which moves at most one entry a
-cycle: past an empty entry, a written or dropped one, or the one that the
-reader takes. A queue in which no entry is live counts as empty at once,
-whatever entries the head has still to pass, and restarts at the current
+A queue frees entries only at its head. The head leaves one live entry a
+cycle, which it writes, drops, passes or gives to the direct feed, and moves
+on to the next live entry, past every entry that the direct feed has
+emptied. That entry is found from the live bits at the start of the cycle,
+so an entry that the reader takes in the same cycle costs the head one more
+cycle. The queue holds the entries from its head to its tail. A queue in
+which no entry is live counts as empty at once and restarts at the current
 column. There is no write stage. The bank address and word come from the
 head entry in the cycle of the write, so a stub is always either queued,
 where the direct feed can find it, or stored with its hit bit set.
 
 The head does not write a stub of the slot that the reader is fitting, since
-the reader copied that slot's hit bits when it opened it. Such a stub waits
-at the head until the reader takes it. The direct feed offers the oldest stub
-of that slot, so a waiting head is the one offered. The one exception is a
-queue past its drain deadline (see Queue depth) whose reader waits for
-solver credit: the head then writes the stub, unless the slot already holds
-its station, and the reader adds the station to ``remaining`` and ``fed`` in
-the next cycle.
+the reader copied that slot's hit bits when it opened it. The direct feed
+offers the oldest stub of that slot and the reader takes queued stubs before
+stored ones, so such a head leaves in the same cycle, unless the reader
+waits for solver credit. A queue past its drain deadline (see Queue depth)
+whose reader waits for credit writes that stub, unless the slot already
+holds its station, and the reader adds the station to ``remaining`` and
+``fed`` in the next cycle.
+
+Once the frame of the reader's crossing has ended, its queue does not write
+a stub of a slot that has a header and that the reader has still to open.
+Such a stub waits at the head for the direct feed, because a write would
+take the bank port twice, once for the write and once for the read. Only a
+queue past its drain deadline writes it.
 
 Bank port
 ~~~~~~~~~
@@ -214,7 +227,7 @@ A bank has one access a cycle. Its owner is chosen per cycle, in this order:
        on this bank), or is past its drain deadline, and its head holds a
        stub to write
      - queue write; the reader waits or feeds
-   * - the reader reads a stored stub of the open slot
+   * - the reader reads a stored stub of the open slot, having none queued
      - reader
    * - otherwise
      - queue write, if the head holds a stub to write
@@ -229,8 +242,7 @@ A lane takes at most 32 stubs a crossing, at most six a cycle. The worst
 burst brings 32 in six cycles (2, 6, 6, 6, 6, 6 or 6, 6, 6, 6, 6, 2).
 
 The head moves in every cycle in which the queue holds a stub, except in a
-cycle in which the reader reads a stored stub from the bank (a waiting head
-of the open slot is taken then at the latest). Each such read follows an
+cycle in which the reader reads a stored stub from the bank. Each such read follows an
 earlier write of the same crossing, so over the ``n`` cycles of a burst the
 head moves at least ``n/2`` times. The queue then holds at most
 ``min(6n, 32) - n/2`` entries, which peaks at 29 for ``n = 6``. A queue tests
@@ -244,17 +256,34 @@ deep.
 A queue must be empty when its bank's next crossing brings stubs, two
 frames later and at least 35 cycles after the frame end of the crossing that
 it holds. After that frame end no more of its stubs come, but the head does
-not move in every cycle: it waits while the reader reads the bank, and a
-stub of the open slot waits for the direct feed. Each queue therefore keeps
-a drain deadline. The frame end of its crossing loads a counter with the 34
-cycles that follow it, and from the cycle in which the queue holds as many
-entries as cycles are left, the queue owns its bank port and the head moves
-in every cycle. It passes an emptied entry, drops a repeat, writes a stub,
-or gives a stub of the open slot to the direct feed, which the reader takes
-in place of a bank read. Where the reader waits for solver credit, the head
-writes that stub too. The queue is thus empty by the cycle in which the next
-crossing's stubs can come, however far the reader lags, and the reader loses
-a cycle only where it has a stored stub to read and no queued one to feed.
+not leave an entry in every cycle: it waits while the reader reads the
+bank, and a stub of a slot that the reader has still to open waits for the
+direct feed. Each queue therefore keeps a drain deadline. The frame end of
+its crossing loads a counter with the 34 cycles that follow it, and the
+queue counts its live entries. From the cycle in which the live entries
+reach the cycles left less one, the queue owns its bank port and the head
+leaves a live entry in every cycle. It drops a repeat, passes a stub without a
+header, writes a stub, or gives a stub of the open slot to the direct feed,
+which the reader takes in place of a bank read. Where the reader waits for
+solver credit, the head writes that stub too. The head rests on an emptied entry only after a
+cycle in which two entries left, the head's and the one that the reader
+took, and the cycle of margin covers such a landing where the deadline
+starts. The queue is thus empty by the cycle in which the next crossing's
+stubs can come, however far the reader lags.
+
+Without contention a queue does not reach its deadline while its reader
+fits the crossing, so the reader never waits for the port. After the frame
+end the queue of the reader's crossing writes no stub before its deadline,
+so the bank port serves only the reader's reads of stubs stored during the
+frame. A queued stub of the reader's crossing leaves by the direct feed, and
+the reader issues one stub a cycle, queued stubs first. Repeats and stubs
+without a header leave at the head without the port. Where every stub has a
+candidate and every candidate has eight stubs or more, the live entries are
+at most the stubs that the reader has still to issue, which stay two below
+the cycles left, one more than the deadline's margin. Candidates with fewer
+stubs and stubs without a candidate fall outside that count, and the
+bench's random runs without contention cover them (``latency_random``, see
+Latency budget).
 
 Two bursts of one lane in adjacent frames (end of frame N, start of N+1) use
 different queues, since N and N+1 differ in ``tag[0]``. In the bench's case
@@ -321,7 +350,9 @@ Most of it is the second queue's 30 entries with their head and feed
 multiplexers. The drain deadline, the vacancy test and the reader's look
 ahead to the next crossing's first slot take the block from 138,590 to
 141,242 cells in synthesis, about 440 a lane, and the neighbour rule of the
-input unit and the ROB to 143,883 (run record synth-3).
+input unit and the ROB to 143,883 (run record synth-3). The head's search
+for the next live entry, its one-hot and slot registers and the live count
+take it to 150,691, about 570 cells a queue (run record synth-4).
 
 Header queue depth
 ------------------
@@ -360,13 +391,12 @@ previous one, whose hit bits are not set yet. Then, each cycle:
 
    * - Condition, in order
      - Action
-   * - ``remaining`` not zero and the port not taken by the queue (see Bank port)
-     - read the lowest station of ``remaining`` from the bank
-   * - the queue that holds M has a stub of slot ``s``, and ``remaining``
-       is zero or the port is taken
+   * - the queue that holds M has a stub of slot ``s``
      - direct feed of the oldest such stub: search from the head over
        30 entries, a 30:1 multiplexer and a register; the entry is marked
        empty
+   * - ``remaining`` not zero and the port not taken by the queue (see Bank port)
+     - read the lowest station of ``remaining`` from the bank
    * - slot ``s`` complete, nothing of it stored or queued, at least eight
        cycles since the last closing token
      - closing token of its own, without a stub
@@ -503,10 +533,19 @@ then opens the first slot in ``L+1``, issues from ``L+2`` and needs ``F``
 issue cycles, since every later slot opens in the cycle of the previous
 closing token and the reader does not wait: each stub of N+1 is either
 stored, with its hit bit copied at the slot's opening, or queued, where the
-direct feed finds it. The last issue comes by ``L+33``, with no margin. The
-one wait left is for a stored stub while N+1's queue, past its drain
-deadline, writes the port; the bench's runs that hold crossings to the
-budget show none above 126 cycles (``queue_drops``, ``sparse_full``).
+direct feed finds it. After the frame end N+1's queue writes nothing that
+the reader then has to read, and it does not reach its drain deadline (see
+Queue depth), so the port is the reader's whenever it has a stored stub to
+read. The last issue comes by ``L+33``, with no margin.
+
+The bench holds these crossings to the budget in its directed runs
+``drain_wait`` (one lane's four candidates of eight stubs in the last
+cycles, with the headers in the last two cycles or in any order, a lane of
+one short candidate and three of eight, and a lane with stubs without a
+candidate) and ``latency_random`` (seeded random traffic without
+contention). With seeds 1 to 200 of ``latency_random`` at six and at three
+lanes the worst crossing takes 128 cycles, and ``drain_wait``'s worst is
+127.
 
 The last step takes 3 cycles when the lanes' last results stay in N+1, and
 no more when a last result moves into N. A result that the collector takes

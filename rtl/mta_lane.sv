@@ -54,6 +54,7 @@ module mta_lane #(
 
   logic [1:0]       queue_write_first;
   logic [1:0]       queue_write;
+  logic [1:0]       queue_write_void;
   logic [1:0]       bank_write;
   logic [1:0][7:0]  queue_address;
   logic [1:0][30:0] queue_word;
@@ -70,15 +71,15 @@ module mta_lane #(
   logic [5:0][36:0] column_data;
   logic [2:0]       column_start;
   logic             row_wrap;
+  logic [1:0]       lead_slot;
   logic [2:0]       stubs_taken;
-  logic [2:0]       accepted_count;
-  logic             intake_cut;
   logic [2:0]       stubs_dropped;
   logic [1:0]       queue_repeat;
   logic [3:0]       reader_closed;
   logic             reader_held;
   logic             reader_finish;
   logic [3:0]       reader_opened;
+  logic [3:0]       reader_pending;
   logic [1:0]       queue_feed_take;
 
   logic        header_empty;
@@ -192,8 +193,7 @@ module mta_lane #(
     .column_data  (column_data),
     .column_start (column_start),
     .row_wrap     (row_wrap),
-    .accepted_count (accepted_count),
-    .cut          (intake_cut),
+    .lead_slot    (lead_slot),
     .taken        (stubs_taken),
     .dropped      (stubs_dropped)
   );
@@ -212,9 +212,8 @@ module mta_lane #(
       .column_data     (column_data),
       .column_start    (column_start),
       .row_wrap        (row_wrap),
+      .lead_slot       (lead_slot),
       .taken           (stubs_taken),
-      .accepted_count  (accepted_count),
-      .cut             (intake_cut),
       .frame_end_pulse (frame_end_pulse),
       .frame_end_tag   (frame_end_tag),
       .reader_tag      (reader_tag),
@@ -225,10 +224,12 @@ module mta_lane #(
       .reader_held     (reader_held),
       .reader_finish   (reader_finish),
       .reader_opened   (reader_opened),
+      .reader_pending  (reader_pending),
       .feed_take       (queue_feed_take[b]),
       .space           (queue_space[b]),
       .write_first     (queue_write_first[b]),
       .write_enable    (queue_write[b]),
+      .write_void      (queue_write_void[b]),
       .write_address   (queue_address[b]),
       .write_word      (queue_word[b]),
       .written_tag     (queue_tag[b]),
@@ -334,6 +335,7 @@ module mta_lane #(
     .stub_tag          (queue_tag),
     .stub_slot         (queue_slot),
     .stub_station      (queue_station),
+    .write_void        (queue_write_void),
     .bank_write        (bank_write),
     .write_first       (queue_write_first),
     .repeat_drop       (queue_repeat),
@@ -348,6 +350,7 @@ module mta_lane #(
     .reader_held       (reader_held),
     .reader_finish     (reader_finish),
     .reader_opened     (reader_opened),
+    .reader_pending    (reader_pending),
     .bank_read         (bank_read),
     .read_address      (read_address),
     .feed_take         (feed_take),

@@ -11,6 +11,7 @@ module mta_lane_reader (
   input  logic [1:0][2:0] stub_tag,
   input  logic [1:0][1:0] stub_slot,
   input  logic [1:0][3:0] stub_station,
+  input  logic [1:0]      write_void,      // a queue write of a stub without a header, kept out of the bank
   output logic [1:0]      bank_write,      // a queue write that is not a repeated station
   input  logic [1:0]      write_first,
   input  logic [1:0]      repeat_drop,     // queue heads dropped as repeated stations
@@ -25,6 +26,7 @@ module mta_lane_reader (
   output logic            reader_held,     // the open slot waits for solver credit
   output logic            reader_finish,
   output logic [3:0]      reader_opened,   // slots opened in the reader's crossing
+  output logic [3:0]      reader_pending,  // slots with a header that the reader has still to open
   output logic [1:0]      bank_read,       // address at the bank this cycle
   output logic [7:0]      read_address,
   output logic            feed_take,
@@ -130,7 +132,7 @@ module mta_lane_reader (
                                          || (set_valid[b] && set_slot[b] == stub_slot[b]
                                              && set_station[b] == stub_station[b])
                                          || (open_write[b] && fed_now[stub_station[b]]));
-      bank_write[b] = stub_written[b] && !write_repeat[b];
+      bank_write[b] = stub_written[b] && !write_repeat[b] && !write_void[b];
       open_stored[b] = open_write[b] && !write_repeat[b];
       if (open_stored[b]) begin
         open_bits = open_bits | 16'(1) << stub_station[b];
@@ -206,16 +208,18 @@ module mta_lane_reader (
   assign fed_now = fed | (fed_pending ? 16'(1) << fed_station : 16'd0);
 
   // ISSUE
-  // Each cycle the reader reads a stored station, else takes a queued stub of the open slot, else closes
-  // a complete slot with a token of its own. The closing token rides on the slot's last stub when eight
-  // cycles have passed since the previous one; a stub is never held back for that spacing.
+  // Each cycle the reader takes a queued stub of the open slot, else reads a stored station, else closes
+  // a complete slot with a token of its own. Queued stubs go first because each one empties a queue
+  // entry without the bank port, which the queue then has for its head. The closing token rides on the
+  // slot's last stub when eight cycles have passed since the previous one; a stub is never held back
+  // for that spacing.
   assign station_bit = 16'(1) << station;
   assign more_read = (remaining & ~station_bit) != 16'd0;
   assign outstanding = started - resolved;
   assign credit = outstanding < 4'd4;
   assign go = candidate_live && (!candidate_first || credit);
-  assign issue_read = go && remaining != 16'd0 && !write_first[tag_current[0]];
-  assign issue_feed = go && feed_valid && (remaining == 16'd0 || write_first[tag_current[0]]);
+  assign issue_read = go && remaining != 16'd0 && !feed_valid && !write_first[tag_current[0]];
+  assign issue_feed = go && feed_valid;
   assign left_after = issue_read ? more_read || feed_valid : feed_more || remaining != 16'd0;
   assign token_only = go && complete && remaining == 16'd0 && !feed_valid && spacing == 3'd7;
   assign issue = issue_read || issue_feed || token_only;
@@ -339,6 +343,7 @@ module mta_lane_reader (
   assign reader_held = candidate_live && candidate_first && !credit;
   assign reader_finish = finish;
   assign reader_opened = opened;
+  assign reader_pending = slot_source;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

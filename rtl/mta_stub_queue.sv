@@ -9,10 +9,9 @@ module mta_stub_queue #(
   input  logic [5:0]       column_valid,
   input  logic [5:0][36:0] column_data,
   input  logic [2:0]       column_start,
+  input  logic [1:0]       lead_slot,     // slot of the cycle's first stub
   input  logic             row_wrap,
   input  logic [2:0]       taken,
-  input  logic [2:0]       accepted_count,
-  input  logic             cut,
   input  logic             frame_end_pulse,
   input  logic [2:0]       frame_end_tag,
   input  logic [2:0]       reader_tag,    // crossing that the reader fits
@@ -23,10 +22,12 @@ module mta_stub_queue #(
   input  logic             reader_held,   // the reader's open slot waits for solver credit
   input  logic             reader_finish, // the reader finishes its crossing this cycle
   input  logic [3:0]       reader_opened,
+  input  logic [3:0]       reader_pending, // slots with a header that the reader has still to open
   input  logic             feed_take,     // the reader takes the offered stub this cycle
   output logic [4:0]       space,
   output logic             write_first,   // the queue holds another crossing and owns the port
   output logic             write_enable,  // the head leaves for the bank, written unless its station repeats
+  output logic             write_void,    // and it has no header after the frame end, so no bank write is made
   output logic [7:0]       write_address,
   output logic [30:0]      write_word,
   output logic [2:0]       written_tag,
@@ -57,25 +58,41 @@ module mta_stub_queue #(
   logic [DEPTH-1:0]         live;
   logic [DEPTH-1:0]         live_next;
   logic [4:0]               head_pointer;
-  logic [4:0]               count;
-  logic                     vacant;        // no entry is live, whatever the count
+  logic                     vacant;        // no entry is live, whatever the head has still to pass
   logic [4:0]               occupied;
+  logic [4:0]               span;
+  logic [4:0]               live_count;    // live entries after the frame end
+  logic [4:0]               live_next_count;
+  logic [4:0]               live_total;
+  logic                     head_taken;    // the head leaves as a live entry this cycle
+  logic [4:0]               live_less_one;
+  logic [4:0]               live_less_two;
   logic [2:0]               held_tag;
   logic [5:0]               left;          // cycles to the drain deadline, 63 when none runs
   logic                     urgent;
   logic                     holds_reader;  // live stubs of the reader's crossing
   logic                     finished;      // the reader has finished the held crossing
   logic [3:0]               finished_slots;
-  logic [DEPTH-1:0]         head_select;
+  logic [DEPTH-1:0]         head_select;   // the head pointer, one-hot
   logic                     head_live;
   logic                     head_open;
   logic                     head_match;
   logic                     head_repeat;
   logic                     head_writable;
-  logic [1:0]               head_slot;
+  logic                     head_held;     // a stub that the direct feed will take once its slot opens
+  logic                     head_orphan;   // a stub whose slot has no header once the frame has ended
+  logic [1:0]               head_slot;     // slot of the head entry, kept in a register beside the pointer
+  logic [1:0]               first_slot;
+  logic [1:0]               tail_slot;
   logic [3:0]               head_station;
   logic                     pop;
-  logic [4:0]               count_plus;
+  logic [DEPTH-1:0]         upper_after;   // entries above the head
+  logic [DEPTH-1:0]         landing_upper;
+  logic [DEPTH-1:0]         tail_select;
+  logic [DEPTH-1:0]         tail_upper;
+  logic [DEPTH-1:0]         beyond;        // live entries other than the head
+  logic [DEPTH-1:0]         first_after;   // the first live entry after the head, one-hot
+  logic [4:0]               first_pointer;
 
   logic [DEPTH-1:0]         match;
   logic [DEPTH-1:0]         chosen;
@@ -96,12 +113,30 @@ module mta_stub_queue #(
     return result;
   endfunction
 
+  // The lowest set bit
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] bits);
+    return bits & ~(prefix(bits) << 1);
+  endfunction
+
+  // The entries above a position
+  function automatic logic [DEPTH-1:0] above(input logic [4:0] position);
+    logic [DEPTH-1:0] result;
+    for (int e = 0; e < DEPTH; e++) begin
+      result[e] = 5'(e) > position;
+    end
+    return result;
+  endfunction
+
   // SPACE
   // A queue that still holds an older crossing takes nothing, which only a frame shorter than 35 cycles
   // leads to. The space leaves out this cycle's pop, which keeps the port grant out of the intake path.
-  // Entries that the direct feed has emptied count until the head passes them, unless none is live.
+  // The queue holds the entries from its head to its tail, and a queue whose head meets its tail is full
+  // unless no entry is live. Only the queue of the open frame needs the number; for the other, it is not
+  // zero exactly when an entry is live.
   assign vacant = live == '0;
-  assign occupied = vacant ? 5'd0 : count;
+  assign span = tail_pointer >= head_pointer ? tail_pointer - head_pointer
+                                             : tail_pointer + 5'(DEPTH) - head_pointer;
+  assign occupied = vacant ? 5'd0 : span == 5'd0 ? 5'(DEPTH) : span;
   assign space = (occupied != 5'd0 && held_tag != tag) ? 5'd0 : 5'(DEPTH) - occupied;
   assign selected = tag[0] == 1'(BANK);
 
@@ -135,8 +170,7 @@ module mta_stub_queue #(
   // A stub of the slot that the reader fits is never written, since the reader copied that slot's hit bits
   // when it opened it; it leaves by direct feed. A stub of the reader's crossing whose slot is closed can
   // only repeat a fitted station, and is dropped at the head.
-  assign head_select = DEPTH'(1) << head_pointer;
-  assign head_live = count != 5'd0 && live[head_pointer];
+  assign head_live = (live & head_select) != '0;
   assign holds_reader = !vacant && held_tag == reader_tag;
 
   always_comb begin
@@ -147,11 +181,9 @@ module mta_stub_queue #(
   end
 
   always_comb begin
-    head_slot = '0;
     head_station = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (head_select[e]) begin
-        head_slot = entry[e][WIDTH-1:WIDTH-2];
         head_station = entry[e][WIDTH-3:31];
       end
     end
@@ -161,14 +193,24 @@ module mta_stub_queue #(
   assign head_repeat = head_live && ((holds_reader && reader_closed[head_slot])
                                   || (finished && finished_slots[head_slot]));
   assign head_match = head_open;
-  assign head_writable = head_live && !head_repeat && !reader_read && (!head_open || (urgent && reader_held));
-  assign write_first = head_live && !head_repeat && (held_tag != reader_tag || urgent);
+  // After the frame end a stub of a slot that the reader has still to open stays queued for the direct
+  // feed, since a write would cost the port twice, for the write and for the read. Only the drain
+  // deadline writes it. A stub whose slot has no header by then is never read: it leaves without the
+  // port, and the reader still tests it for a repeated station so that DUP_STUBS counts it.
+  assign head_held = left != '1 && holds_reader && reader_pending[head_slot] && !urgent;
+  assign head_orphan = head_live && !head_repeat
+                    && ((left != '1 && holds_reader && !reader_pending[head_slot] && !reader_opened[head_slot])
+                        || (finished && !finished_slots[head_slot]));
+  assign head_writable = head_live && !head_repeat && !head_held && !head_orphan && !reader_read
+                      && (!head_open || (urgent && reader_held));
+  assign write_first = head_live && !head_repeat && !head_orphan && (held_tag != reader_tag || urgent);
   assign repeat_drop = head_repeat;
 
   // DRAIN DEADLINE
   // The bank's next crossing can bring stubs 35 cycles after this one's frame end. From the cycle in
-  // which the queue holds as many entries as cycles are left, the head moves in every cycle: it wins
-  // the port, and a stub of the open slot that the reader cannot take is written.
+  // which the live entries reach the cycles left less one, the head takes a live entry in every cycle: it
+  // wins the port, and a stub of the open slot that the reader cannot take is written. The cycle of
+  // margin covers a head that lands on an entry that the reader fed in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left <= '1;
@@ -181,7 +223,7 @@ module mta_stub_queue #(
     end
   end
 
-  assign urgent = occupied != 5'd0 && {1'b0, occupied} >= left;
+  assign urgent = occupied != 5'd0 && {1'b0, live_count} + 6'd1 >= left;
 
   // A finished crossing's queue goes on dropping the repeats of its slots, so that each is counted.
   always_ff @(posedge clk) begin
@@ -206,7 +248,7 @@ module mta_stub_queue #(
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       match[e] = live[e] && entry[e][WIDTH-1:WIDTH-2] == reader_slot;
-      upper[e] = 5'(e) >= head_pointer;
+      upper[e] = upper_after[e] || head_select[e];
     end
   end
 
@@ -231,7 +273,8 @@ module mta_stub_queue #(
 
   // BANK WRITE
   // The head writes in the same cycle as a direct feed elsewhere in the queue.
-  assign write_enable = head_writable;
+  assign write_enable = head_writable || head_orphan;
+  assign write_void = head_orphan;
   assign write_address = {held_tag[2:1], head_slot, head_station};
   assign write_word = head_data;
   assign written_tag = held_tag;
@@ -239,18 +282,33 @@ module mta_stub_queue #(
   assign written_station = head_station;
 
   // ENTRY STATE
-  assign pop = occupied != 5'd0 && (!live[head_pointer] || head_repeat || write_enable || (feed_take && head_match));
-  // The count after the intake comes from the accepted stubs, not the taken ones, to keep the path short. A
-  // cut fills the queue, unless it holds another crossing and takes nothing.
+  // A pop moves the head past every emptied entry up to the next live one, found round the ring from the
+  // registered live bits, so that fed entries cost the queue no cycles of their own. The head is held as a pointer,
+  // one-hot and as the mask of the entries above it, and its slot is kept beside it, which keeps the
+  // decoders and the slot multiplexer off the search and the head's tests.
+  assign pop = occupied != 5'd0 && (!head_live || head_repeat || write_enable || (feed_take && head_match));
+
+  assign beyond = live & ~head_select;
+  assign first_after = (beyond & upper_after) != '0 ? lowest(beyond & upper_after) : lowest(beyond & ~upper_after);
+
   always_comb begin
-    if (!selected) begin
-      count_plus = occupied;
-    end else if (cut) begin
-      count_plus = space == 5'd0 ? occupied : 5'(DEPTH);
-    end else begin
-      count_plus = occupied + 5'(accepted_count);
+    first_pointer = '0;
+    first_slot = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (first_after[e]) begin
+        first_pointer = 5'(e);
+      end
+      first_slot = first_slot | (entry[e][WIDTH-1:WIDTH-2] & {2{first_after[e]}});
     end
   end
+
+  // A head that moves to the tail rests on the first stub that comes in there, whose slot the intake
+  // gives ahead of its column rotation.
+  assign tail_slot = lead_slot;
+
+  assign landing_upper = above(first_pointer);
+  assign tail_select = DEPTH'(1) << tail_pointer;
+  assign tail_upper = above(tail_pointer);
 
   assign tail_pointer = 5'(write_row) * 5'(COLUMNS) + 5'(column_start);
 
@@ -265,21 +323,46 @@ module mta_stub_queue #(
     live_next = live_next | entry_write;
   end
 
+  // The live count leaves out the stubs that came in during the last cycle, which keeps the intake off its
+  // path. It is read only after the frame end, when no more stubs come.
+  always_comb begin
+    live_total = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      live_total = live_total + 5'(live[e]);
+    end
+  end
+
+  // The late take signals only pick one of three counts formed ahead of them.
+  assign head_taken = head_live && (head_repeat || write_enable);
+  assign live_less_one = live_total - 5'd1;
+  assign live_less_two = live_total - 5'd2;
+  assign live_next_count = feed_take && head_taken ? live_less_two
+                         : feed_take || head_taken ? live_less_one : live_total;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live <= '0;
+      live_count <= '0;
       head_pointer <= '0;
-      count <= '0;
+      head_select <= DEPTH'(1);
+      head_slot <= '0;
+      upper_after <= ~DEPTH'(1);
       write_row <= '0;
       held_tag <= '0;
     end else begin
       live <= live_next;
-      if (occupied == 5'd0) begin
+      live_count <= live_next_count;
+      if (occupied == 5'd0 || (pop && first_after == '0)) begin
         head_pointer <= tail_pointer;
+        head_select <= tail_select;
+        upper_after <= tail_upper;
+        head_slot <= tail_slot;
       end else if (pop) begin
-        head_pointer <= head_pointer == 5'(DEPTH - 1) ? 5'd0 : head_pointer + 5'd1;
+        head_pointer <= first_pointer;
+        head_select <= first_after;
+        upper_after <= landing_upper;
+        head_slot <= first_slot;
       end
-      count <= pop ? count_plus - 5'd1 : count_plus;
       if (selected) begin
         if (row_wrap) begin
           write_row <= next_row;
