@@ -446,7 +446,7 @@ sram-views-fails: $(SRAM_VIEWS)
 SIGNOFF_VIEWS ?= handoff
 SIGNOFF_STEPS = signoff-run power-sustained sram-views-fails ir-check ir-check-fails check-routed check-routed-fails check-final check-fails \
   clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
-  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves bench-directed latency-steps \
+  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves bench-directed latency-sweep latency-steps \
   handoff-check handoff-check-fails pin-order-check pin-order-check-fails
 
 .PHONY: signoff-run
@@ -532,6 +532,33 @@ bench-directed: FORCE
 	  echo "bench-directed: $(test) at $(lanes) lanes: $${result:-no log} ($$(( $$(date +%s) - start )) s)"; \
 	  [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1));)) \
 	echo "bench-directed: $$failed of $(words $(DIRECTED_TESTS) $(DIRECTED_TESTS)) runs failed"; \
+	[ $$failed -eq 0 ]
+
+# LATENCY SWEEP
+# latency_random over many seeds at six and three lanes: every run must pass, and the worst crossing
+# is printed. Each run takes about a second.
+.PHONY: latency-sweep
+SWEEP_WORK  = $(CHECKS_WORK)/sweep
+SWEEP_SEEDS ?= 200
+
+latency-sweep: FORCE
+	mkdir -p $(SWEEP_WORK)
+	printf '%s\n' $(DESIGN_FILES) $(BENCH_FILES) > $(SWEEP_WORK)/bench.f
+	printf '%s\n' tests/cases/mta_dut_lanes.svh $(DESIGN_FILES) $(BENCH_FILES) > $(SWEEP_WORK)/bench_lanes.f
+	@failed=0; worst=0; \
+	for lanes in 6 3; do \
+	  list=$(SWEEP_WORK)/bench.f; [ $$lanes = 6 ] || list=$(SWEEP_WORK)/bench_lanes.f; \
+	  for seed in $$(seq 1 $(SWEEP_SEEDS)); do \
+	    log=$(SWEEP_WORK)/latency_random_$${lanes}_$$seed.log; \
+	    ( $(call simulate,$$list,$(BENCH_MODELS),mta_tb,$$log,+define+MTA_LANES=$$lanes +test=latency_random +seed=$$seed) ) > /dev/null; \
+	    cycles=$$(sed -n 's/^FIGURE latency_cycles //p' $$log | tail -1); \
+	    if [ "$$(tail -1 $$log 2> /dev/null)" != "BENCH PASS" ] || [ -z "$$cycles" ]; then \
+	      echo "latency-sweep: seed $$seed at $$lanes lanes: $$(tail -1 $$log 2> /dev/null)"; failed=$$((failed + 1)); \
+	    fi; \
+	    if [ -n "$$cycles" ] && [ $$cycles -gt $$worst ]; then worst=$$cycles; fi; \
+	  done; \
+	done; \
+	echo "latency-sweep: $$failed of $$((2 * $(SWEEP_SEEDS))) runs failed, worst crossing $$worst cycles"; \
 	[ $$failed -eq 0 ]
 
 # LATENCY BUDGET STEPS
