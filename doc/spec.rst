@@ -190,9 +190,10 @@ cycle, which it writes, drops, passes or gives to the direct feed, and moves
 on to the next live entry, past every entry that the direct feed has
 emptied. That entry is found from the live bits at the start of the cycle,
 so an entry that the reader takes in the same cycle costs the head one more
-cycle. The queue holds the entries from its head to its tail. A queue in
-which no entry is live counts as empty at once and restarts at the current
-column. There is no write stage. The bank address and word come from the
+cycle. The queue counts the entries that it took in and those that its
+head passed in two registers, so the late head move only picks the next
+passed count. A queue in which no entry is live counts as empty at once and
+restarts at the current column. There is no write stage. The bank address and word come from the
 head entry in the cycle of the write, so a stub is always either queued,
 where the direct feed can find it, or stored with its hit bit set.
 

@@ -72,6 +72,8 @@ module mta_lane #(
   logic [2:0]       column_start;
   logic             row_wrap;
   logic [1:0]       lead_slot;
+  logic [2:0]       accepted_count;
+  logic             intake_cut;
   logic [2:0]       stubs_taken;
   logic [2:0]       stubs_dropped;
   logic [1:0]       queue_repeat;
@@ -194,6 +196,8 @@ module mta_lane #(
     .column_start (column_start),
     .row_wrap     (row_wrap),
     .lead_slot    (lead_slot),
+    .accepted_count (accepted_count),
+    .cut          (intake_cut),
     .taken        (stubs_taken),
     .dropped      (stubs_dropped)
   );
@@ -213,6 +217,8 @@ module mta_lane #(
       .column_start    (column_start),
       .row_wrap        (row_wrap),
       .lead_slot       (lead_slot),
+      .accepted_count  (accepted_count),
+      .cut             (intake_cut),
       .taken           (stubs_taken),
       .frame_end_pulse (frame_end_pulse),
       .frame_end_tag   (frame_end_tag),

@@ -16,6 +16,8 @@ module mta_stub_intake #(
   output logic [2:0]          column_start,   // column of the first stub
   output logic                row_wrap,       // the stubs run past the last column into the next row
   output logic [1:0]          lead_slot,      // slot of the first stub taken
+  output logic [2:0]          accepted_count,
+  output logic                cut,            // more stubs than space
   output logic [2:0]          taken,
   output logic [2:0]          dropped
 );
@@ -25,8 +27,6 @@ module mta_stub_intake #(
   logic [5:0]        take;
   logic [5:0][36:0]  incoming;
   logic [4:0]        limit;
-  logic [2:0]        accepted_count;
-  logic              cut;            // more stubs than space
   logic [2:0]        write_column;
   logic [3:0]        column_sum;
   logic [3:0]        column_next;
@@ -47,7 +47,7 @@ module mta_stub_intake #(
     end
   end
 
-  // Taken and dropped stubs
+  // The count comes from the accepted stubs and the space, not from the taken ones, to keep the path short.
   assign limit = space[tag[0]];
   assign accepted_count = 3'($countones(accepted));
   assign cut = 5'(accepted_count) > limit;

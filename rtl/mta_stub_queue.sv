@@ -12,6 +12,8 @@ module mta_stub_queue #(
   input  logic [1:0]       lead_slot,     // slot of the cycle's first stub
   input  logic             row_wrap,
   input  logic [2:0]       taken,
+  input  logic [2:0]       accepted_count,
+  input  logic             cut,
   input  logic             frame_end_pulse,
   input  logic [2:0]       frame_end_tag,
   input  logic [2:0]       reader_tag,    // crossing that the reader fits
@@ -61,6 +63,11 @@ module mta_stub_queue #(
   logic                     vacant;        // no entry is live, whatever the head has still to pass
   logic [4:0]               occupied;
   logic [4:0]               span;
+  logic [4:0]               added;         // entries taken in, modulo 32
+  logic [4:0]               passed;        // entries that the head has passed, modulo 32
+  logic [4:0]               added_next;
+  logic [4:0]               passed_offset;
+  logic [4:0]               passed_landing;
   logic [4:0]               live_count;    // live entries after the frame end
   logic [4:0]               live_next_count;
   logic [4:0]               live_total;
@@ -130,13 +137,12 @@ module mta_stub_queue #(
   // SPACE
   // A queue that still holds an older crossing takes nothing, which only a frame shorter than 35 cycles
   // leads to. The space leaves out this cycle's pop, which keeps the port grant out of the intake path.
-  // The queue holds the entries from its head to its tail, and a queue whose head meets its tail is full
-  // unless no entry is live. Only the queue of the open frame needs the number; for the other, it is not
-  // zero exactly when an entry is live.
+  // The queue holds the entries that it took in and its head has not passed. Both counts run in registers
+  // of their own, so that the late pop only picks the next passed count and the space needs one
+  // subtraction.
   assign vacant = live == '0;
-  assign span = tail_pointer >= head_pointer ? tail_pointer - head_pointer
-                                             : tail_pointer + 5'(DEPTH) - head_pointer;
-  assign occupied = vacant ? 5'd0 : span == 5'd0 ? 5'(DEPTH) : span;
+  assign span = added - passed;
+  assign occupied = vacant ? 5'd0 : span;
   assign space = (occupied != 5'd0 && held_tag != tag) ? 5'd0 : 5'(DEPTH) - occupied;
   assign selected = tag[0] == 1'(BANK);
 
@@ -307,6 +313,23 @@ module mta_stub_queue #(
   assign tail_slot = lead_slot;
 
   assign landing_upper = above(first_pointer);
+  // The passed count at the landing is the head's own offset plus the landing's position, with one
+  // lap more where the search went round the ring, so that a single adder follows the search.
+  assign passed_offset = (beyond & upper_after) != '0 ? passed - head_pointer
+                                                     : passed - head_pointer + 5'(DEPTH);
+  assign passed_landing = first_after == '0 ? added : passed_offset + first_pointer;
+
+  // The count after the intake comes from the accepted stubs, not the taken ones, to keep the path short.
+  // A cut fills the queue, unless it holds another crossing and takes nothing.
+  always_comb begin
+    if (!selected) begin
+      added_next = occupied;
+    end else if (cut) begin
+      added_next = space == 5'd0 ? occupied : 5'(DEPTH);
+    end else begin
+      added_next = occupied + 5'(accepted_count);
+    end
+  end
   assign tail_select = DEPTH'(1) << tail_pointer;
   assign tail_upper = above(tail_pointer);
 
@@ -343,6 +366,8 @@ module mta_stub_queue #(
     if (!rst_n) begin
       live <= '0;
       live_count <= '0;
+      added <= '0;
+      passed <= '0;
       head_pointer <= '0;
       head_select <= DEPTH'(1);
       head_slot <= '0;
@@ -352,6 +377,13 @@ module mta_stub_queue #(
     end else begin
       live <= live_next;
       live_count <= live_next_count;
+      if (occupied == 5'd0) begin
+        added <= added_next;
+        passed <= '0;
+      end else begin
+        added <= added_next + passed;
+        passed <= pop ? passed_landing : passed;
+      end
       if (occupied == 5'd0 || (pop && first_after == '0)) begin
         head_pointer <= tail_pointer;
         head_select <= tail_select;
