@@ -1,35 +1,76 @@
 RTL freeze
 ==========
 
-The RTL is frozen again at commit b7b30f4, where the last changes to
-``rtl/`` meet. It replaces the freeze at 3b0a41d, at which four faults of
-function stood in legal traffic, each shown by a directed bench run that
-fails on 3b0a41d's RTL and passes on this one (``make bench-directed``, at
-six and at three lanes):
+The RTL is frozen again at commit 6265bd2. It replaces the freeze at
+b7b30f4, on which a lane whose crossing N+1 came late in its frame could
+wait for its own stub queue: the queue counted emptied entries as work,
+stored stubs of slots still to open and read them back, and so reached its
+drain deadline while the reader still had stored stubs to read. Crossing N
+then took up to 134 cycles from its last input to its ``out_last``. The
+mend is in a1a3223 and, for timing, 6265bd2 (specification, Stub intake,
+Bank port, Queue depth, Lane pipeline and Latency budget; run record
+synth-4):
 
-- ``queue_drops``: a stub queue could still hold part of crossing N when
-  N+2's stubs came, so stubs of legal traffic were dropped (QUEUE_DROPS)
-  and fits were wrong. A queue with no live entry now counts as empty, and
-  each queue keeps a drain deadline from its crossing's frame end, after
-  which it owns the bank port and its head moves every cycle (29c17a0;
-  specification, Stub intake and Queue depth).
-- ``sustain_35``: a lane fitted each crossing in F + 2 cycles, so F = 35
-  fell behind and bx_start was refused. The next crossing's first slot now
-  opens in the cycle of the last closing token (29c17a0; specification,
-  Reader load and Lane pipeline).
-- ``refused_numbering``: a refused bx_start did not advance the crossing
-  number, so later crossings came out with the wrong ``out_bx``, and a move
-  to the next crossing landed in the one after the refused one. Every
-  bx_start while RUN is 1 now sets the number, and a move into a crossing
-  that is not a neighbour is lost (d264bf1; interface, Frames and crossings
-  and Arbitration).
-- ``quick_restart``: after a stop and a restart before the block was idle,
-  the last crossing of the first run waited for the new run's first one and
-  took its moves. Crossings of two runs are no longer neighbours, and a
-  crossing without a next neighbour closes on its own lanes (d264bf1;
-  interface, Release).
+- the head moves past every emptied entry to the next live one, and the
+  drain deadline compares the live entries, with one cycle of margin, to
+  the cycles left;
+- the reader feeds queued stubs of the open slot before it reads stored
+  ones;
+- after the frame end a stub of a slot still to open waits for the direct
+  feed, and a stub without a header leaves without a bank write.
 
-The bench's twelve sign-off runs and ``moves_latency`` keep their figures:
+Two directed bench runs fail on b7b30f4's RTL and pass on this one, at six
+and at three lanes (``make bench-directed``): ``drain_wait`` (129 to 134
+cycles before, 127 now, in its written placements, its drawn ones and five
+typed worst shapes) and ``latency_random`` (up to 133 cycles before). ``make
+latency-sweep`` runs ``latency_random`` with seeds 1 to 200 at both sizes:
+9 of the first 20 runs fail on b7b30f4's RTL, and all 400 pass on this one
+with a worst crossing of 128 cycles.
+
+The freeze before this one, at b7b30f4, mended four faults of function,
+each shown by a directed run that fails on 3b0a41d's RTL: ``queue_drops``
+(stubs of legal traffic dropped), ``sustain_35`` (a lane fitted each
+crossing in F + 2 cycles), ``refused_numbering`` (crossing numbers after a
+refused bx_start) and ``quick_restart`` (moves between two runs). These
+runs still pass.
+
+The bench's twelve sign-off runs and ``moves_latency`` keep their figures
+on 6265bd2: latency 88 cycles in sustained and 122 in sparse_full and
+streams, 24 fits a crossing (``signoff run --only lock,design,bench``), and
+123, 127 and 128 in ``moves_latency``. The latency budget measured step by
+step (``make latency-steps``) is 69 + 5 + 25 + 18 + 3 = 120 cycles for the
+full crossings and 69 + 5 + 27 + 18 + 3 = 122 for the directed ones, as
+before, and no queue reaches its drain deadline in that run.
+
+.. list-table:: First synthesis (make synth, high effort)
+   :header-rows: 1
+
+   * - Figure
+     - b7b30f4
+     - 6265bd2
+   * - cells
+     - 143,883
+     - 153,973
+   * - registers
+     - 30,453
+     - 31,317
+   * - area in the synthesis report
+     - 29,435 um2
+     - 30,584 um2
+   * - worst slack estimate
+     - -320 ps
+     - -319 ps
+
+From the first synthesis of 6265bd2 the 66% rule gives a core of
+255.690 x 182.790 um and a die of 260.010 x 187.110 um (48,651 um2), from
+cells of 22,980.1 um2 and SRAMs of 7,869.3 um2 (floorplan log of the build
+of 6265bd2). The first layout of this freeze is run release-1.5
+(``runs/release-1.5.rst``).
+
+Freeze at b7b30f4
+-----------------
+
+The bench's twelve sign-off runs and ``moves_latency`` kept their figures:
 latency 88 cycles in sustained, 122 in sparse_full and streams, 123, 127 and
 128 in ``moves_latency``, 24 fits a crossing. The latency budget measured
 step by step (``make latency-steps``) is 69 + 5 + 25 + 18 + 3 = 120 cycles
@@ -59,7 +100,7 @@ ones, as before.
 From the first synthesis of b7b30f4 the 66% rule gives a core of
 250.992 x 179.280 um and a die of 255.312 x 183.600 um (46,875 um2), from
 cells of 21,831.2 um2 and SRAMs of 7,869.3 um2 (floorplan log of the build
-of 8b31949). The first layout of this freeze is run release-1.4
+of 8b31949). The first layout of that freeze is run release-1.4
 (``runs/release-1.4.rst``).
 
 Mutants that survive in the new logic, with the sign-off's ``mutants``

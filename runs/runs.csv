@@ -41,3 +41,5 @@ route-11-weight8,route,6,138590,165139,,248.400 x 177.660,66.00,4.5,4.5,0.0,8.8,
 route-11-pad,route,6,138590,,,248.400 x 177.660,66.00,-32.9,-32.9,-597.6,10.0,9,,,,0b1fc7c+,runs/route-11.rst
 synth-3,synth,6,143883,,29434.7,,,,,,,,,,,b7b30f4,runs/rtl-freeze.rst
 release-1.4,final,6,143883,179115,,250.992 x 179.280,66.00,3.2,3.2,0.0,8.8,8,0,388.0,60.9,acf3222,runs/release-1.4.rst
+synth-4,synth,6,153973,,30583.6,,,,,,,,,,,6265bd2,runs/synth-4.rst
+release-1.5,final,6,153973,187761,,255.690 x 182.790,66.01,4.4,4.4,0.0,9.5,8,0,385.4,47.5,5185889,runs/release-1.5.rst
