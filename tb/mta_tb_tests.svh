@@ -3503,3 +3503,50 @@
     drain_shapes();
     judge_legal_traffic();
   endtask
+
+  // QUEUE VACANCY AT SHORT FRAMES
+  // In the last cycle of crossing A one lane gets a stub of slot 1 ahead of the last stub of the open
+  // slot 0, so the head writes the one while the reader takes the other, and no entry is live while the
+  // head still rests on the emptied one. bx_start comes again in each of the next two cycles, so A+2
+  // brings its stubs to A's queue in the cycle after. The queue must count as empty and take them.
+  function automatic void vacancy_frames(ref cycle_t frames[$], input int lane);
+    cycle_t f[$];
+    int first = lane;
+    int second = lane + LANES;
+    int last = 12;
+
+    new_frame(f, last + 1);
+    crossing_id++;
+    void'(put_candidate(f, 0, candidate_word(first, track_of(crossing_id, first, rng.next()))));
+    void'(put_candidate(f, 0, candidate_word(second, track_of(crossing_id, second, rng.next()))));
+    for (int s = 0; s < 3; s++) void'(put_stub(f, s, 2, line_stub(s, first, s, chamber(s, s), 4, 30, 250)));
+    void'(put_stub(f, 0, 3, line_stub(0, second, 0, chamber(0, 4), 5, -40, 270)));
+    void'(put_stub(f, 0, last, line_stub(0, second, 1, chamber(0, 5), 3, -40, 270)));
+    void'(put_stub(f, 1, last, line_stub(1, first, 3, chamber(1, 3), 6, 30, 250)));
+    frames = {frames, f};
+
+    new_frame(f, 1);
+    crossing_id++;
+    frames = {frames, f};
+
+    new_frame(f);
+    crossing_id++;
+    void'(put_candidate(f, 0, candidate_word(first, track_of(crossing_id, first, rng.next()))));
+    for (int j = 0; j < 4; j++)
+      void'(put_stub(f, j % 3, 0, line_stub(j % 3, first, 4 + j, chamber(j % 3, j), 3 + j, -10, 260)));
+    frames = {frames, f};
+  endfunction
+
+  // Two rounds a lane, three tags apart, so that each lane meets the case in both queues.
+  task automatic test_short_frames();
+    setup(8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      cycle_t frames[$];
+      string name = $sformatf("short_frames lane %0d", lane);
+      vacancy_frames(frames, lane);
+      vacancy_frames(frames, lane);
+      run_frames(frames);
+      finish_run(name);
+      clear_counters();
+    end
+  endtask
