@@ -508,16 +508,17 @@ latency-moves: FORCE
 	tail -1 $(LATENCY_WORK)/moves_latency.log | grep -qx "BENCH PASS"
 
 # DIRECTED FAULT RUNS
-# Seven bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
+# Eight bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
 # without a refused bx_start, crossing numbers and moves around refused frames, a stop with a quick
 # restart, late bursts of one lane (headers in the frame's last two cycles, then five written worst
 # shapes, each in a run of its own), seeded random traffic without contention, the last two held to
-# the latency budget, and two short frames after a queue that the direct feed emptied, whose next
-# crossing must find that queue empty. Every run goes on after a failure, prints one line, and must
-# end in BENCH PASS.
+# the latency budget, two short frames after a queue that the direct feed emptied, whose next
+# crossing must find that queue empty, and stubs without a header still queued when the reader
+# finishes their crossing. Every run goes on after a failure, prints one line, and must end in
+# BENCH PASS.
 .PHONY: bench-directed
 DIRECTED_WORK  = $(CHECKS_WORK)/directed
-DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart drain_wait latency_random short_frames
+DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart drain_wait latency_random short_frames headerless_tail
 DIRECTED_LANES = 6 3
 
 # The sign-off's bench keeps the block's parameters. Runs at another size take the instance with

@@ -664,7 +664,8 @@ module mta_tb;
     if (!(test_name inside {"sustained", "virus", "sparse_full", "random", "limits", "streams", "moves",
                             "latency_random",
                             "moves_latency", "ahb", "reset_core", "reset_ahb", "mbist", "queue_drops",
-                            "sustain_35", "refused_numbering", "quick_restart", "drain_wait", "short_frames"})) begin
+                            "sustain_35", "refused_numbering", "quick_restart", "drain_wait", "short_frames",
+                            "headerless_tail"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
@@ -691,6 +692,7 @@ module mta_tb;
   initial begin @(start_test); if (test_name == "quick_restart") begin test_quick_restart(); finish(); end end
   initial begin @(start_test); if (test_name == "drain_wait") begin test_drain_wait(); finish(); end end
   initial begin @(start_test); if (test_name == "short_frames") begin test_short_frames(); finish(); end end
+  initial begin @(start_test); if (test_name == "headerless_tail") begin test_headerless_tail(); finish(); end end
 
   // WATCHDOG
   initial begin

@@ -3550,3 +3550,36 @@
       clear_counters();
     end
   endtask
+
+  // STUBS WITHOUT A HEADER AFTER THE CROSSING
+  // One lane's slot 0 is fed early, and 12 stubs of slot 2, which has no header, come in the frame's
+  // last two cycles, two of them repeating a station. The reader finishes the crossing at the frame
+  // end, so most of them are still queued and leave the head after it: passed without a bank write,
+  // and only the two repeats counted in DUP_STUBS.
+  function automatic void late_headerless_crossing(ref cycle_t f[$], input int lane);
+    int fitted = lane;
+    int headerless = lane + 2 * LANES;
+    new_frame(f);
+    crossing_id++;
+    void'(put_candidate(f, 0, candidate_word(fitted, track_of(crossing_id, fitted, rng.next()))));
+    for (int s = 0; s < 3; s++) void'(put_stub(f, s, 2, line_stub(s, fitted, s, chamber(s, s), 4, 20, 250)));
+    for (int j = 0; j < 12; j++)
+      void'(put_stub(f, j % 3, FRAME - 2 + j / 6, line_stub(j % 3, headerless, (j < 10) ? j : j - 10,
+                                                          chamber(j % 3, j), 3, 0)));
+  endfunction
+
+  task automatic test_headerless_tail();
+    setup(8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      cycle_t frames[$];
+      cycle_t f[$];
+      string name = $sformatf("headerless_tail lane %0d", lane);
+      late_headerless_crossing(f, lane);
+      frames = {frames, f};
+      late_headerless_crossing(f, lane);
+      frames = {frames, f};
+      run_frames(frames);
+      finish_run(name);
+      clear_counters();
+    end
+  endtask
