@@ -2,21 +2,17 @@ Tadcaster-MTA integration notes
 ===============================
 
 The processor top carries six Tadcaster-MTA slices, one per 60 degrees of
-phi. Each is the same flat block on ASAP7 with 28 SRAMs, 179,115 placed
-standard cells (143,883 after synthesis) and 30,453 registers, clocked at
+phi. Each is the same flat block on ASAP7 with 28 SRAMs, 187,761 placed
+standard cells (153,973 after synthesis) and 31,317 registers, clocked at
 1.4031 GHz, with an AHB-Lite register port on its own 400 MHz clock, full
-scan and memory BIST. The die is 255.312 x 183.600 um and the core
-250.992 x 179.280 um, inset by 2.16 um on every side.
+scan and memory BIST. The die is 260.010 x 187.110 um and the core
+255.690 x 182.790 um, inset by 2.16 um on every side.
 
 The outline, pins, bumps, clock tree and hand-off views are those of run
-release-1.4 (layout of commit acf3222, RTL frozen at b7b30f4). The flow's
-final report gives +3.2 ps of setup slack and +8.8 ps of hold slack, the
-sign-off's slack check +8.4 ps and +8.6 ps, the worst over both modes and
-corners, and the check of the views passes (``runs/release-1.4.rst``). The
-figures of the drop estimate and the power runs have not been taken again
-on this layout. Where they appear below, each is named with the earlier
-run it comes from, and since the RTL and layout have changed they stand as
-indications only.
+release-1.5 (layout of commit 5185889, RTL frozen at 6265bd2). The flow's
+final report gives +4.4 ps of setup slack and +9.5 ps of hold slack, the
+worst over both modes and corners (``runs/release-1.5.rst``). Figures
+below that come from an earlier run are named with it.
 
 Pins
 ----
@@ -186,20 +182,20 @@ section Power grid).
 The offset of the array is a choice of the block. ``flow/bumps.tcl`` takes as
 many rows and columns as fit with every pad inside the die, centres that
 array on the die and puts VDD at the south-west bump. On the die of
-release-1.4 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
-``signoff/mta.bumps.toml`` lists them with 72 VDD and 72 VSS feed points.
+release-1.5 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
+``signoff/mta.bumps.toml`` lists them with 66 VDD and 72 VSS feed points.
 Positions are in um from the die's south-west corner:
 
 =========  ======  ======  =======  =======  =======
-y \\ x     27.656  77.656  127.656  177.656  227.656
+y \\ x     30.005  80.005  130.005  180.005  230.005
 =========  ======  ======  =======  =======  =======
-166.800    VSS     VDD     VSS      VDD      VSS
-116.800    VDD     VSS     VDD      VSS      VDD
-66.800     VSS     VDD     VSS      VDD      VSS
-16.800     VDD     VSS     VDD      VSS      VDD
+168.555    VSS     VDD     VSS      VDD      VSS
+118.555    VDD     VSS     VDD      VSS      VDD
+68.555     VSS     VDD     VSS      VDD      VSS
+18.555     VDD     VSS     VDD      VSS      VDD
 =========  ======  ======  =======  =======  =======
 
-The outer bumps are 27.656 um from the west and east edges and 16.800 um from
+The outer bumps are 30.005 um from the west and east edges and 18.555 um from
 the south and north edges. The top's array must continue the block's, so
 every bump of a slice must land on a site of the top's 50 um grid that
 carries the same net. For a slice in the block's own orientation this means

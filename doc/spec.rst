@@ -190,12 +190,13 @@ cycle, which it writes, drops, passes or gives to the direct feed, and moves
 on to the next live entry, past every entry that the direct feed has
 emptied. That entry is found from the live bits at the start of the cycle,
 so an entry that the reader takes in the same cycle costs the head one more
-cycle. The queue counts the entries that it took in and those that its
-head passed in two registers, so the late head move only picks the next
-passed count. A queue in which no entry is live counts as empty at once and
-restarts at the current column. There is no write stage. The bank address and word come from the
-head entry in the cycle of the write, so a stub is always either queued,
-where the direct feed can find it, or stored with its hit bit set.
+cycle. The queue counts the entries that it took in and those that its head
+passed in two registers, so the late head move only picks the next passed
+count. A queue in which no entry is live counts as empty at once and
+restarts at the current column. There is no write stage. The bank address
+and word come from the head entry in the cycle of the write, so a stub is
+always either queued, where the direct feed can find it, or stored with its
+hit bit set.
 
 The head does not write a stub of the slot that the reader is fitting, since
 the reader copied that slot's hit bits when it opened it. The direct feed
@@ -243,34 +244,34 @@ A lane takes at most 32 stubs a crossing, at most six a cycle. The worst
 burst brings 32 in six cycles (2, 6, 6, 6, 6, 6 or 6, 6, 6, 6, 6, 2).
 
 The head moves in every cycle in which the queue holds a stub, except in a
-cycle in which the reader reads a stored stub from the bank. Each such read follows an
-earlier write of the same crossing, so over the ``n`` cycles of a burst the
-head moves at least ``n/2`` times. The queue then holds at most
-``min(6n, 32) - n/2`` entries, which peaks at 29 for ``n = 6``. A queue tests
-its space before the cycle's head move, which keeps the port grant out of
-the intake path, so the stubs of a cycle come on top of what it held at the
-cycle's start: at most 24 + 6 or 28 + 2 in the burst's last cycle, 30 for
-both bursts. When the reader lags on the same bank, the queue wins the port,
-the head moves every cycle and the peak is ``32 - 5 = 27``. The queue is 30
-deep.
+cycle in which the reader reads a stored stub from the bank. Each such read
+follows an earlier write of the same crossing, so over the ``n`` cycles of a
+burst the head moves at least ``n/2`` times. The queue then holds at most
+``min(6n, 32) - n/2`` entries, which peaks at 29 for ``n = 6``. A queue
+tests its space before the cycle's head move, which keeps the port grant out
+of the intake path, so the stubs of a cycle come on top of what it held at
+the cycle's start: at most 24 + 6 or 28 + 2 in the burst's last cycle, 30
+for both bursts. When the reader lags on the same bank, the queue wins the
+port, the head moves every cycle and the peak is ``32 - 5 = 27``. The queue
+is 30 deep.
 
-A queue must be empty when its bank's next crossing brings stubs, two
-frames later and at least 35 cycles after the frame end of the crossing that
-it holds. After that frame end no more of its stubs come, but the head does
-not leave an entry in every cycle: it waits while the reader reads the
-bank, and a stub of a slot that the reader has still to open waits for the
-direct feed. Each queue therefore keeps a drain deadline. The frame end of
-its crossing loads a counter with the 34 cycles that follow it, and the
-queue counts its live entries. From the cycle in which the live entries
-reach the cycles left less one, the queue owns its bank port and the head
-leaves a live entry in every cycle. It drops a repeat, passes a stub without a
+A queue must be empty when its bank's next crossing brings stubs, two frames
+later and at least 35 cycles after the frame end of the crossing that it
+holds. After that frame end no more of its stubs come, but the head does not
+leave an entry in every cycle: it waits while the reader reads the bank, and
+a stub of a slot that the reader has still to open waits for the direct
+feed. Each queue therefore keeps a drain deadline. The frame end of its
+crossing loads a counter with the 34 cycles that follow it, and the queue
+counts its live entries. From the cycle in which the live entries reach the
+cycles left less one, the queue owns its bank port and the head leaves a
+live entry in every cycle. It drops a repeat, passes a stub without a
 header, writes a stub, or gives a stub of the open slot to the direct feed,
 which the reader takes in place of a bank read. Where the reader waits for
-solver credit, the head writes that stub too. The head rests on an emptied entry only after a
-cycle in which two entries left, the head's and the one that the reader
-took, and the cycle of margin covers such a landing where the deadline
-starts. The queue is thus empty by the cycle in which the next crossing's
-stubs can come, however far the reader lags.
+solver credit, the head writes that stub too. The head rests on an emptied
+entry only after a cycle in which two entries left, the head's and the one
+that the reader took, and the cycle of margin covers such a landing where
+the deadline starts. The queue is thus empty by the cycle in which the next
+crossing's stubs can come, however far the reader lags.
 
 Without contention a queue does not reach its deadline while its reader
 fits the crossing, so the reader never waits for the port. After the frame
@@ -353,7 +354,7 @@ ahead to the next crossing's first slot take the block from 138,590 to
 141,242 cells in synthesis, about 440 a lane, and the neighbour rule of the
 input unit and the ROB to 143,883 (run record synth-3). The head's search
 for the next live entry, its one-hot and slot registers and the live count
-take it to 150,691, about 570 cells a queue (run record synth-4).
+take it to 153,973, about 840 cells a queue (run record synth-4).
 
 Header queue depth
 ------------------
@@ -545,8 +546,8 @@ cycles, with the headers in the last two cycles or in any order, a lane of
 one short candidate and three of eight, and a lane with stubs without a
 candidate) and ``latency_random`` (seeded random traffic without
 contention). With seeds 1 to 200 of ``latency_random`` at six and at three
-lanes the worst crossing takes 128 cycles, and ``drain_wait``'s worst is
-127.
+lanes (``make latency-sweep``) the worst crossing takes 128 cycles, and
+``drain_wait``'s worst is 127.
 
 The last step takes 3 cycles when the lanes' last results stay in N+1, and
 no more when a last result moves into N. A result that the collector takes

@@ -11,171 +11,158 @@ AHB-Lite register port, full scan and memory BIST.
 
 ![Routed layout: macros and clock nets](doc/layout.png)
 
-The routed block of release 1.4 (`make images` on its build): 28 SRAMs, the clock nets in colour.
+The routed block of release 1.5 (`make images` on its build): 28 SRAMs, the clock nets in colour.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for the processor top in `doc/integration.rst`, with the pin order
 in `doc/mta_pin_order.csv`.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the first layout of the RTL frozen at b7b30f4, built from
-commit acf3222. Against release 1.3 the RTL mends four faults of function,
-each shown by a directed bench run that fails on the RTL before and passes
-on this one (`make bench-directed`, at six and at three lanes):
+Release 1.5 is the first layout of the RTL frozen at 6265bd2, built from
+commit e70bae0 (layout of 5185889, with the bump list and pin order of its
+outline). Against release 1.4 the RTL mends a latency fault: a lane whose
+crossing N+1 came late in its frame could wait for its own stub queue,
+which reached its drain deadline while the reader still had stored stubs
+to read, and crossing N then took up to 134 cycles from its last input to
+its `out_last`, against 128. The stub queue now passes emptied entries,
+keeps its deadline on live entries, holds stubs of slots still to open for
+the direct feed, and passes stubs without a header without a bank write,
+and the reader feeds queued stubs before it reads stored ones
+(specification, Stub intake, Bank port, Queue depth, Lane pipeline and
+Latency budget). Two directed bench runs fail on the RTL before and pass
+on this one, at six and at three lanes: `drain_wait` (written and drawn
+late bursts of one lane and five typed worst shapes) and `latency_random`
+(seeded random traffic without contention), and `make latency-sweep` runs
+the second with 200 seeds at both sizes (`runs/rtl-freeze.rst`).
 
-- stubs of legal traffic were lost when a stub queue still held part of
-  crossing N as N+2's stubs came; each queue now keeps a drain deadline
-  from its crossing's frame end and counts as empty once no entry is live
-  (`queue_drops`);
-- a lane fitted each crossing in F + 2 cycles and so sustained F = 33, not
-  35; the next crossing's first slot now opens in the cycle of the last
-  closing token (`sustain_35`);
-- after a refused `bx_start` later crossings carried the wrong `out_bx` and
-  moves landed in a crossing that was not a neighbour; every `bx_start`
-  while RUN is 1 now sets the number, and a move into a crossing that is
-  not a neighbour is lost (`refused_numbering`);
-- after a stop and a quick restart, moves crossed between the two runs;
-  crossings of two runs are no longer neighbours, and the last crossing of
-  a run closes on its own lanes (`quick_restart`).
+The sign-off's power and IR checks now run. The limits give each SRAM the
+specification's power, and the sign-off reads SRAM Liberty views without
+internal power of their own (`make sram-views`, `scripts/sram_views.py`:
+copies of the kit's views with the `internal_power` groups removed and
+everything else checked equal to the source), since the kit's views draw
+1.345 pJ at every clock edge whatever their size.
 
-The interface note and the specification state the new rules (Frames and
-crossings, Arbitration, Release; Stub intake, Queue depth, Reader load, Lane
-pipeline, Latency budget), and `runs/rtl-freeze.rst` gives the freeze. The
-block grew to 143,883 cells in synthesis, so the 66% rule gives a larger
-outline (die 255.312 x 183.600 um) and new bump positions. The layout closed
-with +3.2 ps of setup and +8.8 ps of hold in the flow after two new ECO
-steps, which give three late capture registers the SLVT flop of their
-footprint (`flow/register_vt.tcl`) and the driver of a slow `scan_en` net
-the SLVT cell of its footprint (`flow/slew_vt.tcl`). A clean clone of
-8b31949, the layout before the second step, with an empty HOME, ran `make
-signoff RUN_NAME=release-1.4 SIGNOFF_RUN_FLAGS=--record`; the sign-off's
-timing checks were run again on acf3222. Their state is in
-`runs/release-1.4.rst` and under Status. Release 1.3 (291e38f)
-is described in `runs/release-1.3.rst`.
+The new queue logic made the block 10,090 cells larger in synthesis
+(153,973), so the 66% rule gives a larger outline (die 260.010 x 187.110
+um) and new bump positions. The layout closed with +4.4 ps of setup and
++9.5 ps of hold in the flow (`runs/release-1.5.rst`, which also records the
+three layouts on the way and the synthesis trials in `runs/synth-4.rst`).
+A clean clone of e70bae0 with an empty HOME runs `make signoff
+RUN_NAME=release-1.5 SIGNOFF_RUN_FLAGS=--record`, started at 06:20; its
+state is under Status. Release 1.4 (acf3222) is described in
+`runs/release-1.4.rst`.
 
-**The block is not signed off.** The whole sign-off on 8b31949 had not
-ended at 03:40: its functional timing audit took 00:39 to 02:31, and the
-shift-mode audit that started then was still running, so `clocks`, `exceptions`, `constrained`, `sdc`, `goals`
-and `record` had not reported. Of the checks that had, 20 pass, `power` and
-`ir` are open on their `tool:` rows, and `electrical` fails on one
-`scan_en` net, which the slew ECO of acf3222 mends (`electrical`, `slack`,
-`parasitics` and `corners` pass on release 1.4). The own checks of
-`make signoff` in the clone wait behind it; the same checks run on the
-working build of acf3222 and in CI pass (`runs/release-1.4.rst`).
+**The block is not signed off.** The whole sign-off of release 1.5 had not
+ended when this file was last written (see Status).
 
 ## Targets
 
-Measured on release 1.4 by the flow and its own checks on the build of
-acf3222 (CI on 4f7209d, the same layout), the bench on the RTL frozen at
-b7b30f4, the sign-off's timing checks on acf3222, and the whole sign-off on
-8b31949 where it had reported (`runs/release-1.4.rst`). SRAM timing rests on the
-kit's typical-only views, so paths through SRAMs are estimates.
+Measured on release 1.5 by the flow and its own checks on the build of
+5185889 (CI on a clean clone of e70bae0, the same layout), the bench on the
+RTL frozen at 6265bd2, and the sign-off's timing checks (`signoff run
+--only electrical,slack,parasitics,corners`) on that build
+(`runs/release-1.5.rst`). The whole sign-off of e70bae0 was still running
+when this table was written (Status). SRAM timing rests on the kit's
+typical-only views, so paths through SRAMs are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | worst setup +8.4 ps (func, SS) in the sign-off's slack check, 45 of 45 items in both modes at SS, TT and FF; flow +3.2 ps after extraction | met |
-| hold at FF, 8 ps uncertainty | no negative slack | worst +8.6 ps (FF) in the sign-off's slack check; flow +8.8 ps | met |
-| port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | the whole sign-off's `sdc` and `constrained` had not reported; the early sign-off of the placed design passes (CI), and the hand-off constraints read back alone at SS and FF with positive slack | not judged in this release |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | worst setup +9.1 ps in the sign-off's slack check, 45 of 45 items in both modes at SS, TT and FF; flow +4.4 ps after extraction | met |
+| hold at FF, 8 ps uncertainty | no negative slack | worst +9.1 ps in the sign-off's slack check; flow +9.5 ps | met |
+| port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | the early sign-off of the placed design passes (CI); the whole sign-off's `sdc` and `constrained` had not reported | not judged in this release |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
-| latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained), 126 in `queue_drops`; 123, 127 and 128 in `moves_latency` (`make latency-moves`); budget by step 69 + 5 + 27 + 18 + 3 (`make latency-steps`) | met, no margin in `moves_latency` |
-| stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst and the four inputs of `queue_drops` at six and three lanes included (`make bench-directed`) | met |
+| latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 127 in `drain_wait`; 128 in the worst of 400 `latency_random` runs (`make latency-sweep`); 123, 127 and 128 in `moves_latency`; budget by step 69 + 5 + 27 + 18 + 3 (`make latency-steps`) | met, no margin in `moves_latency` and `latency_random` |
+| stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst, `queue_drops` and the late bursts of `drain_wait` at six and three lanes included (`make bench-directed`) | met |
 | reader load | a lane sustains F = 35 a crossing | 150 crossings at F = 35, 34 and 33 in every lane, no `bx_start` refused, at six and three lanes (`sustain_35`) | met |
 | crossing numbers and neighbours | `out_bx` is the crossing sent; moves only into a neighbour of the same run | `refused_numbering` and `quick_restart` pass at six and three lanes | met |
-| starting utilization | 66% | 66.00% | met |
-| outline | 1.4:1, west and east short | core 250.992 x 179.280 um (1.400:1), die 255.312 x 183.600 um | met |
+| starting utilization | 66% | 66.01% | met |
+| outline | 1.4:1, west and east short | core 255.690 x 182.790 um (1.399:1), die 260.010 x 187.110 um | met |
 | pins | inputs west, outputs east, AHB and test north | all pins on their edges, none south (`make check-final`) | met |
-| macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 (`make check-final`); sign-off macros 15 of 15 | met |
-| scan | 15 balanced core chains, chain 15 on hclk | 2,023 to 2,024 flops a core chain, 89 on hclk; all 16 shift in the routed netlist (`make scan-shift`, CI) | met |
-| signal layers | M1 to M7 | M1 to M7 in the routed DEF; sign-off routing 6 of 6 | met |
-| router violations | none | 0 after detailed routing and after the routed repair; sign-off drc 3 of 3 (8b31949) | met |
-| global route overflow | none | 8 tracks on 8 gcell edges over the adjusted capacity after the repairs (3 on 3 after the first route), every edge with free tracks | open |
-| slew, capacitance | Liberty's limits | sign-off electrical 13 of 13 on release 1.4; 11 of 13 on 8b31949 before the slew ECO (one `scan_en` net at 0.3298 ns against 0.32 at SS) | met |
-| synthesized cells | about 80,000 at six lanes | 143,883 (30,453 registers), 179,115 standard cells in the routed netlist | over the plan, under the sign-off's size limit (size 2 of 2) |
-| SLVT share | at most 28% of cells | 8.80% synthesized, 24.89% of 179,115 routed standard cells (`make check-vt-final`) | met |
+| macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 (`make check-final`) | met |
+| scan | 15 balanced core chains, chain 15 on hclk | all 16 shift in the routed netlist (`make scan-shift`, CI) | met |
+| signal layers | M1 to M7 | M1 to M7 in the routed DEF | met |
+| router violations | none | 0 after detailed routing and after the routed repair | met |
+| global route overflow | none | 8 tracks on 8 gcell edges over the adjusted capacity after the repairs, every edge with free tracks | open |
+| slew, capacitance | Liberty's limits | sign-off electrical 13 of 13 | met |
+| synthesized cells | about 80,000 at six lanes | 153,973 (31,317 registers), 187,761 standard cells in the routed netlist | over the plan |
+| SLVT share | at most 28% of cells | 24.87% of 187,761 routed standard cells (`make check-vt-final`) | met |
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`, CI) | met |
-| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` (CI); sign-off equiv and rtl pass (8b31949) | met |
-| clock tree | | `clk` 388.0 ps insertion, 60.9 ps skew at SS; `hclk` 225.3 ps, 1.5 ps (`make final` clock report) | |
-| IR drop at virus power | 2.4% per rail | the sign-off refuses the limits' SRAM powers and runs no IR analysis; drop estimate 10.9 mV (1.72%) on VDD and 9.3 mV (1.47%) on VSS (`make ir-check`) | open (tool) |
-| virus power | at least 1.2 times sustained standard-cell power | 90.36 mW against 74.88 mW, 1.207, from the power instance tables (virus: the whole sign-off on 8b31949; sustained: `make power-sustained` on release 1.4); `make virus-ratio` waits for the whole run's report | met by the tables, check not run |
+| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` (CI) | met |
+| clock tree | | `clk` 385.4 ps insertion, 47.5 ps skew at SS (`make final` clock report) | |
+| IR drop at virus power | 2.4% per rail | see Power and IR drop | see there |
+| virus power | at least 1.2 times sustained standard-cell power | see Power and IR drop | see there |
 
 ## Status
 
-The whole sign-off ran on the layout of 8b31949, before the slew ECO. As
-far as it had reported at 03:40 (excerpt of its output;
-`runs/signoff-release-1.4.txt` has every check line reported):
+The whole sign-off of release 1.5 runs in a clean clone of e70bae0 (`make
+signoff RUN_NAME=release-1.5 SIGNOFF_RUN_FLAGS=--record`, started at 06:20;
+its build reproduced the working build's routed DEF, md5 570bff18). As far
+as it had reported when this file was last written (excerpt of its output;
+`runs/signoff-release-1.5.txt` has every check line reported):
 
-    PASS  rebuilt, size, placement, design, structure, grid, crossings, equiv, lvs
-    PASS  rtl, macros, coverage, bench 17 of 17, parasitics, corners
-    PASS  slack        45 of 45 items passed
-    PASS  gatesim 24 of 24, routing 6 of 6, drc 3 of 3, mutants 2 of 2
-    FAIL  electrical   11 of 13 items passed
-            fail slew/func/SS: 10 pins over; worst rebuffer2509/A 0.3298 ns (at most 0.32), rebuffer2516/A 0.3298 ns (at most 0.32)
-    OPEN  power, ir    0 of 1 items passed [open: tool: ...]
-    N/A   lock, frozen, antenna
-    not reported: clocks, exceptions, constrained, sdc, goals, record
+    PASS  rebuilt, size, design, placement, structure, grid, crossings, lvs, equiv
+    N/A   lock (the clone has no lock to compare), frozen, antenna
+    not reported: the other checks
 
-The electrical failure is one net of the scan enable tree, which both modes
-hold constant, so the flow's repair saw no slew there. The ECO stage now
-swaps the driver of such a net to SLVT (`flow/slew_vt.tcl`, commit
-acf3222), and `signoff run signoff/mta.toml --only
-electrical,slack,parasitics,corners` on that layout gives:
+On the working build of the same layout, `signoff run signoff/mta.toml
+--only electrical,slack,parasitics,corners` gives:
 
     PASS  electrical   13 of 13 items passed
     PASS  parasitics   3 of 3 items passed
-    PASS  slack        45 of 45 items passed (setup +8.4 ps func SS, hold +8.6 ps FF)
+    PASS  slack        45 of 45 items passed (setup +9.1 ps, hold +9.1 ps)
     PASS  corners      11 of 11 items passed
 
-Release 1.4 is that layout. Its other checks were not run again on it: the
-ECO changes the masters of two inverters and nothing else (same footprint,
-pins and wires), and CI's equivalence, placement and own checks pass on it.
-
 Closed: the specification, interface and review table; the reference model;
-the RTL at six lanes with the drain deadline, the crossing-to-crossing slot
-opening and the neighbour rule, frozen; no stub of legal traffic lost and
-F = 35 sustained in every bench run at six and three lanes; crossing
-numbers and moves across refused frames and quick restarts; the latency
-within 128 cycles in every bench run, `moves_latency` included; the bench
-(12 runs in the sign-off, 8 directed runs in CI) with coverage and mutants;
-both SDC modes; the layout at full size to a merged GDS with no router
-violation, positive setup and hold slack in both modes at all three corners
-and no slew over Liberty's limits; equivalence of the routed netlist with
-the RTL; the scan shift through all 16 chains and MBIST on the routed
-netlist; the hand-off views, their check (largest difference 1.51 ps) and
-abstract, the pin order and the integration notes.
+the RTL at six lanes with the stub queue that passes emptied entries, keeps
+its drain deadline on live entries and leaves the bank port to the reader
+without contention, frozen; no stub of legal traffic lost and F = 35
+sustained in every bench run at six and three lanes; crossing numbers and
+moves across refused frames and quick restarts; the latency within 128
+cycles in every bench run, `moves_latency`, `drain_wait` and 400 seeded
+`latency_random` runs included; the bench (12 runs in the sign-off, 16
+directed runs and the 400-run sweep in CI) with coverage and mutants; both
+SDC modes; the layout at full size to a merged GDS with no router
+violation, positive setup and hold slack in both modes at all three
+corners and no slew over Liberty's limits; equivalence of the routed
+netlist with the RTL; the scan shift through all 16 chains and MBIST on
+the routed netlist; the sign-off's power and IR checks, which run now with
+the SRAM views without internal power; the pin order and the integration
+notes.
 
 Open, each with its reason:
 
-- No whole sign-off of the released layout has a verdict. The whole run on
-  8b31949 fails electrical (mended by the ECO, see above) and had not
-  ended its timing audits, so it gives no verdict.
-  A whole run on acf3222 from a clean build needs about four hours on this
-  machine, most of it in the two single-thread timing audits.
-- Power and IR drop in the sign-off (`tool:` rows in `signoff/pending`).
-  The limits take the kit views' placeholder clock power off each SRAM with
-  a negative `power.macro_mw`, and the sign-off refuses any figure that is
-  not above zero; sign-off 1.6d did the same again on release 1.4. Its
-  power analysis runs and writes its instance table, but it gives no
-  figures and runs no IR analysis. `make ir-check` stands in: the drop
-  estimate on the same grid and feed points, cells at the instance powers
-  of the sign-off's virus run and SRAMs at the specification's 1.2, 0.6 and
-  1.5 mW. On release 1.4 it reads 10.9 mV (1.72%) on VDD and 9.3 mV
-  (1.47%) on VSS against 2.4%, with the instance powers of the whole
-  sign-off's virus run on 8b31949.
+- No whole sign-off of the released layout has a verdict yet. The whole
+  run needs about four and a half hours on this machine, most of it in the
+  two single-thread timing audits, and was still running when this file
+  was last written.
 - Global routing ends with 8 tracks over on 8 gcell edges after the
-  repairs, one each (3 on 3 after the first route); every edge has free
-  tracks and detailed routing ends with no violation. The attempts on
-  release 1.3's layout are in `runs/route-8.rst` to `runs/route-11.rst`:
-  routing reserves per layer (kept), a density limit in the band gaps, a
-  tree evened out after CTS, a wider hold margin at the tree, keeping the
-  repair's buffers in place (kept), and scan order by clock tree
-  (`SCAN_ORDER_BY_TREE=1`, off). None was tried again on this outline.
-- Mutants: four survivors of the sign-off's draw lie in the new logic of
-  the stub queue and reader (a vacancy test, the finished crossing's slot
-  latch, and two terms of the write of an open slot's stub past the drain
-  deadline); `runs/rtl-freeze.rst` gives why the bench misses each, and no
-  test for them is written yet. The five older survivors stand as below.
+  repairs, one each; every edge has free tracks and detailed routing ends
+  with no violation. The attempts on release 1.3's layout are in
+  `runs/route-8.rst` to `runs/route-11.rst`: routing reserves per layer
+  (kept), a density limit in the band gaps, a tree evened out after CTS, a
+  wider hold margin at the tree, keeping the repair's buffers in place
+  (kept), and scan order by clock tree (`SCAN_ORDER_BY_TREE=1`, off). None
+  was tried again on this outline.
+- Mutants: of the sign-off's draw on 6265bd2 (make test in CI on e70bae0,
+  26 of 30 and 16 of 20 caught), three survivors lie in the stub queue and
+  reader. Two now have directed runs: `short_frames` kills the vacancy
+  test's mutant, and `headerless_tail` kills the mutant of the finished
+  crossing's slot latch in the simulator, which starts registers unknown;
+  from a start of zero that mutant changes no port, since every stub still
+  queued after a crossing finishes belongs to a slot that was never opened.
+  The third, the tag test of a queue's write of the open slot's stub, needs
+  a reader that waits for solver credit while its queue is past the drain
+  deadline, which no run reaches: closing tokens are at least eight cycles
+  apart and a result leaves the solver about 18 cycles after its token, so
+  at most three candidates are outstanding when the next one starts. The
+  five older survivors stand as below.
+- The ECO steps of release 1.4 that the new layout does not need,
+  `flow/register_vt.tcl` (capture registers to SLVT) and `flow/slew_vt.tcl`
+  (drivers of slow constant nets to SLVT), stay in the tree but left the
+  ECO stage at 8cc8378; they run at acf3222. Run on this layout they
+  changed nothing, and the routed DEF is the same without them.
 
 Weaknesses of the bench, found while building the `moves_latency` run.
 Four of them are mended:
@@ -233,14 +220,24 @@ Not mended:
   before the mend in four runs at either size, and its F = 32 part lost
   none at six lanes; the run fails there through its other inputs.
 - The bench never holds a reader for solver credit (a probe of every
-  directed run and of moves, random, limits, streams, sustained and virus
-  found no such cycle), so the write of an open slot's stub past the drain
+  directed run and of moves, random, limits, streams, sustained and virus,
+  and a stress run of 60 crossings of one- to three-stub candidates, found
+  no such cycle), so the write of an open slot's stub past the drain
   deadline is not exercised.
+- `latency_random` finds the late-burst shapes in only some seeds (about
+  one run in three on the RTL before the mend), so `make latency-sweep`
+  runs 200 seeds; its generator drops planned stubs that find no place in
+  index order, so heavy crossings are lighter than planned in the lanes
+  placed last. Its worst crossing on 6265bd2 is 128 cycles, on the limit.
+- `short_frames` depends on the cycle at which a queue is emptied by the
+  direct feed; a change to the pipeline would move that cycle and the run
+  would stop checking it without failing.
 
-Nine mutants of the sign-off's draw survive in release 1.4 (26 of 30 and
-15 of 20 caught, runs that hang counted as caught, against thresholds of
-85% and 70%; `mutants.csv` of the whole run): four in the new logic,
-listed under Open, and five that survived in releases 1.0 to 1.3 as well.
+Eight mutants of the sign-off's draw survive on 6265bd2 (26 of 30 and
+16 of 20 caught, runs that hang counted as caught, against thresholds of
+85% and 70%; `make test` in CI on e70bae0, before `short_frames` and
+`headerless_tail` were written): three in the stub queue and reader,
+listed under Open, and five that survived in releases 1.0 to 1.4 as well.
 Each of those five was applied to a copy of the RTL and run against the
 bench: one is equivalent (a header queue room test that is always true), one
 changes only `out_data` words whose valid bit is low, and three (an AHB
@@ -253,14 +250,13 @@ sign-off times the whole block in one piece.
 
 ### RTL freeze
 
-The RTL is frozen again at commit b7b30f4 (`runs/rtl-freeze.rst`); 1d437f8
-changes two comments only, and synthesis gives the same netlist. Since the
-freeze at 3b0a41d it mends four faults of function, each with a directed
-bench run (Release 1.4). The first synthesis of the frozen RTL has 143,883
-cells (30,453 registers), and the 66% rule gives a core of 250.992 x
-179.280 um and a die of 255.312 x 183.600 um (46,875 um2). A later change
-to `rtl/` needs a reason from a report, a review or a failing test, named
-in its commit and in a run record.
+The RTL is frozen again at commit 6265bd2 (`runs/rtl-freeze.rst`). Since
+the freeze at b7b30f4 it mends the latency fault of Release 1.5, with two
+directed bench runs and the sweep. The first synthesis of the frozen RTL
+has 153,973 cells (31,317 registers), and the 66% rule gives a core of
+255.690 x 182.790 um and a die of 260.010 x 187.110 um (48,651 um2). A
+later change to `rtl/` needs a reason from a report, a review or a failing
+test, named in its commit and in a run record.
 
 ### Power and IR drop
 
@@ -346,8 +342,10 @@ inputs changes:
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make virus` | virus vectors from the synthesized netlist |
 | `make latency-moves` | the bench's `moves_latency` run in the simulator, failing on a crossing over 128 cycles |
-| `make bench-directed` | the directed runs `queue_drops`, `sustain_35`, `refused_numbering` and `quick_restart`, each at six and at three lanes, failing unless every run ends in BENCH PASS |
+| `make bench-directed` | the directed runs `queue_drops`, `sustain_35`, `refused_numbering`, `quick_restart`, `drain_wait` and `latency_random`, each at six and at three lanes, failing unless every run ends in BENCH PASS |
+| `make latency-sweep` | `latency_random` with seeds 1 to 200 at six and at three lanes, failing unless every run passes, with the worst crossing |
 | `make latency-steps` | sparse_full with the bench's latency probe, split into the steps of the specification's latency budget |
+| `make sram-views` | the SRAM Liberty views that the sign-off reads: the kit's views without their internal power, checked equal to them otherwise (`make sram-views-fails` shows the check failing) |
 | `make power-sustained`, `make virus-ratio` | power of the sustained run, and the virus's ratio to it |
 | `make ir-estimate`, `make ir-check`, `make ir-maps` | drop estimate on the routed grid, its check against the limit at the virus run's powers, and maps of both workloads |
 | `make handoff` | hand-off views in `build/mta/handoff/` with their manifest (`doc/integration.rst`) |
@@ -366,8 +364,8 @@ whole sign-off (`signoff run signoff/mta.toml -j 3`, reported in
 its failing input: the drop check, the routed design check, the floorplan
 check of the routed design, the clock report, the SLVT share, the X checks,
 the scan shift, equivalence, the virus ratio, the IR maps, the check of the
-hand-off views, the pin order, the `moves_latency` run, the directed runs and the
-latency steps. A failed step does not
+hand-off views, the pin order, the SRAM views, the `moves_latency` run, the
+directed runs, the latency sweep and the latency steps. A failed step does not
 stop the others, but nothing runs without a GDS. The target ends with the
 lists of passed and failed steps and fails when any step failed. During its
 build the routed design check only reports, so that the sign-off still
@@ -407,8 +405,9 @@ with thread counts pinned to share the 15 cores of the CI machine:
   check, then the floorplan check and its failing inputs, the routed design
   check's failing inputs, the sign-off placement check of the routed design,
   equivalence of the routed netlist with the RTL, the own checks of the
-  netlists with their failing inputs, and the bench's `moves_latency` run
-  (`make latency-moves`); the equivalence check's failing input runs on 4
+  netlists with their failing inputs, the bench's `moves_latency` run
+  (`make latency-moves`) and the latency sweep (`make latency-sweep`); the
+  equivalence check's failing input runs on 4
   threads beside these steps, once the flow has ended
 - the early sign-off of the placed design on 3 threads, started when
   placement ends
