@@ -442,10 +442,15 @@ Own check of the views
   with the hand-off netlist timed with its SPEF in the open timer, from the
   clock port with no input delay and no uncertainty, one clock at a time.
 
-The allowed difference is 6 ps. On release-1.4 the check passes: of 373
-setup and 372 hold figures the largest difference is 0.45 ps in setup
-(``cand_data[29]``, into ``clk``) and 1.51 ps in hold (``hresetn``, into
-``hclk``). On route-5
+The allowed difference is 6 ps. On release-1.5 the check fails on 40 of
+373 setup and 372 hold figures, all of them AHB inputs into bus-clock
+registers (``hwdata``, ``hready``, ``hsel``, ``htrans[1]``). The largest
+differences are 16.00 ps in hold and 13.73 ps in setup, both at
+``hwdata[20]``, and in every one the model asks for more setup and more
+hold than the netlist's timing: the miss of release 1.2 and 1.3 below is
+back. On release-1.4 the check passed: of the same figures the largest
+difference was 0.45 ps in setup (``cand_data[29]``, into ``clk``) and
+1.51 ps in hold (``hresetn``, into ``hclk``). On route-5
 the hold figures above 3 ps were AHB inputs into bus-clock registers, where
 the open timer reads one AO32x1 arc about 5.5 ps slower than the place and
 route tool, whose own flat timing of that path gave exactly the model's
@@ -454,8 +459,10 @@ figure. ``make handoff-check-fails`` sees the check fail on a pin moved by
 short.
 
 On release 1.2 and 1.3 the same AO32x1 arcs differed by up to 17.4 ps, and
-the check failed on 20 ``hwdata`` figures; on release-1.4 no figure differs
-by more than 1.51 ps, and why the arcs now agree was not traced. At ``hwdata[21]`` the port buffer
+the check failed on 20 ``hwdata`` figures; on release-1.4 no figure differed
+by more than 1.51 ps, and on release-1.5 40 figures differ again by up to
+16.00 ps. Why the arcs agree on one layout and not on another was not
+traced. At ``hwdata[21]`` the port buffer
 (HB1xp67) drives 5.1 fF on two loads, so the AO32x1 gate behind it sees an
 input slew of 86 ps falling and 121 ps rising. At that slew the place and
 route tool times the gate's A2 arc at 33.1 ps early and 68.5 ps late, the
@@ -478,9 +485,9 @@ in setup and in hold alike (up to 30.9 ps in setup and 31.6 ps in hold, at
 unsafe for the top, so the place and route tool keeps writing the models.
 
 ``make handoff-check`` also reads each mode's hand-off SDC back alone in the
-open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.4
+open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.5
 it gave these worst slacks, to be set beside the flow's final report
-(+3.2 ps setup, +8.8 ps hold):
+(+4.4 ps setup, +9.5 ps hold):
 
 .. list-table::
    :header-rows: 1
@@ -491,15 +498,15 @@ it gave these worst slacks, to be set beside the flow's final report
      - Setup, FF
      - Hold, FF
    * - func
-     - +3.25 ps
-     - +19.54 ps
-     - +191.92 ps
-     - +8.76 ps
+     - +4.35 ps
+     - +20.35 ps
+     - +197.51 ps
+     - +9.49 ps
    * - shift
-     - +9297.72 ps
-     - +28.45 ps
-     - +9479.22 ps
-     - +10.31 ps
+     - +9305.31 ps
+     - +27.25 ps
+     - +9485.98 ps
+     - +10.41 ps
 
 The read-back is seen to fail on the functional constraints with the helper's
 ``source`` line taken out.
