@@ -222,25 +222,26 @@ what the block leaves. The sign-off and the drop estimate take the block's
 feed points as ideal supplies, so their figures cover only the drop below
 them.
 
-The sign-off's own IR analysis gives no figure on release-1.0, because it
-refuses the limits' SRAM powers (see Open items). In its place ``make
-ir-check`` runs the drop estimate on the routed grid with the same feed
-points, the cells at the instance powers of the virus run and the SRAMs at
-the specification's powers (1.2 mW a 256x32, 0.6 mW a 32x46, 1.5 mW a 64x64,
-31.2 mW in all), and judges it against 2.4% at the virus power. Drops at the
-virus power, in mV:
+The sign-off's IR check now runs with the specification's SRAM powers:
+the limits give each SRAM its power (1.2 mW a 256x32, 0.6 mW a 32x46,
+1.5 mW a 64x64, 31.2 mW in all), and the sign-off reads SRAM Liberty views
+without internal power of their own, since the kit's views draw the same
+1.345 pJ at every clock edge whatever their size. Drops on release-1.5, in
+mV:
 
-====  ===========  ==============================  ==================
-Rail  Limit        Block, estimate on release-1.0  Left for the top
-====  ===========  ==============================  ==================
-VDD   15.1 (2.4%)  10.8 (1.72%)                    4.3
-VSS   15.1 (2.4%)  10.3 (1.64%)                    4.8
-====  ===========  ==============================  ==================
+====  ===========  ======================  =============  ================
+Rail  Limit        Block, virus            Sustained      Left for the top
+====  ===========  ======================  =============  ================
+VDD   15.1 (2.4%)  10.1 (1.60%)            9.2 (1.46%)    5.0
+VSS   15.1 (2.4%)  10.2 (1.62%)            9.3 (1.47%)    4.9
+====  ===========  ======================  =============  ================
 
 At 1.25 times the virus power, where the specification sets 3% (18.9 mV),
-every figure scales by 1.25. The drop maps (``doc/ir_virus.png``,
-``doc/ir_sustained.png``, ``make ir-maps``) are drawn from these estimates
-of release-1.0; the sustained run reads 10.4 mV on VDD and 9.9 mV on VSS.
+every figure scales by 1.25. ``make ir-check``, the project's own drop
+estimate on the same grid and feed points, stays as a cross-check; on
+release-1.4 it read about 1 mV above the sign-off. The drop maps
+(``doc/ir_virus.png``, ``doc/ir_sustained.png``, ``make ir-maps``) are of
+release-1.4's estimates.
 
 Power
 -----
@@ -250,22 +251,17 @@ crossing, measured at SS on the routed netlist with extracted parasitics over
 crossings 4 to 12. ``virus`` has values chosen to toggle the heaviest nets,
 ``sustained`` has realistic ones.
 
-===================================  =============================  =============================
-Run on release-1.0                   Cells, mW                      Clock buffers, mW
-===================================  =============================  =============================
-virus, sign-off run                  90.12                          13.6
-sustained, ``make power-sustained``  75.62                          13.5
-===================================  =============================  =============================
+===================================  ==============  ==============
+Run on release-1.5                   Cells, mW       SRAMs, mW
+===================================  ==============  ==============
+virus, whole sign-off                93.61           35.90
+sustained, ``make power-sustained``  78.99           35.33
+===================================  ==============  ==============
 
-The cells column holds every standard cell, the clock tree included. Both
-runs take it from the power analysis's instance table, because the sign-off's
-power check refuses the limits' SRAM powers and reports no total (see Open
-items). The kit's SRAM views draw the same 1.345 pJ at every clock edge
-whatever their size, so their power tells nothing about the SRAMs, and the IR
-estimate takes the specification's 31.2 mW instead. The virus draws
-1.192 times the sustained run's standard-cell power (``make
-virus-ratio`` on release-1.0), against the 1.2 that the specification asks
-for.
+The SRAM column is the specification's 31.2 mW of access plus the
+leakage and pin switching of the views. The virus draws 1.185 times the
+sustained run's standard-cell power, against the 1.2 that the
+specification asks for (run record virus-3).
 
 Scan
 ----
@@ -534,15 +530,10 @@ specification's 128 (Tadcaster-MTA design review, R13 and R15). These remain:
   ``moves_latency`` run reads 123, 127 and 128 cycles in its three shapes
   (``make latency-moves``). The top can count on 128 cycles for every
   crossing without contention.
-- The sign-off's power and IR checks refuse the limits' SRAM powers, which
-  are negative because each is the specification's power less the clock
-  power of the kit's SRAM view (design review, R19). Both rows stand in the
-  sign-off's pending list, so the sign-off gives no power total and no drop.
-  ``make ir-check``, the drop estimate, stands in for the IR check (see IR
-  drop).
-- Global routing on release-1.4 ends with 8 gcell edges over the adjusted
+- The virus draws 1.185 times the sustained run's standard-cell power on
+  release-1.5, against 1.2 (run record virus-3).
+- The hand-off check fails on 40 AHB input figures of release-1.5 (see
+  Own check of the views).
+- Global routing on release-1.5 ends with 8 gcell edges over the adjusted
   capacity by one track each, every edge with free tracks left. Detailed
   routing ends with no violation.
-- The virus draws 1.196 times the sustained run's standard-cell power on
-  release 1.2, against 1.2 (design review, R20). The ratio has not been
-  measured on release-1.4.

@@ -101,3 +101,45 @@ Layout figures
    * - routed DEF, md5
      - 5f7fb3ef
      - 570bff18
+
+Whole sign-off
+--------------
+
+A clean clone of e70bae0, with ``build/`` an empty folder under
+``/var/cache`` and an empty HOME, ran ``make signoff RUN_NAME=release-1.5
+SIGNOFF_RUN_FLAGS=--record`` from 06:20. Its build gave the same routed DEF
+as the working build (md5 570bff18, +4.4 ps setup and +9.5 ps hold), and
+the whole ``signoff run signoff/mta.toml -j 3 --record`` started at about
+06:40. By 09:55, 24 checks pass (``runs/signoff-release-1.5.txt``), among
+them bench 17 of 17, slack 45 of 45, electrical 13 of 13, power 4 of 4,
+ir 2 of 2, gatesim, drc and mutants; ``lock``, ``frozen`` and ``antenna``
+are not applicable, and the two single-thread timing audits (``clocks``,
+``exceptions``, ``constrained``, ``sdc``, ``goals`` and ``record``) had not
+reported, so there is no verdict yet. The own checks of ``make signoff``
+follow it in the clone.
+
+Power and drop from the sign-off, with the SRAM views without internal
+power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Standard cells
+     - Drop VDD
+     - Drop VSS
+   * - virus (whole sign-off of e70bae0, instance table and IR logs)
+     - 93.61 mW
+     - 10.1 mV (1.60%)
+     - 10.2 mV (1.62%)
+   * - sustained (``make power-sustained`` on the working build)
+     - 78.99 mW
+     - 9.2 mV (1.46%)
+     - 9.3 mV (1.47%)
+
+The drops pass the 2.4% at virus power. The virus ratio is 1.185 against
+1.2 (run record virus-3), and ``make handoff-check`` on the working build
+fails on 40 AHB input figures of the SS model, by up to 16.00 ps in hold
+and 13.73 ps in setup, as on releases 1.2 and 1.3. ``make
+handoff-check`` and ``make virus-ratio`` will fail in the clone for these
+reasons. Not run on this layout: ``make ir-check`` and ``make ir-maps``.

@@ -91,8 +91,8 @@ typical-only views, so paths through SRAMs are estimates.
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`, CI) | met |
 | equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` (CI) | met |
 | clock tree | | `clk` 385.4 ps insertion, 47.5 ps skew at SS (`make final` clock report) | |
-| IR drop at virus power | 2.4% per rail | see Power and IR drop | see there |
-| virus power | at least 1.2 times sustained standard-cell power | see Power and IR drop | see there |
+| IR drop at virus power | 2.4% per rail | sign-off ir on the virus (whole run of e70bae0): 10.1 mV (1.60%) on VDD, 10.2 mV (1.62%) on VSS; sustained run 9.2 mV (1.46%), 9.3 mV (1.47%) | met |
+| virus power | at least 1.2 times sustained standard-cell power | 93.61 mW against 78.99 mW, 1.185 (`runs/virus-3.rst`) | missed |
 
 ## Status
 
@@ -103,8 +103,12 @@ as it had reported when this file was last written (excerpt of its output;
 `runs/signoff-release-1.5.txt` has every check line reported):
 
     PASS  rebuilt, size, design, placement, structure, grid, crossings, lvs, equiv
+    PASS  bench 17 of 17, rtl, coverage, macros, electrical 13 of 13, parasitics
+    PASS  slack 45 of 45, corners, power 4 of 4, ir 2 of 2, routing, gatesim 24 of 24, drc
+    PASS  mutants      2 of 2 items passed
     N/A   lock (the clone has no lock to compare), frozen, antenna
-    not reported: the other checks
+    not reported: clocks, exceptions, constrained, sdc, goals, record (the
+    two single-thread timing audits were still running)
 
 On the working build of the same layout, `signoff run signoff/mta.toml
 --only electrical,slack,parasitics,corners` gives:
@@ -133,6 +137,16 @@ notes.
 
 Open, each with its reason:
 
+- The virus draws 1.185 times the sustained run's standard-cell power,
+  against 1.2 (1.207 on release 1.4 with the same vectors): the new queue
+  logic adds about the same power to both runs, and headers placed late in
+  the frame gained only 0.14 mW (`runs/virus-3.rst`). `make virus-ratio`
+  fails on it.
+- `make handoff-check` fails on 40 AHB input figures of release 1.5: the
+  SS timing model asks for up to 16.00 ps more hold and 13.73 ps more setup
+  than the hand-off netlist timed in the open timer, as on releases 1.2 and
+  1.3, so a top timed with the model is safe there but pays for it
+  (`doc/integration.rst`, Own check of the views).
 - No whole sign-off of the released layout has a verdict yet. The whole
   run needs about four and a half hours on this machine, most of it in the
   two single-thread timing audits, and was still running when this file
@@ -264,22 +278,26 @@ The virus vectors come from `scripts/power_virus.py`, which reads the
 synthesized netlist and assigns stub, candidate, table and weight values
 greedily by the load they switch, with a search of the candidate types on a
 copy of the lane's accumulator, solver and dividers; the specification's
-section "Power workloads" gives the method, and `runs/virus-1.rst` and the
-record virus-2 (`runs/virus-2.rst`) give the attempts. Both workloads are measured over
+section "Power workloads" gives the method, and `runs/virus-1.rst` to
+`runs/virus-3.rst` give the attempts. Both workloads are measured over
 crossings 4 to 12 of their bench runs, at SS on the routed netlist with
-extracted parasitics (the whole sign-off for the virus, `make
-power-sustained` for the sustained run), from the power check's instance
-table, on release 1.4 (the virus on the whole sign-off's layout of
-8b31949, which differs from release 1.4 in two inverters' masters):
+extracted parasitics, by the sign-off's power and IR checks (the whole
+sign-off of e70bae0 for the virus, `make power-sustained` on the working
+build for the sustained run). The SRAMs enter at the specification's
+powers through the limits, on views without internal power of their own:
 
-| Workload | Standard cells | SRAMs, Liberty | Estimated drop VDD / VSS (`make ir-maps`) |
-|---|---|---|---|
-| virus | 90.36 mW | 148.2 mW | 10.9 mV / 9.3 mV |
-| sustained | 74.88 mW | 147.7 mW | 10.3 mV / 8.9 mV |
+| Workload | All, mW | Standard cells, mW | SRAMs, mW | Drop VDD / VSS |
+|---|---|---|---|---|
+| virus | 129.51 | 93.61 | 35.90 | 10.1 mV (1.60%) / 10.2 mV (1.62%) |
+| sustained | 114.32 | 78.99 | 35.33 | 9.2 mV (1.46%) / 9.3 mV (1.47%) |
 
-The drop estimate takes the SRAMs at the specification's 31.2 mW in all,
-not at their Liberty power. The maps below show each rail's drop in 2 um
-squares, with the SRAMs outlined and the bump pads marked.
+The virus's total is the instance table's cells and SRAMs plus the
+specification's 31.2 mW of SRAM access; its report was not written when
+this file was. The virus draws 1.185 times the sustained run's standard-cell
+power, short of 1.2: the new queue logic adds about the same power to both
+runs (`runs/virus-3.rst`). `make ir-check`, the project's drop estimate,
+stays as a cross-check, and the maps below (`make ir-maps`) are of release
+1.4's estimates; neither was run again on release 1.5.
 
 ![Static drop of the virus](doc/ir_virus.png)
 
