@@ -433,27 +433,28 @@ with thread counts pinned to share the 15 cores of the CI machine:
 The log of a step in the background is printed whole when the step ends,
 and the run closes with a count of passed and failed steps.
 
-Step times of a local run of `.ci/run` on a clean clone of 4f7209d with an
-empty HOME, which passed all 14 steps in 1,364 s. It ran at a lower
-priority beside the whole sign-off of release 1.4 (three jobs, its timing
-audits among them) and the sustained power run:
+Step times of a local run of `.ci/run` on a clean clone of 3ba3bef with an
+empty HOME, which passed all 15 steps in 1,200 s. It ran at a lower
+priority beside the whole sign-off of release 1.5 (three jobs) and the
+sustained power run:
 
 | Step | Threads | Time |
 |---|---|---|
-| test command (bench, coverage, mutants), in the background | 6 | 812 s |
-| directed bench runs and latency steps | 2 | 10 s |
-| flow, synthesis to placement | 6 | 202 s |
-| early sign-off, in the background from placement | 3 | 1,066 s |
-| floorplan check and its failing inputs | 1 | 16 s |
-| flow, placement to GDS with the routed design check | 6 | 859 s |
+| test command (bench, coverage, mutants), in the background | 6 | 787 s |
+| directed bench runs and latency steps | 2 | 9 s |
+| flow, synthesis to placement | 6 | 160 s |
+| early sign-off, in the background from placement | 3 | 909 s |
+| floorplan check and its failing inputs | 1 | 12 s |
+| flow, placement to GDS with the routed design check | 6 | 663 s |
 | routed design check's failing inputs, sign-off placement check | 1 to 6 | 49 s |
-| `make equivalence-fails`, in the background from here | 4 | 271 s |
-| `make equivalence` | 4 | 76 s |
-| `make ci-own-checks` | 2 | 20 s |
+| `make equivalence-fails`, in the background from here | 4 | 223 s |
+| `make equivalence` | 4 | 74 s |
+| `make ci-own-checks` | 2 | 27 s |
 | `make latency-moves` | 2 | 1 s |
+| `make latency-sweep` | 2 | 205 s |
 
 The early sign-off and the broken netlist's equivalence run end last; the
-clone's routed DEF equals release 1.4's (md5 5f7fb3ef). `make
+clone's routed DEF equals release 1.5's (md5 570bff18). `make
 latency-moves` failed at 130 cycles on the RTL before the ROB bypass, and
 each directed run fails on the RTL of 3b0a41d, so both are seen failing on
 a bad design.
