@@ -306,8 +306,7 @@ stays as a cross-check, and the maps below (`make ir-maps`) are of release
 ### Equivalence
 
 `make equivalence` proves the flow's last netlist, `build/mta/final.v`
-(routed, scan chains stitched), equal to the RTL. On release 1.4's netlist
-the proof took 76 s at 4 threads in CI, with the release's sign-off running beside it. The proof has these limits:
+(routed, scan chains stitched), equal to the RTL. On release 1.5's netlist the proof took 74 s at 4 threads in CI, with the release's sign-off running beside it. The proof has these limits:
 
 - `scan_en` is held low and `scan_out` is left out, since the RTL ties it
   low; the chains themselves are checked by `make scan-shift`.
