@@ -3583,3 +3583,223 @@
       clear_counters();
     end
   endtask
+
+  // F = 35 WITH GAPS
+  // Lane 2 alone at F = 35 (11, 0, 8 and 8 stubs), its four headers in the frame's last two cycles. Slot 0
+  // sends its 11 stubs in two cycles from cycle 16 in two frames and from cycle 0 in the next two, slot 2
+  // its eight on stream 0 in cycles 24 to 27 and slot 3 on stream 1 in cycles 30 to 33. Even stations
+  // have path 0 and odd ones 256, with t0 10, so every candidate with stubs is kept.
+  localparam int GAPS_LANE = 2;
+  localparam int GAPS_WRITTEN = 60;
+  localparam int GAPS_DRAWN = 150;
+
+  function automatic void gaps_stub(ref cycle_t f[$], input int stream, input int cycle, input int index,
+                                    input int station);
+    if (!put_stub(f, stream, cycle, line_stub(stream, index, station, chamber(stream, station % 2),
+                                              3 + station % 5, 10)))
+      fail($sformatf("bench: no word place for stub %0d/%0d on stream %0d in cycle %0d", index, station, stream,
+                     cycle));
+  endfunction
+
+  function automatic void gaps_written_crossing(ref cycle_t f[$], input bit late);
+    int first = late ? 16 : 0;
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int k = GAPS_LANE + LANES * slot;
+      void'(put_candidate(f, FRAME - 2 + slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
+    end
+
+    // slot 0: stations 0 to 5 in one cycle, two a stream, and 6 to 10 in the next
+    for (int station = 0; station < 11; station++)
+      gaps_stub(f, (station % 6) / 2, first + station / 6, GAPS_LANE, station);
+    for (int station = 0; station < 8; station++) begin
+      gaps_stub(f, 0, 24 + station / 2, GAPS_LANE + 2 * LANES, station);
+      gaps_stub(f, 1, 30 + station / 2, GAPS_LANE + 3 * LANES, station);
+    end
+  endfunction
+
+  // A stream's words in index order on word places drawn from a first cycle to the frame's end.
+  function automatic void gaps_pack_stream(ref cycle_t f[$], input int stream, input bit [39:0] words[$],
+                                           input int first);
+    bit taken[2 * FRAME];
+    int place = 0;
+    foreach (taken[i]) taken[i] = 0;
+    foreach (words[i]) begin
+      int p;
+      do p = rng.range(2 * first, 2 * FRAME - 1); while (taken[p]);
+      taken[p] = 1;
+    end
+    foreach (taken[p])
+      if (taken[p]) begin
+        void'(put_stub(f, stream, p / 2, words[place]));
+        place++;
+      end
+  endfunction
+
+  // Every lane at F = 35 in one of three shapes, stubs a slot: 11, 8, 8 and a candidate without stubs;
+  // 16, 11 and one without; 8, 11, 8 and one with a single stub. A lane's shape goes to its slots in
+  // drawn order and its headers near drawn cycles of the whole frame, its second half or its last two
+  // cycles. Each stub takes a drawn stream, and each stream's words in index order take drawn word
+  // places over the frame or from a drawn cycle on.
+  function automatic void gaps_drawn_crossing(ref cycle_t f[$]);
+    int shapes[3][4] = '{'{11, 8, 8, 0}, '{16, 11, 0, -1}, '{8, 11, 8, 1}};
+    int stubs[INDEX_LIMIT];   // -1: no candidate
+    int t0[INDEX_LIMIT];
+    int inv_beta[INDEX_LIMIT];
+    int lanes[$];
+    int used[3] = '{0, 0, 0};
+    stub_t all[$];
+    new_frame(f, FRAME, 0, 1);
+    crossing_id++;
+    for (int l = 0; l < LANES; l++) begin
+      int slots[$] = '{0, 1, 2, 3};
+      int shape;
+      shape = rng.range(0, 2);
+      shuffle_indices(slots);
+      foreach (slots[j]) stubs[l + LANES * slots[j]] = shapes[shape][j];
+      lanes.push_back(l);
+    end
+    for (int k = 0; k < INDEX_LIMIT; k++) begin
+      t0[k] = rng.range(-120, 120);
+      inv_beta[k] = rng.range(236, 276);
+    end
+
+    // headers, lanes and each lane's slots in drawn order
+    shuffle_indices(lanes);
+    foreach (lanes[i]) begin
+      int slots[$] = '{0, 1, 2, 3};
+      int timing;
+      timing = rng.range(0, 2);
+      shuffle_indices(slots);
+      foreach (slots[j]) begin
+        int k = lanes[i] + LANES * slots[j];
+        int want;
+        int best = -1;
+        bit [31:0] extra;
+        if (stubs[k] < 0) continue;
+        case (timing)
+          0: want = rng.range(0, FRAME - 1);
+          1: want = rng.range(FRAME / 2, FRAME - 1);
+          default: want = rng.range(FRAME - 2, FRAME - 1);
+        endcase
+        extra = rng.next();
+        for (int c = 0; c < FRAME; c++)
+          if (f[c].cand_valid != 2'b11 &&
+              (best < 0 || ((c > want) ? c - want : want - c) < ((best > want) ? best - want : want - best)))
+            best = c;
+        void'(put_candidate(f, best, candidate_word(k, track_of(crossing_id, k, extra))));
+      end
+    end
+
+    // stubs in index order, each on a drawn stream with room left
+    for (int k = 0; k < INDEX_LIMIT; k++)
+      if (stubs[k] > 0) begin
+        int stations[$];
+        slot_stations(stubs[k], stations);
+        foreach (stations[j]) begin
+          stub_t s;
+          int entry;
+          int quality;
+          do s.stream = rng.range(0, 2); while (used[s.stream] == 2 * FRAME);
+          used[s.stream]++;
+          entry = 2 * rng.range(0, 3) + stations[j] % 2;
+          quality = rng.range(1, 7);
+          s.word = line_stub(s.stream, k, stations[j], chamber(s.stream, entry), quality, t0[k], inv_beta[k]);
+          all.push_back(s);
+        end
+      end
+    for (int s = 0; s < 3; s++) begin
+      bit [39:0] words[$];
+      int first = 0;
+      stream_words(all, s, words);
+      if (rng.chance(50)) first = rng.range(0, FRAME - (words.size() + 1) / 2);
+      gaps_pack_stream(f, s, words, first);
+    end
+  endfunction
+
+  // F and stub count of one lane in a frame
+  function automatic void lane_load(cycle_t f[$], int lane, output int fit_time, output int stub_count);
+    int stubs[SLOTS];
+    bit header[SLOTS];
+    foreach (stubs[slot]) begin
+      stubs[slot] = 0;
+      header[slot] = 0;
+    end
+    stub_count = 0;
+    foreach (f[c]) begin
+      for (int w = 0; w < 2; w++)
+        if (f[c].cand_valid[w] && int'(f[c].cand_data[48*w +: 5]) % LANES == lane)
+          header[int'(f[c].cand_data[48*w +: 5]) / LANES] = 1;
+      for (int w = 0; w < 6; w++)
+        if (f[c].stub_valid[w] && int'(f[c].stub_data[40*w +: 5]) % LANES == lane) begin
+          stubs[int'(f[c].stub_data[40*w +: 5]) / LANES]++;
+          stub_count++;
+        end
+    end
+    fit_time = 0;
+    foreach (stubs[slot]) if (header[slot]) fit_time += (stubs[slot] > 8) ? stubs[slot] : 8;
+  endfunction
+
+  // One run of measured crossings and the run's trailing frame: no bx_start may be refused, every
+  // crossing must come out, and no counter of contention may move but the two that a refusal moves.
+  task automatic gaps_part(string name, cycle_t frames[$], int crossings);
+    int value[COUNTERS];
+    int allowed[9] = '{CNT_CANDIDATES, CNT_STUBS, CNT_VETOES, CNT_MOVES, CNT_SLOW, CNT_LOST_MOVES, CNT_RESULTS,
+                       CNT_OVERRUNS, CNT_OUTSIDE};
+    int worst = 0;
+    model.latencies.delete();
+    model.refusals = 0;
+    run_frames(frames);
+    finish_run(name);
+    read_counters(value);
+    foreach (model.latencies[i]) if (model.latencies[i] > worst) worst = model.latencies[i];
+    $display("BENCH note: %s: %0d of %0d bx_start refused, OVERRUNS %0d, %0d of %0d crossings released, worst latency %0d cycles",
+             name, model.refusals, crossings + 1, value[CNT_OVERRUNS], model.latencies.size(), crossings, worst);
+    if (model.refusals != 0 || value[CNT_OVERRUNS] != 0)
+      fail($sformatf("%s: %0d bx_start refused, OVERRUNS %0d, the lanes fall behind at F = 35", name, model.refusals,
+                     value[CNT_OVERRUNS]));
+    if (model.latencies.size() != crossings)
+      fail($sformatf("%s: %0d of %0d crossings released", name, model.latencies.size(), crossings));
+    for (int i = 0; i < COUNTERS; i++) begin
+      bit listed = 0;
+      foreach (allowed[a]) if (allowed[a] == i) listed = 1;
+      if (!listed && value[i] != 0)
+        fail($sformatf("%s: counter %s is %0d, legal traffic keeps it at 0", name, counter_name(i), value[i]));
+    end
+    settle_part(name);
+  endtask
+
+  task automatic test_sustain_gaps();
+    cycle_t written[$];
+    cycle_t drawn[$];
+    cycle_t f[$];
+    int fit_time;
+    int stub_count;
+    wait_bridge();
+    parity_tables();
+
+    // Both parts are built before either runs. The AHB master draws from the bench's generator, so
+    // traffic built after a run would follow the block's timing as well as the seed.
+    for (int n = 0; n < GAPS_WRITTEN; n++) begin
+      gaps_written_crossing(f, n % 4 < 2);
+      lane_load(f, GAPS_LANE, fit_time, stub_count);
+      if (fit_time != 35 || stub_count != 27)
+        fail($sformatf("bench: sustain_gaps frame %0d: lane %0d has F = %0d and %0d stubs", n, GAPS_LANE, fit_time,
+                       stub_count));
+      written = {written, f};
+    end
+    for (int n = 0; n < GAPS_DRAWN; n++) begin
+      gaps_drawn_crossing(f);
+      for (int l = 0; l < LANES; l++) begin
+        lane_load(f, l, fit_time, stub_count);
+        if (fit_time != 35 || f.size() != FRAME)
+          fail($sformatf("bench: sustain_gaps drawn crossing %0d: lane %0d has F = %0d", n, l, fit_time));
+      end
+      drawn = {drawn, f};
+    end
+
+    gaps_part("sustain_gaps written", written, GAPS_WRITTEN);
+    gaps_part("sustain_gaps drawn", drawn, GAPS_DRAWN);
+    judge_legal_traffic();
+  endtask
