@@ -207,11 +207,12 @@ whose reader waits for credit writes that stub, unless the slot already
 holds its station, and the reader adds the station to ``remaining`` and
 ``fed`` in the next cycle.
 
-Once the frame of the reader's crossing has ended, its queue does not write
-a stub of a slot that has a header and that the reader has still to open.
-Such a stub waits at the head for the direct feed, because a write would
-take the bank port twice, once for the write and once for the read. Only a
-queue past its drain deadline writes it.
+The head writes in every cycle in which the reader leaves the bank port
+idle, after the frame end as well. A stub of a slot that the reader has
+still to open is then written and later read back. This costs the reader no
+cycle, because it issues one stub a cycle whether the stub is fed or read,
+and it keeps the queue short when the reader's reads of stored stubs come
+close to the drain deadline.
 
 Bank port
 ~~~~~~~~~
@@ -258,31 +259,31 @@ is 30 deep.
 A queue must be empty when its bank's next crossing brings stubs, two frames
 later and at least 35 cycles after the frame end of the crossing that it
 holds. After that frame end no more of its stubs come, but the head does not
-leave an entry in every cycle: it waits while the reader reads the bank, and
-a stub of a slot that the reader has still to open waits for the direct
-feed. Each queue therefore keeps a drain deadline. The frame end of its
-crossing loads a counter with the 34 cycles that follow it, and the queue
-counts its live entries. From the cycle in which the live entries reach the
-cycles left less one, the queue owns its bank port and the head leaves a
-live entry in every cycle. It drops a repeat, passes a stub without a
-header, writes a stub, or gives a stub of the open slot to the direct feed,
-which the reader takes in place of a bank read. Where the reader waits for
-solver credit, the head writes that stub too. The head rests on an emptied
-entry only after a cycle in which two entries left, the head's and the one
-that the reader took, and the cycle of margin covers such a landing where
-the deadline starts. The queue is thus empty by the cycle in which the next
+leave an entry in every cycle: it waits while the reader reads the bank.
+Each queue therefore keeps a drain deadline. The frame end of its crossing
+loads a counter with the 34 cycles that follow it, and the queue counts its
+live entries. It needs one cycle for each of them, and one more while its
+head rests on an entry that the reader emptied. From the cycle in which the
+cycles that it needs reach the cycles left, the queue owns its bank port and
+the head leaves a live entry in every cycle. It drops a repeat, passes a
+stub without a header, writes a stub, or gives a stub of the open slot to
+the direct feed, which the reader takes in place of a bank read. Where the
+reader waits for solver credit, the head writes that stub too. The head
+rests on an emptied entry only after a cycle in which two entries left, the
+head's and the one that the reader took, so the cycle spent to pass it was
+gained before. The queue is thus empty by the cycle in which the next
 crossing's stubs can come, however far the reader lags.
 
 Without contention a queue does not reach its deadline while its reader
 fits the crossing, so the reader never waits for the port. After the frame
-end the queue of the reader's crossing writes no stub before its deadline,
-so the bank port serves only the reader's reads of stubs stored during the
-frame. A queued stub of the reader's crossing leaves by the direct feed, and
-the reader issues one stub a cycle, queued stubs first. Repeats and stubs
-without a header leave at the head without the port. Where every stub has a
-candidate and every candidate has eight stubs or more, the live entries are
-at most the stubs that the reader has still to issue, which stay two below
-the cycles left, one more than the deadline's margin. Candidates with fewer
+end the queue of the reader's crossing writes only in cycles in which the
+reader does not read the bank. The reader issues one stub a cycle, queued
+stubs of the open slot first, and each live entry of its crossing is a stub
+that it has still to issue, by direct feed or by a read after the entry's
+write. Repeats and stubs without a header leave at the head without the
+port. Where every stub has a candidate and every candidate has eight stubs
+or more, the live entries are at most the stubs that the reader has still
+to issue, which stay below the cycles left. Candidates with fewer
 stubs and stubs without a candidate fall outside that count, and the
 bench's random runs without contention cover them (``latency_random``, see
 Latency budget).
@@ -334,13 +335,23 @@ candidates of 16 stubs and two without stubs).
 
 The first slot of a crossing opens in the cycle of the previous crossing's
 last closing token, as a slot within a crossing does, so a lane that lags
-fits each crossing in ``F`` cycles. A lane sustains ``F = 35`` a crossing. A
-lane with more falls behind by ``F - 35`` cycles a crossing. Its stubs stay
-in the bank and nothing is lost: the banks and the ROB hold eight crossings, the ROB region of a
-crossing is released only after every lane has fitted it, and the input
-unit refuses a ``bx_start`` whose region is still in use. The refused frame
-is counted in ``OVERRUNS`` and its words in ``OUTSIDE``. The latency target
-holds for crossings in which every lane has ``F <= 32``.
+fits each crossing in ``F`` cycles. A lane sustains ``F = 35`` a crossing.
+Its reader then starts each crossing at the frame end and works for all 35
+cycles, one more than the drain deadline's 34. The queue writes stubs of
+later slots in the cycles in which the reader feeds or waits for a closing
+token, and those that are left when the reader opens their slot are fed (see
+Stub intake). A reader that fits the crossing's last slot from queued stubs
+alone feeds the last of them in the deadline's last cycle, so the deadline
+counts the head's cycles exactly and adds a cycle only for a head that rests
+on an emptied entry (see Queue depth). The bench's ``sustain_35`` and
+``sustain_gaps`` runs hold every lane at ``F = 35`` with no ``bx_start``
+refused. A lane with more falls behind by ``F - 35`` cycles a crossing. Its
+stubs stay in the bank and nothing is lost: the banks and the ROB hold eight
+crossings, the ROB region of a crossing is released only after every lane
+has fitted it, and the input unit refuses a ``bx_start`` whose region is
+still in use. The refused frame is counted in ``OVERRUNS`` and its words in
+``OUTSIDE``. The latency target holds for crossings in which every lane has
+``F <= 32``.
 
 Intake size
 ~~~~~~~~~~~
@@ -373,8 +384,9 @@ header by then, M's first slot opens in the cycle in which M-1 finishes. Within 
 one slot at a time, the open slot. It opens the lowest slot that is not yet
 done and whose header has been taken: the header-valid bit is set when the
 header queue takes the header, so a header still queued counts. A slot
-without a header is never opened or fed; its stubs are written to the bank
-and never read. The next slot opens in the cycle of the previous slot's
+without a header is never opened or fed. Its stubs are written to the bank
+while the frame lasts, pass the head without a write after the frame end,
+and are never read. The next slot opens in the cycle of the previous slot's
 closing token, and its first stub issues in the next cycle. The slot order
 within a crossing does not matter, because the order of words inside a
 crossing is free.
@@ -382,7 +394,8 @@ crossing is free.
 Crossing M is finished once its frame has ended and every slot with a
 header is done, in the cycle of its last closing token. Its queue keeps the
 slots that were fitted and goes on dropping their repeats at the head, so
-each one is counted, and writes the stubs of slots without a header.
+each one is counted, and passes the stubs of slots without a header without
+a write.
 
 On opening slot ``s`` the reader copies ``hit[M][s]`` into ``remaining`` and
 into a 16-bit mask ``fed``, adding the queue's write of that cycle and the
@@ -535,10 +548,10 @@ then opens the first slot in ``L+1``, issues from ``L+2`` and needs ``F``
 issue cycles, since every later slot opens in the cycle of the previous
 closing token and the reader does not wait: each stub of N+1 is either
 stored, with its hit bit copied at the slot's opening, or queued, where the
-direct feed finds it. After the frame end N+1's queue writes nothing that
-the reader then has to read, and it does not reach its drain deadline (see
-Queue depth), so the port is the reader's whenever it has a stored stub to
-read. The last issue comes by ``L+33``, with no margin.
+direct feed finds it. After the frame end N+1's queue writes only in cycles
+in which the reader does not read the bank, and it does not reach its drain
+deadline (see Queue depth), so the port is the reader's whenever it has a
+stored stub to read. The last issue comes by ``L+33``, with no margin.
 
 The bench holds these crossings to the budget in its directed runs
 ``drain_wait`` (one lane's four candidates of eight stubs in the last

@@ -77,6 +77,8 @@ module mta_stub_queue #(
   logic [2:0]               held_tag;
   logic [5:0]               left;          // cycles to the drain deadline, 63 when none runs
   logic                     urgent;
+  logic                     urgent_live;   // the head is live: one cycle for each live entry
+  logic                     urgent_dead;   // the head rests on an emptied entry and needs a cycle to pass it
   logic                     holds_reader;  // live stubs of the reader's crossing
   logic                     finished;      // the reader has finished the held crossing
   logic [3:0]               finished_slots;
@@ -86,7 +88,6 @@ module mta_stub_queue #(
   logic                     head_match;
   logic                     head_repeat;
   logic                     head_writable;
-  logic                     head_held;     // a stub that the direct feed will take once its slot opens
   logic                     head_orphan;   // a stub whose slot has no header once the frame has ended
   logic [1:0]               head_slot;     // slot of the head entry, kept in a register beside the pointer
   logic [1:0]               first_slot;
@@ -199,24 +200,23 @@ module mta_stub_queue #(
   assign head_repeat = head_live && ((holds_reader && reader_closed[head_slot])
                                   || (finished && finished_slots[head_slot]));
   assign head_match = head_open;
-  // After the frame end a stub of a slot that the reader has still to open stays queued for the direct
-  // feed, since a write would cost the port twice, for the write and for the read. Only the drain
-  // deadline writes it. A stub whose slot has no header by then is never read: it leaves without the
-  // port, and the reader still tests it for a repeated station so that DUP_STUBS counts it.
-  assign head_held = left != '1 && holds_reader && reader_pending[head_slot] && !urgent;
+  // A stub whose slot has no header once the frame has ended is never read: it leaves without the port,
+  // and the reader still tests it for a repeated station so that DUP_STUBS counts it. A stub of a slot
+  // that the reader has still to open is written in any cycle in which the reader leaves the port idle.
   assign head_orphan = head_live && !head_repeat
                     && ((left != '1 && holds_reader && !reader_pending[head_slot] && !reader_opened[head_slot])
                         || (finished && !finished_slots[head_slot]));
-  assign head_writable = head_live && !head_repeat && !head_held && !head_orphan && !reader_read
+  assign head_writable = head_live && !head_repeat && !head_orphan && !reader_read
                       && (!head_open || (urgent && reader_held));
   assign write_first = head_live && !head_repeat && !head_orphan && (held_tag != reader_tag || urgent);
   assign repeat_drop = head_repeat;
 
   // DRAIN DEADLINE
   // The bank's next crossing can bring stubs 35 cycles after this one's frame end. From the cycle in
-  // which the live entries reach the cycles left less one, the head takes a live entry in every cycle: it
-  // wins the port, and a stub of the open slot that the reader cannot take is written. The cycle of
-  // margin covers a head that lands on an entry that the reader fed in the same cycle.
+  // which the cycles that the queue still needs reach the cycles left, the head takes a live entry in
+  // every cycle: it wins the port, and a stub of the open slot that the reader cannot take is written.
+  // A head that rests on an entry that the reader fed in the same cycle needs one cycle more to move on,
+  // so it counts as an entry. Both sums are formed ahead of the head's live test, which only picks one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left <= '1;
@@ -229,7 +229,9 @@ module mta_stub_queue #(
     end
   end
 
-  assign urgent = occupied != 5'd0 && {1'b0, live_count} + 6'd1 >= left;
+  assign urgent_live = {1'b0, live_count} >= left;
+  assign urgent_dead = {1'b0, live_count} + 6'd1 >= left;
+  assign urgent = occupied != 5'd0 && (head_live ? urgent_live : urgent_dead);
 
   // A finished crossing's queue goes on dropping the repeats of its slots, so that each is counted.
   always_ff @(posedge clk) begin
