@@ -262,17 +262,16 @@ holds. After that frame end no more of its stubs come, but the head does not
 leave an entry in every cycle: it waits while the reader reads the bank.
 Each queue therefore keeps a drain deadline. The frame end of its crossing
 loads a counter with the 34 cycles that follow it, and the queue counts its
-live entries. It needs one cycle for each of them, and one more while its
-head rests on an entry that the reader emptied. From the cycle in which the
-cycles that it needs reach the cycles left, the queue owns its bank port and
-the head leaves a live entry in every cycle. It drops a repeat, passes a
-stub without a header, writes a stub, or gives a stub of the open slot to
-the direct feed, which the reader takes in place of a bank read. Where the
-reader waits for solver credit, the head writes that stub too. The head
-rests on an emptied entry only after a cycle in which two entries left, the
-head's and the one that the reader took, so the cycle spent to pass it was
-gained before. The queue is thus empty by the cycle in which the next
-crossing's stubs can come, however far the reader lags.
+live entries. From the cycle in which the live entries reach the cycles
+left, the queue owns its bank port and the head leaves a live entry in every
+cycle. It drops a repeat, passes a stub without a header, writes a stub, or
+gives a stub of the open slot to the direct feed, which the reader takes in
+place of a bank read. Where the reader waits for solver credit, the head
+writes that stub too. The head rests on an emptied entry only after a cycle
+in which two entries left, the head's and the one that the reader took, so
+the cycle spent to pass it was gained before. The queue is thus empty by the
+cycle in which the next crossing's stubs can come, however far the reader
+lags.
 
 Without contention a queue does not reach its deadline while its reader
 fits the crossing, so the reader never waits for the port. After the frame
@@ -342,8 +341,7 @@ later slots in the cycles in which the reader feeds or waits for a closing
 token, and those that are left when the reader opens their slot are fed (see
 Stub intake). A reader that fits the crossing's last slot from queued stubs
 alone feeds the last of them in the deadline's last cycle, so the deadline
-counts the head's cycles exactly and adds a cycle only for a head that rests
-on an emptied entry (see Queue depth). The bench's ``sustain_35`` and
+keeps no cycle of margin (see Queue depth). The bench's ``sustain_35`` and
 ``sustain_gaps`` runs hold every lane at ``F = 35`` with no ``bx_start``
 refused. A lane with more falls behind by ``F - 35`` cycles a crossing. Its
 stubs stay in the bank and nothing is lost: the banks and the ROB hold eight

@@ -77,8 +77,6 @@ module mta_stub_queue #(
   logic [2:0]               held_tag;
   logic [5:0]               left;          // cycles to the drain deadline, 63 when none runs
   logic                     urgent;
-  logic                     urgent_live;   // the head is live: one cycle for each live entry
-  logic                     urgent_dead;   // the head rests on an emptied entry and needs a cycle to pass it
   logic                     holds_reader;  // live stubs of the reader's crossing
   logic                     finished;      // the reader has finished the held crossing
   logic [3:0]               finished_slots;
@@ -213,10 +211,10 @@ module mta_stub_queue #(
 
   // DRAIN DEADLINE
   // The bank's next crossing can bring stubs 35 cycles after this one's frame end. From the cycle in
-  // which the cycles that the queue still needs reach the cycles left, the head takes a live entry in
-  // every cycle: it wins the port, and a stub of the open slot that the reader cannot take is written.
-  // A head that rests on an entry that the reader fed in the same cycle needs one cycle more to move on,
-  // so it counts as an entry. Both sums are formed ahead of the head's live test, which only picks one.
+  // which the live entries reach the cycles left, the head takes a live entry in every cycle: it wins
+  // the port, and a stub of the open slot that the reader cannot take is written. No cycle of margin is
+  // kept. A head that rests on an entry that the reader fed in the same cycle spends a cycle to pass it,
+  // but it rests there only after a cycle in which two entries left.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left <= '1;
@@ -229,9 +227,7 @@ module mta_stub_queue #(
     end
   end
 
-  assign urgent_live = {1'b0, live_count} >= left;
-  assign urgent_dead = {1'b0, live_count} + 6'd1 >= left;
-  assign urgent = occupied != 5'd0 && (head_live ? urgent_live : urgent_dead);
+  assign urgent = occupied != 5'd0 && {1'b0, live_count} >= left;
 
   // A finished crossing's queue goes on dropping the repeats of its slots, so that each is counted.
   always_ff @(posedge clk) begin
