@@ -1,8 +1,76 @@
 RTL freeze
 ==========
 
-The RTL is frozen again at commit 6265bd2. It replaces the freeze at
-b7b30f4, on which a lane whose crossing N+1 came late in its frame could
+The RTL is frozen again at commit 2ec5f2d. It replaces the freeze at
+6265bd2, on which a lane at F = 35 could fall behind and have ``bx_start``
+refused. At F = 35 a reader that starts a crossing at its frame end works
+35 cycles, one more than the stub queue's drain deadline of 34. The queue
+kept stubs of slots still to open for the direct feed while the bank port
+was idle, so they were still queued when the deadline came. They then took
+the port from the reader's reads of stored stubs and had to be read back
+after the frame, into the writes of the bank's next crossing. The mend is
+in 5bcd312 and 2ec5f2d (specification, Stub intake, Queue depth and Reader
+load):
+
+- the head writes in every cycle in which the reader leaves the bank port
+  idle, after the frame end as well;
+- the drain deadline compares the live entries with the cycles left,
+  without the cycle of margin that it kept before. The margin covered a
+  head that rests on an entry that the reader emptied in the same cycle,
+  but the head rests there only after a cycle in which two entries left.
+  5bcd312 still added the cycle while the head rested on an emptied entry;
+  since the deadline acts only through a live head, 2ec5f2d drops that
+  term, with the same behaviour.
+
+The bench's ``sustain_gaps`` run (e9b99ce) fails on 6265bd2 and passes on
+2ec5f2d, at six and at three lanes (``make bench-directed``). Its written
+part, one lane at F = 35 with a candidate without stubs and the headers in
+the frame's last two cycles, read ``OVERRUNS`` 13 after 60 frames before;
+its drawn part, every lane at F = 35 in three shapes with headers anywhere,
+late or in the last two cycles, fell behind in every seed from 1 to 16 at
+both sizes. With the first change alone, seeds 3 and 12 at six lanes and
+14 at three still fell behind: the reader lost its last stored read of a
+slot to the deadline's margin cycle when it fitted the last slot from
+queued stubs alone. ``make sustain-sweep`` runs seeds 1 to 32 at both
+sizes; seeds 1 to 100 passed on 5bcd312, 200 of 200 runs, and seeds 1 to
+32 on 2ec5f2d, 64 of 64.
+
+The latency figures of the freeze at 6265bd2 stand on 5bcd312 and
+2ec5f2d:
+``drain_wait`` 127 cycles, ``make latency-sweep`` 400 of 400 runs with a
+worst crossing of 128, ``moves_latency`` 123, 127 and 128, and the latency
+budget by step 120 and 122 cycles, with no cycle past a drain deadline in
+that run. All 18 directed runs pass.
+
+.. list-table:: First synthesis (make synth, high effort)
+   :header-rows: 1
+
+   * - Figure
+     - 6265bd2
+     - 5bcd312
+     - 2ec5f2d
+   * - cells
+     - 153,973
+     - 153,722
+     - 151,788
+   * - registers
+     - 31,317
+     - 31,317
+     - 31,317
+   * - cell area in the floorplan log
+     - 22,980.1 um2
+     - 22,969.8 um2
+     - 22,817.0 um2
+
+From the first synthesis of 2ec5f2d the 66% rule gives a core of
+255.096 x 182.250 um (675 rows) and a die of 259.416 x 186.570 um, two
+rows lower than at 6265bd2, so the bump list and the pin order change. The first layout of this freeze is run release-1.6
+(``runs/release-1.6.rst``).
+
+Freeze at 6265bd2
+-----------------
+
+The freeze at 6265bd2 replaced the one at b7b30f4, on which a lane whose crossing N+1 came late in its frame could
 wait for its own stub queue: the queue counted emptied entries as work,
 stored stubs of slots still to open and read them back, and so reached its
 drain deadline while the reader still had stored stubs to read. Crossing N
@@ -19,15 +87,15 @@ synth-4):
 - after the frame end a stub of a slot still to open waits for the direct
   feed, and a stub without a header leaves without a bank write.
 
-Two directed bench runs fail on b7b30f4's RTL and pass on this one, at six
+Two directed bench runs fail on b7b30f4's RTL and pass on 6265bd2, at six
 and at three lanes (``make bench-directed``): ``drain_wait`` (129 to 134
 cycles before, 127 now, in its written placements, its drawn ones and five
 typed worst shapes) and ``latency_random`` (up to 133 cycles before). ``make
 latency-sweep`` runs ``latency_random`` with seeds 1 to 200 at both sizes:
-9 of the first 20 runs fail on b7b30f4's RTL, and all 400 pass on this one
+9 of the first 20 runs fail on b7b30f4's RTL, and all 400 pass on 6265bd2
 with a worst crossing of 128 cycles.
 
-The freeze before this one, at b7b30f4, mended four faults of function,
+The freeze at b7b30f4 mended four faults of function,
 each shown by a directed run that fails on 3b0a41d's RTL: ``queue_drops``
 (stubs of legal traffic dropped), ``sustain_35`` (a lane fitted each
 crossing in F + 2 cycles), ``refused_numbering`` (crossing numbers after a
