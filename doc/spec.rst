@@ -824,9 +824,9 @@ The virus values come from ``scripts/power_virus.py``, which reads the
 synthesized netlist and the slow Liberty and follows each input bit's
 toggles through the logic and up to 14 register stages, weighting each net
 by its pin load. This is the figure of merit of the fanout-based method in
-"Maximum Current Estimation Considering Power Gating" (section
-"Fanout-based Algorithm (Imax/Fanout)"). Where that load decides, values
-are chosen greedily by it within what the interface allows:
+"Maximum Current Estimation Considering Power Gating" (section "Fanout-based
+Algorithm (Imax/Fanout)"). Where that load decides, values are chosen
+greedily by it within what the interface allows:
 
 - Stub words on every port alternate between complements every cycle, with
   the chamber kind, quality and raw time alternating with them.
@@ -839,30 +839,41 @@ are chosen greedily by it within what the interface allows:
 The load figure cannot see what the accumulators and the solver switch,
 since that depends on the sums of consecutive fits. The generator therefore
 carries a copy of their registers and products that counts the bits that
-toggle in a lane over two crossings. Candidates come in two types that
-alternate along each lane, each with its own chamber pair (``0x55`` and
-``0xAA``, ``0x33`` and ``0xCC``) and quality pair (2 and 5, 1 and 6). A
-greedy search over the low chamber's weight, path and calibrated time of
-each type keeps the values with the most toggles in the copy. The copy also
-steps both dividers, which go on stepping after their six steps, so what
-they switch depends on the remainder that each fit leaves. A second search
-starts from a scan of each type's path and time and adds the dividers'
-toggles to the count, but keeps the accumulators' and the solver's toggles
-at least at what the first search found, since that count ranked the
-measured runs in the order of their power. The high
-chamber's weight, path and time are the complements of the low one's, so
-the calibrated word flips all 31 bits from one stub to the next through the
-calibration, the distribution and the queues. Every fit stays kept:
-``|t0|`` below ``T0_KEEP`` (2047, also ``T0_MOVE``) without saturating, and
-``inv_beta`` between ``BETA_MIN`` and ``BETA_MAX``.
+toggle in a lane over two crossings. The search works on two candidate
+types, each with its own chamber pair (``0x55`` and ``0xAA``, ``0x33`` and
+``0xCC``) and quality pair (2 and 5, 1 and 6). The vectors use four: types 2
+and 3 repeat the fitted values of types 0 and 1 under chamber pairs ``0x0F``
+and ``0xF0``, ``0x69`` and ``0x96`` and quality pairs 0 and 7, 3 and 4, so
+the chamber and quality bits toggle from one candidate to the next as well.
+A lane's four slots take the four types in turn, moved on by one each
+crossing. A greedy search over the low chamber's weight, path and calibrated
+time of each type keeps the values with the most toggles in the copy. The
+copy also steps both dividers, which go on stepping after their six steps,
+so what they switch depends on the remainder that each fit leaves. A second
+search starts from a scan of each type's path and time and adds the
+dividers' toggles to the count, but keeps the accumulators' and the solver's
+toggles at least at what the first search found, since that count ranked the
+measured runs in the order of their power. The high chamber's weight, path
+and time are the complements of the low one's, so the calibrated word flips
+all 31 bits from one stub to the next through the calibration, the
+distribution and the queues. Every fit stays kept: ``|t0|`` below
+``T0_KEEP`` (2047, also ``T0_MOVE``) without saturating, and ``inv_beta``
+between ``BETA_MIN`` and ``BETA_MAX``.
 
-Cycles without new work carry the complement of each port's last word with
-its valid bit low. Copies of words already sent would write the headers and
-stub banks in those cycles too, but they take a lane past four candidates
-and 32 stubs a crossing, which is outside the interface's bound for legal
-traffic, so the virus does not use them. The virus run also reads the ID,
-weight and threshold registers over AHB until its twelfth frame, each read
-checked against the value written.
+Stubs fill the frame in order of cycle and port, in index order, so every
+stream keeps index order. A port slot is left idle where a candidate's next
+stub would repeat its last chamber kind, so the kinds alternate in the order
+in which the lane takes the stubs. The frame has 18 such slots beside the
+192 stubs. The candidates take the frame's last twelve cycles, so their
+slots open after most stubs have been queued or written, in an order that a
+seeded search chooses for the most index bits toggled on the two candidate
+ports. Cycles without new work carry the complement of each port's last word
+with its valid bit low. Copies of words already sent would write the headers
+and stub banks in those cycles too, but they take a lane past four
+candidates and 32 stubs a crossing, which is outside the interface's bound
+for legal traffic, so the virus does not use them. The virus run also reads
+the ID, weight and threshold registers over AHB until its twelfth frame,
+each read checked against the value written.
 
 The generator checks that every lane fits 24 candidates of eight stubs in
 each crossing, and ``make virus`` writes the vectors that the bench's virus
@@ -877,4 +888,6 @@ drew 101.31 mW of standard cells against 84.56 mW for the sustained run,
 release run gives the figure of the vectors without copies. On release 1.2's
 layout the vectors without the dividers in the copy drew 88.33 mW against
 73.87 mW, 1.196 times, and the vectors with them draw 88.90 mW, 1.203 times
-(run record virus-2).
+(run record virus-2). On release 1.6 the schedule above draws 92.74 mW
+against 77.19 mW, 1.201 times, where the schedule before it drew 91.79 mW,
+1.189 times (run record virus-4).

@@ -852,26 +852,111 @@ def choose_types(start, floor):
 
 
 # SCHEDULE
-def stream_counts(index):
-    """Stubs of candidate index on each stream: four on one, two on the others, in turn."""
-    return [4 if stream == index % 3 else 2 for stream in range(3)]
-
-
 def type_of(index, n):
-    """Candidate type: alternates along each lane's slots and from one crossing to the next."""
+    """Candidate type in the lane datapath copy: alternates along each lane's slots and from one crossing to
+    the next."""
     return (index // 2 + n) % 2
+
+
+def slot_type(index, n):
+    """Candidate type in the vectors: four types in turn along each lane's slots, moving on by one each
+    crossing. Types 2 and 3 repeat the values of types 0 and 1 under chambers and qualities of their own."""
+    return (index // LANES + n) % 4
+
+
+def copy_types(types):
+    """Types 2 and 3: the fitted values of types 0 and 1, with other chambers and qualities."""
+    copies = []
+    for kinds, chambers, qualities in zip(types, ((0x0F, 0xF0), (0x69, 0x96)), ((0b000, 0b111), (0b011, 0b100))):
+        copy = dict(kinds)
+        copy["chambers"] = chambers
+        copy["qualities"] = qualities
+        copies.append(copy)
+    return types + copies
 
 
 # A lane takes its 32 stubs a crossing against one bank write a cycle, so the schedule is checked to
 # keep each queue below QUEUE_LIMIT.
 QUEUE_LIMIT = 24
 
+# Candidates take the frame's last twelve cycles. Their slots then open after most of their stubs have been
+# queued or written to the banks, which drew more lane power than headers ahead of the stubs.
+CANDIDATE_START = FRAME - CANDIDATES // 2
+
+
+def stub_kind(n, c, position):
+    """Chamber kind of a stub port: alternates along the ports of a cycle and from one cycle to the next."""
+    return (FRAME * n + c + position % 2) % 2
+
+
+def stub_layout(n):
+    """Port slots of each candidate's stubs, in index order along the cycles and ports.
+
+    A lane takes a cycle's stubs in port order, so the eight stubs of a candidate reach the queue and the
+    direct feed in the order of this layout. Where the next port's kind would repeat the candidate's last
+    one, the slot is left idle, so that the chamber kinds alternate in that order too. The frame has 18 idle
+    slots beside the 192 stubs."""
+    layout = {}
+    slots = [(c, position) for c in range(FRAME) for position in range(6)]
+    idle = FRAME * 6 - CANDIDATES * STUBS_PER_CANDIDATE
+    index, placed, last, counts = 0, 0, None, [0, 0]
+    for number, (c, position) in enumerate(slots):
+        if index == CANDIDATES:
+            break
+        kind = stub_kind(n, c, position)
+        needed = (CANDIDATES - index) * STUBS_PER_CANDIDATE - placed
+        if (kind == last or counts[kind] == STUBS_PER_CANDIDATE // 2) and idle > 0 \
+                and len(slots) - number - 1 >= needed:
+            idle -= 1
+            continue
+        if counts[kind] == STUBS_PER_CANDIDATE // 2:
+            raise VirusError(f"crossing {n}: candidate {index} has no {kind} chamber slot left")
+        layout[(c, position)] = (index, kind)
+        counts[kind] += 1
+        last = kind
+        placed += 1
+        if placed == STUBS_PER_CANDIDATE:
+            index, placed, last, counts = index + 1, 0, None, [0, 0]
+    if index < CANDIDATES:
+        raise VirusError(f"crossing {n}: the stubs do not fit the frame")
+    return layout
+
+
+def candidate_toggles(order):
+    """Index bits that toggle on the two candidate ports over a frame, idle words the complement of the last."""
+    toggles = 0
+    for word in range(2):
+        sent = order[word::2]
+        last = None
+        for c in range(2 * FRAME):
+            slot = c % FRAME - CANDIDATE_START
+            value = sent[slot] if 0 <= slot < len(sent) else complement(last or 0, 5)
+            if last is not None:
+                toggles += bin(value ^ last).count("1")
+            last = value
+    return toggles
+
+
+def candidate_order():
+    """Candidate indices in sending order, swapped pairwise for the most index toggles on the candidate ports,
+    whose index bits carry the heaviest load of the candidate word. The search is seeded and repeatable."""
+    order = list(range(CANDIDATES))
+    best = candidate_toggles(order)
+    generator = np.random.default_rng(1)
+    for _ in range(20000):
+        first, second = generator.choice(CANDIDATES, 2, replace=False)
+        trial = list(order)
+        trial[first], trial[second] = trial[second], trial[first]
+        toggles = candidate_toggles(trial)
+        if toggles >= best:
+            order, best = trial, toggles
+    return order
+
 
 def build_crossings(choice, loads):
     station_load = mean_field_load(loads, "stub", range(6), 5, 4)
-    stub_load = mean_field_load(loads, "stub", range(6), 0, 40)
-    candidate_load = mean_field_load(loads, "candidate", range(2), 0, 48)
     stations = (choice["stations_low"], choice["stations_high"])
+    order = candidate_order()
     crossings = []
     previous_stub = [None] * 6
     previous_candidate = [None] * 2
@@ -883,59 +968,43 @@ def build_crossings(choice, loads):
                            "cand_valid": [0, 0], "cand": [0, 0], "stub_valid": [0] * 6, "stub": [0] * 6})
 
         # Candidates two a cycle, track and idle words alternating with the cycle
-        waiting = list(range(CANDIDATES))
+        waiting = list(order)
         for c in range(FRAME):
             g = FRAME * n + c
             track = choice["track"] if g % 2 == 0 else complement(choice["track"], 33)
             for word in range(2):
                 last = previous_candidate[word]
-                if waiting:
-                    index = waiting.pop(0)
-                    value = (track << 5) | index
+                if c >= CANDIDATE_START and waiting:
+                    value = (track << 5) | waiting.pop(0)
                     cycles[c]["cand_valid"][word] = 1
                 else:
                     # Idle: the complement of the last word, not valid, since a copy would be a fifth
                     # candidate of its lane.
-                    value = complement(last, 38)
+                    value = complement(last if last is not None else track << 5, 38)
                 cycles[c]["cand"][word] = value
                 previous_candidate[word] = value
 
-        # Stubs: on each stream one of each chamber kind a cycle
-        pending = {(stream, kind): [] for stream in range(3) for kind in (0, 1)}
-        for index in range(CANDIDATES):
-            for stream, count in enumerate(stream_counts(index)):
-                for kind in (0, 1):
-                    pending[(stream, kind)].extend([index] * (count // 2))
+        # Stubs
+        layout = stub_layout(n)
         left = {index: {0: list(stations[0]), 1: list(stations[1])} for index in range(CANDIDATES)}
-        stream_sent = {stream: [] for stream in range(3)}
         for c in range(FRAME):
-            g = FRAME * n + c
             arrivals = [0] * LANES
-            for stream in range(3):
-                for word in range(2):
-                    position = 2 * stream + word
-                    kind = (g + word) % 2
-                    last = previous_stub[position]
-                    pool = pending[(stream, kind)]
-                    if c < STUB_CYCLES:
-                        index = min(pool)
-                        pool.remove(index)
-                        last_station = (last >> 5) & 0xF if last is not None else complement(left[index][kind][0], 4)
-                        station = max(left[index][kind], key=lambda s: weighted_toggles(s, last_station, station_load))
-                        left[index][kind].remove(station)
-                        value = stub_value(choice, index, station, kind, type_of(index, n))
-                    else:
-                        # Idle: the complement of the last word, not valid, since a copy would take the
-                        # lane over its 32 stubs.
-                        value = complement(last, 40)
-                        cycles[c]["stub"][position] = value
-                        previous_stub[position] = value
-                        continue
+            for position in range(6):
+                last = previous_stub[position]
+                if (c, position) in layout:
+                    index, kind = layout[(c, position)]
+                    last_station = (last >> 5) & 0xF if last is not None else complement(left[index][kind][0], 4)
+                    station = max(left[index][kind], key=lambda s: weighted_toggles(s, last_station, station_load))
+                    left[index][kind].remove(station)
+                    value = stub_value(choice, index, station, kind, slot_type(index, n))
                     cycles[c]["stub_valid"][position] = 1
-                    stream_sent[stream].append(value)
-                    arrivals[(value & 0x1F) % LANES] += 1
-                    cycles[c]["stub"][position] = value
-                    previous_stub[position] = value
+                    arrivals[index % LANES] += 1
+                else:
+                    # Idle: the complement of the last word, not valid, since a copy would take the lane
+                    # over its 32 stubs.
+                    value = complement(last if last is not None else 0, 40)
+                cycles[c]["stub"][position] = value
+                previous_stub[position] = value
             # Each lane's queue writes one stub a cycle into its bank.
             occupancy = [max(0, occupancy[lane] + arrivals[lane] - 1) for lane in range(LANES)]
             if max(occupancy) > QUEUE_LIMIT:
@@ -960,6 +1029,7 @@ def check_crossings(crossings, choice):
     for n, cycles in enumerate(crossings):
         stubs = {}
         headers = {}
+        stream_index = [0, 0, 0]
         for c, cycle in enumerate(cycles):
             for position in range(6):
                 if not cycle["stub_valid"][position]:
@@ -971,6 +1041,9 @@ def check_crossings(crossings, choice):
                 raw = signed(value >> 20, 16)
                 if index >= CANDIDATES:
                     raise VirusError(f"crossing {n}: stub index {index} at cycle {c}")
+                if index < stream_index[stream]:
+                    raise VirusError(f"crossing {n}: stream {stream} leaves index order at cycle {c}")
+                stream_index[stream] = index
                 offset, path = tables[(stream, chamber)]
                 weight = (choice["weights"][stream] >> (4 * quality)) & 0xF
                 stub = (weight, min(path, 2047), saturate(raw + offset, 16))
@@ -1135,7 +1208,7 @@ def main():
         propagator = Propagator(graph, args.stages)
         loads = field_loads(graph, propagator, args.batch)
 
-        types = replica_types(loads, args.datapath_floor)
+        types = copy_types(replica_types(loads, args.datapath_floor))
         table, weights = tables_and_weights(types)
         choice = {
             "types": types,
@@ -1148,7 +1221,7 @@ def main():
             "stations_high": (14, 10, 6, 2),
         }
         lane_score = lane_toggles(lane_tokens([tuple((kinds["weights"][k], kinds["paths"][k], kinds["times"][k])
-                                                     for k in (0, 1)) for kinds in types], 2))
+                                                     for k in (0, 1)) for kinds in types[:2]], 2))
         crossings = build_crossings(choice, loads)
         fits = check_crossings(crossings, choice)
         write_vectors(args.output, crossings, choice, args.netlist)
