@@ -2,16 +2,16 @@ Tadcaster-MTA integration notes
 ===============================
 
 The processor top carries six Tadcaster-MTA slices, one per 60 degrees of
-phi. Each is the same flat block on ASAP7 with 28 SRAMs, 187,761 placed
-standard cells (153,973 after synthesis) and 31,317 registers, clocked at
+phi. Each is the same flat block on ASAP7 with 28 SRAMs, 185,641 placed
+standard cells (151,788 after synthesis) and 31,317 registers, clocked at
 1.4031 GHz, with an AHB-Lite register port on its own 400 MHz clock, full
-scan and memory BIST. The die is 260.010 x 187.110 um and the core
-255.690 x 182.790 um, inset by 2.16 um on every side.
+scan and memory BIST. The die is 259.416 x 186.570 um and the core
+255.096 x 182.250 um, inset by 2.16 um on every side.
 
 The outline, pins, bumps, clock tree and hand-off views are those of run
-release-1.5 (layout of commit 5185889, RTL frozen at 6265bd2). The flow's
-final report gives +4.4 ps of setup slack and +9.5 ps of hold slack, the
-worst over both modes and corners (``runs/release-1.5.rst``). Figures
+release-1.6 (layout of commit 5620b58, RTL frozen at 2ec5f2d). The flow's
+final report gives +3.7 ps of setup slack and +9.3 ps of hold slack, the
+worst over both modes and corners (``runs/release-1.6.rst``). Figures
 below that come from an earlier run are named with it.
 
 Pins
@@ -27,18 +27,18 @@ to east.
 =====  ====================  ====================  ====  ===============================================================
 Edge   Span                  Pin centres, um       Pins  Order
 =====  ====================  ====================  ====  ===============================================================
-west   5% to 95% of height   y 9.420 to 174.204    348   ``stub0``, ``stub1``, ``rst_n``, ``clk``, ``bx_start``, ``bx_bc0``,
+west   5% to 95% of height   y 9.564 to 176.988    348   ``stub0``, ``stub1``, ``rst_n``, ``clk``, ``bx_start``, ``bx_bc0``,
                                                          ``stub2``, ``cand`` (valid before data)
-east   20% to 80% of height  y 37.116 to 146.508   143   ``out_valid``, ``out_data``, ``out_last``, ``out_bx``
-north  64% to 84% of width   x 163.644 to 214.236  115   ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
+east   20% to 80% of height  y 37.692 to 148.860   143   ``out_valid``, ``out_data``, ``out_last``, ``out_bx``
+north  64% to 84% of width   x 166.236 to 217.692  115   ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
                                                          ``hburst``, ``hprot``, ``hready``, ``haddr``, ``hwdata``,
                                                          ``hreadyout``, ``hresp``, ``hrdata``
-north  86% to 97% of width   x 219.948 to 247.260  35    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+north  86% to 97% of width   x 223.500 to 251.244  35    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  ====================  ====================  ====  ===============================================================
 
-``clk`` stands near the middle of the west edge (y = 87.756 um), ``hclk`` at
-the west end of the AHB group (x = 163.644 um) and ``scan_clk`` at the west
-end of the test group (x = 219.948 um).
+``clk`` stands near the middle of the west edge (y = 89.196 um), ``hclk`` at
+the west end of the AHB group (x = 166.236 um) and ``scan_clk`` at the west
+end of the test group (x = 223.500 um).
 
 The block routes its signals on M1 to M7 and covers M8 and M9 with power
 straps 2 um wide and 1 um apart, so the top has no track over a slice.
@@ -46,7 +46,7 @@ straps 2 um wide and 1 um apart, so the top has no track over a slice.
 ``doc/mta_pin_order.csv`` lists every pin by edge and its order along the
 edge, counted from the south-west corner (west to east on the north edge,
 south to north on the east and west edges), with the position of the pin
-shape's centre in um and its layer. The 84 supply straps follow as edge
+shape's centre in um and its layer. The 85 supply straps follow as edge
 ``area``, ordered west to east. ``make pin-order`` regenerates the file from
 the routed DEF, and ``make pin-order-check`` compares it with what the current
 DEF gives.
@@ -182,20 +182,20 @@ section Power grid).
 The offset of the array is a choice of the block. ``flow/bumps.tcl`` takes as
 many rows and columns as fit with every pad inside the die, centres that
 array on the die and puts VDD at the south-west bump. On the die of
-release-1.5 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
+release-1.6 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
 ``signoff/mta.bumps.toml`` lists them with 66 VDD and 72 VSS feed points.
 Positions are in um from the die's south-west corner:
 
 =========  ======  ======  =======  =======  =======
-y \\ x     30.005  80.005  130.005  180.005  230.005
+y \\ x     29.708  79.708  129.708  179.708  229.708
 =========  ======  ======  =======  =======  =======
-168.555    VSS     VDD     VSS      VDD      VSS
-118.555    VDD     VSS     VDD      VSS      VDD
-68.555     VSS     VDD     VSS      VDD      VSS
-18.555     VDD     VSS     VDD      VSS      VDD
+168.285    VSS     VDD     VSS      VDD      VSS
+118.285    VDD     VSS     VDD      VSS      VDD
+68.285     VSS     VDD     VSS      VDD      VSS
+18.285     VDD     VSS     VDD      VSS      VDD
 =========  ======  ======  =======  =======  =======
 
-The outer bumps are 30.005 um from the west and east edges and 18.555 um from
+The outer bumps are 29.708 um from the west and east edges and 18.285 um from
 the south and north edges. The top's array must continue the block's, so
 every bump of a slice must land on a site of the top's 50 um grid that
 carries the same net. For a slice in the block's own orientation this means
@@ -438,38 +438,39 @@ Own check of the views
   with the hand-off netlist timed with its SPEF in the open timer, from the
   clock port with no input delay and no uncertainty, one clock at a time.
 
-The allowed difference is 6 ps. On release-1.5 the check fails on 40 of
-373 setup and 372 hold figures, all of them AHB inputs into bus-clock
-registers (``hwdata``, ``hready``, ``hsel``, ``htrans[1]``). The largest
-differences are 16.00 ps in hold and 13.73 ps in setup, both at
-``hwdata[20]``, and in every one the model asks for more setup and more
-hold than the netlist's timing: the miss of release 1.2 and 1.3 below is
-back. On release-1.4 the check passed: of the same figures the largest
-difference was 0.45 ps in setup (``cand_data[29]``, into ``clk``) and
-1.51 ps in hold (``hresetn``, into ``hclk``). On route-5
-the hold figures above 3 ps were AHB inputs into bus-clock registers, where
-the open timer reads one AO32x1 arc about 5.5 ps slower than the place and
-route tool, whose own flat timing of that path gave exactly the model's
-figure. ``make handoff-check-fails`` sees the check fail on a pin moved by
-0.5 um, a setup check made 10 ps larger, a missing abstract and a model cut
-short.
+The allowed difference is 6 ps. On release-1.6 the check fails on 2 of 373
+setup and 372 hold figures, the hold of ``haddr[13]`` and ``haddr[14]`` into
+bus-clock registers, where the model asks 14.24 ps and 14.23 ps more than
+the netlist's timing, and the largest setup difference is 3.01 ps. On
+release-1.5 it failed on 40 AHB figures (``hwdata``, ``hready``, ``hsel``,
+``htrans[1]``), by up to 16.00 ps in hold and 13.73 ps in setup at
+``hwdata[20]``. In every miss the model asks for more setup and more hold
+than the netlist's timing, as on release 1.2 and 1.3 below. On release-1.4
+the check passed: of the same figures the largest difference was 0.45 ps in
+setup (``cand_data[29]``, into ``clk``) and 1.51 ps in hold (``hresetn``,
+into ``hclk``). On route-5 the hold figures above 3 ps were AHB inputs into
+bus-clock registers, where the open timer reads one AO32x1 arc about 5.5 ps
+slower than the place and route tool, whose own flat timing of that path
+gave exactly the model's figure. ``make handoff-check-fails`` sees the check
+fail on a pin moved by 0.5 um, a setup check made 10 ps larger, a missing
+abstract and a model cut short.
 
 On release 1.2 and 1.3 the same AO32x1 arcs differed by up to 17.4 ps, and
 the check failed on 20 ``hwdata`` figures; on release-1.4 no figure differed
-by more than 1.51 ps, and on release-1.5 40 figures differ again by up to
-16.00 ps. Why the arcs agree on one layout and not on another was not
-traced. At ``hwdata[21]`` the port buffer
-(HB1xp67) drives 5.1 fF on two loads, so the AO32x1 gate behind it sees an
-input slew of 86 ps falling and 121 ps rising. At that slew the place and
-route tool times the gate's A2 arc at 33.1 ps early and 68.5 ps late, the
-open timer at 50.5 ps and 56.6 ps. The sign-off's timer, run on the same
-netlist, SPEF and constraints, gives the open timer's path figures exactly
-(hold slack -60.50 ps and setup slack 2,470.07 ps, against the place and
-route tool's -77.93 ps and 2,458.21 ps). The model follows the place and
-route tool, so at these inputs it asks for up to 17.4 ps more hold and
-12.0 ps more setup than the sign-off's timing of the block. A top timed
-with the model is therefore safe there, at that cost. The check keeps its
-6 ps tolerance and stands as a listed miss.
+by more than 1.51 ps, on release-1.5 40 figures differ again by up to 16.00
+ps, and on release-1.6 2 figures by up to 14.24 ps. Why the arcs agree on
+one layout and not on another was not traced. At ``hwdata[21]`` the port
+buffer (HB1xp67) drives 5.1 fF on two loads, so the AO32x1 gate behind it
+sees an input slew of 86 ps falling and 121 ps rising. At that slew the
+place and route tool times the gate's A2 arc at 33.1 ps early and 68.5 ps
+late, the open timer at 50.5 ps and 56.6 ps. The sign-off's timer, run on
+the same netlist, SPEF and constraints, gives the open timer's path figures
+exactly (hold slack -60.50 ps and setup slack 2,470.07 ps, against the place
+and route tool's -77.93 ps and 2,458.21 ps). The model follows the place and
+route tool, so at these inputs it asks for up to 17.4 ps more hold and 12.0
+ps more setup than the sign-off's timing of the block. A top timed with the
+model is therefore safe there, at that cost. The check keeps its 6 ps
+tolerance and stands as a listed miss.
 
 The open timer (OpenSTA 3.1.0, the one that times the netlist for this check)
 can write a timing model itself, from the hand-off netlist, SPEF and the same
