@@ -226,22 +226,23 @@ The sign-off's IR check now runs with the specification's SRAM powers:
 the limits give each SRAM its power (1.2 mW a 256x32, 0.6 mW a 32x46,
 1.5 mW a 64x64, 31.2 mW in all), and the sign-off reads SRAM Liberty views
 without internal power of their own, since the kit's views draw the same
-1.345 pJ at every clock edge whatever their size. Drops on release-1.5, in
-mV:
+1.345 pJ at every clock edge whatever their size. Drops on release-1.6, in
+mV (the whole sign-off of 5620b58 for the virus, ``make power-sustained``
+for the sustained run):
 
 ====  ===========  ======================  =============  ================
 Rail  Limit        Block, virus            Sustained      Left for the top
 ====  ===========  ======================  =============  ================
-VDD   15.1 (2.4%)  10.1 (1.60%)            9.2 (1.46%)    5.0
-VSS   15.1 (2.4%)  10.2 (1.62%)            9.3 (1.47%)    4.9
+VDD   15.1 (2.4%)  9.98 (1.58%)            9.16 (1.45%)   5.1
+VSS   15.1 (2.4%)  9.79 (1.55%)            8.83 (1.40%)   5.3
 ====  ===========  ======================  =============  ================
 
 At 1.25 times the virus power, where the specification sets 3% (18.9 mV),
 every figure scales by 1.25. ``make ir-check``, the project's own drop
 estimate on the same grid and feed points, stays as a cross-check; on
 release-1.4 it read about 1 mV above the sign-off. The drop maps
-(``doc/ir_virus.png``, ``doc/ir_sustained.png``, ``make ir-maps``) are of
-release-1.4's estimates.
+(``doc/ir_virus.png``, ``doc/ir_sustained.png``, ``make ir-maps``) are the
+estimates of release-1.6 at the instance powers of the two runs above.
 
 Power
 -----
@@ -252,16 +253,16 @@ crossings 4 to 12. ``virus`` has values chosen to toggle the heaviest nets,
 ``sustained`` has realistic ones.
 
 ===================================  ==============  ==============
-Run on release-1.5                   Cells, mW       SRAMs, mW
+Run on release-1.6                   Cells, mW       SRAMs, mW
 ===================================  ==============  ==============
-virus, whole sign-off                93.61           35.90
-sustained, ``make power-sustained``  78.99           35.33
+virus, whole sign-off                92.74           35.68
+sustained, ``make power-sustained``  77.19           35.26
 ===================================  ==============  ==============
 
 The SRAM column is the specification's 31.2 mW of access plus the
-leakage and pin switching of the views. The virus draws 1.185 times the
+leakage and pin switching of the views. The virus draws 1.201 times the
 sustained run's standard-cell power, against the 1.2 that the
-specification asks for (run record virus-3).
+specification asks for (run record virus-4).
 
 Scan
 ----
@@ -482,9 +483,9 @@ in setup and in hold alike (up to 30.9 ps in setup and 31.6 ps in hold, at
 unsafe for the top, so the place and route tool keeps writing the models.
 
 ``make handoff-check`` also reads each mode's hand-off SDC back alone in the
-open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.5
+open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.6
 it gave these worst slacks, to be set beside the flow's final report
-(+4.4 ps setup, +9.5 ps hold):
+(+3.7 ps setup, +9.3 ps hold):
 
 .. list-table::
    :header-rows: 1
@@ -495,15 +496,15 @@ it gave these worst slacks, to be set beside the flow's final report
      - Setup, FF
      - Hold, FF
    * - func
-     - +4.35 ps
-     - +20.35 ps
-     - +197.51 ps
-     - +9.49 ps
+     - +3.85 ps
+     - +16.56 ps
+     - +193.96 ps
+     - +9.26 ps
    * - shift
-     - +9305.31 ps
-     - +27.25 ps
-     - +9485.98 ps
-     - +10.41 ps
+     - +6063.32 ps
+     - +27.68 ps
+     - +6483.61 ps
+     - +10.25 ps
 
 The read-back is seen to fail on the functional constraints with the helper's
 ``source`` line taken out.
@@ -531,10 +532,10 @@ specification's 128 (Tadcaster-MTA design review, R13 and R15). These remain:
   ``moves_latency`` run reads 123, 127 and 128 cycles in its three shapes
   (``make latency-moves``). The top can count on 128 cycles for every
   crossing without contention.
-- The virus draws 1.185 times the sustained run's standard-cell power on
-  release-1.5, against 1.2 (run record virus-3).
-- The hand-off check fails on 40 AHB input figures of release-1.5 (see
+- The virus draws 1.201 times the sustained run's standard-cell power on
+  release-1.6, against 1.2, with little to spare (run record virus-4).
+- The hand-off check fails on two AHB hold figures of release-1.6 (see
   Own check of the views).
-- Global routing on release-1.5 ends with 8 gcell edges over the adjusted
+- Global routing on release-1.6 ends with 8 gcell edges over the adjusted
   capacity by one track each, every edge with free tracks left. Detailed
   routing ends with no violation.

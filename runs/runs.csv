@@ -43,3 +43,5 @@ synth-3,synth,6,143883,,29434.7,,,,,,,,,,,b7b30f4,runs/rtl-freeze.rst
 release-1.4,final,6,143883,179115,,250.992 x 179.280,66.00,3.2,3.2,0.0,8.8,8,0,388.0,60.9,acf3222,runs/release-1.4.rst
 synth-4,synth,6,153973,,30583.6,,,,,,,,,,,6265bd2,runs/synth-4.rst
 release-1.5,final,6,153973,187761,,255.690 x 182.790,66.01,4.4,4.4,0.0,9.5,8,0,385.4,47.5,5185889,runs/release-1.5.rst
+synth-5,synth,6,151788,,30420.5,,,,,,,,,,,2ec5f2d,runs/rtl-freeze.rst
+release-1.6,final,6,151788,185641,,255.096 x 182.250,66.00,3.7,3.7,0.0,9.3,8,0,380.5,43.8,5620b58,runs/release-1.6.rst
