@@ -11,146 +11,139 @@ AHB-Lite register port, full scan and memory BIST.
 
 ![Routed layout: macros and clock nets](doc/layout.png)
 
-The routed block of release 1.5 (`make images` on its build): 28 SRAMs, the clock nets in colour.
+The routed block of release 1.6 (`make images` on the build of 5620b58): 28 SRAMs, the clock nets in colour.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for the processor top in `doc/integration.rst`, with the pin order
 in `doc/mta_pin_order.csv`.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is the first layout of the RTL frozen at 6265bd2, built from
-commit e70bae0 (layout of 5185889, with the bump list and pin order of its
-outline). Against release 1.4 the RTL mends a latency fault: a lane whose
-crossing N+1 came late in its frame could wait for its own stub queue,
-which reached its drain deadline while the reader still had stored stubs
-to read, and crossing N then took up to 134 cycles from its last input to
-its `out_last`, against 128. The stub queue now passes emptied entries,
-keeps its deadline on live entries, holds stubs of slots still to open for
-the direct feed, and passes stubs without a header without a bank write,
-and the reader feeds queued stubs before it reads stored ones
-(specification, Stub intake, Bank port, Queue depth, Lane pipeline and
-Latency budget). Two directed bench runs fail on the RTL before and pass
-on this one, at six and at three lanes: `drain_wait` (written and drawn
-late bursts of one lane and five typed worst shapes) and `latency_random`
-(seeded random traffic without contention), and `make latency-sweep` runs
-the second with 200 seeds at both sizes (`runs/rtl-freeze.rst`).
+Release 1.6 is the first layout of the RTL frozen at 2ec5f2d, built from
+commit 5620b58 (layout of 2ec5f2d, with the bump list and pin order of its
+outline and the slew ECO step). Against release 1.5 the RTL mends a
+throughput fault: a lane at F = 35 could fall behind and have `bx_start`
+refused, because its stub queue kept stubs of slots still to open for the
+direct feed while the bank port was idle and then wrote them at its drain
+deadline, while the reader still read stored stubs. The queue's head now
+writes in every cycle in which the reader leaves the port idle, and the
+deadline compares the live entries with the cycles left, without a cycle of
+margin (specification, Stub intake, Queue depth and Reader load). The
+bench's directed run `sustain_gaps`, every lane at F = 35 with idle gaps and
+late headers, fails on the RTL before and passes on this one at six and
+three lanes, and `make sustain-sweep` runs it with 32 seeds at both sizes
+(`runs/rtl-freeze.rst`). The latency figures of release 1.5 stand.
 
-The sign-off's power and IR checks now run. The limits give each SRAM the
-specification's power, and the sign-off reads SRAM Liberty views without
-internal power of their own (`make sram-views`, `scripts/sram_views.py`:
-copies of the kit's views with the `internal_power` groups removed and
-everything else checked equal to the source), since the kit's views draw
-1.345 pJ at every clock edge whatever their size.
+Synthesis gives 151,788 cells, so the 66% rule gives a core of 255.096 x
+182.250 um (two rows lower than release 1.5) and new bump positions. The
+layout closed with +3.7 ps of setup and +9.3 ps of hold in the flow
+(`runs/release-1.6.rst`). The first whole sign-off, on a clean clone of
+c2368c1, failed on the slew of the scan enable tree, so the ECO stage gives
+its slowest drivers SLVT cells again (5620b58), and the whole sign-off runs
+again on that build; its state is under Status. Release 1.5 (e70bae0) is
+described in `runs/release-1.5.rst`.
 
-The new queue logic made the block 10,090 cells larger in synthesis
-(153,973), so the 66% rule gives a larger outline (die 260.010 x 187.110
-um) and new bump positions. The layout closed with +4.4 ps of setup and
-+9.5 ps of hold in the flow (`runs/release-1.5.rst`, which also records the
-three layouts on the way and the synthesis trials in `runs/synth-4.rst`).
-A clean clone of e70bae0 with an empty HOME runs `make signoff
-RUN_NAME=release-1.5 SIGNOFF_RUN_FLAGS=--record`, started at 06:20; its
-state is under Status. Release 1.4 (acf3222) is described in
-`runs/release-1.4.rst`.
-
-**The block is not signed off.** The whole sign-off of release 1.5 had not
-ended when this file was last written (see Status).
+**The block is not signed off.** The whole sign-off of release 1.6 had not
+ended when this file was last written: every check that had reported
+passes, and the two timing audits were still running (see Status).
 
 ## Targets
 
-Measured on release 1.5 by the flow and its own checks on the build of
-5185889 (CI on a clean clone of e70bae0, the same layout), the bench on the
-RTL frozen at 6265bd2, and the sign-off's timing checks (`signoff run
---only electrical,slack,parasitics,corners`) on that build
-(`runs/release-1.5.rst`). The whole sign-off of e70bae0 was still running
-when this table was written (Status). SRAM timing rests on the kit's
-typical-only views, so paths through SRAMs are estimates.
+Measured on release 1.6 by the flow and its own checks on the build of
+5620b58 (a clean clone, with the slew ECO run on a copy of its build), the
+bench on the RTL frozen at 2ec5f2d, and the whole sign-off of that build as
+far as Status says. SRAM timing rests on the kit's typical-only views, so
+paths through SRAMs are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | worst setup +9.1 ps in the sign-off's slack check, 45 of 45 items in both modes at SS, TT and FF; flow +4.4 ps after extraction | met |
-| hold at FF, 8 ps uncertainty | no negative slack | worst +9.1 ps in the sign-off's slack check; flow +9.5 ps | met |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | worst setup +7.9 ps in the sign-off's slack check (functional mode at SS), 45 of 45 items in both modes at SS, TT and FF; flow +3.7 ps after extraction | met |
+| hold at FF, 8 ps uncertainty | no negative slack | worst +7.8 ps in the sign-off's slack check (shift mode at FF); flow +9.3 ps | met |
 | port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | the early sign-off of the placed design passes (CI); the whole sign-off's `sdc` and `constrained` had not reported | not judged in this release |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
 | latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 127 in `drain_wait`; 128 in the worst of 400 `latency_random` runs (`make latency-sweep`); 123, 127 and 128 in `moves_latency`; budget by step 69 + 5 + 27 + 18 + 3 (`make latency-steps`) | met, no margin in `moves_latency` and `latency_random` |
 | stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst, `queue_drops` and the late bursts of `drain_wait` at six and three lanes included (`make bench-directed`) | met |
-| reader load | a lane sustains F = 35 a crossing | 150 crossings at F = 35, 34 and 33 in every lane, no `bx_start` refused, at six and three lanes (`sustain_35`) | met |
+| reader load | a lane sustains F = 35 a crossing | no `bx_start` refused in `sustain_35` (150 crossings at F = 35, 34 and 33 in every lane), in `sustain_gaps` (one lane at F = 35 with an empty slot and late headers for 60 frames, then 150 drawn crossings at F = 35 in every lane) and in the 64 runs of `make sustain-sweep` (32 seeds at each size), at six and three lanes | met |
 | crossing numbers and neighbours | `out_bx` is the crossing sent; moves only into a neighbour of the same run | `refused_numbering` and `quick_restart` pass at six and three lanes | met |
-| starting utilization | 66% | 66.01% | met |
-| outline | 1.4:1, west and east short | core 255.690 x 182.790 um (1.399:1), die 260.010 x 187.110 um | met |
+| starting utilization | 66% | 66.00% | met |
+| outline | 1.4:1, west and east short | core 255.096 x 182.250 um (1.400:1), die 259.416 x 186.570 um | met |
 | pins | inputs west, outputs east, AHB and test north | all pins on their edges, none south (`make check-final`) | met |
 | macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 (`make check-final`) | met |
 | scan | 15 balanced core chains, chain 15 on hclk | all 16 shift in the routed netlist (`make scan-shift`, CI) | met |
 | signal layers | M1 to M7 | M1 to M7 in the routed DEF | met |
 | router violations | none | 0 after detailed routing and after the routed repair | met |
 | global route overflow | none | 8 tracks on 8 gcell edges over the adjusted capacity after the repairs, every edge with free tracks | open |
-| slew, capacitance | Liberty's limits | sign-off electrical 13 of 13 | met |
-| synthesized cells | about 80,000 at six lanes | 153,973 (31,317 registers), 187,761 standard cells in the routed netlist | over the plan |
-| SLVT share | at most 28% of cells | 24.87% of 187,761 routed standard cells (`make check-vt-final`) | met |
+| slew, capacitance | Liberty's limits | sign-off electrical 13 of 13, after the slew ECO on the scan enable tree (20 pins at 0.338 ns against 0.32 ns before) | met |
+| synthesized cells | about 80,000 at six lanes | 151,788 (31,317 registers), 185,641 standard cells in the routed netlist | over the plan |
+| SLVT share | at most 28% of cells | 24.86% of 185,641 routed standard cells (`make check-vt-final`) | met |
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`, CI) | met |
-| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` (CI) | met |
-| clock tree | | `clk` 385.4 ps insertion, 47.5 ps skew at SS (`make final` clock report) | |
-| IR drop at virus power | 2.4% per rail | sign-off ir on the virus (whole run of e70bae0): 10.1 mV (1.60%) on VDD, 10.2 mV (1.62%) on VSS; sustained run 9.2 mV (1.46%), 9.3 mV (1.47%) | met |
-| virus power | at least 1.2 times sustained standard-cell power | 93.61 mW against 78.99 mW, 1.185 (`runs/virus-3.rst`) | missed |
+| equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` (CI); the sign-off's `equiv` passes | met |
+| clock tree | | `clk` 380.5 ps insertion, 43.8 ps skew at SS (`make final` clock report) | |
+| IR drop at virus power | 2.4% per rail | sign-off ir on the virus (whole run of 5620b58): 9.98 mV (1.58%) on VDD, 9.79 mV (1.55%) on VSS; sustained run 9.16 mV (1.45%), 8.83 mV (1.40%) | met |
+| virus power | at least 1.2 times sustained standard-cell power | 92.74 mW against 77.19 mW, 1.201 (`make virus-ratio`, `runs/virus-4.rst`) | met |
 
 ## Status
 
-The whole sign-off of release 1.5 runs in a clean clone of e70bae0 (`make
-signoff RUN_NAME=release-1.5 SIGNOFF_RUN_FLAGS=--record`, started at 06:20;
-its build reproduced the working build's routed DEF, md5 570bff18). As far
-as it had reported when this file was last written (excerpt of its output;
-`runs/signoff-release-1.5.txt` has every check line reported):
+The whole sign-off of release 1.6 runs in a clean clone pulled to 5620b58
+(`make signoff RUN_NAME=release-1.6 SIGNOFF_RUN_FLAGS=--record`, from
+17:20, on the clone's build with the slew ECO). As far as it had reported
+when this file was last written (excerpt of its output;
+`runs/signoff-release-1.6.txt` has every check line reported):
 
-    PASS  rebuilt, size, design, placement, structure, grid, crossings, lvs, equiv
-    PASS  bench 17 of 17, rtl, coverage, macros, electrical 13 of 13, parasitics
-    PASS  slack 45 of 45, corners, power 4 of 4, ir 2 of 2, routing, gatesim 24 of 24, drc
-    PASS  mutants      2 of 2 items passed
+    PASS  rebuilt, size, design, structure, grid, placement, equiv, lvs, crossings
+    PASS  bench 17 of 17, rtl, macros, electrical 13 of 13, parasitics
+    PASS  slack 45 of 45 (setup +7.9 ps, hold +7.8 ps), corners, coverage
+    PASS  power 4 of 4, ir 2 of 2, gatesim 24 of 24, routing, drc
+    PASS  mutants      2 of 2 items passed, 7594 s
     N/A   lock (the clone has no lock to compare), frozen, antenna
     not reported: clocks, exceptions, constrained, sdc, goals, record (the
     two single-thread timing audits were still running)
 
-On the working build of the same layout, `signoff run signoff/mta.toml
---only electrical,slack,parasitics,corners` gives:
-
-    PASS  electrical   13 of 13 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  slack        45 of 45 items passed (setup +9.1 ps, hold +9.1 ps)
-    PASS  corners      11 of 11 items passed
+The first whole sign-off, of c2368c1 before the slew ECO, failed its
+electrical check on 20 scan enable pins (0.338 ns against 0.32 ns) and was
+stopped; the ECO step that mends it is in the ECO stage since 5620b58
+(`runs/release-1.6.rst`, Slew ECO). The own checks of `make signoff`
+follow the sign-off in the clone. Of them, `make handoff-check` was run
+ahead on the same build and fails as listed below, `make power-sustained`,
+`make virus-ratio` (1.201) and `make ir-maps` were run ahead and pass, and
+CI ran the rest of the own checks on a clean clone of 01793f8 (16 of 16
+steps, same routed DEF).
 
 Closed: the specification, interface and review table; the reference model;
-the RTL at six lanes with the stub queue that passes emptied entries, keeps
-its drain deadline on live entries and leaves the bank port to the reader
-without contention, frozen; no stub of legal traffic lost and F = 35
-sustained in every bench run at six and three lanes; crossing numbers and
-moves across refused frames and quick restarts; the latency within 128
-cycles in every bench run, `moves_latency`, `drain_wait` and 400 seeded
-`latency_random` runs included; the bench (12 runs in the sign-off, 16
-directed runs and the 400-run sweep in CI) with coverage and mutants; both
-SDC modes; the layout at full size to a merged GDS with no router
-violation, positive setup and hold slack in both modes at all three
-corners and no slew over Liberty's limits; equivalence of the routed
-netlist with the RTL; the scan shift through all 16 chains and MBIST on
-the routed netlist; the sign-off's power and IR checks, which run now with
-the SRAM views without internal power; the pin order and the integration
-notes.
+the RTL at six lanes, frozen, with the stub queue that writes in every idle
+port cycle and keeps its drain deadline on live entries without a margin
+cycle; no stub of legal traffic lost and F = 35 sustained in every bench
+run at six and three lanes, `sustain_gaps` and its 64-run sweep included;
+crossing numbers and moves across refused frames and quick restarts; the
+latency within 128 cycles in every bench run, `moves_latency`,
+`drain_wait` and 400 seeded `latency_random` runs included; the bench (12
+runs in the sign-off, 18 directed runs and the two sweeps in CI) with
+coverage and mutants; both SDC modes; the layout at full size to a merged
+GDS with no router violation and positive setup and hold slack in both
+modes at all three corners; equivalence of the routed netlist with the
+RTL; the scan shift through all 16 chains and MBIST on the routed netlist;
+the sign-off's power and IR checks on both workloads; the virus at 1.2
+times the sustained run again; the pin order and the integration notes.
 
 Open, each with its reason:
 
-- The virus draws 1.185 times the sustained run's standard-cell power,
-  against 1.2 (1.207 on release 1.4 with the same vectors): the new queue
-  logic adds about the same power to both runs, and headers placed late in
-  the frame gained only 0.14 mW (`runs/virus-3.rst`). `make virus-ratio`
-  fails on it.
-- `make handoff-check` fails on 40 AHB input figures of release 1.5: the
-  SS timing model asks for up to 16.00 ps more hold and 13.73 ps more setup
-  than the hand-off netlist timed in the open timer, as on releases 1.2 and
-  1.3, so a top timed with the model is safe there but pays for it
-  (`doc/integration.rst`, Own check of the views).
-- No whole sign-off of the released layout has a verdict yet. The whole
-  run needs about four and a half hours on this machine, most of it in the
-  two single-thread timing audits, and was still running when this file
-  was last written.
+- The whole sign-off of release 1.6 has no verdict yet. The run needs
+  about five hours on this machine, most of it in the two single-thread
+  timing audits (`clocks`, `exceptions`, `constrained`, `sdc`), which had
+  not reported when this file was last written. The port budgets are
+  therefore not judged in this release beyond the early sign-off of CI.
+- `make handoff-check` fails on two hold figures of release 1.6, the AHB
+  inputs `haddr[13]` and `haddr[14]`, where the SS timing model asks
+  14.24 ps more than the hand-off netlist timed in the open timer, against
+  a tolerance of 6 ps (40 figures up to 16.00 ps on release 1.5). The model
+  is the conservative side, so a top timed with it is safe there but pays
+  for it; why the two timers read these AO32x1 arcs differently on some
+  layouts only was not traced (`doc/integration.rst`, Own check of the
+  views). It stands in `signoff/pending`.
+- The virus ratio passes with 0.001 to spare (`runs/virus-4.rst`), so a
+  layout that moves a milliwatt from the virus to the sustained run would
+  miss again.
 - Global routing ends with 8 tracks over on 8 gcell edges after the
   repairs, one each; every edge has free tracks and detailed routing ends
   with no violation. The attempts on release 1.3's layout are in
@@ -159,24 +152,30 @@ Open, each with its reason:
   wider hold margin at the tree, keeping the repair's buffers in place
   (kept), and scan order by clock tree (`SCAN_ORDER_BY_TREE=1`, off). None
   was tried again on this outline.
-- Mutants: of the sign-off's draw on 6265bd2 (make test in CI on e70bae0,
-  26 of 30 and 16 of 20 caught), three survivors lie in the stub queue and
-  reader. Two now have directed runs: `short_frames` kills the vacancy
-  test's mutant, and `headerless_tail` kills the mutant of the finished
-  crossing's slot latch in the simulator, which starts registers unknown;
-  from a start of zero that mutant changes no port, since every stub still
-  queued after a crossing finishes belongs to a slot that was never opened.
-  The third, the tag test of a queue's write of the open slot's stub, needs
-  a reader that waits for solver credit while its queue is past the drain
-  deadline, which no run reaches: closing tokens are at least eight cycles
-  apart and a result leaves the solver about 18 cycles after its token, so
-  at most three candidates are outstanding when the next one starts. The
-  five older survivors stand as below.
-- The ECO steps of release 1.4 that the new layout does not need,
-  `flow/register_vt.tcl` (capture registers to SLVT) and `flow/slew_vt.tcl`
-  (drivers of slow constant nets to SLVT), stay in the tree but left the
-  ECO stage at 8cc8378; they run at acf3222. Run on this layout they
-  changed nothing, and the routed DEF is the same without them.
+- Mutants: of the sign-off's draw on 2ec5f2d (make test in CI on 01793f8,
+  26 of 30 and 15 of 20 caught), four survivors lie in the stub queue and
+  reader. The new one inverts `urgent` in the queue's write of the open
+  slot's stub while the reader waits for solver credit, the same case as
+  the tag test's survivor below, and no run reaches it either. Two have
+  directed runs: `short_frames` kills the vacancy test's
+  mutant, and `headerless_tail` kills the mutant of the finished crossing's
+  slot latch in the simulator, which starts registers unknown; from a start
+  of zero that mutant changes no port, since every stub still queued after
+  a crossing finishes belongs to a slot that was never opened. The third,
+  the tag test of a queue's write of the open slot's stub, needs a reader
+  that waits for solver credit while its queue is past the drain deadline,
+  which no run reaches: closing tokens are at least eight cycles apart and
+  a result leaves the solver about 18 cycles after its token, so at most
+  three candidates are outstanding when the next one starts. The five older
+  survivors stand as below.
+- `sustain_gaps` holds the reader load with drawn placements and one
+  written shape, and the specification's argument covers candidates of
+  eight stubs or more. Stubs without a candidate and repeated stubs, which
+  pass the head without issue cycles, are not in its drawn crossings, so F
+  = 35 with them is covered only where other runs place them.
+- The capture register swap of release 1.4, `flow/register_vt.tcl`, stays
+  in the tree outside the ECO stage; it runs at acf3222. The slew swap,
+  `flow/slew_vt.tcl`, is back in the ECO stage since 5620b58.
 
 Weaknesses of the bench, found while building the `moves_latency` run.
 Four of them are mended:
@@ -242,16 +241,16 @@ Not mended:
   one run in three on the RTL before the mend), so `make latency-sweep`
   runs 200 seeds; its generator drops planned stubs that find no place in
   index order, so heavy crossings are lighter than planned in the lanes
-  placed last. Its worst crossing on 6265bd2 is 128 cycles, on the limit.
+  placed last. Its worst crossing on 6265bd2 and on 5bcd312 is 128 cycles, on the limit.
 - `short_frames` depends on the cycle at which a queue is emptied by the
   direct feed; a change to the pipeline would move that cycle and the run
   would stop checking it without failing.
 
-Eight mutants of the sign-off's draw survive on 6265bd2 (26 of 30 and
-16 of 20 caught, runs that hang counted as caught, against thresholds of
-85% and 70%; `make test` in CI on e70bae0, before `short_frames` and
-`headerless_tail` were written): three in the stub queue and reader,
-listed under Open, and five that survived in releases 1.0 to 1.4 as well.
+Nine mutants of the sign-off's draw survive on 2ec5f2d (26 of 30 and
+15 of 20 caught, runs that hang counted as caught, against thresholds of
+85% and 70%, in `make test` of the CI run on 01793f8): four in the stub
+queue and reader, listed under Open, and five that survived in releases
+1.0 to 1.4 as well.
 Each of those five was applied to a copy of the RTL and run against the
 bench: one is equivalent (a header queue room test that is always true), one
 changes only `out_data` words whose valid bit is low, and three (an AHB
@@ -264,40 +263,40 @@ sign-off times the whole block in one piece.
 
 ### RTL freeze
 
-The RTL is frozen again at commit 6265bd2 (`runs/rtl-freeze.rst`). Since
-the freeze at b7b30f4 it mends the latency fault of Release 1.5, with two
-directed bench runs and the sweep. The first synthesis of the frozen RTL
-has 153,973 cells (31,317 registers), and the 66% rule gives a core of
-255.690 x 182.790 um and a die of 260.010 x 187.110 um (48,651 um2). A
-later change to `rtl/` needs a reason from a report, a review or a failing
-test, named in its commit and in a run record.
+The RTL is frozen again at commit 2ec5f2d (`runs/rtl-freeze.rst`). Since
+the freeze at 6265bd2 it mends the throughput fault of Release 1.6, with
+the directed run `sustain_gaps` and its sweep. The first synthesis of the
+frozen RTL has 151,788 cells (31,317 registers), and the 66% rule gives a
+core of 255.096 x 182.250 um and a die of 259.416 x 186.570 um. A later
+change to `rtl/` needs a reason from a report, a review or a failing test,
+named in its commit and in a run record.
 
 ### Power and IR drop
 
 The virus vectors come from `scripts/power_virus.py`, which reads the
 synthesized netlist and assigns stub, candidate, table and weight values
 greedily by the load they switch, with a search of the candidate types on a
-copy of the lane's accumulator, solver and dividers; the specification's
-section "Power workloads" gives the method, and `runs/virus-1.rst` to
-`runs/virus-3.rst` give the attempts. Both workloads are measured over
-crossings 4 to 12 of their bench runs, at SS on the routed netlist with
-extracted parasitics, by the sign-off's power and IR checks (the whole
-sign-off of e70bae0 for the virus, `make power-sustained` on the working
-build for the sustained run). The SRAMs enter at the specification's
-powers through the limits, on views without internal power of their own:
+copy of the lane's accumulator, solver and dividers. The vectors use four
+candidate types, lay the stubs out so that chamber kinds alternate, and send
+the candidates late in the frame. The specification's section "Power
+workloads" gives the method, and `runs/virus-1.rst` to `runs/virus-4.rst`
+give the attempts. Both workloads are measured over crossings 4 to 12 of
+their bench runs, at SS on the routed netlist with extracted parasitics, by
+the sign-off's power and IR checks (the whole sign-off of 5620b58 for the
+virus, `make power-sustained` on the same build for the sustained run). The
+SRAMs enter at the specification's powers through the limits, on views
+without internal power of their own:
 
 | Workload | All, mW | Standard cells, mW | SRAMs, mW | Drop VDD / VSS |
 |---|---|---|---|---|
-| virus | 129.51 | 93.61 | 35.90 | 10.1 mV (1.60%) / 10.2 mV (1.62%) |
-| sustained | 114.32 | 78.99 | 35.33 | 9.2 mV (1.46%) / 9.3 mV (1.47%) |
+| virus | 128.42 | 92.74 | 35.68 | 9.98 mV (1.58%) / 9.79 mV (1.55%) |
+| sustained | 112.45 | 77.19 | 35.26 | 9.16 mV (1.45%) / 8.83 mV (1.40%) |
 
-The virus's total is the instance table's cells and SRAMs plus the
-specification's 31.2 mW of SRAM access; its report was not written when
-this file was. The virus draws 1.185 times the sustained run's standard-cell
-power, short of 1.2: the new queue logic adds about the same power to both
-runs (`runs/virus-3.rst`). `make ir-check`, the project's drop estimate,
-stays as a cross-check, and the maps below (`make ir-maps`) are of release
-1.4's estimates; neither was run again on release 1.5.
+The virus draws 1.201 times the sustained run's standard-cell power (`make
+virus-ratio`), against at least 1.2. `make ir-check`, the project's drop
+estimate, stays as a cross-check. The maps below (`make ir-maps`) are of
+release 1.6, drawn from the drop estimate with the cells at the instance
+powers of these two runs.
 
 ![Static drop of the virus](doc/ir_virus.png)
 
@@ -306,7 +305,9 @@ stays as a cross-check, and the maps below (`make ir-maps`) are of release
 ### Equivalence
 
 `make equivalence` proves the flow's last netlist, `build/mta/final.v`
-(routed, scan chains stitched), equal to the RTL. On release 1.5's netlist the proof took 74 s at 4 threads in CI, with the release's sign-off running beside it. The proof has these limits:
+(routed, scan chains stitched), equal to the RTL. On release 1.6's netlist
+the proof took 88 s at 4 threads in CI, with that release's sign-off running
+beside it. The proof has these limits:
 
 - `scan_en` is held low and `scan_out` is left out, since the RTL ties it
   low; the chains themselves are checked by `make scan-shift`.
@@ -359,8 +360,8 @@ inputs changes:
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make virus` | virus vectors from the synthesized netlist |
 | `make latency-moves` | the bench's `moves_latency` run in the simulator, failing on a crossing over 128 cycles |
-| `make bench-directed` | the directed runs `queue_drops`, `sustain_35`, `refused_numbering`, `quick_restart`, `drain_wait` and `latency_random`, each at six and at three lanes, failing unless every run ends in BENCH PASS |
-| `make latency-sweep` | `latency_random` with seeds 1 to 200 at six and at three lanes, failing unless every run passes, with the worst crossing |
+| `make bench-directed` | the directed runs `queue_drops`, `sustain_35`, `refused_numbering`, `quick_restart`, `drain_wait`, `latency_random`, `short_frames`, `headerless_tail` and `sustain_gaps`, each at six and at three lanes, failing unless every run ends in BENCH PASS |
+| `make latency-sweep`, `make sustain-sweep` | `latency_random` with seeds 1 to 200 and `sustain_gaps` with seeds 1 to 32, at six and at three lanes, failing unless every run passes, with the worst crossing |
 | `make latency-steps` | sparse_full with the bench's latency probe, split into the steps of the specification's latency budget |
 | `make sram-views` | the SRAM Liberty views that the sign-off reads: the kit's views without their internal power, checked equal to them otherwise (`make sram-views-fails` shows the check failing) |
 | `make power-sustained`, `make virus-ratio` | power of the sustained run, and the virus's ratio to it |
@@ -382,7 +383,7 @@ its failing input: the drop check, the routed design check, the floorplan
 check of the routed design, the clock report, the SLVT share, the X checks,
 the scan shift, equivalence, the virus ratio, the IR maps, the check of the
 hand-off views, the pin order, the SRAM views, the `moves_latency` run, the
-directed runs, the latency sweep and the latency steps. A failed step does not
+directed runs, the two seed sweeps and the latency steps. A failed step does not
 stop the others, but nothing runs without a GDS. The target ends with the
 lists of passed and failed steps and fails when any step failed. During its
 build the routed design check only reports, so that the sign-off still
@@ -402,14 +403,14 @@ these:
 - a cell supply pin that is not on VDD or VSS, or a shape of either grid
   that is not joined to the rest
 
-A router violation or negative slack passes as open when
-`signoff/pending` lists a row for the `routing` or `slack` check; unrouted
-nets and supply faults are never excused. `make check-routed-fails` shows
-the check failing on a database with one wire, one VDD pin and the VSS
-terminal taken off, on a router log and a DRC report with violations, on
-negative slack and on a missing report. The sign-off's own routing and slack checks, which are
-more thorough (opens, shorts, slack from its own extraction), run in
-`make signoff`.
+A router violation or negative slack passes as open when `signoff/pending`
+lists a row for the `routing` or `slack` check; unrouted nets and supply
+faults are never excused. `make check-routed-fails` shows the check failing
+on a database with one wire, one VDD pin and the VSS terminal taken off, on
+a router log and a DRC report with violations, on negative slack and on a
+missing report. The sign-off's own routing and slack checks, which are more
+thorough (opens, shorts, slack from its own extraction), run in `make
+signoff`.
 
 ### Continuous integration
 
@@ -423,7 +424,7 @@ with thread counts pinned to share the 15 cores of the CI machine:
   check's failing inputs, the sign-off placement check of the routed design,
   equivalence of the routed netlist with the RTL, the own checks of the
   netlists with their failing inputs, the bench's `moves_latency` run
-  (`make latency-moves`) and the latency sweep (`make latency-sweep`); the
+  (`make latency-moves`) and the two seed sweeps (`make latency-sweep`, `make sustain-sweep`); the
   equivalence check's failing input runs on 4
   threads beside these steps, once the flow has ended
 - the early sign-off of the placed design on 3 threads, started when
@@ -432,31 +433,32 @@ with thread counts pinned to share the 15 cores of the CI machine:
 The log of a step in the background is printed whole when the step ends,
 and the run closes with a count of passed and failed steps.
 
-Step times of a local run of `.ci/run` on a clean clone of 3ba3bef with an
-empty HOME, which passed all 15 steps in 1,200 s. It ran at a lower
-priority beside the whole sign-off of release 1.5 (three jobs) and the
-sustained power run:
+Step times of a local run of `.ci/run` on a clean clone of 01793f8 with an
+empty HOME, which passed all 16 steps in 1,649 s. It ran at a lower
+priority beside the whole sign-off of release 1.6 (three jobs):
 
 | Step | Threads | Time |
 |---|---|---|
-| test command (bench, coverage, mutants), in the background | 6 | 787 s |
-| directed bench runs and latency steps | 2 | 9 s |
-| flow, synthesis to placement | 6 | 160 s |
-| early sign-off, in the background from placement | 3 | 909 s |
-| floorplan check and its failing inputs | 1 | 12 s |
-| flow, placement to GDS with the routed design check | 6 | 663 s |
-| routed design check's failing inputs, sign-off placement check | 1 to 6 | 49 s |
-| `make equivalence-fails`, in the background from here | 4 | 223 s |
-| `make equivalence` | 4 | 74 s |
+| test command (bench, coverage, mutants), in the background | 6 | 830 s |
+| directed bench runs and latency steps | 2 | 15 s |
+| flow, synthesis to placement | 6 | 204 s |
+| early sign-off, in the background from placement | 3 | 1,073 s |
+| floorplan check and its failing inputs | 1 | 14 s |
+| flow, placement to GDS with the routed design check | 6 | 941 s |
+| routed design check's failing inputs, sign-off placement check | 1 to 6 | 64 s |
+| `make equivalence-fails`, in the background from here | 4 | 239 s |
+| `make equivalence` | 4 | 88 s |
 | `make ci-own-checks` | 2 | 27 s |
 | `make latency-moves` | 2 | 1 s |
-| `make latency-sweep` | 2 | 205 s |
+| `make latency-sweep` | 2 | 231 s |
+| `make sustain-sweep` | 2 | 64 s |
 
-The early sign-off and the broken netlist's equivalence run end last; the
-clone's routed DEF equals release 1.5's (md5 570bff18). `make
+The early sign-off and the broken netlist's equivalence run end last. The
+clone's routed DEF equals release 1.6's (md5 1f29074f). `make
 latency-moves` failed at 130 cycles on the RTL before the ROB bypass, and
-each directed run fails on the RTL of 3b0a41d, so both are seen failing on
-a bad design.
+each directed run fails on the RTL of 3b0a41d, or for the later runs on
+the RTL before their mend, so all are seen failing on a bad design. `make
+sustain-sweep` with two seeds fails all four runs on the RTL of 6265bd2.
 
 ### MBIST and scan
 
