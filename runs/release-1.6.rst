@@ -125,3 +125,34 @@ The clone, pulled to 5620b58 and with the ECO'd build, ran ``make signoff
 RUN_NAME=release-1.6 SIGNOFF_RUN_FLAGS=--record`` from 17:20, with no stage
 to redo; the whole ``signoff run signoff/mta.toml -j 3 --record`` started
 at about 17:21.
+
+By 19:31 every check that had reported passes (``runs/signoff-release-1.6.txt``),
+25 of them, among them bench 17 of 17, electrical 13 of 13, slack 45 of 45
+(worst setup +7.9 ps in the functional mode at SS, worst hold +7.8 ps in
+the shift mode at FF), power, ir, gatesim, drc and mutants; ``lock``,
+``frozen`` and ``antenna`` are not applicable. The two single-thread timing
+audits (``clocks``, ``exceptions``, ``constrained``, ``sdc``, then
+``goals`` and ``record``) were still running; the functional audit started
+at 18:13.
+
+Checks run ahead of the clone's own steps, on its build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make power-sustained`` (``--out`` of its own)
+     - pass, 112.45 mW, 77.19 mW of standard cells, drop 9.16 mV and 8.83 mV
+   * - virus ratio, whole sign-off's virus against it
+     - 92.74 mW against 77.19 mW, 1.201, pass
+   * - ``make ir-maps``
+     - virus 9.7 mV and 9.6 mV, sustained 8.9 mV and 8.6 mV in the estimate
+   * - ``make handoff-check``
+     - fails on the hold of ``haddr[13]`` and ``haddr[14]`` (14.24 ps against 6 ps), listed in ``signoff/pending``
+
+CI (``.ci/run`` on a clean clone of 01793f8, empty HOME) passed 16 of 16
+steps in 1,649 s and rebuilt the same routed DEF (md5 1f29074f).
+
+Not run: the own steps of ``make signoff`` after the sign-off, which wait
+for it in the clone.
