@@ -442,7 +442,7 @@ sram-views-fails: $(SRAM_VIEWS)
 SIGNOFF_VIEWS ?= handoff
 SIGNOFF_STEPS = signoff-run power-sustained sram-views-fails ir-check ir-check-fails check-routed check-routed-fails check-final check-fails \
   clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
-  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves bench-directed latency-sweep sustain-sweep latency-steps \
+  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves bench-directed latency-sweep sustain-sweep sustain-repeats latency-steps \
   handoff-check handoff-check-fails pin-order-check pin-order-check-fails
 
 .PHONY: signoff-run
@@ -534,6 +534,15 @@ bench-directed: FORCE
 	  [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1));)) \
 	echo "bench-directed: $$failed of $(words $(DIRECTED_TESTS) $(DIRECTED_TESTS)) runs failed"; \
 	[ $$failed -eq 0 ]
+
+# KNOWN MISS
+# sustain_repeats fills the drawn crossings of sustain_gaps up to 32 stubs a lane with repeated stubs
+# and stubs without a candidate, legal traffic at F = 35. It fails on the frozen RTL, since a repeat
+# that reaches the reader by the direct feed still takes an issue cycle; signoff/pending lists it. It
+# runs in make signoff, not in CI.
+.PHONY: sustain-repeats
+sustain-repeats: FORCE
+	$(MAKE) --no-print-directory bench-directed DIRECTED_TESTS=sustain_repeats DIRECTED_WORK=$(CHECKS_WORK)/repeats
 
 # SEED SWEEPS
 # latency_random over many seeds at six and three lanes, every run held to the latency budget, and

@@ -3592,6 +3592,7 @@
   localparam int GAPS_LANE = 2;
   localparam int GAPS_WRITTEN = 60;
   localparam int GAPS_DRAWN = 150;
+  localparam int GAPS_EXTRAS = 150;
 
   function automatic void gaps_stub(ref cycle_t f[$], input int stream, input int cycle, input int index,
                                     input int station);
@@ -3641,12 +3642,16 @@
   // 16, 11 and one without; 8, 11, 8 and one with a single stub. A lane's shape goes to its slots in
   // drawn order and its headers near drawn cycles of the whole frame, its second half or its last two
   // cycles. Each stub takes a drawn stream, and each stream's words in index order take drawn word
-  // places over the frame or from a drawn cycle on.
-  function automatic void gaps_drawn_crossing(ref cycle_t f[$]);
+  // places over the frame or from a drawn cycle on. With extras, each lane also gets a drawn number of
+  // stubs up to its limit of 32: repeats of a station that a slot with stubs already has, and stubs of
+  // a slot without a header on distinct stations. They go into the streams with the other stubs of
+  // their index.
+  function automatic void gaps_drawn_crossing(ref cycle_t f[$], input bit extras = 0);
     int shapes[3][4] = '{'{11, 8, 8, 0}, '{16, 11, 0, -1}, '{8, 11, 8, 1}};
     int stubs[INDEX_LIMIT];   // -1: no candidate
     int t0[INDEX_LIMIT];
     int inv_beta[INDEX_LIMIT];
+    int added[INDEX_LIMIT];
     int lanes[$];
     int used[3] = '{0, 0, 0};
     stub_t all[$];
@@ -3692,11 +3697,36 @@
       end
     end
 
+    // extra stubs a lane
+    foreach (added[k]) added[k] = 0;
+    if (extras)
+      for (int l = 0; l < LANES; l++) begin
+        int room = 32;
+        int fitted[$];
+        int headerless[$];
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          int k = l + LANES * slot;
+          if (stubs[k] > 0) begin
+            room -= stubs[k];
+            fitted.push_back(k);
+          end
+          if (stubs[k] < 0) headerless.push_back(k);
+        end
+        repeat (rng.range(0, room))
+          if (headerless.size() > 0 && rng.chance(50)) added[headerless[0]]++;
+          else added[fitted[rng.range(0, fitted.size() - 1)]]++;
+      end
+
     // stubs in index order, each on a drawn stream with room left
     for (int k = 0; k < INDEX_LIMIT; k++)
-      if (stubs[k] > 0) begin
+      if (stubs[k] > 0 || added[k] > 0) begin
         int stations[$];
-        slot_stations(stubs[k], stations);
+        if (stubs[k] > 0) begin
+          slot_stations(stubs[k], stations);
+          for (int j = 0; j < added[k]; j++) stations.push_back(stations[rng.range(0, stubs[k] - 1)]);
+        end else
+          slot_stations(added[k], stations);
+        if (added[k] > 0) shuffle_indices(stations);
         foreach (stations[j]) begin
           stub_t s;
           int entry;
@@ -3718,32 +3748,48 @@
     end
   endfunction
 
-  // F and stub count of one lane in a frame
-  function automatic void lane_load(cycle_t f[$], int lane, output int fit_time, output int stub_count);
+  // F of one lane in a frame, from distinct stations, with its stubs, repeated stubs and stubs of slots
+  // without a header
+  function automatic void lane_load(cycle_t f[$], int lane, output int fit_time, output int stub_count,
+                                    output int repeats, output int headerless);
+    int stations[SLOTS];
     int stubs[SLOTS];
     bit header[SLOTS];
+    bit seen[SLOTS][STATIONS];
     foreach (stubs[slot]) begin
+      stations[slot] = 0;
       stubs[slot] = 0;
       header[slot] = 0;
+      foreach (seen[slot][station]) seen[slot][station] = 0;
     end
     stub_count = 0;
+    repeats = 0;
     foreach (f[c]) begin
       for (int w = 0; w < 2; w++)
         if (f[c].cand_valid[w] && int'(f[c].cand_data[48*w +: 5]) % LANES == lane)
           header[int'(f[c].cand_data[48*w +: 5]) / LANES] = 1;
       for (int w = 0; w < 6; w++)
         if (f[c].stub_valid[w] && int'(f[c].stub_data[40*w +: 5]) % LANES == lane) begin
-          stubs[int'(f[c].stub_data[40*w +: 5]) / LANES]++;
+          int slot = int'(f[c].stub_data[40*w +: 5]) / LANES;
+          int station = int'(f[c].stub_data[40*w+5 +: 4]);
+          stubs[slot]++;
           stub_count++;
+          if (seen[slot][station]) repeats++;
+          else stations[slot]++;
+          seen[slot][station] = 1;
         end
     end
     fit_time = 0;
-    foreach (stubs[slot]) if (header[slot]) fit_time += (stubs[slot] > 8) ? stubs[slot] : 8;
+    headerless = 0;
+    foreach (stations[slot])
+      if (header[slot]) fit_time += (stations[slot] > 8) ? stations[slot] : 8;
+      else headerless += stubs[slot];
   endfunction
 
   // One run of measured crossings and the run's trailing frame: no bx_start may be refused, every
   // crossing must come out, and no counter of contention may move but the two that a refusal moves.
-  task automatic gaps_part(string name, cycle_t frames[$], int crossings);
+  // DUP_STUBS must count exactly the repeated stubs of the part.
+  task automatic gaps_part(string name, cycle_t frames[$], int crossings, int repeats = 0, string load = "");
     int value[COUNTERS];
     int allowed[9] = '{CNT_CANDIDATES, CNT_STUBS, CNT_VETOES, CNT_MOVES, CNT_SLOW, CNT_LOST_MOVES, CNT_RESULTS,
                        CNT_OVERRUNS, CNT_OUTSIDE};
@@ -3754,15 +3800,21 @@
     finish_run(name);
     read_counters(value);
     foreach (model.latencies[i]) if (model.latencies[i] > worst) worst = model.latencies[i];
-    $display("BENCH note: %s: %0d of %0d bx_start refused, OVERRUNS %0d, %0d of %0d crossings released, worst latency %0d cycles",
-             name, model.refusals, crossings + 1, value[CNT_OVERRUNS], model.latencies.size(), crossings, worst);
+    $display("BENCH note: %s: %0d of %0d bx_start refused, OVERRUNS %0d, %0d of %0d crossings released, worst latency %0d cycles%s",
+             name, model.refusals, crossings + 1, value[CNT_OVERRUNS], model.latencies.size(), crossings, worst,
+             (repeats > 0) ? $sformatf(", %s, DUP_STUBS %0d", load, value[CNT_DUP_STUBS]) : "");
     if (model.refusals != 0 || value[CNT_OVERRUNS] != 0)
       fail($sformatf("%s: %0d bx_start refused, OVERRUNS %0d, the lanes fall behind at F = 35", name, model.refusals,
                      value[CNT_OVERRUNS]));
     if (model.latencies.size() != crossings)
       fail($sformatf("%s: %0d of %0d crossings released", name, model.latencies.size(), crossings));
+    // A refused frame's repeats are counted in OUTSIDE, so the part's own count holds only without
+    // refusals. The model's counter check covers DUP_STUBS in either case.
+    if ((repeats == 0 || model.refusals == 0) && value[CNT_DUP_STUBS] != repeats)
+      fail($sformatf("%s: counter DUP_STUBS is %0d, the part has %0d repeated stubs", name, value[CNT_DUP_STUBS],
+                     repeats));
     for (int i = 0; i < COUNTERS; i++) begin
-      bit listed = 0;
+      bit listed = (i == CNT_DUP_STUBS);
       foreach (allowed[a]) if (allowed[a] == i) listed = 1;
       if (!listed && value[i] != 0)
         fail($sformatf("%s: counter %s is %0d, legal traffic keeps it at 0", name, counter_name(i), value[i]));
@@ -3776,15 +3828,17 @@
     cycle_t f[$];
     int fit_time;
     int stub_count;
+    int repeats;
+    int headerless;
     wait_bridge();
     parity_tables();
 
-    // Both parts are built before either runs. The AHB master draws from the bench's generator, so
+    // The parts are built before any runs. The AHB master draws from the bench's generator, so
     // traffic built after a run would follow the block's timing as well as the seed.
     for (int n = 0; n < GAPS_WRITTEN; n++) begin
       gaps_written_crossing(f, n % 4 < 2);
-      lane_load(f, GAPS_LANE, fit_time, stub_count);
-      if (fit_time != 35 || stub_count != 27)
+      lane_load(f, GAPS_LANE, fit_time, stub_count, repeats, headerless);
+      if (fit_time != 35 || stub_count != 27 || repeats != 0 || headerless != 0)
         fail($sformatf("bench: sustain_gaps frame %0d: lane %0d has F = %0d and %0d stubs", n, GAPS_LANE, fit_time,
                        stub_count));
       written = {written, f};
@@ -3792,8 +3846,8 @@
     for (int n = 0; n < GAPS_DRAWN; n++) begin
       gaps_drawn_crossing(f);
       for (int l = 0; l < LANES; l++) begin
-        lane_load(f, l, fit_time, stub_count);
-        if (fit_time != 35 || f.size() != FRAME)
+        lane_load(f, l, fit_time, stub_count, repeats, headerless);
+        if (fit_time != 35 || repeats != 0 || headerless != 0 || f.size() != FRAME)
           fail($sformatf("bench: sustain_gaps drawn crossing %0d: lane %0d has F = %0d", n, l, fit_time));
       end
       drawn = {drawn, f};
@@ -3801,5 +3855,39 @@
 
     gaps_part("sustain_gaps written", written, GAPS_WRITTEN);
     gaps_part("sustain_gaps drawn", drawn, GAPS_DRAWN);
+    judge_legal_traffic();
+  endtask
+
+  // F = 35 WITH REPEATS AND STUBS WITHOUT A CANDIDATE
+  // The drawn crossings of sustain_gaps, each lane filled up to its 32 stubs with repeated stubs and
+  // stubs of a slot without a header. Repeats keep F at 35, since F counts distinct stations.
+  task automatic test_sustain_repeats();
+    cycle_t extras[$];
+    cycle_t f[$];
+    int fit_time;
+    int stub_count;
+    int repeats;
+    int headerless;
+    int repeats_total = 0;
+    int headerless_total = 0;
+    int full_lanes = 0;
+    wait_bridge();
+    parity_tables();
+    for (int n = 0; n < GAPS_EXTRAS; n++) begin
+      gaps_drawn_crossing(f, 1);
+      for (int l = 0; l < LANES; l++) begin
+        lane_load(f, l, fit_time, stub_count, repeats, headerless);
+        if (fit_time != 35 || stub_count > 32 || f.size() != FRAME)
+          fail($sformatf("bench: sustain_repeats crossing %0d: lane %0d has F = %0d and %0d stubs", n, l,
+                         fit_time, stub_count));
+        repeats_total += repeats;
+        headerless_total += headerless;
+        if (stub_count == 32) full_lanes++;
+      end
+      extras = {extras, f};
+    end
+    gaps_part("sustain_repeats", extras, GAPS_EXTRAS, repeats_total,
+              $sformatf("%0d repeated stubs, %0d without a header, %0d of %0d lanes at 32 stubs", repeats_total,
+                        headerless_total, full_lanes, GAPS_EXTRAS * LANES));
     judge_legal_traffic();
   endtask

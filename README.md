@@ -33,7 +33,9 @@ margin (specification, Stub intake, Queue depth and Reader load). The
 bench's directed run `sustain_gaps`, every lane at F = 35 with idle gaps and
 late headers, fails on the RTL before and passes on this one at six and
 three lanes, and `make sustain-sweep` runs it with 32 seeds at both sizes
-(`runs/rtl-freeze.rst`). The latency figures of release 1.5 stand.
+(`runs/rtl-freeze.rst`). The latency figures of release 1.5 stand. With
+repeated stubs in its traffic a lane at F = 35 still falls behind
+(`sustain_repeats`, listed under Open).
 
 Synthesis gives 151,788 cells, so the 66% rule gives a core of 255.096 x
 182.250 um (two rows lower than release 1.5) and new bump positions. The
@@ -64,7 +66,7 @@ paths through SRAMs are estimates.
 | throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
 | latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 127 in `drain_wait`; 128 in the worst of 400 `latency_random` runs (`make latency-sweep`); 123, 127 and 128 in `moves_latency`; budget by step 69 + 5 + 27 + 18 + 3 (`make latency-steps`) | met, no margin in `moves_latency` and `latency_random` |
 | stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst, `queue_drops` and the late bursts of `drain_wait` at six and three lanes included (`make bench-directed`) | met |
-| reader load | a lane sustains F = 35 a crossing | no `bx_start` refused in `sustain_35` (150 crossings at F = 35, 34 and 33 in every lane), in `sustain_gaps` (one lane at F = 35 with an empty slot and late headers for 60 frames, then 150 drawn crossings at F = 35 in every lane) and in the 64 runs of `make sustain-sweep` (32 seeds at each size), at six and three lanes | met |
+| reader load | a lane sustains F = 35 a crossing | no `bx_start` refused in `sustain_35` (150 crossings at F = 35, 34 and 33 in every lane), in `sustain_gaps` (one lane at F = 35 with an empty slot and late headers for 60 frames, then 150 drawn crossings at F = 35 in every lane) and in the 64 runs of `make sustain-sweep` (32 seeds at each size), at six and three lanes; with repeated stubs a lane falls behind (`sustain_repeats`: 22 of 151 `bx_start` refused at six lanes, 24 at three) | missed with repeated stubs |
 | crossing numbers and neighbours | `out_bx` is the crossing sent; moves only into a neighbour of the same run | `refused_numbering` and `quick_restart` pass at six and three lanes | met |
 | starting utilization | 66% | 66.00% | met |
 | outline | 1.4:1, west and east short | core 255.096 x 182.250 um (1.400:1), die 259.416 x 186.570 um | met |
@@ -113,18 +115,18 @@ steps, same routed DEF).
 Closed: the specification, interface and review table; the reference model;
 the RTL at six lanes, frozen, with the stub queue that writes in every idle
 port cycle and keeps its drain deadline on live entries without a margin
-cycle; no stub of legal traffic lost and F = 35 sustained in every bench
-run at six and three lanes, `sustain_gaps` and its 64-run sweep included;
-crossing numbers and moves across refused frames and quick restarts; the
-latency within 128 cycles in every bench run, `moves_latency`,
-`drain_wait` and 400 seeded `latency_random` runs included; the bench (12
-runs in the sign-off, 18 directed runs and the two sweeps in CI) with
-coverage and mutants; both SDC modes; the layout at full size to a merged
-GDS with no router violation and positive setup and hold slack in both
-modes at all three corners; equivalence of the routed netlist with the
+cycle; no stub of legal traffic lost, and F = 35 sustained in every bench
+run without repeated stubs at six and three lanes, `sustain_gaps` and its
+64-run sweep included; crossing numbers and moves across refused frames and
+quick restarts; the latency within 128 cycles in every bench run,
+`moves_latency`, `drain_wait` and 400 seeded `latency_random` runs included;
+the bench (12 runs in the sign-off, 18 directed runs and the two sweeps in
+CI) with coverage and mutants; both SDC modes; the layout at full size to a
+merged GDS with no router violation and positive setup and hold slack in
+both modes at all three corners; equivalence of the routed netlist with the
 RTL; the scan shift through all 16 chains and MBIST on the routed netlist;
-the sign-off's power and IR checks on both workloads; the virus at 1.2
-times the sustained run again; the pin order and the integration notes.
+the sign-off's power and IR checks on both workloads; the virus at 1.2 times
+the sustained run again; the pin order and the integration notes.
 
 Open, each with its reason:
 
@@ -168,11 +170,16 @@ Open, each with its reason:
   a result leaves the solver about 18 cycles after its token, so at most
   three candidates are outstanding when the next one starts. The five older
   survivors stand as below.
-- `sustain_gaps` holds the reader load with drawn placements and one
-  written shape, and the specification's argument covers candidates of
-  eight stubs or more. Stubs without a candidate and repeated stubs, which
-  pass the head without issue cycles, are not in its drawn crossings, so F
-  = 35 with them is covered only where other runs place them.
+- A lane at F = 35 falls behind when its traffic has repeated stubs. The
+  bench run `sustain_repeats` fills the drawn crossings of `sustain_gaps`
+  up to 32 stubs a lane with repeated stubs and stubs without a candidate,
+  legal traffic, and 22 of 151 `bx_start` are refused at six lanes and 24
+  at three (seed 1; every seed from 1 to 16 fails at both sizes). With
+  stubs without a candidate alone nothing is refused. A repeat that reaches
+  the reader by the direct feed still takes an issue cycle, a token without
+  a word, which `F` does not count, since it counts distinct stations. The
+  frozen RTL has no mend for it. `make sustain-repeats` runs it in `make
+  signoff` and not in CI, and `signoff/pending` lists it.
 - The capture register swap of release 1.4, `flow/register_vt.tcl`, stays
   in the tree outside the ECO stage; it runs at acf3222. The slew swap,
   `flow/slew_vt.tcl`, is back in the ECO stage since 5620b58.
@@ -361,6 +368,7 @@ inputs changes:
 | `make virus` | virus vectors from the synthesized netlist |
 | `make latency-moves` | the bench's `moves_latency` run in the simulator, failing on a crossing over 128 cycles |
 | `make bench-directed` | the directed runs `queue_drops`, `sustain_35`, `refused_numbering`, `quick_restart`, `drain_wait`, `latency_random`, `short_frames`, `headerless_tail` and `sustain_gaps`, each at six and at three lanes, failing unless every run ends in BENCH PASS |
+| `make sustain-repeats` | `sustain_repeats` at six and three lanes, a known miss listed in `signoff/pending` |
 | `make latency-sweep`, `make sustain-sweep` | `latency_random` with seeds 1 to 200 and `sustain_gaps` with seeds 1 to 32, at six and at three lanes, failing unless every run passes, with the worst crossing |
 | `make latency-steps` | sparse_full with the bench's latency probe, split into the steps of the specification's latency budget |
 | `make sram-views` | the SRAM Liberty views that the sign-off reads: the kit's views without their internal power, checked equal to them otherwise (`make sram-views-fails` shows the check failing) |
