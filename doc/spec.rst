@@ -343,13 +343,16 @@ Stub intake). A reader that fits the crossing's last slot from queued stubs
 alone feeds the last of them in the deadline's last cycle, so the deadline
 keeps no cycle of margin (see Queue depth). The bench's ``sustain_35`` and
 ``sustain_gaps`` runs hold every lane at ``F = 35`` with no ``bx_start``
-refused. A lane with more falls behind by ``F - 35`` cycles a crossing. Its
-stubs stay in the bank and nothing is lost: the banks and the ROB hold eight
-crossings, the ROB region of a crossing is released only after every lane
-has fitted it, and the input unit refuses a ``bx_start`` whose region is
-still in use. The refused frame is counted in ``OVERRUNS`` and its words in
-``OUTSIDE``. The latency target holds for crossings in which every lane has
-``F <= 32``.
+refused. A repeated stub that reaches the reader by the direct feed takes an
+issue cycle, a token without a word, which ``F`` does not count, so a lane
+at ``F = 35`` whose traffic has repeats falls behind. The bench's
+``sustain_repeats`` run shows it, and it stands open. A lane with more falls
+behind by ``F - 35`` cycles a crossing. Its stubs stay in the bank and
+nothing is lost: the banks and the ROB hold eight crossings, the ROB region
+of a crossing is released only after every lane has fitted it, and the input
+unit refuses a ``bx_start`` whose region is still in use. The refused frame
+is counted in ``OVERRUNS`` and its words in ``OUTSIDE``. The latency target
+holds for crossings in which every lane has ``F <= 32``.
 
 Intake size
 ~~~~~~~~~~~

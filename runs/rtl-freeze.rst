@@ -67,6 +67,14 @@ From the first synthesis of 2ec5f2d the 66% rule gives a core of
 rows lower than at 6265bd2, so the bump list and the pin order change. The first layout of this freeze is run release-1.6
 (``runs/release-1.6.rst``).
 
+Open at this freeze: a repeated stub that reaches the reader by the direct
+feed takes an issue cycle that ``F`` does not count, so a lane at F = 35
+whose traffic has repeats falls behind. The bench's ``sustain_repeats``
+run (3262e55), the drawn crossings of ``sustain_gaps`` filled to 32 stubs a
+lane with repeats and stubs without a candidate, refuses 22 of 151
+``bx_start`` at six lanes and 24 at three; with stubs without a candidate
+alone it refuses none. It is listed in ``signoff/pending``.
+
 Freeze at 6265bd2
 -----------------
 
