@@ -462,7 +462,9 @@ priority beside the whole sign-off of release 1.6 (three jobs):
 | `make sustain-sweep` | 2 | 64 s |
 
 The early sign-off and the broken netlist's equivalence run end last. The
-clone's routed DEF equals release 1.6's (md5 1f29074f). `make
+clone's routed DEF equals release 1.6's (md5 1f29074f). A second run on a
+clean clone of 3262e55, with `sustain_repeats` added to the bench, passed
+all 16 steps in 1,574 s. `make
 latency-moves` failed at 130 cycles on the RTL before the ROB bypass, and
 each directed run fails on the RTL of 3b0a41d, or for the later runs on
 the RTL before their mend, so all are seen failing on a bad design. `make
