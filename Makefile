@@ -442,7 +442,7 @@ sram-views-fails: $(SRAM_VIEWS)
 SIGNOFF_VIEWS ?= handoff
 SIGNOFF_STEPS = signoff-run power-sustained sram-views-fails ir-check ir-check-fails check-routed check-routed-fails check-final check-fails \
   clock-report-fails check-vt-final check-vt-fails xcheck-rtl xcheck-synth xcheck-fails scan-shift scan-shift-fails \
-  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves bench-directed latency-sweep sustain-sweep sustain-repeats latency-steps \
+  equivalence equivalence-fails virus-ratio virus-ratio-fails ir-maps ir-maps-fails latency-moves bench-directed latency-sweep sustain-sweep latency-steps \
   handoff-check handoff-check-fails pin-order-check pin-order-check-fails
 
 .PHONY: signoff-run
@@ -504,19 +504,21 @@ latency-moves: FORCE
 	tail -1 $(LATENCY_WORK)/moves_latency.log | grep -qx "BENCH PASS"
 
 # DIRECTED FAULT RUNS
-# Nine bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
+# Eleven bench runs at six and at three lanes: legal bursts that must lose no stub, F = 35 in every lane
 # without a refused bx_start, crossing numbers and moves around refused frames, a stop with a quick
 # restart, late bursts of one lane (headers in the frame's last two cycles, then five written worst
 # shapes, each in a run of its own), seeded random traffic without contention, the last two held to
 # the latency budget, two short frames after a queue that the direct feed emptied, whose next
 # crossing must find that queue empty, stubs without a header still queued when the reader
-# finishes their crossing, and F = 35 with gaps in one lane and at drawn places in every lane, again
-# without a refused bx_start.
+# finishes their crossing, F = 35 with gaps in one lane and at drawn places in every lane, and F = 35
+# with repeated stubs, in one lane that sends four stations of slot 2 again in the frame's last cycle
+# and in the drawn crossings filled to 32 stubs a lane with repeats and stubs without a candidate.
+# None of the last three may refuse a bx_start.
 # Every run goes on after a failure, prints one line, and must end in BENCH PASS.
 .PHONY: bench-directed
 DIRECTED_WORK  = $(CHECKS_WORK)/directed
 DIRECTED_TESTS = queue_drops sustain_35 refused_numbering quick_restart drain_wait latency_random short_frames headerless_tail \
-  sustain_gaps
+  sustain_gaps repeats_written sustain_repeats
 DIRECTED_LANES = 6 3
 
 # The sign-off's bench keeps the block's parameters. Runs at another size take the instance with
@@ -535,52 +537,48 @@ bench-directed: FORCE
 	echo "bench-directed: $$failed of $(words $(DIRECTED_TESTS) $(DIRECTED_TESTS)) runs failed"; \
 	[ $$failed -eq 0 ]
 
-# KNOWN MISS
-# sustain_repeats fills the drawn crossings of sustain_gaps up to 32 stubs a lane with repeated stubs
-# and stubs without a candidate, legal traffic at F = 35. It fails on the frozen RTL, since a repeat
-# that reaches the reader by the direct feed still takes an issue cycle; signoff/pending lists it. It
-# runs in make signoff, not in CI.
-.PHONY: sustain-repeats
-sustain-repeats: FORCE
-	$(MAKE) --no-print-directory bench-directed DIRECTED_TESTS=sustain_repeats DIRECTED_WORK=$(CHECKS_WORK)/repeats
-
 # SEED SWEEPS
 # latency_random over many seeds at six and three lanes, every run held to the latency budget, and
-# sustain_gaps, whose drawn part puts every lane at F = 35 with headers late in the frame, held to no
-# refused bx_start. Every run must pass; the latency sweep prints its worst crossing. Each run takes
+# sustain_gaps and sustain_repeats, whose drawn crossings put every lane at F = 35 with headers late
+# in the frame, the second with repeated stubs and stubs without a candidate too, held to no refused
+# bx_start. Every run must pass, and each test's summary gives its worst crossing. Each run takes
 # one or two seconds.
 .PHONY: latency-sweep sustain-sweep
 SWEEP_WORK  = $(CHECKS_WORK)/sweep
 SWEEP_SEEDS ?= 200
 SUSTAIN_SEEDS ?= 32
 
-# $(1): test, $(2): seeds
+# Every test runs even when one before it failed. $(1): tests, $(2): seeds
 define seed_sweep
 	mkdir -p $(SWEEP_WORK)
 	printf '%s\n' $(DESIGN_FILES) $(BENCH_FILES) > $(SWEEP_WORK)/bench.f
 	printf '%s\n' tests/cases/mta_dut_lanes.svh $(DESIGN_FILES) $(BENCH_FILES) > $(SWEEP_WORK)/bench_lanes.f
-	@failed=0; worst=0; \
-	for lanes in 6 3; do \
-	  list=$(SWEEP_WORK)/bench.f; [ $$lanes = 6 ] || list=$(SWEEP_WORK)/bench_lanes.f; \
-	  for seed in $$(seq 1 $(2)); do \
-	    log=$(SWEEP_WORK)/$(1)_$${lanes}_$$seed.log; \
-	    ( $(call simulate,$$list,$(BENCH_MODELS),mta_tb,$$log,+define+MTA_LANES=$$lanes +test=$(1) +seed=$$seed) ) > /dev/null; \
-	    cycles=$$(sed -n 's/^FIGURE latency_cycles //p' $$log | tail -1); \
-	    if [ "$$(tail -1 $$log 2> /dev/null)" != "BENCH PASS" ] || [ -z "$$cycles" ]; then \
-	      echo "$(1): seed $$seed at $$lanes lanes: $$(tail -1 $$log 2> /dev/null)"; failed=$$((failed + 1)); \
-	    fi; \
-	    if [ -n "$$cycles" ] && [ $$cycles -gt $$worst ]; then worst=$$cycles; fi; \
+	@all_failed=0; \
+	for test in $(1); do \
+	  failed=0; worst=0; \
+	  for lanes in 6 3; do \
+	    list=$(SWEEP_WORK)/bench.f; [ $$lanes = 6 ] || list=$(SWEEP_WORK)/bench_lanes.f; \
+	    for seed in $$(seq 1 $(2)); do \
+	      log=$(SWEEP_WORK)/$${test}_$${lanes}_$$seed.log; \
+	      ( $(call simulate,$$list,$(BENCH_MODELS),mta_tb,$$log,+define+MTA_LANES=$$lanes +test=$$test +seed=$$seed) ) > /dev/null; \
+	      cycles=$$(sed -n 's/^FIGURE latency_cycles //p' $$log | tail -1); \
+	      if [ "$$(tail -1 $$log 2> /dev/null)" != "BENCH PASS" ] || [ -z "$$cycles" ]; then \
+	        echo "$$test: seed $$seed at $$lanes lanes: $$(tail -1 $$log 2> /dev/null)"; failed=$$((failed + 1)); \
+	      fi; \
+	      if [ -n "$$cycles" ] && [ $$cycles -gt $$worst ]; then worst=$$cycles; fi; \
+	    done; \
 	  done; \
+	  echo "$$test: $$failed of $$((2 * $(2))) runs failed, worst crossing $$worst cycles"; \
+	  all_failed=$$((all_failed + failed)); \
 	done; \
-	echo "$(1): $$failed of $$((2 * $(2))) runs failed, worst crossing $$worst cycles"; \
-	[ $$failed -eq 0 ]
+	[ $$all_failed -eq 0 ]
 endef
 
 latency-sweep: FORCE
 	$(call seed_sweep,latency_random,$(SWEEP_SEEDS))
 
 sustain-sweep: FORCE
-	$(call seed_sweep,sustain_gaps,$(SUSTAIN_SEEDS))
+	$(call seed_sweep,sustain_gaps sustain_repeats,$(SUSTAIN_SEEDS))
 
 # LATENCY BUDGET STEPS
 # sparse_full with the latency probe: the steps of the specification's latency budget for each

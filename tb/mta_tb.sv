@@ -665,7 +665,7 @@ module mta_tb;
                             "latency_random",
                             "moves_latency", "ahb", "reset_core", "reset_ahb", "mbist", "queue_drops",
                             "sustain_35", "refused_numbering", "quick_restart", "drain_wait", "short_frames",
-                            "headerless_tail", "sustain_gaps", "sustain_repeats"})) begin
+                            "headerless_tail", "sustain_gaps", "sustain_repeats", "repeats_written"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
@@ -695,6 +695,7 @@ module mta_tb;
   initial begin @(start_test); if (test_name == "headerless_tail") begin test_headerless_tail(); finish(); end end
   initial begin @(start_test); if (test_name == "sustain_gaps") begin test_sustain_gaps(); finish(); end end
   initial begin @(start_test); if (test_name == "sustain_repeats") begin test_sustain_repeats(); finish(); end end
+  initial begin @(start_test); if (test_name == "repeats_written") begin test_repeats_written(); finish(); end end
 
   // WATCHDOG
   initial begin

@@ -3594,30 +3594,44 @@
   localparam int GAPS_DRAWN = 150;
   localparam int GAPS_EXTRAS = 150;
 
-  function automatic void gaps_stub(ref cycle_t f[$], input int stream, input int cycle, input int index,
-                                    input int station);
-    if (!put_stub(f, stream, cycle, line_stub(stream, index, station, chamber(stream, station % 2),
-                                              3 + station % 5, 10)))
-      fail($sformatf("bench: no word place for stub %0d/%0d on stream %0d in cycle %0d", index, station, stream,
-                     cycle));
-  endfunction
-
-  function automatic void gaps_written_crossing(ref cycle_t f[$], input bit late);
-    int first = late ? 16 : 0;
+  // A measured frame with lane GAPS_LANE's four headers in its last two cycles
+  function automatic void gaps_frame(ref cycle_t f[$]);
     new_frame(f, FRAME, 0, 1);
     crossing_id++;
     for (int slot = 0; slot < SLOTS; slot++) begin
       int k = GAPS_LANE + LANES * slot;
       void'(put_candidate(f, FRAME - 2 + slot / 2, candidate_word(k, track_of(crossing_id, k, rng.next()))));
     end
+  endfunction
 
-    // slot 0: stations 0 to 5 in one cycle, two a stream, and 6 to 10 in the next
-    for (int station = 0; station < 11; station++)
-      gaps_stub(f, (station % 6) / 2, first + station / 6, GAPS_LANE, station);
-    for (int station = 0; station < 8; station++) begin
-      gaps_stub(f, 0, 24 + station / 2, GAPS_LANE + 2 * LANES, station);
-      gaps_stub(f, 1, 30 + station / 2, GAPS_LANE + 3 * LANES, station);
+  // Stations 0 to count - 1 of one index, each on the first free word from a cycle on, in stream order
+  // over the chosen streams
+  function automatic void gaps_stubs(ref cycle_t f[$], input int index, input int count, input int cycle,
+                                     input bit [2:0] streams = 3'b111);
+    int c = cycle;
+    int stream = 0;
+    for (int station = 0; station < count; station++) begin
+      while (c < FRAME && (!streams[stream] || f[c].stub_valid[2*stream +: 2] == 2'b11)) begin
+        stream++;
+        if (stream == 3) begin
+          stream = 0;
+          c++;
+        end
+      end
+      if (c == FRAME) begin
+        fail($sformatf("bench: no word place for stub %0d/%0d from cycle %0d", index, station, cycle));
+        return;
+      end
+      void'(put_stub(f, stream, c, line_stub(stream, index, station, chamber(stream, station % 2),
+                                             3 + station % 5, 10)));
     end
+  endfunction
+
+  function automatic void gaps_written_crossing(ref cycle_t f[$], input bit late);
+    gaps_frame(f);
+    gaps_stubs(f, GAPS_LANE, 11, late ? 16 : 0);
+    gaps_stubs(f, GAPS_LANE + 2 * LANES, 8, 24, 3'b001);
+    gaps_stubs(f, GAPS_LANE + 3 * LANES, 8, 30, 3'b010);
   endfunction
 
   // A stream's words in index order on word places drawn from a first cycle to the frame's end.
@@ -3889,5 +3903,43 @@
     gaps_part("sustain_repeats", extras, GAPS_EXTRAS, repeats_total,
               $sformatf("%0d repeated stubs, %0d without a header, %0d of %0d lanes at 32 stubs", repeats_total,
                         headerless_total, full_lanes, GAPS_EXTRAS * LANES));
+    judge_legal_traffic();
+  endtask
+
+  // F = 35 WITH REPEATS AT THE FRAME END
+  // Lane 2 at F = 35 (11, 8, 8 and 0 stations) with the headers of sustain_gaps's written part. Slot 0
+  // sends its stations in cycles 0 and 1, slot 1 on stream 2 in cycles 2 to 5, and slot 2 in the frame's
+  // last two cycles, where stations 0 to 3 come again after station 7. That is 31 stubs and four repeats
+  // a frame, with the stub values of sustain_gaps. Both copies of a station give the same fit, so the
+  // scoreboard cannot tell which of them the lane took.
+  localparam int REPEATS_WRITTEN = 60;
+
+  function automatic void repeats_written_crossing(ref cycle_t f[$]);
+    gaps_frame(f);
+    gaps_stubs(f, GAPS_LANE, 11, 0);
+    gaps_stubs(f, GAPS_LANE + LANES, 8, 2, 3'b100);
+    gaps_stubs(f, GAPS_LANE + 2 * LANES, 8, FRAME - 2);
+    gaps_stubs(f, GAPS_LANE + 2 * LANES, 4, FRAME - 1);
+  endfunction
+
+  task automatic test_repeats_written();
+    cycle_t frames[$];
+    cycle_t f[$];
+    int fit_time;
+    int stub_count;
+    int repeats;
+    int headerless;
+    wait_bridge();
+    parity_tables();
+    for (int n = 0; n < REPEATS_WRITTEN; n++) begin
+      repeats_written_crossing(f);
+      lane_load(f, GAPS_LANE, fit_time, stub_count, repeats, headerless);
+      if (fit_time != 35 || stub_count != 31 || repeats != 4 || headerless != 0 || f.size() != FRAME)
+        fail($sformatf("bench: repeats_written frame %0d: lane %0d has F = %0d, %0d stubs and %0d repeats", n,
+                       GAPS_LANE, fit_time, stub_count, repeats));
+      frames = {frames, f};
+    end
+    gaps_part("repeats_written", frames, REPEATS_WRITTEN, 4 * REPEATS_WRITTEN,
+              $sformatf("%0d repeated stubs", 4 * REPEATS_WRITTEN));
     judge_legal_traffic();
   endtask
