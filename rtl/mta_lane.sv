@@ -63,12 +63,11 @@ module mta_lane #(
   logic [1:0][3:0]  queue_station;
   logic [1:0]       queue_feed_valid;
   logic [1:0]       queue_feed_more;
-  logic [1:0][3:0]  queue_feed_station;
   logic [1:0][30:0] queue_feed_word;
   logic [1:0]       queue_empty;
   logic [1:0][4:0]  queue_space;
   logic [5:0]       column_valid;
-  logic [5:0][36:0] column_data;
+  logic [5:0][37:0] column_data;
   logic [2:0]       column_start;
   logic             row_wrap;
   logic [1:0]       lead_slot;
@@ -76,8 +75,7 @@ module mta_lane #(
   logic             intake_cut;
   logic [2:0]       stubs_taken;
   logic [2:0]       stubs_dropped;
-  logic [1:0]       queue_repeat;
-  logic [3:0]       reader_closed;
+  logic [2:0]       stubs_repeated;
   logic             reader_held;
   logic             reader_finish;
   logic [3:0]       reader_opened;
@@ -110,7 +108,6 @@ module mta_lane #(
   logic        select_feed;
   logic [2:0]  context_tag;
   logic [1:0]  context_slot;
-  logic [2:0]  duplicate_stubs;
   logic [1:0]  duplicate_headers;
   logic        reader_busy;
   logic [1:0]  resolve_count;
@@ -199,6 +196,7 @@ module mta_lane #(
     .accepted_count (accepted_count),
     .cut          (intake_cut),
     .taken        (stubs_taken),
+    .repeats      (stubs_repeated),
     .dropped      (stubs_dropped)
   );
 
@@ -225,7 +223,6 @@ module mta_lane #(
       .reader_tag      (reader_tag),
       .reader_open     (reader_open),
       .reader_slot     (reader_slot),
-      .reader_closed   (reader_closed),
       .reader_read     (bank_read[b]),
       .reader_held     (reader_held),
       .reader_finish   (reader_finish),
@@ -241,10 +238,8 @@ module mta_lane #(
       .written_tag     (queue_tag[b]),
       .written_slot    (queue_slot[b]),
       .written_station (queue_station[b]),
-      .repeat_drop     (queue_repeat[b]),
       .feed_valid      (queue_feed_valid[b]),
       .feed_more       (queue_feed_more[b]),
-      .feed_station    (queue_feed_station[b]),
       .feed_word       (queue_feed_word[b]),
       .empty           (queue_empty[b])
     );
@@ -344,15 +339,12 @@ module mta_lane #(
     .write_void        (queue_write_void),
     .bank_write        (bank_write),
     .write_first       (queue_write_first),
-    .repeat_drop       (queue_repeat),
     .feed_valid        (queue_feed_valid[reader_tag[0]]),
     .feed_more         (queue_feed_more[reader_tag[0]]),
-    .feed_station      (queue_feed_station[reader_tag[0]]),
     .resolve_count     (resolve_count),
     .reader_tag        (reader_tag),
     .reader_open       (reader_open),
     .reader_slot       (reader_slot),
-    .reader_closed     (reader_closed),
     .reader_held       (reader_held),
     .reader_finish     (reader_finish),
     .reader_opened     (reader_opened),
@@ -367,7 +359,6 @@ module mta_lane #(
     .select_feed       (select_feed),
     .context_tag       (context_tag),
     .context_slot      (context_slot),
-    .duplicate_stubs   (duplicate_stubs),
     .duplicate_headers (duplicate_headers),
     .done_pulse        (done_pulse),
     .done_tag          (done_tag),
@@ -489,7 +480,7 @@ module mta_lane #(
       ev_cands <= headers_taken;
       ev_stubs <= stubs_taken;
       ev_queue_drops <= stubs_dropped;
-      ev_dup_stubs <= duplicate_stubs;
+      ev_dup_stubs <= stubs_repeated;
       ev_dup_cands <= duplicate_headers;
       ev_header_drops <= headers_dropped;
       ev_vetoes <= veto;

@@ -12,17 +12,14 @@ module mta_lane_reader (
   input  logic [1:0][1:0] stub_slot,
   input  logic [1:0][3:0] stub_station,
   input  logic [1:0]      write_void,      // a queue write of a stub without a header, kept out of the bank
-  output logic [1:0]      bank_write,      // a queue write that is not a repeated station
+  output logic [1:0]      bank_write,      // a queue write of a stub with a header
   input  logic [1:0]      write_first,
-  input  logic [1:0]      repeat_drop,     // queue heads dropped as repeated stations
   input  logic            feed_valid,
   input  logic            feed_more,
-  input  logic [3:0]      feed_station,
   input  logic [1:0]      resolve_count,   // results handed over or vetoed this cycle
   output logic [2:0]      reader_tag,
   output logic            reader_open,
   output logic [1:0]      reader_slot,
-  output logic [3:0]      reader_closed,
   output logic            reader_held,     // the open slot waits for solver credit
   output logic            reader_finish,
   output logic [3:0]      reader_opened,   // slots opened in the reader's crossing
@@ -37,7 +34,6 @@ module mta_lane_reader (
   output logic            select_feed,
   output logic [2:0]      context_tag,
   output logic [1:0]      context_slot,
-  output logic [2:0]      duplicate_stubs,
   output logic [1:0]      duplicate_headers,
   output logic            done_pulse,
   output logic [2:0]      done_tag,
@@ -60,16 +56,12 @@ module mta_lane_reader (
   logic [3:0]            resolved;
   logic [3:0]            outstanding;
   logic [15:0]           remaining;       // stored stations of the open slot not yet read
-  logic [15:0]           fed;             // stations of the open slot stored or fitted
 
   logic [15:0]           slot_hits;
   logic [1:0]            set_valid;       // hit bits set one cycle after the bank write
   logic [1:0][2:0]       set_tag;
   logic [1:0][1:0]       set_slot;
   logic [1:0][3:0]       set_station;
-  logic                  fed_pending;     // station of last cycle's direct feed, added to fed this cycle
-  logic [3:0]            fed_station;
-  logic [15:0]           fed_now;
   logic [3:0]            station;
   logic [15:0]           station_bit;
   logic                  more_read;
@@ -78,9 +70,7 @@ module mta_lane_reader (
   logic                  complete;
   logic                  issue_read;
   logic                  issue_feed;
-  logic                  feed_repeat;     // last cycle's direct feed repeated a station
   logic                  feed_issued;
-  logic [15:0]           fed_before;      // fed as it was when that stub was issued
   logic                  left_after;
   logic                  token_only;
   logic                  issue;
@@ -96,9 +86,7 @@ module mta_lane_reader (
   logic                  take_next;       // the next crossing's first slot opens as this one finishes
   logic [15:0]           next_hits;
   logic [1:0]            open_write;      // the queue writes a stub of the open slot
-  logic [1:0]            open_stored;
   logic [15:0]           open_bits;
-  logic [1:0]            write_repeat;
   logic                  header_pair;
 
   logic [1:0]            done_count;
@@ -111,9 +99,9 @@ module mta_lane_reader (
   logic [2:0]            done_next;
 
   // HIT AND HEADER-VALID BITS
-  // A stub whose station is already stored is not written, so the first of two equal stubs is kept. A hit
-  // bit is set a cycle after its write, which keeps the write's fanout to 512 bits off the port path; the
-  // repeat test and the copy at slot open see that pending write.
+  // Repeated stations never leave the intake, so every write is a new station. A hit bit is set a cycle
+  // after its write, which keeps the write's fanout to 512 bits off the port path; the copy at slot open
+  // sees that pending write.
   // A tag's hit bits are cleared when its frame opens, which also removes stubs of slots without a header
   // that were written after the reader finished the tag. Header-valid bits are set when the header queue
   // takes a header, so the reader knows every header of a frame one cycle after the frame's last word.
@@ -121,25 +109,17 @@ module mta_lane_reader (
   assign header_pair = header_take == 2'b11 && header_slot[0] == header_slot[1];
 
   // A queue under its drain deadline writes a stub of the open slot while the reader waits for credit.
-  // Such a stub repeats a station if the slot has it stored or fitted, and is otherwise added to the
-  // slot's stations in the next cycle.
+  // Its station is added to the slot's stations in the next cycle.
   always_comb begin
     open_bits = '0;
     for (int b = 0; b < 2; b++) begin
       open_write[b] = stub_written[b] && candidate_live && stub_tag[b] == tag_current
                    && stub_slot[b] == slot_current;
-      write_repeat[b] = stub_written[b] && (hit[stub_tag[b]][stub_slot[b]][stub_station[b]]
-                                         || (set_valid[b] && set_slot[b] == stub_slot[b]
-                                             && set_station[b] == stub_station[b])
-                                         || (open_write[b] && fed_now[stub_station[b]]));
-      bank_write[b] = stub_written[b] && !write_repeat[b] && !write_void[b];
-      open_stored[b] = open_write[b] && !write_repeat[b];
-      if (open_stored[b]) begin
+      bank_write[b] = stub_written[b] && !write_void[b];
+      if (open_write[b]) begin
         open_bits = open_bits | 16'(1) << stub_station[b];
       end
     end
-    duplicate_stubs = 3'(write_repeat[0]) + 3'(write_repeat[1]) + 3'(repeat_drop[0]) + 3'(repeat_drop[1])
-                    + 3'(feed_repeat);
     duplicate_headers = 2'(header_take[0] && header_valid[tag][header_slot[0]])
                       + 2'(header_take[1] && (header_valid[tag][header_slot[1]] || header_pair));
   end
@@ -203,10 +183,6 @@ module mta_lane_reader (
     end
   end
 
-  // The station of a direct feed reaches fed a cycle late, which keeps the feed multiplexer out of the path
-  // to fed; until then it is added here, so a repeat of it is never offered.
-  assign fed_now = fed | (fed_pending ? 16'(1) << fed_station : 16'd0);
-
   // ISSUE
   // Each cycle the reader takes a queued stub of the open slot, else reads a stored station, else closes
   // a complete slot with a token of its own. Queued stubs go first because each one empties a queue
@@ -226,10 +202,7 @@ module mta_lane_reader (
   assign issue_last = token_only || ((issue_read || issue_feed) && complete && !left_after && spacing == 3'd7);
   assign issue_first = issue && candidate_first;
 
-  // A fed stub whose station was already stored or fitted is a repeat: its token goes on without a word.
-  // The test runs in the next cycle, beside the bank access, to keep it off the feed multiplexer's path.
-  assign feed_repeat = feed_issued && fed_before[fed_station];
-  assign select_feed = feed_issued && !feed_repeat;
+  assign select_feed = feed_issued;
 
   assign take_slot = slot_source != 4'd0 && (!candidate_live || issue_last);
   assign finish = complete && slot_source == 4'd0 && (!candidate_live || issue_last) && done_count != 2'd2;
@@ -308,17 +281,12 @@ module mta_lane_reader (
     if (take_next) begin
       slot_current <= next_slot;
       remaining <= next_hits;
-      fed <= next_hits;
     end else if (take_slot) begin
       slot_current <= slot_next;
       remaining <= slot_hits;
-      fed <= slot_hits;
     end else begin
       remaining <= (issue_read ? remaining & ~station_bit : remaining) | open_bits;
-      fed <= fed_now | open_bits;
     end
-    fed_station <= feed_station;
-    fed_before <= fed_now;
     for (int b = 0; b < 2; b++) begin
       set_tag[b] <= stub_tag[b];
       set_slot[b] <= stub_slot[b];
@@ -339,7 +307,6 @@ module mta_lane_reader (
   assign reader_tag = tag_current;
   assign reader_open = candidate_live;
   assign reader_slot = slot_current;
-  assign reader_closed = opened & ~(candidate_live ? 4'(1) << slot_current : 4'd0);
   assign reader_held = candidate_live && candidate_first && !credit;
   assign reader_finish = finish;
   assign reader_opened = opened;
@@ -349,13 +316,11 @@ module mta_lane_reader (
     if (!rst_n) begin
       token_valid <= 1'b0;
       set_valid <= '0;
-      fed_pending <= 1'b0;
       select_bank <= '0;
       feed_issued <= 1'b0;
     end else begin
       token_valid <= issue;
       set_valid <= stub_written;
-      fed_pending <= issue_feed && !take_slot && !take_next;
       select_bank <= bank_read;
       feed_issued <= issue_feed;
     end

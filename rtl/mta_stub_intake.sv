@@ -12,20 +12,26 @@ module mta_stub_intake #(
   input  logic [2:0]          tag,
   input  logic [1:0][4:0]     space,          // entries a queue can take this cycle
   output logic [5:0]          column_valid,
-  output logic [5:0][36:0]    column_data,
+  output logic [5:0][37:0]    column_data,    // repeat flag, slot, station, word[30:0]
   output logic [2:0]          column_start,   // column of the first stub
   output logic                row_wrap,       // the stubs run past the last column into the next row
   output logic [1:0]          lead_slot,      // slot of the first stub taken
   output logic [2:0]          accepted_count,
   output logic                cut,            // more stubs than space
   output logic [2:0]          taken,
+  output logic [2:0]          repeats,        // taken stubs that repeat a station of the crossing
   output logic [2:0]          dropped
 );
 
   logic [5:0]        accepted;
   logic [5:0][2:0]   rank;
   logic [5:0]        take;
-  logic [5:0][36:0]  incoming;
+  logic [5:0][37:0]  incoming;
+  logic [2:0]        frame_tag;
+  logic              opening;
+  logic [3:0][15:0]  seen;            // stations of the crossing taken so far, a row a slot
+  logic [3:0][15:0]  seen_next;
+  logic [5:0]        repeated;
   logic [4:0]        limit;
   logic [2:0]        write_column;
   logic [3:0]        column_sum;
@@ -37,7 +43,46 @@ module mta_stub_intake #(
   always_comb begin
     for (int i = 0; i < 6; i++) begin
       accepted[i] = stub_valid[i] && stub_lane[i] == 3'(LANE);
-      incoming[i] = {stub_slot[i], stub_station[i], stub_word[i][30:0]};
+      incoming[i] = {repeated[i], stub_slot[i], stub_station[i], stub_word[i][30:0]};
+    end
+  end
+
+  // REPEATED STATIONS
+  // A stub whose index and station the crossing already has is flagged here and taken into its queue
+  // as an entry that is never live, so the head, the direct feed and the drain deadline never spend a
+  // cycle on it. Earlier in the cycle means a lower stream position. The set is cleared when a frame
+  // opens, since one frame brings all of a crossing's stubs.
+  assign opening = tag != frame_tag;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      repeated[i] = !opening && seen[stub_slot[i]][stub_station[i]];
+      for (int j = 0; j < i; j++) begin
+        if (accepted[j] && stub_slot[j] == stub_slot[i] && stub_station[j] == stub_station[i]) begin
+          repeated[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    seen_next = opening ? '0 : seen;
+    for (int i = 0; i < 6; i++) begin
+      if (take[i]) begin
+        seen_next[stub_slot[i]][stub_station[i]] = 1'b1;
+      end
+    end
+  end
+
+  assign repeats = 3'($countones(take & repeated));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_tag <= 3'd7;
+      seen <= '0;
+    end else begin
+      frame_tag <= tag;
+      seen <= seen_next;
     end
   end
 

@@ -7,7 +7,7 @@ module mta_stub_queue #(
   input  logic             scan_en,
   input  logic [2:0]       tag,
   input  logic [5:0]       column_valid,
-  input  logic [5:0][36:0] column_data,
+  input  logic [5:0][37:0] column_data,   // repeat flag, slot, station, word[30:0]
   input  logic [2:0]       column_start,
   input  logic [1:0]       lead_slot,     // slot of the cycle's first stub
   input  logic             row_wrap,
@@ -19,7 +19,6 @@ module mta_stub_queue #(
   input  logic [2:0]       reader_tag,    // crossing that the reader fits
   input  logic             reader_open,   // the reader has a slot open
   input  logic [1:0]       reader_slot,
-  input  logic [3:0]       reader_closed, // slots of the reader's crossing already closed
   input  logic             reader_read,   // the reader reads this bank this cycle
   input  logic             reader_held,   // the reader's open slot waits for solver credit
   input  logic             reader_finish, // the reader finishes its crossing this cycle
@@ -28,17 +27,15 @@ module mta_stub_queue #(
   input  logic             feed_take,     // the reader takes the offered stub this cycle
   output logic [4:0]       space,
   output logic             write_first,   // the queue holds another crossing and owns the port
-  output logic             write_enable,  // the head leaves for the bank, written unless its station repeats
+  output logic             write_enable,  // the head leaves for the bank
   output logic             write_void,    // and it has no header after the frame end, so no bank write is made
   output logic [7:0]       write_address,
   output logic [30:0]      write_word,
   output logic [2:0]       written_tag,
   output logic [1:0]       written_slot,
   output logic [3:0]       written_station,
-  output logic             repeat_drop,   // the head repeats a fitted station and is dropped
   output logic             feed_valid,    // a stub of the open slot is offered
   output logic             feed_more,     // and at least one more is queued
-  output logic [3:0]       feed_station,
   output logic [30:0]      feed_word,
   output logic             empty
 );
@@ -56,6 +53,7 @@ module mta_stub_queue #(
 
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]         entry_write;
+  logic [DEPTH-1:0]         entry_live;    // written and not a repeat
   logic [DEPTH-1:0]         entry_clock;
   logic [DEPTH-1:0]         live;
   logic [DEPTH-1:0]         live_next;
@@ -84,7 +82,6 @@ module mta_stub_queue #(
   logic                     head_live;
   logic                     head_open;
   logic                     head_match;
-  logic                     head_repeat;
   logic                     head_writable;
   logic                     head_orphan;   // a stub whose slot has no header once the frame has ended
   logic [1:0]               head_slot;     // slot of the head entry, kept in a register beside the pointer
@@ -154,6 +151,7 @@ module mta_stub_queue #(
       column_row[c] = 3'(c) < column_start ? next_row : write_row;
       for (int r = 0; r < ROWS; r++) begin
         entry_write[r*COLUMNS+c] = selected && column_valid[c] && column_row[c] == 3'(r);
+        entry_live[r*COLUMNS+c] = entry_write[r*COLUMNS+c] && !column_data[c][WIDTH];
       end
     end
   end
@@ -167,14 +165,14 @@ module mta_stub_queue #(
     );
 
     always_ff @(posedge entry_clock[e]) begin
-      entry[e] <= column_data[e % COLUMNS];
+      entry[e] <= column_data[e % COLUMNS][WIDTH-1:0];
     end
   end
 
   // HEAD
   // A stub of the slot that the reader fits is never written, since the reader copied that slot's hit bits
-  // when it opened it; it leaves by direct feed. A stub of the reader's crossing whose slot is closed can
-  // only repeat a fitted station, and is dropped at the head.
+  // when it opened it; it leaves by direct feed. A repeat is never live, so the head passes it with the
+  // emptied entries.
   assign head_live = (live & head_select) != '0;
   assign holds_reader = !vacant && held_tag == reader_tag;
 
@@ -195,19 +193,16 @@ module mta_stub_queue #(
   end
 
   assign head_open = head_live && holds_reader && reader_open && head_slot == reader_slot;
-  assign head_repeat = head_live && ((holds_reader && reader_closed[head_slot])
-                                  || (finished && finished_slots[head_slot]));
   assign head_match = head_open;
-  // A stub whose slot has no header once the frame has ended is never read: it leaves without the port,
-  // and the reader still tests it for a repeated station so that DUP_STUBS counts it. A stub of a slot
-  // that the reader has still to open is written in any cycle in which the reader leaves the port idle.
-  assign head_orphan = head_live && !head_repeat
+  // A stub whose slot has no header once the frame has ended is never read, so it leaves without the
+  // port. A stub of a slot that the reader has still to open is written in any cycle in which the reader
+  // leaves the port idle.
+  assign head_orphan = head_live
                     && ((left != '1 && holds_reader && !reader_pending[head_slot] && !reader_opened[head_slot])
                         || (finished && !finished_slots[head_slot]));
-  assign head_writable = head_live && !head_repeat && !head_orphan && !reader_read
+  assign head_writable = head_live && !head_orphan && !reader_read
                       && (!head_open || (urgent && reader_held));
-  assign write_first = head_live && !head_repeat && !head_orphan && (held_tag != reader_tag || urgent);
-  assign repeat_drop = head_repeat;
+  assign write_first = head_live && !head_orphan && (held_tag != reader_tag || urgent);
 
   // DRAIN DEADLINE
   // The bank's next crossing can bring stubs 35 cycles after this one's frame end. From the cycle in
@@ -229,7 +224,7 @@ module mta_stub_queue #(
 
   assign urgent = occupied != 5'd0 && {1'b0, live_count} >= left;
 
-  // A finished crossing's queue goes on dropping the repeats of its slots, so that each is counted.
+  // A finished crossing's queue passes the stubs of its slots without a header.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finished <= 1'b0;
@@ -272,7 +267,6 @@ module mta_stub_queue #(
     end
   end
 
-  assign feed_station = feed_data[WIDTH-3:31];
   assign feed_word = feed_data[30:0];
 
   // BANK WRITE
@@ -290,7 +284,7 @@ module mta_stub_queue #(
   // registered live bits, so that fed entries cost the queue no cycles of their own. The head is held as a pointer,
   // one-hot and as the mask of the entries above it, and its slot is kept beside it, which keeps the
   // decoders and the slot multiplexer off the search and the head's tests.
-  assign pop = occupied != 5'd0 && (!head_live || head_repeat || write_enable || (feed_take && head_match));
+  assign pop = occupied != 5'd0 && (!head_live || write_enable || (feed_take && head_match));
 
   assign beyond = live & ~head_select;
   assign first_after = (beyond & upper_after) != '0 ? lowest(beyond & upper_after) : lowest(beyond & ~upper_after);
@@ -341,7 +335,7 @@ module mta_stub_queue #(
     if (pop) begin
       live_next = live_next & ~head_select;
     end
-    live_next = live_next | entry_write;
+    live_next = live_next | entry_live;
   end
 
   // The live count leaves out the stubs that came in during the last cycle, which keeps the intake off its
@@ -354,7 +348,7 @@ module mta_stub_queue #(
   end
 
   // The late take signals only pick one of three counts formed ahead of them.
-  assign head_taken = head_live && (head_repeat || write_enable);
+  assign head_taken = head_live && write_enable;
   assign live_less_one = live_total - 5'd1;
   assign live_less_two = live_total - 5'd2;
   assign live_next_count = feed_take && head_taken ? live_less_two
