@@ -44,12 +44,10 @@ Main sizes
      - 692.7 ps
      - 712.7 ps less 20 ps uncertainty, before 5% derate
 
-The period leaves about 690 ps for logic. The stub bank read takes 218 ps
-of access time in the SRAM view, 240 ps with the 10% derate for a
-typical-only view, so the bank read, the 3:1 select of the two banks and the
-direct-fed word, and the capture register fit one cycle with about 300 ps in
-hand. Only the repeat test of a direct feed shares that cycle, beside the
-access, from registers.
+The period leaves about 690 ps for logic. The stub bank read takes 218 ps of
+access time in the SRAM view, 240 ps with the 10% derate for a typical-only
+view, so the bank read, the 3:1 select of the two banks and the direct-fed
+word, and the capture register fit one cycle with about 300 ps in hand.
 
 Data flow
 ---------
@@ -158,10 +156,10 @@ written before the read edge and a plain write.
 Stub intake
 -----------
 
-Each lane has two stub queues, one a bank. All stubs that a lane takes in one
-cycle carry the tag of the open frame, so they all go to the queue of bank
-``tag[0]``, in stream order. A queue holds the stubs of one crossing only: it
-keeps that crossing's tag in a register, and its 30 entries hold
+Each lane has two stub queues, one a bank. All stubs that a lane takes in
+one cycle carry the tag of the open frame, so they all go to the queue of
+bank ``tag[0]``, in stream order. A queue holds the stubs of one crossing
+only: it keeps that crossing's tag in a register, and its 30 entries hold
 ``{slot, station, word[30:0]}`` (37 bits, since bit 31 of a bank word is
 always zero). That is 2,220 bits a lane.
 
@@ -172,40 +170,38 @@ come between two of its own, and an empty queue restarts at the current
 column. Each entry has its own clock gate in place of a hold multiplexer on
 each of its bits.
 
-Every stub leaves its queue in one of four ways:
+A repeated stub (see Repeated stations) takes an entry that is never live.
+Every other stub leaves its queue in one of three ways:
 
 - the head writes it into the bank at ``{tag[2:1], slot, station}``, and its
   hit bit is set in the next cycle;
 - the reader takes it straight to the accumulator (direct feed) when it
   belongs to the slot that the reader is fitting, from any entry. The entry
   is marked empty, and the stub is never written;
-- the head drops it when it repeats a station (see Repeated stations);
-- after its frame has ended, the head passes a stub whose slot has no
-  header without a bank write, since no reader would read it. The reader
-  still tests it for a repeated station and sets its hit bit, so
-  ``DUP_STUBS`` counts as if it had been written.
+- after its frame has ended, the head passes a stub whose slot has no header
+  without a bank write, since no reader would read it.
 
 A queue frees entries only at its head. The head leaves one live entry a
-cycle, which it writes, drops, passes or gives to the direct feed, and moves
-on to the next live entry, past every entry that the direct feed has
-emptied. That entry is found from the live bits at the start of the cycle,
-so an entry that the reader takes in the same cycle costs the head one more
-cycle. The queue counts the entries that it took in and those that its head
-passed in two registers, so the late head move only picks the next passed
-count. A queue in which no entry is live counts as empty at once and
-restarts at the current column. There is no write stage. The bank address
-and word come from the head entry in the cycle of the write, so a stub is
-always either queued, where the direct feed can find it, or stored with its
-hit bit set.
+cycle, which it writes, passes or gives to the direct feed, and moves on to
+the next live entry, past every repeat and every entry that the direct feed
+has emptied. That entry is found from the live bits at the start of the
+cycle, so an entry that the reader takes in the same cycle costs the head
+one more cycle. A head that moved to the tail rests on the first stub that
+comes in there, and spends a cycle to pass it when it is a repeat. The
+queue counts the entries that it took in and those that its head passed in
+two registers, so the late head move only picks the next passed count. A
+queue in which no entry is live counts as empty at once and restarts at the
+current column. There is no write stage. The bank address and word come
+from the head entry in the cycle of the write, so a stub is always either
+queued, where the direct feed can find it, or stored with its hit bit set.
 
 The head does not write a stub of the slot that the reader is fitting, since
 the reader copied that slot's hit bits when it opened it. The direct feed
 offers the oldest stub of that slot and the reader takes queued stubs before
 stored ones, so such a head leaves in the same cycle, unless the reader
 waits for solver credit. A queue past its drain deadline (see Queue depth)
-whose reader waits for credit writes that stub, unless the slot already
-holds its station, and the reader adds the station to ``remaining`` and
-``fed`` in the next cycle.
+whose reader waits for credit writes that stub, and the reader adds the
+station to ``remaining`` in the next cycle.
 
 The head writes in every cycle in which the reader leaves the bank port
 idle, after the frame end as well. A stub of a slot that the reader has
@@ -264,28 +260,30 @@ Each queue therefore keeps a drain deadline. The frame end of its crossing
 loads a counter with the 34 cycles that follow it, and the queue counts its
 live entries. From the cycle in which the live entries reach the cycles
 left, the queue owns its bank port and the head leaves a live entry in every
-cycle. It drops a repeat, passes a stub without a header, writes a stub, or
-gives a stub of the open slot to the direct feed, which the reader takes in
-place of a bank read. Where the reader waits for solver credit, the head
-writes that stub too. The head rests on an emptied entry only after a cycle
-in which two entries left, the head's and the one that the reader took, so
-the cycle spent to pass it was gained before. The queue is thus empty by the
-cycle in which the next crossing's stubs can come, however far the reader
-lags.
+cycle. It passes a stub without a header, writes a stub, or gives a stub of
+the open slot to the direct feed, which the reader takes in place of a bank
+read. Where the reader waits for solver credit, the head writes that stub
+too. The head rests on an emptied entry only after a cycle in which two
+entries left, the head's and the one that the reader took, so the cycle
+spent to pass it was gained before. It rests on a repeat only after a move
+to the tail while stubs came in, so at the latest in the first cycle after
+the frame end, when a crossing with a repeat has at most 31 live entries
+against 34 cycles left. The queue is thus empty by the cycle in which the
+next crossing's stubs can come, however far the reader lags.
 
-Without contention a queue does not reach its deadline while its reader
-fits the crossing, so the reader never waits for the port. After the frame
-end the queue of the reader's crossing writes only in cycles in which the
-reader does not read the bank. The reader issues one stub a cycle, queued
-stubs of the open slot first, and each live entry of its crossing is a stub
-that it has still to issue, by direct feed or by a read after the entry's
-write. Repeats and stubs without a header leave at the head without the
-port. Where every stub has a candidate and every candidate has eight stubs
-or more, the live entries are at most the stubs that the reader has still
-to issue, which stay below the cycles left. Candidates with fewer
-stubs and stubs without a candidate fall outside that count, and the
-bench's random runs without contention cover them (``latency_random``, see
-Latency budget).
+Without contention a queue does not reach its deadline while its reader fits
+the crossing, so the reader never waits for the port. After the frame end
+the queue of the reader's crossing writes only in cycles in which the reader
+does not read the bank. The reader issues one stub a cycle, queued stubs of
+the open slot first, and each live entry of its crossing is a stub that it
+has still to issue, by direct feed or by a read after the entry's write.
+Stubs without a header leave at the head without the port, and repeats are
+never live. Where every stub has a candidate and every candidate has eight
+stubs or more, the live entries are at most the stubs that the reader has
+still to issue, which stay below the cycles left. Candidates with fewer
+stubs and stubs without a candidate fall outside that count, and the bench's
+random runs without contention cover them (``latency_random``, see Latency
+budget).
 
 Two bursts of one lane in adjacent frames (end of frame N, start of N+1) use
 different queues, since N and N+1 differ in ``tag[0]``. In the bench's case
@@ -306,15 +304,18 @@ closes before its frame has ended.
 Repeated stations
 ~~~~~~~~~~~~~~~~~
 
-Of two stubs with one index and station, the first to arrive is fitted and
-the other is counted in ``DUP_STUBS``:
+Of two stubs with one index and station in one frame, the first to arrive is
+fitted and the other is counted in ``DUP_STUBS``. The intake finds repeats
+as the stubs come in. It keeps a bit for each slot and station of the lane
+(64 bits), set by every stub taken and cleared when a frame opens, and
+compares the stubs of a cycle with those before them in stream order. A
+repeat is taken into its queue as an entry that is never live, so the
+direct feed never offers it, the head passes it with the emptied entries
+and the drain deadline does not count it. Every bank write is then a new
+station, and a repeat costs no cycle of the reader or the bank port.
 
-- a write whose hit bit is already set (or set by the write of the previous
-  cycle, not yet in the hit bits) is not made;
-- a direct-fed stub whose station the open slot already holds (stored or
-  fed) gives a token without a word;
-- a stub of the reader's crossing whose slot the reader has closed is
-  dropped at the head, since a slot closes only once it holds no more stubs.
+A stub dropped for want of space (``QUEUE_DROPS``) sets no bit, so a later
+copy of it is fitted.
 
 Slot completion
 ~~~~~~~~~~~~~~~
@@ -334,25 +335,24 @@ candidates of 16 stubs and two without stubs).
 
 The first slot of a crossing opens in the cycle of the previous crossing's
 last closing token, as a slot within a crossing does, so a lane that lags
-fits each crossing in ``F`` cycles. A lane sustains ``F = 35`` a crossing.
-Its reader then starts each crossing at the frame end and works for all 35
+fits each crossing in ``F`` cycles. A lane sustains ``F = 35`` a crossing,
+repeated stubs included, since a repeat costs the reader no cycle. Its
+reader then starts each crossing at the frame end and works for all 35
 cycles, one more than the drain deadline's 34. The queue writes stubs of
 later slots in the cycles in which the reader feeds or waits for a closing
 token, and those that are left when the reader opens their slot are fed (see
 Stub intake). A reader that fits the crossing's last slot from queued stubs
 alone feeds the last of them in the deadline's last cycle, so the deadline
-keeps no cycle of margin (see Queue depth). The bench's ``sustain_35`` and
-``sustain_gaps`` runs hold every lane at ``F = 35`` with no ``bx_start``
-refused. A repeated stub that reaches the reader by the direct feed takes an
-issue cycle, a token without a word, which ``F`` does not count, so a lane
-at ``F = 35`` whose traffic has repeats falls behind. The bench's
-``sustain_repeats`` run shows it, and it stands open. A lane with more falls
-behind by ``F - 35`` cycles a crossing. Its stubs stay in the bank and
-nothing is lost: the banks and the ROB hold eight crossings, the ROB region
-of a crossing is released only after every lane has fitted it, and the input
-unit refuses a ``bx_start`` whose region is still in use. The refused frame
-is counted in ``OVERRUNS`` and its words in ``OUTSIDE``. The latency target
-holds for crossings in which every lane has ``F <= 32``.
+keeps no cycle of margin (see Queue depth). The bench's ``sustain_35``,
+``sustain_gaps``, ``sustain_repeats`` and ``repeats_written`` runs hold
+lanes at ``F = 35`` with no ``bx_start`` refused, the last two with repeated
+stubs. A lane with more falls behind by ``F - 35`` cycles a crossing. Its
+stubs stay in the bank and nothing is lost: the banks and the ROB hold eight
+crossings, the ROB region of a crossing is released only after every lane
+has fitted it, and the input unit refuses a ``bx_start`` whose region is
+still in use. The refused frame is counted in ``OVERRUNS`` and its words in
+``OUTSIDE``. The latency target holds for crossings in which every lane has
+``F <= 32``.
 
 Intake size
 ~~~~~~~~~~~
@@ -392,15 +392,14 @@ closing token, and its first stub issues in the next cycle. The slot order
 within a crossing does not matter, because the order of words inside a
 crossing is free.
 
-Crossing M is finished once its frame has ended and every slot with a
-header is done, in the cycle of its last closing token. Its queue keeps the
-slots that were fitted and goes on dropping their repeats at the head, so
-each one is counted, and passes the stubs of slots without a header without
-a write.
+Crossing M is finished once its frame has ended and every slot with a header
+is done, in the cycle of its last closing token. Its queue keeps the slots
+that were fitted and passes the stubs of slots without a header without a
+write.
 
-On opening slot ``s`` the reader copies ``hit[M][s]`` into ``remaining`` and
-into a 16-bit mask ``fed``, adding the queue's write of that cycle and the
-previous one, whose hit bits are not set yet. Then, each cycle:
+On opening slot ``s`` the reader copies ``hit[M][s]`` into ``remaining``,
+adding the queue's write of that cycle and the previous one, whose hit bits
+are not set yet. Then, each cycle:
 
 .. list-table::
    :header-rows: 1
@@ -423,10 +422,8 @@ A closing token goes with the last stub when the slot is complete, nothing
 else of it is stored or queued, and eight cycles have passed since the last
 closing token. A stub is never held back for that spacing, so the head never
 waits for it. The first token of a candidate needs fewer than four
-candidates in the solver. A direct-fed stub whose station is in ``fed`` is a
-repeat: its token goes on without a word and ``DUP_STUBS`` counts it. That
-test runs in the cycle after the issue, beside the bank access, and the fed
-station reaches ``fed`` a cycle late but is added to it in between.
+candidates in the solver. Every stub that the reader issues is a new
+station, since a repeat never becomes a live queue entry.
 
 The bank address goes from the issue logic straight to the SRAM, whose own
 address register is the pipeline stage. A direct-fed stub is registered in
@@ -436,10 +433,10 @@ capture register one cycle after issue. The path from ``remaining`` through
 a 16-bit find-first and the port multiplexer to the SRAM address pins must
 fit one cycle, and so must the queue's write from its head entry and the
 direct feed's search and multiplexer into its register; in the synthesis
-estimate none of them is among the block's worst paths (run record
-synth-2). Three updates are taken a cycle late to keep them off these
-paths: the hit bit of a write, the fed station, and the repeat test of a
-direct feed.
+estimate none of them is among the block's worst paths (run record synth-2).
+The hit bit of a write is set a cycle late to keep it off these paths. The
+intake's repeat test runs beside the column rotation and sets only the
+entry's live bit, so it stays off the entries' clock gates.
 
 .. list-table:: Lane pipeline, from the issue of the last stub
    :header-rows: 1
