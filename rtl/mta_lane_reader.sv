@@ -94,8 +94,14 @@ module mta_lane_reader (
   logic [1:0][3:0]       done_mark;
   logic [1:0][3:0]       done_mark_next;
   logic [3:0]            resolved_next;
-  logic [3:0]            done_pending;
   logic                  done_ready;         // done in the next cycle
+  logic [1:0]            done_kept;          // crossings still waiting after this cycle's pulse
+  logic [3:0]            kept_mark;
+  logic [3:0]            kept_pending;
+  logic                  kept_ready;
+  logic [3:0]            start_pending;
+  logic [3:0]            first_pending;
+  logic                  finish_ready;
   logic [2:0]            done_next;
 
   // HIT AND HEADER-VALID BITS
@@ -349,8 +355,18 @@ module mta_lane_reader (
     end
   end
 
-  assign done_pending = done_mark_next[0] - resolved_next;
-  assign done_ready = done_count_next != 2'd0 && (done_pending == 4'd0 || done_pending[3]);
+  // The late finish and first-issue signals only pick one of the tests formed ahead of them, which
+  // keeps the issue logic off the path to done_pulse.
+  assign done_kept = done_count - 2'(done_pulse);
+  assign kept_mark = done_pulse ? done_mark[1] : done_mark[0];
+  assign kept_pending = kept_mark - resolved_next;
+  assign kept_ready = done_kept != 2'd0 && (kept_pending == 4'd0 || kept_pending[3]);
+  assign start_pending = started - resolved_next;
+  assign first_pending = started + 4'd1 - resolved_next;
+  assign finish_ready = done_kept != 2'd0 ? kept_ready
+                      : issue_first ? first_pending == 4'd0 || first_pending[3]
+                      : start_pending == 4'd0 || start_pending[3];
+  assign done_ready = finish ? finish_ready : kept_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -32,6 +32,10 @@ module mta_stub_intake #(
   logic [3:0][15:0]  seen;            // stations of the crossing taken so far, a row a slot
   logic [3:0][15:0]  seen_next;
   logic [5:0]        repeated;
+  logic [5:0]        taken_last;      // last cycle's taken stubs, not yet in the set
+  logic [5:0][1:0]   slot_last;
+  logic [5:0][3:0]   station_last;
+  logic [5:0]        repeated_last;
   logic [4:0]        limit;
   logic [2:0]        write_column;
   logic [3:0]        column_sum;
@@ -51,12 +55,20 @@ module mta_stub_intake #(
   // A stub whose index and station the crossing already has is flagged here and taken into its queue
   // as an entry that is never live, so the head, the direct feed and the drain deadline never spend a
   // cycle on it. Earlier in the cycle means a lower stream position. The set is cleared when a frame
-  // opens, since one frame brings all of a crossing's stubs.
+  // opens, since one frame brings all of a crossing's stubs. Taken stubs join the set a cycle late
+  // and are compared from registers until then, which keeps the set's 64 bits off the take signals
+  // that drive the entries' clock gates.
   assign opening = tag != frame_tag;
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      repeated[i] = !opening && seen[stub_slot[i]][stub_station[i]];
+      repeated[i] = seen[stub_slot[i]][stub_station[i]];
+      for (int k = 0; k < 6; k++) begin
+        if (taken_last[k] && slot_last[k] == stub_slot[i] && station_last[k] == stub_station[i]) begin
+          repeated[i] = 1'b1;
+        end
+      end
+      repeated[i] = repeated[i] && !opening;
       for (int j = 0; j < i; j++) begin
         if (accepted[j] && stub_slot[j] == stub_slot[i] && stub_station[j] == stub_station[i]) begin
           repeated[i] = 1'b1;
@@ -66,24 +78,37 @@ module mta_stub_intake #(
   end
 
   always_comb begin
-    seen_next = opening ? '0 : seen;
-    for (int i = 0; i < 6; i++) begin
-      if (take[i]) begin
-        seen_next[stub_slot[i]][stub_station[i]] = 1'b1;
+    seen_next = seen;
+    for (int k = 0; k < 6; k++) begin
+      if (taken_last[k]) begin
+        seen_next[slot_last[k]][station_last[k]] = 1'b1;
       end
+    end
+    if (opening) begin
+      seen_next = '0;
     end
   end
 
-  assign repeats = 3'($countones(take & repeated));
+  // DUP_STUBS counts a cycle late, from registers.
+  assign repeats = 3'($countones(repeated_last));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_tag <= 3'd7;
       seen <= '0;
+      taken_last <= '0;
+      repeated_last <= '0;
     end else begin
       frame_tag <= tag;
       seen <= seen_next;
+      taken_last <= take;
+      repeated_last <= take & repeated;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_last <= stub_slot;
+    station_last <= stub_station;
   end
 
   always_comb begin
