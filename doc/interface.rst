@@ -404,8 +404,8 @@ Where requests meet
        covers two frames' bursts of four slots
    * - stub for a lane whose queue of that bank still holds a crossing two
        frames older, or is full (30 stubs)
-     - dropped and counted (``QUEUE_DROPS``); only frames shorter than 35
-       cycles lead to it
+     - dropped and counted (``QUEUE_DROPS``) only, so a later copy of it
+       is fitted as the first; only frames shorter than 35 cycles lead to it
    * - stub of a stream out of candidate-index order
      - taken and fitted like any other; the crossing is outside the latency
        limit

@@ -266,10 +266,9 @@ read. Where the reader waits for solver credit, the head writes that stub
 too. The head rests on an emptied entry only after a cycle in which two
 entries left, the head's and the one that the reader took, so the cycle
 spent to pass it was gained before. It rests on a repeat only after a move
-to the tail while stubs came in, so at the latest in the first cycle after
-the frame end, when a crossing with a repeat has at most 31 live entries
-against 34 cycles left. The queue is thus empty by the cycle in which the
-next crossing's stubs can come, however far the reader lags.
+to the tail while stubs came in, and passes it by the cycle of the frame
+end, before the deadline counts. The queue is thus empty by the cycle in
+which the next crossing's stubs can come, however far the reader lags.
 
 Without contention a queue does not reach its deadline while its reader fits
 the crossing, so the reader never waits for the port. After the frame end
@@ -307,12 +306,14 @@ Repeated stations
 Of two stubs with one index and station in one frame, the first to arrive is
 fitted and the other is counted in ``DUP_STUBS``. The intake finds repeats
 as the stubs come in. It keeps a bit for each slot and station of the lane
-(64 bits), set by every stub taken and cleared when a frame opens, and
-compares the stubs of a cycle with those before them in stream order. A
-repeat is taken into its queue as an entry that is never live, so the
-direct feed never offers it, the head passes it with the emptied entries
-and the drain deadline does not count it. Every bank write is then a new
-station, and a repeat costs no cycle of the reader or the bank port.
+(64 bits), cleared when a frame opens, and compares each stub with that set,
+with the stubs taken in the previous cycle and with those before it in the
+same cycle, in stream order. A taken stub joins the set a cycle late and is
+held in six registers until then. A repeat is taken into its queue as an
+entry that is never live, so the direct feed never offers it, the head
+passes it with the emptied entries and the drain deadline does not count it.
+Every bank write is then a new station, and a repeat costs no cycle of the
+reader or the bank port.
 
 A stub dropped for want of space (``QUEUE_DROPS``) sets no bit, so a later
 copy of it is fitted.
@@ -436,7 +437,9 @@ direct feed's search and multiplexer into its register; in the synthesis
 estimate none of them is among the block's worst paths (run record synth-2).
 The hit bit of a write is set a cycle late to keep it off these paths. The
 intake's repeat test runs beside the column rotation and sets only the
-entry's live bit, so it stays off the entries' clock gates.
+entry's live bit, and the set of stations is written from registers a cycle
+late, so both stay off the take signals that drive the entries' clock gates.
+``DUP_STUBS`` counts a repeat a cycle late too.
 
 .. list-table:: Lane pipeline, from the issue of the last stub
    :header-rows: 1
