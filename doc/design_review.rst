@@ -9,8 +9,10 @@ run that covers it. Findings R12 to R16 came from a second reading of the
 plan after the first cut of the specification, and R17 to R20 from the
 whole sign-off and the own checks of the routed design. R21 to R30 came from
 the same kind of review of the changed stub intake (the specification's Stub
-intake, Lane pipeline and Latency budget), before its RTL was written. Bench
-runs are named by their ``+test`` argument.
+intake, Lane pipeline and Latency budget), before its RTL was written. R31
+came from the bench, and R32 to R35 from a review of its fix (the
+specification's Repeated stations) after the first RTL of it. Bench runs
+are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +292,52 @@ runs are named by their ``+test`` argument.
      - Only the queue that holds the reader's crossing feeds it (tag
        compare); MBIST is first.
      - ``streams`` (burst against the reader), ``mbist``
+   * - R31
+     - A repeated stub cost cycles that ``F`` does not count: the direct
+       feed offered it and the reader issued a token without a word, a
+       repeat of a slot still to open left the queue head only as a write,
+       and the drain deadline counted queued repeats. A lane at ``F = 35``
+       with four repeats a frame refused 10 of 61 ``bx_start``.
+     - high
+     - The intake finds repeats against a 64-bit set of the frame's slots
+       and stations and takes them as entries that are never live. This
+       replaces the tests of R27, whose first-copy rule stands.
+     - ``repeats_written``, ``sustain_repeats`` and ``make sustain-sweep``
+   * - R32
+     - The set of stations was written from the take signals, which gave
+       one take net 65 loads on the path to the entries' clock gates: the
+       worst clock-gate enable path went from -57.5 to -226.9 ps in the
+       synthesis estimate.
+     - medium
+     - Taken stubs join the set from six registers a cycle late and are
+       compared from those registers until then. ``DUP_STUBS`` counts a
+       cycle late.
+     - synthesis estimate of the changed RTL (worst path in the solver);
+       the layout's timing
+   * - R33
+     - A stub dropped for space marks nothing, so a later copy of it is
+       fitted; the interface notes did not say so. Only traffic beyond the
+       legal 32 stubs or frames shorter than 35 cycles lead to it.
+     - low
+     - Stated in the interface notes (Where requests meet).
+     - not covered by a committed run; a probe of the review read
+       ``QUEUE_DROPS`` 2 and ``DUP_STUBS`` 2 for two dropped copies
+   * - R34
+     - Queue depth said that a head resting on a repeat passes it at the
+       latest in the first cycle after the frame end. It passes it by the
+       frame end's cycle, before the deadline counts.
+     - low
+     - Wording of Queue depth.
+     - not covered by a committed run; a probe of the review counted 28 to
+       41 rests on repeats in each of seven ``sustain_repeats`` runs, none
+       while a deadline counted
+   * - R35
+     - Queue depth said that the head rests on an emptied entry only after
+       a cycle in which two entries left. The head can follow the direct
+       feed over several entries (``sustain_repeats``, seed 1, entries 22
+       to 25), although the reader then takes a live entry in each of those
+       cycles.
+     - low
+     - Wording of Queue depth: a live entry still leaves in every cycle.
+     - ``sustain_repeats``, ``sustain_gaps`` and the sustain sweep (no
+       ``bx_start`` refused)

@@ -259,16 +259,17 @@ leave an entry in every cycle: it waits while the reader reads the bank.
 Each queue therefore keeps a drain deadline. The frame end of its crossing
 loads a counter with the 34 cycles that follow it, and the queue counts its
 live entries. From the cycle in which the live entries reach the cycles
-left, the queue owns its bank port and the head leaves a live entry in every
-cycle. It passes a stub without a header, writes a stub, or gives a stub of
+left, the queue owns its bank port and a live entry leaves in every cycle.
+The head passes a stub without a header, writes a stub, or gives a stub of
 the open slot to the direct feed, which the reader takes in place of a bank
 read. Where the reader waits for solver credit, the head writes that stub
-too. The head rests on an emptied entry only after a cycle in which two
-entries left, the head's and the one that the reader took, so the cycle
-spent to pass it was gained before. It rests on a repeat only after a move
-to the tail while stubs came in, and passes it by the cycle of the frame
-end, before the deadline counts. The queue is thus empty by the cycle in
-which the next crossing's stubs can come, however far the reader lags.
+too. The head can rest on an entry that the reader emptied in the same
+cycle, and can follow the direct feed over several entries that way, but in
+each such cycle the reader takes a live entry, so one still leaves. It rests
+on a repeat only after a move to the tail while stubs came in, and passes it
+by the cycle of the frame end, before the deadline counts. The queue is thus
+empty by the cycle in which the next crossing's stubs can come, however far
+the reader lags.
 
 Without contention a queue does not reach its deadline while its reader fits
 the crossing, so the reader never waits for the port. After the frame end
