@@ -144,7 +144,8 @@ route: $(BUILD)/route.done
 # SLVT cells with setup slack to spare go back to LVT, down to the target share. Both keep every
 # footprint, so no wire changes. Paths still short of ROUTED_SETUP_MARGIN (ps) are then repaired on
 # the routed database, with the changed nets routed again. The repair comes last because the
-# recovery's swaps move the slack of their neighbours' paths. Drivers of nets over SLEW_SHARE percent
+# recovery's swaps move the slack of their neighbours' paths. Clock gates whose enable is still short
+# of ROUTED_SETUP_MARGIN take the SLVT gate of their footprint. Drivers of nets over SLEW_SHARE percent
 # of the slew limit, with the scan and test case analysis taken off, then take the SLVT cell of their
 # footprint: the scan enable tree is slow in both modes once scan_en is no longer a constant. The
 # result replaces the flow's routed database, from which the final stage starts.
@@ -159,7 +160,7 @@ ROUTED_REPAIR_ROUNDS ?= 3
 SLEW_SHARE ?= 95
 
 $(STAMPS)/eco: FORCE | $(BUILD)/route.done
-	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl flow/slow_timing.tcl tools/routed_repair.tcl flow/slew_vt.tcl flow/modes.tcl,$(SLEW_SHARE) $(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
+	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl flow/slow_timing.tcl tools/routed_repair.tcl flow/gate_vt.tcl flow/slew_vt.tcl flow/modes.tcl,$(SLEW_SHARE) $(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
 
 $(BUILD)/eco.done: $(STAMPS)/eco
 	DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(RESULTS)/5_routed.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \
@@ -173,6 +174,10 @@ $(BUILD)/eco.done: $(STAMPS)/eco
 	  $(FLOW) run RUN_SCRIPT=tools/routed_repair.tcl RUN_LOG_NAME_STEM=routed_repair > $(REPAIR_LOG) 2>&1 \
 	  || { tail -20 $(REPAIR_LOG); exit 1; }
 	grep "^worst slack" $(REPAIR_LOG)
+	DATABASE_IN=$(RESULTS)/5_route.odb DATABASE_OUT=$(RESULTS)/5_route.odb ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+	  $(FLOW) run RUN_SCRIPT=flow/gate_vt.tcl RUN_LOG_NAME_STEM=gate_vt > $(BUILD)/logs/gate_vt.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/gate_vt.log; exit 1; }
+	grep "^gate_vt:" $(BUILD)/logs/gate_vt.log
 	DATABASE_IN=$(RESULTS)/5_route.odb DATABASE_OUT=$(RESULTS)/5_route.odb SLEW_SHARE=$(SLEW_SHARE) \
 	  $(FLOW) run RUN_SCRIPT=flow/slew_vt.tcl RUN_LOG_NAME_STEM=slew_vt > $(BUILD)/logs/slew_vt.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/slew_vt.log; exit 1; }
