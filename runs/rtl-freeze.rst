@@ -1,8 +1,93 @@
 RTL freeze
 ==========
 
-The RTL is frozen again at commit 2ec5f2d. It replaces the freeze at
-6265bd2, on which a lane at F = 35 could fall behind and have ``bx_start``
+The RTL is frozen again at commit c76cab0. It replaces the freeze at
+2ec5f2d, on which a lane at F = 35 whose legal traffic had repeated stubs
+fell behind and had ``bx_start`` refused. A repeat cost cycles that F,
+counted on distinct stations, does not count: the direct feed offered it
+and the reader issued it as a token without a word, a repeat of a slot
+still to open left the queue head only as a bank-port write, and the drain
+deadline counted queued repeats as live entries. The mend is in f0df0cf
+and c76cab0 (specification, Repeated stations, Stub intake, Queue depth,
+Reader load and Lane pipeline; design review R31 to R35):
+
+- the intake keeps a 64-bit set of the slots and stations that the open
+  frame has brought to the lane and takes a repeat into its queue as an
+  entry that is never live, so the feed, the head and the deadline never
+  spend a cycle on it; ``DUP_STUBS`` counts it at the intake;
+- the reader's repeat tests and the queue's drop of stubs of closed slots
+  are removed, since every bank write and every issued stub is now a new
+  station;
+- c76cab0 writes the set from registers a cycle late, which takes its 64
+  loads off the take signals of the entries' clock gates, and forms the
+  reader's done test for a finish and for none, so that the issue logic
+  no longer leads to ``done_pulse``. The layout of f0df0cf had missed
+  setup by 6.0 ps there, on lane 0's path from the open slot through the
+  direct feed's match and the finish (table below).
+
+The bench's ``repeats_written`` run (5a4d07f), lane 2 at F = 35 with four
+repeats in the frame's last cycle, refuses 10 of 61 ``bx_start`` on
+2ec5f2d at six and three lanes and none on c76cab0 (``DUP_STUBS`` 240).
+``sustain_repeats`` refused 22 of 151 at six lanes and 24 at three on
+2ec5f2d and refuses none now (seed 1, ``DUP_STUBS`` 1794 at six lanes).
+Both are directed runs in CI now, and ``make sustain-sweep`` runs
+``sustain_repeats`` beside ``sustain_gaps``: 64 of 64 runs pass for each
+on c76cab0, with worst crossings of 97 and 98 cycles. All 22 directed runs
+and the sign-off's bench (17 of 17) pass. ``make latency-sweep`` passes 400
+of 400 runs with a worst crossing of 128 cycles, as before. A proof from
+reset with the equivalence checker finds the reader of c76cab0 equal to
+that of f0df0cf, and fails on a copy with a wrong first-issue mark.
+
+.. list-table:: First synthesis (make synth, high effort)
+   :header-rows: 1
+
+   * - Figure
+     - 2ec5f2d
+     - f0df0cf
+     - c76cab0
+   * - cells
+     - 151,788
+     - 149,946
+     - 152,343
+   * - registers
+     - 31,317
+     - 31,497
+     - 31,785
+   * - worst slack estimate
+     - not kept
+     - -296.6 ps (intake to queue entry)
+     - -273.4 ps (solver)
+   * - cell area in the floorplan log
+     - 22,817.0 um2
+     - 22,558.2 um2
+     - 22,935.3 um2
+
+.. list-table:: Layout of f0df0cf (make gds, stopped at check-routed)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Note
+   * - placement
+     - -32.6 ps
+     - TNS -3,164.7 ps
+   * - global routing
+     - -20.8 ps
+     - 12 tracks over on 12 gcell edges before the repair
+   * - after the routed repair
+     - -6.0 ps
+     - one endpoint, lane 0 ``done_pulse``; hold +9.5 ps
+
+From the first synthesis of c76cab0 the 66% rule gives a core of
+255.744 x 182.520 um (676 rows) and a die of 260.064 x 186.840 um, one row
+higher than at 2ec5f2d, so the bump list and the pin order change again.
+The first layout of this freeze is run release-1.7
+(``runs/release-1.7.rst``).
+
+Freeze at 2ec5f2d
+-----------------
+
+The freeze at 2ec5f2d replaced the one at 6265bd2, on which a lane at F = 35 could fall behind and have ``bx_start``
 refused. At F = 35 a reader that starts a crossing at its frame end works
 35 cycles, one more than the stub queue's drain deadline of 34. The queue
 kept stubs of slots still to open for the direct feed while the bank port

@@ -45,3 +45,6 @@ synth-4,synth,6,153973,,30583.6,,,,,,,,,,,6265bd2,runs/synth-4.rst
 release-1.5,final,6,153973,187761,,255.690 x 182.790,66.01,4.4,4.4,0.0,9.5,8,0,385.4,47.5,5185889,runs/release-1.5.rst
 synth-5,synth,6,151788,,30420.5,,,,,,,,,,,2ec5f2d,runs/rtl-freeze.rst
 release-1.6,final,6,151788,185641,,255.096 x 182.250,66.00,3.7,3.7,0.0,9.3,8,0,380.5,43.8,5620b58,runs/release-1.6.rst
+mend-1,route,6,149946,,30161.7,254.070 x 181.440,66.01,-6.0,-6.0,-6.0,9.5,57,0,383.1,50.8,f0df0cf,runs/release-1.7.rst
+synth-6,synth,6,152343,,30538.8,,,,,,,,,,,c76cab0,runs/rtl-freeze.rst
+release-1.7,final,6,152343,184473,,255.744 x 182.520,65.99,1.1,1.1,0.0,8.9,6,0,380.7,70.7,5bae4e3,runs/release-1.7.rst

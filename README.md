@@ -11,142 +11,122 @@ AHB-Lite register port, full scan and memory BIST.
 
 ![Routed layout: macros and clock nets](doc/layout.png)
 
-The routed block of release 1.6 (`make images` on the build of 5620b58): 28 SRAMs, the clock nets in colour.
+The routed block of release 1.7 (`make images` on the build of 5afcad0): 28 SRAMs, the clock nets in colour.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for the processor top in `doc/integration.rst`, with the pin order
 in `doc/mta_pin_order.csv`.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is the first layout of the RTL frozen at 2ec5f2d, built from
-commit 5620b58 (layout of 2ec5f2d, with the bump list and pin order of its
-outline and the slew ECO step). Against release 1.5 the RTL mends a
-throughput fault: a lane at F = 35 could fall behind and have `bx_start`
-refused, because its stub queue kept stubs of slots still to open for the
-direct feed while the bank port was idle and then wrote them at its drain
-deadline, while the reader still read stored stubs. The queue's head now
-writes in every cycle in which the reader leaves the port idle, and the
-deadline compares the live entries with the cycles left, without a cycle of
-margin (specification, Stub intake, Queue depth and Reader load). The
-bench's directed run `sustain_gaps`, every lane at F = 35 with idle gaps and
-late headers, fails on the RTL before and passes on this one at six and
-three lanes, and `make sustain-sweep` runs it with 32 seeds at both sizes
-(`runs/rtl-freeze.rst`). The latency figures of release 1.5 stand. With
-repeated stubs in its traffic a lane at F = 35 still falls behind
-(`sustain_repeats`, listed under Open).
+Release 1.7 is the first layout of the RTL frozen at c76cab0, built from
+commit 5bae4e3 (layout of c76cab0 with the clock-gate ECO step of 5afcad0
+and the bump list and pin order of its outline). Against release 1.6 the
+RTL mends a throughput fault: a lane at F = 35 whose legal traffic had
+repeated stubs fell behind and had `bx_start` refused, because a repeat
+took reader, bank-port and drain-deadline cycles that F does not count.
+The lane's intake now finds repeats against a 64-bit set of the frame's
+slots and stations and takes them as queue entries that are never live
+(specification, Repeated stations, Stub intake, Queue depth and Reader
+load). The bench's directed runs `repeats_written` (one lane at F = 35
+with four repeats a frame) and `sustain_repeats` (every lane at F = 35
+with repeats and stubs without a candidate) fail on the RTL before and pass
+on this one at six and three lanes, and `make sustain-sweep` runs
+`sustain_repeats` beside `sustain_gaps` with 32 seeds at both sizes
+(`runs/rtl-freeze.rst`). The latency figures of release 1.6 stand.
 
-Synthesis gives 151,788 cells, so the 66% rule gives a core of 255.096 x
-182.250 um (two rows lower than release 1.5) and new bump positions. The
-layout closed with +3.7 ps of setup and +9.3 ps of hold in the flow
-(`runs/release-1.6.rst`). The first whole sign-off, on a clean clone of
-c2368c1, failed on the slew of the scan enable tree, so the ECO stage gives
-its slowest drivers SLVT cells again (5620b58), and the whole sign-off runs
-again on that build; its state is under Status. Release 1.5 (e70bae0) is
-described in `runs/release-1.5.rst`.
+Synthesis gives 152,343 cells, so the 66% rule gives a core of 255.744 x
+182.520 um (one row higher than release 1.6) and new bump positions. The
+layout closed with +1.1 ps of setup and +8.9 ps of hold in the flow, after
+the ECO stage gave five late entry clock gates their SLVT cell
+(`runs/release-1.7.rst`). Release 1.6 (5620b58) is described in
+`runs/release-1.6.rst`; its whole sign-off never reported a verdict.
 
-**The block is not signed off.** The whole sign-off of release 1.6 had not
-ended when this file was last written: every check that had reported
-passes, and the two timing audits were still running (see Status).
+**The block is not signed off.** The whole sign-off of release 1.7 had not
+ended when this file was last written (see Status).
 
 ## Targets
 
-Measured on release 1.6 by the flow and its own checks on the build of
-5620b58 (a clean clone, with the slew ECO run on a copy of its build), the
-bench on the RTL frozen at 2ec5f2d, and the whole sign-off of that build as
-far as Status says. SRAM timing rests on the kit's typical-only views, so
+Measured on release 1.7 by the flow and its own checks on the build of
+5bae4e3, the bench on the RTL frozen at c76cab0, and the whole sign-off of
+that build as far as Status says. SRAM timing rests on the kit's typical-only views, so
 paths through SRAMs are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | worst setup +7.9 ps in the sign-off's slack check (functional mode at SS), 45 of 45 items in both modes at SS, TT and FF; flow +3.7 ps after extraction | met |
-| hold at FF, 8 ps uncertainty | no negative slack | worst +7.8 ps in the sign-off's slack check (shift mode at FF); flow +9.3 ps | met |
-| port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | the early sign-off of the placed design passes (CI); the whole sign-off's `sdc` and `constrained` had not reported | not judged in this release |
-| throughput | 24 fits a crossing | 24 (sustained and virus runs) | met |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | flow +1.1 ps after extraction, both modes at SS; the whole sign-off's slack check had not reported | met in the flow |
+| hold at FF, 8 ps uncertainty | no negative slack | flow +8.9 ps, both modes at FF; the whole sign-off's slack check had not reported | met in the flow |
+| port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | the early sign-off of the placed design passes (`make ci-early`); the whole sign-off's `sdc` and `constrained` had not reported | not judged in this release |
+| throughput | 24 fits a crossing | 24 (sustained and virus runs, the sign-off's bench on c76cab0) | met |
 | latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 127 in `drain_wait`; 128 in the worst of 400 `latency_random` runs (`make latency-sweep`); 123, 127 and 128 in `moves_latency`; budget by step 69 + 5 + 27 + 18 + 3 (`make latency-steps`) | met, no margin in `moves_latency` and `latency_random` |
 | stubs of legal traffic | none lost | 0 lost in every run, the two-frame burst, `queue_drops` and the late bursts of `drain_wait` at six and three lanes included (`make bench-directed`) | met |
-| reader load | a lane sustains F = 35 a crossing | no `bx_start` refused in `sustain_35` (150 crossings at F = 35, 34 and 33 in every lane), in `sustain_gaps` (one lane at F = 35 with an empty slot and late headers for 60 frames, then 150 drawn crossings at F = 35 in every lane) and in the 64 runs of `make sustain-sweep` (32 seeds at each size), at six and three lanes; with repeated stubs a lane falls behind (`sustain_repeats`: 22 of 151 `bx_start` refused at six lanes, 24 at three) | missed with repeated stubs |
+| reader load | a lane sustains F = 35 a crossing | no `bx_start` refused in `sustain_35` (150 crossings at F = 35, 34 and 33 in every lane), `sustain_gaps` (one lane at F = 35 with late headers, then 150 drawn crossings at F = 35 in every lane), `repeats_written` (one lane at F = 35 with four repeats a frame, 60 frames) and `sustain_repeats` (150 drawn crossings at F = 35 in every lane with repeats and stubs without a candidate), nor in the 128 runs of `make sustain-sweep` (32 seeds of `sustain_gaps` and `sustain_repeats` at each size), at six and three lanes | met |
 | crossing numbers and neighbours | `out_bx` is the crossing sent; moves only into a neighbour of the same run | `refused_numbering` and `quick_restart` pass at six and three lanes | met |
 | starting utilization | 66% | 66.00% | met |
-| outline | 1.4:1, west and east short | core 255.096 x 182.250 um (1.400:1), die 259.416 x 186.570 um | met |
+| outline | 1.4:1, west and east short | core 255.744 x 182.520 um (1.401:1), die 260.064 x 186.840 um | met |
 | pins | inputs west, outputs east, AHB and test north | all pins on their edges, none south (`make check-final`) | met |
 | macros | R0 or MY, flush or 14 um from the edge, channels of 5 um | all 28 (`make check-final`) | met |
 | scan | 15 balanced core chains, chain 15 on hclk | all 16 shift in the routed netlist (`make scan-shift`, CI) | met |
 | signal layers | M1 to M7 | M1 to M7 in the routed DEF | met |
 | router violations | none | 0 after detailed routing and after the routed repair | met |
-| global route overflow | none | 8 tracks on 8 gcell edges over the adjusted capacity after the repairs, every edge with free tracks | open |
-| slew, capacitance | Liberty's limits | sign-off electrical 13 of 13, after the slew ECO on the scan enable tree (20 pins at 0.338 ns against 0.32 ns before) | met |
-| synthesized cells | about 80,000 at six lanes | 151,788 (31,317 registers), 185,641 standard cells in the routed netlist | over the plan |
-| SLVT share | at most 28% of cells | 24.86% of 185,641 routed standard cells (`make check-vt-final`) | met |
+| global route overflow | none | 6 tracks on 6 gcell edges over the adjusted capacity after the repairs, every edge with free tracks | open |
+| slew, capacitance | Liberty's limits | the ECO stage's slew step finds no driver over 95% of the slew limit; the whole sign-off's electrical check had not reported | not judged yet |
+| synthesized cells | about 80,000 at six lanes | 152,343 (31,785 registers), 184,473 standard cells in the routed netlist | over the plan |
+| SLVT share | at most 28% of cells | 23.19% of 184,473 routed standard cells (`make check-vt-final`) | met |
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`, CI) | met |
 | equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` (CI); the sign-off's `equiv` passes | met |
-| clock tree | | `clk` 380.5 ps insertion, 43.8 ps skew at SS (`make final` clock report) | |
-| IR drop at virus power | 2.4% per rail | sign-off ir on the virus (whole run of 5620b58): 9.98 mV (1.58%) on VDD, 9.79 mV (1.55%) on VSS; sustained run 9.16 mV (1.45%), 8.83 mV (1.40%) | met |
-| virus power | at least 1.2 times sustained standard-cell power | 92.74 mW against 77.19 mW, 1.201 (`make virus-ratio`, `runs/virus-4.rst`) | met |
+| clock tree | | `clk` 380.7 ps mean insertion, 70.7 ps skew at SS (`make final` clock report) | |
+| IR drop at virus power | 2.4% per rail | the whole sign-off's ir check had not reported | not judged yet |
+| virus power | at least 1.2 times sustained standard-cell power | `make virus-ratio` needs the whole sign-off's virus run, which had not reported | not judged yet |
 
 ## Status
 
-The whole sign-off of release 1.6 runs in a clean clone pulled to 5620b58
-(`make signoff RUN_NAME=release-1.6 SIGNOFF_RUN_FLAGS=--record`, from
-17:20, on the clone's build with the slew ECO). As far as it had reported
-when this file was last written (excerpt of its output;
-`runs/signoff-release-1.6.txt` has every check line reported):
-
-    PASS  rebuilt, size, design, structure, grid, placement, equiv, lvs, crossings
-    PASS  bench 17 of 17, rtl, macros, electrical 13 of 13, parasitics
-    PASS  slack 45 of 45 (setup +7.9 ps, hold +7.8 ps), corners, coverage
-    PASS  power 4 of 4, ir 2 of 2, gatesim 24 of 24, routing, drc
-    PASS  mutants      2 of 2 items passed, 7594 s
-    N/A   lock (the clone has no lock to compare), frozen, antenna
-    not reported: clocks, exceptions, constrained, sdc, goals, record (the
-    two single-thread timing audits were still running)
-
-The first whole sign-off, of c2368c1 before the slew ECO, failed its
-electrical check on 20 scan enable pins (0.338 ns against 0.32 ns) and was
-stopped; the ECO step that mends it is in the ECO stage since 5620b58
-(`runs/release-1.6.rst`, Slew ECO). The own checks of `make signoff`
-follow the sign-off in the clone. Of them, `make handoff-check` was run
-ahead on the same build and fails as listed below, `make power-sustained`,
-`make virus-ratio` (1.201) and `make ir-maps` were run ahead and pass, and
-CI ran the rest of the own checks on a clean clone of 01793f8 (16 of 16
-steps, same routed DEF).
+The whole sign-off of release 1.7 runs in a clean clone of 5bae4e3 (`make
+signoff RUN_NAME=release-1.7 SIGNOFF_RUN_FLAGS=--record`, from 22:39, on a
+copy of the build in which the flow had reached GDS; no stage was redone).
+It had not reported when this file was last written; `runs/release-1.7.rst`
+says what had.
 
 Closed: the specification, interface and review table; the reference model;
-the RTL at six lanes, frozen, with the stub queue that writes in every idle
-port cycle and keeps its drain deadline on live entries without a margin
-cycle; no stub of legal traffic lost, and F = 35 sustained in every bench
-run without repeated stubs at six and three lanes, `sustain_gaps` and its
-64-run sweep included; crossing numbers and moves across refused frames and
-quick restarts; the latency within 128 cycles in every bench run,
-`moves_latency`, `drain_wait` and 400 seeded `latency_random` runs included;
-the bench (12 runs in the sign-off, 18 directed runs and the two sweeps in
-CI) with coverage and mutants; both SDC modes; the layout at full size to a
+the RTL at six lanes, frozen, whose intake takes repeated stubs as queue
+entries that are never live; no stub of legal traffic lost, and F = 35
+sustained in every bench run at six and three lanes, repeated stubs
+included (`repeats_written`, `sustain_repeats` and the 128-run sustain
+sweep); crossing numbers and moves across refused frames and quick
+restarts; the latency within 128 cycles in every bench run,
+`moves_latency`, `drain_wait` and 400 seeded `latency_random` runs
+included; the bench (12 runs in the sign-off, 22 directed runs and the two
+sweeps in CI) with coverage; both SDC modes; the layout at full size to a
 merged GDS with no router violation and positive setup and hold slack in
-both modes at all three corners; equivalence of the routed netlist with the
-RTL; the scan shift through all 16 chains and MBIST on the routed netlist;
-the sign-off's power and IR checks on both workloads; the virus at 1.2 times
-the sustained run again; the pin order and the integration notes.
+the flow's report of both modes at both corners; the pin order and the
+integration notes.
 
 Open, each with its reason:
 
-- The whole sign-off of release 1.6 has no verdict yet. The run needs
+- The whole sign-off of release 1.7 has no verdict yet. The run needs
   about five hours on this machine, most of it in the two single-thread
-  timing audits (`clocks`, `exceptions`, `constrained`, `sdc`), which had
-  not reported when this file was last written. The port budgets are
-  therefore not judged in this release beyond the early sign-off of CI.
-- `make handoff-check` fails on two hold figures of release 1.6, the AHB
-  inputs `haddr[13]` and `haddr[14]`, where the SS timing model asks
+  timing audits (`clocks`, `exceptions`, `constrained`, `sdc`). Until it
+  reports, the sign-off's slack, electrical, power, IR, DRC and LVS checks
+  are not judged on this layout, nor the port budgets beyond the early
+  sign-off, nor the virus ratio.
+- Release 1.7 closes with +1.1 ps of setup in the flow, against +3.7 ps in
+  release 1.6. The five entry clock gates of the intake path that the
+  routed repair left short now take the SLVT gate (`flow/gate_vt.tcl`,
+  ECO stage), and the next paths are the solver's and the intake's at a
+  few picoseconds.
+- `make handoff-check` failed on two hold figures of release 1.6, the AHB
+  inputs `haddr[13]` and `haddr[14]`, where the SS timing model asked
   14.24 ps more than the hand-off netlist timed in the open timer, against
-  a tolerance of 6 ps (40 figures up to 16.00 ps on release 1.5). The model
-  is the conservative side, so a top timed with it is safe there but pays
-  for it; why the two timers read these AO32x1 arcs differently on some
-  layouts only was not traced (`doc/integration.rst`, Own check of the
-  views). It stands in `signoff/pending`.
-- The virus ratio passes with 0.001 to spare (`runs/virus-4.rst`), so a
-  layout that moves a milliwatt from the virus to the sustained run would
-  miss again.
-- Global routing ends with 8 tracks over on 8 gcell edges after the
+  a tolerance of 6 ps. The model is the conservative side, so a top timed
+  with it is safe there but pays for it; why the two timers read these
+  AO32x1 arcs differently on some layouts only was not traced
+  (`doc/integration.rst`, Own check of the views). It stands in
+  `signoff/pending` until the check has run on release 1.7.
+- The virus ratio passed with 0.001 to spare on release 1.6
+  (`runs/virus-4.rst`); the vectors, which follow the synthesized netlist,
+  come out the same for c76cab0 (`make virus`).
+- Global routing ends with 6 tracks over on 6 gcell edges after the
   repairs, one each; every edge has free tracks and detailed routing ends
   with no violation. The attempts on release 1.3's layout are in
   `runs/route-8.rst` to `runs/route-11.rst`: routing reserves per layer
@@ -154,35 +134,16 @@ Open, each with its reason:
   wider hold margin at the tree, keeping the repair's buffers in place
   (kept), and scan order by clock tree (`SCAN_ORDER_BY_TREE=1`, off). None
   was tried again on this outline.
-- Mutants: of the sign-off's draw on 2ec5f2d (make test in CI on 01793f8,
-  26 of 30 and 15 of 20 caught), four survivors lie in the stub queue and
-  reader. The new one inverts `urgent` in the queue's write of the open
-  slot's stub while the reader waits for solver credit, the same case as
-  the tag test's survivor below, and no run reaches it either. Two have
-  directed runs: `short_frames` kills the vacancy test's
-  mutant, and `headerless_tail` kills the mutant of the finished crossing's
-  slot latch in the simulator, which starts registers unknown; from a start
-  of zero that mutant changes no port, since every stub still queued after
-  a crossing finishes belongs to a slot that was never opened. The third,
-  the tag test of a queue's write of the open slot's stub, needs a reader
-  that waits for solver credit while its queue is past the drain deadline,
-  which no run reaches: closing tokens are at least eight cycles apart and
-  a result leaves the solver about 18 cycles after its token, so at most
-  three candidates are outstanding when the next one starts. The five older
-  survivors stand as below.
-- A lane at F = 35 falls behind when its traffic has repeated stubs. The
-  bench run `sustain_repeats` fills the drawn crossings of `sustain_gaps`
-  up to 32 stubs a lane with repeated stubs and stubs without a candidate,
-  legal traffic, and 22 of 151 `bx_start` are refused at six lanes and 24
-  at three (seed 1; every seed from 1 to 16 fails at both sizes). With
-  stubs without a candidate alone nothing is refused. A repeat that reaches
-  the reader by the direct feed still takes an issue cycle, a token without
-  a word, which `F` does not count, since it counts distinct stations. The
-  frozen RTL has no mend for it. `make sustain-repeats` runs it in `make
-  signoff` and not in CI, and `signoff/pending` lists it.
+- Mutants: the sign-off's draw follows the RTL, so the survivors of
+  2ec5f2d (26 of 30 and 15 of 20 caught; the tag test and the `urgent`
+  inversion of the queue's write of the open slot's stub, which need a
+  reader held for solver credit, the vacancy test and the finished
+  crossing's slot latch, and five older ones below) are to be read again
+  from the draw on c76cab0.
 - The capture register swap of release 1.4, `flow/register_vt.tcl`, stays
   in the tree outside the ECO stage; it runs at acf3222. The slew swap,
-  `flow/slew_vt.tcl`, is back in the ECO stage since 5620b58.
+  `flow/slew_vt.tcl`, is in the ECO stage since 5620b58 and swaps nothing
+  on release 1.7.
 
 Weaknesses of the bench, found while building the `moves_latency` run.
 Four of them are mended:
@@ -270,13 +231,15 @@ sign-off times the whole block in one piece.
 
 ### RTL freeze
 
-The RTL is frozen again at commit 2ec5f2d (`runs/rtl-freeze.rst`). Since
-the freeze at 6265bd2 it mends the throughput fault of Release 1.6, with
-the directed run `sustain_gaps` and its sweep. The first synthesis of the
-frozen RTL has 151,788 cells (31,317 registers), and the 66% rule gives a
-core of 255.096 x 182.250 um and a die of 259.416 x 186.570 um. A later
-change to `rtl/` needs a reason from a report, a review or a failing test,
-named in its commit and in a run record.
+The RTL is frozen again at commit c76cab0 (`runs/rtl-freeze.rst`). Since
+the freeze at 2ec5f2d it mends the throughput fault of Release 1.7, with
+the directed runs `repeats_written` and `sustain_repeats` and the sustain
+sweep, and takes two timing faults of its first cut off the intake's clock
+gates and the reader's `done_pulse`. The first synthesis of the frozen RTL
+has 152,343 cells (31,785 registers), and the 66% rule gives a core of
+255.744 x 182.520 um and a die of 260.064 x 186.840 um. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, named in
+its commit and in a run record.
 
 ### Power and IR drop
 
