@@ -2,16 +2,16 @@ Tadcaster-MTA integration notes
 ===============================
 
 The processor top carries six Tadcaster-MTA slices, one per 60 degrees of
-phi. Each is the same flat block on ASAP7 with 28 SRAMs, 185,641 placed
-standard cells (151,788 after synthesis) and 31,317 registers, clocked at
+phi. Each is the same flat block on ASAP7 with 28 SRAMs, 184,473 placed
+standard cells (152,343 after synthesis) and 31,785 registers, clocked at
 1.4031 GHz, with an AHB-Lite register port on its own 400 MHz clock, full
-scan and memory BIST. The die is 259.416 x 186.570 um and the core
-255.096 x 182.250 um, inset by 2.16 um on every side.
+scan and memory BIST. The die is 260.064 x 186.840 um and the core
+255.744 x 182.520 um, inset by 2.16 um on every side.
 
 The outline, pins, bumps, clock tree and hand-off views are those of run
-release-1.6 (layout of commit 5620b58, RTL frozen at 2ec5f2d). The flow's
-final report gives +3.7 ps of setup slack and +9.3 ps of hold slack, the
-worst over both modes and corners (``runs/release-1.6.rst``). Figures
+release-1.7 (layout of commit 5bae4e3, RTL frozen at c76cab0). The flow's
+final report gives +1.1 ps of setup slack and +8.9 ps of hold slack, the
+worst over both modes and corners (``runs/release-1.7.rst``). Figures
 below that come from an earlier run are named with it.
 
 Pins
@@ -64,16 +64,16 @@ clock gates stand at each lane, the ROB, the AHB side and the MBIST
 controller. The bridge is the only crossing between ``clk`` and ``hclk``, so
 the top need not balance the two against each other.
 
-The clock report of ``make final`` gives the insertion delay from the clock
-pin to the register clock pins (midway between early and late arrival) and
-its spread over the registers:
+The clock report of ``make final`` on release-1.7 gives the insertion delay
+from the clock pin to the register clock pins (midway between early and late
+arrival) and its spread over the registers:
 
 =============  =========  ======================  =====  ======================  =====
 Clock          Registers  Insertion at SS, ps     Skew   Insertion at FF, ps     Skew
 =============  =========  ======================  =====  ======================  =====
-``clk``        30,362     388.0 (369.3 to 430.2)  60.9   225.4 (214.0 to 243.8)  29.8
-``clk`` SRAMs  28         373.1 to 434.0                 215.8 to 252.5
-``hclk``       91         225.3 (224.6 to 226.0)  1.5    129.0 (128.4 to 129.5)  1.2
+``clk``        31,694     380.7 (355.2 to 425.9)  70.7   219.7 (205.4 to 238.9)  33.5
+``clk`` SRAMs  28         373.7 to 417.6                 217.5 to 243.5
+``hclk``       91         199.3 (198.6 to 200.5)  1.9    105.1 (104.1 to 106.4)  2.3
 =============  =========  ======================  =====  ======================  =====
 
 The port budgets count from the mean clock arrival at the registers, which
@@ -90,9 +90,9 @@ Clock         Mode   SS, ps  TT, ps  FF, ps  Port registers from the mean at SS
 The top must therefore clock the track finders, the stub receivers and the
 global sorter at the moment the block's registers see the edge, not the
 moment the edge reaches the ``clk`` pin. In the top's clock tree the ``clk``
-pin of a slice is a sink with an insertion delay of 388.0 ps at SS and
-225.4 ps at FF in the clock report, and the balance must hold at both
-corners because the figure moves by 163 ps between them. The same
+pin of a slice is a sink with an insertion delay of 380.7 ps at SS and
+219.7 ps at FF in the clock report, and the balance must hold at both
+corners because the figure moves by 161 ps between them. The same
 applies to ``hclk`` against the AHB master and to ``scan_clk`` against the
 tester, where the budgets leave more room. The six slices share one layout,
 so their pins need the same latency.
@@ -182,20 +182,20 @@ section Power grid).
 The offset of the array is a choice of the block. ``flow/bumps.tcl`` takes as
 many rows and columns as fit with every pad inside the die, centres that
 array on the die and puts VDD at the south-west bump. On the die of
-release-1.6 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
+release-1.7 this gives 20 bumps in four rows of five, 10 VDD and 10 VSS.
 ``signoff/mta.bumps.toml`` lists them with 66 VDD and 72 VSS feed points.
 Positions are in um from the die's south-west corner:
 
 =========  ======  ======  =======  =======  =======
-y \\ x     29.708  79.708  129.708  179.708  229.708
+y \\ x     30.032  80.032  130.032  180.032  230.032
 =========  ======  ======  =======  =======  =======
-168.285    VSS     VDD     VSS      VDD      VSS
-118.285    VDD     VSS     VDD      VSS      VDD
-68.285     VSS     VDD     VSS      VDD      VSS
-18.285     VDD     VSS     VDD      VSS      VDD
+168.420    VSS     VDD     VSS      VDD      VSS
+118.420    VDD     VSS     VDD      VSS      VDD
+68.420     VSS     VDD     VSS      VDD      VSS
+18.420     VDD     VSS     VDD      VSS      VDD
 =========  ======  ======  =======  =======  =======
 
-The outer bumps are 29.708 um from the west and east edges and 18.285 um from
+The outer bumps are 30.032 um from the west and east edges and 18.420 um from
 the south and north edges. The top's array must continue the block's, so
 every bump of a slice must land on a site of the top's 50 um grid that
 carries the same net. For a slice in the block's own orientation this means
@@ -348,8 +348,9 @@ Every figure that rests on these views is an estimate:
   the sign-off run of release-1.0.
 - The SRAM power, and with it the IR drop.
 
-The worst setup path at SS in the flow's final report (+3.2 ps) lies in the
-fit solver of lane 4 with no SRAM on it. The sign-off run of release-1.0
+The worst setup path at SS in the flow's final report of release-1.7
+(+1.1 ps) runs in lane 1's stub intake, from one queue's live bits to an
+entry of the other, with no SRAM on it. The sign-off run of release-1.0
 gave +7.0 ps of worst setup slack at SS, +146.3 ps at TT and +198.7 ps at
 FF. The kit has no layout of these SRAMs, so the GDS holds them as empty
 cells and the sign-off's LVS and DRC take them as black boxes from their
@@ -439,11 +440,13 @@ Own check of the views
   with the hand-off netlist timed with its SPEF in the open timer, from the
   clock port with no input delay and no uncertainty, one clock at a time.
 
-The allowed difference is 6 ps. On release-1.6 the check fails on 2 of 373
-setup and 372 hold figures, the hold of ``haddr[13]`` and ``haddr[14]`` into
-bus-clock registers, where the model asks 14.24 ps and 14.23 ps more than
-the netlist's timing, and the largest setup difference is 3.01 ps. On
-release-1.5 it failed on 40 AHB figures (``hwdata``, ``hready``, ``hsel``,
+The allowed difference is 6 ps. On release-1.7 the check passes on 373
+setup and 372 hold figures: the largest hold difference is 5.34 ps at
+``hready`` and the largest setup difference 0.49 ps at ``hresetn``, both
+into bus-clock registers, so the hold figure passes with 0.66 ps to spare.
+On release-1.6 it failed on 2 figures, the hold of ``haddr[13]`` and
+``haddr[14]``, where the model asked 14.24 ps and 14.23 ps more than the
+netlist's timing. On release-1.5 it failed on 40 AHB figures (``hwdata``, ``hready``, ``hsel``,
 ``htrans[1]``), by up to 16.00 ps in hold and 13.73 ps in setup at
 ``hwdata[20]``. In every miss the model asks for more setup and more hold
 than the netlist's timing, as on release 1.2 and 1.3 below. On release-1.4
@@ -459,8 +462,9 @@ abstract and a model cut short.
 On release 1.2 and 1.3 the same AO32x1 arcs differed by up to 17.4 ps, and
 the check failed on 20 ``hwdata`` figures; on release-1.4 no figure differed
 by more than 1.51 ps, on release-1.5 40 figures differ again by up to 16.00
-ps, and on release-1.6 2 figures by up to 14.24 ps. Why the arcs agree on
-one layout and not on another was not traced. At ``hwdata[21]`` the port
+ps, on release-1.6 2 figures by up to 14.24 ps, and on release-1.7 none by
+more than 5.34 ps. Why the arcs agree on one layout and not on another was
+not traced. At ``hwdata[21]`` the port
 buffer (HB1xp67) drives 5.1 fF on two loads, so the AO32x1 gate behind it
 sees an input slew of 86 ps falling and 121 ps rising. At that slew the
 place and route tool times the gate's A2 arc at 33.1 ps early and 68.5 ps
@@ -483,9 +487,9 @@ in setup and in hold alike (up to 30.9 ps in setup and 31.6 ps in hold, at
 unsafe for the top, so the place and route tool keeps writing the models.
 
 ``make handoff-check`` also reads each mode's hand-off SDC back alone in the
-open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.6
+open timer, on the hand-off netlist and SPEF, at SS and FF. On release-1.7
 it gave these worst slacks, to be set beside the flow's final report
-(+3.7 ps setup, +9.3 ps hold):
+(+1.1 ps setup, +8.9 ps hold):
 
 .. list-table::
    :header-rows: 1
@@ -496,15 +500,15 @@ it gave these worst slacks, to be set beside the flow's final report
      - Setup, FF
      - Hold, FF
    * - func
-     - +3.85 ps
-     - +16.56 ps
-     - +193.96 ps
-     - +9.26 ps
+     - +1.34 ps
+     - +15.41 ps
+     - +203.91 ps
+     - +8.92 ps
    * - shift
-     - +6063.32 ps
-     - +27.68 ps
-     - +6483.61 ps
-     - +10.25 ps
+     - +5917.72 ps
+     - +28.53 ps
+     - +6412.85 ps
+     - +10.21 ps
 
 The read-back is seen to fail on the functional constraints with the helper's
 ``source`` line taken out.
@@ -534,8 +538,9 @@ specification's 128 (Tadcaster-MTA design review, R13 and R15). These remain:
   crossing without contention.
 - The virus draws 1.201 times the sustained run's standard-cell power on
   release-1.6, against 1.2, with little to spare (run record virus-4).
-- The hand-off check fails on two AHB hold figures of release-1.6 (see
-  Own check of the views).
-- Global routing on release-1.6 ends with 8 gcell edges over the adjusted
+- The hand-off check passes on release-1.7 with 0.66 ps to spare on the
+  hold of ``hready``, and failed on release-1.6 on two AHB hold figures
+  (see Own check of the views).
+- Global routing on release-1.7 ends with 6 gcell edges over the adjusted
   capacity by one track each, every edge with free tracks left. Detailed
   routing ends with no violation.

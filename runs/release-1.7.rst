@@ -102,7 +102,9 @@ Layout figures
 
 The clock skew at SS grows from 43.8 to 70.7 ps, over a tree of depth 2 to
 9 against 2 to 8; the worst paths after the gates are the solver's and the
-intake's, and the cause of the deeper branch was not traced.
+intake's (the worst, +1.1 ps, from lane 1's queue live bits into an entry
+register of the other queue), and the cause of the deeper branch was not
+traced.
 
 Whole sign-off
 --------------

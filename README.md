@@ -113,16 +113,15 @@ Open, each with its reason:
 - Release 1.7 closes with +1.1 ps of setup in the flow, against +3.7 ps in
   release 1.6. The five entry clock gates of the intake path that the
   routed repair left short now take the SLVT gate (`flow/gate_vt.tcl`,
-  ECO stage), and the next paths are the solver's and the intake's at a
-  few picoseconds.
-- `make handoff-check` failed on two hold figures of release 1.6, the AHB
-  inputs `haddr[13]` and `haddr[14]`, where the SS timing model asked
-  14.24 ps more than the hand-off netlist timed in the open timer, against
-  a tolerance of 6 ps. The model is the conservative side, so a top timed
-  with it is safe there but pays for it; why the two timers read these
-  AO32x1 arcs differently on some layouts only was not traced
-  (`doc/integration.rst`, Own check of the views). It stands in
-  `signoff/pending` until the check has run on release 1.7.
+  ECO stage), and the worst path is now lane 1's intake path into a queue
+  entry register at +1.1 ps.
+- `make handoff-check` passes on release 1.7, but with 0.66 ps to spare:
+  the SS timing model asks 5.34 ps more hold at `hready` than the hand-off
+  netlist timed in the open timer, against a tolerance of 6 ps. On release
+  1.6 it failed on two such figures (14.24 ps). The model is the
+  conservative side; why the two timers read the AO32x1 arcs into the
+  bus-clock registers differently on some layouts only was not traced
+  (`doc/integration.rst`, Own check of the views).
 - The virus ratio passed with 0.001 to spare on release 1.6
   (`runs/virus-4.rst`); the vectors, which follow the synthesized netlist,
   come out the same for c76cab0 (`make virus`).
@@ -134,12 +133,22 @@ Open, each with its reason:
   wider hold margin at the tree, keeping the repair's buffers in place
   (kept), and scan order by clock tree (`SCAN_ORDER_BY_TREE=1`, off). None
   was tried again on this outline.
-- Mutants: the sign-off's draw follows the RTL, so the survivors of
-  2ec5f2d (26 of 30 and 15 of 20 caught; the tag test and the `urgent`
-  inversion of the queue's write of the open slot's stub, which need a
-  reader held for solver credit, the vacancy test and the finished
-  crossing's slot latch, and five older ones below) are to be read again
-  from the draw on c76cab0.
+- Mutants: of the sign-off's draw on c76cab0 (`make test` on the build
+  of 5bae4e3, 26 of 30 and 16 of 20 caught), three survivors lie in the
+  stub queue. The `urgent` inversion in the queue's write of the open
+  slot's stub needs a reader that waits for solver credit while its queue
+  is past the drain deadline, which no run reaches: closing tokens are at
+  least eight cycles apart and a result leaves the solver about 18 cycles
+  after its token, so at most three candidates are outstanding when the
+  next one starts. On 2ec5f2d the vacancy test's mutant (`live` stuck at
+  1) was killed by the directed run `short_frames`, which the mutant check
+  does not run, and the mutant of the finished crossing's slot latch
+  (`reader_finish` stuck at 0) by `headerless_tail` in the simulator,
+  which starts registers unknown; from a start of zero it changes no port,
+  since every stub still queued after a crossing finishes belongs to a
+  slot that was never opened. Neither was applied again to c76cab0, whose
+  queue keeps both pieces of logic as they were. The five older survivors
+  stand as below.
 - The capture register swap of release 1.4, `flow/register_vt.tcl`, stays
   in the tree outside the ECO stage; it runs at acf3222. The slew swap,
   `flow/slew_vt.tcl`, is in the ECO stage since 5620b58 and swaps nothing
@@ -214,11 +223,12 @@ Not mended:
   direct feed; a change to the pipeline would move that cycle and the run
   would stop checking it without failing.
 
-Nine mutants of the sign-off's draw survive on 2ec5f2d (26 of 30 and
-15 of 20 caught, runs that hang counted as caught, against thresholds of
-85% and 70%, in `make test` of the CI run on 01793f8): four in the stub
-queue and reader, listed under Open, and five that survived in releases
-1.0 to 1.4 as well.
+Eight mutants of the sign-off's draw survive on c76cab0 (26 of 30 and
+16 of 20 caught, runs that hang counted as caught, against thresholds of
+85% and 70%, in `make test` on the build of 5bae4e3): three in the stub
+queue, listed under Open, and five of the kinds that survived in releases
+1.0 to 1.6 as well (a header queue room test, a ROB read bit, an AHB
+bridge abort, a lane clock gate held open, a reader issue forced on).
 Each of those five was applied to a copy of the RTL and run against the
 bench: one is equivalent (a header queue room test that is always true), one
 changes only `out_data` words whose valid bit is low, and three (an AHB
@@ -275,8 +285,8 @@ powers of these two runs.
 ### Equivalence
 
 `make equivalence` proves the flow's last netlist, `build/mta/final.v`
-(routed, scan chains stitched), equal to the RTL. On release 1.6's netlist
-the proof took 88 s at 4 threads in CI, with that release's sign-off running
+(routed, scan chains stitched), equal to the RTL. On release 1.7's netlist
+the proof took 76 s at 4 threads, with that release's sign-off running
 beside it. The proof has these limits:
 
 - `scan_en` is held low and `scan_out` is left out, since the RTL ties it
@@ -321,7 +331,7 @@ inputs changes:
 | `make floorplan` | outline, pins, macros, taps, power grid, scan flops |
 | `make place` | global placement, scan stitching, repair, detailed placement |
 | `make cts`, `make route` | clock tree, global and detailed routing |
-| `make eco` | SLVT recovery and timing repair on the routed database |
+| `make eco` | SLVT recovery, timing repair, SLVT clock gates and slew swaps on the routed database |
 | `make final`, `make gds` | fill, extraction, final netlist, DEF and merged GDS; `make final` stops when `make check-routed` fails |
 | `make check-routed` | router violations, worst setup and hold slack, unrouted nets and supply connections of the routed design |
 | `make images` | layout pictures, `doc/layout.png` among them |
@@ -330,9 +340,8 @@ inputs changes:
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make virus` | virus vectors from the synthesized netlist |
 | `make latency-moves` | the bench's `moves_latency` run in the simulator, failing on a crossing over 128 cycles |
-| `make bench-directed` | the directed runs `queue_drops`, `sustain_35`, `refused_numbering`, `quick_restart`, `drain_wait`, `latency_random`, `short_frames`, `headerless_tail` and `sustain_gaps`, each at six and at three lanes, failing unless every run ends in BENCH PASS |
-| `make sustain-repeats` | `sustain_repeats` at six and three lanes, a known miss listed in `signoff/pending` |
-| `make latency-sweep`, `make sustain-sweep` | `latency_random` with seeds 1 to 200 and `sustain_gaps` with seeds 1 to 32, at six and at three lanes, failing unless every run passes, with the worst crossing |
+| `make bench-directed` | the directed runs `queue_drops`, `sustain_35`, `refused_numbering`, `quick_restart`, `drain_wait`, `latency_random`, `short_frames`, `headerless_tail`, `sustain_gaps`, `sustain_repeats` and `repeats_written`, each at six and at three lanes, failing unless every run ends in BENCH PASS |
+| `make latency-sweep`, `make sustain-sweep` | `latency_random` with seeds 1 to 200, and `sustain_gaps` and `sustain_repeats` with seeds 1 to 32, at six and at three lanes, failing unless every run passes, with the worst crossing |
 | `make latency-steps` | sparse_full with the bench's latency probe, split into the steps of the specification's latency budget |
 | `make sram-views` | the SRAM Liberty views that the sign-off reads: the kit's views without their internal power, checked equal to them otherwise (`make sram-views-fails` shows the check failing) |
 | `make power-sustained`, `make virus-ratio` | power of the sustained run, and the virus's ratio to it |
