@@ -368,7 +368,9 @@ ahead to the next crossing's first slot take the block from 138,590 to
 141,242 cells in synthesis, about 440 a lane, and the neighbour rule of the
 input unit and the ROB to 143,883 (run record synth-3). The head's search
 for the next live entry, its one-hot and slot registers and the live count
-take it to 153,973, about 840 cells a queue (run record synth-4).
+take it to 153,973, about 840 cells a queue (run record synth-4). The
+intake's repeat test with its station set and the reader without its own
+repeat tests give 152,343 (run record synth-6).
 
 Header queue depth
 ------------------
