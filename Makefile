@@ -160,7 +160,7 @@ ROUTED_REPAIR_ROUNDS ?= 3
 SLEW_SHARE ?= 95
 
 $(STAMPS)/eco: FORCE | $(BUILD)/route.done
-	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl flow/slow_timing.tcl tools/routed_repair.tcl flow/gate_vt.tcl flow/slew_vt.tcl flow/modes.tcl,$(SLEW_SHARE) $(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
+	$(call update_stamp,$@,$(STAMPS)/route flow/vt_recovery.tcl flow/slow_timing.tcl tools/routed_repair.tcl flow/late_vt.tcl flow/gate_vt.tcl flow/slew_vt.tcl flow/modes.tcl,$(SLEW_SHARE) $(VT_SHARE_TARGET) $(VT_SLACK_STEPS) $(VT_SLACK_FLOOR) $(VT_SHARE_LIMIT) $(VT_REPAIR_SLACK) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
 
 $(BUILD)/eco.done: $(STAMPS)/eco
 	DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(RESULTS)/5_routed.odb VT_SHARE_TARGET=$(VT_SHARE_TARGET) \
