@@ -413,34 +413,33 @@ with thread counts pinned to share the 15 cores of the CI machine:
 The log of a step in the background is printed whole when the step ends,
 and the run closes with a count of passed and failed steps.
 
-Step times of a local run of `.ci/run` on a clean clone of 01793f8 with an
-empty HOME, which passed all 16 steps in 1,649 s. It ran at a lower
-priority beside the whole sign-off of release 1.6 (three jobs):
+Step times of a local run of `.ci/run` on a clean clone of 8e14625 with an
+empty HOME, which passed all 16 steps in 1,567 s. It ran at a lower
+priority beside the whole sign-off of release 1.7 (three jobs):
 
 | Step | Threads | Time |
 |---|---|---|
-| test command (bench, coverage, mutants), in the background | 6 | 830 s |
-| directed bench runs and latency steps | 2 | 15 s |
-| flow, synthesis to placement | 6 | 204 s |
-| early sign-off, in the background from placement | 3 | 1,073 s |
-| floorplan check and its failing inputs | 1 | 14 s |
-| flow, placement to GDS with the routed design check | 6 | 941 s |
-| routed design check's failing inputs, sign-off placement check | 1 to 6 | 64 s |
-| `make equivalence-fails`, in the background from here | 4 | 239 s |
-| `make equivalence` | 4 | 88 s |
-| `make ci-own-checks` | 2 | 27 s |
+| test command (bench, coverage, mutants), in the background | 6 | 1,028 s |
+| directed bench runs and latency steps | 2 | 16 s |
+| flow, synthesis to placement | 6 | 178 s |
+| early sign-off, in the background from placement | 3 | 1,098 s |
+| floorplan check and its failing inputs | 1 | 12 s |
+| flow, placement to GDS with the routed design check | 6 | 881 s |
+| routed design check's failing inputs, sign-off placement check | 1 to 6 | 55 s |
+| `make equivalence-fails`, in the background from here | 4 | 231 s |
+| `make equivalence` | 4 | 73 s |
+| `make ci-own-checks` | 2 | 24 s |
 | `make latency-moves` | 2 | 1 s |
-| `make latency-sweep` | 2 | 231 s |
-| `make sustain-sweep` | 2 | 64 s |
+| `make latency-sweep` | 2 | 217 s |
+| `make sustain-sweep` | 2 | 110 s |
 
-The early sign-off and the broken netlist's equivalence run end last. The
-clone's routed DEF equals release 1.6's (md5 1f29074f). A second run on a
-clean clone of 3262e55, with `sustain_repeats` added to the bench, passed
-all 16 steps in 1,574 s. `make
-latency-moves` failed at 130 cycles on the RTL before the ROB bypass, and
-each directed run fails on the RTL of 3b0a41d, or for the later runs on
-the RTL before their mend, so all are seen failing on a bad design. `make
-sustain-sweep` with two seeds fails all four runs on the RTL of 6265bd2.
+The early sign-off and the test command end last. The clone's routed DEF
+equals release 1.7's (md5 33b2c596). `make latency-moves` failed at 130
+cycles on the RTL before the ROB bypass, and each directed run fails on
+the RTL of 3b0a41d, or for the later runs on the RTL before their mend, so
+all are seen failing on a bad design; `repeats_written` and
+`sustain_repeats` fail on the RTL of 2ec5f2d. `make sustain-sweep` with two
+seeds fails all four `sustain_gaps` runs on the RTL of 6265bd2.
 
 ### MBIST and scan
 
