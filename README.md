@@ -222,6 +222,17 @@ Not mended:
 - `short_frames` depends on the cycle at which a queue is emptied by the
   direct feed; a change to the pipeline would move that cycle and the run
   would stop checking it without failing.
+- `repeats_written` cannot tell which copy of a repeated station is
+  fitted, since both copies lie on the same time line and give the same
+  result; the first-copy rule is checked by the sign-off's `limits` run. It
+  checks `DUP_STUBS` only when no `bx_start` was refused, and leaves the
+  counter to the model's check otherwise.
+- `make bench-directed` prints only the last line of each run's log, so a
+  failing run's figures (such as `OVERRUNS`) are read from its log.
+- No committed run drops a copy of a stub for want of space and then
+  fits a later copy (design review R33); a probe outside the bench did.
+  The gated lane clock across frames of one tag and a head resting on a
+  repeat were probed the same way and are not committed runs either.
 
 Eight mutants of the sign-off's draw survive on c76cab0 (26 of 30 and
 16 of 20 caught, runs that hang counted as caught, against thresholds of
