@@ -55,8 +55,8 @@ paths through SRAMs are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | flow +1.1 ps after extraction, both modes at SS; the whole sign-off's slack check had not reported | met in the flow |
-| hold at FF, 8 ps uncertainty | no negative slack | flow +8.9 ps, both modes at FF; the whole sign-off's slack check had not reported | met in the flow |
+| core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 1.4031 GHz (712.7 ps) | the sign-off's slack check passes 45 of 45 items in both modes at SS, TT and FF, worst setup +9.6 ps in its functional report at SS; flow +1.1 ps after extraction | met |
+| hold at FF, 8 ps uncertainty | no negative slack | worst +8.5 ps in the sign-off's FF reports (both modes); flow +8.9 ps | met |
 | port budgets: 330/250/290 ps, AHB 1.1 ns | through the mean clock arrival | the early sign-off of the placed design passes (`make ci-early`); the whole sign-off's `sdc` and `constrained` had not reported | not judged in this release |
 | throughput | 24 fits a crossing | 24 (sustained and virus runs, the sign-off's bench on c76cab0) | met |
 | latency, last input to `out_last`, no contention | at most 128 cycles | 122 in the sign-off's bench (sparse_full and streams), 88 (sustained); 127 in `drain_wait`; 128 in the worst of 400 `latency_random` runs (`make latency-sweep`); 123, 127 and 128 in `moves_latency`; budget by step 69 + 5 + 27 + 18 + 3 (`make latency-steps`) | met, no margin in `moves_latency` and `latency_random` |
@@ -71,22 +71,41 @@ paths through SRAMs are estimates.
 | signal layers | M1 to M7 | M1 to M7 in the routed DEF | met |
 | router violations | none | 0 after detailed routing and after the routed repair | met |
 | global route overflow | none | 6 tracks on 6 gcell edges over the adjusted capacity after the repairs, every edge with free tracks | open |
-| slew, capacitance | Liberty's limits | the ECO stage's slew step finds no driver over 95% of the slew limit; the whole sign-off's electrical check had not reported | not judged yet |
+| slew, capacitance | Liberty's limits | sign-off electrical 13 of 13; worst max slew 0.259 ns against 0.32 ns at SS | met |
 | synthesized cells | about 80,000 at six lanes | 152,343 (31,785 registers), 184,473 standard cells in the routed netlist | over the plan |
 | SLVT share | at most 28% of cells | 23.19% of 184,473 routed standard cells (`make check-vt-final`) | met |
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`, CI) | met |
 | equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` (CI); the sign-off's `equiv` passes | met |
 | clock tree | | `clk` 380.7 ps mean insertion, 70.7 ps skew at SS (`make final` clock report) | |
-| IR drop at virus power | 2.4% per rail | the whole sign-off's ir check had not reported | not judged yet |
-| virus power | at least 1.2 times sustained standard-cell power | `make virus-ratio` needs the whole sign-off's virus run, which had not reported | not judged yet |
+| IR drop at virus power | 2.4% per rail | sign-off ir on the virus (whole run of 5bae4e3): 10.3 mV (1.64%) on VDD, 9.70 mV (1.54%) on VSS; sustained run 9.67 mV (1.53%), 8.82 mV (1.40%) | met |
+| virus power | at least 1.2 times sustained standard-cell power | 97.04 mW against 80.38 mW, 1.207, from the instance tables of the two runs; `make virus-ratio` waits for the whole sign-off's report | met by the tables, check pending |
 
 ## Status
 
 The whole sign-off of release 1.7 runs in a clean clone of 5bae4e3 (`make
 signoff RUN_NAME=release-1.7 SIGNOFF_RUN_FLAGS=--record`, from 22:39, on a
 copy of the build in which the flow had reached GDS; no stage was redone).
-It had not reported when this file was last written; `runs/release-1.7.rst`
-says what had.
+As far as it had reported when this file was last written (excerpt of its
+output; `runs/signoff-release-1.7.txt` has every check line reported):
+
+    PASS  rebuilt, size, design, placement, structure, grid, lvs, crossings, equiv
+    PASS  electrical 13 of 13, parasitics, slack 45 of 45, corners 11 of 11
+    PASS  bench 17 of 17, rtl, coverage, power 4 of 4, ir 2 of 2, macros 15 of 15
+    PASS  routing, gatesim 24 of 24, drc, mutants 2 of 2
+    N/A   lock (the clone has no lock to compare), frozen, antenna
+    not reported: clocks, exceptions, constrained, sdc, goals, record (the
+    shift-mode timing audit was still running; the functional one took
+    23:30 to 01:30)
+
+The sign-off's own timing reports give a worst setup slack of +9.6 ps
+(functional mode at SS) and a worst hold slack of +8.5 ps (FF, both
+modes). The own checks of `make signoff` follow the sign-off in the clone;
+they were run ahead on the same build in this folder and pass:
+`make power-sustained`, `make handoff-check` and its failing inputs, `make
+pin-order-check`, `make ir-maps`, `make equivalence-fails`, the own checks
+of CI and the sweeps. `make virus-ratio` needs the whole sign-off's report,
+and the instance tables of the two power runs give 97.04 mW against
+80.38 mW of standard cells, 1.207.
 
 Closed: the specification, interface and review table; the reference model;
 the RTL at six lanes, frozen, whose intake takes repeated stubs as queue
@@ -106,10 +125,10 @@ Open, each with its reason:
 
 - The whole sign-off of release 1.7 has no verdict yet. The run needs
   about five hours on this machine, most of it in the two single-thread
-  timing audits (`clocks`, `exceptions`, `constrained`, `sdc`). Until it
-  reports, the sign-off's slack, electrical, power, IR, DRC and LVS checks
-  are not judged on this layout, nor the port budgets beyond the early
-  sign-off, nor the virus ratio.
+  timing audits (`clocks`, `exceptions`, `constrained`, `sdc`), and the
+  shift-mode audit had not ended when this file was last written. The port
+  budgets are therefore not judged beyond the early sign-off, and `make
+  virus-ratio` has not run on the whole sign-off's report.
 - Release 1.7 closes with +1.1 ps of setup in the flow, against +3.7 ps in
   release 1.6. The five entry clock gates of the intake path that the
   routed repair left short now take the SLVT gate (`flow/gate_vt.tcl`,
@@ -269,25 +288,28 @@ synthesized netlist and assigns stub, candidate, table and weight values
 greedily by the load they switch, with a search of the candidate types on a
 copy of the lane's accumulator, solver and dividers. The vectors use four
 candidate types, lay the stubs out so that chamber kinds alternate, and send
-the candidates late in the frame. The specification's section "Power
-workloads" gives the method, and `runs/virus-1.rst` to `runs/virus-4.rst`
-give the attempts. Both workloads are measured over crossings 4 to 12 of
-their bench runs, at SS on the routed netlist with extracted parasitics, by
-the sign-off's power and IR checks (the whole sign-off of 5620b58 for the
-virus, `make power-sustained` on the same build for the sustained run). The
-SRAMs enter at the specification's powers through the limits, on views
-without internal power of their own:
+the candidates late in the frame; `make virus` writes the same vectors for
+the netlist of c76cab0. The specification's section "Power workloads" gives
+the method, and `runs/virus-1.rst` to `runs/virus-4.rst` give the attempts.
+Both workloads are measured over crossings 4 to 12 of their bench runs, at
+SS on the routed netlist with extracted parasitics, by the sign-off's power
+and IR checks (the whole sign-off of 5bae4e3 for the virus, `make
+power-sustained` on the same build for the sustained run). The SRAMs enter
+at the specification's powers through the limits, on views without
+internal power of their own:
 
 | Workload | All, mW | Standard cells, mW | SRAMs, mW | Drop VDD / VSS |
 |---|---|---|---|---|
-| virus | 128.42 | 92.74 | 35.68 | 9.98 mV (1.58%) / 9.79 mV (1.55%) |
-| sustained | 112.45 | 77.19 | 35.26 | 9.16 mV (1.45%) / 8.83 mV (1.40%) |
+| virus | not reported yet | 97.04 (instance table) | not reported yet | 10.3 mV (1.64%) / 9.70 mV (1.54%) |
+| sustained | 115.65 | 80.38 | 35.28 | 9.67 mV (1.53%) / 8.82 mV (1.40%) |
 
-The virus draws 1.201 times the sustained run's standard-cell power (`make
-virus-ratio`), against at least 1.2. `make ir-check`, the project's drop
-estimate, stays as a cross-check. The maps below (`make ir-maps`) are of
-release 1.6, drawn from the drop estimate with the cells at the instance
-powers of these two runs.
+The virus draws 1.207 times the sustained run's standard-cell power by the
+instance tables, against at least 1.2; `make virus-ratio` reads the whole
+sign-off's report, which had not been written. `make ir-check`, the
+project's drop estimate, stays as a cross-check. The maps below (`make
+ir-maps`) are of release 1.7, drawn from the drop estimate with the cells
+at the instance powers of these two runs (10.1 and 9.1 mV for the virus,
+9.5 and 8.7 mV for the sustained run).
 
 ![Static drop of the virus](doc/ir_virus.png)
 
