@@ -114,3 +114,36 @@ reached GDS, runs ``make signoff RUN_NAME=release-1.7
 SIGNOFF_RUN_FLAGS=--record`` from 22:39; no stage was redone. The hand-off
 views come first, and ``signoff run signoff/mta.toml -j 3 --record``
 started at about 22:44.
+
+By 03:00 every check that had reported passes (``runs/signoff-release-1.7.txt``),
+25 of them, among them electrical 13 of 13, slack 45 of 45, corners, bench
+17 of 17, power, ir, gatesim 24 of 24, drc, lvs, equiv and mutants; ``lock``,
+``frozen`` and ``antenna`` are not applicable. The sign-off's own timing
+reports give a worst setup slack of +9.6 ps in the functional mode at SS
+and a worst hold slack of +8.5 ps at FF. The functional timing audit ran
+from 23:30 to 01:30 and the shift-mode audit from 01:30; ``clocks``,
+``exceptions``, ``constrained``, ``sdc``, ``goals`` and ``record`` had not
+reported.
+
+Checks run ahead of the clone's own steps, on the same routed design in
+the working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make power-sustained`` (``--out`` of its own)
+     - pass, 115.65 mW, 80.38 mW of standard cells, drop 9.67 mV and 8.82 mV
+   * - virus against it, instance tables of the two runs
+     - 97.04 mW against 80.38 mW, 1.207 (``make virus-ratio`` needs the
+       whole sign-off's report)
+   * - ``make ir-maps``
+     - virus 10.1 mV and 9.1 mV, sustained 9.5 mV and 8.7 mV in the estimate
+   * - ``make handoff-check`` and its failing inputs
+     - pass; largest hold difference 5.34 ps at ``hready`` against 6 ps
+   * - ``make pin-order-check``, ``make equivalence-fails``
+     - pass
+
+CI (``.ci/run`` on a clean clone of 8e14625, empty HOME) passed 16 of 16
+steps in 1,567 s and rebuilt the same routed DEF (md5 33b2c596).
