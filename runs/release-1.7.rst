@@ -115,15 +115,25 @@ SIGNOFF_RUN_FLAGS=--record`` from 22:39; no stage was redone. The hand-off
 views come first, and ``signoff run signoff/mta.toml -j 3 --record``
 started at about 22:44.
 
-By 03:00 every check that had reported passes (``runs/signoff-release-1.7.txt``),
-25 of them, among them electrical 13 of 13, slack 45 of 45, corners, bench
-17 of 17, power, ir, gatesim 24 of 24, drc, lvs, equiv and mutants; ``lock``,
-``frozen`` and ``antenna`` are not applicable. The sign-off's own timing
-reports give a worst setup slack of +9.6 ps in the functional mode at SS
-and a worst hold slack of +8.5 ps at FF. The functional timing audit ran
-from 23:30 to 01:30 and the shift-mode audit from 01:30; ``clocks``,
-``exceptions``, ``constrained``, ``sdc``, ``goals`` and ``record`` had not
-reported.
+The run ended at 03:29 in SIGNOFF FAIL (``runs/signoff-release-1.7.txt``).
+24 checks pass, among them electrical 13 of 13, slack 45 of 45, corners,
+bench 17 of 17, power, ir, gatesim 24 of 24, drc, lvs, equiv, mutants and
+goals; ``lock``, ``frozen``, ``antenna``, ``levels``, ``faults`` and
+``record`` are not applicable (``record`` wrote 14 figures to
+``runs/signoff.csv``). ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` ended in an error::
+
+    ERROR sdc          0 of 1 items passed, 17282 s
+        error run: openroad had not finished after 120 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    SIGNOFF FAIL mta (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
+
+The audit of the functional mode at SS ran from 23:30 to 01:30 and was
+stopped at the 120 minutes that ``patience = 2`` allows it; the shift-mode
+audit then ran until 03:29. The sign-off's own timing reports give a
+worst setup slack of +9.6 ps in the functional mode at SS and a worst hold
+slack of +8.5 ps at FF. Not tried: a larger patience, or the audit on its
+own with ``--only clocks,sdc,constrained,exceptions`` beside other work.
+The four checks stand in ``signoff/pending``.
 
 Checks run ahead of the clone's own steps, on the same routed design in
 the working build:
@@ -135,9 +145,9 @@ the working build:
      - Result
    * - ``make power-sustained`` (``--out`` of its own)
      - pass, 115.65 mW, 80.38 mW of standard cells, drop 9.67 mV and 8.82 mV
-   * - virus against it, instance tables of the two runs
-     - 97.04 mW against 80.38 mW, 1.207 (``make virus-ratio`` needs the
-       whole sign-off's report)
+   * - ``make virus-ratio`` on the whole sign-off's report
+     - 97.04 mW against 80.38 mW of standard cells (132.81 mW in all),
+       1.207, pass
    * - ``make ir-maps``
      - virus 10.1 mV and 9.1 mV, sustained 9.5 mV and 8.7 mV in the estimate
    * - ``make handoff-check`` and its failing inputs

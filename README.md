@@ -43,8 +43,9 @@ the ECO stage gave five late entry clock gates their SLVT cell
 (`runs/release-1.7.rst`). Release 1.6 (5620b58) is described in
 `runs/release-1.6.rst`; its whole sign-off never reported a verdict.
 
-**The block is not signed off.** The whole sign-off of release 1.7 had not
-ended when this file was last written (see Status).
+**The block is not signed off.** The whole sign-off of release 1.7 ended in
+SIGNOFF FAIL: 24 checks pass and the four checks of the timing audit
+ended in an error at the audit's time-out (see Status).
 
 ## Targets
 
@@ -77,35 +78,39 @@ paths through SRAMs are estimates.
 | control outputs after reset | never unknown | known in RTL and synthesized netlist (`make xcheck-rtl`, `xcheck-synth`, CI) | met |
 | equivalence with the RTL | routed netlist | `make equivalence` proves `final.v` (CI); the sign-off's `equiv` passes | met |
 | clock tree | | `clk` 380.7 ps mean insertion, 70.7 ps skew at SS (`make final` clock report) | |
-| IR drop at virus power | 2.4% per rail | sign-off ir on the virus (whole run of 5bae4e3): 10.3 mV (1.64%) on VDD, 9.70 mV (1.54%) on VSS; sustained run 9.67 mV (1.53%), 8.82 mV (1.40%) | met |
-| virus power | at least 1.2 times sustained standard-cell power | 97.04 mW against 80.38 mW, 1.207, from the instance tables of the two runs; `make virus-ratio` waits for the whole sign-off's report | met by the tables, check pending |
+| IR drop at virus power | 2.4% per rail | sign-off ir on the virus (whole run of 5bae4e3): 10.31 mV (1.64%) on VDD, 9.70 mV (1.54%) on VSS; sustained run 9.67 mV (1.53%), 8.82 mV (1.40%) | met |
+| virus power | at least 1.2 times sustained standard-cell power | 97.04 mW against 80.38 mW, 1.207 (`make virus-ratio` on the whole sign-off's report and `make power-sustained`) | met |
 
 ## Status
 
-The whole sign-off of release 1.7 runs in a clean clone of 5bae4e3 (`make
-signoff RUN_NAME=release-1.7 SIGNOFF_RUN_FLAGS=--record`, from 22:39, on a
-copy of the build in which the flow had reached GDS; no stage was redone).
-As far as it had reported when this file was last written (excerpt of its
-output; `runs/signoff-release-1.7.txt` has every check line reported):
+The whole sign-off of release 1.7 ran in a clean clone of 5bae4e3 (`make
+signoff RUN_NAME=release-1.7 SIGNOFF_RUN_FLAGS=--record`, 22:39 to 03:29,
+on a copy of the build in which the flow had reached GDS; no stage was
+redone) and ended in **SIGNOFF FAIL**: 24 checks pass, and the four checks
+of the timing audit ended in an error because the audit of the functional
+mode at SS did not finish within its time-out (excerpt of its output;
+`runs/signoff-release-1.7.txt` has every check line):
 
     PASS  rebuilt, size, design, placement, structure, grid, lvs, crossings, equiv
     PASS  electrical 13 of 13, parasitics, slack 45 of 45, corners 11 of 11
     PASS  bench 17 of 17, rtl, coverage, power 4 of 4, ir 2 of 2, macros 15 of 15
-    PASS  routing, gatesim 24 of 24, drc, mutants 2 of 2
-    N/A   lock (the clone has no lock to compare), frozen, antenna
-    not reported: clocks, exceptions, constrained, sdc, goals, record (the
-    shift-mode timing audit was still running; the functional one took
-    23:30 to 01:30)
+    PASS  routing, gatesim 24 of 24, drc, mutants 2 of 2, goals 2 of 2
+    ERROR sdc, exceptions, clocks, constrained
+        error run: openroad had not finished after 120 minutes (patience = 3 triples every time-out)
+    N/A   lock (the clone has no lock to compare), frozen, antenna, levels, faults, record
+    SIGNOFF FAIL mta (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
 
+The four rows stand in `signoff/pending`. The run's figures are in
+`runs/signoff.csv` (power 132.81 mW on the virus, setup slack +9.6 ps).
 The sign-off's own timing reports give a worst setup slack of +9.6 ps
 (functional mode at SS) and a worst hold slack of +8.5 ps (FF, both
-modes). The own checks of `make signoff` follow the sign-off in the clone;
-they were run ahead on the same build in this folder and pass:
-`make power-sustained`, `make handoff-check` and its failing inputs, `make
+modes). The own checks of `make signoff` follow the sign-off in the clone
+and were still running when this file was last written; they were run
+ahead on the same routed design in this folder and pass: `make
+power-sustained`, `make virus-ratio` (1.207) on the whole sign-off's
+report, `make handoff-check` and its failing inputs, `make
 pin-order-check`, `make ir-maps`, `make equivalence-fails`, the own checks
-of CI and the sweeps. `make virus-ratio` needs the whole sign-off's report,
-and the instance tables of the two power runs give 97.04 mW against
-80.38 mW of standard cells, 1.207.
+of CI and the sweeps.
 
 Closed: the specification, interface and review table; the reference model;
 the RTL at six lanes, frozen, whose intake takes repeated stubs as queue
@@ -118,17 +123,23 @@ restarts; the latency within 128 cycles in every bench run,
 included; the bench (12 runs in the sign-off, 22 directed runs and the two
 sweeps in CI) with coverage; both SDC modes; the layout at full size to a
 merged GDS with no router violation and positive setup and hold slack in
-the flow's report of both modes at both corners; the pin order and the
-integration notes.
+the flow's report of both modes at both corners; the whole sign-off's
+checks of release 1.7 but the timing audit (slack 45 of 45, electrical,
+power, IR, DRC, LVS, equivalence, gate-level simulation, routing, mutants
+and the rest); the virus at 1.2 times the sustained run; the hand-off
+check; the pin order and the integration notes.
 
 Open, each with its reason:
 
-- The whole sign-off of release 1.7 has no verdict yet. The run needs
-  about five hours on this machine, most of it in the two single-thread
-  timing audits (`clocks`, `exceptions`, `constrained`, `sdc`), and the
-  shift-mode audit had not ended when this file was last written. The port
-  budgets are therefore not judged beyond the early sign-off, and `make
-  virus-ratio` has not run on the whole sign-off's report.
+- The whole sign-off of release 1.7 fails on its timing audit: the
+  audit of the functional mode at SS ran from 23:30 to 01:30 and was
+  stopped at its time-out of 120 minutes (`patience = 2` in
+  `signoff/mta.toml`), so `clocks`, `sdc`, `constrained` and `exceptions`
+  ended in an error and are not judged; the shift-mode audit ran after it
+  until 03:29. The port budgets are therefore not judged beyond the early
+  sign-off. A run with a larger patience, which lengthens a whole run past
+  a working session unless the audit is run on its own with `--only`, has
+  not been made.
 - Release 1.7 closes with +1.1 ps of setup in the flow, against +3.7 ps in
   release 1.6. The five entry clock gates of the intake path that the
   routed repair left short now take the SLVT gate (`flow/gate_vt.tcl`,
@@ -300,12 +311,11 @@ internal power of their own:
 
 | Workload | All, mW | Standard cells, mW | SRAMs, mW | Drop VDD / VSS |
 |---|---|---|---|---|
-| virus | not reported yet | 97.04 (instance table) | not reported yet | 10.3 mV (1.64%) / 9.70 mV (1.54%) |
+| virus | 132.81 | 97.04 | 35.78 | 10.31 mV (1.64%) / 9.70 mV (1.54%) |
 | sustained | 115.65 | 80.38 | 35.28 | 9.67 mV (1.53%) / 8.82 mV (1.40%) |
 
-The virus draws 1.207 times the sustained run's standard-cell power by the
-instance tables, against at least 1.2; `make virus-ratio` reads the whole
-sign-off's report, which had not been written. `make ir-check`, the
+The virus draws 1.207 times the sustained run's standard-cell power (`make
+virus-ratio`), against at least 1.2. `make ir-check`, the
 project's drop estimate, stays as a cross-check. The maps below (`make
 ir-maps`) are of release 1.7, drawn from the drop estimate with the cells
 at the instance powers of these two runs (10.1 and 9.1 mV for the virus,
