@@ -133,7 +133,7 @@ audit then ran until 03:29. The sign-off's own timing reports give a
 worst setup slack of +9.6 ps in the functional mode at SS and a worst hold
 slack of +8.5 ps at FF. Not tried: a larger patience, or the audit on its
 own with ``--only clocks,sdc,constrained,exceptions`` beside other work.
-The four checks stand in ``signoff/pending``.
+The four checks stand in ``signoff/pending`` under one row of its own.
 
 Checks run ahead of the clone's own steps, on the same routed design in
 the working build:
